@@ -198,9 +198,9 @@ blocks) let n = 3N + w, and let c be the Gold sequence of the allocation's n_SCI
 
 1. Lanes 0 and 1 use a = 1 - 2c(4n) and b = 1 - 2c(4n+1). Lanes 2 and 3 use a = 1 - 2c(4n+2) and
    b = 1 - 2c(4n+3).
-2. Each lane's RE (I, Q) is stripped: I' = aI + bQ and Q' = aQ - bI, 17 bits, exact.
+2. Each lane's RE (I, Q) is stripped: I' = aI + bQ and Q' = aQ - bI, 18 bits, exact.
 3. The cover gives one value for each port: port 0 is S0 + S2, port 1 is S0 - S2, port 2 is S1 + S3
-   and port 3 is S1 - S3, where Sj is lane j's stripped RE, 18 bits, exact.
+   and port 3 is S1 - S3, where Sj is lane j's stripped RE, 19 bits, exact.
 4. Each I and Q of the result is shifted right arithmetically by two and saturated to 16 bits.
 
 A flat channel H (Q15) gives H itself on the allocation's port and zero on the other port of its
@@ -262,7 +262,9 @@ effect, with those four registers, once all of the following hold:
   beat of a symbol whose slot differs from that of the last walked symbol.
 
 ``STATUS.PENDING`` then clears, the committed bank becomes the active one, and its list is sorted
-and sent to the partitions before the next walk. The egress therefore never tags a beat with a
+and sent to the partitions before the next walk. While a commit is pending, a symbol whose slot
+differs from that of the last walked symbol is not walked until the committed bank has taken
+effect, so the first symbol of the new slot always uses the new table. The egress therefore never tags a beat with a
 table other than the one its symbol was walked with.
 
 AXI4-Lite control

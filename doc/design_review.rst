@@ -1,0 +1,194 @@
+Zircon-REDM design review
+=========================
+
+Before design work the plan was checked against the requirements by working concrete cases through
+it and recomputing its budgets. Each row below is a fault shown by a failing case, with the fix that
+went into the plan and the interface specification, or the reason for none, and the testbench run
+or check that covers it. R1 to R14 come from that review and C1 to C6 from a second reading of the
+plan after the fixes. Run names are those of the top-level testbench. The results are entered when
+the runs exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - Two users on every PRB with a grid word read every cycle. Four queue words go to banks 0 to 3
+       in the cycle that the egress reads bank 1, and if the read yields two users take about 3,930
+       cycles, while if the write waits the seven-cycle bound of the scoreboard is broken.
+     - serious
+     - The read has priority, and a write that meets it waits one cycle in its bank's holding
+       register and lands in the seventh cycle. ``OUTPUT_BANKS`` stays at 8, because with four
+       banks every write group covers the bank being read.
+     - Runs workload (two users on every PRB, ``mu2_symbol_cycles``) and backpressure (random
+       gaps on ``egr_tready``). RTL assertions in the output queue that no bank is read and
+       written in one cycle, that no word is lost and that no bank write comes more than seven
+       cycles after its grid read.
+     - not run yet
+   * - R2
+     - Three users on PRBs 0 to 9 of a data symbol. Grid word 0 gives six queue words to a write
+       stage of four, and the walk stalls only on queue space, so words are lost or written late.
+     - serious
+     - The arbiter writes up to eight words per cycle, one per bank. The sequencer never reads grid
+       words in consecutive cycles whose queue words add up to more than eight.
+     - Run overlap (three and four users on the same PRBs, in data and DMRS symbols, every word
+       checked against the reference model). RTL assertions in the output queue.
+     - not run yet
+   * - R3
+     - ``egr_tready`` falls while about four beats are still on their way from the partitions, with
+       only the egress register to hold them. Popping only against that register gives one beat
+       per round trip, about 19,700 cycles for two users.
+     - serious
+     - The stall buffer sits in the top beside the egress register and covers the pop-to-data round
+       trip. Pops are sent against its credit, and the partition has no egress FIFO.
+     - Run backpressure (``egr_tready`` low for 1, 2, 5 and 100 cycles and for a long hold in
+       mid-symbol, two users, every beat checked exactly once).
+     - not run yet
+   * - R4
+     - With synchronous resets only, ``trst_n`` pulsed with ``tck`` stopped leaves the TAP where it
+       was, a random MBIST start at power-up can run March C- over traffic, and
+       ``ing{i}_tready`` stays high for two or three cycles after ``rst_n`` falls.
+     - serious
+     - Each pin forces its synchronizer into reset asynchronously and the ready outputs are gated
+       by the synchronizer output. ``trst_n`` clears the TAP controller and instruction register
+       directly, and the TAP's MBIST start is gated off in Test-Logic-Reset.
+     - Four-state reset simulation with each clock stopped during its reset. Run reset_core
+       (ingress offered in the first cycle after each reset). Run reset_tap
+       (``trst_n`` pulsed with ``tck`` stopped, instruction register loaded from the first
+       ``tck`` edge). Sign-off timing for recovery and removal on the reset pins.
+     - not run yet
+   * - R5
+     - N_ID 500 and 501, DMRS in symbols 2 and 11, and ``ctl_rst_n`` pulsed in symbol 5. Symbol 11
+       is despread with N_ID 0, and nothing flags it.
+     - serious
+     - The scrambling identities and the carrier offset are copied into the core with the table at
+       commit and change only at a slot boundary.
+     - Run reset_ctl (control reset between the two DMRS symbols of a slot, non-zero identities,
+       pilots checked against the reference model).
+     - not run yet
+   * - R6
+     - A pilot (1 + j)/sqrt(2) through a flat channel arrives at 45 degrees, and a swap with a sign
+       change keeps it there. Every port's estimate is then rotated.
+     - serious
+     - Multiply by the conjugate, I' = aI + bQ and Q' = aQ - bI, then form the cover sums and
+       scale as in the interface specification, section DMRS pilots.
+     - Runs overlap (four users on ports 0 to 3 with flat channels) and workload (pilots through
+       flat channels), every pilot checked against the reference model.
+     - not run yet
+   * - R7
+     - Users A and B on every PRB, both on port 0, with n_SCID 0 and 1. Stripping each pilot once
+       before the crossbar gives B the channel of A plus a scrambled copy of its own.
+     - serious
+     - The splitter strips every pilot for both n_SCID values, and each covering user takes the
+       result of its own n_SCID through the crossbar.
+     - Run overlap (A and B on port 0 with n_SCID 0 and 1 and different channels).
+     - not run yet
+   * - R8
+     - At the cell figure of the sign-off limits a partition of 170 by 130 um would be far above
+       54% utilization, and the cell check would still pass.
+     - serious
+     - None. The cell figure is only a ceiling on synthesis. The outline is held by the measured
+       utilization of the placed partition and by the die area that joins the limits at RTL
+       freeze.
+     - Placed-partition floorplan check in CI.
+     - not run yet
+   * - R9
+     - The Gold sequence counts from common resource block 0. With the carrier starting at CRB N,
+       a skip of 1,600 alone misaligns every pilot.
+     - minor
+     - A carrier-offset register, committed with the table, and a skip of 1,600 + 12N.
+     - Run overlap (carrier offset 3) and the other runs (carrier offset 0).
+     - not run yet
+   * - R10
+     - The north channel was named as a fallback but left out of the floorplan, and the die height
+       added up to 284 um against 296.
+     - minor
+     - The north channel is listed, and the back-row egress can climb to it over its partition on
+       M7 with no new partition pins.
+     - Top's global-route congestion map at the column 2/3 cut.
+     - not run yet
+   * - R11
+     - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
+       face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.
+     - minor
+     - Facing pairs standing upright with a pin channel between them, the grid at the north-west
+       and the queue at the north-east.
+     - Placed-partition floorplan check in CI (macro placement and orientation).
+     - not run yet
+   * - R12
+     - A divided ``ctl_clk`` in shift clocks a control flop on every second pulse and breaks every
+       chain that passes through it.
+     - minor
+     - The chip's clock controller passes the scan clock to ``ctl_clk`` undivided while
+       ``scan_en`` is high (the integration notes, section Test-mode clocking), and the shift
+       constraints time ``ctl_clk`` at the shift period.
+     - Scan shift simulation with every clock at the shift rate.
+     - not run yet
+   * - R13
+     - Error counters on ``ctl_clk`` miss one-cycle core events that fall between its edges.
+     - minor
+     - The counters count in the core and are read synchronously from ``ctl_clk``.
+     - Run malformed (two short symbols ending in adjacent cycles, counters checked).
+     - not run yet
+   * - R14
+     - A 16-cycle list broadcast in front of a walk takes most of the margin on the single-user
+       symbol time.
+     - minor
+     - A newly active list is broadcast as soon as the previous walk ends, during the ingress of
+       the slot's first symbol.
+     - Run table_change (``su_symbol_cycles`` across table changes at slot boundaries).
+     - not run yet
+   * - C1
+     - A core reset in mid-symbol leaves the streams cut at different beats, and the walk could
+       pair symbols wrongly or hang.
+     - serious
+     - The beat count drops a short or long symbol, so the tail after the reset arrives as a short
+       symbol. A walk starts only when all eight streams hold a complete symbol with the same slot
+       and symbol, and older ones are dropped (the interface specification, section Ingress).
+     - Run reset_core.
+     - not run yet
+   * - C2
+     - A transition test that passed the undivided clock to ``ctl_clk`` during capture would run
+       the control domain at twice its signed-off rate.
+     - serious
+     - ``ctl_clk`` is undivided only while ``scan_en`` is high, and capture is timed with the
+       divided clock (the integration notes, section Test-mode clocking).
+     - Sign-off timing in capture mode. Scan shift simulation.
+     - not run yet
+   * - C3
+     - A core reset during the list broadcast leaves the partitions' list copies mixed or empty.
+     - serious
+     - After every core reset the active table is sorted and broadcast again before the first
+       walk.
+     - Run reset_core.
+     - not run yet
+   * - C4
+     - Taking the egress tags from the partitions' run records needs a store of 512 or more
+       records in the top.
+     - serious
+     - The egress merge forms each beat's tag by stepping through the active sorted list in pop
+       order. The partitions' per-cycle write counts are compared only to raise the mismatch
+       status.
+     - Runs workload and backpressure.
+     - not run yet
+   * - C5
+     - The skew between the ``clk`` and ``ctl_clk`` pins was neither limited nor in sign-off. A
+       chip clock tree could break the control-to-core paths unseen.
+     - serious
+     - A skew limit in the integration notes, section Clocks, and the same amount added to the
+       setup and hold uncertainty between the two clocks in every mode in which both run.
+     - Sign-off timing.
+     - not run yet
+   * - C6
+     - A table change could retag beats of the previous slot that are still queued.
+     - serious
+     - A committed table takes effect only when no walk runs and the egress has sent every beat
+       walked so far, so each beat is tagged with the table its symbol was walked with.
+     - Run table_change.
+     - not run yet

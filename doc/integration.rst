@@ -1,0 +1,172 @@
+Zircon-REDM integration notes
+=============================
+
+Zircon-REDM is delivered as one hard block, ``zircon_redm``, about 740 by 296 um, placed once for
+each 100 MHz carrier. Its eight ingress ports and its egress port lie on the south edge, and its
+control, test, clock and reset pins on the west edge. This note gives what the chip must provide to
+the block and what it can rely on. The ports and registers are specified in the interface
+specification, the port timing budgets in Timing budgets, and the floorplan and power figures in the
+plan.
+
+No hand-off view has been built yet. The file names below are the ones that the flow will write.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Port
+     - Frequency
+     - What the chip provides
+   * - ``clk``
+     - 1,105.92 MHz
+     - The core clock, nine times the 122.88 MHz sample rate.
+   * - ``ctl_clk``
+     - 552.96 MHz
+     - ``clk`` divided by two in the chip's clock generator, with a 50% duty cycle and its rising
+       edges on every second rising edge of ``clk``. Either parity is accepted.
+   * - ``tck``
+     - 25 MHz at most
+     - The TAP clock, asynchronous to the other two.
+
+The skew between the ``clk`` and ``ctl_clk`` pins must be at most 20 ps in either direction. The
+block's timing constraints declare ``ctl_clk`` as generated from ``clk`` and add this skew to the
+setup and hold uncertainty between the two clocks in every mode in which both run. The block cannot
+see the chip's clock tree, and chip integration must check the skew at the block's pins at both
+corners.
+
+Test-mode clocking
+------------------
+
+The chip's test controller drives ``test_mode`` high for the whole of a scan test and ``scan_en``
+high only during shift. The clock controller must follow these rules:
+
+- In shift it drives ``clk``, ``ctl_clk`` and ``tck`` with the scan clock at 100 MHz. It passes the
+  scan clock to ``ctl_clk`` undivided only while ``scan_en`` is high, so that the control flops in a
+  chain shift on every pulse.
+- Before the capture pulses it gives ``ctl_clk`` its divided functional clock again, in the phase
+  specified above, and ``clk`` its functional clock. Capture is timed at the functional periods.
+  A transition test that clocked ``ctl_clk`` undivided in capture would run the control domain at
+  twice the frequency it was signed off for.
+- ``tck`` never runs faster than 25 MHz outside shift.
+
+``tms`` must be held high during a scan test. The TAP controller is not in the scan chains, and
+this keeps it in Test-Logic-Reset, where the pattern generator expects it.
+
+MBIST runs at the functional clocks and is started from the control port or the TAP. The sequence
+is delivered with the views.
+
+Resets
+------
+
+``rst_n``, ``ctl_rst_n`` and ``trst_n`` are each asynchronous at the pin, and the chip needs no
+synchronizer of its own for them.
+
+- ``rst_n`` and ``ctl_rst_n`` can be asserted and released at any time. Each is released through
+  the block's own synchronizer two edges of its clock after the pin rises. The domain's clock must
+  be running when the pin rises, because the flops behind the synchronizer are reset synchronously
+  in those two edges.
+- ``trst_n`` puts the TAP in Test-Logic-Reset without ``tck``. It clears the TAP controller
+  directly and must be released while ``tck`` is stopped or ``tms`` is high. The controller then
+  stays in Test-Logic-Reset whatever the release time.
+
+What each reset does, alone or together, is given in the interface specification, section Clocks
+and resets. At power-up the chip must assert ``rst_n`` and ``ctl_rst_n`` together, which is the
+only reset that clears the allocation table, and hold ``trst_n`` low until the TAP is needed.
+
+The ready outputs of a domain fall in the same cycle as its reset pin. The chip can rely on no port
+accepting a transfer while the logic behind it is in reset.
+
+While ``test_mode`` is high, ``rst_n`` and ``ctl_rst_n`` drive their domains directly and are
+controlled by the test controller.
+
+Power and bumps
+---------------
+
+The block has one supply, VDD and VSS. It is signed off at the SS corner (0.63 V, 100 C) and at
+the FF corner. Its power grid is on M8 and M9 and is fed from a 50 um bump array over the
+block, with VDD and VSS bumps alternating. The chip's bump array must be on this pitch and aligned
+to the block's M9 straps.
+
+The exact bump coordinates are left to the layout. The power-grid stage writes them to
+``zircon_redm.bumps``, one bump per line with its net and the x and y of its centre in um from the
+block's south-west corner. The block covers about 90 bump sites (estimate). Its peak current and its
+split of the static drop limit are derived in the plan, section Power and IR drop. The block's drop
+is measured from the bumps, so the drop in the package and the bumps themselves is part of the
+chip's own budget.
+
+Pin order
+---------
+
+The flow places every pin by query from the order rule below and writes the result to
+``zircon_redm.pinorder``. It is a text file with one pin per line, in order along each edge, the
+south edge first. Each line gives the edge (``S`` or ``W``), the pin name, the layer and the offset
+of the pin's centre along the edge in um from the south-west corner.
+
+The pins are placed in this order:
+
+- The south edge holds ingress streams 0 to 7 from west to east, followed by the egress.
+- Each ingress stream is ordered ``ing{i}_tdata``, ``ing{i}_tuser``, ``ing{i}_tlast``,
+  ``ing{i}_tvalid``, ``ing{i}_tready``.
+- The egress is ordered ``egr_tdata``, ``egr_tuser``, ``egr_tlast``, ``egr_tvalid``,
+  ``egr_tready``.
+- The west edge holds, from south to north, the AXI4-Lite port (write address, write data, write
+  response, read address, read data), then ``clk``, ``ctl_clk``, ``rst_n`` and ``ctl_rst_n``, then
+  ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, and last ``scan_en``, ``test_mode``,
+  ``scan_in`` and ``scan_out``.
+- Every bus is bit-ascending, from west to east on the south edge and from south to north on the
+  west edge.
+
+The ingress pins of streams 2c and 2c+1 lie under column c of the partitions, and the pins are not
+spread evenly along the edge. The file gives the exact offsets.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - Files
+     - Notes
+   * - Layout
+     - ``zircon_redm.gds``
+     - Top with the eight partitions merged. The SRAMs are the kit's ``fakeram`` models, whose
+       layout cells are empty. The chip must put real memory layouts of the same size and pins
+       in their place.
+   * - Abstracts
+     - ``zircon_redm.lef``, ``redm_stream.lef``
+     - Pins and routing obstructions. The top's supply pins are its M9 straps, and the partition's
+       are on M6.
+   * - Timing models
+     - ``zircon_redm_ss.lib``, ``zircon_redm_ff.lib``
+     - One Liberty file per corner, from the routed design. Paths through the SRAMs rest on the
+       typical-only SRAM model and are estimates.
+   * - Netlist
+     - ``zircon_redm.v``, ``redm_stream.v``
+     - Final netlists with scan inserted.
+   * - Parasitics
+     - ``zircon_redm_ss.spef``, ``zircon_redm_ff.spef``, and the same for ``redm_stream``
+     - Extracted from the routed design at each corner.
+   * - Constraints
+     - ``zircon_redm_func.sdc``, ``_shift``, ``_capture``, ``_mbist``, ``_tap``
+     - One file per mode, as signed off.
+   * - Pin order
+     - ``zircon_redm.pinorder``
+     - Described above.
+   * - Bumps
+     - ``zircon_redm.bumps``
+     - Described above.
+   * - Chain map
+     - ``zircon_redm.chains``
+     - For each of the 32 chains, its ``scan_in`` and ``scan_out`` pins, its length, its lockup
+       latches and its scan cells in shift order, taken from the final netlist.
+   * - MBIST sequence
+     - ``zircon_redm.mbist``
+     - The TAP instructions and data-register values and the control-port accesses that start
+       MBIST, the wait before read-back, and the expected results of a good part.

@@ -1,0 +1,639 @@
+Zircon-REDM plan
+================
+
+Zircon-REDM is the uplink resource-element demapper of the baseband chip. It serves one 30 kHz NR
+carrier of 3,276 subcarriers (273 PRBs) with eight receive streams. Each stream delivers its OFDM
+symbols in frequency order, and the block reads the resource elements that the allocation table
+selects, strips and despreads the DMRS pilots, and sends each user's data and pilots to the detector,
+two subcarriers of all eight streams in each beat. The chip holds four of these blocks, one per
+100 MHz carrier.
+
+We build it in ASAP7 as one hardened partition, ``redm_stream``, placed eight times (``u_stream0`` to
+``u_stream7``, one per stream) in the top level ``zircon_redm``. The partitions do the per-stream
+work. The top holds what the streams have in common: the allocation table, the Gold generators, the
+walk control, the egress merge, the control port, the TAP and the MBIST sequencer.
+
+What is seen at the ports and registers is given in the interface specification. The port and
+partition timing budgets are given in Timing budgets. Nothing has been synthesized or placed yet.
+The size, power and cycle figures in this plan are planning figures, and those marked as estimates
+will be replaced by measured ones as the runs come in.
+
+Design
+------
+
+Each stream enters its own partition, is unpacked into a ring of grid words, and is read back once
+per symbol by a walk over the sorted allocation list. The words that are read pass through the DMRS
+splitter and the crossbar into the partition's output queue. The egress merge in the top pops all
+eight queues together and sends one 512-bit beat per cycle.
+
+All eight partitions start the same walk from the same start pulse. Each walk stalls only on queue
+space, and the queues fill and drain together because the pops are common. The eight walks
+therefore stay in step. The ingress side is not in step. Its differences are absorbed by the skid and by starting a
+walk only after every stream has delivered the whole symbol.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, except the scan and static test inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Ingress unpacker
+     - Registers each beat, checks the beat count against ``tlast`` and writes one grid word per
+       beat through a two-entry skid. ``ing_tready`` is low in reset, during MBIST, when the skid
+       is full and when the grid has no free word.
+   * - Grid
+     - Four ``fakeram_256x128`` banks form a ring of 1,024 words of four REs, with word w in bank
+       w mod 4. A symbol takes 819 words, which leaves 205 for the head of the next. The read has
+       priority, and a write that meets it waits in the skid.
+   * - Read sequencer
+     - Holds a copy of the sorted allocation list and applies each entry's symbol mask. It walks
+       the grid words in ascending order, reads each covered word once and forms the set of
+       covering allocations, at most four. In a DMRS symbol it steps through every word position,
+       covered or not, to stay aligned with the Gold bits.
+   * - DMRS splitter
+     - Strips the QPSK symbol from each pilot RE, once for each n_SCID, because users on one port
+       can differ in n_SCID. It then adds and subtracts the two pilots of each length-2 frequency
+       cover and scales the result to 16 bits. Data REs pass through.
+   * - Crossbar and arbiter
+     - Packs the REs or pilots of each covering user (with its own n_SCID) into queue words of two
+       values, orders the users of one grid word by list order and writes up to eight words per
+       cycle, one into each of consecutive banks from the write pointer. Arbitration and the
+       write-pointer update take one cycle.
+   * - Output queue
+     - Eight ``fakeram7_128x64`` banks form a ring of 1,024 words, with word q in bank q mod 8.
+       The egress merge pops one word per cycle from all eight partitions together. The read has
+       priority, and a write that meets it waits one cycle in its bank's 64-bit holding register.
+   * - BIST engine
+     - Runs March C- on the four grid banks together and then on the eight queue banks together,
+       through the collar muxes, and reports pass or fail for each macro.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - Allocation table
+     - Sixteen entries in two banks. Software writes the inactive bank and commits
+       it. The top sorts the committed bank by start PRB (ties by index) into the list that the
+       partitions walk.
+   * - Walk control
+     - Starts a walk when all eight streams hold the same complete symbol, drops older symbols,
+       broadcasts a newly active list over 16 cycles and collects the walk-done flags.
+   * - Gold generators
+     - Two generators, one per n_SCID. For each DMRS symbol they form c_init, skip 1,600 + 12N
+       outputs (N is the committed carrier offset) and send four bits per word position and
+       n_SCID to every partition through a credit loop.
+   * - Egress merge
+     - Pops all eight queues together while its stall buffer has credit, gathers the eight 64-bit
+       words into a stall buffer that covers the pop-to-data round trip (about six beats) beside
+       the AXI4-Stream register, and adds the tag. ``egr_tready`` can fall in any cycle without
+       loss.
+   * - AXI4-Lite control
+     - The registers of the interface specification on ``ctl_clk``. The scrambling identities,
+       carrier offset and DMRS mask are copied into the core with the table. The error counters
+       count in the core and are read synchronously from ``ctl_clk``.
+   * - TAP
+     - IEEE 1149.1 controller with BYPASS, IDCODE and the MBIST start and result registers.
+   * - MBIST sequencer
+     - Starts the eight BIST engines together from the TAP or the control port and collects the
+       96 fail bits.
+
+Pipeline
+~~~~~~~~
+
+The path from grid read to bank write takes six cycles:
+
+#. SRAM read
+#. bank select
+#. Gold strip and cover despread
+#. packing
+#. arbitration and write-pointer update
+#. bank write
+
+A word that meets the egress read in its bank is held one cycle and written in the seventh cycle.
+The sequencer never reads grid words in consecutive cycles whose queue words add up to more than
+eight. Consecutive write groups therefore use different banks, and a holding register is empty again in
+the cycle after it fills. One or two covering users never reach this limit, and a
+grid word with three or four covering users is followed by one empty cycle.
+
+The conflict scoreboard counts the words in this pipeline and in the holding registers against the
+free queue space, and the sequencer reads a grid word only when all its queue words can be written.
+The egress merge pops only words that have reached their bank.
+
+Tags
+~~~~
+
+The partitions send no tags. The egress merge forms the tag of each beat itself by stepping through
+the active sorted list in pop order, with the same coverage and pairing rules as the sequencers
+(the interface specification, section Egress). This avoids a store of run records, which would need
+512 or more entries for one symbol. Each partition reports the number of queue words that became
+readable in each cycle, and the top compares the eight counts only to set ``STATUS.MISMATCH``. The
+pops are paced by the counts of ``u_stream0``.
+
+Table changes and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A committed table takes effect only when no walk runs and the egress has sent every beat walked so
+far. The egress merge therefore always tags a beat with the table that its symbol was walked with.
+The new list is broadcast as soon as the previous walk has ended, normally during the ingress of the
+slot's first symbol, and adds nothing to the symbol time.
+
+After every core reset the active table is sorted and broadcast again before the first walk. A reset
+during a broadcast therefore leaves no partition with a mixed or empty list.
+
+A core reset in mid-symbol leaves the eight streams cut at different beats. The tail of the cut
+symbol arrives as a short symbol and is dropped by the beat count, and a walk starts only when all
+eight streams hold a complete symbol with the same slot and symbol (the interface specification,
+section Ingress). No symbols are paired wrongly, and a stream that is ahead drops its older symbols
+instead of waiting.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``clk``
+     - 904.2 ps
+     - Partitions, ingress, egress, walk control, Gold generators, MBIST.
+   * - ``ctl_clk``
+     - ``ctl_clk``
+     - 1,808.4 ps
+     - AXI4-Lite port, control registers and table. Generated from ``clk`` divided by two.
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - TAP, asynchronous to the other two.
+
+The core period is written as 904.2 ps, just under 1/1,105.92 MHz, which is nine times the
+122.88 MHz sample rate. ``ctl_clk`` comes from the chip's clock generator with its rising edges on
+every second ``clk`` edge. The constraints declare it at its port as a clock generated from ``clk``,
+so the paths between the control and core domains are ordinary synchronous paths. The skew allowed
+between the two pins is set in the integration notes, and the constraints add it to the uncertainty
+between the two clocks.
+
+The TAP is the only asynchronous crossing. The MBIST start from the TAP reaches the core through a
+two-flop synchronizer, and so does the done flag on its way to ``tck``. The fail bits are captured
+without synchronizers, because they are final before done is set. A result read with done low is
+not valid.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Mode
+     - Levels
+     - Clocks and setup
+   * - ``func``
+     - top, partition
+     - Functional periods.
+   * - ``shift``
+     - top, partition
+     - Every clock port at 10 ns, ``scan_en`` high.
+   * - ``capture``
+     - top, partition
+     - Functional periods, ``ctl_clk`` divided, ``scan_en`` low.
+   * - ``mbist``
+     - top, partition
+     - Functional periods, BIST engines at speed with the collar muxes selected.
+   * - ``tap``
+     - top
+     - ``tck`` at 25 MHz with the core running.
+
+The partition has no ``ctl_clk`` or ``tck`` logic and is closed in the first four modes.
+
+In shift the chip's clock controller passes the scan clock to ``ctl_clk`` undivided, and each control
+flop in a chain shifts on each pulse. In capture ``ctl_clk`` is divided again, because capture is
+timed at the functional periods. The rule for the clock controller is given in the integration
+notes.
+
+``clk`` enters on the west edge. The top's clock tree runs along the middle channel, reaches the
+front row through the column channels, and drives the top's own flops and the eight partition clock
+pins. Each partition builds its own tree from its pin, and the top's tree is balanced to the
+partition pins with each partition's insertion delay taken from its timing model. ``ctl_clk`` and
+``tck`` drive only the control cluster at the west end of the die.
+
+Clock gating uses the ``redm_clock_gate`` wrapper, whose test enable is ``scan_en``.
+
+Resets
+------
+
+There are three reset pins, each asynchronous at the pin. What each reset does is given in the
+interface specification, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Pin
+     - Domain
+     - Synchronizer
+   * - ``rst_n``
+     - core
+     - ``redm_reset_sync`` on ``clk`` in the top. Its output drives the top's core logic and the
+       eight partitions' ``rst_n`` ports.
+   * - ``ctl_rst_n``
+     - control
+     - ``redm_reset_sync`` on ``ctl_clk`` in the top.
+   * - ``trst_n``
+     - TAP
+     - None. It clears the TAP controller and instruction register directly.
+
+``rst_n`` and ``ctl_rst_n`` each force both stages of their synchronizer into reset
+asynchronously. The ready outputs of the
+domain are gated by the synchronizer output and fall in the cycle that the pin falls, and the domain
+is released two edges after the pin rises. Behind the synchronizer, control flops take a synchronous
+reset from its output and datapath flops have no reset.
+
+``trst_n`` clears the TAP controller and instruction register at once, without ``tck``, and its
+release is timed as recovery and removal against ``tck``. The other TAP flops are reset
+synchronously in Test-Logic-Reset. The MBIST start from the TAP is gated off in that state, so a
+start bit left over from power-up cannot reach the core before ``tck`` has run.
+
+While ``test_mode`` is high the synchronizers' clears are held off and each pin drives its domain
+directly. Scan capture therefore cannot reset the block.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 10 20 22
+
+   * - SRAM
+     - Use
+     - Per partition
+     - Total
+     - Size
+     - Power, taken for IR
+   * - ``fakeram_256x128``
+     - grid
+     - 4
+     - 32
+     - 16.72 x 84 um
+     - 2.5 mW each
+   * - ``fakeram7_128x64``
+     - output queue
+     - 8
+     - 64
+     - 16.72 x 21.6 um
+     - 1.0 mW each
+
+Each macro sits behind its wrapper (``redm_sram_256x128`` or ``redm_sram_128x64``), which puts the
+BIST collar mux on every macro input. Both macros have every signal pin on one long edge, on M4.
+The macro numbering for the MBIST results is given in the interface specification, section AXI4-Lite
+control.
+
+The SRAM timing models have a single typical corner (0.7 V, 25 C). Every timing figure at SS or FF
+on a path that starts or ends at an SRAM is therefore an estimate, and the sign-off results on the
+grid read, the crossbar inputs and the bank writes are reported as estimates.
+
+Derived sizes
+-------------
+
+The partition area comes from its macros and its cells at 54% utilization. We count utilization as
+the standard-cell area over the partition area that is left after the macros and their halos, and
+the CI floorplan check measures it that way on the placed partition. We take an ASAP7 cell here at
+0.2 to 0.25 um2 on average. That figure is an estimate (a scan flop alone is 0.36 um2, a two-input
+gate about 0.09 um2), and the first synthesis replaces it.
+
+.. list-table:: Partition area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - grid SRAM, 4 x 16.72 x 84 um
+     - 5,618 um2
+   * - queue SRAM, 8 x 16.72 x 21.6 um
+     - 2,889 um2
+   * - cells, 24,000 at 0.2 to 0.25 um2 (estimate)
+     - 4,800 to 6,000 um2
+   * - placement area for the cells at 54% (estimate)
+     - 8,900 to 11,100 um2
+   * - 2 um halo around the two macro groups (estimate)
+     - about 1,200 um2
+   * - total needed (estimate)
+     - 18,600 to 20,800 um2
+   * - outline, 170 x 130 um
+     - 22,100 um2
+
+The outline holds the upper estimate with about 6% to spare, and the placed utilization at this
+outline would be 39% to 48%. The placed utilization must not exceed 54%. At RTL freeze the outline is
+trimmed from the first synthesis so that it comes out close to 54%, and the die area joins the
+limits with it. If utilization were counted with the macros included, as some tools report it, the
+same cells would need 24,600 to 26,900 um2, and this outline would not hold them.
+
+The cell figures in the sign-off limits are twice the planned counts, because synthesis settings
+alone move the count by half, and they are only a ceiling on synthesis. At the limit of 48,000
+cells a partition would read 77% to 97% utilization. The outline is therefore held by the
+utilization check and not by the cell count.
+
+The top has about 18,000 to 20,500 cells in the channels. At 0.2 to 0.25 um2 and 54% they need 6,700
+to 9,500 um2, against 42,240 um2 of channel area. The channel widths are therefore set by routing and
+not by the top's cells. The two dense regions are checked on their own.
+
+.. list-table:: Top regions (estimate)
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Region
+     - Cells
+     - Area at 54%
+     - Space
+   * - control cluster (table, sorter, Gold, control, TAP, MBIST, walk control)
+     - 13,500
+     - 5,000 to 6,300 um2
+     - 7,630 um2 in the west channel and the west ends of the south and middle channels
+   * - egress merge and stall buffer
+     - 7,000
+     - 2,600 to 3,200 um2
+     - 5,590 um2 in the south channel under column 3 and the east channel
+
+.. list-table:: Die area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - eight partitions, 8 x 170 x 130 um
+     - 176,800 um2
+   * - channels, 12 um wide
+     - 42,240 um2
+   * - die, 740 x 296 um
+     - 219,040 um2
+
+The die width is 12 + 4 x 170 + 3 x 12 + 12 = 740 um, and its height is 3 x 12 + 2 x 130 = 296 um,
+which gives the 5:2 outline with the long edge south.
+
+Floorplan
+---------
+
+The partitions stand in two rows of four, all in orientation R0, with their pins on their south
+edge. Column c holds stream 2c in the front (south) row and stream 2c+1 in the back row, so that the
+ingress pins of both streams lie under their column. Within a partition the ingress pins take the
+west half of the south edge and the queue output the east half.
+
+.. list-table:: Channels
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Channel
+     - Width
+     - Contents
+   * - south
+     - 12 um
+     - Ingress pins into the front row, front-row egress gather, pipeline flops of the broadcast,
+       the egress register under column 3.
+   * - middle
+     - 12 um
+     - Back-row ingress, which crosses the front row on M7, back-row egress gather, broadcast.
+   * - north
+     - 12 um
+     - Reserve for the back-row egress, which can climb over its partition on M7 from its pins in
+       the middle channel.
+   * - three column channels and east
+     - 12 um
+     - Repeaters, scan links, clock trunk. The east channel also holds part of the egress merge.
+   * - west
+     - 12 um
+     - Control, TAP and scan pins. The control cluster sits here and at the west ends of the south
+       and middle channels.
+
+The south edge carries the eight ingress ports and the egress, 1,659 signal pins on 740 um, in the
+order given in the integration notes, section Pin order. Control, TAP, scan, clock and reset pins
+go on the west edge.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros have all their pins on one long edge. A row of banks along the north edge could not
+face its pins to the logic (four grid banks turned R90 would need 336 um of a 170 um edge). We
+place them as facing pairs standing upright, one in MY and one in R0, with a pin channel of about
+10 um between them that holds the collars and hold buffers.
+
+- The four grid banks (84 um tall) stand at the north-west as two facing pairs, 86.9 um wide in
+  all.
+- The eight queue banks (21.6 um tall) form two facing columns of four (86.4 um tall) at the
+  north-east, 43.4 um wide.
+- The logic fills the south of the partition, about 40 um deep, and the space between the groups.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and bring their supplies out on M6. The top routes signals up
+to M7, which is vertical in ASAP7, and uses it to cross the partitions. M8 and M9 carry power only,
+fed from a 50 um bump array with VDD and VSS alternating. The cells in the channels take their
+supply through via stacks from M8 down to their M1 and M2 rails.
+
+Channel budget
+~~~~~~~~~~~~~~
+
+The egress gather is the crowded cut. Between columns 2 and 3 each horizontal channel carries the
+queue outputs of three partitions, 3 x 64 = 192 bits, plus about 100 bits of broadcast and scan. We
+count the horizontal tracks in a 12 um channel from the ASAP7 technology LEF and the platform's track
+definitions.
+
+.. list-table:: Horizontal tracks in a 12 um channel
+   :header-rows: 1
+   :widths: 12 48 20
+
+   * - Layer
+     - Pitch
+     - Tracks
+   * - M2
+     - 0.036 um, seven tracks per 0.27 um cell row, one of them on the row's supply rail
+     - 266 (44.4 rows x 6)
+   * - M4
+     - 0.048 um
+     - 250
+   * - M6
+     - 0.064 um
+     - 187
+   * - total
+     -
+     - 703
+   * - after the global router's 25% derate on M2 to M7
+     -
+     - 527
+   * - planning figure
+     -
+     - about 380
+
+The planning figure of about 380 is half of the 770 tracks at the plain LEF pitches. It keeps room
+for the pin access of the cells in the channel, which takes M2, and for the supply via stacks, which
+block tracks on every layer. That allowance is an estimate. The demand of about 292 tracks is 77% of
+the planning figure and 55% of the derated capacity.
+
+If global routing overflows at this cut, part of the back-row egress moves to the north channel over
+M7, with no change to the partition pins. The top's global-route congestion map at the column 2/3
+cut decides.
+
+Power and IR drop
+-----------------
+
+The static drop limit is 3% of the supply at 1.25 times peak power. Drop is linear in current, so
+this is 2.4% at peak. The partition and top drops add, and we split the 2.4% as follows:
+
+- 1.8% for the top, from the bumps through M9 and M8 to the partition supply pins and the channel
+  cells
+- 0.6% for the partition, from its M6 supply pins to its cells
+
+The top carries the whole block's current from the bumps, while a partition carries an
+eighth of it over at most 130 um, and the top gets the larger share. Peak power is a DMRS symbol
+followed by full-band data with two users on every PRB, with every macro active.
+
+.. list-table:: Peak power and drop at the SS corner, 0.63 V
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Partition
+     - Top
+     - Block
+   * - macros
+     - 18 mW
+     -
+     - 144 mW
+   * - logic (estimate)
+     - about 7 mW
+     - about 6 mW
+     - about 60 mW
+   * - peak power (estimate)
+     - about 25 mW
+     - about 6 mW
+     - about 205 mW
+   * - peak current (estimate)
+     - about 40 mA
+     - about 10 mA
+     - about 325 mA
+   * - drop allowed at peak
+     - 0.6%, 3.8 mV
+     - 1.8%, 11.3 mV
+     - 2.4%, 15.1 mV
+
+The macro figures are 4 x 2.5 + 8 x 1.0 = 18 mW per partition and 32 x 2.5 + 64 x 1.0 = 144 mW for
+the block. The logic figure is an estimate from about 7,000 flops per partition and 6,000 in the top,
+each with about 1.5 fF of clock load including its share of the tree, switched every cycle at
+0.63 V and 1,105.92 MHz (0.66 uW per flop), plus half as much again for data switching and leakage.
+It is replaced by the power from the workload run's activity. The block covers about 90 bump sites
+of the 50 um array, about 45 of them VDD, which gives about 7 mA per VDD bump at peak (estimate).
+
+MBIST tests the grid banks and the queue banks in turn, at 80 mW and 64 mW of macro power, both
+below the functional peak.
+
+Throughput
+----------
+
+The egress is the limit at one beat per cycle. A full-band symbol for one user is 3,276 / 2 = 1,638
+beats. With two users on every PRB each RE goes out twice, which is 3,276 beats. The grid read runs
+at up to one word per cycle and is not the limit.
+
+.. list-table:: Symbol time
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Case
+     - Beats
+     - Expected cycles (estimate)
+     - Target
+   * - one user, full band
+     - 1,638
+     - about 1,680
+     - 1,700
+   * - two users on every PRB
+     - 3,276
+     - about 3,320
+     - 3,400
+
+The expected figures add about 40 cycles of walk start and pipeline fill. From the latencies of the
+interface and the six-cycle pipeline we count about 25 of them: the last beat into the grid, the
+complete-symbol flags to the top and the start back, the grid-read pipeline, the written counts to
+the top, the three cycles from pop to data and the egress register. The rest covers the retiming
+stages that the channels may need. A DMRS symbol is bound by the walk, which steps through 819 word
+positions at one per cycle, and takes about 860 cycles (estimate).
+
+The testbench measures the two symbol times as ``su_symbol_cycles`` and ``mu2_symbol_cycles``, from
+the last ingress beat of the symbol on the latest stream to its last egress beat, and the MBIST time
+as ``mbist_cycles``. The exact measurements are given in Zircon-REDM verification, section Figures.
+
+Output banks
+~~~~~~~~~~~~
+
+``OUTPUT_BANKS`` stays at 8, and the trial synthesis is not used to lower it. Two users write four
+queue words at once, and the holding registers work only because the next group of four lies in the
+other four banks. With four banks every group covers the bank being read, the writes wait, and two
+users take about 4,100 cycles against 3,400.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Scan uses 32 chains. Each partition holds four chain segments, and the top holds 32 segments of its
+own flops. Chain k runs from ``scan_in[k]`` through top segment k, in placement order, into segment
+k mod 4 of partition k/4, and back to ``scan_out[k]``. The partitions are identical and each level
+balances its own segments to within a flop, so the chain lengths come out within 1%.
+
+With about 7,000 flops per partition and 6,000 in the top (estimate), a chain holds about 1,950
+flops, and one load at the 100 MHz shift rate takes about 20 us.
+
+A lockup latch sits at each partition crossing and each clock-domain boundary in a chain. It is
+transparent while the launching clock is low, so the data reaches the next flop half a cycle later
+and hold is met across the skew between the two clock trees.
+
+Every flop is a scan flop except the following, which use the kit's asynchronous set-reset flop:
+
+- both stages of the two reset synchronizers
+- the TAP controller and the instruction register
+
+The kit has no scan version of that flop, and these flops must keep their asynchronous clear. The
+synchronizers are bypassed in test mode, because each reset pin then drives its domain directly.
+The TAP controller and instruction register must stay in a known state while ``tck`` shifts, and
+IEEE 1149.1 requires the direct clear from ``trst_n``. The reset runs, the four-state reset
+simulation and the TAP runs of the testbench cover them instead.
+
+MBIST
+~~~~~
+
+March C- takes ten operations per address, and each background runs it once. All eight partitions
+run in parallel, and each phase tests its banks together.
+
+.. list-table:: MBIST cycles
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Phase
+     - Count
+     - Cycles
+   * - grid, four banks of 256 words
+     - 2 x 10 x 256
+     - 5,120
+   * - queue, eight banks of 128 words
+     - 2 x 10 x 128
+     - 2,560
+   * - total
+     -
+     - 7,680
+   * - with start, element turnarounds and done (estimate)
+     -
+     - about 7,800
+
+The limit is 20,000 cycles of ``clk`` (the interface specification, section MBIST), which leaves
+more than half of it as margin.

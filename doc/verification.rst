@@ -1,0 +1,333 @@
+Zircon-REDM verification
+========================
+
+We verify ``zircon_redm`` with one self-checking top-level testbench that replays vector files. A
+reference model in Python, written from the interface specification alone, computes every egress
+beat, error counter and register value, and writes the files for each run. The testbench drives
+the ingress streams, the control port and the TAP from these files and compares every egress beat
+exactly, so a run passes only when the RTL agrees with the model bit for bit.
+
+Reference model
+---------------
+
+The model is a transaction-level model of the whole block. It takes the allocation table writes,
+the commits, the identities N_ID(0) and N_ID(1), the carrier offset, the DMRS symbol mask, the
+beats of the eight ingress streams and the resets in the order the run applies them. It produces
+the egress beats in order, the error counters and every register value that a run reads back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Module
+     - Contents
+   * - ``model/gold.py``
+     - Gold sequence of TS 38.211 section 5.2.1 and ``c_init``
+   * - ``model/table.py``
+     - Allocation entry, register words, list order
+   * - ``model/demapper.py``
+     - Walk of one symbol: covering allocations, data beats, pilot strip, cover and scaling, tags
+   * - ``model/block.py``
+     - Registers, commit, unpacker, symbol matching, error counters, resets, MBIST results
+   * - ``model/stimulus.py``
+     - Ingress symbols: random grids and pilots through flat channels
+   * - ``model/scenario.py``
+     - One run: keeps the step list, the ingress files and the model in step
+   * - ``model/gen_cases.py``
+     - The ten runs
+
+The model is exact. Pilots are computed with unbounded integers and then shifted and saturated as
+the interface specification states, so the testbench compares pilots exactly and not within one
+LSB.
+
+The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
+
+- the Gold sequence against a separate bit-serial implementation of the recursion, its first bits
+  against a polynomial computation, and ``c_init`` values worked out by hand
+- a flat channel on each of ports 0 to 3, which gives the channel on that port and zero on the
+  other port of its CDM group
+- the beat counts of full-band symbols (1,638 for one user, 3,276 for two users, 820 for two users
+  in a DMRS symbol)
+- the beat order on a three-user word, on an odd-length pilot allocation and at PRB 272
+- the unpacker, symbol matching and the commit at a slot boundary
+- the generator's refusal of a step list whose result would depend on timing
+
+Each check has been seen to fail with the model broken on purpose.
+
+Readings of the specification
+-----------------------------
+
+Where the interface specification leaves a choice, the model takes the following reading, and the
+runs are built so that they do not depend on any other point left open.
+
+- A walk of a symbol whose slot differs from that of the last walked symbol does not start while
+  a commit is pending. The commit takes effect first, once the egress has sent every earlier beat,
+  so the first symbol of the new slot is walked with the new table.
+- A core reset keeps a pending commit. The commit takes effect at once after the reset, because
+  no symbol has been walked since.
+- A DMRS symbol with two users on every PRB gives 820 beats, because each allocation's last word
+  (word 818) is unpaired and goes out alone with the single bit set.
+- Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
+  and not 17, and no other input reaches the saturation.
+- The model refuses a DMRS allocation that is served at one word of a pair and not at the other
+  (a fifth covering allocation whose rank changes inside a pair), and no run has one.
+- No run has two symbols whose sequence numbers differ by exactly 140, for which neither is older.
+
+Test plan
+---------
+
+Every run starts with a full reset: ``rst_n`` low for 16 ``clk`` cycles and ``ctl_rst_n`` low for
+8 ``ctl_clk`` cycles at the same time, with ``trst_n`` pulsed at power-up. The first steps then
+write all sixteen entries of bank 1, the identities, the carrier offset and the DMRS mask, commit,
+and poll ``STATUS.BANK``. Unless a run states otherwise the carrier offset is 0, N_ID(0) and
+N_ID(1) are non-zero, and the DMRS symbols are 2 and 11. Ingress data are random. The REs of a
+DMRS symbol carry the pilots of its users through flat channels, one channel per user and stream.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 42 14 30
+
+   * - Run
+     - Stimulus
+     - Covers
+     - Checks
+   * - ``workload``
+     - A DMRS symbol, then three data symbols, each with two users on every PRB (ports 0 and 1).
+       The ingress of each symbol is released only after the previous symbol has left the egress.
+     - R1, R6, case 4, throughput, power activity
+     - Every beat. Pilots equal each user's flat channel. ``mu2_symbol_cycles`` against 3,400.
+   * - ``table_change``
+     - Two table changes, each committed in mid-slot. Slot 4 and the first symbol of slot 5 carry
+       one user on the full band. The last symbol of slot 5 carries two users on every PRB while
+       the egress is held low for 3,000 cycles, so the queue is full (about 1,000 words) when the
+       first symbol of slot 6 arrives with the third table.
+     - Case 6, case 4, R14
+     - Tags of every beat (old table up to the boundary, new table after it). ``STATUS`` before
+       and after each change. Writes to ``NID0`` and the table window ignored while ``PENDING`` is
+       set. ``su_symbol_cycles`` against 1,700, including the first symbol after a change.
+   * - ``overlap``
+     - Carrier offset N = 3. Three users (PRBs 20 to 29), four users on ports 0 to 3 (PRBs 60 to
+       71) and five users (PRBs 100 to 113) on the same PRBs, in two DMRS symbols and a data
+       symbol. Two users on port 0 with n_SCID 0 and 1 and different channels (PRBs 150 to 156).
+       Allocations at PRBs 0 to 2 and from PRB 268 with a count of 9, reaching past PRB 272.
+     - R2, R6, R7, R9
+     - Every beat. Only the first four covering users are served, so the fifth starts at word 330.
+       Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel.
+   * - ``backpressure``
+     - Two users on 100 PRBs in a DMRS and three data symbols. ``egr_tready`` low for 1, 2, 5 and
+       100 cycles, a hold of 2,500 cycles in mid-symbol, then random gaps (30%).
+     - R1, R3
+     - Every beat exactly once, ``egr_tvalid`` and the beat stable while not accepted.
+   * - ``reset_core``
+     - Case 1: streams 0 to 7 cut after 819, 800, 0, 819, 1, 410, 818 and 205 beats of symbol 5.
+       Case 3: a new table pending when stream 0 sends the first beat of a new slot, and a core
+       reset 4, 16 or 32 cycles later. Stream 0 then sends the rest of that symbol (a short
+       symbol) and the whole symbol again. A core reset while a symbol of 1,200 beats is leaving
+       the egress. The gates open in the first cycle after every reset.
+     - Cases 1 and 3, R4
+     - Beats before each reset are a prefix of the expected lines. ``ERR`` before and after the
+       resets. Table and identities kept, and the pending table used whole after the reset.
+   * - ``reset_ctl``
+     - N_ID(0) = 500 and N_ID(1) = 501. After DMRS symbol 2 of slot 3 a new table with other
+       identities is committed and stays pending. A control reset during the ingress of DMRS symbol
+       11 withdraws it, and a CSR read follows in the first cycle after the reset.
+     - R5
+     - Symbol 11 and DMRS symbol 2 of slot 4 use the committed identities and table. ``NID0``,
+       ``NID1``, ``CARRIER``, ``DMRS`` and ``PENDING`` read zero after the reset, and the table
+       window keeps its words.
+   * - ``reset_tap``
+     - Traffic on all streams while the TAP reads IDCODE and shifts through BYPASS. A TAP reset
+       with ``tck`` stopped and BYPASS in the IR, followed by a DR scan. A second TAP reset with
+       ``tck`` stopped in Shift-DR of MBIST_RESULT, followed by an IR scan from the first ``tck``
+       edge.
+     - R4
+     - IDCODE 0x1A7E_5001 after each reset, the IR capture 0b0001, the one-bit BYPASS delay,
+       every egress beat.
+   * - ``mbist_csr``
+     - MBIST started by ``CTRL.MBIST`` with a stuck bit in macro 25 (partition 2, grid bank 1),
+       polled to ``MBIST_DONE``.
+     - MBIST
+     - ``ID``, ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only macro 25 fails).
+       ``mbist_cycles`` against 20,000.
+   * - ``mbist_tap``
+     - One symbol, MBIST started through the TAP and polled to ``MBIST_DONE``, the 98-bit result
+       read through the TAP, a core reset and two more symbols.
+     - MBIST, TAP
+     - Done set, busy clear and all 96 fail bits clear, ``STATUS``, every egress beat.
+   * - ``malformed``
+     - A short, a long (900 beats) and an unterminated symbol ahead of symbol 10. A symbol whose
+       later beats carry another tuser. Short symbols ending in adjacent cycles on streams 4 and 5
+       and in one cycle on streams 6 and 7, two one-beat symbols back to back on stream 6, and
+       260 one-beat symbols on stream 7. A symbol dropped by symbol matching across the frame
+       wrap, and seven streams dropping theirs when stream 7 skips a symbol.
+     - R13
+     - ``ERR0`` to ``ERR7`` including saturation at 255, and the walks that follow.
+
+Cases 2 (test mode) and 5 (clock skew) are not covered by these runs.
+
+The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
+SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
+traffic, because the stuck bit would corrupt it.
+
+A run must give the same beats for any timing of the RTL, so the generator follows these rules
+and refuses a step list that breaks them:
+
+- A commit is written only while no stream has received a beat of a slot other than that of the
+  last walked symbol. Registers that a pending commit freezes are read or written only while the
+  pending state cannot change.
+- Before a core reset, every stream has sent exactly its gate (step 0a), so the reset cuts each
+  stream at a known beat.
+- The first symbol of a new slot is released only after the last symbol of the old slot has
+  started its walk (an egress wait, or 100 cycles after its last ingress beat).
+- Error counters are read after every stream has sent its gate and 64 more cycles.
+
+Test vectors
+------------
+
+The files of each run are in ``tests/cases/<run>/``. They are generated by ``model/gen_cases.py``
+with fixed seeds and are never edited by hand. ``python3 model/gen_cases.py`` writes all ten runs
+again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
+
+.. list-table:: Files
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - File
+     - Digits a line
+     - Fields
+   * - ``ing0.hex`` to ``ing7.hex``
+     - 36
+     - ``[143:132]`` tuser (9 bits, zero-extended), ``[131:128]`` tlast, ``[127:0]`` tdata
+   * - ``egr.hex``
+     - 135
+     - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
+   * - ``ctl.hex``
+     - 16
+     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` zero, ``[31:0]`` data
+
+Every line is one word in lowercase hex with no spaces, and the files hold nothing else. The
+testbench finds the end of a file by pre-filling its arrays with ones: no ingress beat has a tuser
+field of 0xFFF, no egress beat a tlast field of 0xF, and no step an opcode of 0xFF. A file that
+would be empty is not written, and the testbench then treats it as empty. Each stream's beats are
+sent in order as fast as ``tready`` allows, up to the stream's gate.
+
+.. list-table:: Steps
+   :header-rows: 1
+   :widths: 9 91
+
+   * - Opcode
+     - Step
+   * - 00
+     - End. Wait until the check has reached the last line of ``egr.hex``, check that no further
+       beat arrives for 200 cycles, print ``BENCH PASS`` if nothing failed.
+   * - 01
+     - CSR write of ``data`` to ``address``, waiting for the response.
+   * - 02
+     - CSR read of ``address``. Fail unless the read data equals ``data``.
+   * - 03
+     - Wait until the egress check has passed line ``data`` of ``egr.hex`` (the next expected line
+       is ``data`` or later).
+   * - 04
+     - Gate: stream ``address`` (0 to 7, or 0xFFF for all) may send beats up to a total of
+       ``data`` since the start of the run. Every gate is 0 at the start.
+   * - 05
+     - Wait ``data`` cycles of ``clk``.
+   * - 06
+     - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high.
+   * - 07
+     - Control reset: ``ctl_rst_n`` low for ``data`` cycles of ``ctl_clk``, then high.
+   * - 08
+     - TAP reset: stop ``tck`` low, pulse ``trst_n`` low for ``data`` ns. If a 0d step follows,
+       ``tck`` stays stopped until that step, whose scan starts on the first rising edge.
+   * - 09
+     - Egress restart after a core reset. Beats received since the reset are ignored, and the
+       check continues at line ``data``. Fail if the check had already passed line ``data``.
+   * - 0a
+     - Wait until stream ``address`` has sent ``data`` beats in total.
+   * - 0b
+     - Egress ready pattern. ``address`` 0: always high. 1: low for ``data`` cycles from now, then
+       the previous pattern. 2: random gaps, low in ``data`` percent of cycles (50 if ``data`` is
+       0), from a fixed-seed LFSR.
+   * - 0c
+     - Symbol measurement, ``address`` 1 for ``su_symbol_cycles`` and 2 for
+       ``mu2_symbol_cycles``. It starts in the cycle in which the last of the eight streams sends
+       a beat with tlast after the step, and ends at the egress beat with tlast of that symbol.
+       A measurement during which ``egr_tready`` fell is not counted.
+   * - 0d
+     - TAP operation, selected by ``address[11:8]``, followed by the 0e steps that give its
+       expected ``tdo`` bits.
+   * - 0e
+     - Expected ``tdo`` word ``address[1:0]`` of the 0d scan before it, bits 32k to 32k + 31 of
+       the shifted-out value. Words without a 0e step are not compared.
+   * - 0f
+     - CSR poll: read ``address`` back to back until every bit set in ``data`` is set in the read
+       data.
+
+The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
+the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
+first cycle after ``rst_n`` rises, and a 01 or 02 step right after a 07 step offers its transfer
+in the first ``ctl_clk`` cycle after ``ctl_rst_n`` rises.
+
+.. list-table:: TAP operations (step 0d)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``address[11:8]``
+     - Operation
+   * - 0
+     - Five ``tck`` cycles with ``tms`` high, then Run-Test/Idle.
+   * - 1
+     - IR scan of ``address[3:0]``, ending in Run-Test/Idle. Fail unless the IR shifts out
+       0b0001.
+   * - 2
+     - DR scan of ``address[7:0]`` bits, LSB first, shifting in ``data``, through Update-DR to
+       Run-Test/Idle.
+   * - 3
+     - As 2, repeated until bit 0 of the shifted-out value is set (the MBIST done flag).
+
+Every scan starts with one ``tck`` cycle at ``tms`` low, so it can start from Test-Logic-Reset or
+Run-Test/Idle. The runs use IR scans of IDCODE (0b0010), BYPASS (0b1111), MBIST_START (0b1000)
+and MBIST_RESULT (0b1001).
+
+After a core reset the testbench checks only that the beats received before the reset match the
+lines from the current one on, and the 09 step names the line that follows the last beat of any
+symbol the reset may have cut. The 03 waits therefore count lines of ``egr.hex`` and not beats
+received.
+
+Testbench steps
+~~~~~~~~~~~~~~~
+
+This subsection is kept by the testbench owner and adds to the step table above.
+
+- TAP operation 4 (step 0d with ``address[11:8]`` = 4) enters Shift-DR, shifts ``address[7:0]``
+  bits of ``data`` with ``tms`` low and stays in Shift-DR. Because ``tck`` keeps running, the data
+  register goes on shifting in zeros until the next TAP step, which must be 08 or operation 0. A 08
+  step after it stops ``tck`` with the TAP in Shift-DR.
+- The watchdog fails a run after 20,000 cycles of ``clk``, plus twice the lines of ``egr.hex`` and
+  of the longest ingress file, plus the time that the steps allow: the cycles of every 05, 06 and
+  0b pattern 1 step, twice the cycles of a 07 step, 200 cycles and two for every ns of a 08
+  pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and four times the lines of
+  ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N instead.
+- A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``
+  and the expected and received tuser, tlast and tdata.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Figure
+     - Run
+     - Measured
+   * - ``su_symbol_cycles``
+     - ``table_change``
+     - Largest step 0c measurement with ``address`` 1
+   * - ``mu2_symbol_cycles``
+     - ``workload``
+     - Largest step 0c measurement with ``address`` 2
+   * - ``mbist_cycles``
+     - ``mbist_csr``
+     - From the accepted write of ``CTRL.MBIST`` to the poll read that shows ``MBIST_DONE``,
+       high by at most one read

@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+import sys
+from collections import namedtuple
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.block import (CARRIER, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0, NID1,
+                         STATUS, TABLE, macro)
+from model.scenario import MEASURE_MU2, MEASURE_SU, READY_HIGH, READY_LOW_ONCE, READY_RANDOM, Run
+from model.stimulus import flat_channel_grid, random_channels, random_grid
+from model.table import GRID_WORDS, Allocation
+
+CASES = ROOT / "tests" / "cases"
+EVERY_SYMBOL = 0x3FFF
+FULL_BAND = 273
+
+IR_IDCODE = 0b0010
+IR_MBIST_START = 0b1000
+IR_MBIST_RESULT = 0b1001
+IR_BYPASS = 0b1111
+
+Config = namedtuple("Config", "allocations nids carrier dmrs")
+
+
+def user(index, start, count, port=0, scid=0, symbols=EVERY_SYMBOL):
+    return Allocation(index=index, start=start, count=count, port=port, scid=scid, symbols=symbols, enable=True)
+
+
+def mask(*symbols):
+    return sum(1 << symbol for symbol in symbols)
+
+
+def channel_limit(users):
+    load = {}
+    for allocation in users:
+        for word in range(allocation.first_word, allocation.end_word):
+            key = (allocation.port // 2, word)
+            load[key] = load.get(key, 0) + 1
+    return 16383 // max(load.values())
+
+
+def symbol_grid(run, config, slot, symbol, flat_users=None):
+    if not (config.dmrs >> symbol) & 1:
+        return random_grid(run.rng)
+    if flat_users is None:
+        flat_users = [allocation for allocation in config.allocations if allocation.has_symbol(symbol)]
+    channels = random_channels(run.rng, flat_users, channel_limit(flat_users)) if flat_users else {}
+    return flat_channel_grid(run.rng, flat_users, channels, slot, symbol, config.nids, config.carrier)
+
+
+def setup(run, config):
+    run.setup(config.allocations, config.nids, config.carrier, config.dmrs)
+
+
+def send_symbol(run, config, slot, symbol, flat_users=None):
+    run.add_symbol(slot, symbol, symbol_grid(run, config, slot, symbol, flat_users))
+    run.open_gates()
+
+
+def fragment(run, stream, slot, symbol, beats, tlast=True):
+    rows = run.rng.integers(-32768, 32768, size=(beats, 4, 2))
+    run.add_beats(stream, (slot << 4) | symbol, rows, beats - 1 if tlast else None)
+
+
+# RUNS
+def workload():
+    run = Run("workload", 1)
+    config = Config([user(0, 0, FULL_BAND, port=0), user(1, 0, FULL_BAND, port=1)], (311, 312), 0, mask(2, 11))
+    setup(run, config)
+
+    for symbol in (2, 3, 4, 5):
+        run.wait_egress()
+        if symbol != 2:
+            run.measure(MEASURE_MU2)
+        send_symbol(run, config, 4, symbol)
+
+    run.wait_egress()
+    run.end()
+    return run
+
+
+def table_change():
+    run = Run("table_change", 2)
+    first = Config([user(3, 0, FULL_BAND, port=0)], (40, 41), 0, mask(2, 11))
+    second = Config([user(0, 0, FULL_BAND, port=1), user(5, 0, FULL_BAND, port=2, scid=1, symbols=mask(1))],
+                    (60, 61), 0, mask(2, 11))
+    third = Config([user(9, 0, FULL_BAND, port=3, scid=1), user(12, 0, 1, port=2)], (80, 81), 0, mask(2, 11))
+    setup(run, first)
+
+    # slot 4: the second table is committed and stays pending
+    run.measure(MEASURE_SU)
+    send_symbol(run, first, 4, 12)
+    run.wait_egress()
+    run.configure(*second)
+    run.commit()
+    run.read(STATUS)
+    run.write(NID0, 0x3FF)
+    run.write(TABLE + 8 * 5, 0)
+    run.read(NID0)
+    run.read(TABLE + 8 * 5)
+
+    run.measure(MEASURE_SU)
+    send_symbol(run, first, 4, 13)
+    run.sync()
+    run.read(STATUS)
+
+    # slot 5: the broadcast falls in the ingress of the first symbol
+    run.measure(MEASURE_SU)
+    send_symbol(run, second, 5, 0)
+    run.sync()
+    run.read(STATUS)
+    run.read(TABLE + 8 * 3)
+    run.read(NID0)
+
+    # The two-user symbol fills the queue behind a held egress, while slot 6 arrives.
+    run.configure(*third)
+    run.commit()
+    run.ready(READY_LOW_ONCE, 3000)
+    send_symbol(run, second, 5, 1)
+    run.wait_walk_start()
+    send_symbol(run, third, 6, 0)
+    run.sync()
+    run.read(STATUS)
+    run.end()
+    return run
+
+
+def overlap():
+    run = Run("overlap", 3)
+    three = [user(0, 20, 10, port=0), user(1, 20, 10, port=2), user(2, 20, 10, port=1, symbols=mask(2, 3, 4))]
+    four = [user(3, 60, 12, port=0), user(4, 60, 12, port=1), user(5, 60, 12, port=2, scid=1),
+            user(6, 60, 12, port=3, scid=1)]
+    five = [user(7, 100, 10, port=1), user(8, 100, 10, port=3), user(9, 100, 10, port=0, scid=1),
+            user(10, 100, 10, port=2), user(11, 104, 10, port=0)]
+    same_port = [user(12, 150, 7, port=0, scid=0), user(13, 150, 7, port=0, scid=1)]
+    edges = [user(14, 0, 3, port=2), user(15, 268, 9, port=1, scid=1)]
+    config = Config(three + four + five + same_port + edges, (17, 1006), 3, mask(2, 11))
+    setup(run, config)
+
+    flat = three + four + same_port + edges
+    for symbol in (2, 3, 11):
+        run.add_symbol(9, symbol, symbol_grid(run, config, 9, symbol, flat))
+    run.open_gates()
+    run.wait_egress()
+    run.end()
+    return run
+
+
+def backpressure():
+    run = Run("backpressure", 4)
+    config = Config([user(0, 50, 100, port=0), user(1, 50, 100, port=2, scid=1)], (222, 333), 0, mask(2, 11))
+    setup(run, config)
+
+    for symbol in (2, 3, 4, 5):
+        run.add_symbol(2, symbol, symbol_grid(run, config, 2, symbol))
+    run.open_gates()
+
+    for line, pattern, value in ((100, READY_LOW_ONCE, 1), (200, READY_LOW_ONCE, 2), (300, READY_LOW_ONCE, 5),
+                                 (500, READY_LOW_ONCE, 100), (1800, READY_LOW_ONCE, 2500),
+                                 (3000, READY_RANDOM, 30), (3600, READY_HIGH, 0)):
+        run.wait_egress(line)
+        run.ready(pattern, value)
+
+    run.wait_egress()
+    run.end()
+    return run
+
+
+def reset_core():
+    run = Run("reset_core", 5)
+    config = Config([user(1, 0, 40, port=0), user(6, 200, 25, port=3, scid=1)], (700, 701), 0, mask(2, 6))
+    setup(run, config)
+
+    # CASE 1
+    # Streams cut at different beats of symbol 5: a cut stream sends the rest of the symbol after
+    # the reset, which is dropped as short, and every stream then sends symbol 6.
+    fragment(run, 2, 7, 1, 10)
+    send_symbol(run, config, 7, 2)
+    send_symbol(run, config, 7, 4)
+    run.read_errors([2])
+
+    cuts = [819, 800, 0, 819, 1, 410, 818, 205]
+    cut_symbol = symbol_grid(run, config, 7, 5)
+    for stream, cut in enumerate(cuts):
+        run.add_beats(stream, (7 << 4) | 5, cut_symbol[stream, :cut], GRID_WORDS - 1 if cut == GRID_WORDS else None)
+    run.open_gates()
+    run.settle()
+    run.wait_egress()
+    run.wait_cycles(50)
+    run.core_reset()
+
+    for stream, cut in enumerate(cuts):
+        if 0 < cut < GRID_WORDS:
+            run.add_beats(stream, (7 << 4) | 5, cut_symbol[stream, cut:], GRID_WORDS - cut - 1)
+    run.add_symbol(7, 6, symbol_grid(run, config, 7, 6))
+    run.open_gates()
+    run.read_errors()
+    run.sync()
+    run.read(STATUS)
+
+    # CASE 3
+    # A new table is pending when stream 0 sends the first beat of slot 8, 9 or 10, and the core
+    # reset falls a few cycles later, before, in or after the list broadcast.
+    tables = [Config([user(2, 10, 30, port=1), user(11, 100, 50, port=2, scid=1)], (702, 703), 0, mask(0, 2)),
+              Config([user(0, 0, 60, port=0), user(15, 250, 23, port=3)], (704, 705), 0, mask(2)),
+              Config([user(4, 30, 100, port=1, scid=1), user(8, 30, 100, port=0)], (706, 707), 0, mask(2))]
+    for slot, table, delay in zip((8, 9, 10), tables, (4, 16, 32)):
+        run.configure(*table)
+        run.commit()
+        grid = symbol_grid(run, table, slot, 0)
+        run.add_symbol(slot, 0, grid, streams=[0])
+        totals = list(run.gates)
+        totals[0] += 1
+        run.open_gates(totals)
+        run.wait_sent(0, totals[0])
+        run.wait_cycles(delay)
+        run.core_reset()
+        run.add_symbol(slot, 0, grid)
+        run.open_gates()
+        run.read_errors([0, 1])
+        run.sync()
+        run.read(STATUS)
+
+    # A core reset while a symbol is leaving the egress: the model's lines of the symbol stay in
+    # the file and the bench restarts after them.
+    send_symbol(run, tables[2], 10, 1)
+    run.settle()
+    run.wait_egress(len(run.model.egress) - 700)
+    run.core_reset()
+    send_symbol(run, tables[2], 10, 2)
+    run.sync()
+    run.end()
+    return run
+
+
+def reset_ctl():
+    run = Run("reset_ctl", 6)
+    config = Config([user(0, 0, 50, port=0, scid=0), user(1, 0, 50, port=1, scid=1), user(2, 100, 30, port=2)],
+                    (500, 501), 0, mask(2, 11))
+    withdrawn = Config([user(7, 5, 5, port=3)], (900, 901), 5, mask(3))
+    setup(run, config)
+
+    send_symbol(run, config, 3, 2)
+    send_symbol(run, config, 3, 5)
+    run.sync()
+
+    # The commit is still pending, because no slot-4 beat has arrived, when the control reset
+    # withdraws it during the ingress of symbol 11.
+    run.configure(*withdrawn)
+    run.commit()
+    run.read(STATUS)
+    send_symbol(run, config, 3, 11)
+    run.wait_sent(0, run.gates[0] - 400)
+    run.control_reset()
+    for address in (NID0, NID1, CARRIER, DMRS, STATUS, TABLE + 8 * 7):
+        run.read(address)
+
+    send_symbol(run, config, 4, 2)
+    run.sync()
+    run.read(STATUS)
+    run.end()
+    return run
+
+
+def reset_tap():
+    run = Run("reset_tap", 7)
+    config = Config([user(0, 0, 60, port=2), user(3, 150, 60, port=0)], (5, 6), 0, mask(2, 11))
+    setup(run, config)
+    for symbol in (1, 2, 3):
+        run.add_symbol(1, symbol, symbol_grid(run, config, 1, symbol))
+    run.open_gates()
+
+    run.tap_instruction(IR_IDCODE)
+    run.tap_data(32, expected=IDCODE)
+    run.tap_instruction(IR_BYPASS)
+    run.tap_data(8, tdi=0xA5, expected=(0xA5 << 1) & 0xFF)
+
+    # The reset alone must select IDCODE again, so the first scan after it is a DR scan.
+    run.tap_reset(100)
+    run.tap_data(32, expected=IDCODE)
+
+    # Second reset with tck stopped in Shift-DR, and the IR loaded from the first edge after it.
+    run.tap_instruction(IR_MBIST_RESULT)
+    run.tap_enter_shift(10)
+    run.tap_reset(100)
+    run.tap_instruction(IR_IDCODE)
+    run.tap_data(32, expected=IDCODE)
+
+    run.wait_egress()
+    run.end()
+    return run
+
+
+def mbist_csr():
+    run = Run("mbist_csr", 8)
+    run.model.stuck_macros = {macro(2, 1)}
+    run.read(ID)
+    run.read(STATUS)
+    run.write(CTRL, MBIST_START)
+    run.poll(STATUS, MBIST_DONE)
+    run.read(STATUS)
+    for register in range(3):
+        run.read(MBIST_RESULT + 4 * register)
+    run.end()
+    return run
+
+
+def mbist_tap():
+    run = Run("mbist_tap", 9)
+    config = Config([user(5, 10, 20, port=1)], (44, 45), 0, mask(2, 11))
+    setup(run, config)
+    send_symbol(run, config, 0, 0)
+    run.sync()
+
+    run.tap_instruction(IR_MBIST_START)
+    run.tap_data(1, tdi=1)
+    run.model.run_mbist()
+    run.poll(STATUS, MBIST_DONE)
+    run.tap_instruction(IR_MBIST_RESULT)
+    run.tap_data(98, expected=run.model.mbist_result_register(), until_done=True)
+    run.read(STATUS)
+    for register in range(3):
+        run.read(MBIST_RESULT + 4 * register)
+
+    # The grids and queues hold test patterns, so traffic needs a core reset first.
+    run.core_reset(16)
+    run.wait_cycles(32)
+    send_symbol(run, config, 0, 1)
+    send_symbol(run, config, 0, 2)
+    run.sync()
+    run.end()
+    return run
+
+
+def malformed():
+    run = Run("malformed", 10)
+    config = Config([user(0, 0, 30, port=0)], (90, 91), 0, mask(2, 11))
+    setup(run, config)
+
+    # Short and long symbols ahead of symbol 10, and a symbol whose later beats carry another tuser.
+    fragment(run, 0, 19, 9, 300)
+    fragment(run, 1, 19, 9, 900)
+    fragment(run, 2, 19, 9, GRID_WORDS, tlast=False)
+    fragment(run, 2, 19, 9, 50)
+    grid = symbol_grid(run, config, 19, 10)
+    run.add_symbol(19, 10, grid, streams=[0, 1, 2, 4, 5, 6, 7])
+    run.add_beats(3, (19 << 4) | 10, grid[3, :1])
+    run.add_beats(3, (19 << 4) | 12, grid[3, 1:], GRID_WORDS - 2)
+    run.open_gates()
+    run.sync()
+
+    # Short symbols ending in adjacent cycles on streams 4 and 5, in one cycle on 6 and 7, two
+    # one-beat symbols back to back on stream 6, and enough one-beat symbols to saturate stream 7.
+    for stream, beats in ((4, 100), (5, 101), (6, 64), (7, 64)):
+        fragment(run, stream, 19, 11, beats)
+    for _ in range(2):
+        fragment(run, 6, 19, 11, 1)
+    for _ in range(260):
+        fragment(run, 7, 19, 11, 1)
+    run.open_gates()
+    run.read_errors()
+
+    send_symbol(run, config, 19, 11)
+    send_symbol(run, config, 19, 12)
+
+    # Symbol matching across the frame wrap: stream 5's symbol (19, 13) is older than (0, 0).
+    old = symbol_grid(run, config, 19, 13)
+    run.add_symbol(19, 13, old, streams=[5])
+    send_symbol(run, config, 0, 0)
+    run.sync()
+
+    # Stream 7 skips symbol 1, so the other seven drop theirs.
+    grid = symbol_grid(run, config, 0, 1)
+    run.add_symbol(0, 1, grid, streams=range(7))
+    send_symbol(run, config, 0, 2)
+    run.read_errors()
+    run.sync()
+    run.end()
+    return run
+
+
+RUNS = [workload, table_change, overlap, backpressure, reset_core, reset_ctl, reset_tap, mbist_csr, mbist_tap,
+        malformed]
+
+
+def main(names):
+    chosen = [build for build in RUNS if not names or build.__name__ in names]
+    unknown = set(names) - {build.__name__ for build in RUNS}
+    if unknown:
+        raise SystemExit(f"unknown run: {', '.join(sorted(unknown))}")
+
+    for build in chosen:
+        run = build()
+        run.write_files(CASES)
+        size = sum(path.stat().st_size for path in (CASES / run.name).glob("*.hex"))
+        print(f"{run.name:14s} {len(run.model.egress):6d} beats {len(run.steps):5d} steps "
+              f"{run.cycle_estimate():6d} cycles at most {size / 1e6:5.2f} MB")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,90 @@
+import numpy as np
+
+from model.block import (BANK, CTRL, ERR, PENDING, STATUS, TABLE, Redm, make_tuser, older,
+                         sequence_number)
+from model.table import GRID_WORDS, Allocation
+
+ROW = np.zeros((4, 2), dtype=np.int64)
+USER = Allocation(index=2, start=0, count=1, symbols=0x3FFF, enable=True)
+
+
+def send(block, stream, slot, symbol, beats=GRID_WORDS, tlast_at=GRID_WORDS - 1):
+    for number in range(beats):
+        block.ingress(stream, make_tuser(slot, symbol), int(number == tlast_at), ROW)
+
+
+def send_all(block, slot, symbol):
+    for stream in range(8):
+        send(block, stream, slot, symbol)
+
+
+def configure(block, allocation):
+    for word, value in enumerate(allocation.words()):
+        block.csr_write(TABLE + 8 * allocation.index + 4 * word, value)
+    block.csr_write(CTRL, 1)
+
+
+def test_short_and_long_symbols():
+    block = Redm()
+    configure(block, USER)
+    send(block, 3, 0, 1, beats=5, tlast_at=4)
+    send(block, 3, 0, 1, beats=1, tlast_at=0)
+    send(block, 4, 0, 1, beats=900, tlast_at=899)
+    assert block.csr_read(ERR + 12) == 2
+    assert block.csr_read(ERR + 16) == 1 << 8
+
+    send_all(block, 0, 2)
+    assert [walk.tuser for walk in block.walks] == [make_tuser(0, 2)]
+
+
+def test_long_symbol_discards_to_next_tlast():
+    block = Redm()
+    configure(block, USER)
+    send(block, 0, 0, 1, beats=GRID_WORDS, tlast_at=None)
+    send(block, 0, 0, 2)
+    for stream in range(1, 8):
+        send(block, stream, 0, 2)
+    assert block.walks == []
+    send_all(block, 0, 3)
+    assert [walk.tuser for walk in block.walks] == [make_tuser(0, 3)]
+
+
+def test_matching_drops_older_symbols_across_frame_wrap():
+    assert older(sequence_number(make_tuser(19, 13)), sequence_number(make_tuser(0, 0)))
+    assert not older(sequence_number(make_tuser(0, 0)), sequence_number(make_tuser(19, 13)))
+
+    block = Redm()
+    configure(block, USER)
+    send(block, 5, 19, 13)
+    send_all(block, 0, 0)
+    assert block.csr_read(ERR + 20) == 1 << 16
+    assert [walk.tuser for walk in block.walks] == [make_tuser(0, 0)]
+
+
+def test_commit_waits_for_next_slot():
+    block = Redm()
+    configure(block, USER)
+    send_all(block, 4, 12)
+    moved = Allocation(index=7, start=10, count=1, port=3, symbols=0x3FFF, enable=True)
+    configure(block, moved)
+    assert block.csr_read(STATUS) == BANK | PENDING
+
+    send_all(block, 4, 13)
+    send_all(block, 5, 0)
+    assert block.csr_read(STATUS) == 0
+    users = [[user.index for user in walk.order if user.enable] for walk in block.walks]
+    assert users == [[2], [2], [7]]
+
+
+def test_core_reset_keeps_table_and_applies_pending_commit():
+    block = Redm()
+    configure(block, USER)
+    send_all(block, 1, 0)
+    configure(block, Allocation(index=9, start=5, count=1, symbols=0x3FFF, enable=True))
+    send(block, 0, 1, 1, beats=100, tlast_at=None)
+    block.core_reset()
+    assert block.csr_read(STATUS) == 0
+    send(block, 0, 1, 1, beats=719, tlast_at=718)
+    assert block.csr_read(ERR) == 1
+    send_all(block, 1, 2)
+    assert [user.index for user in block.walks[-1].order if user.enable] == [9]
