@@ -306,8 +306,13 @@ This subsection is kept by the testbench owner and adds to the step table above.
 - The watchdog fails a run after 20,000 cycles of ``clk``, plus twice the lines of ``egr.hex`` and
   of the longest ingress file, plus the time that the steps allow: the cycles of every 05, 06 and
   0b pattern 1 step, twice the cycles of a 07 step, 200 cycles and two for every ns of a 08
-  pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and four times the lines of
-  ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N instead.
+  pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and four times the
+  lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
+  instead.
+- A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
+  0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
+  ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer
+  accepted in the cycle before the reset has no effect that a run can read.
 - A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``
   and the expected and received tuser, tlast and tdata.
 

@@ -1,0 +1,83 @@
+// MBIST sequencer: starts the eight BIST engines and collects their results and done flags.
+module redm_mbist (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tap_start,
+  input  logic        csr_start,
+  output logic        bist_start,
+  input  logic [7:0]  partition_busy,
+  input  logic [7:0]  partition_done,
+  input  logic [95:0] partition_fail,
+  output logic        busy,
+  output logic        done,
+  output logic        fail,
+  output logic [95:0] result
+);
+
+  // The flags of the last run stay until the start has reached every partition and come back,
+  // so they are ignored for sixteen cycles after a start.
+  localparam logic [3:0] HOLD_OFF = 4'd15;
+
+  // START REQUESTS
+  // The TAP start crosses from TCK here. The control request lasts one ctl_clk period, two
+  // clk cycles, and acts on its first.
+  logic tap_sync;
+  logic tap_seen;
+  logic csr_seen;
+  logic start_now;
+
+  redm_sync #(
+    .WIDTH (1)
+  ) u_tap_sync (
+    .clk      (clk),
+    .async_in (tap_start),
+    .sync_out (tap_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_seen <= 1'b0;
+      csr_seen <= 1'b0;
+    end else begin
+      tap_seen <= tap_sync;
+      csr_seen <= csr_start;
+    end
+  end
+
+  assign start_now = (tap_sync && !tap_seen) || (csr_start && !csr_seen);
+
+  // RUN
+  logic [3:0]  hold_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+      busy       <= 1'b0;
+      done       <= 1'b0;
+      hold_count <= '0;
+    end else begin
+      bist_start <= start_now;
+      if (start_now) begin
+        busy       <= 1'b1;
+        done       <= 1'b0;
+        hold_count <= HOLD_OFF;
+      end else if (hold_count != 4'd0) begin
+        hold_count <= hold_count - 4'd1;
+      end else if (busy && partition_done == 8'hff && partition_busy == 8'h00) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // The fail bits change only when done rises, which the TAP relies on to read them from TCK.
+  // The result is therefore not cleared by a start or a reset. Readers qualify it with done.
+  always_ff @(posedge clk) begin
+    if (busy && hold_count == 4'd0 && partition_done == 8'hff && partition_busy == 8'h00) begin
+      result <= partition_fail;
+    end
+  end
+
+  assign fail = done && result != 96'd0;
+
+endmodule

@@ -1,0 +1,41 @@
+include = "signoff/zircon_redm.limits.toml"
+design = "designs/zircon_redm.json"
+
+[files]
+synth = "build/zircon_redm/synth.v"
+odb = "build/zircon_redm/final.odb"
+gds = "build/zircon_redm/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "redm_stream"
+lef = "build/redm_stream/redm_stream.lef"
+gds = "build/redm_stream/final.gds"
+lib = { slow = "build/redm_stream/redm_stream_SS.lib", typical = "build/redm_stream/redm_stream_TT.lib", fast = "build/redm_stream/redm_stream_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/zircon_redm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/zircon_redm.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/zircon_redm.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/zircon_redm.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["flow/zircon_redm.sdc"]
