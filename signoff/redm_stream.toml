@@ -29,3 +29,42 @@ sdc = ["flow/redm_stream.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["flow/redm_stream.sdc"]
+
+[[timing.port]]
+name = "ing_*"
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "gold_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -39,3 +39,27 @@ sdc = ["flow/zircon_redm.sdc"]
 [[mode]]
 name = "tap"
 sdc = ["flow/zircon_redm.sdc"]
+
+[[timing.port]]
+name = "ing*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist", "tap"]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -1,0 +1,140 @@
+source flow/common.tcl
+read_lef build/redm_stream/redm_stream.lef
+read_db build/zircon_redm/scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARTITIONS
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "redm_stream"} {
+    regexp {([0-9]+)$} [$inst getName] -> stream
+    lappend partitions [list $stream $inst]
+  }
+}
+if {[llength $partitions] != 8} {
+  error "floorplan.tcl: [llength $partitions] partitions, expected 8"
+}
+set partition_master [[lindex $partitions 0 1] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# OUTLINE
+# Four columns of two partitions with a 12 um channel on every side: west,
+# three between the columns and east, and south, middle and north. The control
+# cluster fits in the west ends of the south and middle channels.
+set channel 12.0
+set die_width [expr {4 * $partition_width + 5 * $channel}]
+set die_height [expr {2 * $partition_height + 3 * $channel}]
+set die_width [expr {0.432 * ceil($die_width / 0.432)}]
+set die_height [expr {2.16 * ceil($die_height / 2.16)}]
+set margin 1.08
+puts [format "floorplan.tcl: partition %.3f x %.3f um, die %.3f x %.3f um" \
+  $partition_width $partition_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Column c holds stream 2c in the south row and stream 2c+1 in the north row,
+# all in R0, so that both ingress ports of a column lie under it.
+foreach entry $partitions {
+  lassign $entry stream inst
+  set column [expr {$stream / 2}]
+  set x [expr {$channel + $column * ($partition_width + $channel)}]
+  set y [expr {$channel + ($stream % 2) * ($partition_height + $channel)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+
+# ROWS AND TAPS
+set halo 1.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L
+
+# PINS
+# South edge on M5, west to east: ingress 0 to 7, each pair under its column,
+# then the egress. West edge on M4, south to north: control, TAP, scan, clocks
+# and resets. Every bus is bit-ascending along the edge.
+proc bus_bits {block base} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      lappend bits [list 0 $name]
+    } elseif {[string match "$base\\\[*\\\]" $name]} {
+      regexp {\[([0-9]+)\]$} $name -> bit
+      lappend bits [list $bit $name]
+    }
+  }
+  if {![llength $bits]} {
+    error "floorplan.tcl: no port $base"
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+proc place_south {names start pitch} {
+  set x $start
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.032 0.384}
+    set x [expr {$x + $pitch}]
+  }
+  return $x
+}
+
+proc place_west {names start pitch} {
+  set y $start
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list 0.192 $y] -pin_size {0.384 0.024}
+    set y [expr {$y + $pitch}]
+  }
+  return $y
+}
+
+set pin_pitch 0.192
+set x 0
+foreach stream {0 1 2 3 4 5 6 7} {
+  set column [expr {$stream / 2}]
+  if {$stream % 2 == 0} {
+    set x [expr {$channel + $column * ($partition_width + $channel) + 2.0}]
+  }
+  set ingress {}
+  foreach base [list ing${stream}_tdata ing${stream}_tvalid ing${stream}_tlast ing${stream}_tuser ing${stream}_tready] {
+    lappend ingress {*}[bus_bits $block $base]
+  }
+  set x [place_south $ingress [expr {$x + $pin_pitch}] $pin_pitch]
+}
+set egress {}
+foreach base {egr_tdata egr_tvalid egr_tready egr_tlast egr_tuser} {
+  lappend egress {*}[bus_bits $block $base]
+}
+set x [place_south $egress [expr {$x + 2.0}] $pin_pitch]
+if {$x > $die_width - $margin} {
+  error "floorplan.tcl: south pins run to $x um on a die of $die_width um"
+}
+
+set west_pitch 0.384
+set control {}
+foreach base {csr_awaddr csr_awvalid csr_awready csr_wdata csr_wstrb csr_wvalid csr_wready
+              csr_bresp csr_bvalid csr_bready csr_araddr csr_arvalid csr_arready
+              csr_rdata csr_rresp csr_rvalid csr_rready
+              tck tms tdi tdo trst_n
+              scan_in scan_out scan_en test_mode
+              clk ctl_clk rst_n ctl_rst_n} {
+  lappend control {*}[bus_bits $block $base]
+}
+set y [place_west $control [expr {$channel + 2.0}] $west_pitch]
+if {$y > $die_height - $margin} {
+  error "floorplan.tcl: west pins run to $y um on a die of $die_height um"
+}
+
+# ROUTING LAYERS
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+write_db build/zircon_redm/floorplan.odb
