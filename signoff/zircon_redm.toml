@@ -63,3 +63,9 @@ name = "scan_*"
 modes = ["func", "capture", "mbist", "tap"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[fault]]
+name = "ungated_tready"
+patch = "tests/faults/ungated_tready.patch"
+command = "bash tests/run_reset_x.sh"
+says = "RESET-X FAIL"

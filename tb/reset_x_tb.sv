@@ -221,13 +221,15 @@ module reset_x_tb;
 
   task automatic read_idcode(output logic [31:0] idcode);
     logic unused_bit;
+    logic shifted_bit;
     // From Test-Logic-Reset: Run-Test/Idle, Select-DR, Capture-DR, Shift-DR.
     tap_step(1'b0, 1'b0, unused_bit);
     tap_step(1'b1, 1'b0, unused_bit);
     tap_step(1'b0, 1'b0, unused_bit);
     tap_step(1'b0, 1'b0, unused_bit);
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      tap_step(bit_index == 31, 1'b0, idcode[bit_index]);
+      tap_step(bit_index == 31, 1'b0, shifted_bit);
+      idcode[bit_index] = shifted_bit;
     end
     tap_step(1'b1, 1'b0, unused_bit);
     tap_step(1'b0, 1'b0, unused_bit);

@@ -123,11 +123,13 @@ module redm_walk (
       older[p] = '0;
     end
     for (int p = 0; p < 8; p++) begin
-      for (int q = p + 1; q < 8; q++) begin
-        logic signed [10:0] distance;
-        distance = $signed({2'b00, stream_sequence[q]}) - $signed({2'b00, stream_sequence[p]});
-        older[p][q] = (distance >= 11'sd1 && distance <= 11'sd139) || distance <= -11'sd141;
-        older[q][p] = (distance <= -11'sd1 && distance >= -11'sd139) || distance >= 11'sd141;
+      for (int q = 0; q < 8; q++) begin
+        if (q > p) begin
+          logic signed [10:0] distance;
+          distance = $signed({2'b00, stream_sequence[q]}) - $signed({2'b00, stream_sequence[p]});
+          older[p][q] = (distance >= 11'sd1 && distance <= 11'sd139) || distance <= -11'sd141;
+          older[q][p] = (distance <= -11'sd1 && distance >= -11'sd139) || distance >= 11'sd141;
+        end
       end
     end
   end
