@@ -45,7 +45,8 @@ A core reset (``rst_n`` alone):
 - empties the four grids, the output queues, the stall buffer and the walk, and drops any symbol in
   progress;
 - holds every ``ing{i}_tready`` and ``egr_tvalid`` low;
-- clears the error counters and the partition-mismatch status;
+- clears the error counters, the partition-mismatch status and the MBIST status, so that
+  ``MBIST_RESULT`` reads zero until the next run ends;
 - keeps the control registers, both table banks, the active table and the scrambling identities,
   carrier offset and DMRS symbol mask that were committed with it.
 
@@ -62,7 +63,7 @@ A TAP reset (``trst_n``) puts the TAP in Test-Logic-Reset with IDCODE in the ins
 at once and without ``tck``. It does not stop an MBIST run that the control port started.
 
 While ``test_mode`` is high the reset pins drive their domains directly, and the asynchronous clears
-of the synchronizers are held off.
+of the synchronizers and of the TAP are held off.
 
 Ingress
 -------
@@ -350,7 +351,8 @@ background (all zeros) and then a checkerboard (0x5555... on even addresses, 0xA
 and their inverses where March C- writes ones). The four grid banks of every partition are tested
 together, then the eight queue banks. All eight partitions run in parallel.
 
-It starts from ``CTRL.MBIST`` or from the TAP. Start it with the block idle. While it runs,
+It starts from ``CTRL.MBIST`` or from the TAP. Start it with the block idle. A ``CTRL.MBIST`` write
+that arrives while the core is in reset is held and starts the run once the core leaves reset. While it runs,
 ``ing{i}_tready`` is low and no walk starts. It ends with ``STATUS.MBIST_DONE`` set and one fail bit
 for each macro. A new start clears the results. The grids and queues hold test patterns afterwards,
 so a core reset must come before traffic. It takes at most 20,000 cycles of ``clk``.

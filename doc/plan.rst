@@ -306,11 +306,10 @@ grid read, the crossbar inputs and the bank writes are reported as estimates.
 Derived sizes
 -------------
 
-The partition area comes from its macros and its cells at 54% utilization. We count utilization as
-the standard-cell area over the partition area that is left after the macros and their halos, and
-the CI floorplan check measures it that way on the placed partition. We take an ASAP7 cell here at
-0.2 to 0.25 um2 on average. That figure is an estimate (a scan flop alone is 0.36 um2, a two-input
-gate about 0.09 um2), and the first synthesis replaces it.
+We count utilization as signoff does: standard cells, taps and macros over the core area. The 54%
+target therefore includes the SRAMs, and the CI floorplan check measures it that way on the placed
+partition. The floorplan stage sizes the core from the synthesized cell area, with 6% allowed for
+what placement adds, plus the SRAM area, all over 0.54.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -322,48 +321,37 @@ gate about 0.09 um2), and the first synthesis replaces it.
      - 5,618 um2
    * - queue SRAM, 8 x 16.72 x 21.6 um
      - 2,889 um2
-   * - cells, 24,000 at 0.2 to 0.25 um2 (estimate)
-     - 4,800 to 6,000 um2
-   * - placement area for the cells at 54% (estimate)
-     - 8,900 to 11,100 um2
-   * - 2 um halo around the two macro groups (estimate)
-     - about 1,200 um2
-   * - total needed (estimate)
-     - 18,600 to 20,800 um2
-   * - outline, 170 x 130 um
-     - 22,100 um2
+   * - cells at first synthesis, 29,178 (runs/cells.rst)
+     - 3,407 um2
+   * - core at 54%, (3,407 x 1.06 + 8,507) / 0.54
+     - 22,440 um2
+   * - placed outline, 177.1 x 136.1 um
+     - 24,103 um2
 
-The outline holds the upper estimate with about 6% to spare, and the placed utilization at this
-outline would be 39% to 48%. The placed utilization must not exceed 54%. At RTL freeze the outline is
-trimmed from the first synthesis so that it comes out close to 54%, and the die area joins the
-limits with it. If utilization were counted with the macros included, as some tools report it, the
-same cells would need 24,600 to 26,900 um2, and this outline would not hold them.
+The average cell is 0.117 um2, about half of what we assumed before synthesis, so the partition
+holds more cells than planned in about the planned area. The placed partition reads 53.8%.
 
-The cell figures in the sign-off limits are twice the planned counts, because synthesis settings
-alone move the count by half, and they are only a ceiling on synthesis. At the limit of 48,000
-cells a partition would read 77% to 97% utilization. The outline is therefore held by the
-utilization check and not by the cell count.
+The cell count is 29,178 against the 24,000 we planned. The crossbar (about 7,700 cells) and the
+output queue with its holding registers (about 3,500) came out at or above their estimates, and the
+DMRS splitter (about 3,900) above its 2,500, because it strips both n_SCID values on all four lanes.
+We keep the planned size at 24,000 in the tables above as the architecture's estimate and record the
+measured count here. It is well under the limit of 48,000.
 
-The top has about 18,000 to 20,500 cells in the channels. At 0.2 to 0.25 um2 and 54% they need 6,700
-to 9,500 um2, against 42,240 um2 of channel area. The channel widths are therefore set by routing and
-not by the top's cells. The two dense regions are checked on their own.
+The top's first synthesis gave 43,065 cells (6,093 um2) against the planned 18,000 to 20,500, of
+which 10,539 are flops. The causes are known and none of them is padding:
 
-.. list-table:: Top regions (estimate)
-   :header-rows: 1
-   :widths: 34 14 22 30
+- the stall buffer holds nine beats of 537 bits (data, tag and last), not the six of the plan,
+  because the pop-to-data round trip through the channel pipeline stages is eight cycles (about
+  4,800 flops);
+- every broadcast and gather signal passes a register stage in the channel and a capture stage in
+  the top, for each of the eight partitions (about 2,100 flops);
+- the egress tag generator (about 4,300 cells) replaces the run records that the plan had the
+  partitions send, as the review case on run records requires;
+- both table banks are held in flops with their window (about 4,900 cells).
 
-   * - Region
-     - Cells
-     - Area at 54%
-     - Space
-   * - control cluster (table, sorter, Gold, control, TAP, MBIST, walk control)
-     - 13,500
-     - 5,000 to 6,300 um2
-     - 7,630 um2 in the west channel and the west ends of the south and middle channels
-   * - egress merge and stall buffer
-     - 7,000
-     - 2,600 to 3,200 um2
-     - 5,590 um2 in the south channel under column 3 and the east channel
+We correct the planned size of the top to about 43,000 cells, measured. It is below the sign-off
+ceiling of 54,000 (1.5 times the limit of 36,000) and fills about 15% of the channel area. The
+channels are sized by routing, not by the top's cells.
 
 .. list-table:: Die area
    :header-rows: 1
@@ -371,15 +359,17 @@ not by the top's cells. The two dense regions are checked on their own.
 
    * - Item
      - Area
-   * - eight partitions, 8 x 170 x 130 um
-     - 176,800 um2
+   * - eight partitions, 8 x 177.1 x 136.1 um
+     - 192,850 um2
    * - channels, 12 um wide
-     - 42,240 um2
-   * - die, 740 x 296 um
-     - 219,040 um2
+     - 44,540 um2
+   * - die, 768.5 x 308.9 um
+     - 237,390 um2
 
-The die width is 12 + 4 x 170 + 3 x 12 + 12 = 740 um, and its height is 3 x 12 + 2 x 130 = 296 um,
-which gives the 5:2 outline with the long edge south.
+The die width is 12 + 4 x 177.1 + 3 x 12 + 12 um, and its height is 3 x 12 + 2 x 136.1 um, rounded
+up to the placement grid by the floorplan stage. The outline is 2.5:1 with the long edge south. The
+architecture's 740 x 296 um assumed partitions of 170 x 130 um; the partition outline now follows
+its synthesized area, and the die follows the partition.
 
 Floorplan
 ---------

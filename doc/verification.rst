@@ -51,6 +51,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - the beat order on a three-user word, on an odd-length pilot allocation and at PRB 272
 - the unpacker, symbol matching and the commit at a slot boundary
 - the generator's refusal of a step list whose result would depend on timing
+- the table words and setting registers after a scan enable load, with the enable bits kept
 
 Each check has been seen to fail with the model broken on purpose.
 
@@ -72,6 +73,12 @@ runs are built so that they do not depend on any other point left open.
 - The model refuses a DMRS allocation that is served at one word of a pair and not at the other
   (a fifth covering allocation whose rank changes inside a pair), and no run has one.
 - No run has two symbols whose sequence numbers differ by exactly 140, for which neither is older.
+- While ``scan_en`` is high every clock gate passes the clock, so each register behind a gate loads
+  its functional input on every edge. Before scan insertion this is the only effect of ``scan_en``.
+  The table words and the registers ``NID0``, ``NID1``, ``CARRIER`` and ``DMRS`` then take
+  ``csr_wdata``, masked to their fields. The table enable bits have no gate and keep their values.
+- In test mode the block behaves as in functional use, except that each reset acts directly from
+  its pin.
 
 Test plan
 ---------
@@ -114,10 +121,18 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
      - Every beat. Only the first four covering users are served, so the fifth starts at word 330.
        Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel.
    * - ``backpressure``
-     - Two users on 100 PRBs in a DMRS and three data symbols. ``egr_tready`` low for 1, 2, 5 and
-       100 cycles, a hold of 2,500 cycles in mid-symbol, then random gaps (30%).
-     - R1, R3
-     - Every beat exactly once, ``egr_tvalid`` and the beat stable while not accepted.
+     - All sixteen entries enabled. Two users on PRBs 50 to 149 in every symbol, and one entry with a
+       count of 0. DMRS symbol 2 adds a full-band user (first in list order) and three users from
+       PRB 228, 229 and 231. The last of these is last in list order and moves from the fourth
+       slot to the second in mid-pair when the other two end at PRB 232. Two data symbols follow.
+       DMRS symbol 11 has three groups of three users in which the first user ends in mid-pair of
+       the second, which moves to the first slot while the third stores its even word in the
+       second. ``egr_tready`` low for 1, 2, 5 and 100 cycles, a hold of 2,500 cycles in
+       mid-symbol, and a hold of 600 cycles followed by random gaps (50%) before symbol 11, so that
+       symbol 11 is walked with the queue full.
+     - R1, R3, R6
+     - Every beat exactly once, ``egr_tvalid`` and the beat stable while not accepted. Pilots
+       paired across a slot change, also when the walk stalls between the two words of a pair.
    * - ``reset_core``
      - Case 1: streams 0 to 7 cut after 819, 800, 0, 819, 1, 410, 818 and 205 beats of symbol 5.
        Case 3: a new table pending when stream 0 sends the first beat of a new slot, and a core
@@ -130,11 +145,14 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
    * - ``reset_ctl``
      - N_ID(0) = 500 and N_ID(1) = 501. After DMRS symbol 2 of slot 3 a new table with other
        identities is committed and stays pending. A control reset during the ingress of DMRS symbol
-       11 withdraws it, and a CSR read follows in the first cycle after the reset.
-     - R5
+       11 withdraws it, and a CSR read follows in the first cycle after the reset. Then
+       ``test_mode`` is raised, the four setting registers are written, a second control reset
+       follows, and DMRS symbol 2 of slot 4 is sent in test mode.
+     - R5, case 2
      - Symbol 11 and DMRS symbol 2 of slot 4 use the committed identities and table. ``NID0``,
-       ``NID1``, ``CARRIER``, ``DMRS`` and ``PENDING`` read zero after the reset, and the table
-       window keeps its words.
+       ``NID1``, ``CARRIER``, ``DMRS`` and ``PENDING`` read zero after each reset, the table window
+       keeps its words, and the ready outputs of the control port fall with ``ctl_rst_n`` in test
+       mode too. Every beat of the symbol sent in test mode.
    * - ``reset_tap``
      - Traffic on all streams while the TAP reads IDCODE and shifts through BYPASS. A TAP reset
        with ``tck`` stopped and BYPASS in the IR, followed by a DR scan. A second TAP reset with
@@ -144,11 +162,15 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
      - IDCODE 0x1A7E_5001 after each reset, the IR capture 0b0001, the one-bit BYPASS delay,
        every egress beat.
    * - ``mbist_csr``
-     - MBIST started by ``CTRL.MBIST`` with a stuck bit in macro 25 (partition 2, grid bank 1),
-       polled to ``MBIST_DONE``.
-     - MBIST
-     - ``ID``, ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only macro 25 fails).
-       ``mbist_cycles`` against 20,000.
+     - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
+       1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
+       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then
+       ``scan_en`` high for 8 cycles with ``csr_wdata`` at 0x001A_C5A3.
+     - MBIST, R4
+     - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
+       start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
+       macro 25 fails). All 32 table window words and the four setting registers after the scan
+       enable. ``mbist_cycles`` against 20,000.
    * - ``mbist_tap``
      - One symbol, MBIST started through the TAP and polled to ``MBIST_DONE``, the 98-bit result
        read through the TAP, a core reset and two more symbols.
@@ -163,7 +185,8 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
      - R13
      - ``ERR0`` to ``ERR7`` including saturation at 255, and the walks that follow.
 
-Cases 2 (test mode) and 5 (clock skew) are not covered by these runs.
+Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
+is not covered by these runs. The scan chains themselves are checked after insertion, not here.
 
 The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
 SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
@@ -233,7 +256,10 @@ sent in order as fast as ``tready`` allows, up to the stream's gate.
    * - 05
      - Wait ``data`` cycles of ``clk``.
    * - 06
-     - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high.
+     - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high. With ``address`` 1 the
+       reset starts on a ``ctl_clk`` edge and ``ID`` is read back to back from then until 24
+       cycles after the release. A read whose data was taken at or before the second ``clk`` edge
+       after ``rst_n`` rises must return zero, and every later one 0x5A52_0100.
    * - 07
      - Control reset: ``ctl_rst_n`` low for ``data`` cycles of ``ctl_clk``, then high.
    * - 08
@@ -262,6 +288,9 @@ sent in order as fast as ``tready`` allows, up to the stream's gate.
    * - 0f
      - CSR poll: read ``address`` back to back until every bit set in ``data`` is set in the read
        data.
+   * - 10
+     - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
+       next ``clk`` edge. Both are low at the start of a run.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -305,9 +334,9 @@ This subsection is kept by the testbench owner and adds to the step table above.
   step after it stops ``tck`` with the TAP in Shift-DR.
 - The watchdog fails a run after 20,000 cycles of ``clk``, plus twice the lines of ``egr.hex`` and
   of the longest ingress file, plus the time that the steps allow: the cycles of every 05, 06 and
-  0b pattern 1 step, twice the cycles of a 07 step, 200 cycles and two for every ns of a 08
-  pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and four times the
-  lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
+  0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles and two for
+  every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and
+  four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
   instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
@@ -336,3 +365,37 @@ Figures
      - ``mbist_csr``
      - From the accepted write of ``CTRL.MBIST`` to the poll read that shows ``MBIST_DONE``,
        high by at most one read
+
+Mutants no run can catch
+------------------------
+
+Some mutants of the sign-off draw change nothing at the ports of ``zircon_redm`` with the SRAM
+models we have, and we answer them with a written reason instead of a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Kind of change
+     - Why no port shows it
+   * - Capture clock gate in a grid or queue bank opened more often
+     - The capture register only feeds the BIST compare and the queue holding write, and both use
+       it in the cycle after the load that the gate allows anyway. The extra loads only cost power.
+   * - Grid bank ``ce`` forced on, or queue bank ``we`` forced on out of MBIST
+     - The extra grid access is a read whose data no capture register takes. The extra queue write
+       hits the word being popped, after the model's read-before-write has returned it, and that
+       word is written again before its next read.
+   * - One functional address bit of a grid bank inverted
+     - Every functional read and write of that bank moves together, and MBIST does not use the
+       functional address.
+   * - March C- reads dropped, or the even bits of the checkerboard inverted
+     - The SRAM models only plant a stuck bit in every word of one column. Such a column is found
+       by the last element of either background, with or without the change. A fault in one cell,
+       or between neighbouring bits, would be needed.
+   * - A BIST engine that runs on after its result, or a partition done flag kept through a new
+       start
+     - The top takes the fail bits once, when every partition is done and none is busy, so the
+       change is seen only at the partition pins.
+   * - The tag generator's scan stage left out of the egress idle flag
+     - The scan stage is the only busy stage only in the first cycle of a symbol, when either its
+       walk has just started or the beats of the previous symbol are still in the later stages.

@@ -8,9 +8,9 @@ sys.path.insert(0, str(ROOT))
 
 from model.block import (CARRIER, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0, NID1,
                          STATUS, TABLE, macro)
-from model.scenario import MEASURE_MU2, MEASURE_SU, READY_HIGH, READY_LOW_ONCE, READY_RANDOM, Run
+from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
 from model.stimulus import flat_channel_grid, random_channels, random_grid
-from model.table import GRID_WORDS, Allocation
+from model.table import ENTRIES, GRID_WORDS, Allocation
 
 CASES = ROOT / "tests" / "cases"
 EVERY_SYMBOL = 0x3FFF
@@ -20,6 +20,8 @@ IR_IDCODE = 0b0010
 IR_MBIST_START = 0b1000
 IR_MBIST_RESULT = 0b1001
 IR_BYPASS = 0b1111
+
+SCAN_PATTERN = 0x001A_C5A3
 
 Config = namedtuple("Config", "allocations nids carrier dmrs")
 
@@ -150,16 +152,35 @@ def overlap():
 
 def backpressure():
     run = Run("backpressure", 4)
-    config = Config([user(0, 50, 100, port=0), user(1, 50, 100, port=2, scid=1)], (222, 333), 0, mask(2, 11))
+    wide = [user(1, 50, 100, port=0), user(2, 50, 100, port=2, scid=1)]
+
+    # DMRS symbol 2: the full-band user is first in list order and the user at PRB 231 last, in
+    # the fourth slot until the two users before it end at PRB 232. It then moves to the second
+    # slot in mid-pair.
+    first = [user(0, 0, FULL_BAND, port=1, symbols=mask(2)), user(3, 228, 4, port=3, symbols=mask(2)),
+             user(4, 229, 3, port=2, scid=1, symbols=mask(2)), user(15, 231, 6, port=0, scid=1, symbols=mask(2))]
+
+    # DMRS symbol 11: in each group the first user ends after an even-offset word of the second,
+    # which moves from the second slot to the first in mid-pair while the third, now in the
+    # second slot, stores its even word. The queue is full, so the walk stalls between words.
+    groups = []
+    for group, start in enumerate((150, 175, 200)):
+        index = 5 + 3 * group
+        groups += [user(index, start, 12, port=group, symbols=mask(11)),
+                   user(index + 1, start + 1, 20, port=(group + 1) % 4, scid=1, symbols=mask(11)),
+                   user(index + 2, start + 2, 20, port=(group + 2) % 4, symbols=mask(11))]
+    empty = Allocation(index=14, start=100, count=0, port=0, scid=0, symbols=EVERY_SYMBOL, enable=True)
+
+    config = Config(wide + first + groups + [empty], (222, 333), 0, mask(2, 11))
     setup(run, config)
 
-    for symbol in (2, 3, 4, 5):
+    for symbol in (2, 3, 4, 11):
         run.add_symbol(2, symbol, symbol_grid(run, config, 2, symbol))
     run.open_gates()
 
     for line, pattern, value in ((100, READY_LOW_ONCE, 1), (200, READY_LOW_ONCE, 2), (300, READY_LOW_ONCE, 5),
                                  (500, READY_LOW_ONCE, 100), (1800, READY_LOW_ONCE, 2500),
-                                 (3000, READY_RANDOM, 30), (3600, READY_HIGH, 0)):
+                                 (2300, READY_RANDOM, 50), (2300, READY_LOW_ONCE, 600)):
         run.wait_egress(line)
         run.ready(pattern, value)
 
@@ -257,9 +278,19 @@ def reset_ctl():
     for address in (NID0, NID1, CARRIER, DMRS, STATUS, TABLE + 8 * 7):
         run.read(address)
 
+    # In test mode the reset pins drive their domains directly, without the synchronizers. A
+    # control reset still clears the registers, and the last symbol passes every partition.
+    run.test_pins(test_mode=True)
+    for address, value in ((NID0, 0x0BAD), (NID1, 0x0CAB), (CARRIER, 0x0123), (DMRS, 0x2A55)):
+        run.write(address, value)
+    run.control_reset()
+    for address in (NID0, NID1, CARRIER, DMRS, STATUS):
+        run.read(address)
+
     send_symbol(run, config, 4, 2)
     run.sync()
     run.read(STATUS)
+    run.test_pins()
     run.end()
     return run
 
@@ -298,11 +329,31 @@ def mbist_csr():
     run.model.stuck_macros = {macro(2, 1)}
     run.read(ID)
     run.read(STATUS)
+
+    # ID reads zero up to the second clk edge after rst_n rises. Six lengths put a read on every
+    # clk phase.
+    for cycles in range(8, 14):
+        run.core_reset(cycles, reading=True)
+    run.read(STATUS)
+
+    # MBIST started in the first ctl_clk cycle after a core reset. The reset follows a CSR step and
+    # has an even length, so rst_n rises in the clk cycle before a ctl_clk edge.
+    run.core_reset(8)
     run.write(CTRL, MBIST_START)
     run.poll(STATUS, MBIST_DONE)
     run.read(STATUS)
     for register in range(3):
         run.read(MBIST_RESULT + 4 * register)
+
+    # Every table word and setting register takes csr_wdata while scan_en holds the gates open. The
+    # table is cleared first, so that a gate left shut shows in the read.
+    run.write_table([])
+    run.scan_load(SCAN_PATTERN)
+    for entry in range(ENTRIES):
+        run.read(TABLE + 8 * entry)
+        run.read(TABLE + 8 * entry + 4)
+    for address in (NID0, NID1, CARRIER, DMRS):
+        run.read(address)
     run.end()
     return run
 

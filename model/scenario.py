@@ -24,6 +24,7 @@ MEASURE = 0x0C
 TAP = 0x0D
 TAP_EXPECT = 0x0E
 POLL = 0x0F
+TEST_PINS = 0x10
 
 ALL_STREAMS = 0xFFF
 MEASURE_SU = 1
@@ -37,6 +38,10 @@ TAP_IR = 0x100
 TAP_DR = 0x200
 TAP_DR_UNTIL_DONE = 0x300
 TAP_DR_AND_STAY = 0x400
+
+TEST_MODE = 1 << 0
+SCAN_ENABLE = 1 << 1
+UNMAPPED = 0xFFC
 
 TCK_IN_CLK = 45                     # 40 ns of tck in 904.2 ps cycles, rounded up
 MBIST_CYCLES = 7680 + 320
@@ -221,8 +226,8 @@ class Run:
         self.estimate += cycles
 
     # RESETS
-    def core_reset(self, cycles=8):
-        self.step(CORE_RESET, 0, cycles)
+    def core_reset(self, cycles=8, reading=False):
+        self.step(CORE_RESET, int(reading), cycles)
         bank = self.model.active_bank
         self.model.core_reset()
         self.step(RESTART, 0, len(self.model.egress))
@@ -234,6 +239,18 @@ class Run:
 
     def tap_reset(self, width_ns=100):
         self.step(TAP_RESET, 0, width_ns)
+
+    # TEST PINS
+    def test_pins(self, test_mode=False, scan_enable=False):
+        self.step(TEST_PINS, 0, (TEST_MODE if test_mode else 0) | (SCAN_ENABLE if scan_enable else 0))
+
+    def scan_load(self, data, cycles=8):
+        # A write to an unmapped address leaves data on csr_wdata, which the open gates load.
+        self.write(UNMAPPED, data)
+        self.test_pins(scan_enable=True)
+        self.wait_cycles(cycles)
+        self.test_pins()
+        self.model.scan_load(data)
 
     # TAP
     def tap_instruction(self, code):

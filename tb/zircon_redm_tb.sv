@@ -92,9 +92,12 @@ module zircon_redm_tb;
   logic         scan_en;
   logic         test_mode;
 
-  assign scan_in   = '0;
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
+  assign scan_in = '0;
+
+  initial begin
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+  end
 
   zircon_redm dut (
     .clk          (clk),
@@ -406,7 +409,8 @@ module zircon_redm_tb;
     watchdog_limit = 20000 + 2 * egress_lines + 2 * longest;
     for (int i = 0; i < step_count; i++) begin
       case (steps[i][63:56])
-        8'h05, 8'h06: watchdog_limit += steps[i][31:0];
+        8'h05: watchdog_limit += steps[i][31:0];
+        8'h06: watchdog_limit += steps[i][31:0] + 200;
         8'h07: watchdog_limit += 2 * steps[i][31:0];
         8'h08: watchdog_limit += 200 + 2 * steps[i][31:0];
         8'h0b: begin
@@ -475,6 +479,55 @@ module zircon_redm_tb;
     repeat (cycles) @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1'b1;
+  endtask
+
+  // Reads of ID run back to back from the start of the reset until 24 cycles after it. The core
+  // is in reset up to the second clk edge after rst_n rises, so a read whose data was taken at or
+  // before that edge returns zero. The reset starts on a ctl_clk edge to fix the phase of the reads.
+  task automatic core_reset_reading(input int cycles);
+    realtime     release_time;
+    realtime     sample_time;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          resetting;
+    release_time = 0.0;
+    @(posedge ctl_clk);
+    resetting = 1'b1;
+    fork
+      begin
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        u_egress.stop_checking();
+        #1ps;
+        check_core_outputs_idle();
+        repeat (cycles) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n        = 1'b1;
+        release_time = $realtime;
+        repeat (24) @(posedge clk);
+        resetting = 1'b0;
+      end
+      begin
+        while (resetting) begin
+          u_csr.read(12'h000, value);
+          sample_time = u_csr.read_response_time - 2 * clk_period;
+          expected    = (rst_n && sample_time > release_time + 2 * clk_period) ? 32'h5a52_0100 : 32'h0;
+          if (value != expected) begin
+            $display("ERROR step %0d: ID read %08h at %0t, expected %08h (rst_n rose at %0t)", step, value,
+                     sample_time, expected, release_time);
+            bench_errors = bench_errors + 1;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Changed just after a clk edge, while clk is high and the gate latches on clk are closed.
+  task automatic set_test_pins(input logic [31:0] levels);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = levels[0];
+    scan_en   = levels[1];
   endtask
 
   // A TAP step is followed by its expected tdo words (step 0e), and words without one are not compared.
@@ -598,7 +651,13 @@ module zircon_redm_tb;
           end
         end
         8'h05: repeat (data) @(posedge clk);
-        8'h06: core_reset(data);
+        8'h06: begin
+          if (argument[0]) begin
+            core_reset_reading(data);
+          end else begin
+            core_reset(data);
+          end
+        end
         8'h07: u_csr.reset_pulse(data);
         8'h08: begin
           u_tap.reset_pulse(data);
@@ -619,6 +678,7 @@ module zircon_redm_tb;
         end
         8'h0d: tap_step(argument, data);
         8'h0f: csr_poll(argument, data);
+        8'h10: set_test_pins(data);
         default: begin
           $display("ERROR step %0d: unknown opcode %02h", step, opcode);
           bench_errors = bench_errors + 1;

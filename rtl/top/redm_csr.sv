@@ -23,6 +23,7 @@ module redm_csr (
   input  logic         csr_rready,
   output logic         commit_pending,
   input  logic         commit_ack,
+  input  logic         mbist_ack,
   output logic         mbist_request,
   output logic [15:0]  nid0,
   output logic [15:0]  nid1,
@@ -114,7 +115,7 @@ module redm_csr (
       mbist_request  <= 1'b0;
     end else begin
       commit_pending <= !commit_ack && (commit_pending || (write_ctrl && csr_wdata[0]));
-      mbist_request  <= write_ctrl && csr_wdata[1];
+      mbist_request  <= !mbist_ack && (mbist_request || (write_ctrl && csr_wdata[1]));
     end
   end
 

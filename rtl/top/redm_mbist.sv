@@ -4,6 +4,7 @@ module redm_mbist (
   input  logic        rst_n,
   input  logic        tap_start,
   input  logic        csr_start,
+  output logic        csr_ack,
   output logic        bist_start,
   input  logic [7:0]  partition_busy,
   input  logic [7:0]  partition_done,
@@ -19,11 +20,10 @@ module redm_mbist (
   localparam logic [3:0] HOLD_OFF = 4'd15;
 
   // START REQUESTS
-  // The TAP start crosses from TCK here. The control request lasts one ctl_clk period, two
-  // clk cycles, and acts on its first.
+  // The TAP start crosses from TCK here. The control request is held in the control domain
+  // until csr_ack answers it, so a request made while this logic is still in reset waits.
   logic tap_sync;
   logic tap_seen;
-  logic csr_seen;
   logic start_now;
 
   redm_sync #(
@@ -37,14 +37,14 @@ module redm_mbist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_seen <= 1'b0;
-      csr_seen <= 1'b0;
+      csr_ack  <= 1'b0;
     end else begin
       tap_seen <= tap_sync;
-      csr_seen <= csr_start;
+      csr_ack  <= csr_start;
     end
   end
 
-  assign start_now = (tap_sync && !tap_seen) || (csr_start && !csr_seen);
+  assign start_now = (tap_sync && !tap_seen) || (csr_start && !csr_ack);
 
   // RUN
   logic [3:0]  hold_count;

@@ -524,6 +524,7 @@ module zircon_redm (
   logic         commit_pending;
   logic         commit_ack;
   logic         mbist_request;
+  logic         mbist_ack;
   logic [15:0]  nid0;
   logic [15:0]  nid1;
   logic [8:0]   carrier;
@@ -566,6 +567,7 @@ module zircon_redm (
     .csr_rready     (csr_rready),
     .commit_pending (commit_pending),
     .commit_ack     (commit_ack),
+    .mbist_ack      (mbist_ack),
     .mbist_request  (mbist_request),
     .nid0           (nid0),
     .nid1           (nid1),
@@ -719,7 +721,9 @@ module zircon_redm (
 
   // Both generators skip and send in step, so the first one's valid serves both.
   always_ff @(posedge clk) begin
-    assert (gold_valid1 == gold_valid0);
+    if (core_rst_n) begin
+      assert (gold_valid1 == gold_valid0);
+    end
   end
 
   // TAG GENERATOR
@@ -805,6 +809,7 @@ module zircon_redm (
     .rst_n          (core_rst_n),
     .tap_start      (tap_mbist_start),
     .csr_start      (mbist_request),
+    .csr_ack        (mbist_ack),
     .bist_start     (bist_start),
     .partition_busy (captured_bist_busy),
     .partition_done (captured_bist_done),
