@@ -5,8 +5,9 @@ Before design work the plan was checked against the requirements by working conc
 it and recomputing its budgets. Each row below is a fault shown by a failing case, with the fix that
 went into the plan and the interface specification, or the reason for none, and the testbench run
 or check that covers it. R1 to R14 come from that review and C1 to C6 from a second reading of the
-plan after the fixes. Run names are those of the top-level testbench. The results are entered when
-the runs exist.
+plan after the fixes. Run names are those of the top-level testbench. The
+results are those of the bench runs under ``signoff run --only bench`` and of the CI checks at the
+commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the runs exist.
        gaps on ``egr_tready``). RTL assertions in the output queue that no bank is read and
        written in one cycle, that no word is lost and that no bank write comes more than seven
        cycles after its grid read.
-     - not run yet
+     - workload and backpressure pass; no assertion fired
    * - R2
      - Three users on PRBs 0 to 9 of a data symbol. Grid word 0 gives six queue words to a write
        stage of four, and the walk stalls only on queue space, so words are lost or written late.
@@ -39,7 +40,7 @@ the runs exist.
        words in consecutive cycles whose queue words add up to more than eight.
      - Run overlap (three and four users on the same PRBs, in data and DMRS symbols, every word
        checked against the reference model). RTL assertions in the output queue.
-     - not run yet
+     - overlap passes
    * - R3
      - ``egr_tready`` falls while about four beats are still on their way from the partitions, with
        only the egress register to hold them. Popping only against that register gives one beat
@@ -49,7 +50,7 @@ the runs exist.
        trip. Pops are sent against its credit, and the partition has no egress FIFO.
      - Run backpressure (``egr_tready`` low for 1, 2, 5 and 100 cycles and for a long hold in
        mid-symbol, two users, every beat checked exactly once).
-     - not run yet
+     - backpressure passes
    * - R4
      - With synchronous resets only, ``trst_n`` pulsed with ``tck`` stopped leaves the TAP where it
        was, a random MBIST start at power-up can run March C- over traffic, and
@@ -62,7 +63,7 @@ the runs exist.
        (ingress offered in the first cycle after each reset). Run reset_tap
        (``trst_n`` pulsed with ``tck`` stopped, instruction register loaded from the first
        ``tck`` edge). Sign-off timing for recovery and removal on the reset pins.
-     - not run yet
+     - reset_tap and the four-state check pass; recovery and removal not timed yet
    * - R5
      - N_ID 500 and 501, DMRS in symbols 2 and 11, and ``ctl_rst_n`` pulsed in symbol 5. Symbol 11
        is despread with N_ID 0, and nothing flags it.
@@ -71,7 +72,7 @@ the runs exist.
        commit and change only at a slot boundary.
      - Run reset_ctl (control reset between the two DMRS symbols of a slot, non-zero identities,
        pilots checked against the reference model).
-     - not run yet
+     - reset_ctl passes
    * - R6
      - A pilot (1 + j)/sqrt(2) through a flat channel arrives at 45 degrees, and a swap with a sign
        change keeps it there. Every port's estimate is then rotated.
@@ -80,7 +81,7 @@ the runs exist.
        scale as in the interface specification, section DMRS pilots.
      - Runs overlap (four users on ports 0 to 3 with flat channels) and workload (pilots through
        flat channels), every pilot checked against the reference model.
-     - not run yet
+     - workload and overlap pass, pilots exact
    * - R7
      - Users A and B on every PRB, both on port 0, with n_SCID 0 and 1. Stripping each pilot once
        before the crossbar gives B the channel of A plus a scrambled copy of its own.
@@ -88,7 +89,7 @@ the runs exist.
      - The splitter strips every pilot for both n_SCID values, and each covering user takes the
        result of its own n_SCID through the crossbar.
      - Run overlap (A and B on port 0 with n_SCID 0 and 1 and different channels).
-     - not run yet
+     - overlap passes
    * - R8
      - At the cell figure of the sign-off limits a partition of 170 by 130 um would be far above
        54% utilization, and the cell check would still pass.
@@ -97,14 +98,14 @@ the runs exist.
        utilization of the placed partition and by the die area that joins the limits at RTL
        freeze.
      - Placed-partition floorplan check in CI.
-     - not run yet
+     - placed partition at 53.8%, check passes
    * - R9
      - The Gold sequence counts from common resource block 0. With the carrier starting at CRB N,
        a skip of 1,600 alone misaligns every pilot.
      - minor
      - A carrier-offset register, committed with the table, and a skip of 1,600 + 12N.
      - Run overlap (carrier offset 3) and the other runs (carrier offset 0).
-     - not run yet
+     - overlap passes (N = 3)
    * - R10
      - The north channel was named as a fallback but left out of the floorplan, and the die height
        added up to 284 um against 296.
@@ -112,7 +113,7 @@ the runs exist.
      - The north channel is listed, and the back-row egress can climb to it over its partition on
        M7 with no new partition pins.
      - Top's global-route congestion map at the column 2/3 cut.
-     - not run yet
+     - not run yet (no global route)
    * - R11
      - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
        face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.
@@ -120,7 +121,7 @@ the runs exist.
      - Facing pairs standing upright with a pin channel between them, the grid at the north-west
        and the queue at the north-east.
      - Placed-partition floorplan check in CI (macro placement and orientation).
-     - not run yet
+     - macro placement check passes
    * - R12
      - A divided ``ctl_clk`` in shift clocks a control flop on every second pulse and breaks every
        chain that passes through it.
@@ -129,13 +130,13 @@ the runs exist.
        ``scan_en`` is high (the integration notes, section Test-mode clocking), and the shift
        constraints time ``ctl_clk`` at the shift period.
      - Scan shift simulation with every clock at the shift rate.
-     - not run yet
+     - not run yet (chains not stitched)
    * - R13
      - Error counters on ``ctl_clk`` miss one-cycle core events that fall between its edges.
      - minor
      - The counters count in the core and are read synchronously from ``ctl_clk``.
      - Run malformed (two short symbols ending in adjacent cycles, counters checked).
-     - not run yet
+     - malformed passes
    * - R14
      - A 16-cycle list broadcast in front of a walk takes most of the margin on the single-user
        symbol time.
@@ -143,7 +144,7 @@ the runs exist.
      - A newly active list is broadcast as soon as the previous walk ends, during the ingress of
        the slot's first symbol.
      - Run table_change (``su_symbol_cycles`` across table changes at slot boundaries).
-     - not run yet
+     - table_change passes, su_symbol_cycles 1,669
    * - C1
      - A core reset in mid-symbol leaves the streams cut at different beats, and the walk could
        pair symbols wrongly or hang.
@@ -152,7 +153,7 @@ the runs exist.
        symbol. A walk starts only when all eight streams hold a complete symbol with the same slot
        and symbol, and older ones are dropped (the interface specification, section Ingress).
      - Run reset_core.
-     - not run yet
+     - reset_core passes
    * - C2
      - A transition test that passed the undivided clock to ``ctl_clk`` during capture would run
        the control domain at twice its signed-off rate.
@@ -160,14 +161,14 @@ the runs exist.
      - ``ctl_clk`` is undivided only while ``scan_en`` is high, and capture is timed with the
        divided clock (the integration notes, section Test-mode clocking).
      - Sign-off timing in capture mode. Scan shift simulation.
-     - not run yet
+     - not run yet (no sign-off timing)
    * - C3
      - A core reset during the list broadcast leaves the partitions' list copies mixed or empty.
      - serious
      - After every core reset the active table is sorted and broadcast again before the first
        walk.
      - Run reset_core.
-     - not run yet
+     - reset_core passes
    * - C4
      - Taking the egress tags from the partitions' run records needs a store of 512 or more
        records in the top.
@@ -176,7 +177,7 @@ the runs exist.
        order. The partitions' per-cycle write counts are compared only to raise the mismatch
        status.
      - Runs workload and backpressure.
-     - not run yet
+     - workload and backpressure pass
    * - C5
      - The skew between the ``clk`` and ``ctl_clk`` pins was neither limited nor in sign-off. A
        chip clock tree could break the control-to-core paths unseen.
@@ -184,11 +185,11 @@ the runs exist.
      - A skew limit in the integration notes, section Clocks, and the same amount added to the
        setup and hold uncertainty between the two clocks in every mode in which both run.
      - Sign-off timing.
-     - not run yet
+     - SDC carries the allowance; sign-off timing not run yet
    * - C6
      - A table change could retag beats of the previous slot that are still queued.
      - serious
      - A committed table takes effect only when no walk runs and the egress has sent every beat
        walked so far, so each beat is tagged with the table its symbol was walked with.
      - Run table_change.
-     - not run yet
+     - table_change passes

@@ -98,6 +98,47 @@ module zircon_redm (
     .rst_sync_n (ctl_sync_n)
   );
 
+  // Each ingress column and the egress register gate their ports with a synchronizer of their
+  // own, placed beside the pins, because the port budgets leave no time to bring the gate from
+  // the control cluster at the west end.
+  logic [3:0] ingress_sync_n;
+  logic       egress_sync_n;
+
+  redm_reset_sync u_ingress_reset_sync0 (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (ingress_sync_n[0])
+  );
+
+  redm_reset_sync u_ingress_reset_sync1 (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (ingress_sync_n[1])
+  );
+
+  redm_reset_sync u_ingress_reset_sync2 (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (ingress_sync_n[2])
+  );
+
+  redm_reset_sync u_ingress_reset_sync3 (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (ingress_sync_n[3])
+  );
+
+  redm_reset_sync u_egress_reset_sync (
+    .clk        (clk),
+    .rst_pin_n  (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (egress_sync_n)
+  );
+
   redm_top_reset u_core_settle (
     .clk         (clk),
     .test_mode   (test_mode),
@@ -509,14 +550,14 @@ module zircon_redm (
   );
 
   // The ready outputs fall with the reset pin, through the synchronizer's asynchronous clear.
-  assign ing0_tready = stream_tready[0] && core_sync_n;
-  assign ing1_tready = stream_tready[1] && core_sync_n;
-  assign ing2_tready = stream_tready[2] && core_sync_n;
-  assign ing3_tready = stream_tready[3] && core_sync_n;
-  assign ing4_tready = stream_tready[4] && core_sync_n;
-  assign ing5_tready = stream_tready[5] && core_sync_n;
-  assign ing6_tready = stream_tready[6] && core_sync_n;
-  assign ing7_tready = stream_tready[7] && core_sync_n;
+  assign ing0_tready = stream_tready[0] && ingress_sync_n[0];
+  assign ing1_tready = stream_tready[1] && ingress_sync_n[0];
+  assign ing2_tready = stream_tready[2] && ingress_sync_n[1];
+  assign ing3_tready = stream_tready[3] && ingress_sync_n[1];
+  assign ing4_tready = stream_tready[4] && ingress_sync_n[2];
+  assign ing5_tready = stream_tready[5] && ingress_sync_n[2];
+  assign ing6_tready = stream_tready[6] && ingress_sync_n[3];
+  assign ing7_tready = stream_tready[7] && ingress_sync_n[3];
 
   // CONTROL PORT
   logic         csr_write_ready;
@@ -785,7 +826,7 @@ module zircon_redm (
     .idle          (merge_idle)
   );
 
-  assign egr_tvalid = merge_tvalid && core_sync_n;
+  assign egr_tvalid = merge_tvalid && egress_sync_n;
 
   // ERROR COUNTERS
   redm_top_errors u_errors (
