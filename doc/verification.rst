@@ -49,6 +49,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - the beat counts of full-band symbols (1,638 for one user, 3,276 for two users, 820 for two users
   in a DMRS symbol)
 - the beat order on a three-user word, on an odd-length pilot allocation and at PRB 272
+- the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
 - the generator's refusal of a step list whose result would depend on timing
 - the table words and setting registers after a scan enable load, with the enable bits kept
@@ -85,9 +86,9 @@ Test plan
 
 Every run starts with a full reset: ``rst_n`` low for 16 ``clk`` cycles and ``ctl_rst_n`` low for
 8 ``ctl_clk`` cycles at the same time, with ``trst_n`` pulsed at power-up. The first steps then
-write all sixteen entries of bank 1, the identities, the carrier offset and the DMRS mask, commit,
-and poll ``STATUS.BANK``. Unless a run states otherwise the carrier offset is 0, N_ID(0) and
-N_ID(1) are non-zero, and the DMRS symbols are 2 and 11. Ingress data are random. The REs of a
+write all sixteen entries of bank 1 in index order, the identities, the carrier offset and the
+DMRS mask, commit, and poll ``STATUS.BANK``. Unless a run states otherwise the carrier offset is
+0, N_ID(0) and N_ID(1) are non-zero, and the DMRS symbols are 2 and 11. Ingress data are random. The REs of a
 DMRS symbol carry the pilots of its users through flat channels, one channel per user and stream.
 
 .. list-table:: Runs
@@ -172,10 +173,13 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
        macro 25 fails). All 32 table window words and the four setting registers after the scan
        enable. ``mbist_cycles`` against 20,000.
    * - ``mbist_tap``
-     - One symbol, MBIST started through the TAP and polled to ``MBIST_DONE``, the 98-bit result
-       read through the TAP, a core reset and two more symbols.
-     - MBIST, TAP
-     - Done set, busy clear and all 96 fail bits clear, ``STATUS``, every egress beat.
+     - Sixteen users in four groups of four. The users of a group share a start PRB (30, 70, 120
+       or 200) and differ in count and port, and the table is written from entry 15 down. A data
+       symbol, MBIST started through the TAP and polled to ``MBIST_DONE``, the 98-bit result read
+       through the TAP, a core reset, then a data symbol and DMRS symbol 2.
+     - MBIST, TAP, R2
+     - Done set, busy clear and all 96 fail bits clear, ``STATUS``, every egress beat. Users with
+       the same start PRB leave in index order, also after the sort that follows the core reset.
    * - ``malformed``
      - A short, a long (900 beats) and an unterminated symbol ahead of symbol 10. A symbol whose
        later beats carry another tuser. Short symbols ending in adjacent cycles on streams 4 and 5
@@ -379,8 +383,11 @@ models we have, and we answer them with a written reason instead of a test.
    * - Kind of change
      - Why no port shows it
    * - Capture clock gate in a grid or queue bank opened more often
-     - The capture register only feeds the BIST compare and the queue holding write, and both use
-       it in the cycle after the load that the gate allows anyway. The extra loads only cost power.
+     - A queue bank's capture register only feeds the BIST compare and the holding write, and both
+       use it in the cycle after the load that the gate allows anyway. A grid bank's capture
+       register also feeds the walk, but a grid gate opened on every BIST read cycle loads extra
+       words only while MBIST runs, when no walk starts, and a core reset must follow MBIST before
+       traffic. The extra loads only cost power.
    * - Grid bank ``ce`` forced on, or queue bank ``we`` forced on out of MBIST
      - The extra grid access is a read whose data no capture register takes. The extra queue write
        hits the word being popped, after the model's read-before-write has returned it, and that
@@ -389,9 +396,11 @@ models we have, and we answer them with a written reason instead of a test.
      - Every functional read and write of that bank moves together, and MBIST does not use the
        functional address.
    * - March C- reads dropped, or the even bits of the checkerboard inverted
-     - The SRAM models only plant a stuck bit in every word of one column. Such a column is found
-       by the last element of either background, with or without the change. A fault in one cell,
-       or between neighbouring bits, would be needed.
+     - The SRAM models only plant a stuck bit in every word of one column. The last element (up
+       r0) finds such a column in the checkerboard background, which holds both values in every
+       column, and a stuck-at-1 column already in the solid one, with or without the change. A
+       transition fault, a coupling between neighbouring bits or a cell that fails only for a time
+       would be needed, and the models have none of these.
    * - A BIST engine that runs on after its result, or a partition done flag kept through a new
        start
      - The top takes the fail bits once, when every partition is done and none is busy, so the
@@ -399,3 +408,16 @@ models we have, and we answer them with a written reason instead of a test.
    * - The tag generator's scan stage left out of the egress idle flag
      - The scan stage is the only busy stage only in the first cycle of a symbol, when either its
        walk has just started or the beats of the previous symbol are still in the later stages.
+   * - The top's control logic released one cycle later after a core reset (settle count 5
+       instead of 4)
+     - The partitions leave reset two cycles after the core synchronizer releases, and the first
+       of their outputs that can change (for a first beat or a short symbol offered at once)
+       reaches the top's capture registers seven cycles after that release. The top, released
+       after four cycles or five, misses none of them. The change only starts the list broadcast,
+       and with it the first walk and a pending commit, and a held ``CTRL.MBIST`` start one cycle
+       later. The interface specification gives none of these a latency. ``ID``, ``STATUS``,
+       ``MBIST_RESULT`` and ``ERR`` read as zero up to the synchronizer's release, which the
+       change does not move. With ``CTRL.MBIST`` written in the first ``ctl_clk`` cycle after the
+       reset and ingress offered at once, each stream accepts six beats before ``ing{i}_tready``
+       falls instead of five, but a start requires an idle block, so no run can expect either
+       count.

@@ -360,8 +360,18 @@ def mbist_csr():
 
 def mbist_tap():
     run = Run("mbist_tap", 9)
-    config = Config([user(5, 10, 20, port=1)], (44, 45), 0, mask(2, 11))
-    setup(run, config)
+
+    # Four groups of four users share a start PRB, with other counts and ports. The table is written
+    # from entry 15 down, so only the allocation index can give the list order within a group.
+    groups = ((30, [(14, 5, 0, 0), (11, 9, 2, 1), (15, 3, 1, 0), (13, 8, 3, 1)]),
+              (70, [(12, 6, 1, 0), (2, 11, 3, 0), (10, 4, 0, 1), (6, 7, 2, 0)]),
+              (120, [(0, 10, 2, 0), (9, 5, 1, 1), (3, 8, 0, 0), (5, 3, 3, 0)]),
+              (200, [(8, 9, 3, 0), (1, 4, 2, 1), (7, 12, 0, 0), (4, 6, 1, 0)]))
+    ties = [user(index, start, count, port=port, scid=scid)
+            for start, members in groups for index, count, port, scid in members]
+    config = Config(ties, (44, 45), 0, mask(2, 11))
+    run.configure(*config, order=range(ENTRIES - 1, -1, -1))
+    run.commit()
     send_symbol(run, config, 0, 0)
     run.sync()
 

@@ -100,15 +100,17 @@ class Run:
         if address == STATUS and mask & MBIST_DONE:
             self.estimate += MBIST_CYCLES
 
-    def write_table(self, allocations):
+    def write_table(self, allocations, order=range(ENTRIES)):
         entries = {allocation.index: allocation for allocation in allocations}
-        for index in range(ENTRIES):
+        if sorted(order) != list(range(ENTRIES)):
+            raise ValueError(f"{self.name}: table write order {list(order)}")
+        for index in order:
             word0, word1 = entries.get(index, disabled(index)).words()
             self.write(TABLE + 8 * index, word0)
             self.write(TABLE + 8 * index + 4, word1)
 
-    def configure(self, allocations, nids, carrier, dmrs):
-        self.write_table(allocations)
+    def configure(self, allocations, nids, carrier, dmrs, order=range(ENTRIES)):
+        self.write_table(allocations, order)
         self.write(NID0, nids[0])
         self.write(NID1, nids[1])
         self.write(CARRIER, carrier)

@@ -1,8 +1,8 @@
 import numpy as np
 import pytest
 
-from model.block import NID0
-from model.scenario import Run
+from model.block import NID0, TABLE
+from model.scenario import WRITE, Run
 from model.table import GRID_WORDS, Allocation
 
 USER = Allocation(index=1, start=0, count=2, symbols=0x3FFF, enable=True)
@@ -48,3 +48,24 @@ def test_write_while_commit_may_take_effect_is_refused():
     run.open_gates()
     with pytest.raises(RuntimeError):
         run.write(NID0, 9)
+
+
+def test_tied_starts_take_index_order_whatever_the_write_order():
+    later = Allocation(index=9, start=5, count=2, port=1, symbols=0x3FFF, enable=True)
+    earlier = Allocation(index=4, start=5, count=3, port=2, scid=1, symbols=0x3FFF, enable=True)
+    run = Run("check", 0)
+    run.configure([later, earlier], (1, 2), 0, 0, order=range(15, -1, -1))
+    run.commit()
+    run.add_symbol(4, 3, grid())
+    run.open_gates()
+    written = [address for opcode, address, _ in run.steps if opcode == WRITE and address >= TABLE]
+    assert written[:2] == [TABLE + 8 * 15, TABLE + 8 * 15 + 4]
+    assert [allocation.index for allocation in run.model.walks[0].order if allocation.enable] == [4, 9]
+    tags = [beat.tuser for beat in run.model.egress[:4]]
+    assert [(tag >> 15) & 0xF for tag in tags] == [4, 4, 9, 9]
+
+
+def test_table_order_must_name_every_entry_once():
+    run = Run("check", 0)
+    with pytest.raises(ValueError):
+        run.write_table([USER], order=range(15))
