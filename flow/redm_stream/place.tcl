@@ -25,6 +25,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# TIMING REPAIR
+# The repair holds 45 ps of setup margin for the clock tree and routing. The
+# BIST pattern bit reaches every grid bank through one shared collar gate and
+# an 80 um wire, which sizing and buffering here shorten.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 45
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,5 +1,4 @@
 source flow/common.tcl
-read_lef build/redm_stream/redm_stream.lef
 read_db build/zircon_redm/scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,8 +55,9 @@ tapcell -distance 25 \
 
 # PINS
 # South edge on M5, west to east: ingress 0 to 7, each pair under its column,
-# then the egress. West edge on M4, south to north: control, TAP, scan, clocks
-# and resets. Every bus is bit-ascending along the edge.
+# then the egress. West edge on M4, south to north: control port, clocks and
+# resets, TAP, scan. Every bus is bit-ascending along the edge, in the order
+# of the integration notes, section Pin order.
 proc bus_bits {block base} {
   set bits {}
   foreach bterm [$block getBTerms] {
@@ -105,13 +105,13 @@ foreach stream {0 1 2 3 4 5 6 7} {
     set x [expr {$channel + $column * ($partition_width + $channel) + 2.0}]
   }
   set ingress {}
-  foreach base [list ing${stream}_tdata ing${stream}_tvalid ing${stream}_tlast ing${stream}_tuser ing${stream}_tready] {
+  foreach base [list ing${stream}_tdata ing${stream}_tuser ing${stream}_tlast ing${stream}_tvalid ing${stream}_tready] {
     lappend ingress {*}[bus_bits $block $base]
   }
   set x [place_south $ingress [expr {$x + $pin_pitch}] $pin_pitch]
 }
 set egress {}
-foreach base {egr_tdata egr_tvalid egr_tready egr_tlast egr_tuser} {
+foreach base {egr_tdata egr_tuser egr_tlast egr_tvalid egr_tready} {
   lappend egress {*}[bus_bits $block $base]
 }
 set x [place_south $egress [expr {$x + 2.0}] $pin_pitch]
@@ -124,15 +124,52 @@ set control {}
 foreach base {csr_awaddr csr_awvalid csr_awready csr_wdata csr_wstrb csr_wvalid csr_wready
               csr_bresp csr_bvalid csr_bready csr_araddr csr_arvalid csr_arready
               csr_rdata csr_rresp csr_rvalid csr_rready
+              clk ctl_clk rst_n ctl_rst_n
               tck tms tdi tdo trst_n
-              scan_in scan_out scan_en test_mode
-              clk ctl_clk rst_n ctl_rst_n} {
+              scan_en test_mode scan_in scan_out} {
   lappend control {*}[bus_bits $block $base]
 }
 set y [place_west $control [expr {$channel + 2.0}] $west_pitch]
 if {$y > $die_height - $margin} {
   error "floorplan.tcl: west pins run to $y um on a die of $die_height um"
 }
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ne "NONE"} {
+    incr placed
+  }
+}
+if {$placed != [llength [$block getBTerms]]} {
+  error "floorplan.tcl: $placed of [llength [$block getBTerms]] ports placed"
+}
+
+# PIN ORDER FILE
+# Edge, pin, layer and the offset of its centre along the edge, read back
+# from the placed pins, south edge first.
+set edges {S {} W {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin [lindex [$bterm getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[$box yMin] == 0} {
+    set offset [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict lappend edges S [list $offset [$bterm getName] $layer]
+  } else {
+    set offset [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend edges W [list $offset [$bterm getName] $layer]
+  }
+}
+set order_file [open build/zircon_redm/zircon_redm.pinorder w]
+foreach edge {S W} {
+  foreach entry [lsort -real -index 0 [dict get $edges $edge]] {
+    lassign $entry offset name layer
+    puts $order_file [format "%s %s %s %.3f" $edge $name $layer $offset]
+  }
+}
+close $order_file
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,0 +1,218 @@
+source flow/common.tcl
+read_db build/zircon_redm/pdn.odb
+read_corner_libs SS
+read_liberty build/redm_stream/redm_stream_SS.lib
+read_constraints flow/zircon_redm.sdc
+set_wire_estimates
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# RESET SYNCHRONIZER FENCES
+# Each ingress column and the egress port have a reset synchronizer of their
+# own that gates the ready or valid output. Unfenced, all of them landed with
+# the control cluster at the west end. Each gets an exclusive region beside
+# its pins, holding its two stages and every gate whose loads lie wholly in
+# the group, from the stages to the port drivers. A region with the stages
+# alone left the output gates in the west, which was worse.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc fence_synchronizer {name prefix ports} {
+  global block dbu
+  set members [dict create]
+  set west 1e9
+  set east 0
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set west [expr {min($west, [$box xMin] / double($dbu))}]
+    set east [expr {max($east, [$box xMax] / double($dbu))}]
+    dict set members [driver_of [$bterm getNet]] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[string match $prefix.* [$inst getName]]} {
+      dict set members $inst 1
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [dict keys $members] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL" || [dict exists $members $driver]} continue
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        set output_net {}
+        foreach driver_iterm [$driver getITerms] {
+          if {[$driver_iterm isOutputSignal]} {
+            set output_net [$driver_iterm getNet]
+          }
+        }
+        set owned 1
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+            set owned 0
+          }
+        }
+        if {$owned} {
+          dict set members $driver 1
+          set grown 1
+        }
+      }
+    }
+  }
+  set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set box [list [expr {$west - 2.0}] $core_south [expr {$east + 2.0}] [expr {$core_south + 8 * 0.27}]]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells in (%.2f, %.2f) to (%.2f, %.2f)" $name [dict size $members] {*}$box]
+}
+
+foreach column {0 1 2 3} {
+  set even [expr {2 * $column}]
+  set odd [expr {$even + 1}]
+  fence_synchronizer ingress_reset$column u_ingress_reset_sync$column \
+    [list ing${even}_tready ing${odd}_tready]
+}
+fence_synchronizer egress_reset u_egress_reset_sync egr_tvalid
+
+# GLOBAL PLACEMENT
+# The partitions are fixed macros over cut rows, so the cells can only land
+# in the channels.
+global_placement -timing_driven -density 0.6
+global_connect
+write_db build/zircon_redm/global_place.odb
+
+# ELECTRICAL REPAIR
+# As in the partition, the case analysis is lifted so that scan_en and
+# test_mode get their buffer trees.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHANNELS
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "redm_stream"} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach partition $partitions {
+    if {[$box xMax] > [$partition xMin] && [$box xMin] < [$partition xMax] &&
+        [$box yMax] > [$partition yMin] && [$box yMin] < [$partition yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders} {
+  error "place.tcl: $intruders cells over a partition"
+}
+
+# GROUPS
+# Where the flop groups landed: count, share inside the intended box, centre
+# and extent, all in um.
+proc report_group {label pattern box} {
+  global block dbu
+  lassign $box west south east north
+  set count 0
+  set inside 0
+  set x_sum 0.0
+  set y_sum 0.0
+  set extent {}
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    incr count
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    if {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+      incr inside
+    }
+    if {![llength $extent]} {
+      set extent [list $x $y $x $y]
+    } else {
+      lassign $extent x_min y_min x_max y_max
+      set extent [list [expr {min($x_min, $x)}] [expr {min($y_min, $y)}] \
+        [expr {max($x_max, $x)}] [expr {max($y_max, $y)}]]
+    }
+  }
+  if {!$count} {
+    error "place.tcl: no instance matches $pattern"
+  }
+  puts [format "group %-22s %5d flops, %5.1f%% in box, centre (%.1f, %.1f), extent (%.1f, %.1f) to (%.1f, %.1f)" \
+    $label $count [expr {100.0 * $inside / $count}] [expr {$x_sum / $count}] [expr {$y_sum / $count}] {*}$extent]
+}
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set channel 12.0
+set first [lindex $partitions 0]
+set partition_width [expr {([$first xMax] - [$first xMin]) / double($dbu)}]
+set partition_height [expr {([$first yMax] - [$first yMin]) / double($dbu)}]
+set column_3 [expr {$channel + 3 * ($partition_width + $channel)}]
+
+set egress_box [list [expr {$column_3 - $channel}] 0 $die_width $die_height]
+report_group control {^u_(table|sorter|gold[01]|walk|tap|mbist|csr|errors)\.} \
+  [list 0 0 [expr {$channel + $partition_width + $channel}] $die_height]
+report_group egress_register {^u_egress\.out_beat} [list [expr {$column_3 - $channel}] 0 $die_width $channel]
+report_group stall_buffer {^u_egress\.g_entry} $egress_box
+report_group tag_generator {^u_tag_gen\.} $egress_box
+report_group egress_reset {^u_egress_reset_sync\.} [list [expr {$column_3 - $channel}] 0 $die_width $channel]
+foreach column {0 1 2 3} {
+  set west [expr {$column * ($partition_width + $channel)}]
+  report_group "ingress_reset $column" "^u_ingress_reset_sync$column\\." \
+    [list $west 0 [expr {$west + $partition_width + 2 * $channel}] $channel]
+}
+foreach stream {0 1 2 3 4 5 6 7} {
+  set column [expr {$stream / 2}]
+  set west [expr {$column * ($partition_width + $channel)}]
+  set east [expr {$west + $partition_width + 2 * $channel}]
+  set south [expr {($stream % 2) * ($partition_height + $channel)}]
+  set north [expr {$south + $channel}]
+  # The database keeps the escapes of the netlist's bracketed names.
+  set prefix "^g_channel\\\\?\\\[$stream\\\\?\\\]\\."
+  report_group "broadcast $stream" ${prefix}u_down [list $west $south $east $north]
+  report_group "gather $stream" ${prefix}u_up [list $west $south $east $north]
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db build/zircon_redm/place.odb
