@@ -82,6 +82,26 @@ module redm_csr (
     end
   end
 
+  // REQUEST CAPTURE
+  // Address and data are taken into registers in the cycle that raises ready. The master holds
+  // them until ready, so the copies equal the ports in the transfer cycle, and the decode starts
+  // from a register instead of the 900 ps input budget.
+  logic [11:0] write_addr_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_data_q;          // bits 30 to 21 belong to no register
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] read_addr_q;
+
+  always_ff @(posedge ctl_clk) begin
+    if (!transfer_busy && csr_awvalid && csr_wvalid) begin
+      write_addr_q <= csr_awaddr;
+      write_data_q <= csr_wdata;
+    end
+    if (!transfer_busy && csr_arvalid && !csr_awvalid && !csr_wvalid) begin
+      read_addr_q <= csr_araddr;
+    end
+  end
+
   // WRITE DECODE
   logic [9:0] write_address;
   logic       write_mapped;
@@ -93,8 +113,8 @@ module redm_csr (
   logic       write_table;
 
   // Registers sit at their word addresses only. Other byte addresses are unmapped.
-  assign write_address = csr_awaddr[11:2];
-  assign write_mapped  = write_now && csr_awaddr[1:0] == 2'b00;
+  assign write_address = write_addr_q[11:2];
+  assign write_mapped  = write_now && write_addr_q[1:0] == 2'b00;
   assign write_ctrl    = write_mapped && write_address == 10'h001;
   assign write_nid0    = write_mapped && write_address == 10'h003 && !commit_pending;
   assign write_nid1    = write_mapped && write_address == 10'h004 && !commit_pending;
@@ -105,8 +125,8 @@ module redm_csr (
   assign window_write  = write_table;
   assign window_entry  = write_address[4:1];
   assign window_word   = write_address[0];
-  assign window_wdata  = csr_wdata[20:0];
-  assign window_enable = csr_wdata[31];
+  assign window_wdata  = write_data_q[20:0];
+  assign window_enable = write_data_q[31];
 
   // COMMIT AND MBIST
   always_ff @(posedge ctl_clk) begin
@@ -114,8 +134,8 @@ module redm_csr (
       commit_pending <= 1'b0;
       mbist_request  <= 1'b0;
     end else begin
-      commit_pending <= !commit_ack && (commit_pending || (write_ctrl && csr_wdata[0]));
-      mbist_request  <= !mbist_ack && (mbist_request || (write_ctrl && csr_wdata[1]));
+      commit_pending <= !commit_ack && (commit_pending || (write_ctrl && write_data_q[0]));
+      mbist_request  <= !mbist_ack && (mbist_request || (write_ctrl && write_data_q[1]));
     end
   end
 
@@ -155,19 +175,19 @@ module redm_csr (
   );
 
   always_ff @(posedge nid0_clk) begin
-    nid0 <= rst_n ? csr_wdata[15:0] : 16'd0;
+    nid0 <= rst_n ? write_data_q[15:0] : 16'd0;
   end
 
   always_ff @(posedge nid1_clk) begin
-    nid1 <= rst_n ? csr_wdata[15:0] : 16'd0;
+    nid1 <= rst_n ? write_data_q[15:0] : 16'd0;
   end
 
   always_ff @(posedge carrier_clk) begin
-    carrier <= rst_n ? csr_wdata[8:0] : 9'd0;
+    carrier <= rst_n ? write_data_q[8:0] : 9'd0;
   end
 
   always_ff @(posedge dmrs_clk) begin
-    dmrs_mask <= rst_n ? csr_wdata[13:0] : 14'd0;
+    dmrs_mask <= rst_n ? write_data_q[13:0] : 14'd0;
   end
 
   // READ
@@ -176,14 +196,14 @@ module redm_csr (
   logic [31:0] read_value;
   logic [31:0] status;
 
-  assign read_address = csr_araddr[11:2];
+  assign read_address = read_addr_q[11:2];
   assign read_entry   = read_address[4:1];
   assign read_word    = read_address[0];
   assign status       = {26'd0, active_bank, mbist_fail, mbist_done, mbist_busy, mismatch, commit_pending};
 
   always_comb begin
     read_value = '0;
-    if (csr_araddr[1:0] == 2'b00) begin
+    if (read_addr_q[1:0] == 2'b00) begin
       case (read_address)
         10'h000: read_value = core_rst_n ? ID_VALUE : 32'd0;
         10'h002: read_value = core_rst_n ? status : 32'd0;
