@@ -8,13 +8,21 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# RESET SYNCHRONIZER FENCES
+# GLOBAL PLACEMENT
+# The partitions are fixed macros over cut rows, so the cells can only land
+# in the channels.
+global_placement -timing_driven -density 0.6
+global_connect
+write_db build/zircon_redm/global_place.odb
+
+# RESET SYNCHRONIZERS
 # Each ingress column and the egress port have a reset synchronizer of their
-# own that gates the ready or valid output. Unfenced, all of them landed with
-# the control cluster at the west end. Each gets an exclusive region beside
-# its pins, holding its two stages and every gate whose loads lie wholly in
-# the group, from the stages to the port drivers. A region with the stages
-# alone left the output gates in the west, which was worse.
+# own that gates the ready or valid output, and global placement put all of
+# them with the control cluster at the west end. Each is moved to the bottom
+# row under the pins that it serves, with every gate whose loads lie wholly
+# in the group, and legalized there. Exclusive regions for the same groups
+# changed the whole global placement (3,162 repair buffers against 645) and
+# were dropped.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -24,16 +32,14 @@ proc driver_of {net} {
   return NULL
 }
 
-proc fence_synchronizer {name prefix ports} {
+proc move_synchronizer {prefix ports} {
   global block dbu
   set members [dict create]
-  set west 1e9
-  set east 0
+  set x_sum 0
   foreach port $ports {
     set bterm [$block findBTerm $port]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set west [expr {min($west, [$box xMin] / double($dbu))}]
-    set east [expr {max($east, [$box xMax] / double($dbu))}]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2}]
     dict set members [driver_of [$bterm getNet]] 1
   }
   foreach inst [$block getInsts] {
@@ -51,16 +57,13 @@ proc fence_synchronizer {name prefix ports} {
         if {$driver eq "NULL" || [dict exists $members $driver]} continue
         set master [$driver getMaster]
         if {[$master isBlock] || [$master isSequential]} continue
-        set output_net {}
-        foreach driver_iterm [$driver getITerms] {
-          if {[$driver_iterm isOutputSignal]} {
-            set output_net [$driver_iterm getNet]
-          }
-        }
         set owned 1
-        foreach load [$output_net getITerms] {
-          if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-            set owned 0
+        foreach driver_iterm [$driver getITerms] {
+          if {![$driver_iterm isOutputSignal]} continue
+          foreach load [[$driver_iterm getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set owned 0
+            }
           }
         }
         if {$owned} {
@@ -70,32 +73,21 @@ proc fence_synchronizer {name prefix ports} {
       }
     }
   }
-  set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-  set box [list [expr {$west - 2.0}] $core_south [expr {$east + 2.0}] [expr {$core_south + 8 * 0.27}]]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $name]
+  set x [expr {round(double($x_sum) / [llength $ports])}]
+  set y [[$block getCoreArea] yMin]
   foreach inst [dict keys $members] {
-    $group addInst $inst
+    $inst setLocation $x $y
   }
-  puts [format "fence %s: %d cells in (%.2f, %.2f) to (%.2f, %.2f)" $name [dict size $members] {*}$box]
+  puts [format "moved %s: %d cells to (%.2f, %.2f)" $prefix [dict size $members] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 foreach column {0 1 2 3} {
   set even [expr {2 * $column}]
   set odd [expr {$even + 1}]
-  fence_synchronizer ingress_reset$column u_ingress_reset_sync$column \
-    [list ing${even}_tready ing${odd}_tready]
+  move_synchronizer u_ingress_reset_sync$column [list ing${even}_tready ing${odd}_tready]
 }
-fence_synchronizer egress_reset u_egress_reset_sync egr_tvalid
-
-# GLOBAL PLACEMENT
-# The partitions are fixed macros over cut rows, so the cells can only land
-# in the channels.
-global_placement -timing_driven -density 0.6
-global_connect
-write_db build/zircon_redm/global_place.odb
+move_synchronizer u_egress_reset_sync egr_tvalid
 
 # ELECTRICAL REPAIR
 # As in the partition, the case analysis is lifted so that scan_en and

@@ -1,0 +1,215 @@
+Top placement
+=============
+
+The top ``zircon_redm`` is placed from the netlist of ``make top-synth``, with the eight partitions
+as fixed macros on the power grid of the previous stage and timed by their SS abstract. The stage
+runs timing-driven global placement at a density of 0.6, ``repair_design`` with the case analysis
+on ``scan_en`` and ``test_mode`` lifted, and detailed placement. It has no timing repair yet.
+Figures are at SS with ideal clocks and placement wire estimates.
+
+The cells stay in the channels without blockages of their own, because the partitions are fixed
+macros over cut rows. The stage fails if any cell overlaps a partition, and none has. It also prints
+where each group of flops landed against the box that the floorplan intends for it
+(``report_group``).
+
+The RTL changed twice while we placed, so the runs below are on three netlists: 43,065 cells
+(commit ``9df24fd``), 40,579 cells, and 40,821 cells, which adds a reset synchronizer for each
+ingress column and one for the egress port.
+
+First placement
+---------------
+
+The run on 40,579 cells came out at -266.89 ps (TNS -63,692 ps, hold +15.10 ps), with 38 slew
+violations left. The worst path ended at ``egr_tvalid``. It started at the core reset synchronizer
+in the control cluster and crossed the die to the AND gate that qualifies the egress valid::
+
+     1    0.55   31.96   80.15   80.15 v u_core_reset_sync.u_stage2/QN (DFFASRHQNx1_ASAP7_75t_R)
+     1    4.18   33.23  103.89  577.85 v _65255_/Y (AND2x2_ASAP7_75t_R)
+     1   15.28   31.60   80.24  694.84 v place3394/Y (BUFx6f_ASAP7_75t_L)
+                                 -266.89   slack (VIOLATED)
+
+The egress port leaves 429 ps inside the block, and ``ing6_tready`` and ``ing7_tready`` failed the
+same way by 115 ps. The next endpoints were ``u_egress.credit_used`` (-183 ps) and all 536 bits of
+``u_egress.out_beat`` (-156 ps). Their paths start at ``egr_tready``, which arrives 450 ps into the
+cycle, and fan out to register bits spread over 300 um. ``u_csr.csr_rdata`` missed by 177 ps on
+``ctl_clk``, from the table's bank register in the core clock domain.
+
+.. list-table:: Groups in the first placement
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - In its box
+     - Centre (um)
+     - Intended box
+   * - control cluster (table, sorter, Gold, walk, CSR, TAP, MBIST, errors)
+     - 2,593
+     - 73.5%
+     - (183.6, 60.4)
+     - west of the second column
+   * - egress register ``u_egress.out_beat``
+     - 536
+     - 34.0%
+     - (624.5, 47.6)
+     - south channel under column 3
+   * - stall buffer ``u_egress.g_entry``
+     - 4,296
+     - 73.6%
+     - (623.2, 49.2)
+     - east of column 2
+   * - tag generator
+     - 1,064
+     - 0%
+     - (331.2, 21.0)
+     - east of column 2
+   * - broadcast stage (merged, in ``g_channel[7].u_down``)
+     - 59
+     - 0%
+     - (269.7, 47.0)
+     - channel beside partition 7
+   * - partition 0 gather stage ``g_channel[0].u_up``
+     - 102
+     - 2%
+     - (434.2, 30.4)
+     - channel beside partition 0
+
+The control cluster lands where the floorplan puts it. The others do not:
+
+- The egress register spreads from the south channel into the column 2/3 channel and the middle
+  channel, up to 156 um north of its pins.
+- The tag generator sits between columns 1 and 2, pulled west by the table.
+- Synthesis merged the eight broadcast stages, whose inputs are equal except the drop bit, into one
+  set of 59 flops in ``g_channel[7].u_down``. Each other channel keeps one flop, so there is no
+  stage per channel to place.
+- The gather stages of the west partitions are pulled east towards the egress merge (partition 0's
+  at x = 434 um, 245 um from its partition).
+
+Exclusive regions
+-----------------
+
+We then gave two groups exclusive regions, located by query from the pins that they serve: the
+egress register with the 538 cells that drive the ``egr_*`` outputs (lower 24 rows of the south
+channel under the egress pins), and the two stages of the core reset synchronizer (middle of the
+south channel). Both landed in their regions, and every other path got worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps), 40,579 cells
+     - No regions
+     - Two regions
+   * - ``egr_tvalid``
+     - -266.89
+     - -436.67
+   * - ``ing*_tready`` failing
+     - 2 (-115.10)
+     - 6 (-298.89)
+   * - ``u_egress.out_beat``
+     - -155.94
+     - -220.03
+   * - ``u_egress.credit_used``
+     - -183.16
+     - -278.19
+   * - ``u_csr.csr_rdata``
+     - -176.87
+     - -250.31
+   * - Setup WNS, TNS
+     - -266.89, -63,692
+     - -436.67, -106,660
+   * - Buffers from ``repair_design``
+     - 620
+     - 1,203
+
+The synchronizer's stages moved, but the gates between its second stage and ``core_sync_n``
+stayed in the west, so its output ran to the middle, back west and out again. The egress register
+was packed under its pins, and the stall buffer that feeds it moved north (centre from y = 49 to
+65 um). We removed both regions.
+
+Reset synchronizers beside the pins
+-----------------------------------
+
+The RTL then gave each ingress column and the egress port a synchronizer of its own, meant to sit
+beside its pins. Without any help from the flow, all five landed with the control cluster at
+x = 195 um, and ``egr_tvalid`` missed by 284 ps (run on 40,821 cells, WNS -284.30 ps, TNS
+-86,436 ps).
+
+We gave each one an exclusive region of 8 rows under its pins, holding the two stages and every
+gate whose loads lie wholly in the group (found by tracing back from the port drivers): six cells
+for each ingress column and five for the egress. They landed in their regions, and their ports
+were met (``ing*_tready`` +313 ps, ``egr_tvalid`` -5.58 ps). But regions change the global
+placement as a whole: it places each region in a pass of its own, the final ``repair_design``
+needed 3,162 buffers instead of 645, 111 slew violations were left instead of 26, and the big
+clusters spread further (``u_egress.out_beat`` -488 ps, ``u_csr.csr_rdata`` -652 ps, WNS
+-651.72 ps, TNS -200,697 ps).
+
+The stage now leaves global placement alone and moves each synchronizer group, found the same way,
+to the bottom row under its pins after global placement, where detailed placement legalizes it.
+Global placement then comes out as in the run without help (413 iterations, overflow 0.098), and
+the groups hold 8 to 14 cells, because the timing-driven passes have added buffers inside the
+cones by then::
+
+    moved u_ingress_reset_sync0: 8 cells to (54.42, 1.08)
+    moved u_ingress_reset_sync3: 14 cells to (621.78, 1.08)
+    moved u_egress_reset_sync: 11 cells to (740.61, 1.08)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps), 40,821 cells
+     - No help
+     - Regions
+     - Moved after global placement
+   * - ``egr_tvalid``
+     - -284.30
+     - -5.58
+     - 21.49
+   * - ``ing*_tready``, worst of eight
+     - -69.07
+     - 313.15
+     - 246.48
+   * - ``u_egress.credit_used``
+     - -270.34
+     - -198.42
+     - -271.06
+   * - ``u_egress.out_beat``
+     - -194.35
+     - -488.04
+     - -194.49
+   * - ``u_csr.csr_rdata``
+     - -177.47
+     - -651.72
+     - -177.47
+   * - Setup WNS, TNS
+     - -284.30, -86,436
+     - -651.72, -200,697
+     - -271.06, -86,035
+   * - Hold WNS
+     - 16.39
+     - 18.73
+     - 16.39
+   * - Buffers from the final ``repair_design``
+     - 645
+     - 3,162
+     - 683
+   * - Slew violations left
+     - 26
+     - 111
+     - 39
+
+This is the placement that the stage now writes (``build/zircon_redm/place.odb``, picture
+``build/zircon_redm/place.png``). No port fails its budget. Of the 656 failing endpoints, 551
+are in the egress merge (536 bits of ``u_egress.out_beat`` at -194 ps, ``credit_used`` at
+-271 ps), 77 in the MBIST sequencer (``u_mbist.result`` at -48 ps), 14 are bits of
+``u_csr.csr_rdata`` (-177 ps on ``ctl_clk``), and 14 are registers of the walk control.
+
+Next steps
+----------
+
+- Keep the broadcast stages apart in synthesis, for example with ``SYNTH_KEEP_MODULES`` naming the
+  eight ``g_channel[p].u_down`` instances of ``redm_pipe`` in the top's ORFS configuration, or a
+  keep attribute in the RTL, and then place each one beside its partition.
+- The egress merge (about 5,000 flops) and its select from ``egr_tready`` set the top's timing.
+  Pinning one part of it stretched the rest, so it needs a region for the merge as a whole, or a
+  skid register behind ``egr_tready`` in the RTL, so that the ready input no longer selects 536
+  register bits in the cycle that it arrives.
+- ``repair_timing`` at the top, once these are settled.
