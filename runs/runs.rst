@@ -105,11 +105,37 @@ and its utilization of the core.
      - 0.098
      - not routed
      - 200,348 um2, 85%
+   * - ``zircon_redm`` placement, 41,956 cells, channel stages kept, timing repair, no region (scratch)
+     - detailed placement
+     - -157.44
+     - -41,616
+     - 21.64
+     - 0.099
+     - not routed
+     - 200,572 um2, 85%
+   * - ``zircon_redm`` placement, 41,956 cells, channel stages kept, timing repair, egress region
+     - stopped in detailed placement after 11 minutes
+     -
+     -
+     -
+     - 0.098
+     - not routed
+     -
+   * - ``zircon_redm`` placement, 41,956 cells, channel stages kept, timing repair (stage)
+     - detailed placement
+     - -157.44
+     - -41,616
+     - 21.64
+     - 0.099
+     - not routed
+     - 200,572 um2, 85%
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
-stages, so it wrote no database and no timing. The later runs are on two newer netlists, as the RTL
-changed in between.
+stages, so it wrote no database and no timing. The later runs are on newer netlists, as the RTL
+changed in between. The last two are on the netlist that keeps the eight broadcast stages apart and
+registers the control port. The scratch run without a region wrote to a folder of its own, and the
+stage then gave the same figures.
 
 ``make ci`` passed from an empty build folder in 2,332 s on 8 cores. About a third of that is the two
 function runs (mutants took 141 s and 457 s), and the rest is both levels through placement and the

@@ -4,8 +4,8 @@ Top placement
 The top ``zircon_redm`` is placed from the netlist of ``make top-synth``, with the eight partitions
 as fixed macros on the power grid of the previous stage and timed by their SS abstract. The stage
 runs timing-driven global placement at a density of 0.6, ``repair_design`` with the case analysis
-on ``scan_en`` and ``test_mode`` lifted, and detailed placement. It has no timing repair yet.
-Figures are at SS with ideal clocks and placement wire estimates.
+on ``scan_en`` and ``test_mode`` lifted, ``repair_timing`` with a setup margin of 45 ps, and
+detailed placement. Figures are at SS with ideal clocks and placement wire estimates.
 
 The cells stay in the channels without blockages of their own, because the partitions are fixed
 macros over cut rows. The stage fails if any cell overlaps a partition, and none has. It also prints
@@ -196,20 +196,134 @@ cones by then::
      - 111
      - 39
 
-This is the placement that the stage now writes (``build/zircon_redm/place.odb``, picture
-``build/zircon_redm/place.png``). No port fails its budget. Of the 656 failing endpoints, 551
-are in the egress merge (536 bits of ``u_egress.out_beat`` at -194 ps, ``credit_used`` at
--271 ps), 77 in the MBIST sequencer (``u_mbist.result`` at -48 ps), 14 are bits of
-``u_csr.csr_rdata`` (-177 ps on ``ctl_clk``), and 14 are registers of the walk control.
+This was the placement of commit ``643fd88``. No port failed its budget. Of the 656 failing
+endpoints, 551 were in the egress merge (536 bits of ``u_egress.out_beat`` at -194 ps,
+``credit_used`` at -271 ps), 77 in the MBIST sequencer (``u_mbist.result`` at -48 ps), 14 were bits
+of ``u_csr.csr_rdata`` (-177 ps on ``ctl_clk``), and 14 were registers of the walk control.
+
+Broadcast stages kept apart
+---------------------------
+
+The ``always_ff`` block of ``redm_pipe`` now carries a ``keep`` attribute. The slang frontend puts
+it on the flop cell that the block infers, and Yosys does not merge cells that carry it, so each of
+the 24 channel stages keeps its own flops: 60 in every ``g_channel[p].u_down`` and 102 in every
+``u_up`` and ``u_capture``. We checked the alternatives on a two-instance case first:
+
+- ``keep`` on the register variable keeps the wire, but the flops are still merged.
+- ``keep_hierarchy`` on the module is not carried by the slang frontend.
+- ``SYNTH_KEEP_MODULES`` would need the per-instance module names that slang makes
+  (``redm_pipe$zircon_redm.g_channel[0].u_down``), and it leaves hierarchy in the netlist.
+
+The attribute also stops synthesis from dropping unused bits of a stage, but every bit is used.
+The netlist of this run also has the registered control port of commit ``ef5f3ef``.
+
+Egress region
+-------------
+
+We gave the egress merge an inclusive region before global placement. Its members were every flop
+of ``u_egress`` and ``u_egress_reset_sync``, and every gate or capture flop whose loads lie wholly
+in the group, found by tracing back from those flops as the reset synchronizer moves do. The trace
+has to ignore a flop's load on its own SI pin, because the scan stage ties each SI to the flop's
+own QN until the chains are stitched. Without that no capture flop joined (15,837 cells). With it
+the group held 16,861 cells, among them the 512 capture flops of ``out_data``. The region had four
+boxes: the south channel east of the ingress 7 pins, the channels on both sides of column 3 up to
+the middle channel, and the middle channel under column 3. The rows in it hold 5,176 um2 (the
+fixed area of the top-level pass grows by that much) for 3,117 um2 of cells, so the region was 60%
+used, at the target density. The tag generator and the broadcast and gather stages stayed out of
+it, so that the stages can sit beside their partitions and the long hop is from ``u_up`` to
+``u_capture``.
+
+Timing repair
+-------------
+
+``repair_timing -setup -setup_margin 45`` now runs after the final ``repair_design``, followed by
+detailed placement, mirroring, the placement check and ``global_connect`` as before. We ran it once
+without the region and once with it, on the same netlist, with the timing printed before the
+repair::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+    no region
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -215.697 |   -12874.5 |   -88757.0 |    586
+        final |       0 |     494 |       12 |      7 |    35 |    +0.0% | -107.053 |   -12765.8 |   -41773.2 |    585
+    region
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -183.938 |   -12890.6 |   -44400.1 |    596
+        final |       0 |     465 |       19 |      6 |    56 |    +0.0% |  -66.581 |   -12774.2 |   -15965.4 |    595
+
+Before the repair, ``repair_design`` had added 681 buffers without the region and 1,622 with it.
+
+The region halved the TNS before repair and left ``repair_timing`` much less to do, but those
+figures are from global placement. The region pass of the global placer spreads its cells over the
+whole bounding box of the region (32,203 um2, reported as 9.7% used) and does not see partition 6
+inside it. We read the global placement back:
+9,105 of the 15,804 group cells sat over partition 6, 603 of them more than 20 um inside it::
+
+    group cells 15804, over a partition 9105, more than 20 um inside 603
+
+Detailed placement then has to carry all of them into the channel rows of the region, and it had
+not finished after more than 11 minutes (``DPL-0005`` was its last line), so the run wrote no
+database, no picture and no final timing. The timing above for the region is therefore not a
+placement result.
+
+The stage is left without the region. Rerun that way, it gave the same figures as the scratch run
+without the region, and it writes ``build/zircon_redm/place.odb`` and the picture. The region
+should come back in a form whose box holds no macro, for example one region for the east channel
+and the south channel under the egress pins, with the stall buffer in a second one in the middle
+channel, or with placement blockages over partition 6 for the region pass.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - Commit ``643fd88``
+     - Stages kept, timing repair
+   * - ``u_egress.credit_used``
+     - -271.06
+     - -157.44
+   * - ``u_egress.out_beat``
+     - -194.49
+     - -106.83
+   * - ``u_csr.csr_rdata`` (``ctl_clk``)
+     - -177.47
+     - -40.30
+   * - ``egr_tvalid`` reset path (``u_egress_reset_sync``)
+     - 122.48
+     - 7.60
+   * - Setup WNS, TNS
+     - -271.06, -86,035
+     - -157.44, -41,616
+   * - Hold WNS
+     - 16.39
+     - 21.64
+   * - Slew violations left
+     - 39
+     - 40
+
+The target of -45 ps is not met. The worst path is still ``egr_tready`` into ``credit_used``: the
+port arrives at 496 ps, and the credit register lies far from the egress pins, so a 29 fF wire
+behind a BUFx12f costs 78 ps and the OR4x1 at its end 133 ps::
+
+     3   29.00   23.33   78.33  760.00 v rebuffer13983/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.72   22.61  132.64  892.64 v _44529_/Y (OR4x1_ASAP7_75t_SL)
+                               -157.44   slack (VIOLATED)
+
+The 536 bits of ``out_beat`` miss by up to 107 ps on the same port through the load enable, still
+spread from x = 455 to 762 um and up to y = 156 um. ``csr_rdata`` now misses by 40 ps, down from
+177 ps with the registered control port. The two reset synchronizers at the east end have a slew of
+more than 4 ns on the D pin of their first stage, which we have not looked at.
+
+With the stages kept, the broadcast stages of partitions 1, 3, 5 and 7 land beside their
+partitions (97 to 98% in their boxes), and those of 0, 2, 4 and 6 only in part (28 to 70%). The
+gather stages of the west partitions are still pulled east (partition 0's centre at x = 418 um).
 
 Next steps
 ----------
 
-- Keep the broadcast stages apart in synthesis, for example with ``SYNTH_KEEP_MODULES`` naming the
-  eight ``g_channel[p].u_down`` instances of ``redm_pipe`` in the top's ORFS configuration, or a
-  keep attribute in the RTL, and then place each one beside its partition.
-- The egress merge (about 5,000 flops) and its select from ``egr_tready`` set the top's timing.
-  Pinning one part of it stretched the rest, so it needs a region for the merge as a whole, or a
-  skid register behind ``egr_tready`` in the RTL, so that the ready input no longer selects 536
-  register bits in the cycle that it arrives.
-- ``repair_timing`` at the top, once these are settled.
+- Bring back the egress region with boxes that hold no macro, as above, and check the displacement
+  of detailed placement before the timing.
+- Place ``credit_used`` and the pop control beside ``egr_tready`` once the region works. Rewriting
+  the credit update as a final select on the ready does not survive synthesis (Yosys folds it back
+  into the enable and the adder), so this is for placement.
+- Look at the slew on the reset synchronizers' first stage.

@@ -28,7 +28,7 @@ detailed_placement
 
 # TIMING REPAIR
 # The repair holds 45 ps of setup margin for the clock tree and routing. The
-# BIST pattern bit reaches every grid bank through one shared collar gate and
+# BIST pattern bit reaches every grid bank through one common collar gate and
 # an 80 um wire, which sizing and buffering here shorten.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 45

@@ -97,6 +97,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# TIMING REPAIR
+# The same 45 ps setup margin as in the partition.
+repair_timing -setup -setup_margin 45
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
