@@ -26,7 +26,7 @@ signed off. Each figure below names the run and the commit that made it.
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
 | MBIST, all 96 macros | 20,000 cycles | 7,694 (upper bound, polled) | same, run mbist_csr |
 | Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make ci` at commit 17ed623, `--only mutants` |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` (`make ci`) on a fresh clone of commit 02eb461 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, runs/cells.rst |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (41,956 now) | `make top-synth` at commit c683788, runs/cells.rst |
