@@ -281,7 +281,9 @@ A write needs both address and data. They may come in either order or together. 
 progress at a time: ``awready`` and ``wready`` rise together for one cycle once both are valid, and
 the response follows. ``wstrb`` is ignored, so a write always writes the whole register. Every
 response is OKAY. Reads of unmapped addresses return zero, and writes there are ignored. A read and
-a write offered in the same cycle are served write first.
+a write offered in the same cycle are served write first. A read returns the register as it stood
+at the clock edge that completed the address handshake, and ``csr_rvalid`` rises one cycle after
+that edge.
 
 .. list-table:: Registers
    :header-rows: 1

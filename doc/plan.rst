@@ -95,8 +95,8 @@ Top units
    * - Egress merge
      - Pops all eight queues together while its stall buffer has credit, gathers the eight 64-bit
        words into a stall buffer that covers the pop-to-data round trip (about six beats) beside
-       the AXI4-Stream register, and adds the tag. ``egr_tready`` can fall in any cycle without
-       loss.
+       two AXI4-Stream output registers that take turns, and adds the tag. ``egr_tready`` can fall
+       in any cycle without loss, and it steers only the turn and the valid flags.
    * - AXI4-Lite control
      - The registers of the interface specification on ``ctl_clk``. The scrambling identities,
        carrier offset and DMRS mask are copied into the core with the table. The error counters
@@ -340,9 +340,9 @@ measured count here. It is well under the limit of 48,000.
 The top's first synthesis gave 43,065 cells (6,093 um2) against the planned 18,000 to 20,500, of
 which 10,539 are flops. The causes are known and none of them is padding:
 
-- the stall buffer holds nine beats of 537 bits (data, tag and last), not the six of the plan,
-  because the pop-to-data round trip through the channel pipeline stages is eight cycles (about
-  4,800 flops);
+- the stall buffer and the two output registers hold ten beats of 537 bits (data, tag and last),
+  not the six of the plan, because the pop-to-data round trip through the channel pipeline stages
+  is eight cycles and the credit returns one cycle after the beat leaves (about 5,400 flops);
 - every broadcast and gather signal passes a register stage in the channel and a capture stage in
   the top, for each of the eight partitions (about 2,100 flops);
 - the egress tag generator (about 4,300 cells) replaces the run records that the plan had the

@@ -481,7 +481,8 @@ module zircon_redm_tb;
     rst_n = 1'b1;
   endtask
 
-  // Reads of ID run back to back from the start of the reset until 24 cycles after it. The core
+  // Reads of ID run back to back from the start of the reset until 24 cycles after it. A read
+  // takes its data at the address handshake, two ctl_clk cycles before the response. The core
   // is in reset up to the second clk edge after rst_n rises, so a read whose data was taken at or
   // before that edge returns zero. The reset starts on a ctl_clk edge to fix the phase of the reads.
   task automatic core_reset_reading(input int cycles);
@@ -510,7 +511,7 @@ module zircon_redm_tb;
       begin
         while (resetting) begin
           u_csr.read(12'h000, value);
-          sample_time = u_csr.read_response_time - 2 * clk_period;
+          sample_time = u_csr.read_response_time - 4 * clk_period;
           expected    = (rst_n && sample_time > release_time + 2 * clk_period) ? 32'h5a52_0100 : 32'h0;
           if (value != expected) begin
             $display("ERROR step %0d: ID read %08h at %0t, expected %08h (rst_n rose at %0t)", step, value,

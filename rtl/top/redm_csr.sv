@@ -53,8 +53,9 @@ module redm_csr (
   logic transfer_busy;
   logic write_now;
   logic read_now;
+  logic read_late;
 
-  assign transfer_busy = write_ready || read_ready || csr_bvalid || csr_rvalid;
+  assign transfer_busy = write_ready || read_ready || read_late || csr_bvalid || csr_rvalid;
   assign write_now     = write_ready && rst_n;
   assign read_now      = read_ready && rst_n;
   assign csr_bresp     = 2'b00;
@@ -64,17 +65,19 @@ module redm_csr (
     if (!rst_n) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
+      read_late   <= 1'b0;
       csr_bvalid  <= 1'b0;
       csr_rvalid  <= 1'b0;
     end else begin
       write_ready <= !transfer_busy && csr_awvalid && csr_wvalid;
       read_ready  <= !transfer_busy && csr_arvalid && !csr_awvalid && !csr_wvalid;
+      read_late   <= read_now;
       if (write_now) begin
         csr_bvalid <= 1'b1;
       end else if (csr_bready) begin
         csr_bvalid <= 1'b0;
       end
-      if (read_now) begin
+      if (read_late) begin
         csr_rvalid <= 1'b1;
       end else if (csr_rready) begin
         csr_rvalid <= 1'b0;
@@ -217,17 +220,33 @@ module redm_csr (
         default: begin
           if (read_address[9:3] == 7'b0000100) begin
             read_value = core_rst_n ? {8'd0, error_count[24*read_address[2:0] +: 24]} : 32'd0;
-          end else if (read_address[9:5] == 5'b00010) begin
-            read_value = read_data;
           end
         end
       endcase
     end
   end
 
+  // READ PIPELINE
+  // The table word comes through the table's read mux from the core clock domain, so it is
+  // registered on its own, and the response follows one cycle later.
+  logic        read_table;
+  logic        read_table_q;
+  logic [31:0] read_data_q;
+  logic [31:0] read_value_q;
+
+  assign read_table = read_addr_q[1:0] == 2'b00 && read_address[9:5] == 5'b00010;
+
   always_ff @(posedge ctl_clk) begin
     if (read_now) begin
-      csr_rdata <= read_value;
+      read_table_q <= read_table;
+      read_data_q  <= read_data;
+      read_value_q <= read_value;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (read_late) begin
+      csr_rdata <= read_table_q ? read_data_q : read_value_q;
     end
   end
 

@@ -19,15 +19,15 @@ module redm_egress (
 );
 
   // A pop leaves out_pop, crosses the channel stage, waits three cycles in the partition, crosses
-  // the channel stage back and lands in the capture register six cycles after out_pop. A beat is
-  // then accepted one cycle later at the earliest, so nine beats are outstanding at full rate:
-  // eight in the stall buffer and one in the output register once the detector stops.
-  localparam logic [3:0] CREDITS = 4'd9;
+  // the channel stage back and lands in the capture register six cycles after out_pop. The beat is
+  // presented one cycle later at the earliest, and its credit comes back one cycle after it is
+  // accepted, so ten beats are outstanding at full rate: eight in the stall buffer and two in the
+  // output registers.
+  localparam logic [3:0] CREDITS = 4'd10;
 
   // POP CONTROL
   logic [10:0] words_readable;
   logic [3:0]  credit_used;
-  logic [3:0]  credit_plus;
   logic        pop;
   logic        accept;
 
@@ -44,16 +44,16 @@ module redm_egress (
     end
   end
 
-  // The detector's ready only selects between two precomputed counts, to keep its path short.
-  assign credit_plus = credit_used + {3'd0, pop};
+  // The detector's ready is registered before it returns the credit, to keep its path short.
+  logic accept_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accept_seen <= 1'b0;
       credit_used <= '0;
-    end else if (accept) begin
-      credit_used <= credit_plus - 4'd1;
     end else begin
-      credit_used <= credit_plus;
+      accept_seen <= accept;
+      credit_used <= credit_used + {3'd0, pop} - {3'd0, accept_seen};
     end
   end
 
@@ -119,27 +119,57 @@ module redm_egress (
     assign buffer_entry[e] = stored;
   end
 
-  // OUTPUT REGISTER
-  logic         out_valid;
-  logic         out_load;
-  logic [536:0] out_beat;
+  // OUTPUT REGISTERS
+  // Two registers take turns on the port. A free register is loaded without looking at the
+  // detector's ready, which then steers only the head pointer and the valid flags.
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_clk;
+  logic [536:0] slot_beat [2];
+  logic [536:0] slot_next;
+  logic         head;                   // register on the port
+  logic         tail;                   // register loaded next
+  logic         load;
 
-  assign out_load    = !out_valid || egr_tready;
-  assign accept      = out_valid && egr_tready;
-  assign buffer_pull = out_load && !buffer_empty;
-  assign buffer_push = arrive && !(out_load && buffer_empty);
+  assign load        = !slot_valid[tail] && (arrive || !buffer_empty);
+  assign accept      = slot_valid[head] && egr_tready;
+  assign buffer_pull = load && !buffer_empty;
+  assign buffer_push = arrive && !(load && buffer_empty);
+  assign slot_next   = buffer_empty ? arrive_beat : buffer_head;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= !buffer_empty || arrive;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    redm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && tail == 1'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+
+    logic [536:0] beat;
+
+    always_ff @(posedge slot_clk[s]) begin
+      beat <= slot_next;
+    end
+
+    assign slot_beat[s] = beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[s] <= 1'b0;
+      end else if (load && tail == 1'(s)) begin
+        slot_valid[s] <= 1'b1;
+      end else if (accept && head == 1'(s)) begin
+        slot_valid[s] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_beat <= buffer_empty ? arrive_beat : buffer_head;
+    if (!rst_n) begin
+      head <= 1'b0;
+      tail <= 1'b0;
+    end else begin
+      head <= head ^ accept;
+      tail <= tail ^ load;
     end
   end
 
@@ -168,9 +198,9 @@ module redm_egress (
     end
   end
 
-  assign egr_tvalid = out_valid;
-  assign egr_tdata  = out_beat[511:0];
-  assign egr_tuser  = out_beat[535:512];
-  assign egr_tlast  = out_beat[536];
+  assign egr_tvalid = slot_valid[head];
+  assign egr_tdata  = slot_beat[head][511:0];
+  assign egr_tuser  = slot_beat[head][535:512];
+  assign egr_tlast  = slot_beat[head][536];
 
 endmodule

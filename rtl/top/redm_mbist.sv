@@ -46,6 +46,22 @@ module redm_mbist (
 
   assign start_now = (tap_sync && !tap_seen) || (csr_start && !csr_ack);
 
+  // PARTITION FLAGS
+  // The flags come from the capture register beside the egress merge, at the far end of the die,
+  // so they are registered here before they are combined.
+  logic [7:0]  busy_seen;
+  logic [7:0]  done_seen;
+  logic [95:0] fail_seen;
+  logic        finished;
+
+  always_ff @(posedge clk) begin
+    busy_seen <= partition_busy;
+    done_seen <= partition_done;
+    fail_seen <= partition_fail;
+  end
+
+  assign finished = done_seen == 8'hff && busy_seen == 8'h00;
+
   // RUN
   logic [3:0]  hold_count;
 
@@ -63,7 +79,7 @@ module redm_mbist (
         hold_count <= HOLD_OFF;
       end else if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
-      end else if (busy && partition_done == 8'hff && partition_busy == 8'h00) begin
+      end else if (busy && finished) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
@@ -73,8 +89,8 @@ module redm_mbist (
   // The fail bits change only when done rises, which the TAP relies on to read them from TCK.
   // The result is therefore not cleared by a start or a reset. Readers qualify it with done.
   always_ff @(posedge clk) begin
-    if (busy && hold_count == 4'd0 && partition_done == 8'hff && partition_busy == 8'h00) begin
-      result <= partition_fail;
+    if (busy && hold_count == 4'd0 && finished) begin
+      result <= fail_seen;
     end
   end
 
