@@ -130,6 +130,23 @@ and its utilization of the core.
      - not routed
      - 200,572 um2, 85%
 
+   * - ``zircon_redm`` placement, 43,363 cells, output registers taking turns
+     - detailed placement
+     - 43.81
+     - 0
+     - 21.52
+     - 0.099
+     - not routed
+     - 200,968 um2, 85%
+   * - ``zircon_redm`` placement, 43,363 cells, tie cells per load
+     - detailed placement
+     - 43.81
+     - 0
+     - 21.52
+     - 0.099
+     - not routed
+     - 200,970 um2, 85%
+
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
 stages, so it wrote no database and no timing. The later runs are on newer netlists, as the RTL

@@ -318,12 +318,82 @@ With the stages kept, the broadcast stages of partitions 1, 3, 5 and 7 land besi
 partitions (97 to 98% in their boxes), and those of 0, 2, 4 and 6 only in part (28 to 70%). The
 gather stages of the west partitions are still pulled east (partition 0's centre at x = 418 um).
 
-Next steps
-----------
+Output registers that take turns
+--------------------------------
 
-- Bring back the egress region with boxes that hold no macro, as above, and check the displacement
-  of detailed placement before the timing.
-- Place ``credit_used`` and the pop control beside ``egr_tready`` once the region works. Rewriting
-  the credit update as a final select on the ready does not survive synthesis (Yosys folds it back
-  into the enable and the adder), so this is for placement.
-- Look at the slew on the reset synchronizers' first stage.
+The egress paths could not be placed shorter, so we changed the RTL (commit ``e7ed082``). The
+merge now presents its beats from two output registers that take turns. A free register loads from
+the stall buffer or the arriving beat without looking at ``egr_tready``, so the port's ready steers
+only the head pointer, the two valid flags and a registered accept, about ten flops in all, instead
+of the load enable of 537 bits. The credit comes back one cycle after the accept, from that
+register, and the merge holds ten credits for eight stall entries and two registers, which keeps
+one beat a cycle (the bench's figures did not move). In the same commit the CSR registers the table
+word on its own before the read mux and answers one ``ctl_clk`` cycle later, and the MBIST
+sequencer registers the partition flags, which come from the capture register at the east end,
+before the AND across partitions.
+
+The top's synthesis then gave 43,363 cells. Placement met the setup target with margin. Before
+``repair_timing`` the worst path was ``egr_tvalid`` at -32 ps, and the repair only resized cells::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -32.289 |   -12663.3 |     -800.0 |    575
+        final |       0 |     340 |        5 |      0 |     6 |    +0.0% |   45.021 |   -12600.0 |        0.0 |      0
+
+The two output registers sit under the egress pins (1,074 flops, 80% in the south channel under
+column 3, centre y = 8.2 um), where the single register had spread up to 156 um north.
+
+Tie cells
+---------
+
+The first run on this netlist left 25 slew violations, 22 of them on the reset synchronizers (up
+to 3.87 ns at ``u_egress_reset_sync.u_stage1/D``). Synthesis leaves one ``TIEHIx1`` and one
+``TIELOx1`` for the whole die, and since the synchronizers were moved under their pins, the east
+ones hung on about 700 um of wire from the tie cell in the west. ``repair_tie_fanout`` after the
+moves gives each load its own tie cell (36 high, 12 low), and three violations are left, the worst
+at 375 ps against 320 ps on a gate output. Timing did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ``02eb461`` (41,956 cells)
+     - Output registers (43,363 cells)
+     - With tie cells
+   * - Setup WNS, TNS (ps)
+     - -157.44, -41,616
+     - 43.81, 0
+     - 43.81, 0
+   * - ``u_egress.credit_used`` (ps)
+     - -157.44
+     - met
+     - met
+   * - Egress output register (ps)
+     - -106.83
+     - 40.27
+     - 40.27
+   * - ``u_csr.csr_rdata`` (``ctl_clk``, ps)
+     - -40.30
+     - met (``read_data_q`` 51.30)
+     - met
+   * - Worst port path (ps)
+     - 7.60 (``egr_tvalid``)
+     - 43.81 (``egr_tdata[428]``)
+     - 43.81
+   * - Hold WNS (ps)
+     - 21.64
+     - 21.52
+     - 21.52
+   * - Slew violations left
+     - 40
+     - 25
+     - 3
+
+The placement meets the target of -45 ps at SS with ideal clocks and placement wire estimates, with
+every port budget in. The clock tree, routing and extraction are still to come.
+
+Left open
+---------
+
+- The tag generator still lies between columns 1 and 2 (centre x = 367 um), and the gather stages
+  of the west partitions are still pulled east. Neither fails timing now.
+- Three slew violations remain after placement, left to the electrical repair after the tree.

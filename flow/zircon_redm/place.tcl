@@ -89,6 +89,15 @@ foreach column {0 1 2 3} {
 }
 move_synchronizer u_egress_reset_sync egr_tvalid
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each value for the whole die, so the synchronizers under the
+# east pins hung on 700 um of wire from it. Each load now gets a tie cell beside it.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set tie_cell [lindex [split $tie_pin /] 0]
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $tie_library/$tie_pin
+}
+
 # ELECTRICAL REPAIR
 # As in the partition, the case analysis is lifted so that scan_en and
 # test_mode get their buffer trees.
@@ -179,7 +188,7 @@ set column_3 [expr {$channel + 3 * ($partition_width + $channel)}]
 set egress_box [list [expr {$column_3 - $channel}] 0 $die_width $die_height]
 report_group control {^u_(table|sorter|gold[01]|walk|tap|mbist|csr|errors)\.} \
   [list 0 0 [expr {$channel + $partition_width + $channel}] $die_height]
-report_group egress_register {^u_egress\.out_beat} [list [expr {$column_3 - $channel}] 0 $die_width $channel]
+report_group egress_register {^u_egress\.g_slot} [list [expr {$column_3 - $channel}] 0 $die_width $channel]
 report_group stall_buffer {^u_egress\.g_entry} $egress_box
 report_group tag_generator {^u_tag_gen\.} $egress_box
 report_group egress_reset {^u_egress_reset_sync\.} [list [expr {$column_3 - $channel}] 0 $die_width $channel]
