@@ -24,15 +24,15 @@ signed off. Each figure below names the run and the commit that made it.
 |---|---|---|---|
 | Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run signoff/zircon_redm.toml --only lock,design,bench` at commit ef5f3ef, run table_change |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
-| MBIST, all 96 macros | 20,000 cycles | 7,694 (upper bound, polled) | same, run mbist_csr |
+| MBIST, all 96 macros | 20,000 cycles | 7,698 (upper bound, polled) | `--only design,bench` at commit e7ed082, run mbist_csr |
 | Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` (`make ci`) on a fresh clone of commit 02eb461 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same, and `--only mutants` at commit e7ed082 |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, runs/cells.rst |
-| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (41,956 now) | `make top-synth` at commit c683788, runs/cells.rst |
+| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth` at commit c683788, runs/cells.rst |
 | Partition utilization | 54% | 53.8% | `make ci` at commit 17ed623, `flow/check_floorplan.py` |
 | Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place` at commit 9f4607e, runs/redm_stream_place_repair.rst |
-| Placed setup WNS at SS, top | -45 ps or better | -157.4 ps, TNS -41.6 ns (missed) | `make top-place` at the commit that adds this README, runs/zircon_redm_place.rst |
+| Placed setup WNS at SS, top | -45 ps or better | +43.8 ps, TNS 0, hold +21.5 ps | `make top-place` at commit a4fb0c8, runs/zircon_redm_place.rst |
 | SLVT share | 28% at most | 13.7% partition, 11.8% top, at synthesis | runs/cells.rst |
 | RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.4% | `--only coverage` at commit 643fd88 |
 | Hold, clock trees, routing, DRC, LVS, IR | see the requirements | not run | |
@@ -51,14 +51,11 @@ Closed in this state of the repository:
 - the four-state reset check in Icarus (`tests/run_reset_x.sh`), which fails on an ungated ready
   (`tests/faults/ungated_tready.patch`);
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid and placement
-  stages for both levels.
+  stages for both levels, with both levels placed within the target at SS (partition +48.9 ps,
+  top +43.8 ps).
 
 Open:
 
-- the top's placed setup timing misses its target by 112 ps: the egress merge (`egr_tready` into
-  the credit register and the 536-bit output register, spread over 300 um of channel) and the MBIST
-  sequencer's endpoints; a placement region for the whole egress merge is the next step
-  (runs/zircon_redm_place.rst);
 - the partition's placed hold (-7.5 ps) waits for the clock tree and hold repair;
 - the top's feed points for sign-off's IR check are written by the grid stage to
   `build/zircon_redm/power_sources.toml` but are not yet in `signoff/zircon_redm.toml`;
