@@ -1,4 +1,4 @@
-include = "signoff/zircon_redm.limits.toml"
+include = ["signoff/zircon_redm.limits.toml", "signoff/zircon_redm_power.toml"]
 design = "designs/zircon_redm.json"
 
 [files]
@@ -69,3 +69,15 @@ name = "ungated_tready"
 patch = "tests/faults/ungated_tready.patch"
 command = "bash tests/run_reset_x.sh"
 says = "RESET-X FAIL"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL joins scan_in and scan_out straight to the partitions"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each partition crossing and each clock change"

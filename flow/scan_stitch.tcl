@@ -1,0 +1,880 @@
+source flow/common.tcl
+set level $::env(LEVEL)
+read_db build/$level/place.odb
+read_corner_libs SS
+if {$level eq "zircon_redm"} {
+  read_liberty build/redm_stream/redm_stream_SS.lib
+}
+read_constraints flow/$level.sdc
+set_wire_estimates
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# NETLIST HELPERS
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return {}
+}
+
+proc cell_kind {inst} {
+  set name [[$inst getMaster] getName]
+  switch -regexp -- $name {
+    {^(BUF|HB)} { return buffer }
+    {^INV} { return inverter }
+    {^ICG} { return gate }
+    {^SDF[HL]} { return flop }
+    {^DLL} { return latch }
+    {^TIE} { return tie }
+  }
+  return other
+}
+
+proc input_net {inst} {
+  set pin [expr {[cell_kind $inst] eq "gate" ? "CLK" : "A"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "scan_stitch.tcl: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list $x $y]
+}
+
+# The clock port that a net comes from, through buffers, inverters and clock
+# gates, and whether it arrives inverted.
+proc clock_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return {}
+    }
+    lassign [driver_of $net] kind object
+    if {$kind eq "port"} {
+      return [list [$object getName] $inverted]
+    }
+    if {$kind ne "pin"} {
+      return {}
+    }
+    set inst [$object getInst]
+    switch [cell_kind $inst] {
+      buffer {}
+      gate {}
+      inverter { set inverted [expr {!$inverted}] }
+      default { return {} }
+    }
+    set net [input_net $inst]
+  }
+  return {}
+}
+
+# Loads on a net that can belong to a chain, looked for through buffers and
+# inverters: scan inputs, lockup latches, partition scan pins and ports.
+proc chain_loads {net} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend loads [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    switch [cell_kind $inst] {
+      flop {
+        if {$pin eq "SI"} { lappend loads [list flop $inst] }
+      }
+      latch {
+        if {$pin eq "D" && [string match scan_lockup* [$inst getName]]} {
+          lappend loads [list latch $inst]
+        }
+      }
+      buffer - inverter {
+        set out [output_net $inst]
+        if {$out ne "NULL"} {
+          lappend loads {*}[chain_loads $out]
+        }
+      }
+      default {
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          lappend loads [list partition $iterm]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Cells left driving nothing once a net lost its last load are removed,
+# back to the first cell that still drives something else.
+proc prune {net} {
+  global block destroyed
+  if {$net eq "NULL" || [dict exists $destroyed $net] || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[cell_kind $inst] ni {buffer inverter tie}} continue
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      prune $input
+    }
+  }
+  if {![llength [$net getITerms]]} {
+    dict set destroyed $net 1
+    odb::dbNet_destroy $net
+  }
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[cell_kind $inst] eq "flop"} {
+    lappend flops $inst
+  }
+}
+if {![llength $flops]} {
+  error "scan_stitch.tcl: no scan flops in $level"
+}
+
+# Domains are the clock port and the active edge. A flop whose clock reaches
+# no port through buffers, inverters and gates stops the stage.
+array set domain {}
+array set edge {}
+array set position {}
+foreach flop $flops {
+  set root [clock_root [[$flop findITerm CLK] getNet]]
+  if {![llength $root]} {
+    error "scan_stitch.tcl: clock of [$flop getName] reaches no port"
+  }
+  lassign $root port inverted
+  set falling [string match SDFL* [[$flop getMaster] getName]]
+  set edge($flop) [expr {$falling ^ $inverted ? "fall" : "rise"}]
+  set domain($flop) $port
+  set position($flop) [centre $flop]
+}
+
+# SYNCHRONIZERS
+# A first stage keeps its next stage as its only successor in the chain, so
+# its output feeds no third flop and the crossings check still finds the
+# synchronizer's structure.
+proc next_stage {flop} {
+  set found {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set kind [cell_kind $inst]
+      if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {$kind in {buffer inverter}} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return $found
+}
+
+set first_stages {}
+foreach flop $flops {
+  if {[string match *_sync.meta* [$flop getName]]} {
+    lappend first_stages $flop
+  }
+}
+array set successor {}
+foreach flop $first_stages {
+  set next [next_stage $flop]
+  if {[llength $next] != 1} {
+    error "scan_stitch.tcl: synchronizer stage [$flop getName] feeds [llength $next] flops"
+  }
+  if {$domain($next) ne $domain($flop)} {
+    error "scan_stitch.tcl: synchronizer [$flop getName] changes clock"
+  }
+  set successor($flop) $next
+}
+puts "scan_stitch.tcl: [llength $first_stages] synchronizer first stages kept with their next stage"
+
+# UNITS
+# A unit is a flop, or a synchronizer's stages in order, and is placed in the
+# chain as one.
+set units {}
+array set members {}
+array set unit_x {}
+array set unit_y {}
+array set held {}
+foreach flop $first_stages {
+  set held($successor($flop)) 1
+}
+foreach flop $flops {
+  if {[info exists held($flop)]} continue
+  set stages [list $flop]
+  while {[info exists successor([lindex $stages end])]} {
+    lappend stages $successor([lindex $stages end])
+  }
+  set unit [llength $units]
+  lappend units $unit
+  set members($unit) $stages
+  lassign $position($flop) unit_x($unit) unit_y($unit)
+}
+set counted 0
+foreach unit $units {
+  incr counted [llength $members($unit)]
+}
+if {$counted != [llength $flops]} {
+  error "scan_stitch.tcl: units hold $counted of [llength $flops] flops"
+}
+
+# SEGMENTS
+# The partition has a segment for each scan_in bit, from the port and back to
+# the scan_out bit of the same index. The top has one for each scan_in port,
+# ending at the scan_in pin of partition k/4, bit k mod 4.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
+    dict set partitions [$inst getName] $inst
+  }
+}
+set segment_count 0
+while {[$block findBTerm "scan_in\[$segment_count\]"] ne "NULL"} {
+  incr segment_count
+}
+if {!$segment_count} {
+  error "scan_stitch.tcl: no scan_in ports in $level"
+}
+array set start_point {}
+array set end_point {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  set start_point($segment) [port_centre [$block findBTerm "scan_in\[$segment\]"]]
+  if {[dict size $partitions]} {
+    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
+    set end_point($segment) [pin_centre [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]]
+  } else {
+    set end_point($segment) [port_centre [$block findBTerm "scan_out\[$segment\]"]]
+  }
+}
+
+# Segment sizes differ by one flop at most.
+set total [llength $flops]
+array set target {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  set target($segment) [expr {$total / $segment_count + ($segment < $total % $segment_count)}]
+}
+
+proc unit_size {unit} {
+  global members
+  return [llength $members($unit)]
+}
+
+proc distance {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Domains in a segment: the main clock first (at the top the partitions'
+# clock, which the scan ports are timed against), then the others, and in
+# each clock the falling-edge flops ahead of the rising-edge ones.
+if {[dict size $partitions]} {
+  set main_clock [lindex [clock_root [[[lindex [dict values $partitions] 0] findITerm clk] getNet]] 0]
+} else {
+  set main_clock [lindex [clock_root [[[lindex $flops 0] findITerm CLK] getNet]] 0]
+}
+proc domain_key {unit} {
+  global members domain edge main_clock
+  set flop [lindex $members($unit) 0]
+  return [list [expr {$domain($flop) ne $main_clock}] $domain($flop) [expr {$edge($flop) eq "rise"}]]
+}
+
+proc on_main_clock {units} {
+  set found {}
+  foreach unit $units {
+    if {[lindex [domain_key $unit] 0] == 0} {
+      lappend found $unit
+    }
+  }
+  return $found
+}
+
+proc sort_keys {keys} {
+  return [lsort -index 0 -integer [lsort -index 1 [lsort -index 2 -integer $keys]]]
+}
+
+# A sorted list of units is cut into consecutive bins of the given sizes. A
+# unit of two stages that would overrun a bin by one waits for the next bin.
+proc cut {sorted sizes} {
+  set bins {}
+  set waiting {}
+  set index 0
+  foreach wanted $sizes {
+    set size 0
+    set bin {}
+    set carried $waiting
+    set waiting {}
+    foreach unit $carried {
+      lappend bin $unit
+      incr size [unit_size $unit]
+    }
+    while {$size < $wanted && $index < [llength $sorted]} {
+      set unit [lindex $sorted $index]
+      incr index
+      if {$size + [unit_size $unit] > $wanted} {
+        lappend waiting $unit
+        continue
+      }
+      lappend bin $unit
+      incr size [unit_size $unit]
+    }
+    lappend bins $bin
+  }
+  if {[llength $waiting] || $index < [llength $sorted]} {
+    error "scan_stitch.tcl: units left over after cutting bins of $sizes"
+  }
+  return $bins
+}
+
+proc sorted_by {units coordinate} {
+  upvar #0 unit_$coordinate values
+  set records {}
+  foreach unit $units {
+    lappend records [list $unit $values($unit)]
+  }
+  return [lmap record [lsort -real -index 1 $records] {lindex $record 0}]
+}
+
+# Segments are dealt their units in order of domain and then of x, so that
+# each clock fills as few segments as it can.
+proc deal {group segments} {
+  global target
+  set keyed [dict create]
+  foreach unit $group {
+    dict lappend keyed [domain_key $unit] $unit
+  }
+  set sorted {}
+  foreach key [sort_keys [dict keys $keyed]] {
+    lappend sorted {*}[sorted_by [dict get $keyed $key] x]
+  }
+  set dealt [dict create]
+  foreach segment $segments bin [cut $sorted [lmap segment $segments {set target($segment)}]] {
+    dict set dealt $segment $bin
+  }
+
+  # A segment that got no flop of the main clock trades a flop with
+  # the segment that has most of them, so that no scan_in port feeds another
+  # clock directly.
+  foreach segment $segments {
+    if {[llength [on_main_clock [dict get $dealt $segment]]]} continue
+    set donor {}
+    set most 1
+    foreach other $segments {
+      set count [llength [on_main_clock [dict get $dealt $other]]]
+      if {$count > $most} {
+        set donor $other
+        set most $count
+      }
+    }
+    if {$donor eq ""} {
+      error "scan_stitch.tcl: segment $segment has no flop on $::main_clock"
+    }
+    set given {}
+    foreach unit [lreverse [on_main_clock [dict get $dealt $donor]]] {
+      if {[unit_size $unit] == 1} {
+        set given $unit
+        break
+      }
+    }
+    set taken {}
+    foreach unit [dict get $dealt $segment] {
+      if {[unit_size $unit] == 1} {
+        set taken $unit
+        break
+      }
+    }
+    if {$given eq "" || $taken eq ""} {
+      error "scan_stitch.tcl: segment $segment has no flop on $::main_clock"
+    }
+    dict set dealt $donor [lmap unit [dict get $dealt $donor] {expr {$unit == $given ? $taken : $unit}}]
+    dict set dealt $segment [lmap unit [dict get $dealt $segment] {expr {$unit == $taken ? $given : $unit}}]
+  }
+  return $dealt
+}
+
+set segment_units [dict create]
+if {[dict size $partitions]} {
+  # The top's flops are cut into columns by x, as many as each column of
+  # partitions takes, and each column by y among its partitions from south to
+  # north.
+  set columns [dict create]
+  dict for {name partition} $partitions {
+    regexp {([0-9]+)$} $name -> index
+    lassign [pin_centre [$partition findITerm "scan_in\[0\]"]] x y
+    dict lappend columns $x [list $index $y]
+  }
+  set sizes {}
+  set stacks {}
+  foreach x [lsort -integer [dict keys $columns]] {
+    set stack [lmap entry [lsort -integer -index 1 [dict get $columns $x]] {lindex $entry 0}]
+    set room {}
+    foreach index $stack {
+      lappend room [tcl::mathop::+ {*}[lmap bit {0 1 2 3} {set target([expr {4 * $index + $bit}])}]]
+    }
+    lappend stacks [list $stack $room]
+    lappend sizes [tcl::mathop::+ {*}$room]
+  }
+  set groups [dict create]
+  foreach column [cut [sorted_by $units x] $sizes] stack $stacks {
+    lassign $stack indices room
+    foreach index $indices group [cut [sorted_by $column y] $room] {
+      dict set groups $index $group
+    }
+  }
+  dict for {index group} $groups {
+    set segments [list [expr {4 * $index}] [expr {4 * $index + 1}] [expr {4 * $index + 2}] [expr {4 * $index + 3}]]
+    set segment_units [dict merge $segment_units [deal $group $segments]]
+  }
+} else {
+  set segments {}
+  for {set segment 0} {$segment < $segment_count} {incr segment} {
+    lappend segments $segment
+  }
+  set segment_units [deal $units $segments]
+}
+
+# ORDER
+# Each domain of a segment is walked as a snake through bands 3.24 um wide
+# (twelve rows), then crossings in the path are undone by reversing stretches
+# of up to 40 units.
+set band [expr {round(3.24 * $dbu)}]
+
+proc snake {group axis ascending} {
+  global unit_x unit_y band
+  if {![llength $group]} {
+    return {}
+  }
+  set records {}
+  foreach unit $group {
+    if {$axis eq "x"} {
+      lappend records [list $unit $unit_x($unit) $unit_y($unit)]
+    } else {
+      lappend records [list $unit $unit_y($unit) $unit_x($unit)]
+    }
+  }
+  set low [lindex [lsort -real -index 1 $records] 0 1]
+  set high [lindex [lsort -real -index 1 $records] end 1]
+  set banded {}
+  foreach record $records {
+    lassign $record unit along across
+    set offset [expr {$ascending ? $along - $low : $high - $along}]
+    lappend banded [list $unit [expr {int($offset / $band)}] $across]
+  }
+  set banded [lsort -integer -index 1 [lsort -real -index 2 $banded]]
+  set order {}
+  set run {}
+  set current -1
+  set turn 0
+  foreach record [concat $banded [list {{} -2 0}]] {
+    lassign $record unit index
+    if {$index != $current} {
+      if {[llength $run]} {
+        lappend order {*}[expr {$turn ? [lreverse $run] : $run}]
+        set turn [expr {!$turn}]
+      }
+      set run {}
+      set current $index
+    }
+    lappend run $unit
+  }
+  return $order
+}
+
+proc untangle {order start end} {
+  global unit_x unit_y
+  set xs [list [lindex $start 0]]
+  set ys [list [lindex $start 1]]
+  foreach unit $order {
+    lappend xs $unit_x($unit)
+    lappend ys $unit_y($unit)
+  }
+  lappend xs [lindex $end 0]
+  lappend ys [lindex $end 1]
+  set path [concat [list {}] $order [list {}]]
+  set last [llength $order]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      set ax [lindex $xs [expr {$i - 1}]]
+      set ay [lindex $ys [expr {$i - 1}]]
+      set bx [lindex $xs $i]
+      set by [lindex $ys $i]
+      set stop [expr {min($last, $i + 40)}]
+      for {set j [expr {$i + 1}]} {$j <= $stop} {incr j} {
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        set dx [lindex $xs [expr {$j + 1}]]
+        set dy [lindex $ys [expr {$j + 1}]]
+        set gain [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)
+                        - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+        if {$gain > 0} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+          set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+          set bx [lindex $xs $i]
+          set by [lindex $ys $i]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return [lrange $path 1 end-1]
+}
+
+proc hops {order start end} {
+  global unit_x unit_y
+  lassign $start x y
+  set lengths {}
+  foreach unit $order {
+    lappend lengths [distance $x $y $unit_x($unit) $unit_y($unit)]
+    set x $unit_x($unit)
+    set y $unit_y($unit)
+  }
+  lappend lengths [distance $x $y {*}$end]
+  return $lengths
+}
+
+proc total {lengths} {
+  return [tcl::mathop::+ 0 {*}$lengths]
+}
+
+# In the partition both ends of a segment lie at the ports, so each domain
+# goes out along the half of its strip away from the ports and comes back
+# along the other. In the top a segment runs from the west edge to its
+# partition pin, and each domain is a snake across x in whichever direction
+# joins it to the path better.
+array set order {}
+array set path_um {}
+array set longest_um {}
+set snake_length 0
+set final_length 0
+dict for {segment group} $segment_units {
+  set keyed [dict create]
+  foreach unit $group {
+    dict lappend keyed [domain_key $unit] $unit
+  }
+  set snaked {}
+  set path {}
+  set from $start_point($segment)
+  set to $end_point($segment)
+  foreach key [sort_keys [dict keys $keyed]] {
+    set part [dict get $keyed $key]
+    if {[dict size $partitions]} {
+      set walks [list [snake $part x 1] [snake $part x 0]]
+    } else {
+      set middle [lindex [lsort -real [lmap unit $part {set unit_x($unit)}]] [expr {[llength $part] / 2}]]
+      set west {}
+      set east {}
+      foreach unit $part {
+        if {$unit_x($unit) < $middle} { lappend west $unit } else { lappend east $unit }
+      }
+      if {$middle < [lindex $from 0]} {
+        set walks [list [concat [snake $west y 1] [snake $east y 0]]]
+      } else {
+        set walks [list [concat [snake $east y 1] [snake $west y 0]]]
+      }
+    }
+    set best {}
+    foreach walk $walks {
+      set length [total [hops $walk $from $to]]
+      if {![llength $best] || $length < [lindex $best 0]} {
+        set best [list $length $walk]
+      }
+    }
+    set walk [lindex $best 1]
+    lappend snaked {*}$walk
+    set walk [untangle $walk $from $to]
+    lappend path {*}$walk
+    set last [lindex $walk end]
+    set from [list $unit_x($last) $unit_y($last)]
+  }
+  set snake_length [expr {$snake_length + [total [hops $snaked $start_point($segment) $to]]}]
+  set lengths [hops $path $start_point($segment) $to]
+  set final_length [expr {$final_length + [total $lengths]}]
+  set path_um($segment) [expr {[total $lengths] / double($dbu)}]
+  set longest_um($segment) [expr {[tcl::mathfunc::max {*}$lengths] / double($dbu)}]
+  set order($segment) {}
+  foreach unit $path {
+    lappend order($segment) {*}$members($unit)
+  }
+}
+puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
+  [expr {$snake_length / double($dbu)}] [expr {$final_length / double($dbu)}]]
+
+# STITCH
+# Each scan input is moved from the flop's own output to the chain. A lockup
+# latch, open while its clock is low, follows the launching flop wherever the
+# clock changes and ahead of every partition pin. It takes the launching
+# flop's own clock net, so it sits on the same branch of the tree.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set stale {}
+set lockups [dict create]
+
+proc add_lockup {segment flop source {location {}}} {
+  global block latch_master lockups
+  set name scan_lockup_${segment}_[llength [dict get $lockups $segment]]
+  set latch [odb::dbInst_create $block $latch_master $name]
+  [$latch findITerm D] connect $source
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block $name]
+  [$latch findITerm Q] connect $output
+  if {![llength $location]} {
+    set location [$flop getLocation]
+  }
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  dict lappend lockups $segment [list $name [$flop getName]]
+  return $output
+}
+
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  dict set lockups $segment {}
+  if {[dict size $partitions]} {
+    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
+    set partition_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
+    # The repeaters that placement put between the port and the partition pin
+    # are pruned once the pin leaves their net.
+    if {[$partition_pin getNet] ne "NULL"} {
+      lappend stale [$partition_pin getNet]
+      $partition_pin disconnect
+    }
+  }
+  set source [[$block findBTerm "scan_in\[$segment\]"] getNet]
+
+  set previous {}
+  foreach flop $order($segment) {
+    if {$previous ne "" && ($domain($previous) ne $domain($flop) ||
+        ($edge($previous) eq "rise" && $edge($flop) eq "fall"))} {
+      set source [add_lockup $segment $previous $source]
+    }
+    set scan_input [$flop findITerm SI]
+    lappend stale [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $source
+    set source [[$flop findITerm QN] getNet]
+    set previous $flop
+  }
+
+  if {[dict size $partitions]} {
+    # The crossing's latch goes in the channel under the partition pin, so its
+    # output wire stays short.
+    lassign [pin_centre $partition_pin] x y
+    set source [add_lockup $segment $previous $source [list $x [expr {$y - $dbu}]]]
+    $partition_pin connect $source
+  } else {
+    # The RTL ties scan_out low through a port buffer, which is moved to the
+    # chain. A tie cell on the port itself gets a buffer instead.
+    set port [$block findBTerm "scan_out\[$segment\]"]
+    lassign [driver_of [$port getNet]] kind driver
+    if {$kind eq "pin" && [cell_kind [$driver getInst]] eq "buffer"} {
+      set port_buffer [$driver getInst]
+      set input [$port_buffer findITerm A]
+      lappend stale [$input getNet]
+      $input disconnect
+      $input connect $source
+    } else {
+      if {$kind eq "pin"} {
+        $driver disconnect
+        lappend stale [$driver getNet]
+      }
+      set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$segment]
+      [$port_buffer findITerm A] connect $source
+      [$port_buffer findITerm Y] connect [$port getNet]
+      lassign [port_centre $port] x y
+      $port_buffer setLocation $x $y
+      $port_buffer setPlacementStatus PLACED
+    }
+  }
+}
+
+set removed [llength [$block getInsts]]
+set destroyed [dict create]
+foreach net [lsort -unique $stale] {
+  prune $net
+}
+set removed [expr {$removed - [llength [$block getInsts]]}]
+puts "scan_stitch.tcl: $removed cells removed with the placeholder connections"
+global_connect
+
+# LEGALIZATION
+detailed_placement
+
+# ELECTRICAL REPAIR
+# The chain's long hops, the lead-in from the ports and the return from the
+# partition pins, are buffered here. As in placement, the case analysis on the
+# test controls is lifted while the nets are repaired.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# TIMING REPAIR
+# Each scan output now drives a wire to the next flop, which cost the
+# partition 11 ps on its worst path, so the setup repair of placement is run
+# again with its 45 ps margin. The kit's scan flops keep a setup arc on SI
+# that ignores SE, and the functional mode times every hop at the core period
+# although scan_en is held low. The hops are kept out of this repair, because
+# the top's lead-ins from the west-edge ports cannot meet that period and need
+# not.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+set_false_path -to $scan_inputs
+repair_timing -setup -setup_margin 45
+unset_path_exceptions -to $scan_inputs
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKS
+# The chains are traced again from the database, through whatever buffers
+# repair added, and the stage fails on a branch, a break, a flop in no segment
+# or a segment out of balance.
+set seen [dict create]
+set table {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  set finish_kind [expr {[dict size $partitions] ? "partition" : "port"}]
+  set net [[$block findBTerm "scan_in\[$segment\]"] getNet]
+  set length 0
+  set latches 0
+  while 1 {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      error "scan_stitch.tcl: segment $segment has [llength $loads] chain loads after $length flops"
+    }
+    lassign [lindex $loads 0] kind object
+    if {$kind eq "flop"} {
+      if {[dict exists $seen $object]} {
+        error "scan_stitch.tcl: [$object getName] is in two segments"
+      }
+      dict set seen $object $segment
+      incr length
+      set net [[$object findITerm QN] getNet]
+    } elseif {$kind eq "latch"} {
+      incr latches
+      set net [[$object findITerm Q] getNet]
+    } elseif {$kind eq $finish_kind} {
+      set expected [expr {$kind eq "port" ? "scan_out\[$segment\]" : "scan_in\[[expr {$segment % 4}]\]"}]
+      set name [expr {$kind eq "port" ? [$object getName] : [[$object getMTerm] getName]}]
+      if {$name ne $expected} {
+        error "scan_stitch.tcl: segment $segment ends at $name"
+      }
+      if {$kind eq "partition" && [[$object getInst] getName] ne "u_stream[expr {$segment / 4}]"} {
+        error "scan_stitch.tcl: segment $segment ends in [[$object getInst] getName]"
+      }
+      break
+    } else {
+      error "scan_stitch.tcl: segment $segment ends at a $kind after $length flops"
+    }
+  }
+  lappend table [list $segment $length $latches]
+}
+
+set stray 0
+foreach inst [$block getInsts] {
+  if {[cell_kind $inst] ne "flop"} continue
+  if {![dict exists $seen $inst]} {
+    incr stray
+    puts "scan_stitch.tcl: [$inst getName] is in no segment"
+  } elseif {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+    error "scan_stitch.tcl: [$inst getName] still feeds its own scan input"
+  }
+}
+if {$stray} {
+  error "scan_stitch.tcl: $stray scan flops left unstitched"
+}
+
+# REPORTS
+puts ""
+puts [format "%-8s %-12s %-22s %6s %8s %8s %8s" segment from to flops lockups path_um hop_um]
+set lengths {}
+set latch_total 0
+foreach row $table {
+  lassign $row segment length latches
+  if {[dict size $partitions]} {
+    set to "u_stream[expr {$segment / 4}]/scan_in\[[expr {$segment % 4}]\]"
+  } else {
+    set to "scan_out\[$segment\]"
+  }
+  puts [format "%-8d %-12s %-22s %6d %8d %8.0f %8.1f" $segment "scan_in\[$segment\]" $to $length $latches \
+    $path_um($segment) $longest_um($segment)]
+  lappend lengths $length
+  incr latch_total $latches
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "%d segments, %d flops, %d to %d a segment, %d lockup latches" \
+  $segment_count [dict size $seen] $shortest $longest $latch_total]
+dict for {segment list} $lockups {
+  foreach entry $list {
+    lassign $entry name flop
+    puts "lockup $name after $flop ($domain([$block findInst $flop]) $edge([$block findInst $flop]))"
+  }
+}
+if {$longest - $shortest > 1} {
+  error "scan_stitch.tcl: segments from $shortest to $longest flops"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+puts "without the chain hops:"
+set_false_path -to $scan_inputs
+report_worst_slack -max
+report_tns
+unset_path_exceptions -to $scan_inputs
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db build/$level/stitch.odb
