@@ -52,7 +52,9 @@ high only during shift. The clock controller must follow these rules:
   twice the frequency it was signed off for.
 - ``tck`` never runs faster than 25 MHz outside shift.
 
-``tms`` must be held high during a scan test. The TAP controller is not in the scan chains, and
+``rst_n``, ``ctl_rst_n`` and ``trst_n`` must be held high for the whole of a scan test. While
+``test_mode`` is high they drive their domains directly, and the shift and capture constraints
+take them as constant. ``tms`` must be held high during a scan test. The TAP controller is not in the scan chains, and
 this keeps it in Test-Logic-Reset, where the pattern generator expects it.
 
 MBIST runs at the functional clocks and is started from the control port or the TAP. The sequence

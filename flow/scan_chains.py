@@ -491,6 +491,8 @@ def check(chains, count):
                             "after": f"{previous['place']} {previous['name']}" if previous else "",
                             "before": "port", "clock": latch["clock"], "reason": "none"})
         problems.extend(synchronizer_problems(chains, chain, flops))
+        head, tail, shape = loop_shape(chain, elements)
+        problems.extend(shape)
         domains = []
         for flop in flops:
             label = f"{flop['clock']}/{flop['edge']}"
@@ -502,6 +504,8 @@ def check(chains, count):
             "chain": chain,
             "length": len(flops),
             "top_flops": sum(1 for flop in flops if flop["place"] == "top"),
+            "head_flops": sum(1 for element in head if element["kind"] == "flop"),
+            "tail_flops": sum(1 for element in tail if element["kind"] == "flop"),
             "partition": next((element["place"] for element in elements if element["kind"] == "enter"), None),
             "partition_flops": sum(1 for flop in flops if flop["place"] != "top"),
             "lockups": lockups,
@@ -523,6 +527,39 @@ def check(chains, count):
         problems.append(f"chain lengths run from {min(lengths)} to {max(lengths)}, more than "
                         f"{BALANCE:.0%} apart")
     return records, problems, len(expected)
+
+
+def loop_shape(chain, elements):
+    """A chain must leave the top on a flop of its partition's clock, enter and
+    leave the partition through a top latch on each side, and come back to a
+    flop of that clock."""
+    problems = []
+    kinds = [element["kind"] for element in elements]
+    if kinds.count("enter") != 1 or kinds.count("leave") != 1:
+        return [], [], [f"chain {chain} passes {kinds.count('enter')} partitions, expected one"]
+    enter, leave = kinds.index("enter"), kinds.index("leave")
+    head, tail = elements[:enter], elements[leave + 1:]
+    partition = elements[enter]["place"]
+    inside = [element for element in elements[enter:leave] if element["kind"] == "flop"]
+    if not inside:
+        return head, tail, [f"chain {chain} holds no flop of {partition}"]
+    clock = inside[0]["clock"]
+
+    def on_clock(element):
+        return element["kind"] == "flop" and element["clock"] == clock
+
+    if not head or not on_clock(head[0]):
+        problems.append(f"chain {chain} does not start on a {clock} flop of the top")
+    if not tail or not on_clock(tail[-1]):
+        problems.append(f"chain {chain} does not end on a {clock} flop of the top")
+    if not head or head[-1]["kind"] != "latch":
+        problems.append(f"chain {chain} enters {partition} without a lockup latch")
+    if not tail or tail[0]["kind"] != "latch":
+        problems.append(f"chain {chain} leaves {partition} without a lockup latch")
+    elif tail[0]["clock"] != clock or tail[0]["transparent"] != "low":
+        problems.append(f"chain {chain}: exit lockup {tail[0]['name']} is clocked by {tail[0]['clock']} "
+                        f"transparent {tail[0]['transparent']}, not by {clock} transparent low")
+    return head, tail, problems
 
 
 def synchronizer_problems(chains, chain, flops):
@@ -570,15 +607,15 @@ def main():
         print("SCAN CHAINS FAIL")
         return 1
 
-    print(f"{'chain':>5} {'flops':>6} {'top':>5} {'partition':>14} {'lockups':>7} {'parity':>13}  domains")
+    print(f"{'chain':>5} {'flops':>6} {'head':>5} {'partition':>15} {'tail':>5} {'lockups':>7} {'parity':>13}  domains")
     for record in records:
         if record is None:
             continue
         domains = ", ".join(f"{label} x{count}" for label, count in record["domains"])
         partition = f"{record['partition']} {record['partition_flops']}" if record["partition"] else "-"
         parity = "inverting" if record["inverting"] else "non-inverting"
-        print(f"{record['chain']:>5} {record['length']:>6} {record['top_flops']:>5} {partition:>14} "
-              f"{len(record['lockups']):>7} {parity:>13}  {domains}")
+        print(f"{record['chain']:>5} {record['length']:>6} {record['head_flops']:>5} {partition:>15} "
+              f"{record['tail_flops']:>5} {len(record['lockups']):>7} {parity:>13}  {domains}")
     print()
     for record in records:
         for lockup in record["lockups"] if record else []:

@@ -272,7 +272,8 @@ if {$counted != [llength $flops]} {
 # SEGMENTS
 # The partition has a segment for each scan_in bit, from the port and back to
 # the scan_out bit of the same index. The top has one for each scan_in port,
-# ending at the scan_in pin of partition k/4, bit k mod 4.
+# in two parts: a head from the port to the scan_in pin of partition k/4, bit
+# k mod 4, and a tail from the scan_out pin of the same bit back to scan_out[k].
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
@@ -288,13 +289,17 @@ if {!$segment_count} {
 }
 array set start_point {}
 array set end_point {}
+array set return_point {}
+array set finish_point {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   set start_point($segment) [port_centre [$block findBTerm "scan_in\[$segment\]"]]
+  set finish_point($segment) [port_centre [$block findBTerm "scan_out\[$segment\]"]]
   if {[dict size $partitions]} {
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
     set end_point($segment) [pin_centre [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]]
+    set return_point($segment) [pin_centre [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]]
   } else {
-    set end_point($segment) [port_centre [$block findBTerm "scan_out\[$segment\]"]]
+    set end_point($segment) $finish_point($segment)
   }
 }
 
@@ -387,7 +392,7 @@ proc sorted_by {units coordinate} {
 # Segments are dealt their units in order of domain and then of x, so that
 # each clock fills as few segments as it can.
 proc deal {group segments} {
-  global target
+  global share
   set keyed [dict create]
   foreach unit $group {
     dict lappend keyed [domain_key $unit] $unit
@@ -397,7 +402,7 @@ proc deal {group segments} {
     lappend sorted {*}[sorted_by [dict get $keyed $key] x]
   }
   set dealt [dict create]
-  foreach segment $segments bin [cut $sorted [lmap segment $segments {set target($segment)}]] {
+  foreach segment $segments bin [cut $sorted [lmap segment $segments {set share($segment)}]] {
     dict set dealt $segment $bin
   }
 
@@ -441,6 +446,113 @@ proc deal {group segments} {
   return $dealt
 }
 
+# HEADS AND TAILS
+# The kit's scan flops time SI whatever SE is, and the scan ports keep 40% of
+# the period in every mode, so each top segment must meet the core period hop
+# by hop. A head starts on a main-clock flop next to its scan_in port and
+# steps toward its partition over flops at most 200 um apart. A tail starts on
+# the flop nearest the partition's scan_out pin and steps back the same way to
+# a main-clock flop next to its scan_out port. The other flops are dealt out
+# afterwards, and each head takes its share of them near the partition.
+set step [expr {round(200 * $dbu)}]
+array set head {}
+array set tail {}
+array set taken {}
+array set share {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  set head($segment) {}
+  set tail($segment) {}
+}
+
+proc nearest {point count} {
+  global free taken unit_x unit_y
+  set records {}
+  foreach unit $free {
+    if {![info exists taken($unit)]} {
+      lappend records [list $unit [distance {*}$point $unit_x($unit) $unit_y($unit)]]
+    }
+  }
+  return [lrange [lsort -integer -index 1 $records] 0 [expr {$count - 1}]]
+}
+
+# Flops from a point toward a goal, each the one within a step that lies
+# nearest the goal, until the goal is a step away.
+proc stepping {from goal} {
+  global free taken unit_x unit_y step
+  set found {}
+  lassign $from x y
+  while {[distance $x $y {*}$goal] > $step} {
+    set best {}
+    set left [distance $x $y {*}$goal]
+    foreach unit $free {
+      if {[info exists taken($unit)] || [distance $x $y $unit_x($unit) $unit_y($unit)] > $step} continue
+      set remaining [distance $unit_x($unit) $unit_y($unit) {*}$goal]
+      if {$remaining < $left} {
+        set best $unit
+        set left $remaining
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch.tcl: no free flop within a step of $x $y on the way to $goal"
+    }
+    set taken($best) 1
+    lappend found $best
+    set x $unit_x($best)
+    set y $unit_y($best)
+  }
+  return $found
+}
+
+if {[dict size $partitions]} {
+  set free {}
+  foreach unit $units {
+    if {[unit_size $unit] == 1 && [domain_key $unit] eq [list 0 $main_clock 1]} {
+      lappend free $unit
+    }
+  }
+
+  # Port flops
+  # Each port is offered its nearest flops, and the closest pairs are taken
+  # first over all ports.
+  set offers {}
+  for {set segment 0} {$segment < $segment_count} {incr segment} {
+    foreach end {in out} point [list $start_point($segment) $finish_point($segment)] {
+      foreach record [nearest $point [expr {2 * $segment_count}]] {
+        lappend offers [list $segment $end {*}$record]
+      }
+    }
+  }
+  array set port_flop {}
+  foreach offer [lsort -integer -index 3 $offers] {
+    lassign $offer segment end unit
+    if {[info exists taken($unit)] || [info exists port_flop($segment,$end)]} continue
+    set port_flop($segment,$end) $unit
+    set taken($unit) 1
+  }
+
+  # Steps
+  for {set segment 0} {$segment < $segment_count} {incr segment} {
+    set first $port_flop($segment,in)
+    set head($segment) [concat [list $first] \
+      [stepping [list $unit_x($first) $unit_y($first)] $end_point($segment)]]
+    set turn [lindex [nearest $return_point($segment) 1] 0 0]
+    set taken($turn) 1
+    set last $port_flop($segment,out)
+    set tail($segment) [concat [list $turn] \
+      [stepping [list $unit_x($turn) $unit_y($turn)] [list $unit_x($last) $unit_y($last)]] [list $last]]
+  }
+}
+
+set dealt_units {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  set share($segment) [expr {$target($segment) - [llength $head($segment)] - [llength $tail($segment)]}]
+}
+foreach unit $units {
+  if {![info exists taken($unit)]} {
+    lappend dealt_units $unit
+  }
+}
+
 set segment_units [dict create]
 if {[dict size $partitions]} {
   # The top's flops are cut into columns by x, as many as each column of
@@ -458,13 +570,13 @@ if {[dict size $partitions]} {
     set stack [lmap entry [lsort -integer -index 1 [dict get $columns $x]] {lindex $entry 0}]
     set room {}
     foreach index $stack {
-      lappend room [tcl::mathop::+ {*}[lmap bit {0 1 2 3} {set target([expr {4 * $index + $bit}])}]]
+      lappend room [tcl::mathop::+ {*}[lmap bit {0 1 2 3} {set share([expr {4 * $index + $bit}])}]]
     }
     lappend stacks [list $stack $room]
     lappend sizes [tcl::mathop::+ {*}$room]
   }
   set groups [dict create]
-  foreach column [cut [sorted_by $units x] $sizes] stack $stacks {
+  foreach column [cut [sorted_by $dealt_units x] $sizes] stack $stacks {
     lassign $stack indices room
     foreach index $indices group [cut [sorted_by $column y] $room] {
       dict set groups $index $group
@@ -479,7 +591,7 @@ if {[dict size $partitions]} {
   for {set segment 0} {$segment < $segment_count} {incr segment} {
     lappend segments $segment
   }
-  set segment_units [deal $units $segments]
+  set segment_units [deal $dealt_units $segments]
 }
 
 # ORDER
@@ -590,12 +702,14 @@ proc total {lengths} {
 
 # In the partition both ends of a segment lie at the ports, so each domain
 # goes out along the half of its strip away from the ports and comes back
-# along the other. In the top a segment runs from the west edge to its
-# partition pin, and each domain is a snake across x in whichever direction
-# joins it to the path better.
+# along the other. In the top the dealt flops follow the head's last step to
+# the partition pin, and each domain is a snake across x in whichever
+# direction joins it to the path better.
 array set order {}
+array set tail_order {}
 array set path_um {}
 array set longest_um {}
+array set port_um {}
 set snake_length 0
 set final_length 0
 dict for {segment group} $segment_units {
@@ -606,6 +720,10 @@ dict for {segment group} $segment_units {
   set snaked {}
   set path {}
   set from $start_point($segment)
+  if {[llength $head($segment)]} {
+    set last [lindex $head($segment) end]
+    set from [list $unit_x($last) $unit_y($last)]
+  }
   set to $end_point($segment)
   foreach key [sort_keys [dict keys $keyed]] {
     set part [dict get $keyed $key]
@@ -638,14 +756,26 @@ dict for {segment group} $segment_units {
     set last [lindex $walk end]
     set from [list $unit_x($last) $unit_y($last)]
   }
-  set snake_length [expr {$snake_length + [total [hops $snaked $start_point($segment) $to]]}]
+  set snaked [concat $head($segment) $snaked]
+  set path [concat $head($segment) $path]
   set lengths [hops $path $start_point($segment) $to]
-  set final_length [expr {$final_length + [total $lengths]}]
-  set path_um($segment) [expr {[total $lengths] / double($dbu)}]
-  set longest_um($segment) [expr {[tcl::mathfunc::max {*}$lengths] / double($dbu)}]
+  set returns {}
+  if {[dict size $partitions]} {
+    set returns [hops $tail($segment) $return_point($segment) $finish_point($segment)]
+  }
+  set snake_length [expr {$snake_length + [total [hops $snaked $start_point($segment) $to]] + [total $returns]}]
+  set final_length [expr {$final_length + [total $lengths] + [total $returns]}]
+  set path_um($segment) [expr {([total $lengths] + [total $returns]) / double($dbu)}]
+  set all [concat $lengths $returns]
+  set port_um($segment) [list [expr {[lindex $all 0] / double($dbu)}] [expr {[lindex $all end] / double($dbu)}]]
+  set longest_um($segment) [expr {[tcl::mathfunc::max 0 {*}[lrange $all 1 end-1]] / double($dbu)}]
   set order($segment) {}
   foreach unit $path {
     lappend order($segment) {*}$members($unit)
+  }
+  set tail_order($segment) {}
+  foreach unit $tail($segment) {
+    lappend tail_order($segment) {*}$members($unit)
   }
 }
 puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
@@ -655,48 +785,35 @@ puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
 # Each scan input is moved from the flop's own output to the chain. A lockup
 # latch, open while its clock is low, follows the launching flop wherever the
 # clock changes and ahead of every partition pin. It takes the launching
-# flop's own clock net, so it sits on the same branch of the tree.
+# flop's own clock net, so it sits on the same branch of the tree. The latch
+# after a partition's scan_out pin takes the net at the partition's clk pin.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set stale {}
 set lockups [dict create]
 
-proc add_lockup {segment flop source {location {}}} {
+proc add_lockup {segment clock source location after} {
   global block latch_master lockups
   set name scan_lockup_${segment}_[llength [dict get $lockups $segment]]
   set latch [odb::dbInst_create $block $latch_master $name]
   [$latch findITerm D] connect $source
-  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm CLK] connect $clock
   set output [odb::dbNet_create $block $name]
   [$latch findITerm Q] connect $output
-  if {![llength $location]} {
-    set location [$flop getLocation]
-  }
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED
-  dict lappend lockups $segment [list $name [$flop getName]]
+  dict lappend lockups $segment [list $name $after]
   return $output
 }
 
-for {set segment 0} {$segment < $segment_count} {incr segment} {
-  dict set lockups $segment {}
-  if {[dict size $partitions]} {
-    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
-    set partition_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
-    # The repeaters that placement put between the port and the partition pin
-    # are pruned once the pin leaves their net.
-    if {[$partition_pin getNet] ne "NULL"} {
-      lappend stale [$partition_pin getNet]
-      $partition_pin disconnect
-    }
-  }
-  set source [[$block findBTerm "scan_in\[$segment\]"] getNet]
-
+proc thread {segment flops source} {
+  global domain edge stale
   set previous {}
-  foreach flop $order($segment) {
+  foreach flop $flops {
     if {$previous ne "" && ($domain($previous) ne $domain($flop) ||
         ($edge($previous) eq "rise" && $edge($flop) eq "fall"))} {
-      set source [add_lockup $segment $previous $source]
+      set source [add_lockup $segment [[$previous findITerm CLK] getNet] $source [$previous getLocation] \
+        "[$previous getName] ($domain($previous) $edge($previous))"]
     }
     set scan_input [$flop findITerm SI]
     lappend stale [$scan_input getNet]
@@ -705,36 +822,70 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     set source [[$flop findITerm QN] getNet]
     set previous $flop
   }
+  return [list $source $previous]
+}
+
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  dict set lockups $segment {}
+  if {[dict size $partitions]} {
+    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
+    set partition_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
+    set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
+    # The repeaters that placement put between the ports and the partition pins
+    # are pruned once the pins leave their nets.
+    foreach pin [list $partition_pin $exit_pin] {
+      if {[$pin getNet] ne "NULL"} {
+        lappend stale [$pin getNet]
+        $pin disconnect
+      }
+    }
+  }
+  set source [[$block findBTerm "scan_in\[$segment\]"] getNet]
+  lassign [thread $segment $order($segment) $source] source previous
 
   if {[dict size $partitions]} {
-    # The crossing's latch goes in the channel under the partition pin, so its
-    # output wire stays short.
+    # The crossing latches go in the channel under the partition pins, so
+    # their wires to the pins stay short.
     lassign [pin_centre $partition_pin] x y
-    set source [add_lockup $segment $previous $source [list $x [expr {$y - $dbu}]]]
+    set source [add_lockup $segment [[$previous findITerm CLK] getNet] $source [list $x [expr {$y - $dbu}]] \
+      "[$previous getName] ($domain($previous) $edge($previous))"]
     $partition_pin connect $source
-  } else {
-    # The RTL ties scan_out low through a port buffer, which is moved to the
-    # chain. A tie cell on the port itself gets a buffer instead.
-    set port [$block findBTerm "scan_out\[$segment\]"]
-    lassign [driver_of [$port getNet]] kind driver
-    if {$kind eq "pin" && [cell_kind [$driver getInst]] eq "buffer"} {
-      set port_buffer [$driver getInst]
-      set input [$port_buffer findITerm A]
-      lappend stale [$input getNet]
-      $input disconnect
-      $input connect $source
-    } else {
-      if {$kind eq "pin"} {
-        $driver disconnect
-        lappend stale [$driver getNet]
-      }
-      set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$segment]
-      [$port_buffer findITerm A] connect $source
-      [$port_buffer findITerm Y] connect [$port getNet]
+
+    set returned [odb::dbNet_create $block scan_return_$segment]
+    $exit_pin connect $returned
+    lassign [pin_centre $exit_pin] x y
+    set source [add_lockup $segment [[$partition findITerm clk] getNet] $returned [list $x [expr {$y - $dbu}]] \
+      "[$partition getName]/[[$exit_pin getMTerm] getName] ($main_clock rise)"]
+    lassign [thread $segment $tail_order($segment) $source] source previous
+  }
+
+  # The RTL ties scan_out low through a port buffer, which is moved to the
+  # chain. A tie cell on the port itself gets a buffer instead. At the top the
+  # buffer that placement left on the port is moved beside it, because the
+  # port's old route from the partition is gone.
+  set port [$block findBTerm "scan_out\[$segment\]"]
+  lassign [driver_of [$port getNet]] kind driver
+  if {$kind eq "pin" && [cell_kind [$driver getInst]] eq "buffer"} {
+    set port_buffer [$driver getInst]
+    set input [$port_buffer findITerm A]
+    lappend stale [$input getNet]
+    $input disconnect
+    $input connect $source
+    if {[dict size $partitions]} {
       lassign [port_centre $port] x y
       $port_buffer setLocation $x $y
-      $port_buffer setPlacementStatus PLACED
     }
+  } else {
+    if {$kind eq "pin"} {
+      $driver disconnect
+      lappend stale [$driver getNet]
+    }
+    set port_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$segment]
+    [$port_buffer findITerm A] connect $source
+    [$port_buffer findITerm Y] connect [$port getNet]
+    lassign [port_centre $port] x y
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
   }
 }
 
@@ -763,14 +914,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Each scan output now drives a wire to the next flop, which cost the
 # partition 11 ps on its worst path, so the setup repair of placement is run
 # again with its 45 ps margin. The kit's scan flops keep a setup arc on SI
-# that ignores SE, and the functional mode times every hop at the core period
-# although scan_en is held low. The hops are kept out of this repair, because
-# the top's lead-ins from the west-edge ports cannot meet that period and need
-# not.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
-set_false_path -to $scan_inputs
+# that ignores SE, so the functional modes time every chain hop at the core
+# period, and the hops stay in this repair.
 repair_timing -setup -setup_margin 45
-unset_path_exceptions -to $scan_inputs
 detailed_placement
 check_placement -verbose
 global_connect
@@ -778,18 +924,17 @@ global_connect
 # CHECKS
 # The chains are traced again from the database, through whatever buffers
 # repair added, and the stage fails on a branch, a break, a flop in no segment
-# or a segment out of balance.
+# or a segment out of balance. At the top each segment must also begin and end
+# on a main-clock flop, and its partition must sit between two latches.
 set seen [dict create]
-set table {}
-for {set segment 0} {$segment < $segment_count} {incr segment} {
-  set finish_kind [expr {[dict size $partitions] ? "partition" : "port"}]
-  set net [[$block findBTerm "scan_in\[$segment\]"] getNet]
-  set length 0
-  set latches 0
+
+proc follow {segment net} {
+  global seen
+  set elements {}
   while 1 {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
-      error "scan_stitch.tcl: segment $segment has [llength $loads] chain loads after $length flops"
+      error "scan_stitch.tcl: segment $segment has [llength $loads] chain loads after [llength $elements] cells"
     }
     lassign [lindex $loads 0] kind object
     if {$kind eq "flop"} {
@@ -797,26 +942,53 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
         error "scan_stitch.tcl: [$object getName] is in two segments"
       }
       dict set seen $object $segment
-      incr length
       set net [[$object findITerm QN] getNet]
     } elseif {$kind eq "latch"} {
-      incr latches
       set net [[$object findITerm Q] getNet]
-    } elseif {$kind eq $finish_kind} {
-      set expected [expr {$kind eq "port" ? "scan_out\[$segment\]" : "scan_in\[[expr {$segment % 4}]\]"}]
-      set name [expr {$kind eq "port" ? [$object getName] : [[$object getMTerm] getName]}]
-      if {$name ne $expected} {
-        error "scan_stitch.tcl: segment $segment ends at $name"
-      }
-      if {$kind eq "partition" && [[$object getInst] getName] ne "u_stream[expr {$segment / 4}]"} {
-        error "scan_stitch.tcl: segment $segment ends in [[$object getInst] getName]"
-      }
-      break
     } else {
-      error "scan_stitch.tcl: segment $segment ends at a $kind after $length flops"
+      return [list $elements $kind $object]
+    }
+    lappend elements [list $kind $object]
+  }
+}
+
+proc count {elements kind} {
+  return [llength [lsearch -all -index 0 $elements $kind]]
+}
+
+proc on_main {element} {
+  global main_clock
+  lassign $element kind object
+  return [expr {$kind eq "flop" && [lindex [clock_root [[$object findITerm CLK] getNet]] 0] eq $main_clock}]
+}
+
+set table {}
+for {set segment 0} {$segment < $segment_count} {incr segment} {
+  lassign [follow $segment [[$block findBTerm "scan_in\[$segment\]"] getNet]] head_cells kind object
+  set tail_cells {}
+  if {[dict size $partitions]} {
+    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
+    set bit [expr {$segment % 4}]
+    if {$kind ne "partition" || [[$object getInst] getName] ne [$partition getName] || [[$object getMTerm] getName] ne "scan_in\[$bit\]"} {
+      error "scan_stitch.tcl: head $segment does not end at [$partition getName]/scan_in\[$bit\]"
+    }
+    if {[lindex $head_cells end 0] ne "latch"} {
+      error "scan_stitch.tcl: head $segment enters [$partition getName] without a lockup latch"
+    }
+    lassign [follow $segment [[$partition findITerm "scan_out\[$bit\]"] getNet]] tail_cells kind object
+    lassign [lindex $tail_cells 0] first_kind first
+    if {$first_kind ne "latch" || [[$first findITerm CLK] getNet] ne [[$partition findITerm clk] getNet]} {
+      error "scan_stitch.tcl: tail $segment leaves [$partition getName] without a latch on its clk net"
+    }
+    if {![on_main [lindex $head_cells 0]] || ![on_main [lindex $tail_cells end]]} {
+      error "scan_stitch.tcl: segment $segment does not start and end on $main_clock flops"
     }
   }
-  lappend table [list $segment $length $latches]
+  if {$kind ne "port" || [$object getName] ne "scan_out\[$segment\]"} {
+    error "scan_stitch.tcl: segment $segment does not end at scan_out\[$segment\]"
+  }
+  lappend table [list $segment [count $head_cells flop] [count $tail_cells flop] \
+    [expr {[count $head_cells latch] + [count $tail_cells latch]}]]
 }
 
 set stray 0
@@ -834,19 +1006,19 @@ if {$stray} {
 }
 
 # REPORTS
+# Distances are Manhattan, between cell centres and pins before legalization.
+# The port hops are reported apart from the longest of the other hops.
 puts ""
-puts [format "%-8s %-12s %-22s %6s %8s %8s %8s" segment from to flops lockups path_um hop_um]
+puts [format "%-8s %-22s %5s %5s %6s %8s %8s %7s %7s %7s" segment partition head tail flops lockups \
+  path_um in_um out_um hop_um]
 set lengths {}
 set latch_total 0
 foreach row $table {
-  lassign $row segment length latches
-  if {[dict size $partitions]} {
-    set to "u_stream[expr {$segment / 4}]/scan_in\[[expr {$segment % 4}]\]"
-  } else {
-    set to "scan_out\[$segment\]"
-  }
-  puts [format "%-8d %-12s %-22s %6d %8d %8.0f %8.1f" $segment "scan_in\[$segment\]" $to $length $latches \
-    $path_um($segment) $longest_um($segment)]
+  lassign $row segment head_length tail_length latches
+  set length [expr {$head_length + $tail_length}]
+  set through [expr {[dict size $partitions] ? "u_stream[expr {$segment / 4}] bit [expr {$segment % 4}]" : "-"}]
+  puts [format "%-8d %-22s %5d %5d %6d %8d %8.0f %7.1f %7.1f %7.1f" $segment $through $head_length $tail_length \
+    $length $latches $path_um($segment) {*}$port_um($segment) $longest_um($segment)]
   lappend lengths $length
   incr latch_total $latches
 }
@@ -856,8 +1028,8 @@ puts [format "%d segments, %d flops, %d to %d a segment, %d lockup latches" \
   $segment_count [dict size $seen] $shortest $longest $latch_total]
 dict for {segment list} $lockups {
   foreach entry $list {
-    lassign $entry name flop
-    puts "lockup $name after $flop ($domain([$block findInst $flop]) $edge([$block findInst $flop]))"
+    lassign $entry name after
+    puts "lockup $name after $after"
   }
 }
 if {$longest - $shortest > 1} {
@@ -871,10 +1043,15 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 puts "without the chain hops:"
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
 set_false_path -to $scan_inputs
 report_worst_slack -max
 report_tns
 unset_path_exceptions -to $scan_inputs
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/$level/stitch.odb
+if {[info exists ::env(STITCH_DB)]} {
+  write_db $::env(STITCH_DB)
+} else {
+  write_db build/$level/stitch.odb
+}

@@ -120,11 +120,17 @@ set_output_delay {*}$outside -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
 set reset_pins [get_ports {rst_n ctl_rst_n trst_n}]
-# Each reset pin is asynchronous and enters its own synchronizer or the TAP
-# clear, so it is bounded to one core period instead of timed to a clock.
-set_max_delay 904.2 -ignore_clock_latency -from $reset_pins
-# An asynchronous pin has no hold relation to any clock.
-set_false_path -hold -from $reset_pins
+if {$mode in {shift capture}} {
+  # The test controller holds every reset pin high through a scan test, and with test_mode high
+  # the pins would otherwise drive their domains and the ready outputs directly.
+  set_case_analysis 1 $reset_pins
+} else {
+  # Each reset pin is asynchronous and enters its own synchronizer or the TAP
+  # clear, so it is bounded to one core period instead of timed to a clock.
+  set_max_delay 904.2 -ignore_clock_latency -from $reset_pins
+  # An asynchronous pin has no hold relation to any clock.
+  set_false_path -hold -from $reset_pins
+}
 
 # TAP CROSSINGS
 # tck is asynchronous to the core and control clocks and every crossing is
