@@ -1,0 +1,162 @@
+Partition clock tree and routing
+===============================
+
+These are the first runs of ``redm_stream`` past placement: ``make stream-cts``, ``make
+stream-route`` and ``make stream-final`` on the stitched partition (4,592 registers, 12 SRAMs,
+177.1 x 136.1 um). Slack is in ps, from OpenROAD with the slow and fast corners loaded together
+(the worse of the two is given) and the derates of the constraints.
+
+Clock tree
+----------
+
+The tree and the figures of each corner are described in the plan, section Clock tree. Three
+points cost a run each:
+
+- With both corners loaded, the tree builder stopped on its dummy loads::
+
+      [ERROR CTS-0118] No phyiscal master cell found for dummy cell INVx5_ASAP7_75t_L.
+
+  The tree is built with ``-dont_use_dummy_load``.
+- Moving late clock gates and the SRAM buffers up the tree, one level at a time while they came
+  closer, brought them in but slowed the ungated registers on their new nets. On the unstitched
+  placement, register skew at SS was 47.7 ps with the stock gates, 52.8 ps with gates and SRAMs
+  moved, 55.0 ps with only the SRAMs moved and 38.0 ps with only the early gates buffered, which
+  the stage keeps.
+- An SRAM's clock buffer beside its driver, rather than at the SRAM pin, left the long wire and
+  the 25 fF pin on a ``BUFx8`` and clocked the grid banks 83 ps late. At the pin, the same buffer
+  gives +38 ps.
+
+After the tree, timing repair met setup with 27.4 ps and hold with 8.7 ps and added 2,779 hold
+buffers for 1,182 hold endpoints, most of them SRAM inputs. Read again with one corner loaded at a
+time, as sign-off reads it, the tree stage's database gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Worst hold endpoint
+   * - SS
+     - 27.39
+     - 0
+     - 20.93
+     -
+   * - FF
+     - 199.64
+     - 0
+     - 4.85
+     - ``u_ingress.seq_head_tag[7]`` SI, then ``u_sequencer.gold_in[4]`` from ``gold_bits``
+
+The two-corner session read FF hold 4 ps better than the FF session does, so the 10 ps margin for
+flat timing at the top is not all there.
+
+Global route
+------------
+
+Signals are routed on M2 to M6 with a 25% derate on every layer. The first global route had no
+overflow, at 19% usage::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              408964        102117           24.97%             0 /  0 /  0
+    M3              535413        152881           28.55%             0 /  0 /  0
+    M4              412881         52401           12.69%             0 /  0 /  0
+    M5              485604         72302           14.89%             0 /  0 /  0
+    M6              390914         53467           13.68%             0 /  0 /  0
+    Total          2233776        433168           19.39%             0 /  0 /  0
+
+Setup read -20.06 ps (TNS -32.6 ps) and hold -20.58 ps on the global-route parasitics.
+
+Repair after global route
+-------------------------
+
+The first version repaired once (electrical, setup, then hold), legalized and routed the changed
+nets again. Before legalization setup had no violation with 15 ps of margin, and after it::
+
+    [INFO RSZ-0032] Inserted 966 hold buffers.
+    max displacement           18.8 u
+    worst slack max -4.90
+    worst slack min 0.79
+    u_out_queue.g_bank[2].u_sram.u_ram/wd_in[49] (fakeram7_128x64) 1104.94 1109.84   -4.90 (VIOLATED)
+    wire5613/A                            320.00  553.45 -233.45 (VIOLATED)
+
+The 966 hold buffers went mostly into the 10 um pin channels between the SRAM pairs, and
+legalization moved some of them by up to 18.8 um. Six nets came out of the reroute with slews up to
+553 ps (limit 320), and the SRAM write data behind them lost setup.
+
+The stage now runs two rounds of repair, each legalized and routed again. The second round finds
+the six slew misses and 66 hold endpoints, and puts in 8 and 67 buffers::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 8 buffers in 6 nets.
+    [INFO RSZ-0046] Found 66 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 67 hold buffers.
+    worst slack max 8.90
+    worst slack min 10.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Before repair
+     - One round
+     - Two rounds
+   * - Setup WNS (ps)
+     - -20.06
+     - -4.90
+     - 8.90
+   * - Setup TNS (ps)
+     - -32.64
+     - -5.55
+     - 0
+   * - Hold WNS (ps)
+     - -20.58
+     - 0.79
+     - 10.00
+   * - Slew violations
+     - 71
+     - 6
+     - 0
+   * - Hold buffers added
+     -
+     - 966
+     - 1,033
+
+Detailed route
+--------------
+
+The router ran on 8 threads, with a peak of 15.4 GB, on a machine shared with other routing runs.
+Its marker count fell quickly and then stalled::
+
+    [INFO DRT-0199]   Number of violations = 10989.    (pass 0, 17.8 min)
+    [INFO DRT-0199]   Number of violations = 1604.     (pass 1, 17.5 min)
+    [INFO DRT-0199]   Number of violations = 972.      (pass 2, 11.9 min)
+    [INFO DRT-0199]   Number of violations = 27.       (pass 3, 3.9 min)
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 6.        (pass 6, then every pass to 21)
+
+The last fifteen passes took three to five minutes each and left the same six markers, so the run
+was stopped after 79 minutes. The stage writes its database only after the router ends, so there is
+no routed database, no marker report and no final stage yet. The six markers have not been seen, and
+their place (SRAM pin access, supply vias or cell pins) is the first question for the next run.
+
+The stage now writes the database before detailed routing (``global_route.odb``) and bounds the
+router at 12 passes. A stalled router then still writes ``route.odb`` and its markers, and the
+routing check fails the stage with the list in hand. The check counts the marker lines of the
+router's report and fails on any marker and on a missing report. It was shown to fail on a report
+with two markers and on a missing report, and to pass on an empty one.
+
+Not run or not checked
+----------------------
+
+- The final stage (fill, DEF, netlist, extraction, GDS), the views and sign-off need a routed
+  database. The final stage and the GDS command were run on a copy of the tree stage's database in
+  the scratch folder: fill (297,217 filler cells in the three flavours, since single-flavour filler
+  stopped with DPL-0050), the database, DEF and netlist were written, the GDS was streamed with the
+  two SRAMs empty, and extraction found no wire, as expected. The reports on the extracted
+  parasitics and the clock report with a SPEF have not run.
+- The clock report fails on a database without a tree (``clk drives 2893 pins directly``) and
+  with a skew limit below the measured skew.
+- The timing figures above are OpenROAD's with both corners in one session. Sign-off's, one corner
+  at a time on extracted parasitics, are still to come.
