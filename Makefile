@@ -25,7 +25,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/orfs/zircon_redm.mk \
 TOP_RESULTS = build/zircon_redm/orfs/results/asap7/zircon_redm/base
 
 .PHONY: stream stream-synth stream-scan stream-floorplan stream-pdn stream-place \
-  stream-image stream-abstract top top-synth top-scan top-floorplan top-bumps top-pdn \
+  stream-image stream-lef stream-abstract top top-synth top-scan top-floorplan top-bumps top-pdn \
   top-place top-image check-floorplan ci-flow early ci ci-model ci-function-stream \
   ci-function-top ci-reset clean-flow
 
@@ -53,20 +53,64 @@ stream-place: stream-pdn
 	@$(STAGE) build/redm_stream/place "$(OPENROAD) flow/redm_stream/place.tcl" \
 	  build/redm_stream/pdn.odb flow/redm_stream/place.tcl flow/common.tcl flow/redm_stream.sdc
 
+.PHONY: stream-stitch top-stitch
+stream-stitch: stream-place
+	@$(STAGE) build/redm_stream/stitch "LEVEL=redm_stream $(OPENROAD) flow/scan_stitch.tcl" \
+	  build/redm_stream/place.odb flow/scan_stitch.tcl flow/common.tcl flow/redm_stream.sdc
+
+# PARTITION, CLOCK TREE TO HAND-OFF
+# OpenROAD runs on eight threads here whatever NUM_CORES says.
+.PHONY: stream-cts stream-route stream-final
+STREAM_OPENROAD = openroad -threads 8 -exit -no_init
+STREAM_CLOCK_REPORT = for corner in SS TT FF; do CLOCK_DB=build/redm_stream/\$$stage.odb \
+  CLOCK_SDC=flow/redm_stream.sdc CLOCK_CORNER=\$$corner CLOCK_REPORT=build/redm_stream/clock_\$${stage}_\$$corner.rpt \
+  $(STREAM_OPENROAD) flow/clock_report.tcl || exit 1; done
+
+stream-cts: stream-stitch
+	@$(STAGE) build/redm_stream/cts \
+	  "$(STREAM_OPENROAD) flow/redm_stream/cts.tcl && stage=cts && $(STREAM_CLOCK_REPORT)" \
+	  build/redm_stream/stitch.odb flow/redm_stream/cts.tcl flow/redm_stream/corners.tcl \
+	  flow/clock_report.tcl flow/common.tcl flow/redm_stream.sdc
+
+stream-route: stream-cts
+	@$(STAGE) build/redm_stream/route "$(STREAM_OPENROAD) flow/redm_stream/route.tcl" \
+	  build/redm_stream/cts.odb flow/redm_stream/route.tcl flow/redm_stream/corners.tcl \
+	  flow/common.tcl flow/redm_stream.sdc
+
+# The GDS takes the platform's layer map from a run-time copy of its KLayout
+# technology, whose LEF paths count from the DEF's folder. The SRAMs have no
+# layout of their own and stay empty cells.
+STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef
+STREAM_GDS = $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+stream-final: stream-route
+	@$(STAGE) build/redm_stream/final \
+	  "$(STREAM_OPENROAD) flow/redm_stream/final.tcl && stage=final && CLOCK_SPEF=build/redm_stream/final.spef && export CLOCK_SPEF && $(STREAM_CLOCK_REPORT) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/redm_stream/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/redm_stream && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=redm_stream -rd in_def=build/redm_stream/final.def -rd in_files='$(STREAM_GDS)' -rd seal_file= -rd out_file=build/redm_stream/final.gds -rd tech_file=build/redm_stream/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/redm_stream/final.def -rd image=build/redm_stream/final.png -r flow/layout_image.py" \
+	  build/redm_stream/route.odb flow/redm_stream/final.tcl flow/redm_stream/corners.tcl \
+	  flow/clock_report.tcl flow/common.tcl flow/redm_stream.sdc flow/layout_image.py
+
 stream-image: stream-place
 	@$(STAGE) build/redm_stream/image \
 	  "LAYOUT_DB=build/redm_stream/place.odb LAYOUT_DEF=build/redm_stream/place.def $(OPENROAD) flow/write_def.tcl && klayout -zz -rd def=build/redm_stream/place.def -rd image=build/redm_stream/place.png -r flow/layout_image.py" \
 	  build/redm_stream/place.odb flow/write_def.tcl flow/layout_image.py
 
-stream-abstract: stream-place
+stream-lef: stream-place
+	@$(STAGE) build/redm_stream/lef "$(OPENROAD) flow/redm_stream/lef.tcl" \
+	  build/redm_stream/place.odb flow/redm_stream/lef.tcl flow/common.tcl
+
+stream-abstract: stream-final
 	@$(STAGE) build/redm_stream/abstract \
-	  "for corner in SS TT FF; do ABSTRACT_CORNER=\$$corner $(OPENROAD) flow/redm_stream/abstract.tcl || exit 1; done" \
-	  build/redm_stream/place.odb flow/redm_stream/abstract.tcl flow/common.tcl flow/redm_stream.sdc
+	  "for corner in SS TT FF; do ABSTRACT_CORNER=\$$corner $(STREAM_OPENROAD) flow/redm_stream/abstract.tcl || exit 1; done" \
+	  build/redm_stream/final.odb build/redm_stream/final.spef flow/redm_stream/abstract.tcl \
+	  flow/common.tcl flow/redm_stream.sdc
 
 # TOP
 top: top-image
 
-top-synth: stream-abstract
+top-synth: stream-lef
 	@$(STAGE) build/zircon_redm/synth \
 	  "$(TOP_ORFS) clean_synth synth && cp $(TOP_RESULTS)/1_synth.odb build/zircon_redm/synth.odb && cp $(TOP_RESULTS)/1_2_yosys.v build/zircon_redm/synth.v" \
 	  $(TOP_RTL) flow/orfs/zircon_redm.mk flow/zircon_redm.sdc build/redm_stream/redm_stream.lef
@@ -92,14 +136,83 @@ top-place: top-pdn
 	  build/zircon_redm/pdn.odb build/redm_stream/redm_stream_SS.lib flow/zircon_redm/place.tcl \
 	  flow/common.tcl flow/zircon_redm.sdc
 
+top-stitch: top-place
+	@$(STAGE) build/zircon_redm/stitch "LEVEL=zircon_redm $(OPENROAD) flow/scan_stitch.tcl" \
+	  build/zircon_redm/place.odb build/redm_stream/redm_stream_SS.lib flow/scan_stitch.tcl \
+	  flow/common.tcl flow/zircon_redm.sdc
+
 top-image: top-place
 	@$(STAGE) build/zircon_redm/image \
 	  "LAYOUT_DB=build/zircon_redm/place.odb LAYOUT_DEF=build/zircon_redm/place.def $(OPENROAD) flow/write_def.tcl && klayout -zz -rd def=build/zircon_redm/place.def -rd image=build/zircon_redm/place.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/layout_image.py" \
 	  build/zircon_redm/place.odb build/redm_stream/redm_stream.lef flow/write_def.tcl flow/layout_image.py
 
+# TOP, CLOCK TREE TO HAND-OFF
+# These stages run OpenROAD on four threads whatever NUM_CORES says, so that
+# the router's result does not follow the machine.
+.PHONY: top-cts top-route top-final handoff
+TOP_OPENROAD = openroad -threads 4 -exit -no_init
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_128x64.lef build/redm_stream/redm_stream.lef
+TOP_GDS = $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds build/redm_stream/final.gds
+TOP_VIEWS = build/redm_stream/redm_stream_SS.lib build/redm_stream/redm_stream_TT.lib \
+  build/redm_stream/redm_stream_FF.lib
+
+top-cts: top-stitch
+	@$(STAGE) build/zircon_redm/cts \
+	  "$(TOP_OPENROAD) flow/zircon_redm/cts.tcl && for corner in SS TT FF; do CLOCK_DB=build/zircon_redm/cts.odb CLOCK_CORNER=\$$corner CLOCK_REPORT=build/zircon_redm/clock_\$$corner.rpt $(TOP_OPENROAD) flow/zircon_redm/clock_report.tcl || exit 1; done" \
+	  build/zircon_redm/stitch.odb $(TOP_VIEWS) flow/zircon_redm/cts.tcl flow/zircon_redm/clock_report.tcl \
+	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+
+# The global route runs in a session with the GUI libraries, drawing
+# offscreen, because only there does the router's heat map hold data.
+top-route: top-cts
+	@$(STAGE) build/zircon_redm/route \
+	  "QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -exit -no_init flow/zircon_redm/global_route.tcl && $(TOP_OPENROAD) flow/zircon_redm/route.tcl" \
+	  build/zircon_redm/cts.odb $(TOP_VIEWS) flow/zircon_redm/global_route.tcl flow/zircon_redm/congestion.py \
+	  flow/zircon_redm/route.tcl flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+
+top-final: top-route
+	@$(STAGE) build/zircon_redm/final \
+	  "$(TOP_OPENROAD) flow/zircon_redm/final.tcl && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/zircon_redm/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/zircon_redm && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zircon_redm -rd in_def=build/zircon_redm/final.def -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=build/zircon_redm/final.gds -rd tech_file=build/zircon_redm/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/zircon_redm/final.def -rd image=build/zircon_redm/final.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/zircon_redm/route_image.py" \
+	  build/zircon_redm/route.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
+	  flow/zircon_redm/final.tcl flow/zircon_redm/route_image.py flow/zircon_redm/timing.tcl flow/common.tcl \
+	  flow/zircon_redm.sdc
+
+handoff: top-final
+	@$(STAGE) build/zircon_redm/handoff "sh flow/zircon_redm/handoff.sh" \
+	  build/zircon_redm/final.gds build/zircon_redm/final.odb build/zircon_redm/final.v \
+	  build/zircon_redm/final.spef build/zircon_redm/zircon_redm.bumps build/redm_stream/final.gds \
+	  build/redm_stream/final.v build/redm_stream/final.spef build/redm_stream/redm_stream.lef $(TOP_VIEWS) \
+	  flow/zircon_redm/handoff.sh flow/zircon_redm/mode_sdc.tcl flow/zircon_redm/pinorder.tcl \
+	  flow/zircon_redm.sdc
+
 # CHECKS
 check-floorplan: stream-place
 	openroad -python -exit flow/check_floorplan.py
+
+# SLVT share, hold buffers, utilization and channels on the final databases,
+# flat timing at both corners, and the IR split from both levels' sign-off
+# reports. Each runs every level or corner, and fails if any of them fails.
+.PHONY: check-targets flat-sta ir-split
+check-targets:
+	@status=0; \
+	for level in redm_stream zircon_redm; do \
+	  CHECK_LEVEL=$$level openroad -python -exit flow/check_targets.py || status=1; \
+	done; \
+	exit $$status
+
+flat-sta:
+	@status=0; \
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner sta -threads $$NUM_CORES -no_splash -exit flow/flat_sta.tcl || status=1; \
+	done; \
+	exit $$status
+
+ir-split:
+	python3 flow/ir_split.py
 
 # The partition through placement, held to its constraints, macros and supplies.
 ci-flow: stream-place
@@ -109,15 +222,29 @@ ci-flow: stream-place
 	  openroad -threads $$NUM_CORES -exit -no_init flow/check_place.tcl
 	openroad -python -exit flow/check_floorplan.py
 
-# Constraints and taps of both levels on their placed databases. Both run,
-# and the target fails if either fails.
-early: stream-place top-place
+# Constraints of both levels, with the partition's taps on its placed database
+# and the top on its synthesized netlist, which keeps the top's placement out
+# of CI. Both run, and the target fails if either fails.
+early: stream-place top-synth
 	@status=0; \
 	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb \
 	  --out build/signoff/redm_stream.early || status=1; \
-	signoff run signoff/zircon_redm.toml --early build/zircon_redm/place.odb \
+	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v \
 	  --out build/signoff/zircon_redm.early || status=1; \
 	exit $$status
+
+# GATE-LEVEL SIMULATION
+# These take the netlists as they are and rebuild nothing. TOP_NETLIST and
+# STREAM_NETLIST name other netlists than the final ones.
+.PHONY: gate-scan gate-mbist gate-reset
+gate-scan:
+	bash tests/run_scan_shift.sh
+
+gate-mbist:
+	bash tests/run_mbist_gate.sh
+
+gate-reset:
+	bash tests/run_reset_x_gate.sh
 
 # CI
 # The steps run in this order, and the first failure stops the target. With

@@ -230,6 +230,155 @@ partition pins with each partition's insertion delay taken from its timing model
 
 Clock gating uses the ``redm_clock_gate`` wrapper, whose test enable is ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+The top has three trees, one each for ``clk``, ``ctl_clk`` and ``tck``, built in the top's clock-tree
+stage with clock wires estimated on M5. The tree builder makes the register trees, the branches
+behind the clock gates included. The eight partition ``clk`` pins are taken off ``clk`` while it
+runs and get a trunk of their own: a root buffer beside the ``clk`` pin, repeaters along the
+channels and a BUFx24 in the channel under each partition's pin.
+
+A partition's flops see its pin arrival plus its own insertion delay, which its timing model gives
+as the ``max_clock_tree_path`` arc on ``clk``. The stage compares that sum with the mean arrival at
+the top's flops at SS and puts BUFx4 delay buffers in front of whichever side is early: the register
+tree's root when the partitions are late, a partition's own buffer when it is early. ``ctl_clk``
+is then delayed at its root to the mean arrival of ``core_clk``, so that the paths between the two
+domains keep exactly the margin of the constraints (20 ps of pin skew on top of the uncertainty).
+``tck`` serves only the TAP and is not balanced.
+
+A timing model written from a partition without a tree is treated differently. Its ``clk`` pin
+carries the capacitance of the whole clock net (1,658 fF in the models of the placed partition),
+its arcs count from an ideal clock, and its ``max_clock_tree_path`` is the delay of the unbuffered
+net (866 ps at SS). Balancing to that figure would contradict its own arcs, so a model whose
+``clk`` pin is above 50 fF is balanced with an insertion delay of zero. A model from the routed
+partition has a buffer's capacitance on ``clk`` and arcs that contain the partition's latency, and
+its insertion delay is counted.
+
+The figures below are from a scratch run of the stage on a copy of the stitched top, before timing
+repair, with the models of the placed partition. Each is measured in a session with one corner
+loaded, as the arrival of the rising clock edge at every clock pin.
+
+.. list-table:: Clock arrival in ps, mean and spread (max - min)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, 10,059 top flops
+     - 1,274, 363
+     - 993, 319
+     - 831, 295
+   * - ``ctl_clk``, 1,356 top flops
+     - 1,260, 129
+     - 947, 118
+     - 762, 113
+   * - ``tck``, 129 top flops
+     - 211, 17
+     - 170, 14
+     - 148, 12
+   * - partition ``clk`` pins, 8
+     - 1,245, 52
+     - 1,012, 33
+     - 906, 47
+   * - partitions after the top's flops
+     - -30
+     - +19
+     - +74
+   * - ``ctl_clk`` after ``core_clk``
+     - -14
+     - -45
+     - -69
+
+The trunk is slow because each partition pin carries 1.66 pF. Before the balance the partitions
+were 65 to 395 ps late at SS, so the register tree was delayed by a chain of BUFx4 at its root and
+the top's latency came out at about 1.27 ns at SS. The balance holds at SS only. The delay chains
+scale with the cell corner and the trunk with its wires, and at FF the partitions are 74 ps late
+and ``ctl_clk`` 69 ps early.
+
+The register tree spreads over 363 ps at SS (143 ps between the 5th and 95th percentile), mostly
+in repeated leaf wires where the tree's branches run along the thin channels. The port budgets count
+from the mean, so the ports' own flops at the ends of that spread fail hold, and so do the shift
+paths between neighbours on different branches: 10,329 hold endpoints at up to -350 ps, of which
+hold repair mended too few before reaching its limit of a tenth more instances (6,138 buffers, still
+-312 ps).
+
+Open for the tree:
+
+- Rebuild it on the models of the routed partition, whose small ``clk`` capacitance should make
+  the trunk fast and the delay chain short.
+- Balance at both corners, for example to the middle of the SS and FF offsets, and check the
+  result at FF before timing repair.
+- Bring the spread of the register tree down to the 30 ps that sign-off allows at the ports'
+  flops. Buffering the long wires inside the tree builder (a buffer every 100 um) made it worse
+  (945 to 1,815 ps at SS).
+
+Partition tree
+^^^^^^^^^^^^^^
+
+Each partition's tree starts at its ``clk`` pin in the middle of the south edge and clocks 4,592
+registers, 17 clock gates and the 12 SRAMs. It is built by OpenROAD's tree builder from SLVT
+buffers, with the clock wire estimated on M5 (19 ohm/um, against the platform's default of
+51 ohm/um).
+
+- The buffers are ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` in SLVT, with ``BUFx4`` allowed as well.
+  SLVT gives the shortest insertion delay, and the 5% derates on the tree then cost the least
+  skew. The builder uses 437 ``BUFx8`` at the leaves (about 10 registers each) and 84 ``BUFx12f``
+  and 134 ``BUFx16f`` above them, five levels from pin to register, and adds 12 delay buffers to
+  balance the branches.
+- Each clock gate (the ``ICGx2`` in ``redm_clock_gate``) is a sink of the tree above it and drives
+  a tree of its own. The builder leaves the gated branches up to 23 ps off the ungated registers.
+  A gated branch more than 10 ps early gets a ``BUFx4`` ahead of its gate, which brought four
+  branches (the pending registers of crossbar lanes 0 and 1 and the capture registers of queue
+  banks 0 and 4) from about -17 ps to within +6 ps. Late branches stay as built, the worst being
+  the capture registers of grid bank 0 at +23 ps. Moving a late gate up the tree slowed every
+  register on the gate's new net.
+- The SRAM clock pins are taken off the net before the tree is built, because the builder would
+  otherwise give the SRAMs a tree of their own. Afterwards each SRAM gets a copy of its nearest
+  ungated leaf buffer, placed at its clock pin and driven from the net that feeds that leaf, so
+  that its 25 fF pin loads no shared leaf.
+
+The grid banks' clock pins lie at the top of their 84 um macros, 72 um from the nearest leaf, and
+those banks are clocked about 38 ps after the register mean. The queue banks are 14 to 26 ps late.
+Each SRAM input needs 50 ps of hold at every corner, and the late SRAM clock adds to that, so most
+hold buffers sit on the SRAM inputs.
+
+Setup and hold are repaired with the slow and fast corners loaded together, after the constraints
+are read again on the built tree. Hold is repaired to 10 ps, which leaves 4 to 6 ps for flat timing
+at the top, with ``scan_en`` and ``test_mode`` free so that the shift paths are held too. Read at
+FF alone, as sign-off reads it, the same database holds 4.9 ps of hold (the ``gold_bits`` inputs
+and one shift path) where the two-corner session reads 8.7 ps, so the margin left for the top is
+smaller than intended until the routed partition is signed off.
+
+.. list-table:: Partition clock tree after the tree stage, placement wire estimates
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Register skew
+     - SRAM arrivals
+     - Skew, all sinks
+   * - SS
+     - 259.5 ps
+     - 37.5 ps
+     - 276.6 to 297.4 ps
+     - 51.7 ps
+   * - TT
+     - 196.2 ps
+     - 29.4 ps
+     - 209.9 to 229.7 ps
+     - 46.1 ps
+   * - FF
+     - 163.9 ps
+     - 25.0 ps
+     - 175.7 to 194.9 ps
+     - 43.4 ps
+
+Insertion delay is the mean late arrival at the register clock pins, and skew is the spread of late
+arrivals. Both come from ``flow/clock_report.tcl``, with one corner loaded at a time.
+
 Resets
 ------
 
@@ -577,27 +726,196 @@ Scan chains
 ~~~~~~~~~~~
 
 Scan uses 32 chains. Each partition holds four chain segments, and the top holds 32 segments of its
-own flops. Chain k runs from ``scan_in[k]`` through top segment k, in placement order, into segment
-k mod 4 of partition k/4, and back to ``scan_out[k]``. The partitions are identical and each level
-balances its own segments to within a flop, so the chain lengths come out within 1%.
+own flops. Chain k starts at ``scan_in[k]`` on the west edge and runs out through the head of top
+segment k to partition k/4. It passes through the partition's segment k mod 4 and comes back
+through the tail of top segment k to ``scan_out[k]``, also on the west edge. A lockup latch sits on
+each side of the partition and at each clock change. The chains are stitched after placement by
+``flow/scan_stitch.tcl`` (``make stream-stitch``, ``make top-stitch``), which fails on a flop left
+out, a segment out of balance or a segment of the wrong shape. ``flow/scan_chains.py`` traces every
+chain again in the written netlists of both levels and checks lengths, lockups, clocks and the
+shape of each chain.
 
-With about 7,000 flops per partition and 6,000 in the top (estimate), a chain holds about 1,950
-flops, and one load at the 100 MHz shift rate takes about 20 us.
+Each level balances its own segments to within one flop, and the partitions are identical, so the
+chains come out within 1% of each other. The figures below are from the placed databases of this
+state of the repository.
 
-A lockup latch sits at each partition crossing and each clock-domain boundary in a chain. It is
-transparent while the launching clock is low, so the data reaches the next flop half a cycle later
-and hold is met across the skew between the two clock trees.
+.. list-table:: Chain lengths
+   :header-rows: 1
+   :widths: 22 16 14 22 26
+
+   * - Level
+     - Scan flops
+     - Segments
+     - Flops a segment
+     - Lockup latches
+   * - partition
+     - 4,592
+     - 4
+     - 1,148
+     - none
+   * - top
+     - 11,468
+     - 32
+     - 359 (0 to 11), 358
+     - 72
+   * - whole chain
+     - 48,204
+     - 32
+     - 1,507 (0 to 11), 1,506
+     - 72
+
+One load at the 100 MHz shift rate takes 1,507 cycles, about 15.1 us. A scan flop has only an
+inverted output, and no chain holds an inverter, so chains 0 to 11 invert and chains 12 to 31 do
+not.
+
+Ordering
+^^^^^^^^
+
+In the partition the flops are dealt to the four segments in strips by x. A segment leaves its
+``scan_in`` pin on the south edge, goes out along the half of its strip farther from the pins and
+comes back along the other half to ``scan_out``. Each half is walked as a snake through bands 3.24 um
+(twelve rows) wide, and crossings in the path are then undone by reversing short stretches. The
+partition's segments are 7.0 mm long in all, about 1.5 um a flop, with no hop above 97 um.
+
+In the top every hop must meet the core period (see Timing below), so a segment is laid out as a
+loop from the west edge to its partition and back:
+
+- The head starts on the ``core_clk`` flop nearest its ``scan_in`` pin and steps toward the
+  partition over ``core_clk`` flops at most 200 um apart.
+- The tail starts on the flop nearest the partition's ``scan_out`` pin and steps back the same way
+  to the ``core_clk`` flop nearest ``scan_out[k]``.
+- The remaining flops are cut by x into the four partition columns, as many as each column's two
+  partitions take, and each column by y between its front and back partition. Each head takes its
+  share after its last step, ``core_clk`` first and the other clocks after it, each clock as a
+  snake in x, and ends at the partition pin.
+
+The 80 flops in the strip along the west edge are all on ``ctl_clk``, so the nearest ``core_clk``
+flops lie 137 um to 216 um from the scan pins. The top's segments are 57.2 mm long in all, against
+34.3 mm when they ended at the partition.
+
+.. list-table:: Top segments by partition column
+   :header-rows: 1
+   :widths: 12 22 12 12 18 24
+
+   * - Column
+     - Partitions
+     - Head flops
+     - Tail flops
+     - Segment length
+     - Longest hop between flops
+   * - 0
+     - ``u_stream0``, ``u_stream1``
+     - 357
+     - 2
+     - 1.2 to 2.1 mm
+     - 323 um
+   * - 1
+     - ``u_stream2``, ``u_stream3``
+     - 355, 356
+     - 3
+     - 1.3 to 1.9 mm
+     - 313 um
+   * - 2
+     - ``u_stream4``, ``u_stream5``
+     - 354
+     - 4
+     - 1.8 to 2.0 mm
+     - 276 um
+   * - 3
+     - ``u_stream6``, ``u_stream7``
+     - 353
+     - 5
+     - 2.1 to 2.4 mm
+     - 309 um
+
+The steps of heads and tails are 200 um or shorter, and the longer hops lie in a head's share or
+lead into it.
+
+Each first stage of a synchronizer is followed in its chain by its own second stage. A first stage
+therefore never ends a segment and drives no third flop. There are three in the top and none in the
+partition.
+
+Lockup latches
+^^^^^^^^^^^^^^
+
+A lockup latch (``DLLx1_ASAP7_75t_R``) follows the launching flop at each clock change inside a
+head and ahead of each partition ``scan_in`` pin. It is clocked from the launching flop's own clock
+net and is transparent while that clock is low, so the data reaches the next flop half a cycle
+later and hold is met across the skew between the two clock trees. A second latch follows each
+partition ``scan_out`` pin. It is clocked from the top's net at the partition's ``clk`` pin, which
+carries the clock of the partition flop that launches into it. Both crossing latches sit in the
+channel under the partition pins.
+
+The partition's flops are all on ``clk`` and its segments need no latch. In the top the flops on
+``ctl_clk`` (1,347) and ``tck`` (106) fill seven heads, which adds eight latches to the 64 at the
+crossings. Every head starts and every tail ends on ``core_clk``, the clock that the scan ports are
+timed against. No scan flop is clocked on the falling edge.
+
+Timing
+^^^^^^
+
+Stitching loads every scan output with a wire to the next flop. A second setup repair in the stitch
+stage, which includes the chain hops, brings the partition back to 47.3 ps of worst setup slack
+(48.9 ps placed), and the top reads 45.3 ps (43.8 ps placed). Hold is unchanged at both levels.
+
+The kit's scan flops time SI whether or not SE is set, and the scan ports keep input and output
+delays of 40% of the period in every mode. The functional modes therefore time every chain hop at
+904.2 ps. We read the worst slack of the scan paths at SS with placement parasitics.
+
+.. list-table:: Worst slack of the top's scan paths (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - func, setup
+     - func, hold
+     - shift, setup
+   * - from ``scan_in`` ports
+     - 331.6
+     - 60.8
+     - 5,789.0
+   * - to ``scan_out`` ports
+     - 112.0
+     - 221.0
+     - 5,569.4
+   * - into partition ``scan_in`` pins
+     - 211.6
+     - 910.3
+     - 797.2
+   * - from partition ``scan_out`` pins
+     - 1,061.7
+     - 99.2
+     - 5,609.6
+   * - every chain hop (SI pins)
+     - 54.0
+     - 40.0
+     - 811.7
+
+The partition rows need a timing view with arcs on the partition's scan pins. The views in the flow
+are written before the partition is stitched and have none, so these rows were read with a view
+written from the stitched partition, and the flow does not time them yet. The shift figure into the
+partition is the 904.2 ps bound on the crossing from ``tck`` to ``core_clk``, because the head of
+chain 7 ends on ``tck``. The capture, MBIST and TAP modes share the 904.2 ps period of func and were
+not read separately.
+
+In shift our flow times only 3,720 of the 11,468 SI pins. OpenSTA passes no clock edge through an
+integrated clock gate whose test enable is held high, so the 7,214 flops behind the gates show as
+unclocked there, and the flow checks the hops into and out of them in func only, at the core period.
+Sign-off's timing of the shift mode clocks them.
+
+Non-scan flops
+^^^^^^^^^^^^^^
 
 Every flop is a scan flop except the following, which use the kit's asynchronous set-reset flop:
 
-- both stages of the two reset synchronizers
-- the TAP controller and the instruction register
+- both stages of each of the seven reset synchronizers (14 flops)
+- the TAP controller, the instruction register, the MBIST start and ``tdo`` (22 flops)
 
 The kit has no scan version of that flop, and these flops must keep their asynchronous clear. The
 synchronizers are bypassed in test mode, because each reset pin then drives its domain directly.
-The TAP controller and instruction register must stay in a known state while ``tck`` shifts, and
-IEEE 1149.1 requires the direct clear from ``trst_n``. The reset runs, the four-state reset
-simulation and the TAP runs of the testbench cover them instead.
+The TAP flops must stay in a known state while ``tck`` shifts, and IEEE 1149.1 requires the direct
+clear from ``trst_n``. The reset runs, the four-state reset simulation and the TAP runs of the
+testbench cover them instead.
 
 MBIST
 ~~~~~

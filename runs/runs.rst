@@ -129,6 +129,46 @@ and its utilization of the core.
      - 0.099
      - not routed
      - 200,572 um2, 85%
+   * - ``zircon_redm`` clock tree, partitions on the tree builder's macro tree (scratch)
+     - stopped in the ``ctl_clk`` balance, ``core_clk`` at 9,737 ps
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - ``zircon_redm`` clock tree, partitions on a trunk of their own, before repair (scratch)
+     - tree built and balanced
+     - -461.16
+     - -25,726
+     - -350.41
+     -
+     - not routed
+     -
+   * - ``zircon_redm`` clock tree, partitions on a trunk of their own, after repair (scratch)
+     - stopped in hold repair at its buffer limit
+     - -304.19
+     - -5,221
+     - -311.63
+     -
+     - not routed
+     -
+   * - ``zircon_redm`` global route on the tree before repair, 30 rounds (scratch)
+     - stopped by the run's time limit at round 19
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - ``zircon_redm`` global route on the tree before repair, 5 rounds (scratch)
+     - stopped by hand after 46 rounds
+     -
+     -
+     -
+     -
+     - not routed
+     -
 
    * - ``zircon_redm`` placement, 43,363 cells, output registers taking turns
      - detailed placement
@@ -146,6 +186,46 @@ and its utilization of the core.
      - 0.099
      - not routed
      - 200,970 um2, 85%
+   * - ``redm_stream`` clock tree, first tree (scratch, unstitched placement)
+     - tree, repair, detailed placement
+     - 23.72
+     - 0
+     - 8.52
+     -
+     - not routed
+     - 12,936 um2, 55%
+   * - ``redm_stream`` clock tree, late gates and SRAMs moved up the tree (scratch, unstitched)
+     - tree, repair, detailed placement
+     - 31.92
+     - 0
+     - 9.21
+     -
+     - not routed
+     - 12,909 um2, 55%
+   * - ``redm_stream`` clock tree (stage)
+     - tree, repair, detailed placement
+     - 27.39
+     - 0
+     - 8.70
+     -
+     - not routed
+     - 12,967 um2, 55%
+   * - ``redm_stream`` routing, one repair round
+     - global route and repair, stopped at the router's options (DRT-0509)
+     - -4.90
+     - -5.55
+     - 0.79
+     - 0
+     - not routed
+     -
+   * - ``redm_stream`` routing, two repair rounds
+     - detailed route, stopped by hand at pass 21
+     - 8.90
+     - 0
+     - 10.00
+     - 0
+     - 6 (router's count)
+     -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
@@ -159,8 +239,21 @@ function runs (mutants took 141 s and 457 s), and the rest is both levels throug
 two early runs (about 90 s and 170 s). That run placed the top with the synchronizer regions. The
 stage that replaced them takes about the same time.
 
+The clock-tree and global-route rows are scratch runs of the top's stages on a copy of the stitched
+top, with the timing models of the placed partition. Their timing is with propagated clocks, SS and
+FF loaded together and placement wire estimates, so it does not compare with the rows above. The
+third clock-tree row's hold repair is stopped by its buffer limit, and the stage now goes on from
+there. Neither global route ended, so they have no overflow figure.
+
+The partition's clock tree and routing runs load the SS and FF corners together and give the worse
+of the two, with propagated clocks. Their timing is from placement wire RC after the tree and from
+global-route parasitics after routing, and their overflow is the global router's. The router's
+count is the markers it still held when the run was stopped, and no marker report was written.
+
 Records of the runs that decided something:
 
 - Partition placement: timing repair
+- Partition clock tree and routing
 - Top power grid and bumps
 - Top placement
+- Top clock tree and global route

@@ -1,0 +1,140 @@
+Top clock tree and global route
+===============================
+
+The top ``zircon_redm`` was taken from its stitched placement through the clock-tree stage and a
+global route in scratch folders, with the timing models of the placed partition. Neither reached a
+database that can be routed in detail, and no stage output was written to the build folder.
+
+Clock tree
+----------
+
+The first tree left the partitions to the tree builder, which put their eight ``clk`` pins on a
+macro tree of their own beside the register tree and balanced the two with delay buffers. The
+partition models carry the whole unbuffered clock net on ``clk`` (1,658 fF) and an insertion delay
+of 866 ps at SS, so the register tree was delayed to match and ``core_clk`` reached the top's flops
+at a mean of 9,737 ps::
+
+    cts.tcl: partition insertion at SS, rise 866.3 ps, fall 661.6 ps
+    cts.tcl: mean arrival core_clk 9737.3 ps at 10027 flops, ctl_clk 367.1 ps at 1349 flops
+
+With ``-no_insertion_delay`` the pins ended on the register tree's leaf nets, and a leaf buffer
+behind a partition pin took 5,971 ps. A second run of the tree builder on the partition pins alone
+stopped in its characterization (``CTS-0065``), again because of the pin capacitance.
+
+The stage now takes the partition pins off ``clk`` while the tree builder runs and hangs them on a
+trunk of its own, with a BUFx24 under each pin. It then balances the partitions against the top's
+flops with BUFx4 delay buffers, and ``ctl_clk`` against ``core_clk``. A model whose ``clk`` pin
+carries more than 50 fF has arcs from an ideal clock, so its 866 ps are not counted. The plan,
+section Clock tree, gives the structure and the arrivals at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (SS unless named)
+     - Macro tree
+     - Own trunk
+   * - ``core_clk`` mean arrival at the top's flops
+     - 9,737 ps
+     - 1,274 ps
+   * - ``core_clk`` spread at the top's flops
+     -
+     - 363 ps
+   * - partitions after the top's flops, SS and FF
+     -
+     - -30 ps, +74 ps
+   * - ``ctl_clk`` after ``core_clk``, SS and FF
+     -
+     - -14 ps, -69 ps
+   * - delay buffers, partitions and ``ctl_clk``
+     -
+     - 81 and 32
+
+Timing repair was then run on the tree, with SS and FF loaded and ``scan_en`` and ``test_mode``
+free for hold::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -461.164 |   -37547.7 |   -25726.4 |   1179
+        final |       0 |    2007 |      101 |     36 |    43 |    +0.0% | -304.192 |   -32930.8 |    -5221.0 |    259
+    [INFO RSZ-0046] Found 10329 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -350.412 | -382279.875 | u_table.list_data[22]$_DFF_P_/SI
+        final |       0 |    6138 |            0 |    +0.2% | -311.625 | -315498.469 | u_table.list_data[22]$_DFF_P_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst setup endpoints are the SI pins of the stall buffer, whose shift paths cross between
+clock branches, and hold fails where a port's flop or the next flop of a chain sits at the late
+end of the 363 ps spread. The input delays count from the mean arrival, so ``scan_in[0]`` reaches
+``u_table.list_data[22]`` 275 ps before its clock at FF. Hold repair cannot buy that back with
+buffers: it stopped at its limit of a tenth more instances. The stage now reports the hold that is
+left at that limit and goes on, so that sign-off judges it.
+
+Global route
+------------
+
+The global route runs on the tree before timing repair, legalized, with signals on M2 to M7 and
+the platform's derate of 0.25 on every layer. Horizontal wires can only use the channels, because
+the partitions block M1 to M6 and M7 is vertical.
+
+The first attempt ran on the tree before detailed placement, with clock buffers still stacked where
+the tree builder had put them. FastRoute stopped at once (``GRT-0228``, a horizontal edge with a
+usage of 3,401 against a limit of 3,300), and CUGR finished with 30,745 of 51,212 nets overflowing.
+Once the tree was legalized FastRoute routed, but its rounds against overflow did not end. With
+the stage's 30 rounds it was at round 19 after 50 minutes, when the scratch run's time limit
+stopped it. With 5 rounds it kept starting new sets of rounds, taking the double-spacing rule off 45
+clock nets on the way (``GRT-0273``), and we stopped it after 46 rounds and 51 minutes. Neither run
+wrote a heat map, so there is no congestion picture and no usage over capacity from the router at
+the cut, and the stage has not reached detailed routing.
+
+The cut between columns 2 and 3 lies at x = 573.36 um. The tracks that cross it, counted from the
+technology's track grid and the supply wires of the grid stage, are:
+
+.. list-table:: Horizontal tracks across the egress cut
+   :header-rows: 1
+
+   * - Channel
+     - M2, free of supply
+     - M4
+     - M6, free of supply
+     - Free in all
+     - After the 0.25 derate
+   * - south
+     - 270 of 311
+     - 250
+     - 168 of 188
+     - 688
+     - 516
+   * - middle
+     - 267 of 311
+     - 250
+     - 165 of 187
+     - 682
+     - 511
+   * - north
+     - 285 of 329
+     - 265
+     - 178 of 198
+     - 728
+     - 546
+
+1,308 nets of the placed top have pins on both sides of the cut, and each must cross it in one of
+the three channels. That is 127% of the derated tracks of the south and middle channels together
+and 83% with the north channel added, against the plan's figure of about 292 crossing tracks. The
+gather of three partitions' queue words is only part of it: the broadcast and Gold bits to the
+partitions of column 3, the scan links, the repair buffers on the long nets and the clock trunks
+cross there too.
+
+The only guides at the cut come from the CUGR attempt on the tree before legalization, with 30,745
+nets overflowing, and show only where the demand goes: 488 nets cross in the south channel and 479
+in the middle one, with M4 full there (248 and 237 of 250 tracks), and 65 in the north channel.
+
+Judgement
+---------
+
+The egress cut does not fit in the south and middle channels, and the north channel, the planned
+relief, is needed before the top can route at all. Moving the back-row gather (4 x 64 bits) there
+takes about 256 nets off the two lower channels, which brings them to about 102% of their derated
+tracks, still without the local wiring of the cells in those channels. The count at the cut should
+be split by source (gather, broadcast, Gold, scan, repair buffers) before the next placement, and
+each group given a channel, with the router's usage at the cut judged on that placement.
+
+Not checked: the router's usage over capacity at the cut, detailed routing, antennas, fill, the
+final views and sign-off timing, which had no routed database to read.
