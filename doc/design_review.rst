@@ -113,7 +113,8 @@ commit named in the README.
      - The north channel is listed, and the back-row egress can climb to it over its partition on
        M7 with no new partition pins.
      - Top's global-route congestion map at the column 2/3 cut.
-     - not run yet (no global route)
+     - fails: 1,308 nets cross the cut against about 1,000 usable tracks in the south and middle
+       channels, and the global route did not end (runs, top clock tree and global route)
    * - R11
      - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
        face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.
@@ -130,7 +131,8 @@ commit named in the README.
        ``scan_en`` is high (the integration notes, section Test-mode clocking), and the shift
        constraints time ``ctl_clk`` at the shift period.
      - Scan shift simulation with every clock at the shift rate.
-     - not run yet (chains not stitched)
+     - 32 of 32 chains shift on the stitched netlists (``make gate-scan``); not yet run on the
+       final netlists
    * - R13
      - Error counters on ``ctl_clk`` miss one-cycle core events that fall between its edges.
      - minor

@@ -798,7 +798,9 @@ proc add_lockup {segment clock source location after} {
   set latch [odb::dbInst_create $block $latch_master $name]
   [$latch findITerm D] connect $source
   [$latch findITerm CLK] connect $clock
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since a written netlist cannot hold an
+  # instance and a net of one name.
+  set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   $latch setLocation {*}$location
   $latch setPlacementStatus PLACED

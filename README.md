@@ -16,26 +16,34 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-This is the trial netlist: full RTL, model and testbench, constraints for every mode, and both
-levels synthesized and placed at the real clock. Nothing is routed yet, and the design is not
-signed off. Each figure below names the run and the commit that made it.
+The RTL is complete and placed at the real clock at both levels. The partition has its scan chains,
+clock tree and global route; the top has its scan chains and a first clock tree in a scratch run.
+Neither level is routed in detail yet, so there is no GDS and no whole sign-off run, and the design
+is not signed off. Each figure below names the run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run signoff/zircon_redm.toml --only lock,design,bench` at commit ef5f3ef, run table_change |
+| Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench` at commit e7ed082, run table_change |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
-| MBIST, all 96 macros | 20,000 cycles | 7,698 (upper bound, polled) | `--only design,bench` at commit e7ed082, run mbist_csr |
+| MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the stitched netlist through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the netlists of commit 39645f7 |
 | Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` (`make ci`) on a fresh clone of commit 02eb461 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same, and `--only mutants` at commit e7ed082 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` on a fresh clone of commit 02eb461 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants` at commit e7ed082 |
+| RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | `--only coverage`, partition at commit 2f33615, top at commit 6068272 |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, runs/cells.rst |
-| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth` at commit c683788, runs/cells.rst |
-| Partition utilization | 54% | 53.8% | `make ci` at commit 17ed623, `flow/check_floorplan.py` |
-| Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place` at commit 9f4607e, runs/redm_stream_place_repair.rst |
+| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, runs/cells.rst |
+| Partition utilization | 54% | 53.8% placed, 55.3% after the clock tree | `flow/check_floorplan.py` in CI; `flow/check_targets.py` on the tree database |
+| Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, runs/redm_stream_place_repair.rst |
 | Placed setup WNS at SS, top | -45 ps or better | +43.8 ps, TNS 0, hold +21.5 ps | `make top-place` at commit a4fb0c8, runs/zircon_redm_place.rst |
-| SLVT share | 28% at most | 13.7% partition, 11.8% top, at synthesis | runs/cells.rst |
-| RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.4% | `--only coverage` at commit 643fd88 |
-| Hold, clock trees, routing, DRC, LVS, IR | see the requirements | not run | |
+| Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, runs/redm_stream_route.rst |
+| Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, doc/plan.rst section Clock tree |
+| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
+| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist |
+| Four-state reset check | no control output unknown | passes on RTL and on the stitched netlists | `make ci-reset`, `make gate-reset` |
+| SLVT share | 28% at most | partition 10.2% after the tree, top 4.5% placed | `flow/check_targets.py` |
+| Hold buffer area | under 8% of cell area | partition 4.7% after the tree | same |
+| Top channel width | 12 um at most | east 12.048 um, north 12.720 um (missed) | same, on the placed top |
+| Detailed routing, DRC, LVS, IR, sign-off timing | see the requirements | not run | |
 
 ## Closed and open
 
@@ -44,26 +52,39 @@ Closed in this state of the repository:
 - the specification, the reference model (`model/`, self-checks in `model/tests`) and the vectors
   it writes (`tests/cases/`, generated by `python3 model/gen_cases.py`);
 - the RTL of both levels at full size, with RTL assertions on the output queue's bank conflicts and
-  holding registers;
+  holding registers, and the egress merge's two output registers, which keep `egr_tready` off the
+  wide enables;
 - the top-level testbench (`tb/`), ten runs that pass under `signoff run --only lock,design,bench`
-  at both levels, with the partition tested where it stands;
-- mutants at both levels (the survivors that no run can show are argued in the test plan);
-- the four-state reset check in Icarus (`tests/run_reset_x.sh`), which fails on an ungated ready
-  (`tests/faults/ungated_tready.patch`);
+  at both levels, with the partition tested where it stands, and mutants at both levels;
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid and placement
-  stages for both levels, with both levels placed within the target at SS (partition +48.9 ps,
-  top +43.8 ps).
+  stages, with both levels placed within the target at SS;
+- scan stitching at both levels in placement order (`flow/scan_stitch.tcl`), with each top segment
+  looped from the west pins to its partition and back so that every scan hop meets the core period,
+  and the chain report (`flow/scan_chains.py`);
+- the partition's clock tree (SRAM clock pins hung on the register tree) and its repair after
+  global route at both corners;
+- gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
+  (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
+  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input.
 
 Open:
 
-- the partition's placed hold (-7.5 ps) waits for the clock tree and hold repair;
-- the top's feed points for sign-off's IR check are written by the grid stage to
-  `build/zircon_redm/power_sources.toml` but are not yet in `signoff/zircon_redm.toml`;
-- `make ci` takes about 39 minutes from an empty build, above the 20-minute aim;
-- scan chains are not stitched yet (each scan flop's SI is a placeholder), and there are no clock
-  trees, no routing, no GDS and no whole sign-off run;
-- coverage is measured by hand and not yet part of CI;
-- the locked limits list no die area yet; it joins them at RTL freeze.
+- The top cannot be routed on this floorplan. 1,308 nets cross the column 2/3 cut, against about
+  1,000 usable horizontal tracks in the south and middle channels, where the plan counted about
+  292 (runs/zircon_redm_route.rst). The egress gather and its channel budget must be replanned
+  before the top's global route can be judged (review case R10).
+- The top's clock tree ran only in a scratch folder on timing models of the placed partition, with
+  1,274 ps of insertion and 363 ps of spread. It has to be built again on the routed partition's
+  models.
+- The partition's first detailed route held 6 markers from its sixth pass; the stage now bounds
+  the router and keeps its markers, and the rerun is recorded in runs/ when it ends.
+- The top's east and north channels are 12.048 and 12.720 um wide, because the die is rounded up
+  to the placement grid.
+- No final netlist, SPEF or GDS exists yet, so flat timing, the target checks, the IR split and
+  the gate-level runs have not run on final netlists, and no whole `signoff run` has been made.
+- RTL freeze is not declared, because the egress gather may change with the floorplan.
+- `make ci` took about 39 minutes from an empty build at commit 02eb461, above the 20-minute aim;
+  the top's early run now reads its synthesized netlist, which keeps the top's placement out of CI.
 
 ## Build and test
 
@@ -76,9 +97,14 @@ missing.
   --only lock,design,bench,mutants` at both levels, the partition's flow through placement with
   its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan
   check and the four-state reset check.
-- Partition through placement: `make stream` (synthesis, scan swap, floorplan, power grid,
-  placement, picture). Each stage reruns only when the content of its inputs changes.
-- Top through placement: `make top`.
+- Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
+  then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-final` and `stream-abstract`.
+  Each stage reruns only when the content of its inputs changes.
+- Top: `make top` through placement, then `make top-stitch`, `top-cts`, `top-route`,
+  `top-final` and `handoff`.
+- Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
+  `gate-scan`, `gate-mbist`, `gate-reset`, and `python3 flow/scan_chains.py --top TOP.v
+  --partition PARTITION.v` for the chain report.
 - Bench alone: `signoff run signoff/zircon_redm.toml --only lock,design,bench --out build/signoff/bench`.
 
 `build/` holds every result and is never committed.
