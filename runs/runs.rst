@@ -226,6 +226,30 @@ and its utilization of the core.
      - 0
      - 6 (router's count)
      -
+   * - ``zircon_redm`` placement, partition models from the partition's clock tree
+     - detailed placement
+     - 37.99
+     - 0
+     - 22.19
+     - 0.099
+     - not routed
+     - 200,964 um2, 85%
+   * - ``zircon_redm`` scan stitching, segments looped out to the partitions and back
+     - stitched, repaired, legalized
+     - 44.81
+     - 0
+     - 22.19
+     -
+     - not routed
+     - 201,043 um2, 86%
+   * - ``redm_stream`` scan stitching
+     - stitched, repaired, legalized
+     - 47.27
+     - 0
+     - -7.48
+     -
+     - not routed
+     -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
