@@ -263,6 +263,14 @@ function runs (mutants took 141 s and 457 s), and the rest is both levels throug
 two early runs (about 90 s and 170 s). That run placed the top with the synchronizer regions. The
 stage that replaced them takes about the same time.
 
+The top's last placement reads timing models written from the partition's clock-tree database
+(``clk`` pin 18.8 fF, 254 ps of insertion at SS) instead of the placed partition's, whose ``clk``
+pin carried the whole unbuffered net (1,658 fF). Those models came from a scratch run of the
+partition's view script on that database, since ``make stream-abstract`` writes them only from the
+routed partition, so a rebuild from a clean checkout gives the top the routed partition's models.
+The stitching rows are from ``make top-stitch`` and ``make stream-stitch``, with placement wire
+estimates and ideal clocks.
+
 The clock-tree and global-route rows are scratch runs of the top's stages on a copy of the stitched
 top, with the timing models of the placed partition. Their timing is with propagated clocks, SS and
 FF loaded together and placement wire estimates, so it does not compare with the rows above. The

@@ -34,7 +34,7 @@ is not signed off. Each figure below names the run and the commit that made it.
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, runs/cells.rst |
 | Partition utilization | 54% | 53.8% placed, 55.3% after the clock tree | `flow/check_floorplan.py` in CI; `flow/check_targets.py` on the tree database |
 | Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, runs/redm_stream_place_repair.rst |
-| Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with the partition's clock-tree models, and at commit a4fb0c8; runs/runs.rst |
+| Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with models written by hand from the partition's clock-tree database, and at commit a4fb0c8; runs/runs.rst |
 | Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, runs/redm_stream_route.rst |
 | Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, doc/plan.rst section Clock tree |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
