@@ -27,8 +27,8 @@ is not signed off. Each figure below names the run and the commit that made it.
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
 | MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the stitched netlist through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the netlists of commit 39645f7 |
 | Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` on a fresh clone of commit 02eb461 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants` at commit e7ed082 |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` on a fresh clone of commit 39645f7 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same, and `--only mutants` at commit e7ed082 |
 | RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | `--only coverage`, partition at commit 2f33615, top at commit 6068272 |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, runs/cells.rst |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, runs/cells.rst |
@@ -83,8 +83,9 @@ Open:
 - No final netlist, SPEF or GDS exists yet, so flat timing, the target checks, the IR split and
   the gate-level runs have not run on final netlists, and no whole `signoff run` has been made.
 - RTL freeze is not declared, because the egress gather may change with the floorplan.
-- `make ci` took about 39 minutes from an empty build at commit 02eb461, above the 20-minute aim;
-  the top's early run now reads its synthesized netlist, which keeps the top's placement out of CI.
+- `make ci` is above the 20-minute aim: `.ci/run` passed on a fresh clone of commit 39645f7 in
+  1,719 s on 5 cores while other runs shared the machine (39 minutes at commit 02eb461). The top's
+  early run now reads its synthesized netlist, which keeps the top's placement out of CI.
 
 ## Build and test
 
