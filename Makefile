@@ -246,6 +246,27 @@ gate-mbist:
 gate-reset:
 	bash tests/run_reset_x_gate.sh
 
+# SIGN-OFF
+# Both levels from a clean checkout to GDS and the hand-off views, then both
+# sign-off runs and our own checks. It takes hours and runs outside CI. Every
+# step runs, and the target fails if any of them fails.
+.PHONY: signoff scan-chains power-sources
+signoff: stream-abstract top-final handoff
+	@status=0; \
+	signoff run signoff/redm_stream.toml -j $$NUM_CORES || status=1; \
+	signoff run signoff/zircon_redm.toml -j $$NUM_CORES || status=1; \
+	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split gate-scan gate-mbist \
+	  gate-reset ci-reset || status=1; \
+	exit $$status
+
+scan-chains:
+	python3 flow/scan_chains.py --top build/zircon_redm/final.v --partition build/redm_stream/final.v \
+	  --json build/zircon_redm/chains.json
+
+# The feed points that sign-off reads are a committed copy of the grid stage's.
+power-sources:
+	grep -v '^#' signoff/zircon_redm_power.toml | cmp - build/zircon_redm/power_sources.toml
+
 # CI
 # The steps run in this order, and the first failure stops the target. With
 # make -k the later steps still run, and the target still fails.
