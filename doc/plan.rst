@@ -470,7 +470,7 @@ what placement adds, plus the SRAM area, all over 0.54.
      - 5,618 um2
    * - queue SRAM, 8 x 16.72 x 21.6 um
      - 2,889 um2
-   * - cells at first synthesis, 29,178 (runs/cells.rst)
+   * - cells at first synthesis, 29,178 (run record "Cells at first synthesis")
      - 3,407 um2
    * - core at 54%, (3,407 x 1.06 + 8,507) / 0.54
      - 22,440 um2

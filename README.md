@@ -30,13 +30,13 @@ is not signed off. Each figure below names the run and the commit that made it.
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `.ci/run` on a fresh clone of commit 39645f7 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same, and `--only mutants` at commit e7ed082 |
 | RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | `--only coverage`, partition at commit 2f33615, top at commit 6068272 |
-| Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, runs/cells.rst |
-| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, runs/cells.rst |
+| Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
+| Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 53.8% placed, 55.3% after the clock tree | `flow/check_floorplan.py` in CI; `flow/check_targets.py` on the tree database |
-| Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, runs/redm_stream_place_repair.rst |
-| Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with models written by hand from the partition's clock-tree database, and at commit a4fb0c8; runs/runs.rst |
-| Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, runs/redm_stream_route.rst |
-| Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, doc/plan.rst section Clock tree |
+| Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, run record "Partition placement: timing repair" |
+| Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with models written by hand from the partition's clock-tree database, and at commit a4fb0c8; run table "Flow runs" |
+| Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, run record "Partition clock tree and routing" |
+| Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, the plan, section Clock tree |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist |
 | Four-state reset check | no control output unknown | passes on RTL and on the stitched netlists | `make ci-reset`, `make gate-reset` |
@@ -71,7 +71,7 @@ Open:
 
 - The top cannot be routed on this floorplan. 1,308 nets cross the column 2/3 cut, against about
   1,000 usable horizontal tracks in the south and middle channels, where the plan counted about
-  292 (runs/zircon_redm_route.rst). The egress gather and its channel budget must be replanned
+  292 (run record "Top clock tree and global route"). The egress gather and its channel budget must be replanned
   before the top's global route can be judged (review case R10).
 - The top's clock tree ran only in a scratch folder on timing models of the placed partition, with
   1,274 ps of insertion and 363 ps of spread. It has to be built again on the routed partition's
