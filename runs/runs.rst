@@ -268,6 +268,11 @@ The top's last placement reads timing models written from the partition's clock-
 pin carried the whole unbuffered net (1,658 fF). Those models came from a scratch run of the
 partition's view script on that database, since ``make stream-abstract`` writes them only from the
 routed partition, so a rebuild from a clean checkout gives the top the routed partition's models.
+The scratch database behind them had not been stitched, so the models have no arcs on the
+partition's scan pins, and ``signoff run --early`` on the stitched top fails its constrained check
+on the D pins of the 32 exit lockup latches (``scan_lockup_*_1`` and the like, unconstrained in every
+mode). Models written the same way from the stage's stitched tree database have the arcs
+(``clk`` to ``scan_out[0]`` 429 ps at SS).
 The stitching rows are from ``make top-stitch`` and ``make stream-stitch``, with placement wire
 estimates and ideal clocks.
 

@@ -82,6 +82,9 @@ Open:
   to the placement grid.
 - No final netlist, SPEF or GDS exists yet, so flat timing, the target checks, the IR split and
   the gate-level runs have not run on final netlists, and no whole `signoff run` has been made.
+- `signoff run --early` passes on the stitched partition, and fails on the stitched top only on the
+  32 exit lockup latches, whose D pins are unconstrained because the partition models in use were
+  written from an unstitched scratch database (run table "Flow runs").
 - RTL freeze is not declared, because the egress gather may change with the floorplan.
 - `make ci` is above the 20-minute aim: `.ci/run` passed on a fresh clone of commit 39645f7 in
   1,719 s on 5 cores while other runs shared the machine (39 minutes at commit 02eb461). The top's
