@@ -161,7 +161,27 @@ router's first passes::
     [INFO DRT-0199]   Number of violations = 1523.
     [INFO DRT-0199]   Number of violations = 953.
 
-The run was still in its later passes when work stopped, so it wrote no routed database.
+The router then held 7 and 6 markers through its last passes and stopped at the bound of 12,
+after about 70 minutes::
+
+    route.tcl: 6 routing violations in build/redm_stream/route_drc.rpt
+
+All six are M4 spacing markers of 24 nm, at x = 149.30 um and 159.32 um, where the two facing
+columns of queue banks have their pin edges, and at y = 70.18, 91.78 and 113.38 um, where one bank
+of a column abuts the next. The banks are stacked without a gap, so their M4 pins or obstructions
+meet a wire at each joint. A small gap between stacked banks in the floorplan, or an ECO on these
+six places, is the next step.
+
+The final stage then filled the rows (293,713 fill and decap cells), extracted the parasitics and
+streamed the GDS with the SRAMs as empty cells. On the extracted parasitics, with SS and FF in one
+session, setup reads +29.48 ps (TNS 0) and hold +6.11 ps. ``flow/check_targets.py`` on the final
+database::
+
+    SLVT share of cells        at most 28.00%            9.88%, 3265 of 33060                      pass
+    hold buffer area           under 8.00% of cell area  6.35%, 3882 buffers, 283.0 of 4454.4 um2  pass
+    utilization                54.00% within 2 points    55.78%, 13069.5 of 23430.6 um2            pass
+
+The routed partition is shown in ``redm_stream_final.png``.
 
 Not run or not checked
 ----------------------

@@ -226,6 +226,22 @@ and its utilization of the core.
      - 0
      - 6 (router's count)
      -
+   * - ``redm_stream`` routing, second run, router bounded at 12 passes
+     - detailed route, 12 passes
+     - 7.81 (global route)
+     - 0
+     - 10.02 (global route)
+     - 0
+     - 6
+     -
+   * - ``redm_stream`` final stage (fill, extraction, GDS)
+     - final database and GDS
+     - 29.48
+     - 0
+     - 6.11
+     - 0
+     - 6
+     - 13,070 um2, 56%
    * - ``zircon_redm`` placement, partition models from the partition's clock tree
      - detailed placement
      - 37.99

@@ -7,7 +7,7 @@ detector each user's data and pilots, two subcarriers of all eight streams in ea
 It is built in ASAP7 at 904.2 ps (1,105.92 MHz) as one hardened partition, `redm_stream`, placed
 eight times, and a top level, `zircon_redm`, with 96 SRAM macros in all.
 
-![Placed partition redm_stream](runs/redm_stream_place.png)
+![Routed partition redm_stream](runs/redm_stream_final.png)
 
 The specification is in `doc/interface.rst` (ports, registers, beat order, resets) and
 `doc/plan.rst` (architecture, floorplan, clocking, derived sizes); `doc/integration.rst` says what
@@ -16,10 +16,9 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The RTL is complete and placed at the real clock at both levels. The partition has its scan chains,
-clock tree and global route; the top has its scan chains and a first clock tree in a scratch run.
-Neither level is routed in detail yet, so there is no GDS and no whole sign-off run, and the design
-is not signed off. Each figure below names the run and the commit that made it.
+The RTL is complete and placed at the real clock at both levels. The partition is routed, with six
+router markers left, and has its first GDS. The top has its scan chains and a first clock tree in a
+scratch run, but is not routed. There is no whole sign-off run, and the design is not signed off. Each figure below names the run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -32,16 +31,17 @@ is not signed off. Each figure below names the run and the commit that made it.
 | RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | `--only coverage`, partition at commit 2f33615, top at commit 6068272 |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 53.8% placed, 55.3% after the clock tree | `flow/check_floorplan.py` in CI; `flow/check_targets.py` on the tree database |
+| Partition utilization | 54% | 53.8% placed, 55.8% routed | `flow/check_floorplan.py` in CI; `flow/check_targets.py` on the final database |
 | Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, run record "Partition placement: timing repair" |
 | Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with models written by hand from the partition's clock-tree database, and at commit a4fb0c8; run table "Flow runs" |
 | Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, run record "Partition clock tree and routing" |
+| Partition routed, extracted (SS and FF) | met at both corners | setup +29.5 ps, hold +6.1 ps, 6 router markers (M4 spacing at the queue bank joints) | `make stream-final` at commit 8a86c78's flow files, run record "Partition clock tree and routing" |
 | Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, the plan, section Clock tree |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist |
 | Four-state reset check | no control output unknown | passes on RTL and on the stitched netlists | `make ci-reset`, `make gate-reset` |
-| SLVT share | 28% at most | partition 10.2% after the tree, top 4.5% placed | `flow/check_targets.py` |
-| Hold buffer area | under 8% of cell area | partition 4.7% after the tree | same |
+| SLVT share | 28% at most | partition 9.9% routed, top 4.5% placed | `flow/check_targets.py` |
+| Hold buffer area | under 8% of cell area | partition 6.4% routed | same |
 | Top channel width | 12 um at most | east 12.048 um, north 12.720 um (missed) | same, on the placed top |
 | Detailed routing, DRC, LVS, IR, sign-off timing | see the requirements | not run | |
 
@@ -76,12 +76,12 @@ Open:
 - The top's clock tree ran only in a scratch folder on timing models of the placed partition, with
   1,274 ps of insertion and 363 ps of spread. It has to be built again on the routed partition's
   models.
-- The partition's first detailed route held 6 markers from its sixth pass; the stage now bounds
-  the router and keeps its markers, and the rerun is recorded in runs/ when it ends.
+- The partition's route leaves 6 M4 spacing markers where stacked queue banks abut; they need a
+  gap in the floorplan or an ECO.
 - The top's east and north channels are 12.048 and 12.720 um wide, because the die is rounded up
   to the placement grid.
-- No final netlist, SPEF or GDS exists yet, so flat timing, the target checks, the IR split and
-  the gate-level runs have not run on final netlists, and no whole `signoff run` has been made.
+- The top has no final netlist, SPEF or GDS, so flat timing, the IR split and the gate-level runs
+  have not run on final netlists, and no whole `signoff run` has been made at either level.
 - `signoff run --early` passes on the stitched partition, and fails on the stitched top only on the
   32 exit lockup latches, whose D pins are unconstrained because the partition models in use were
   written from an unstitched scratch database (run table "Flow runs").
