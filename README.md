@@ -35,7 +35,7 @@ scratch run, but is not routed. There is no whole sign-off run, and the design i
 | Placed setup WNS at SS, partition | -45 ps or better | +48.9 ps, TNS 0 | `make stream-place`, run record "Partition placement: timing repair" |
 | Placed setup WNS at SS, top | -45 ps or better | +38.0 ps, TNS 0, hold +22.2 ps (+43.8 ps with the placed partition's models) | `make top-place` at commit caf90d2 with models written by hand from the partition's clock-tree database, and at commit a4fb0c8; run table "Flow runs" |
 | Partition after clock tree and global route (SS and FF) | met at both corners | setup +8.9 ps, hold +10.0 ps, no overflow | `make stream-route` at commit 4b1aab3, run record "Partition clock tree and routing" |
-| Partition routed, extracted (SS and FF) | met at both corners | setup +29.5 ps, hold +6.1 ps, 6 router markers (M4 spacing at the queue bank joints) | `make stream-final` at commit 8a86c78's flow files, run record "Partition clock tree and routing" |
+| Partition routed, extracted (SS and FF) | met at both corners | setup +29.5 ps, hold +6.1 ps, 6 router markers (M4 spacing at the queue bank joints) | `make stream-final` with the stages of commit 4b1aab3, run record "Partition clock tree and routing" |
 | Partition clock tree at SS | | 37.5 ps register skew, 260 ps insertion | `make stream-cts`, the plan, section Clock tree |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist |
