@@ -183,6 +183,28 @@ database::
 
 The routed partition is shown in ``redm_stream_final.png``.
 
+Sign-off on the routed partition
+--------------------------------
+
+We ran ``signoff run signoff/redm_stream.toml`` with ``--only timing`` and with ``--only
+placement,macros,grid,routing,antenna`` on the final database. Every mode at every corner meets
+setup and hold on the extracted parasitics, and clocks, port budgets and constraints pass::
+
+    PASS  slack        72 of 72 items passed, 221 s
+    FAIL  electrical   13 of 25 items passed, 220 s
+            fail slew/func/SS: 35 pins over; worst _50373_/B2 0.3647 ns (at most 0.32)
+    PASS  clocks       20 of 20 items passed, 555 s
+    PASS  sdc          38 of 38 items passed, 556 s
+    figures: period_ns=0.9042 setup_slack_ns=0.02948 hold_slack_ns=0.006105
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 69 s
+    FAIL  routing      5 of 6 items passed, 498 s
+            fail rules/Metal_Spacing/M4: 6 in routing/violations.txt
+
+The slew misses come from wires that the router lengthened after the last electrical repair, which
+runs before detailed routing. Both misses stand in the pending list. Function, logic, power, IR,
+DRC and LVS were not run on the partition.
+
 Not run or not checked
 ----------------------
 

@@ -43,7 +43,9 @@ scratch run, but is not routed. There is no whole sign-off run, and the design i
 | SLVT share | 28% at most | partition 9.9% routed, top 4.5% placed | `flow/check_targets.py` |
 | Hold buffer area | under 8% of cell area | partition 6.4% routed | same |
 | Top channel width | 12 um at most | east 12.048 um, north 12.720 um (missed) | same, on the placed top |
-| Detailed routing, DRC, LVS, IR, sign-off timing | see the requirements | not run | |
+| Sign-off timing, routed partition | every mode at both corners | slack 72 of 72 pass (setup +29.5 ps, hold +6.1 ps); slew 35 pins over 320 ps | `signoff run --only timing` on the final partition, run record "Partition clock tree and routing" |
+| Sign-off layout, routed partition | clean | placement, grid, macros pass; routing 6 markers | `signoff run --only placement,macros,grid,routing,antenna` |
+| Top routing, DRC, LVS, IR, power; partition DRC, LVS, IR | see the requirements | not run | |
 
 ## Closed and open
 
@@ -76,8 +78,8 @@ Open:
 - The top's clock tree ran only in a scratch folder on timing models of the placed partition, with
   1,274 ps of insertion and 363 ps of spread. It has to be built again on the routed partition's
   models.
-- The partition's route leaves 6 M4 spacing markers where stacked queue banks abut; they need a
-  gap in the floorplan or an ECO.
+- The partition's route leaves 6 M4 spacing markers where stacked queue banks abut, and 35 pins
+  over the slew limit; both stand in `signoff/pending`.
 - The top's east and north channels are 12.048 and 12.720 um wide, because the die is rounded up
   to the placement grid.
 - The top has no final netlist, SPEF or GDS, so flat timing, the IR split and the gate-level runs
