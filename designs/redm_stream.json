@@ -38,6 +38,7 @@
       "rtl/common/redm_sync.sv",
       "rtl/top/redm_csr.sv",
       "rtl/top/redm_egress.sv",
+      "rtl/top/redm_gather_slice.sv",
       "rtl/top/redm_gold.sv",
       "rtl/top/redm_mbist.sv",
       "rtl/top/redm_pipe.sv",

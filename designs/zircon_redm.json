@@ -16,6 +16,7 @@
     "rtl/stream/redm_stream.sv",
     "rtl/top/redm_csr.sv",
     "rtl/top/redm_egress.sv",
+    "rtl/top/redm_gather_slice.sv",
     "rtl/top/redm_gold.sv",
     "rtl/top/redm_mbist.sv",
     "rtl/top/redm_pipe.sv",

@@ -85,13 +85,18 @@ set queue_banks [lsort -dictionary $queue_banks]
 if {[llength $queue_banks] != 8} {
   error "floorplan.tcl: [llength $queue_banks] queue SRAMs, expected 8"
 }
+# Each bank's lowest output pin lies 0.048 um above its south edge, so
+# abutted banks put that pin's wire beside the wide M4 obstruction of the bank
+# below, which the router left as one spacing marker a joint. Six M4 tracks
+# between the banks clear it.
 set queue_width 16.72
 set queue_height 21.6
+set queue_gap 0.288
 set east_column [expr {$core_right - $queue_width}]
 set west_column [expr {$east_column - $pin_channel - $queue_width}]
-set column_bottom [expr {0.048 * floor(($core_top - 4 * $queue_height) / 0.048)}]
+set column_bottom [expr {0.048 * floor(($core_top - 4 * $queue_height - 3 * $queue_gap) / 0.048)}]
 foreach bank $queue_banks index {0 1 2 3 4 5 6 7} {
-  set y [expr {$column_bottom + ($index % 4) * $queue_height}]
+  set y [expr {$column_bottom + ($index % 4) * ($queue_height + $queue_gap)}]
   if {$index < 4} {
     place_macro -macro_name $bank -location [list $west_column $y] -orientation MY
   } else {

@@ -26,14 +26,18 @@ report_worst_slack -min
 # REPAIR
 # Two rounds, each legalised and routed again, because the first round's
 # hold buffers and rerouted nets cost up to 15 ps of setup at the SRAM write
-# data. Electrical and hold repair run with the test controls free, so that
+# data. Slew is repaired with a 15% margin, because the extracted routes of
+# the first final database put 35 pins up to 14% over the limit that the
+# global routes had met. The hold margin is 15 ps, because hold inside a
+# partition reads a few ps worse in flat timing than alone, and the first
+# final database kept only 6.1 ps. Electrical and hold repair run with the test controls free, so that
 # the scan enable keeps its buffering and the shift paths their hold. Setup
 # repair runs again after hold repair to win back what the hold buffers took.
 proc repair_round {build round hold_margin setup_margin} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -slew_margin 15
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -47,8 +51,8 @@ proc repair_round {build round hold_margin setup_margin} {
   report_tns
   report_worst_slack -min
 }
-repair_round $build 1 10 15
-repair_round $build 2 10 5
+repair_round $build 1 15 15
+repair_round $build 2 15 5
 check_placement -verbose
 global_connect
 

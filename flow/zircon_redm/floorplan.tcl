@@ -25,8 +25,12 @@ set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 set channel 12.0
 set die_width [expr {4 * $partition_width + 5 * $channel}]
 set die_height [expr {2 * $partition_height + 3 * $channel}]
-set die_width [expr {0.432 * ceil($die_width / 0.432)}]
-set die_height [expr {2.16 * ceil($die_height / 2.16)}]
+# The die snaps down to the grid that the sites and the M4 tracks share
+# (0.432 um across, 2.16 um up), so that the east and north channels stay
+# within 12 um: 11.616 and 10.560 um. Rounding up made them 12.048 and
+# 12.720 um.
+set die_width [expr {0.432 * floor($die_width / 0.432)}]
+set die_height [expr {2.16 * floor($die_height / 2.16)}]
 set margin 1.08
 puts [format "floorplan.tcl: partition %.3f x %.3f um, die %.3f x %.3f um" \
   $partition_width $partition_height $die_width $die_height]

@@ -1,11 +1,17 @@
 // Egress merge: pops the eight queues against the stall buffer's credit and drives the AXI4-Stream register.
+// The stall buffer's data entries stand in eight slices beside the partitions (redm_gather_slice);
+// the merge keeps the tag entries and the pointers, and sends each slice their next values.
 module redm_egress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   words_written,
   output logic         out_pop,
-  input  logic [511:0] gather_data,
+  input  logic [511:0] gather_head,    // from the slices: the arriving beat, or the oldest stored
+  output logic         slice_arrive_next,
+  output logic [2:0]   slice_write_next,
+  output logic [2:0]   slice_read_next,
+  output logic         slice_empty_next,
   input  logic         tag_valid,
   input  logic [23:0]  tag_user,
   input  logic         tag_last,
@@ -67,10 +73,20 @@ module redm_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_valid[6:1] <= '0;
+      flight_valid[5:1] <= '0;
     end else begin
-      flight_valid[6:1] <= flight_valid[5:0];
+      flight_valid[5:1] <= flight_valid[4:0];
     end
+  end
+
+  // The arrival flag's next value also goes to the slices' copies. This register and the
+  // pointers below keep their own flops, which synthesis would otherwise merge with a slice's
+  // copy on the far side of the die.
+  assign slice_arrive_next = rst_n && flight_valid[5];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    flight_valid[6] <= slice_arrive_next;
   end
 
   always_ff @(posedge clk) begin
@@ -83,22 +99,22 @@ module redm_egress (
   end
 
   // STALL BUFFER
+  // Here only the tags; the data entries are in the slices, which hand over gather_head.
   logic         arrive;
-  logic [536:0] arrive_beat;
-  logic [536:0] buffer_entry [8];
+  logic [24:0]  buffer_entry [8];
   logic [7:0]   buffer_clk;
   logic [2:0]   buffer_write;
   logic [2:0]   buffer_read;
   logic [3:0]   buffer_count;
+  logic [3:0]   count_next;
   logic         buffer_empty;
   logic         buffer_push;
   logic         buffer_pull;
-  logic [536:0] buffer_head;
+  logic [24:0]  tag_head;
 
   assign arrive       = flight_valid[6];
-  assign arrive_beat  = {flight_tag[6], gather_data};
   assign buffer_empty = buffer_count == 4'd0;
-  assign buffer_head  = buffer_entry[buffer_read];
+  assign tag_head     = buffer_empty ? flight_tag[6] : buffer_entry[buffer_read];
 
   // Every arriving beat is written at the write pointer, which moves only when the beat stays.
   // This keeps the detector's ready out of the clock gate enables.
@@ -110,10 +126,10 @@ module redm_egress (
       .gated_clk   (buffer_clk[e])
     );
 
-    logic [536:0] stored;
+    logic [24:0] stored;
 
     always_ff @(posedge buffer_clk[e]) begin
-      stored <= arrive_beat;
+      stored <= flight_tag[6];
     end
 
     assign buffer_entry[e] = stored;
@@ -134,7 +150,7 @@ module redm_egress (
   assign accept      = slot_valid[head] && egr_tready;
   assign buffer_pull = load && !buffer_empty;
   assign buffer_push = arrive && !(load && buffer_empty);
-  assign slot_next   = buffer_empty ? arrive_beat : buffer_head;
+  assign slot_next   = {tag_head, gather_head};
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     redm_clock_gate u_gate (
@@ -173,20 +189,17 @@ module redm_egress (
     end
   end
 
+  // The pointers' next values, reset included, also go to the slices' copies.
+  assign slice_write_next = rst_n ? buffer_write + {2'd0, buffer_push} : 3'd0;
+  assign slice_read_next  = rst_n ? buffer_read + {2'd0, buffer_pull} : 3'd0;
+  assign count_next       = rst_n ? buffer_count + {3'd0, buffer_push} - {3'd0, buffer_pull} : 4'd0;
+  assign slice_empty_next = count_next == 4'd0;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_write <= '0;
-      buffer_read  <= '0;
-      buffer_count <= '0;
-    end else begin
-      if (buffer_push) begin
-        buffer_write <= buffer_write + 3'd1;
-      end
-      if (buffer_pull) begin
-        buffer_read <= buffer_read + 3'd1;
-      end
-      buffer_count <= buffer_count + {3'd0, buffer_push} - {3'd0, buffer_pull};
-    end
+    buffer_write <= slice_write_next;
+    buffer_read  <= slice_read_next;
+    buffer_count <= count_next;
   end
 
   always_ff @(posedge clk) begin

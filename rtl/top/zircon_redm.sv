@@ -187,6 +187,11 @@ module zircon_redm (
   logic [7:0]   captured_err_long;
   logic [7:0]   captured_gold_credit;
   logic [511:0] captured_out_data;
+  logic [511:0] slice_head_data;
+  logic         slice_arrive_next;
+  logic [2:0]   slice_write_next;
+  logic [2:0]   slice_read_next;
+  logic         slice_empty_next;
   logic [31:0]  captured_out_written;
   logic [7:0]   captured_bist_busy;
   logic [7:0]   captured_bist_done;
@@ -249,6 +254,18 @@ module zircon_redm (
              captured_err_long[p], captured_gold_credit[p], captured_out_data[64*p +: 64],
              captured_out_written[4*p +: 4], captured_bist_busy[p], captured_bist_done[p],
              captured_bist_fail[12*p +: 12]})
+    );
+
+    // The partition's share of the egress stall buffer stays in its channel.
+    redm_gather_slice u_slice (
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .arrive_data (captured_out_data[64*p +: 64]),
+      .arrive_next (slice_arrive_next),
+      .write_next  (slice_write_next),
+      .read_next   (slice_read_next),
+      .empty_next  (slice_empty_next),
+      .head_data   (slice_head_data[64*p +: 64])
     );
   end
 
@@ -802,28 +819,32 @@ module zircon_redm (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      gather_beat[32*s +: 32]     = captured_out_data[64*s +: 32];
-      gather_beat[256+32*s +: 32] = captured_out_data[64*s+32 +: 32];
+      gather_beat[32*s +: 32]     = slice_head_data[64*s +: 32];
+      gather_beat[256+32*s +: 32] = slice_head_data[64*s+32 +: 32];
     end
   end
 
   redm_egress u_egress (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .words_written (captured_out_written[3:0]),
-    .out_pop       (out_pop),
-    .gather_data   (gather_beat),
-    .tag_valid     (tag_valid),
-    .tag_user      (tag_user),
-    .tag_last      (tag_last),
-    .tag_pop       (tag_pop),
-    .egr_tdata     (egr_tdata),
-    .egr_tvalid    (merge_tvalid),
-    .egr_tready    (egr_tready),
-    .egr_tlast     (egr_tlast),
-    .egr_tuser     (egr_tuser),
-    .idle          (merge_idle)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .words_written     (captured_out_written[3:0]),
+    .out_pop           (out_pop),
+    .gather_head       (gather_beat),
+    .slice_arrive_next (slice_arrive_next),
+    .slice_write_next  (slice_write_next),
+    .slice_read_next   (slice_read_next),
+    .slice_empty_next  (slice_empty_next),
+    .tag_valid         (tag_valid),
+    .tag_user          (tag_user),
+    .tag_last          (tag_last),
+    .tag_pop           (tag_pop),
+    .egr_tdata         (egr_tdata),
+    .egr_tvalid        (merge_tvalid),
+    .egr_tready        (egr_tready),
+    .egr_tlast         (egr_tlast),
+    .egr_tuser         (egr_tuser),
+    .idle              (merge_idle)
   );
 
   assign egr_tvalid = merge_tvalid && egress_sync_n;
