@@ -78,6 +78,8 @@ runs are built so that they do not depend on any other point left open.
   its functional input on every edge. Before scan insertion this is the only effect of ``scan_en``.
   The table words and the registers ``NID0``, ``NID1``, ``CARRIER`` and ``DMRS`` then take
   ``csr_wdata``, masked to their fields. The table enable bits have no gate and keep their values.
+  In the stitched partitions ``scan_en`` also shifts the chains, so ``rst_n`` is held low from two
+  cycles before the pulse to two cycles after it, and the model takes the pulse as a core reset.
 - In test mode the block behaves as in functional use, except that each reset acts directly from
   its pin.
 
@@ -166,7 +168,7 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
      - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
        1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
        a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then
-       ``scan_en`` high for 8 cycles with ``csr_wdata`` at 0x001A_C5A3.
+       ``scan_en`` high for 8 cycles with ``csr_wdata`` at 0x001A_C5A3, inside a core reset.
      - MBIST, R4
      - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
        start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
@@ -294,7 +296,8 @@ sent in order as fast as ``tready`` allows, up to the stream's gate.
        data.
    * - 10
      - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
-       next ``clk`` edge. Both are low at the start of a run.
+       next ``clk`` edge. Both are low at the start of a run. ``rst_n`` is held low while
+       ``data[2]`` is set.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the

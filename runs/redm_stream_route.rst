@@ -205,6 +205,82 @@ The slew misses come from wires that the router lengthened after the last electr
 runs before detailed routing. Both misses stand in the pending list. Function, logic, power, IR,
 DRC and LVS were not run on the partition.
 
+Third route, with the queue banks apart
+---------------------------------------
+
+Three changes went into the stages: the stacked queue banks stand 0.288 um (six M4 tracks) apart,
+the route stage repairs slew with a 15% margin, and its hold margin is 15 ps. The whole partition
+was rebuilt from the floorplan on 8 threads, at commit 6646f27 for the flow. After the tree,
+setup read +26.01 ps and hold +8.75 ps; after the two repair rounds at global route, +10.39 ps and
++15.01 ps. The router reached no marker in seven passes and 59 minutes::
+
+    [INFO DRT-0199]   Number of violations = 11090.
+    [INFO DRT-0199]   Number of violations = 1658.
+    [INFO DRT-0199]   Number of violations = 1119.
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the extracted parasitics, with SS and FF in one session, setup reads +27.06 ps and hold +5.71
+ps (at a grid SRAM's address pin). Three pins are over the 320 ps slew limit, all on one net
+(``_31008_``, worst 426 ps), against 35 pins up to 365 ps before: the margin cleared the many small
+misses but not this route. The clock report on the extracted database (``clock_final_SS.rpt``)
+reads 211 to 299 ps of insertion at the 4,592 registers (88.2 ps of skew) and 257 to 291 ps at the
+SRAMs. ``flow/check_targets.py`` on the final database::
+
+    SLVT share of cells        at most 28.00%            9.60%, 3259 of 33943                      pass
+    hold buffer area           under 8.00% of cell area  7.60%, 4718 buffers, 343.9 of 4522.7 um2  pass
+    utilization                54.00% within 2 points    56.07%, 13137.9 of 23430.6 um2            FAIL
+
+The larger hold margin added 836 hold buffers and took the utilization 0.07 points over its
+band; this stands as a miss.
+
+An electrical ECO stage on the routed database was tried for the three pins. Its repair resized
+one cell and moved one, and only two nets lost their wires, but the router then started from its
+first pass over the whole partition (457,655 violations at 30% of the first pass), which would
+have taken as long as the route itself. The run was stopped and the stage was not kept; the slew
+miss stands in the pending list.
+
+Whole sign-off run on the third route
+-------------------------------------
+
+``signoff run signoff/redm_stream.toml`` (every check, 13 minutes) on the final database::
+
+    PASS  design, equiv, bench, coverage, mutants, rtl, size
+    PASS  placement, macros, grid, drc, lvs, power, parasitics, corners
+    PASS  slack 72 of 72, clocks, sdc, constrained, exceptions
+    OPEN  electrical   21 of 25 items passed
+            fail slew/func/SS: 3 pins over; worst hold6165/A 0.4262 ns (at most 0.32)
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: seq_list_data[0], seq_list_data[1], seq_list_data[2], seq_list_data[3], test_mode
+    FAIL  gatesim      18 of 20 items passed
+            fail synth/test=mbist_csr,...: ERROR step 19: read of 0x008 gave 00000008, expected 00000018
+            fail final/test=mbist_csr,...: redm_gold.sv:164: Assertion failed in zircon_redm_tb.dut.u_gold0
+    FAIL  routing      6 of 7 items passed
+            fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row: remove the row
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.84222 % (at most 0.6), 5.31 mV at clkbuf_0_clk_regs (94.662, 66.15)
+            fail drop/VSS: 1.1189 % (at most 0.6), 7.05 mV at clkbuf_5_22__f_clk_regs (129.87, 47.52)
+    ERROR record       runs/signoff.csv has no row for redm_stream
+    figures: setup_slack_ns=0.027057 hold_slack_ns=0.005709 power_mw=66.875 cell_area_um2=4522.7
+
+What each miss was and what was done:
+
+- The M4 markers are gone, so their pending row was removed.
+- The unread inputs are bits 3:0 of a list entry (the allocation index, which only the top's tag
+  generator reads) and ``test_mode`` (the partition's reset arrives synchronized); both are now
+  listed under ``[[allow]]`` with their reason.
+- In the gate-level runs the stuck-bit fault of the ``mbist_csr`` run was never injected: the
+  SRAM model chose its instance by the end of its path, and sign-off's flattened netlist names the
+  grid bank ``u_stream2.u_u_grid.g_bank[1].u_sram.u_ram``. The models now match the partition's
+  name anywhere before the rest of the path and skip the marks of escaped names. With no fault the
+  MBIST passed and the bench, which expects a fail flag, stopped; the Gold assertion in the final
+  run came after that stop point in the same run.
+- The IR drop is over the partition's share and stands in the pending list with its cause: the
+  grid has M5 and M6 straps 0.12 and 0.288 um wide at a 5.4 um pitch over the M1 and M2 rails.
+- The record row is written by a whole run with ``--record``.
+
 Not run or not checked
 ----------------------
 

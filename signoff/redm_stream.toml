@@ -75,3 +75,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the RTL ties scan_out low"
+
+# PORTS THAT THE PARTITION DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["seq_list_data[0]", "seq_list_data[1]", "seq_list_data[2]", "seq_list_data[3]"]
+reason = "bits 3:0 of a list entry carry the allocation index, which only the top's tag generator uses; the partition keeps the port whole so that every copy has the top's list word"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronized from the top, which holds it in test mode, so no partition flop needs test_mode; the port stays for the scan interface that the integration notes give every partition"
