@@ -271,15 +271,42 @@ What each miss was and what was done:
 - The unread inputs are bits 3:0 of a list entry (the allocation index, which only the top's tag
   generator reads) and ``test_mode`` (the partition's reset arrives synchronized); both are now
   listed under ``[[allow]]`` with their reason.
-- In the gate-level runs the stuck-bit fault of the ``mbist_csr`` run was never injected: the
-  SRAM model chose its instance by the end of its path, and sign-off's flattened netlist names the
-  grid bank ``u_stream2.u_u_grid.g_bank[1].u_sram.u_ram``. The models now match the partition's
-  name anywhere before the rest of the path and skip the marks of escaped names. With no fault the
-  MBIST passed and the bench, which expects a fail flag, stopped; the Gold assertion in the final
-  run came after that stop point in the same run.
+- In the gate-level runs on the synthesized netlist the stuck-bit fault of the ``mbist_csr`` run
+  was never injected. The SRAM model chose its instance by the end of its path, and sign-off's
+  flattened netlist names the grid bank ``u_stream2.u_u_grid.g_bank[1].u_sram.u_ram``. The models
+  now match the partition's name anywhere before the rest of the path and skip the marks of
+  escaped names.
+- On the final netlist the same run stopped on the Gold generator's assertion (a credit with no
+  word outstanding) at 7,480 ns, at every seed, with or without the fault. The run raises
+  ``scan_en`` for eight cycles in functional mode to check that the open clock gates load
+  ``csr_wdata``. In the stitched partitions this also shifts the chains, and the first shift edge
+  loads a 1 into every partition's ``gold_credit`` flop from its chain neighbour. The interface
+  specification allows ``scan_en`` only in test mode, so this is no design fault. The bench now
+  holds ``rst_n`` low from two cycles before the pulse to two cycles after it, and the model
+  takes the pulse as a core reset. The control registers that the check reads are on the control
+  reset, so the check is unchanged. Once the top is stitched, the same pulse also shifts the
+  top's table and control flops, so this check can only hold on the RTL and the top's
+  gate-level run of it will need another answer.
+- With both changes the gate-level runs pass, 20 of 20 (``--only gatesim``).
 - The IR drop is over the partition's share and stands in the pending list with its cause: the
   grid has M5 and M6 straps 0.12 and 0.288 um wide at a 5.4 um pitch over the M1 and M2 rails.
 - The record row is written by a whole run with ``--record``.
+
+Recorded whole run
+------------------
+
+With those fixes in, ``signoff run signoff/redm_stream.toml --record`` at commit 8382e6e (13
+minutes) wrote the partition's figures to ``signoff.csv`` beside this record::
+
+    PASS  lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim (20 of 20)
+    PASS  placement, macros, grid, routing, drc, lvs, power, parasitics, corners
+    PASS  slack (72 of 72), clocks, sdc, constrained, exceptions
+    OPEN  electrical   21 of 25 items passed   (3 pins over the slew limit, pending)
+    OPEN  ir           0 of 2 items passed     (0.84% on VDD, 1.12% on VSS against 0.6%, pending)
+    SIGNOFF OPEN redm_stream (not signed off): 25 passed; open: ir, electrical
+
+The partition is therefore not signed off: both open items need another partition run, the slew
+net a route that does not lengthen it and the IR drop a denser grid.
 
 Not run or not checked
 ----------------------
