@@ -26,7 +26,7 @@ TOP_RESULTS = build/zircon_redm/orfs/results/asap7/zircon_redm/base
 
 .PHONY: stream stream-synth stream-scan stream-floorplan stream-pdn stream-place \
   stream-image stream-lef stream-abstract top top-synth top-scan top-floorplan top-bumps top-pdn \
-  top-place top-image check-floorplan ci-flow early ci ci-model ci-function-stream \
+  top-global-place top-place top-image check-floorplan ci-flow early ci ci-model ci-function-stream \
   ci-function-top ci-reset clean-flow
 
 # PARTITION
@@ -131,10 +131,15 @@ top-pdn: top-bumps
 	@$(STAGE) build/zircon_redm/pdn "$(OPENROAD) flow/zircon_redm/pdn.tcl" \
 	  build/zircon_redm/floorplan.odb build/zircon_redm/zircon_redm.bumps flow/zircon_redm/pdn.tcl
 
-top-place: top-pdn
+top-global-place: top-pdn
+	@$(STAGE) build/zircon_redm/global_place "$(OPENROAD) flow/zircon_redm/global_place.tcl" \
+	  build/zircon_redm/pdn.odb build/redm_stream/redm_stream_SS.lib flow/zircon_redm/global_place.tcl \
+	  flow/zircon_redm/prestitch.tcl flow/common.tcl flow/zircon_redm.sdc
+
+top-place: top-global-place
 	@$(STAGE) build/zircon_redm/place "$(OPENROAD) flow/zircon_redm/place.tcl" \
-	  build/zircon_redm/pdn.odb build/redm_stream/redm_stream_SS.lib flow/zircon_redm/place.tcl \
-	  flow/common.tcl flow/zircon_redm.sdc
+	  build/zircon_redm/global_place.odb build/redm_stream/redm_stream_SS.lib flow/zircon_redm/place.tcl \
+	  flow/zircon_redm/prestitch.tcl flow/common.tcl flow/zircon_redm.sdc
 
 top-stitch: top-place
 	@$(STAGE) build/zircon_redm/stitch "LEVEL=zircon_redm $(OPENROAD) flow/scan_stitch.tcl" \

@@ -46,8 +46,9 @@ commit named in the README.
        only the egress register to hold them. Popping only against that register gives one beat
        per round trip, about 19,700 cycles for two users.
      - serious
-     - The stall buffer sits in the top beside the egress register and covers the pop-to-data round
-       trip. Pops are sent against its credit, and the partition has no egress FIFO.
+     - The stall buffer sits in the top and covers the pop-to-data round trip. Pops are sent
+       against its credit, and the partition has no egress FIFO. Its data entries stand in a
+       slice beside each partition, its tag entries beside the egress register.
      - Run backpressure (``egr_tready`` low for 1, 2, 5 and 100 cycles and for a long hold in
        mid-symbol, two users, every beat checked exactly once).
      - backpressure passes

@@ -94,9 +94,13 @@ Top units
        n_SCID to every partition through a credit loop.
    * - Egress merge
      - Pops all eight queues together while its stall buffer has credit, gathers the eight 64-bit
-       words into a stall buffer that covers the pop-to-data round trip (about six beats) beside
-       two AXI4-Stream output registers that take turns, and adds the tag. ``egr_tready`` can fall
-       in any cycle without loss, and it steers only the turn and the valid flags.
+       words into a stall buffer that covers the pop-to-data round trip (about six beats) and
+       hands them to two AXI4-Stream output registers that take turns, and adds the tag.
+       ``egr_tready`` can fall in any cycle without loss, and it steers only the turn and the
+       valid flags. The stall buffer's data entries stand in eight slices, one in the channel
+       beside each partition, each with its own registered copies of the merge's arrival flag
+       and pointers; the merge beside the egress port keeps the tag entries, so only the 64 bits
+       of the beat that it loads next leave each partition's channel.
    * - AXI4-Lite control
      - The registers of the interface specification on ``ctl_clk``. The scrambling identities,
        carrier offset and DMRS mask are copied into the core with the table. The error counters
@@ -255,9 +259,11 @@ net (866 ps at SS). Balancing to that figure would contradict its own arcs, so a
 partition has a buffer's capacitance on ``clk`` and arcs that contain the partition's latency, and
 its insertion delay is counted.
 
-The figures below are from a scratch run of the stage on a copy of the stitched top, before timing
-repair, with the models of the placed partition. Each is measured in a session with one corner
-loaded, as the arrival of the rising clock edge at every clock pin.
+The figures below come from the clock report (``flow/zircon_redm/clock_report.tcl``) on the
+top's clock-tree database, after timing repair, with the views of the routed partition (commit
+6646f27 for the RTL, this commit for the stage). Each is measured in a session with one corner
+loaded, as the arrival of the rising clock edge at every clock pin. The tree builder ran with
+level balancing for the gated branches and kept its buffers off the partitions.
 
 .. list-table:: Clock arrival in ps, mean and spread (max - min)
    :header-rows: 1
@@ -267,53 +273,55 @@ loaded, as the arrival of the rising clock edge at every clock pin.
      - SS
      - TT
      - FF
-   * - ``core_clk``, 10,059 top flops
-     - 1,274, 363
-     - 993, 319
-     - 831, 295
-   * - ``ctl_clk``, 1,356 top flops
-     - 1,260, 129
-     - 947, 118
-     - 762, 113
-   * - ``tck``, 129 top flops
-     - 211, 17
-     - 170, 14
-     - 148, 12
+   * - ``core_clk``, 10,155 top flops
+     - 1,047, 342
+     - 829, 299
+     - 707, 277
+   * - ``ctl_clk``, 1,357 top flops
+     - 955, 142
+     - 731, 118
+     - 600, 110
+   * - ``tck``, 130 top flops
+     - 297, 59
+     - 236, 56
+     - 204, 55
    * - partition ``clk`` pins, 8
-     - 1,245, 52
-     - 1,012, 33
-     - 906, 47
+     - 733, 24
+     - 568, 39
+     - 474, 67
+   * - partition flops (pin plus the view's 256, 205 and 177 ps)
+     - 988, 24
+     - 772, 39
+     - 651, 67
    * - partitions after the top's flops
-     - -30
-     - +19
-     - +74
+     - -59
+     - -57
+     - -56
    * - ``ctl_clk`` after ``core_clk``
-     - -14
-     - -45
-     - -69
+     - -93
+     - -98
+     - -107
 
-The trunk is slow because each partition pin carries 1.66 pF. Before the balance the partitions
-were 65 to 395 ps late at SS, so the register tree was delayed by a chain of BUFx4 at its root and
-the top's latency came out at about 1.27 ns at SS. The balance holds at SS only. The delay chains
-scale with the cell corner and the trunk with its wires, and at FF the partitions are 74 ps late
-and ``ctl_clk`` 69 ps early.
+With the routed partition's views the partitions arrived 100 to 430 ps before the top's flops, so
+102 delay buffers went in front of the partition pins, and 18 on ``ctl_clk``. The stage balanced
+both to within 16 ps on the estimated parasitics before repair, but timing repair and legalization
+moved the clock buffers, and the report above, read after them, has the partitions 59 ps early and
+``ctl_clk`` 93 ps early at SS.
 
-The register tree spreads over 363 ps at SS (143 ps between the 5th and 95th percentile), mostly
-in repeated leaf wires where the tree's branches run along the thin channels. The port budgets count
-from the mean, so the ports' own flops at the ends of that spread fail hold, and so do the shift
-paths between neighbours on different branches: 10,329 hold endpoints at up to -350 ps, of which
-hold repair mended too few before reaching its limit of a tenth more instances (6,138 buffers, still
--312 ps).
+The register tree still spreads over 342 ps at SS, and hold repair stopped at its limit of a tenth
+more instances (6,301 buffers) with -269 ps left, mostly on shift paths between neighbours on
+different branches and at the ports' flops. After repair the stage read setup -287 ps at SS (the
+scan hops into the partitions of columns 2 and 3, and the egress output registers) and -127 ps on
+``ctl_clk`` (the CSR read data).
 
 Open for the tree:
 
-- Rebuild it on the models of the routed partition, whose small ``clk`` capacitance should make
-  the trunk fast and the delay chain short.
-- Balance at both corners, for example to the middle of the SS and FF offsets, and check the
-  result at FF before timing repair.
+- Balance again after repair, at both corners, for example to the middle of the SS and FF offsets.
 - Bring the spread of the register tree down to the 30 ps that sign-off allows at the ports'
   flops. Buffering the long wires inside the tree builder (a buffer every 100 um) made it worse
-  (945 to 1,815 ps at SS).
+  (945 to 1,815 ps at SS), and level balancing left it at 342 ps.
+- Place each entry lockup latch beside its partition's ``scan_in`` pin, so that the scan hop into
+  a partition in columns 2 and 3 meets the core period in the functional modes.
 
 Partition tree
 ^^^^^^^^^^^^^^
@@ -489,7 +497,8 @@ measured count here. It is well under the limit of 48,000.
 The top's first synthesis gave 43,065 cells (6,093 um2) against the planned 18,000 to 20,500, of
 which 10,539 are flops. The causes are known and none of them is padding:
 
-- the stall buffer and the two output registers hold ten beats of 537 bits (data, tag and last),
+- the stall buffer and the two output registers hold ten beats of 537 bits (data, tag and last;
+  the stall buffer's data entries are now in eight slices beside the partitions),
   not the six of the plan, because the pop-to-data round trip through the channel pipeline stages
   is eight cycles and the credit returns one cycle after the beat leaves (about 5,400 flops);
 - every broadcast and gather signal passes a register stage in the channel and a capture stage in

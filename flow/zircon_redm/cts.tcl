@@ -78,10 +78,14 @@ if {[llength $partition_pins] != 8} {
 }
 
 # REGISTER TREES
-# One tree each for clk, ctl_clk, tck and the gated clocks under them.
+# One tree each for clk, ctl_clk, tck and the gated clocks under them. The
+# top has several hundred clock gates (the table banks, the stall buffer's
+# slices, the CSR), and the scratch tree without level balancing spread the
+# top's flops over 363 ps at SS, so the gated branches are balanced level by
+# level. Buffers keep off the partitions.
 set tree_options {-root_buf BUFx24_ASAP7_75t_L
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-                  -dont_use_dummy_load}
+                  -dont_use_dummy_load -balance_levels -obstruction_aware}
 repair_clock_inverters
 clock_tree_synthesis {*}$tree_options -sink_clustering_enable -repair_clock_nets
 
@@ -210,7 +214,9 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
-detailed_placement
+# The hold buffers crowd the gather fences' stretch of the middle channel,
+# where 25 cells found no site within the default reach of 27 um.
+detailed_placement -max_displacement {80 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

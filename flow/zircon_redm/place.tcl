@@ -1,132 +1,29 @@
 source flow/common.tcl
-read_db build/zircon_redm/pdn.odb
+read_db build/zircon_redm/global_place.odb
 read_corner_libs SS
 read_liberty build/redm_stream/redm_stream_SS.lib
 read_constraints flow/zircon_redm.sdc
+source flow/zircon_redm/prestitch.tcl
 set_wire_estimates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# GATHER REGIONS
-# Each partition's channel stages and its slice of the egress stall buffer
-# stand in a fenced region of the channel under the partition's queue,
-# broadcast and BIST pins (80 to 170 um from its west edge), with every
-# combinational cell whose inputs all come from the group and every driver
-# whose loads all lie in it. Without the fences the placer pulled all eight
-# slices towards the egress register, and 908 nets crossed the column 2/3
-# cut where the channels hold about 1,000 tracks.
-proc group_member_pattern {stream} {
-  # The database keeps the escapes of the netlist's bracketed names.
-  return "^g_channel\\\\?\\\[$stream\\\\?\\\]\\.(u_down|u_up|u_capture|u_slice)\\."
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# The fences steer global placement only. Kept through legalization they
+# failed it twice: global placement and the repair buffers leave other
+# cells inside them (1,375 cells could not be legalized), and with those
+# cells taken into the groups the legalizer stopped on a repair buffer
+# (DPL-0017). The groups and regions are removed here, and the legalizer
+# moves each cell only locally.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
     }
+    odb::dbGroup_destroy $group
   }
-  return NULL
+  odb::dbRegion_destroy $region
 }
-proc gather_group {stream} {
-  global block
-  set members [dict create]
-  set pattern [group_member_pattern $stream]
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      dict set members $inst 1
-    }
-  }
-  if {[dict size $members] < 700} {
-    error "place.tcl: [dict size $members] named cells in gather group $stream"
-  }
-  # Each new member is visited once, from a work list.
-  set work [dict keys $members]
-  while {[llength $work]} {
-    set inst [lindex $work end]
-    set work [lreplace $work end end]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[$iterm isOutputSignal]} {
-        # Loads whose inputs all come from the group.
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} continue
-          set cell [$load getInst]
-          if {[dict exists $members $cell]} continue
-          set master [$cell getMaster]
-          if {[$master isBlock] || [$master isSequential]} continue
-          set inside 1
-          foreach input [$cell getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            if {[[$input getNet] getSigType] ne "SIGNAL"} continue
-            set driver [net_driver [$input getNet]]
-            if {$driver eq "NULL" || ![dict exists $members $driver]} {
-              set inside 0
-              break
-            }
-          }
-          if {$inside} {
-            dict set members $cell 1
-            lappend work $cell
-          }
-        }
-      } elseif {[$iterm isInputSignal]} {
-        # Drivers whose loads all lie in the group.
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [dict exists $members $driver]} continue
-        set master [$driver getMaster]
-        if {[$master isBlock] || [$master isSequential]} continue
-        set owned 1
-        foreach output [$driver getITerms] {
-          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-          foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-              set owned 0
-            }
-          }
-        }
-        if {$owned} {
-          dict set members $driver 1
-          lappend work $driver
-        }
-      }
-    }
-  }
-  return [dict keys $members]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "redm_stream"} {
-    regexp {([0-9]+)$} [$inst getName] -> stream
-    set box [$inst getBBox]
-    set west [expr {[$box xMin] + round(80.0 * $dbu)}]
-    set east [expr {[$box xMin] + round(170.0 * $dbu)}]
-    set north [expr {[$box yMin] - round(0.5 * $dbu)}]
-    set south [expr {$stream % 2 ? $north - round(11.0 * $dbu) : [[$block getCoreArea] yMin]}]
-    set region [odb::dbRegion_create $block gather_$stream]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $west $south $east $north
-    set group [odb::dbGroup_create $region gather_$stream]
-    set members [gather_group $stream]
-    set area 0.0
-    foreach member $members {
-      $group addInst $member
-      set master [$member getMaster]
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-    }
-    puts [format "gather region %d: %d cells, %.1f um2 in (%.2f, %.2f) to (%.2f, %.2f), %.0f%% full" \
-      $stream [llength $members] $area [expr {$west / double($dbu)}] [expr {$south / double($dbu)}] \
-      [expr {$east / double($dbu)}] [expr {$north / double($dbu)}] \
-      [expr {100.0 * $area * $dbu * $dbu / (($east - $west) * double($north - $south))}]]
-  }
-}
-
-# GLOBAL PLACEMENT
-# The partitions are fixed macros over cut rows, so the cells can only land
-# in the channels.
-global_placement -timing_driven -density 0.6
-global_connect
-write_db build/zircon_redm/global_place.odb
 
 # RESET SYNCHRONIZERS
 # Each ingress column and the egress port have a reset synchronizer of their
@@ -224,30 +121,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 45
 
 # DETAILED PLACEMENT
-# Global placement and the repair buffers leave other cells inside the gather
-# regions: buffers on the slices' own nets, and a few hundred cells of the
-# control cluster (the first try with fences failed legalization on 1,375
-# cells). A cell that stands in a region joins its group, since its
-# neighbours put it there, and the displacement limit lets the cells over
-# the partitions reach a channel.
-set claimed 0
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-      set cell [$inst getBBox]
-      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr claimed
-      }
-    }
-  }
-}
-puts "place.tcl: $claimed cells in the gather regions joined their groups"
-detailed_placement -max_displacement {2000 400}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -5,9 +5,16 @@ read_db $dir/global_route.odb
 
 # DETAILED ROUTE
 # The guides of the global route are in the database. Threads are those of
-# the session, which the Makefile pins to four.
+# the session, which the Makefile pins to four. The pass count is bounded, as
+# in the partition, so that a stalled run still writes its markers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
+  -droute_end_iter 12 -verbose 1
 check_antennas
 write_db $dir/route.odb
+
+# ROUTING CHECK
+set report [open $dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "route.tcl: $markers routing violations in $dir/route_drc.rpt"
