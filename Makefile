@@ -283,11 +283,11 @@ ci-model:
 	python3 -m pytest model/tests -q
 
 ci-function-stream:
-	signoff run signoff/redm_stream.toml --only lock,design,bench,mutants -j $$NUM_CORES \
+	signoff run signoff/redm_stream.toml --only lock,design,bench,mutants,coverage -j $$NUM_CORES \
 	  --out build/signoff/redm_stream.function
 
 ci-function-top:
-	signoff run signoff/zircon_redm.toml --only lock,design,bench,mutants -j $$NUM_CORES \
+	signoff run signoff/zircon_redm.toml --only lock,design,bench,mutants,coverage -j $$NUM_CORES \
 	  --out build/signoff/zircon_redm.function
 
 ci-reset:
