@@ -131,7 +131,7 @@ top-pdn: top-bumps
 	@$(STAGE) build/zircon_redm/pdn "$(OPENROAD) flow/zircon_redm/pdn.tcl" \
 	  build/zircon_redm/floorplan.odb build/zircon_redm/zircon_redm.bumps flow/zircon_redm/pdn.tcl
 
-top-global-place: top-pdn
+top-global-place: top-pdn stream-abstract
 	@$(STAGE) build/zircon_redm/global_place "$(OPENROAD) flow/zircon_redm/global_place.tcl" \
 	  build/zircon_redm/pdn.odb build/redm_stream/redm_stream_SS.lib flow/zircon_redm/global_place.tcl \
 	  flow/zircon_redm/prestitch.tcl flow/common.tcl flow/zircon_redm.sdc
@@ -156,6 +156,8 @@ top-image: top-place
 # the router's result does not follow the machine.
 .PHONY: top-cts top-route top-final handoff
 TOP_OPENROAD = openroad -threads 4 -exit -no_init
+# The detailed router scales with threads and has the machine to itself.
+TOP_ROUTE_OPENROAD = openroad -threads 12 -exit -no_init
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -175,7 +177,7 @@ top-cts: top-stitch
 # offscreen, because only there does the router's heat map hold data.
 top-route: top-cts
 	@$(STAGE) build/zircon_redm/route \
-	  "QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -exit -no_init flow/zircon_redm/global_route.tcl && $(TOP_OPENROAD) flow/zircon_redm/route.tcl" \
+	  "QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -exit -no_init flow/zircon_redm/global_route.tcl && $(TOP_ROUTE_OPENROAD) flow/zircon_redm/route.tcl" \
 	  build/zircon_redm/cts.odb $(TOP_VIEWS) flow/zircon_redm/global_route.tcl flow/zircon_redm/congestion.py \
 	  flow/zircon_redm/route.tcl flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
 

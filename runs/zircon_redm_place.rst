@@ -391,6 +391,70 @@ at 375 ps against 320 ps on a gate output. Timing did not change.
 The placement meets the target of -45 ps at SS with ideal clocks and placement wire estimates, with
 every port budget in. The clock tree, routing and extraction are still to come.
 
+Stall buffer in slices
+----------------------
+
+The top's global route could not be judged on that placement, because 1,308 nets crossed the
+column 2/3 cut (run record "Top clock tree and global route"). The eight 537-bit stall entries of
+the egress merge were one block of 4,296 flops, too large for the channel corner beside the egress
+pins, so the placer spread it along the south channel and most gather bits crossed the cut several
+times. Counted on the stitched placement of commit a4fb0c8, the nets with pins on both sides of the
+cut were driven mostly by the capture registers (219), the stall entries (175) and the read
+multiplexers between them (about 300).
+
+At commit 6646f27 each partition's 64 bits of the stall buffer became a slice of their own
+(``redm_gather_slice``) with registered copies of the merge's pointers, so that only the 64 bits
+of the head beat leave a partition's channel. The bench and the mutant figures did not change.
+On its own the split did not help: the placer pulled every slice towards the egress register,
+slice 0 to x = 531 um. The global placement stage now fences each slice with its channel stages in
+the channel under the partition's queue and broadcast pins, and stream 6's slice in the east
+channel. The fences steer global placement only and are removed before repair and legalization.
+
+.. list-table:: Top placement at SS, ideal clocks
+   :header-rows: 1
+
+   * - Run
+     - Slices in their fence
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Worst endpoint
+   * - slices, no fence
+     - 0 to 43%
+     - -324 (-88 without the scan placeholders)
+     - -3,825
+     - slot registers, ``egr_tdata``
+   * - fence per slice, stream 6 under the egress pins
+     - 100%
+     - -88 without the placeholders
+     - -13,000
+     - slot registers, ``egr_tdata``, CSR read values
+   * - fence for the merge with stream 6 (south and east channels)
+     - 100%
+     - -531 after repair
+     -
+     - ``egr_tdata``
+   * - the same with the column 2/3 channel added
+     - placer diverged (HPWL 2.3e6 to 2.0e7 um)
+     -
+     -
+     -
+   * - fence per slice, stream 6 in the east channel (commit 2b697f5)
+     - 100%
+     - -72.6
+     - -1,247
+     - ``g_channel[1].u_slice.empty``
+
+The scan placeholders are the pre-stitch connections from ``scan_in`` straight into a partition
+and from a partition to ``scan_out``. The stitch stage replaces them, so the placement stages now
+leave the partitions' scan arcs untimed (``flow/zircon_redm/prestitch.tcl``); before that they
+held the worst slack at up to -324 ps and took most of the repair.
+
+On the kept placement the remaining misses are the slices' pointer copies in the back row of
+column 0 (``empty`` at -72.6 ps, 650 um from the merge), the output registers under the egress pins
+(-63.5 ps) and ``egr_tdata`` (-35.8 ps). Counted by the side of the cut that each pin lies on, and
+leaving out nets with a pin in the column 2/3 channel, 297 nets must cross in the south channel, 111
+in the middle one and 3 in the north one, against about 516 usable tracks in each.
+
 Left open
 ---------
 

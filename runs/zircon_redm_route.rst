@@ -138,3 +138,61 @@ each group given a channel, with the router's usage at the cut judged on that pl
 
 Not checked: the router's usage over capacity at the cut, detailed routing, antennas, fill, the
 final views and sign-off timing, which had no routed database to read.
+
+Global route on the sliced placement
+------------------------------------
+
+With the stall buffer in slices and the slices fenced in their channels (commits 6646f27 and
+2b697f5), the top was stitched and its tree built by the stages (clock figures in the plan,
+section Clock tree). The route stage's global route then ran its congestion rounds for an hour
+without ending: each set of rounds ended with overflow, after which the router took the
+double-spacing rule off another batch of the 370 clock nets that carry one (``GRT-0273``) and
+began another set. We stopped it and ran the stage's global route in a scratch folder on the
+stage's clock-tree database, with three congestion rounds and the clock nets' rules taken off
+first. It ended in four minutes, and its judgement of the cut is::
+
+    cut at x = 573.36 um, between columns 2 and 3
+    channel    gcells   mean %    max %       M2       M4       M6     nets   tracks
+    south          21     75.2     80.0  137/311  115/250   73/188      325      749
+    middle         21     46.7     52.8   76/311   18/250   12/187      106      748
+    north          18     34.6     48.6    0/273    0/220    0/165        0      658
+
+.. list-table:: Nets across the column 2/3 cut
+   :header-rows: 1
+
+   * - Placement
+     - South
+     - Middle
+     - North
+   * - one stall buffer beside the egress register (commit a4fb0c8)
+     - 488
+     - 479
+     - 65
+   * - a slice beside each partition, fenced (commit 2b697f5)
+     - 325
+     - 106
+     - 0
+
+The first row counts the guides of a CUGR run with 30,745 nets overflowing, the second the
+stage's own count of guides that cross the cut. The cut now holds with room to spare in both
+lower channels, and the north channel is not needed.
+
+The global route as a whole did not fit, though::
+
+    M2             1174911        534497           45.49%            17 /  2 / 167723
+    M3             1489662        595203           39.96%             2 /  9 / 161724
+    Total          6229686       2021518           32.45%            61 / 21 / 452026
+
+The overflow is not in the channels but over the partitions, where M2 to M6 have no capacity (the
+white areas of ``zircon_redm_congestion.png``). Of the 20,000 congested edges in the report,
+18,716 have a capacity of zero, and their nets join cells that stand halfway up two different
+column channels at the same height. For example ``place12868`` at (386.8, 82.1) drives
+``place12867`` at (569.8, 82.1), straight across stream 4, and ``load_slew16894`` at
+(191.5, 39.4) drives the ``test_mode`` pins of six partitions. The placer and the repair
+buffering treat such a wire as 183 um long, while the only real path runs down to the south
+channel and back up, and the router did not find those detours.
+
+The global placement stage now keeps the three column channels free of cells between the
+horizontal channels (placement blockages), and the global route takes the clock nets' rules off
+before it starts, with ten congestion rounds. That run had not reached global route when this
+record was written.

@@ -16,9 +16,21 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_macro_extension 2
+
+# The tree builder gave 370 clock nets a double-spacing rule, which the thin
+# channels cannot hold: the router took the rules off a batch at a time, each
+# batch after another set of congestion rounds. They are taken off here.
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "global_route.tcl: non-default rules taken off $rules nets"
 # Overflow does not stop the router here, so that the cut is judged first.
 file delete -force $dir/global_route_congestion.rpt
-global_route -congestion_iterations 30 -congestion_report_file $dir/global_route_congestion.rpt -verbose \
+global_route -congestion_iterations 10 -congestion_report_file $dir/global_route_congestion.rpt -verbose \
   -allow_congestion
 
 # EGRESS CUT
@@ -138,11 +150,14 @@ repair_antennas
 check_antennas
 
 # TIMING AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The router gives no parasitics while overflow is left (EST-0005).
+if {!$overflow} {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 write_db $dir/global_route.odb

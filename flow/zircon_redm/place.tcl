@@ -121,7 +121,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 45
 
 # DETAILED PLACEMENT
-detailed_placement
+# Repair buffers that land in a column channel's blockage may have to move to
+# the nearest horizontal channel, up to 68 um away.
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement -verbose
 global_connect

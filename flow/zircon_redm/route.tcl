@@ -5,7 +5,7 @@ read_db $dir/global_route.odb
 
 # DETAILED ROUTE
 # The guides of the global route are in the database. Threads are those of
-# the session, which the Makefile pins to four. The pass count is bounded, as
+# the session, which the Makefile pins to twelve. The pass count is bounded, as
 # in the partition, so that a stalled run still writes its markers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \

@@ -19,9 +19,10 @@ test plan and `doc/budgets.rst` the timing budgets.
 The RTL is frozen at commit 6646f27 (run record "RTL freeze"). The partition is routed without a
 router marker, and its whole sign-off run is OPEN on two pending items: three pins over the slew
 limit and the static IR drop. The top is placed with the stall buffer in slices beside the
-partitions, stitched and clock-tree built; its route is running and it has no GDS or whole
-sign-off run yet. Nothing is signed off. Each figure below names the run and the commit that made
-it.
+partitions, stitched and clock-tree built. Its global route holds the egress cut between columns
+2 and 3 with room to spare, but overflows over the partitions, so the top has no routed database,
+GDS or whole sign-off run yet. Nothing is signed off. Each figure below names the run and the
+commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,6 +48,8 @@ it.
 | SLVT share | 28% at most | partition 9.6% routed | `flow/check_targets.py` |
 | Hold buffer area | under 8% of cell area | partition 7.6% routed | same |
 | Top channel width | 12 um at most | east 11.616 um, north 10.560 um | `flow/zircon_redm/floorplan.tcl` at commit 6646f27 |
+| Top global route at the column 2/3 cut (R10) | fits | south 325 nets, 75% mean and 80% peak gcell use; middle 106 nets; north none | the route stage's global route with three rounds, in a scratch folder on the clock-tree database of commit 2b697f5; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
+| Top global route, whole die | no overflow | 452,026 gcell edges of overflow, almost all over the partitions | same |
 | Top routing, DRC, LVS, IR, power | see the requirements | not run | |
 
 ## Closed and open
@@ -71,8 +74,10 @@ Closed in this state of the repository:
 
 Open:
 
-- The top has no routed database, GDS or whole sign-off run yet. Its route stage judges the column
-  2/3 cut at global route and writes the congestion map (review case R10).
+- The top has no routed database, GDS or whole sign-off run yet. Its global route fits at the
+  column 2/3 cut but overflows over the partitions: cells halfway up two column channels were
+  joined straight across a partition. The global placement stage now keeps the column channels
+  free of cells between the horizontal channels; that run has not reached global route.
 - The top's clock tree spreads over 342 ps at its flops, and after repair setup is -287 ps (the scan
   hops into the partitions of columns 2 and 3, the egress output registers) and hold -269 ps (shift
   paths between branches, the ports' flops); hold repair stops at its limit of a tenth more
