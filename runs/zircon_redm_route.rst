@@ -192,7 +192,14 @@ column channels at the same height. For example ``place12868`` at (386.8, 82.1) 
 buffering treat such a wire as 183 um long, while the only real path runs down to the south
 channel and back up, and the router did not find those detours.
 
-The global placement stage now keeps the three column channels free of cells between the
-horizontal channels (placement blockages), and the global route takes the clock nets' rules off
-before it starts, with ten congestion rounds. That run had not reached global route when this
-record was written.
+Placement blockages over the three column channels, between the horizontal channels, were then
+tried in the global placement stage. The placer diverged (overflow 1.14 and HPWL 1.6e7 um at
+iteration 2,030, against 0.10 and 8.0e5 um without them), so they were not kept. The placement
+has to keep those cells out of the column channels in another way, for example by fencing the
+control cluster and the repair buffers of the broadcast nets into the horizontal channels, or the
+router has to be given the detours.
+
+The route stage now takes the clock nets' rules off before it starts and runs ten congestion
+rounds, and it goes on to detailed routing with the overflow written down, so that the first pass
+can reach a routed database. That run was started on the clock-tree database of commit 2b697f5
+and had not finished its global route when this record was written.

@@ -215,9 +215,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
 # The hold buffers crowd the gather fences' stretch of the middle channel,
-# where 25 cells found no site within the default reach of 27 um, and tree
-# buffers may have to leave a column channel's blockage.
-detailed_placement -max_displacement {100 100}
+# where 25 cells found no site within the default reach of 27 um.
+detailed_placement -max_displacement {80 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

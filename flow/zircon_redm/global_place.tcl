@@ -151,27 +151,6 @@ set east_box [list [expr {[$box xMax] + round(0.5 * $dbu)}] [expr {[$box yMin] +
 fence gather_6 [list $east_box] \
   [gather_group "^g_channel\\\\?\\\[6\\\\?\\\]\\.u_slice\\." 500]
 
-# COLUMN CHANNELS
-# Horizontal wires can run only in the south, middle and north channels,
-# because the partitions block M2 to M6 and M7 is vertical. Cells placed
-# halfway up two column channels at the same height were joined straight
-# across a partition, and the global router left 452,026 gcell edges of
-# overflow over the partitions. The three column channels are kept free of
-# cells between the horizontal channels; the west and east channels stay open.
-set rows {}
-foreach entry [dict values $stream_box] {
-  lappend rows [list [$entry yMin] [$entry yMax]]
-}
-set rows [lsort -unique -integer -index 0 $rows]
-foreach column {0 2 4} {
-  set west [[dict get $stream_box $column] xMax]
-  set east [[dict get $stream_box [expr {$column + 2}]] xMin]
-  foreach row $rows {
-    lassign $row south north
-    odb::dbBlockage_create $block $west $south $east $north
-  }
-}
-
 # GLOBAL PLACEMENT
 # The partitions are fixed macros over cut rows, so the cells can only land
 # in the channels.

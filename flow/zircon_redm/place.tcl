@@ -121,9 +121,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 45
 
 # DETAILED PLACEMENT
-# Repair buffers that land in a column channel's blockage may have to move to
-# the nearest horizontal channel, up to 68 um away.
-detailed_placement -max_displacement {100 100}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
