@@ -86,10 +86,14 @@ if len(queue) == 8:
     west_column, east_column = queue[:4], queue[4:]
     for row in range(4):
         facing_channel(west_column[row], east_column[row], f"queue row {row}")
+    # Stacked banks stand six M4 tracks apart, which keeps each bank's lowest pin clear of the
+    # bank below.
+    queue_gap = 0.288
     for column in (west_column, east_column):
         for lower, upper in zip(column, column[1:]):
-            if lower.getBBox().xMin() != upper.getBBox().xMin() or lower.getBBox().yMax() != upper.getBBox().yMin():
-                fail(f"queue SRAMs {lower.getName()} and {upper.getName()} are not stacked")
+            gap = um(upper.getBBox().yMin() - lower.getBBox().yMax())
+            if lower.getBBox().xMin() != upper.getBBox().xMin() or abs(gap - queue_gap) > 0.001:
+                fail(f"queue SRAMs {lower.getName()} and {upper.getName()} are not stacked {queue_gap} um apart")
     group_east = max(inst.getBBox().xMax() for inst in queue)
     group_top = max(inst.getBBox().yMax() for inst in queue)
     if um(core.xMax() - group_east) > 1.0 or um(core.yMax() - group_top) > 1.0:
