@@ -114,8 +114,8 @@ commit named in the README.
      - The north channel is listed, and the back-row egress can climb to it over its partition on
        M7 with no new partition pins.
      - Top's global-route congestion map at the column 2/3 cut.
-     - passes at the cut: 325 nets in the south channel (75% mean, 80% peak use of its gcells)
-       and 106 in the middle one, against about 750 tracks each, with the stall buffer in slices
+     - passes at the cut: 359 nets in the south channel (76% mean, 80% peak use of its gcells)
+       and 129 in the middle one, against about 750 tracks each, with the stall buffer in slices
        beside the partitions; the north channel is not needed. The top's global route as a whole
        still overflows over the partitions, where cells halfway up two column channels are joined
        straight across a partition (run record "Top clock tree and global route")

@@ -201,5 +201,15 @@ router has to be given the detours.
 
 The route stage now takes the clock nets' rules off before it starts and runs ten congestion
 rounds, and it goes on to detailed routing with the overflow written down, so that the first pass
-can reach a routed database. That run was started on the clock-tree database of commit 2b697f5
-and had not finished its global route when this record was written.
+can reach a routed database. Its global route on the clock-tree database of commit 2b697f5 took
+25 minutes and judged the cut as::
+
+    channel    gcells   mean %    max %       M2       M4       M6     nets   tracks
+    south          21     76.1     80.0  161/311  124/250   74/188      359      749
+    middle         21     48.9     54.3   86/311   32/250   11/187      129      748
+    north          18     34.6     48.6    0/273    0/220    0/165        0      658
+
+with 378,380 gcell edges of overflow left over the partitions (M2 166,097, M3 97,273, M4 68,305).
+``zircon_redm_congestion.png`` is this run's map. The detailed router was started on these guides,
+which cross the partitions on layers that they block, and had not finished when this record was
+written.

@@ -48,8 +48,8 @@ commit that made it.
 | SLVT share | 28% at most | partition 9.6% routed | `flow/check_targets.py` |
 | Hold buffer area | under 8% of cell area | partition 7.6% routed | same |
 | Top channel width | 12 um at most | east 11.616 um, north 10.560 um | `flow/zircon_redm/floorplan.tcl` at commit 6646f27 |
-| Top global route at the column 2/3 cut (R10) | fits | south 325 nets, 75% mean and 80% peak gcell use; middle 106 nets; north none | the route stage's global route with three rounds, in a scratch folder on the clock-tree database of commit 2b697f5; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
-| Top global route, whole die | no overflow | 452,026 gcell edges of overflow, almost all over the partitions | same |
+| Top global route at the column 2/3 cut (R10) | fits | south 359 nets, 76% mean and 80% peak gcell use; middle 129 nets; north none | `make top-route` (global route, ten rounds) on the clock-tree database of commit 2b697f5 with the route stage of commit 89026bb; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
+| Top global route, whole die | no overflow | 378,380 gcell edges of overflow, almost all over the partitions | same |
 | Top routing, DRC, LVS, IR, power | see the requirements | not run | |
 
 ## Closed and open
