@@ -154,7 +154,7 @@ top-image: top-place
 # TOP, CLOCK TREE TO HAND-OFF
 # These stages run OpenROAD on four threads whatever NUM_CORES says, so that
 # the router's result does not follow the machine.
-.PHONY: top-cts top-route top-final handoff
+.PHONY: top-cts top-global-route top-route top-final handoff
 TOP_OPENROAD = openroad -threads 4 -exit -no_init
 # The detailed router scales with threads and has the machine to itself.
 TOP_ROUTE_OPENROAD = openroad -threads 12 -exit -no_init
@@ -175,11 +175,16 @@ top-cts: top-stitch
 
 # The global route runs in a session with the GUI libraries, drawing
 # offscreen, because only there does the router's heat map hold data.
-top-route: top-cts
-	@$(STAGE) build/zircon_redm/route \
-	  "QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -exit -no_init flow/zircon_redm/global_route.tcl && $(TOP_ROUTE_OPENROAD) flow/zircon_redm/route.tcl" \
+top-global-route: top-cts
+	@$(STAGE) build/zircon_redm/global_route \
+	  "QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -exit -no_init flow/zircon_redm/global_route.tcl" \
 	  build/zircon_redm/cts.odb $(TOP_VIEWS) flow/zircon_redm/global_route.tcl flow/zircon_redm/congestion.py \
-	  flow/zircon_redm/route.tcl flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+
+top-route: top-global-route
+	@$(STAGE) build/zircon_redm/route "$(TOP_ROUTE_OPENROAD) flow/zircon_redm/route.tcl" \
+	  build/zircon_redm/global_route.odb flow/zircon_redm/route.tcl flow/zircon_redm/timing.tcl \
+	  flow/common.tcl
 
 top-final: top-route
 	@$(STAGE) build/zircon_redm/final \

@@ -8,8 +8,7 @@ read_db $dir/global_route.odb
 # the session, which the Makefile pins to twelve. The pass count is bounded, as
 # in the partition, so that a stalled run still writes its markers.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 12 -verbose 1
+detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas
 write_db $dir/route.odb
 

@@ -91,8 +91,10 @@ Open:
   since the top has none yet.
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
   load check raises `scan_en` in functional mode, which shifts the top's own chains.
-- `make ci` is above the 20-minute aim: `.ci/run` passed on a fresh clone of commit 39645f7 in
-  1,719 s on 5 cores while other runs shared the machine, and coverage now adds about two minutes.
+- `make ci` is above the 20-minute aim. `.ci/run` on a fresh clone of commit 27fc88e with an empty
+  HOME on 4 cores stopped after 24.6 minutes at the floorplan check, which still asked for abutted
+  queue banks; with the check of commit 230e37c the remaining steps passed in 7.0 minutes, about
+  32 minutes in all. The top's mutants take 12 of them.
 
 ## Build and test
 
@@ -109,7 +111,8 @@ missing.
   then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-final` and `stream-abstract`.
   Each stage reruns only when the content of its inputs changes.
 - Top: `make top` through placement (its global placement is a stage of its own,
-  `top-global-place`), then `make top-stitch`, `top-cts`, `top-route`, `top-final` and `handoff`.
+  `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
+  `top-final` and `handoff`.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
   `gate-scan`, `gate-mbist`, `gate-reset`, and `python3 flow/scan_chains.py --top TOP.v
   --partition PARTITION.v` for the chain report.
