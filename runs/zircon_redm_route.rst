@@ -210,6 +210,15 @@ can reach a routed database. Its global route on the clock-tree database of comm
     north          18     34.6     48.6    0/273    0/220    0/165        0      658
 
 with 378,380 gcell edges of overflow left over the partitions (M2 166,097, M3 97,273, M4 68,305).
-``zircon_redm_congestion.png`` is this run's map. The detailed router was started on these guides,
-which cross the partitions on layers that they block, and had not finished when this record was
-written.
+``zircon_redm_congestion.png`` is this run's map.
+
+The detailed router was then started on these guides, which cross the partitions on layers that
+they block. It stopped in pin access, before its first pass::
+
+    [ERROR DRT-0073] No access point for u_stream0/bist_busy (redm_stream).
+    [ERROR DRT-0073] No access point for u_stream1/bist_busy (redm_stream).
+
+``bist_busy`` is an M5 pin 32 nm wide at x = 147.31 um of the partition's south edge. Only the two
+partitions of column 0 fail, although every column stands on the same track offset, so something
+of the top's near (159.3, 12.0) and (159.3, 160.1) blocks its access. That has not been looked
+into yet. No detailed routing, fill, GDS or sign-off run of the top exists.

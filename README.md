@@ -78,8 +78,8 @@ Open:
   column 2/3 cut but overflows over the partitions: cells halfway up two column channels were
   joined straight across a partition. Placement blockages over the column channels made the
   global placer diverge and were not kept; the cells must be kept out of the column channels in
-  another way. A route of the present placement, with the overflow written down, was started to
-  reach a first routed database.
+  another way. The detailed router, started on the present guides, stopped in pin access on
+  `bist_busy` of the two partitions in column 0 (DRT-0073).
 - The top's clock tree spreads over 342 ps at its flops, and after repair setup is -287 ps (the scan
   hops into the partitions of columns 2 and 3, the egress output registers) and hold -269 ps (shift
   paths between branches, the ports' flops); hold repair stops at its limit of a tenth more
