@@ -555,9 +555,14 @@ west half of the south edge and the queue output the east half.
      - 12 um
      - Reserve for the back-row egress, which can climb over its partition on M7 from its pins in
        the middle channel.
-   * - three column channels and east
+   * - three column channels
      - 12 um
-     - Repeaters, scan links, clock trunk. The east channel also holds part of the egress merge.
+     - Wires only: vertical links between the horizontal channels, scan links, clock trunk. The
+       placement stage blocks them between the horizontal channels, because cells there were
+       joined straight across the partition beside them, where M2 to M6 have no tracks.
+   * - east
+     - 11.6 um
+     - Stream 6's slice of the egress stall buffer, beside the egress register.
    * - west
      - 12 um
      - Control, TAP and scan pins. The control cluster sits here and at the west ends of the south

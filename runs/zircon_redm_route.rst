@@ -218,7 +218,50 @@ they block. It stopped in pin access, before its first pass::
     [ERROR DRT-0073] No access point for u_stream0/bist_busy (redm_stream).
     [ERROR DRT-0073] No access point for u_stream1/bist_busy (redm_stream).
 
-``bist_busy`` is an M5 pin 32 nm wide at x = 147.31 um of the partition's south edge. Only the two
-partitions of column 0 fail, although every column stands on the same track offset, so something
-of the top's near (159.3, 12.0) and (159.3, 160.1) blocks its access. That has not been looked
-into yet. No detailed routing, fill, GDS or sign-off run of the top exists.
+``bist_busy`` is an M5 pin 32 nm wide at x = 147.31 um of the partition's south edge.
+
+Pin access of the partitions
+----------------------------
+
+``pin_access`` alone reproduces the stop in two minutes, so the cause was looked for with it on
+the global-route database, each change in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - none; one thread instead of eight
+     - stops on ``u_stream0/bist_busy`` and ``u_stream1/bist_busy``
+   * - top supply wires removed; top cells within 20 um removed; guides removed; the two
+       partitions moved by one M5 track; columns 0 and 3 swapped
+     - the same two pins
+   * - ``bist_busy`` moved to the end of the abstract
+     - stops on ``bist_done``, now the first pin
+   * - ``clk`` or ``test_mode`` moved to the front
+     - stops on that pin
+   * - M5 blockage opened below 0.6 um; M5 and M6 opened 0.1 um round the first pin
+     - stops on the first pin
+   * - M5 and M6 opened 0.5 um round the first pin (``test_mode``)
+     - stops on the second pin
+   * - M6 blockage opened below 0.3 um along the south edge (M4 and M5 closed)
+     - every pin has access
+
+The router stops at the first pin that has no access point, and which pin that is follows only
+the order of the abstract: each of the four pins tried in first place failed, and with one of them
+given room the next pin failed. The pins are alike, so none is taken to have had access. The
+router does not reach a partition pin from the side through the M5 blockage, and the M6 blockage
+covered every place for a via from above.
+The routed partition uses M6 down to y = 0.08 um beside its pins, so the abstract could not simply
+be opened there. The partition's route stage now keeps M6 free below 0.3 um along its south edge,
+and reaches its pins from their inner end; the abstract's M6 blockage starts at 0.3 um. The top
+then reaches each pin by a via from M6 onto it and another up to M7, which the partition leaves
+free.
+
+Top ports off the tracks
+------------------------
+
+The same run warned that 1,001 of the top's ports had no pin on the routing grid (``DRT-0421``):
+the floorplan placed them at a pitch of 0.192 um from a start off the M5 and M4 tracks. It now
+snaps the first pin of each edge to the next track; the pitches are whole multiples of the track
+pitch, and the floorplan fails if they are not.

@@ -8,6 +8,23 @@ read_constraints flow/redm_stream.sdc
 set_wire_estimates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# TOP ACCESS STRIP
+# The top reaches each pin from above: a via from M6 onto the M5 pin and
+# another up to M7, which the partition leaves free. Its detailed router
+# finds no other access to a pin inside the partition's outline
+# (DRT-0073 on every pin, with only M5 opened beside the pins), so M6 stays
+# free along the pin edge, and the partition reaches its pins from their
+# inner end (a via at y = 0.336 um or M5 from the north). The abstract's M6
+# blockage starts at 0.3 um (lef.tcl). The strip here ends at 0.28 um: ended
+# at 0.3 um, the partition's own via pads at 0.32 um stood too close to it,
+# and the router left 26 markers at the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_top [expr {round(0.28 * $dbu)}]
+set die [$block getDieArea]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+  [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip_top}]
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M6, below the top's M7 crossings, and the clock on
 # M4 to M6.

@@ -215,8 +215,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # DETAILED PLACEMENT
 # The hold buffers crowd the gather fences' stretch of the middle channel,
-# where 25 cells found no site within the default reach of 27 um.
-detailed_placement -max_displacement {80 40}
+# where 25 cells found no site within the default reach of 27 um, and a
+# buffer over a partition's middle is up to 68 um from the nearest open row
+# now that the column channels are blocked.
+detailed_placement -max_displacement {80 80}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -83,8 +83,40 @@ proc bus_bits {block base} {
   return $names
 }
 
+# Each pin's centre stands on a routing track of its layer: the first pin of
+# a group snaps up to the next track, and the pitches are whole multiples of
+# the track pitch. Off the tracks, the detailed router reported 1,001 ports
+# with no pin on the routing grid (DRT-0421).
+proc track_grid {layer_name axis} {
+  global block
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "floorplan.tcl: no track grid on $layer_name"
+  }
+  if {$axis eq "x"} {
+    return [$grid getGridPatternX 0]
+  }
+  return [$grid getGridPatternY 0]
+}
+proc snap_up {layer_name axis coordinate} {
+  global dbu
+  lassign [track_grid $layer_name $axis] origin count step
+  set position [expr {round($coordinate * $dbu)}]
+  set steps [expr {int(ceil(double($position - $origin) / $step))}]
+  return [expr {($origin + $steps * $step) / double($dbu)}]
+}
+proc check_pitch {layer_name axis pitch} {
+  global dbu
+  lassign [track_grid $layer_name $axis] origin count step
+  if {round($pitch * $dbu) % $step} {
+    error "floorplan.tcl: pin pitch $pitch um is off the $layer_name track pitch"
+  }
+}
+
 proc place_south {names start pitch} {
-  set x $start
+  check_pitch M5 x $pitch
+  set x [snap_up M5 x $start]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.032 0.384}
     set x [expr {$x + $pitch}]
@@ -93,7 +125,8 @@ proc place_south {names start pitch} {
 }
 
 proc place_west {names start pitch} {
-  set y $start
+  check_pitch M4 y $pitch
+  set y [snap_up M4 y $start]
   foreach name $names {
     place_pin -pin_name $name -layer M4 -location [list 0.192 $y] -pin_size {0.384 0.024}
     set y [expr {$y + $pitch}]
