@@ -141,6 +141,36 @@ foreach segment $column_blocks {
   spread_cells $upper $centre [expr {$north + 1000}] [expr {$above - 1080}]
 }
 puts [format "place.tcl: %d cells moved out of %d column channel segments" $moved [llength $column_blocks]]
+
+# The column channel's rows that reach into a blocked segment, and the tap
+# and end cells on them, are removed: the placement check failed the 6,060
+# tap and end cells that stood under the blockages (DPL-0004), 24 of them on
+# the rows that cross a segment's end by a fraction of a row.
+set removed_rows 0
+set removed_cells 0
+foreach segment $column_blocks {
+  lassign $segment west south east north
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
+      if {![string match TAPCELL* [$master getName]]} {
+        error "place.tcl: [$inst getName] ([$master getName]) is still in a column channel segment"
+      }
+      odb::dbInst_destroy $inst
+      incr removed_cells
+    }
+  }
+}
+puts "place.tcl: $removed_rows rows and $removed_cells tap and end cells removed from the column channel segments"
 detailed_placement -max_displacement {100 20}
 
 # RESET SYNCHRONIZERS
