@@ -901,7 +901,18 @@ puts "scan_stitch.tcl: $removed cells removed with the placeholder connections"
 global_connect
 
 # LEGALIZATION
-detailed_placement
+# The top's column channels are blocked between its horizontal channels, so
+# a buffer that lands over a partition's middle is up to 68 um from a row,
+# beyond the legalizer's default reach of 27 um (141 cells failed).
+proc legalize {} {
+  global level
+  if {$level eq "zircon_redm"} {
+    detailed_placement -max_displacement {100 80}
+  } else {
+    detailed_placement
+  }
+}
+legalize
 
 # ELECTRICAL REPAIR
 # The chain's long hops, the lead-in from the ports and the return from the
@@ -919,7 +930,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # that ignores SE, so the functional modes time every chain hop at the core
 # period, and the hops stay in this repair.
 repair_timing -setup -setup_margin 45
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

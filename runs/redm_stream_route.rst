@@ -321,3 +321,63 @@ Not run or not checked
   with a skew limit below the measured skew.
 - The timing figures above are OpenROAD's with both corners in one session. Sign-off's, one corner
   at a time on extracted parasitics, are still to come.
+
+Fourth route, with an access strip for the top
+----------------------------------------------
+
+The top's detailed router found no access point on the partition's pins (run record "Top clock
+tree and global route", section Pin access of the partitions). The route stage now lays a routing
+blockage on M6 below 0.28 um along the south edge, where the pins are, so that the top can reach
+each M5 pin by a via from M6 and another up to M7; the abstract's M6 blockage starts at 0.3 um.
+Only the route stage and those after it ran again, on the clock-tree database of the third route
+(commit 32be747 for the flow, 8 threads, sharing the machine with the top's stages).
+
+A first try with the strip up to 0.3 um left 26 markers, among them the partition's own via pads
+at 0.32 um too close to the strip. With the strip up to 0.28 um the router again came down to 26
+markers and held there (12 passes)::
+
+    [INFO DRT-0199]   Number of violations = 11695.
+    [INFO DRT-0199]   Number of violations = 2160.
+    ...
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 26.
+
+They all stand at eight pins of the south edge (x = 120.8 to 140.8 um), where the router joins a
+pin from its inner end: 8 M6 spacing markers between a via pad at 0.32 um and the strip, which has
+no shape in the layout, 8 M5 spacing markers and 9 ``Rect Only`` markers on M5 patches at the pin's
+end, and one V5 cut spacing marker.
+
+At global route, before repair, setup read -7.00 ps and hold -136.71 ps; after the two repair
+rounds +10.39 ps and -10.78 ps, with 241 hold buffers more in the second round. On the extracted
+parasitics (``final.log``): setup +20.64 ps, hold +0.58 ps, and 17 pins over the 320 ps slew limit,
+the worst 665 ps (``_33500_/A2``, ``hold6482/A``, ``_33407_/A2``, ``hold7898/A``), against three
+pins at 426 ps on the third route. ``flow/check_targets.py`` on the final database::
+
+    SLVT share of cells        at most 28.00%            9.49%, 3264 of 34386                      pass
+    hold buffer area           under 8.00% of cell area  8.22%, 5140 buffers, 374.7 of 4557.8 um2  FAIL
+    utilization                54.00% within 2 points    56.22%, 13173.0 of 23430.6 um2            FAIL
+
+This route is worse than the third on every electrical and hold figure, and the cause of the hold
+at global route (-136.71 ps before repair) has not been looked into. It is kept because the top
+cannot be routed to the third route's pins at all. Its timing views were written from it, one
+corner per session.
+
+Whole sign-off run on the fourth route
+--------------------------------------
+
+``signoff run signoff/redm_stream.toml --record -j 6`` (28 minutes, sharing the machine with the
+top's clock-tree stage) on the fourth route's final database wrote the figures in ``signoff.csv``
+beside this record::
+
+    PASS  lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim (20 of 20)
+    PASS  placement, macros, grid, lvs, power, parasitics, corners
+    PASS  slack (72 of 72), clocks, sdc, constrained, exceptions, crossings
+    FAIL  routing      5 of 9 items passed   (the 26 markers at eight pins)
+    FAIL  drc          3 of 4 items passed   (M5.AUX.3 'M5 may not bend', 2 at (134.64, 0.38))
+    OPEN  electrical   13 of 25 items passed (17 pins over the slew limit at SS)
+    OPEN  ir           0 of 2 items passed   (0.84% on VDD, 1.05% on VSS against 0.6%)
+    SIGNOFF FAIL redm_stream (not signed off): 23 passed; failed: routing, drc; open: ir, electrical
+
+The routing and drc misses were then added to ``signoff/pending`` with their cause, and the
+electrical row was brought up to this route's figures; the run has not been repeated with them.

@@ -461,3 +461,44 @@ Left open
 - The tag generator still lies between columns 1 and 2 (centre x = 367 um), and the gather stages
   of the west partitions are still pulled east. Neither fails timing now.
 - Three slew violations remain after placement, left to the electrical repair after the tree.
+
+Column channels kept free (commit 32be747)
+------------------------------------------
+
+The global route of the kept placement overflowed over the partitions (run record "Top clock tree
+and global route"): cells halfway up two column channels were joined straight across the partition
+between them. The placement stage now blocks the six column channel segments between the
+horizontal channels after global placement, moves the cells there to the nearer horizontal
+channel and removes the segments' rows. Figures from ``place.log`` of the stage, run on the global
+placement of commit 2b697f5 with the partition views of the route that first kept M6 free along the
+pin edge (the global placement stage was not rerun)::
+
+    place.tcl: 12015 cells moved out of 6 column channel segments
+    place.tcl: 3030 rows and 6060 tap and end cells removed from the column channel segments
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - TNS (ps)
+   * - after timing repair, before the last legalization
+     - -183.0
+     - -26,442 (the repair table's StTNS)
+   * - placed, legalized (reach 100 um across, 80 um up)
+     - -710.4
+     - -110,417
+   * - hold
+     - +23.5
+     -
+
+The moved cells are spread along their channel at 15% of its rows' area, about 175 um each way
+for the 250 um2 that most segments held; at 40% and 20% the legalizer could not place 671 and 215
+cells near the control cluster within 27 um, and with the cells left at the segments' ends it had
+not finished after 15 minutes. The spreading and the last legalization, which takes the repair
+buffers that landed over a partition's middle to a channel up to 68 um away, cost the placement
+most of its slack. The worst path now runs from ``g_channel[1].u_slice.read[0]`` through the
+egress merge's multiplexers, each driving a long wire (slews of 145 to 211 ps), to
+``u_egress.g_slot[0].beat[305]`` at -710.4 ps. The merge and its repair buffers need a region of
+their own in the south channel under columns 2 and 3 before global placement, so that nothing has
+to be moved after it.
