@@ -265,3 +265,28 @@ The same run warned that 1,001 of the top's ports had no pin on the routing grid
 the floorplan placed them at a pitch of 0.192 um from a start off the M5 and M4 tracks. It now
 snaps the first pin of each edge to the next track; the pitches are whole multiples of the track
 pitch, and the floorplan fails if they are not.
+
+Clock tree on the placement with free column channels
+-----------------------------------------------------
+
+The clock-tree stage ran on the stitched placement of the last section of the run record "Top
+placement" (stages of commit ddfa9c1, 4 threads), with the partition views of the partition's
+route with the 0.3 um strip. Figures from ``cts.log``::
+
+    cts.tcl: partition flops after the top's flops before balancing, ps: -335.7 -358.5 -224.9 -174.7 -136.0 -86.5 -78.7 -29.0
+    cts.tcl: 81 delay buffers, partition flops from -0.6 to +17.3 ps after the top's flops
+    cts.tcl: 13 delay buffers on ctl_clk, +9.7 ps after core_clk
+
+After the tree setup read -649.8 ps (TNS -378,393 ps) and hold -232.7 ps; setup repair took setup
+to -508.1 ps, at ``u_egress.g_slot[0].beat[312]``. Hold repair found 8,170 endpoints and stopped at
+its limit of a tenth more instances, with 5,843 buffers, having taken the worst hold from -257.6 to
+-233.7 ps and the total from -238,267 to -170,130 ps. The legalizer, allowed 80 um each way, then
+ran for 30 minutes and found no site for 104 cells (repair buffers, and table and TAP flops of the
+control cluster) in the crowded west ends of the horizontal channels (``DPL-0036``), so the stage
+failed and wrote no database.
+
+The hold buffers bought little: the misses come from the clock's spread at the top's flops, not
+from short paths that a buffer can lengthen. The stage now stops hold repair at a twentieth more
+instances, and was started again. The control cluster's channel ends also hold the cells moved
+out of column channel 1; giving the cluster room of its own is part of the region work that the
+egress merge needs (run record "Top placement").

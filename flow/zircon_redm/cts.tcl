@@ -201,11 +201,14 @@ report_tns
 repair_timing -setup -setup_margin 20
 
 # Hold is repaired with scan_en and test_mode free, so that the shift paths
-# from each QN to the next SI are repaired too. The repair stops at a tenth
-# more instances: hold that skew leaves beyond that is reported and judged
-# at sign-off instead of being buried in thousands of buffers.
+# from each QN to the next SI are repaired too. The repair stops at a
+# twentieth more instances: hold that skew leaves beyond that is reported
+# and judged at sign-off instead of being buried in thousands of buffers.
+# At a tenth, 5,843 buffers took the worst hold only from -257.6 to -233.7 ps,
+# and the legalizer then found no site for 104 cells beside the control
+# cluster after 30 minutes (DPL-0036).
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

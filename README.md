@@ -16,13 +16,13 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The RTL is frozen at commit 6646f27 (run record "RTL freeze"). The partition is routed without a
-router marker, and its whole sign-off run is OPEN on two pending items: three pins over the slew
-limit and the static IR drop. The top is placed with the stall buffer in slices beside the
-partitions, stitched and clock-tree built. Its global route holds the egress cut between columns
-2 and 3 with room to spare, but overflows over the partitions, so the top has no routed database,
-GDS or whole sign-off run yet. Nothing is signed off. Each figure below names the run and the
-commit that made it.
+The RTL is frozen at commit 6646f27 (run record "RTL freeze"). The partition is routed a fourth
+time, with M6 kept free along its pin edge so that the top can reach its pins; its recorded whole
+sign-off run (commit ddfa9c1's stages) is FAIL on routing and drc at eight pins of that edge, and
+OPEN on slew and IR drop, all four now in `signoff/pending`. The top is placed with its column
+channels kept free of cells, stitched and clock-tree built, with setup far from met; it has no
+routed database, GDS or whole sign-off run yet. Nothing is signed off. Each figure below names the
+run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,17 +36,17 @@ commit that made it.
 | Gate-level bench, partition | passes | 20 of 20 (synthesized and final netlists, four seeds each) | whole partition run at commit 8382e6e |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 56.07% routed (missed, over the 2-point band) | `flow/check_targets.py` on the final database of commit 6646f27 |
-| Partition routed, extracted (SS and FF) | met at both corners | setup +27.1 ps, hold +5.7 ps, no router marker | `make stream-final` with the stages of commit 6646f27, run record "Partition clock tree and routing", section Third route |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; electrical (3 pins at 426 ps against 320 ps) and ir (0.84% VDD, 1.12% VSS against 0.6%) pending | `signoff run signoff/redm_stream.toml --record` at commit 8382e6e; figures in `runs/signoff.csv` |
+| Partition utilization | 54% | 56.22% routed (missed, over the 2-point band) | `flow/check_targets.py` on the final database of the fourth route (stages of commit ddfa9c1) |
+| Partition routed, extracted (SS and FF) | met at both corners | setup +20.6 ps, hold +0.6 ps; 26 router markers at eight pins | `make stream-final` with the stages of commit ddfa9c1, run record "Partition clock tree and routing", section Fourth route |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (26 markers) and drc (2 'M5 may not bend') fail at eight pins of the south edge, electrical (17 pins, worst 665 ps against 320 ps) and ir (0.84% VDD, 1.05% VSS against 0.6%) open; all four now in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` on the fourth route (stages of commit ddfa9c1); figures in `runs/signoff.csv` |
 | Partition clock tree at SS, routed | | 211 to 299 ps at the registers (88.2 ps skew), 257 to 291 ps at the SRAMs | `clock_final_SS.rpt` of the same run |
-| Placed setup WNS at SS, top | -45 ps or better | -72.6 ps, TNS -1,247 ps, hold +23.2 ps (slice pointer copies and egress output registers) | `make top-place` at commit 2b697f5 |
+| Placed setup WNS at SS, top | -45 ps or better | -710.4 ps, TNS -110,417 ps, hold +23.5 ps, with the column channels blocked after global placement (egress merge paths); -72.6 ps with cells in the column channels at commit 2b697f5 | `make top-place` with the stages of commit ddfa9c1 on the global placement of commit 2b697f5, run record "Top placement", last section |
 | Top clock tree at SS | | 1,047 ps mean, 342 ps spread at the top's flops; setup -287 ps and hold -269 ps after repair | `make top-cts` at commit 2b697f5, the plan, section Clock tree |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist (commit 39645f7) |
 | Four-state reset check | no control output unknown | passes on RTL and on the stitched netlists | `make ci-reset`, `make gate-reset` |
-| SLVT share | 28% at most | partition 9.6% routed | `flow/check_targets.py` |
-| Hold buffer area | under 8% of cell area | partition 7.6% routed | same |
+| SLVT share | 28% at most | partition 9.49% routed | `flow/check_targets.py`, fourth route |
+| Hold buffer area | under 8% of cell area | partition 8.22% routed (missed) | same |
 | Top channel width | 12 um at most | east 11.616 um, north 10.560 um | `flow/zircon_redm/floorplan.tcl` at commit 6646f27 |
 | Top global route at the column 2/3 cut (R10) | fits | south 359 nets, 76% mean and 80% peak gcell use; middle 129 nets; north none | `make top-route` (global route, ten rounds) on the clock-tree database of commit 2b697f5 with the route stage of commit 89026bb; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
 | Top global route, whole die | no overflow | 378,380 gcell edges of overflow, almost all over the partitions | same |
@@ -64,8 +64,9 @@ Closed in this state of the repository:
   partition, and mutants and coverage at both levels, which CI runs from the freeze on;
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
   scan stitching, clock-tree, route, final and view stages at both levels;
-- the partition to GDS with no router marker and a recorded whole sign-off run, OPEN on the two
-  items in `signoff/pending`;
+- the partition to GDS, with an M6 strip along its pin edge for the top's access, and a recorded
+  whole sign-off run, FAIL on routing and drc at eight pins and OPEN on slew and IR drop, all four
+  listed in `signoff/pending`;
 - scan stitching at both levels in placement order (`flow/scan_stitch.tcl`) and the chain report
   (`flow/scan_chains.py`);
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
@@ -74,19 +75,26 @@ Closed in this state of the repository:
 
 Open:
 
-- The top has no routed database, GDS or whole sign-off run yet. Its global route fits at the
-  column 2/3 cut but overflows over the partitions: cells halfway up two column channels were
-  joined straight across a partition. Placement blockages over the column channels made the
-  global placer diverge and were not kept; the cells must be kept out of the column channels in
-  another way. The detailed router, started on the present guides, stopped in pin access on
-  `bist_busy` of the two partitions in column 0 (DRT-0073).
-- The top's clock tree spreads over 342 ps at its flops, and after repair setup is -287 ps (the scan
-  hops into the partitions of columns 2 and 3, the egress output registers) and hold -269 ps (shift
-  paths between branches, the ports' flops); hold repair stops at its limit of a tenth more
-  instances.
-- The partition's slew (one net, 426 ps) and IR drop (0.84% and 1.12% against 0.6%) stand in
-  `signoff/pending`; both need another partition run. Its utilization is 56.07%, 0.07 points over
-  the band, since the 15 ps hold margin added 836 hold buffers.
+- The top has no routed database, GDS or whole sign-off run yet. Its detailed router found no
+  access point on the partitions' pins; the partition now keeps M6 free along its pin edge, and
+  with its abstract every pin has access (run record "Top clock tree and global route", section Pin
+  access of the partitions). The ports now stand on routing tracks. The column channels are
+  blocked after global placement and their 12,015 cells spread along the horizontal channels, which
+  took the placed setup from -72.6 to -710.4 ps (egress merge paths). The clock-tree stage on that
+  placement failed in legalization after hold repair (104 cells beside the control cluster); it
+  runs again with a smaller hold-repair limit. Whether the global route now fits over the whole die
+  has not been judged.
+- The egress merge and the control cluster need regions of their own in the horizontal channels
+  before global placement, so that nothing has to be moved after it.
+- The top's clock tree balances the partitions to within 18 ps of its flops' mean, but the spread
+  of its own flops (342 ps on the tree of commit 2b697f5) leaves hold misses of about 250 ps that
+  buffers do not mend.
+- The partition's routing and drc misses at eight pins of its south edge (the router's patches
+  where it joins a pin from its inner end, beside the new M6 strip), its slew (17 pins, worst 665
+  ps) and its IR drop (0.84% and 1.05% against 0.6%) stand in `signoff/pending`. Its utilization
+  (56.22%) and hold buffer area (8.22%) miss their targets. The fourth route is worse than the third
+  on all of these; the cause of its hold at global route (-136.7 ps before repair) has not been
+  looked into.
 - Flat timing, the IR split and the gate-level runs have not run on final netlists of both levels,
   since the top has none yet.
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
