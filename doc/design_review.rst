@@ -117,8 +117,10 @@ commit named in the README.
      - passes at the cut: 359 nets in the south channel (76% mean, 80% peak use of its gcells)
        and 129 in the middle one, against about 750 tracks each, with the stall buffer in slices
        beside the partitions; the north channel is not needed. The top's global route as a whole
-       still overflows over the partitions, where cells halfway up two column channels are joined
-       straight across a partition (run record "Top clock tree and global route")
+       still overflowed over the partitions, where cells halfway up two column channels were joined
+       straight across a partition (run record "Top clock tree and global route"); the placement
+       stage now keeps the column channels free of cells, and the global route on that placement
+       has not run yet
    * - R11
      - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
        face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.

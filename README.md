@@ -99,10 +99,9 @@ Open:
   since the top has none yet.
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
   load check raises `scan_en` in functional mode, which shifts the top's own chains.
-- `make ci` is above the 20-minute aim. `.ci/run` on a fresh clone of commit 27fc88e with an empty
-  HOME on 4 cores stopped after 24.6 minutes at the floorplan check, which still asked for abutted
-  queue banks; with the check of commit 230e37c the remaining steps passed in 7.0 minutes, about
-  32 minutes in all. The top's mutants take 12 of them.
+- `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 364cfce with an empty
+  HOME and `NUM_CORES=4` passed every step in about 31 minutes, sharing the machine with the top's
+  clock-tree stage. The top's mutants take about 12 of them.
 
 ## Build and test
 
