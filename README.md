@@ -100,7 +100,7 @@ Open:
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
   load check raises `scan_en` in functional mode, which shifts the top's own chains.
 - `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 364cfce with an empty
-  HOME and `NUM_CORES=4` passed every step in about 31 minutes, sharing the machine with the top's
+  HOME and `NUM_CORES=4` passed every step in about 29 minutes, sharing the machine with the top's
   clock-tree stage. The top's mutants take about 12 of them.
 
 ## Build and test
