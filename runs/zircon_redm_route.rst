@@ -290,3 +290,11 @@ from short paths that a buffer can lengthen. The stage now stops hold repair at 
 instances, and was started again. The control cluster's channel ends also hold the cells moved
 out of column channel 1; giving the cluster room of its own is part of the region work that the
 egress merge needs (run record "Top placement").
+
+With hold repair stopped at a twentieth more instances, the stage inserted 2,922 hold buffers
+(worst hold again -233.7 ps, total -198,678 ps) and the legalizer, after 30 minutes, found no site
+for 71 cells: 35 table flops, 9 error-counter flops, a TAP flop, a clock gate and a clock buffer
+of the control cluster, and 20 repair buffers. The stage failed again. The cells beside the control
+cluster have no room within 80 um once the tree's buffers and the repair's resizing are in, so the
+legalizer's reach is now 200 um across and 150 um up, which takes in the empty north channel, and
+the stage was started a third time.

@@ -220,8 +220,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The hold buffers crowd the gather fences' stretch of the middle channel,
 # where 25 cells found no site within the default reach of 27 um, and a
 # buffer over a partition's middle is up to 68 um from the nearest open row
-# now that the column channels are blocked.
-detailed_placement -max_displacement {80 80}
+# now that the column channels are blocked. With a reach of 80 um and hold
+# repair stopped at 5%, 71 cells beside the control cluster (table and error
+# counter flops, repair buffers) still found no site (DPL-0036), so the
+# reach takes in the empty north channel.
+detailed_placement -max_displacement {200 150}
 optimize_mirroring
 check_placement -verbose
 global_connect

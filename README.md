@@ -81,8 +81,9 @@ Open:
   access of the partitions). The ports now stand on routing tracks. The column channels are
   blocked after global placement and their 12,015 cells spread along the horizontal channels, which
   took the placed setup from -72.6 to -710.4 ps (egress merge paths). The clock-tree stage on that
-  placement failed in legalization after hold repair (104 cells beside the control cluster); it
-  runs again with a smaller hold-repair limit. Whether the global route now fits over the whole die
+  placement failed twice in legalization after hold repair, with 104 and then 71 cells beside the
+  control cluster left without a site; it runs again with hold repair stopped at 5% and a
+  legalizer reach of 200 um across and 150 um up. Whether the global route now fits over the whole die
   has not been judged.
 - The egress merge and the control cluster need regions of their own in the horizontal channels
   before global placement, so that nothing has to be moved after it.
