@@ -298,3 +298,24 @@ of the control cluster, and 20 repair buffers. The stage failed again. The cells
 cluster have no room within 80 um once the tree's buffers and the repair's resizing are in, so the
 legalizer's reach is now 200 um across and 150 um up, which takes in the empty north channel, and
 the stage was started a third time.
+
+The third run legalized every cell (55,403) in about 35 minutes, but the long moves took setup to
+-1,328.5 ps (TNS -586,735 ps) and hold to -282.3 ps, both read by the stage after legalization
+with placement parasitics. ``clock_SS.rpt`` of the stage::
+
+    sinks                         count      min     mean      max   spread
+    core_clk top flops            10155    649.3    873.0   1020.0    370.7
+    ctl_clk top flops              1357    745.5    877.4   1094.2    348.7
+    tck top flops                   130    263.6    283.9    365.5    101.9
+    core_clk partition pins           8    649.6    665.0    685.0     35.4
+    core_clk partition flops          8    938.7    954.1    974.1     35.4
+    partition flops after top flops  +81.0 ps (mean)
+    ctl_clk after core_clk           +4.4 ps (mean)
+
+This database serves to judge the global route over the whole die; its timing is no basis for
+routing in detail.
+
+The global route stage then started on this database (ten congestion rounds). After its first
+pass the router reported overflow and began its extra rounds; it was at the sixth of ten, about
+26 minutes in, when this record was written, so the overflow over the whole die on the new
+placement is not yet known.

@@ -82,9 +82,11 @@ Open:
   blocked after global placement and their 12,015 cells spread along the horizontal channels, which
   took the placed setup from -72.6 to -710.4 ps (egress merge paths). The clock-tree stage on that
   placement failed twice in legalization after hold repair, with 104 and then 71 cells beside the
-  control cluster left without a site; it runs again with hold repair stopped at 5% and a
-  legalizer reach of 200 um across and 150 um up. Whether the global route now fits over the whole die
-  has not been judged.
+  control cluster left without a site; with hold repair stopped at 5% and a legalizer reach of
+  200 um across and 150 um up it passed, at setup -1,328.5 ps and hold -282.3 ps (run record "Top
+  clock tree and global route", last section). The global route on it still had overflow after
+  its first pass and had not finished its extra rounds at this commit, so whether it now fits over
+  the whole die has not been judged.
 - The egress merge and the control cluster need regions of their own in the horizontal channels
   before global placement, so that nothing has to be moved after it.
 - The top's clock tree balances the partitions to within 18 ps of its flops' mean, but the spread
