@@ -9,151 +9,73 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# GATHER REGIONS
-# Each partition's channel stages and its slice of the egress stall buffer
-# stand in a fenced region of the channel under the partition's queue,
-# broadcast and BIST pins (80 to 170 um from its west edge), with every
-# combinational cell whose inputs all come from the group and every driver
-# whose loads all lie in it. Without the fences the placer pulled all eight
-# slices towards the egress register, and 908 nets crossed the column 2/3
-# cut where the channels hold about 1,000 tracks. The fences steer global
-# placement only: the placement stage removes them before its repairs.
-proc group_member_pattern {stream} {
-  # The database keeps the escapes of the netlist's bracketed names.
-  return "^g_channel\\\\?\\\[$stream\\\\?\\\]\\.(u_down|u_up|u_capture|u_slice)\\."
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-proc gather_group {pattern minimum} {
-  global block
-  set members [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      dict set members $inst 1
-    }
-  }
-  if {[dict size $members] < $minimum} {
-    error "global_place.tcl: [dict size $members] named cells match $pattern"
-  }
-  # Each new member is visited once, from a work list.
-  set work [dict keys $members]
-  while {[llength $work]} {
-    set inst [lindex $work end]
-    set work [lreplace $work end end]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[$iterm isOutputSignal]} {
-        # Loads whose inputs all come from the group.
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} continue
-          set cell [$load getInst]
-          if {[dict exists $members $cell]} continue
-          set master [$cell getMaster]
-          if {[$master isBlock] || [$master isSequential]} continue
-          set inside 1
-          foreach input [$cell getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            if {[[$input getNet] getSigType] ne "SIGNAL"} continue
-            set driver [net_driver [$input getNet]]
-            if {$driver eq "NULL" || ![dict exists $members $driver]} {
-              set inside 0
-              break
-            }
-          }
-          if {$inside} {
-            dict set members $cell 1
-            lappend work $cell
-          }
-        }
-      } elseif {[$iterm isInputSignal]} {
-        # Drivers whose loads all lie in the group.
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || [dict exists $members $driver]} continue
-        set master [$driver getMaster]
-        if {[$master isBlock] || [$master isSequential]} continue
-        set owned 1
-        foreach output [$driver getITerms] {
-          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-          foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
-              set owned 0
-            }
-          }
-        }
-        if {$owned} {
-          dict set members $driver 1
-          lappend work $driver
-        }
-      }
-    }
-  }
-  return [dict keys $members]
-}
-proc fence {name boxes members} {
-  global block dbu
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  set box_area 0.0
-  set corners {}
-  foreach box $boxes {
-    lassign $box west south east north
-    odb::dbBox_create $region $west $south $east $north
-    set box_area [expr {$box_area + ($east - $west) * double($north - $south) / $dbu / $dbu}]
-    lappend corners [format "(%.2f, %.2f) to (%.2f, %.2f)" [expr {$west / double($dbu)}] \
-      [expr {$south / double($dbu)}] [expr {$east / double($dbu)}] [expr {$north / double($dbu)}]]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set area 0.0
-  foreach member $members {
-    $group addInst $member
-    set master [$member getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  }
-  puts [format "fence %s: %d cells, %.1f um2 in %s, %.0f%% full" $name [llength $members] $area \
-    [join $corners " and "] [expr {100.0 * $area / $box_area}]]
-}
-
-set core [$block getCoreArea]
-set stream_box {}
+# COLUMN CHANNELS
+# The column channels carry wires only. Global placement put about 12,000
+# cells in them, and the global route then joined cells in two column
+# channels at the same height straight across the partition between them,
+# where M2 to M6 have no tracks: 378,380 gcell edges of overflow. Moving the
+# cells out after global placement cost the placement 640 ps of setup. So
+# each column channel segment between two partitions loses its rows here,
+# with their tap and end cells, and neither the placer nor the legalizer
+# finds a site there, for the repairs' and the clock tree's buffers too.
+set stream_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "redm_stream"} {
-    regexp {([0-9]+)$} [$inst getName] -> stream
-    dict set stream_box $stream [$inst getBBox]
+    lappend stream_boxes [$inst getBBox]
   }
 }
-foreach stream {0 1 2 3 4 5 7} {
-  set box [dict get $stream_box $stream]
-  set west [expr {[$box xMin] + round(80.0 * $dbu)}]
-  set east [expr {[$box xMin] + round(170.0 * $dbu)}]
-  set north [expr {[$box yMin] - round(0.5 * $dbu)}]
-  set south [expr {$stream % 2 ? $north - round(11.0 * $dbu) : [$core yMin]}]
-  fence gather_$stream [list [list $west $south $east $north]] \
-    [gather_group [group_member_pattern $stream] 700]
+set column_edges [lsort -integer -unique [lmap box $stream_boxes {$box xMin}]]
+set row_edges [lsort -integer -unique [lmap box $stream_boxes {$box yMin}]]
+if {[llength $column_edges] != 4 || [llength $row_edges] != 2} {
+  error "global_place.tcl: partitions stand in [llength $column_edges] columns and [llength $row_edges] rows"
 }
-
-# The egress merge's output registers stand under the egress pins, in the
-# south channel under column 3, where stream 6's fence would take their room,
-# so stream 6's slice alone is fenced in the east channel beside it, and its
-# channel stages and the merge are left to the placer. A fence that held the
-# merge with the slice left the output registers up the east channel (egress
-# ports at -531 ps after repair), and one with the column 2/3 channel as a
-# third box made the placer diverge.
-set box [dict get $stream_box 6]
-set east_box [list [expr {[$box xMax] + round(0.5 * $dbu)}] [expr {[$box yMin] + round(0.5 * $dbu)}] \
-  [$core xMax] [$box yMax]]
-fence gather_6 [list $east_box] \
-  [gather_group "^g_channel\\\\?\\\[6\\\\?\\\]\\.u_slice\\." 500]
+set column_blocks {}
+foreach box $stream_boxes {
+  set east [$box xMax]
+  set index [lsearch -integer -sorted -bisect $column_edges $east]
+  set west_of_next [lindex $column_edges [expr {$index + 1}]]
+  if {$west_of_next eq ""} continue
+  lappend column_blocks [list $east [$box yMin] $west_of_next [$box yMax]]
+}
+if {[llength $column_blocks] != 6} {
+  error "global_place.tcl: [llength $column_blocks] column channel segments, expected 6"
+}
+# A row that crosses a segment's end by a fraction of a row goes too: the
+# placement check failed 24 tap and end cells on such rows (DPL-0004).
+set removed_rows 0
+set removed_cells 0
+foreach segment $column_blocks {
+  lassign $segment west south east north
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
+      odb::dbRow_destroy $row
+      incr removed_rows
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
+      if {![string match TAPCELL* [$master getName]]} {
+        error "global_place.tcl: [$inst getName] ([$master getName]) stands in a column channel segment"
+      }
+      odb::dbInst_destroy $inst
+      incr removed_cells
+    }
+  }
+}
+puts "global_place.tcl: $removed_rows rows and $removed_cells tap and end cells removed from [llength $column_blocks] column channel segments"
 
 # GLOBAL PLACEMENT
 # The partitions are fixed macros over cut rows, so the cells can only land
-# in the channels.
+# in the horizontal channels and the west and east channels. The slices of
+# the egress stall buffer are left to the placer, which pulls them towards
+# the egress register. Fences that held each slice under its partition made
+# the placer diverge once the column channels had no rows (overflow 0.73,
+# HPWL 1.9e7 um from iteration 400 on), as did a second pass with the fenced
+# cells fixed where a first pass with rows had put them.
 global_placement -timing_driven -density 0.6
 global_connect
 write_db build/zircon_redm/global_place.odb

@@ -9,170 +9,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The fences steer global placement only. Kept through legalization they
-# failed it twice: global placement and the repair buffers leave other
-# cells inside them (1,375 cells could not be legalized), and with those
-# cells taken into the groups the legalizer stopped on a repair buffer
-# (DPL-0017). The groups and regions are removed here, and the legalizer
-# moves each cell only locally.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
-# COLUMN CHANNELS
-# The column channels carry wires only. Global placement put about 8,000
-# cells halfway up them, and the global route then joined cells in two column
-# channels at the same height straight across the partition between them,
-# where M2 to M6 have no tracks: 378,380 gcell edges of overflow, with the
-# detour through the horizontal channels never found. Placement blockages
-# over the column channels made global placement diverge, so they are laid
-# here, after it: each column channel between the south and middle and
-# between the middle and north channels is blocked, every cell placed in it
-# is moved to the nearer horizontal channel at the same x, and the legalizer
-# spreads them along that channel before the repairs, which then see the
-# wires as they will be routed. The blockages stay in the database, so the
-# repairs' buffers and the clock tree's land in the channels too.
-set stream_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "redm_stream"} {
-    lappend stream_boxes [$inst getBBox]
-  }
-}
-set column_edges [lsort -integer -unique [lmap box $stream_boxes {$box xMin}]]
-set row_edges [lsort -integer -unique [lmap box $stream_boxes {$box yMin}]]
-if {[llength $column_edges] != 4 || [llength $row_edges] != 2} {
-  error "place.tcl: partitions stand in [llength $column_edges] columns and [llength $row_edges] rows"
-}
-set column_blocks {}
-foreach box $stream_boxes {
-  set east [$box xMax]
-  set index [lsearch -integer -sorted -bisect $column_edges $east]
-  set west_of_next [lindex $column_edges [expr {$index + 1}]]
-  if {$west_of_next eq ""} continue
-  lappend column_blocks [list $east [$box yMin] $west_of_next [$box yMax]]
-}
-if {[llength $column_blocks] != 6} {
-  error "place.tcl: [llength $column_blocks] column channel segments, expected 6"
-}
-# Each segment's cells go to the horizontal channel nearer to them, south
-# or north of the segment, and are spread over the channel's rows and along
-# it, centred on the column channel, at about 15% of the rows' area, in the
-# order of their old position. Piled at the segment's ends, the legalizer
-# ran for over 15 minutes without finishing; spread at 40% or 20% it could
-# not place 671 or 215 cells near the control cluster within 27 um, and at
-# 15% it legalized everything in 201 s.
-proc spread_cells {cells centre south north} {
-  global block dbu
-  if {![llength $cells]} return
-  set site_width 54
-  set row_height 270
-  set area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-  }
-  set rows [expr {max(1, ($north - $south) / $row_height - 1)}]
-  set length [expr {$area / (0.15 * $rows * $row_height)}]
-  set west [expr {round($centre - $length / 2.0)}]
-  set die [$block getDieArea]
-  set west [expr {max([$die xMin] + 1080, min($west, [$die xMax] - 1080 - round($length)))}]
-  set count [llength $cells]
-  set columns [expr {int(ceil(double($count) / $rows))}]
-  set step [expr {$length / $columns}]
-  set index 0
-  foreach inst [lsort -command compare_location $cells] {
-    set row [expr {$index % $rows}]
-    set column [expr {$index / $rows}]
-    set x [expr {$west + round($column * $step / $site_width) * $site_width}]
-    set y [expr {$south + $row_height / 2 + $row * $row_height}]
-    $inst setLocation $x $y
-    incr index
-  }
-}
-proc compare_location {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  if {$ax != $bx} {
-    return [expr {$ax < $bx ? -1 : 1}]
-  }
-  return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
-}
-set die [$block getDieArea]
-set row_ys [lsort -integer -unique [concat [lmap box $stream_boxes {$box yMin}] [lmap box $stream_boxes {$box yMax}]]]
-set moved 0
-foreach segment $column_blocks {
-  lassign $segment west south east north
-  odb::dbBlockage_create $block $west $south $east $north
-  set lower {}
-  set upper {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x + [$master getWidth] <= $west || $x >= $east} continue
-    if {$y + [$master getHeight] <= $south || $y >= $north} continue
-    if {$y - $south < $north - $y} {
-      lappend lower $inst
-    } else {
-      lappend upper $inst
-    }
-    incr moved
-  }
-  # The channel below the segment runs from the partition row beneath (or the
-  # die's edge) to the segment; the one above from the segment to the next row.
-  set below [$die yMin]
-  set above [$die yMax]
-  foreach y $row_ys {
-    if {$y < $south} {
-      set below $y
-    }
-    if {$y > $north && $above == [$die yMax]} {
-      set above $y
-    }
-  }
-  set centre [expr {($west + $east) / 2}]
-  spread_cells $lower $centre [expr {$below + 1080}] [expr {$south - 1000}]
-  spread_cells $upper $centre [expr {$north + 1000}] [expr {$above - 1080}]
-}
-puts [format "place.tcl: %d cells moved out of %d column channel segments" $moved [llength $column_blocks]]
-
-# The column channel's rows that reach into a blocked segment, and the tap
-# and end cells on them, are removed: the placement check failed the 6,060
-# tap and end cells that stood under the blockages (DPL-0004), 24 of them on
-# the rows that cross a segment's end by a fraction of a row.
-set removed_rows 0
-set removed_cells 0
-foreach segment $column_blocks {
-  lassign $segment west south east north
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
-      odb::dbRow_destroy $row
-      incr removed_rows
-    }
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMax] > $south && [$box yMin] < $north} {
-      if {![string match TAPCELL* [$master getName]]} {
-        error "place.tcl: [$inst getName] ([$master getName]) is still in a column channel segment"
-      }
-      odb::dbInst_destroy $inst
-      incr removed_cells
-    }
-  }
-}
-puts "place.tcl: $removed_rows rows and $removed_cells tap and end cells removed from the column channel segments"
-detailed_placement -max_displacement {100 20}
-
 # RESET SYNCHRONIZERS
 # Each ingress column and the egress port have a reset synchronizer of their
 # own that gates the ready or valid output, and global placement put all of
@@ -265,12 +101,15 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
-# The same 45 ps setup margin as in the partition.
+# The same 45 ps setup margin as in the partition. Repair buffers that land
+# over a partition's middle are up to 68 um from the nearest row, so the
+# legalizer may move them that far, and the repair runs once more on the
+# legal placement to mend what those moves cost.
 repair_timing -setup -setup_margin 45
-
-# DETAILED PLACEMENT
-# Repair buffers that land over a partition's middle are up to 68 um from
-# the nearest channel, now that the column channels are blocked.
+detailed_placement -max_displacement {100 80}
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin 45
 detailed_placement -max_displacement {100 80}
 optimize_mirroring
 check_placement -verbose
