@@ -502,3 +502,69 @@ egress merge's multiplexers, each driving a long wire (slews of 145 to 211 ps), 
 ``u_egress.g_slot[0].beat[305]`` at -710.4 ps. The merge and its repair buffers need a region of
 their own in the south channel under columns 2 and 3 before global placement, so that nothing has
 to be moved after it.
+
+Column channels without rows before global placement (commit dbfbd04)
+---------------------------------------------------------------------
+
+The global placement stage now removes the rows of the six column channel segments, with their
+3,030 rows and 6,060 tap and end cells, before it places anything, so that neither the placer nor
+any later legalization finds a site there. The placement stage no longer moves cells out of the
+segments. It repairs setup once more after the first legalization and legalizes again.
+
+Each variant of global placement was run from the same power-grid database at four threads and
+judged by whether the placer converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Result
+   * - gather fences, column channels without rows, timing-driven, density 0.6
+     - diverged (overflow 0.73, HPWL 1.9e7 um at iteration 900)
+   * - the same at density 0.5
+     - diverged (overflow 0.63, HPWL 1.9e7 um)
+   * - the same, not timing-driven
+     - diverged from iteration 400
+   * - gather fences with rows everywhere, not timing-driven
+     - diverged (overflow 0.73 at iteration 620)
+   * - gather fences with rows, timing-driven, then a second pass with the fenced cells fixed and
+       the rest placed again without column channel rows
+     - first pass converged, second diverged from iteration 350
+   * - the same, second pass from the first pass's positions without timing weights
+     - second pass stopped with GPL-0305 (invalid step length) at overflow 0.28
+   * - no fences, column channels without rows, not timing-driven
+     - converged at overflow 0.099
+   * - no fences, column channels without rows, timing-driven (kept)
+     - converged at overflow 0.099 (iteration 390), HPWL 7.4e5 um
+
+Without the fences the placer pulls the slices of the egress stall buffer towards the egress
+register, as before the fences were introduced: slices 0 to 3 now sit between x = 430 and 566 um
+and slices 4 to 7 under column 3 and in the east channel. Their write data then crosses the column
+2/3 cut in place of their read data. The global route judges whether the cut still fits (R10).
+
+Placed, from ``place.log`` of ``make top-place`` at commit dbfbd04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - TNS (ps)
+   * - column channels cleared after global placement (commit ddfa9c1)
+     - -710.4
+     - -110,417
+   * - after the first repair and legalization
+     - -71.4
+     -
+   * - placed, legalized again (kept)
+     - -39.3
+     - -61.5
+   * - hold
+     - +22.0
+     -
+
+Two endpoints miss, both on the back-row ingress into ``u_stream5`` (``ing_tdata[120]`` at
+-39.3 ps and ``ing_tdata[118]`` at -22.3 ps). Every other endpoint has at least 45 ps, the egress
+outputs 45.7 ps. Electrical repair inserted 704 buffers in 146 nets, and the two setup repairs 12
+and 4. The control cluster has 78.0% of its flops within its box at the west end, against 40.8%
+before.
