@@ -3,6 +3,18 @@ source flow/redm_stream/corners.tcl
 set build [expr {[info exists ::env(STREAM_BUILD)] ? $::env(STREAM_BUILD) : "build/redm_stream"}]
 read_db $build/route.odb
 
+# TOP ACCESS STRIP
+# The route stage's M6 obstruction along the pin edge only keeps the router
+# off the strip that the top uses. It is no layout shape, and left in the
+# database the routing check counts the partition's wires beside it as
+# spacing violations.
+set block [ord::get_db_block]
+set obstructions [$block getObstructions]
+if {[llength $obstructions] != 1} {
+  error "final.tcl: [llength $obstructions] obstructions in the routed database, expected the strip alone"
+}
+odb::dbObstruction_destroy [lindex $obstructions 0]
+
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -175,15 +175,16 @@ foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
     lappend control_head "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
-if {[llength $control_head] != 1} {
-  error "cts.tcl: ctl_clk drives [llength $control_head] tree roots, expected 1"
+if {![llength $control_head]} {
+  error "cts.tcl: ctl_clk drives no tree root"
 }
+puts "cts.tcl: ctl_clk tree roots [join $control_head {, }]"
 proc control_offset {} {
   global register_pins control_pins
   expr {[mean [edge_arrivals $control_pins]] - [mean [edge_arrivals $register_pins]]}
 }
 set before $delay_buffers
-pad $control_head {list [expr {-[control_offset]}]}
+pad $control_head {lrepeat [llength $control_head] [expr {-[control_offset]}]}
 puts [format "cts.tcl: %d delay buffers on ctl_clk, %+.1f ps after core_clk" \
   [expr {$delay_buffers - $before}] [control_offset]]
 
