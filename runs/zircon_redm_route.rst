@@ -319,3 +319,88 @@ The global route stage then started on this database (ten congestion rounds). Af
 pass the router reported overflow and began its extra rounds; it was at the sixth of ten, about
 26 minutes in, when this record was written, so the overflow over the whole die on the new
 placement is not yet known.
+
+The global route of that database was stopped with the session, in its ninth extra round, and
+was not run again: the placement below replaced it.
+
+Clock tree and global route on the rowless placement (commit ba99da3)
+---------------------------------------------------------------------
+
+The clock-tree stage ran on the stitched placement of the section "Column channels without rows
+before global placement" of the run record "Top placement". On this database the tree builder's
+latency balancing put a delay buffer at the head of ctl_clk beside the root buffer, so ctl_clk
+drives two tree roots and the stage stopped on its check for one. The stage now pads every root of
+ctl_clk by the same amount. Figures from ``cts.log`` and ``clock_SS.rpt``::
+
+    cts.tcl: partition flops after the top's flops before balancing, ps: -342.3 -365.2 -231.5 -181.3 -142.6 -93.1 -85.3 -35.6
+    cts.tcl: 81 delay buffers, partition flops from -7.0 to +10.9 ps after the top's flops
+    cts.tcl: ctl_clk tree roots delaybuf_12_ctl_clk/A, clkbuf_0_ctl_clk/A
+    cts.tcl: 60 delay buffers on ctl_clk, +185.2 ps after core_clk
+
+    sinks                         count      min     mean      max   spread
+    core_clk top flops            10155    918.0   1070.0   1397.7    479.7
+    ctl_clk top flops              1355   1078.0   1128.1   1233.5    155.5
+    core_clk partition flops          8    938.5    951.5    974.7     36.2
+    partition flops after top flops  -118.5 ps (mean)
+    ctl_clk after core_clk           +58.1 ps (mean)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+   * - tree built and balanced, before legalization
+     - -247.8
+     - -203.8
+   * - after setup repair (120 buffers) and hold repair (2,779 buffers, stopped at its limit)
+     -
+     - -186.9
+   * - legalized (reach 200 um across, 150 um up), stage result
+     - -483.8 (TNS -225,699)
+     - -473.7
+
+Two faults show. Padding both ctl_clk roots overshot: six rounds left ctl_clk 185 ps after
+core_clk before legalization. And the tree's buffers are placed before any legalization, 150 of
+them over the partitions, so the last legalization moves them up to the nearest channel and
+changes every arrival: the top's flops moved from balance with the partitions to 118.5 ps after
+them, and their spread grew to 479.7 ps. The tree needs its buffers in the channels before it is
+balanced. A tree with a placed trunk along each horizontal channel is being tried on a copy.
+
+Global route, the same database, ``make top-global-route`` (FastRoute, ten extra rounds, 17
+minutes at four threads)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1174973        411302           35.01%             7 /  1 / 47566
+    M3             1489662        478938           32.15%             1 /  4 / 40784
+    M4             1109887        405318           36.52%             5 /  1 / 21479
+    M5             1074267        219842           20.46%             1 /  3 / 9778
+    M6              698577        255176           36.53%            22 /  1 / 26353
+    M7              701148         29199            4.16%             1 /  2 / 767
+    Total          6248514       1799775           28.80%            37 / 12 / 146727
+
+    cut at x = 573.36 um, between columns 2 and 3
+    channel    gcells   mean %    max %       M2       M4       M6     nets   tracks
+    south          21     77.7     85.7  240/311  141/250   69/188      450      749
+    middle         21     72.0     77.8  222/311  103/250   67/187      392      748
+    north          18     34.6     48.6    0/273    0/220    0/165        0      658
+
+The overflow fell from 378,380 to 146,727 gcell edges. The cut itself fits: with the slices now
+beside the egress register, 450 and 392 nets cross it against about 750 tracks in each channel,
+against 359 and 129 with the slices fenced under their partitions. Of the first 20,000 entries of
+the congestion report, 10,517 are vertical and 10,068 horizontal edges of zero capacity over the
+partitions, most of them one or two wires where the router runs along the column of an M7 strap or
+jogs a back-row ingress net (``ing7_tdata``, ``ing5_tdata``) across a front-row partition; 4,360
+and 2,420 are horizontal edges of the south and middle channels. CUGR (``global_route
+-use_cugr``, 2.4 minutes) left the same total, 147,271, and writes no congestion report, so the
+stage's report count would read zero under it: the stage stays with FastRoute.
+
+The congestion map, ``runs/zircon_redm_congestion.png``, is of this run.
+
+Detailed route, first attempt
+-----------------------------
+
+The detailed router found access to every pin of the partitions and of the top. At eight threads
+its first pass was 10% through, with 10,098 violations, after ten minutes. The route stage now
+stops after three passes, so that the top reaches a routed database and GDS within a working
+session; its markers go to sign-off.
