@@ -114,13 +114,14 @@ commit named in the README.
      - The north channel is listed, and the back-row egress can climb to it over its partition on
        M7 with no new partition pins.
      - Top's global-route congestion map at the column 2/3 cut.
-     - passes at the cut: 359 nets in the south channel (76% mean, 80% peak use of its gcells)
-       and 129 in the middle one, against about 750 tracks each, with the stall buffer in slices
-       beside the partitions; the north channel is not needed. The top's global route as a whole
-       still overflowed over the partitions, where cells halfway up two column channels were joined
-       straight across a partition (run record "Top clock tree and global route"); the placement
-       stage now keeps the column channels free of cells, and the global route on that placement
-       has not run yet
+     - passes at the cut: on the placement whose column channels have no rows, 450 nets cross it
+       in the south channel (77.7% mean, 85.7% peak use of its gcells) and 392 in the middle one
+       (72.0%, 77.8%), against about 750 tracks each, with the stall buffer's slices placed beside
+       the egress register; the north channel is not needed. The top's global route as a whole
+       still overflows on 146,727 gcell edges (378,380 before the column channels lost their rows),
+       most of them single wires over the partitions along the columns of the M7 straps and
+       back-row ingress jogs (run record "Top clock tree and global route", section Clock tree and
+       global route on the rowless placement)
    * - R11
      - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
        face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.
