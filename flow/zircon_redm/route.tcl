@@ -6,10 +6,11 @@ read_db $dir/global_route.odb
 # DETAILED ROUTE
 # The guides of the global route are in the database. Threads are those of
 # the session, which the Makefile pins to twelve. The first pass over the
-# global route's overflow reached 10% in ten minutes at eight threads, so the
-# router stops after three passes and leaves its markers to sign-off.
+# global route's overflow took 60 minutes and left 435,077 violations, so the
+# router stops after that pass and leaves its markers to sign-off, until the
+# global route is clean.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 1 -verbose 1
 check_antennas
 write_db $dir/route.odb
 
