@@ -404,3 +404,69 @@ The detailed router found access to every pin of the partitions and of the top. 
 its first pass was 10% through, with 10,098 violations, after ten minutes. The route stage now
 stops after three passes, so that the top reaches a routed database and GDS within a working
 session; its markers go to sign-off.
+
+Clock trunks along the channels
+-------------------------------
+
+The tree stage was reworked on copies of the stitched database of commit dbfbd04, each run at four
+threads with ``TOP_DIR`` set to a scratch folder, the script otherwise as committed. A study of
+the previous stage showed three causes of its spread:
+
+- ``-balance_levels`` and ``-obstruction_aware`` are obsolete in this tree builder (``CTS-0132``,
+  ``CTS-0128``) and did nothing.
+- The tree builder moves each clock gate to the middle of its flops, which is mostly over a
+  partition (31 of 144 gates), and the final legalization moved them back 70 to 83 um.
+- H-tree branch points over the partitions: 156 tree buffers stood there, and the final
+  legalization moved 130 of them more than 20 um (109.9 um at most).
+
+The stage now builds a trunk of placed BUFx24 for ``clk`` and ``ctl_clk`` from a root in the west
+channel to a leaf in the middle of each channel that holds sinks (south, middle, west and east),
+by hops of about 128 um along the channels. Every sink goes on the leaf of its own channel, the
+clock gates are held in place while the tree builder runs on the leaves, ``tck`` and each gated
+net, and delay buffers go in front of every gate or register tree whose earliest flop is more than
+110 ps ahead of its clock's latest flop, ahead of the partition and ``ctl_clk`` balancing.
+
+.. list-table:: Whole stage at SS, read by ``clock_report.tcl`` and the stage's own reports
+   :header-rows: 1
+
+   * - Tree
+     - ``core_clk`` top flops, mean and spread (ps)
+     - ``ctl_clk`` spread (ps)
+     - Setup WNS, TNS (ps)
+     - Hold WNS (ps)
+   * - stage of commit ba99da3 (routed below)
+     - 1,070.0, 479.7
+     - 155.5
+     - -483.8, -225,699
+     - -473.7
+   * - trunks to two leaves, sinks split at the die's middle
+     - 998.1, 392.7
+     - 307.0
+     - -357.2, -118,483
+     - -332.9
+   * - the same, clock cells legalized before the balancing
+     - 997.0, 393.9
+     - 307.2
+     - -374.3, -144,200
+     - -389.6
+   * - trunks to a leaf in each channel (kept)
+     - 1,004.5, 117.9
+     - 257.5
+     - -232.6, -1,831
+     - -165.0
+
+With two leaves the slices of streams 6 and 7 in the east channel hung on the south and middle
+trees and came out up to 340 ps late (``g_channel[7].u_slice.empty`` at 1,337 ps). With a leaf of
+their own the spread of the top's flops fell to 117.9 ps. The worst setup paths are now the
+back-row ingress into ``u_stream5`` (-223.2 ps) and scan hops into the partitions (about -50 ps);
+TNS fell from -225,699 to -1,831 ps.
+
+Still open in the tree:
+
+- The partitions' pins arrive about 450 ps before the top's flops, and 950 BUFx4 delay buffers in
+  front of the partition pins (about 120 a pin) balance them. The top's flops sit at about 1,000
+  ps, so a shallower tree at the top would save most of those buffers.
+- 27 ``ctl_clk`` flops reach the port without passing a leaf, so their branch is padded at their
+  own tree, and ``ctl_clk`` still spreads over 257.5 ps.
+- Hold repair stops at its limit of a twentieth more instances (2,808 buffers) with -165.0 ps left.
+- Only SS was measured on the copy. The routed database below uses the stage of commit ba99da3.

@@ -22,7 +22,7 @@ proc port_y {name} {
 set delay_buffers 0
 proc delay_pin {pin} {
   global block dbu delay_buffers
-  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
   lassign [$inst getLocation] x y
   insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_L \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -77,17 +77,123 @@ if {[llength $partition_pins] != 8} {
   error "cts.tcl: [llength $partition_pins] partition clk pins, expected 8"
 }
 
+# CLOCK TRUNKS
+# clk and ctl_clk each get a trunk of placed buffers from a root in the west
+# channel, with a leaf in the middle of each channel that holds their sinks,
+# reached by hops of about 128 um along the channels. Each sink is put on the
+# leaf of its own channel, so the tree builder sees strips 12 um wide. Given
+# the whole die, it put H-tree branch points over the partitions and the
+# legalizer later moved those buffers up to 110 um; with two leaves, for the
+# sinks south and north of the die's middle, the stall buffer's slices in the
+# east channel still came out 340 ps late.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+proc trunk_buffer {name x y input} {
+  global block dbu trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set stream_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "redm_stream"} continue
+  $inst getBBox
+}]
+set partition_west [tcl::mathfunc::min {*}[lmap box $stream_boxes {$box xMin}]]
+set partition_east [tcl::mathfunc::max {*}[lmap box $stream_boxes {$box xMax}]]
+set partition_bottoms [lsort -integer -unique [lmap box $stream_boxes {$box yMin}]]
+set partition_tops [lsort -integer -unique [lmap box $stream_boxes {$box yMax}]]
+proc sink_channel {x y} {
+  global partition_west partition_east partition_bottoms partition_tops
+  if {$y < [lindex $partition_bottoms 0]} {
+    return south
+  }
+  if {$y >= [lindex $partition_tops 0] && $y < [lindex $partition_bottoms 1]} {
+    return middle
+  }
+  if {$y >= [lindex $partition_tops 1]} {
+    return north
+  }
+  if {$x < $partition_west} {
+    return west
+  }
+  if {$x >= $partition_east} {
+    return east
+  }
+  return column
+}
+
+# Hops from the root to each leaf, in um. Each leaf has a chain of its own,
+# the east one along the middle channel.
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set east_x [expr {$die_east - 6.0}]
+set hops [dict create \
+  south {{4.0 6.0} {128.0 6.0} {256.0 6.0} {384.0 6.0}} \
+  middle {{4.0 154.0} {128.0 154.0} {256.0 154.0} {384.0 154.0}} \
+  east [list {4.0 154.0} {128.0 154.0} {256.0 154.0} {384.0 157.0} {512.0 154.0} {640.0 154.0} [list $east_x 154.0]] \
+  west {{6.0 154.0}} \
+  north {{4.0 230.0} {4.0 301.0} {128.0 301.0} {256.0 301.0} {384.0 301.0}}]
+
+set channel_nets {}
+foreach port {clk ctl_clk} {
+  set source [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set channel [sink_channel $x $y]
+    if {$channel eq "column"} {
+      error "cts.tcl: [[$iterm getInst] getName] on $port stands in a column channel segment"
+    }
+    dict lappend sinks $channel $iterm
+  }
+  set root [trunk_buffer ${port}_trunk_root 4.0 80.0 $source]
+  dict for {channel iterms} $sinks {
+    set net $root
+    foreach hop [dict get $hops $channel] {
+      lassign $hop x y
+      set net [trunk_buffer ${port}_trunk_${channel}_[expr {int($x)}]_[expr {int($y)}] $x $y $net]
+    }
+    lappend channel_nets [$net getName]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "cts.tcl: $port trunk leaf [$net getName], [llength $iterms] sinks"
+  }
+}
+
 # REGISTER TREES
-# One tree each for clk, ctl_clk, tck and the gated clocks under them. The
-# top has several hundred clock gates (the table banks, the stall buffer's
-# slices, the CSR), and the scratch tree without level balancing spread the
-# top's flops over 363 ps at SS, so the gated branches are balanced level by
-# level. Buffers keep off the partitions.
+# One tree each for the channel nets, tck and the gated clocks under them.
+# The tree builder moves a clock gate to the middle of its flops, which for
+# most gates lies over a partition, so the gates are held in place while it
+# runs. This tree builder ignores -balance_levels and -obstruction_aware
+# (CTS-0132, CTS-0128), so they are left out.
 set tree_options {-root_buf BUFx24_ASAP7_75t_L
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-                  -dont_use_dummy_load -balance_levels -obstruction_aware}
+                  -dont_use_dummy_load}
+set clock_gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+foreach inst $clock_gates {
+  $inst setPlacementStatus FIRM
+}
 repair_clock_inverters
-clock_tree_synthesis {*}$tree_options -sink_clustering_enable -repair_clock_nets
+set gated_nets [lmap inst $clock_gates {
+  [$inst findITerm GCLK] getNet
+}]
+# The net names are joined by hand, because a Tcl list would brace the
+# escaped brackets in them and the tree builder would look up the braces.
+clock_tree_synthesis {*}$tree_options -sink_clustering_enable -repair_clock_nets \
+  -clk_nets [join [list {*}$channel_nets tck {*}[lmap net $gated_nets {$net getName}]]]
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # PARTITION TREE
 # A trunk of its own from a root buffer beside the clk port, with a buffer
@@ -121,6 +227,57 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 report_cts
+
+# GATED BRANCHES
+# Given the nets one by one, the tree builder balances none against another,
+# so the flops behind each clock gate and those on each channel's register
+# tree arrive at different times. Delay buffers go in front of the gate, or
+# of the register tree, of every group whose earliest flop is more than a
+# window ahead of the clock's latest flop. The window is taken from the
+# latest rather than the mean, so that a few late groups do not drag every
+# other group up to them.
+# A path that reaches a port or a cell other than a buffer, an inverter or a
+# clock gate before a channel net is padded at the last pin reached.
+proc branch_head {iterm} {
+  global channel_nets
+  while {[lsearch -exact $channel_nets [[$iterm getNet] getName]] < 0} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "cts.tcl: branch of [[$iterm getInst] getName] reaches a port"
+      return $iterm
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      puts "cts.tcl: branch of [[$iterm getInst] getName] reaches [$inst getName] ([[$inst getMaster] getName])"
+      return $iterm
+    }
+    set iterm $input
+  }
+  return $iterm
+}
+set branch_window 110.0
+foreach clock {core_clk ctl_clk} {
+  set branches {}
+  foreach pin [register_clock_pins $clock] {
+    set head [branch_head [sta::sta_to_db_pin $pin]]
+    dict lappend branches "[[$head getInst] getName]/[[$head getMTerm] getName]" $pin
+  }
+  # The target is fixed before any buffer goes in, so that a group whose own
+  # delay buffers load a shared parent cannot move it between rounds.
+  set latest [tcl::mathfunc::max {*}[edge_arrivals [concat {*}[dict values $branches]]]]
+  set early_command [list apply {{branches target} {
+    lmap pins [dict values $branches] {expr {$target - [tcl::mathfunc::min {*}[edge_arrivals $pins]]}}
+  }} $branches [expr {$latest - $branch_window}]]
+  puts [format "cts.tcl: %s latest flop %.1f ps, branches padded to %.1f ps" $clock $latest [expr {$latest - $branch_window}]]
+  set before $delay_buffers
+  pad [dict keys $branches] $early_command
+  puts [format "cts.tcl: %s, %d branches, %d delay buffers in front of gates and register trees" \
+    $clock [dict size $branches] [expr {$delay_buffers - $before}]]
+}
 
 # PARTITION BALANCE
 # The partition's flops see its pin arrival plus the insertion delay of its

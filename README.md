@@ -37,19 +37,19 @@ run and the commit that made it.
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 56.22% routed (missed, over the 2-point band) | `flow/check_targets.py` on the final database of the fourth route (stages of commit ddfa9c1) |
-| Partition routed, extracted (SS and FF) | met at both corners | setup +20.6 ps, hold +0.6 ps; 26 router markers at eight pins | `make stream-final` with the stages of commit ddfa9c1, run record "Partition clock tree and routing", section Fourth route |
+| Partition routed, extracted (SS and FF) | met at both corners | setup +20.6 ps, hold +0.6 ps; 26 router markers at eight pins, 18 once the final stage takes the strip's routing obstruction off | `make stream-final` with the stages of commit ddfa9c1, run record "Partition clock tree and routing", section Fourth route; the 18 from `signoff run --only routing,drc` with the final stage of commit ba99da3 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing (26 markers) and drc (2 'M5 may not bend') fail at eight pins of the south edge, electrical (17 pins, worst 665 ps against 320 ps) and ir (0.84% VDD, 1.05% VSS against 0.6%) open; all four now in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` on the fourth route (stages of commit ddfa9c1); figures in `runs/signoff.csv` |
 | Partition clock tree at SS, routed | | 211 to 299 ps at the registers (88.2 ps skew), 257 to 291 ps at the SRAMs | `clock_final_SS.rpt` of the same run |
-| Placed setup WNS at SS, top | -45 ps or better | -710.4 ps, TNS -110,417 ps, hold +23.5 ps, with the column channels blocked after global placement (egress merge paths); -72.6 ps with cells in the column channels at commit 2b697f5 | `make top-place` with the stages of commit ddfa9c1 on the global placement of commit 2b697f5, run record "Top placement", last section |
-| Top clock tree at SS | | 1,047 ps mean, 342 ps spread at the top's flops; setup -287 ps and hold -269 ps after repair | `make top-cts` at commit 2b697f5, the plan, section Clock tree |
+| Placed setup WNS at SS, top | -45 ps or better | -39.3 ps, TNS -61.5 ps, hold +22.0 ps, with the column channels' rows removed before global placement (two endpoints, the back-row ingress into `u_stream5`) | `make top-place` at commit dbfbd04, run record "Top placement", last section |
+| Top clock tree at SS | | 1,070 ps mean, 479.7 ps spread at the top's flops; setup -483.8 ps and hold -473.7 ps after repair and legalization | `make top-cts` with the stages of commit ba99da3, run record "Top clock tree and global route", last sections |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,506 to 1,507 flops, 72 lockup latches | `flow/scan_chains.py` on the stitched netlists of commit d59dfd9 |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the stitched top and the partition's tree netlist (commit 39645f7) |
 | Four-state reset check | no control output unknown | passes on RTL and on the stitched netlists | `make ci-reset`, `make gate-reset` |
 | SLVT share | 28% at most | partition 9.49% routed | `flow/check_targets.py`, fourth route |
 | Hold buffer area | under 8% of cell area | partition 8.22% routed (missed) | same |
 | Top channel width | 12 um at most | east 11.616 um, north 10.560 um | `flow/zircon_redm/floorplan.tcl` at commit 6646f27 |
-| Top global route at the column 2/3 cut (R10) | fits | south 359 nets, 76% mean and 80% peak gcell use; middle 129 nets; north none | `make top-route` (global route, ten rounds) on the clock-tree database of commit 2b697f5 with the route stage of commit 89026bb; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
-| Top global route, whole die | no overflow | 378,380 gcell edges of overflow, almost all over the partitions | same |
+| Top global route at the column 2/3 cut (R10) | fits | south 450 nets, 77.7% mean and 85.7% peak gcell use; middle 392 nets, 72.0% and 77.8%; north none | `make top-global-route` with the stages of commit ba99da3; run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
+| Top global route, whole die | no overflow | 146,727 gcell edges of overflow, most of them single wires over the partitions (378,380 before the column channels lost their rows) | same |
 | Top routing, DRC, LVS, IR, power | see the requirements | not run | |
 
 ## Closed and open
