@@ -22,6 +22,19 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# NET NAMES
+# A Verilog module keeps nets and instances in one name space, and the tree
+# stage names some of its buffers after the nets that they drive, so those
+# nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final.tcl: $renamed nets renamed apart from instances"
+
 # VIEWS
 # The database and the DEF are written ahead of the extraction, which drops
 # the router's patches.
