@@ -19,10 +19,14 @@ test plan and `doc/budgets.rst` the timing budgets.
 The RTL is frozen at commit 6646f27 (run record "RTL freeze"). The partition is routed a fourth
 time, with M6 kept free along its pin edge so that the top can reach its pins; its recorded whole
 sign-off run (commit ddfa9c1's stages) is FAIL on routing and drc at eight pins of that edge, and
-OPEN on slew and IR drop, all four now in `signoff/pending`. The top is placed with its column
-channels kept free of cells, stitched and clock-tree built, with setup far from met; it has no
-routed database, GDS or whole sign-off run yet. Nothing is signed off. Each figure below names the
-run and the commit that made it.
+OPEN on slew and IR drop, all four in `signoff/pending`. Its final stage now takes the strip's
+routing obstruction off, which leaves 18 of the 26 routing markers. The top's column channels lose
+their rows before global placement, and the top now places at -39.3 ps. Its clock tree and global
+route ran on that placement with the stages of commit ba99da3, and one detailed-route pass left
+435,077 violations after 60 minutes; no routed database of the top was kept. The clock-tree stage
+was then rebuilt with placed trunks along the channels, which on a copy of the same database cut
+the spread of the top's flops from 479.7 to 117.9 ps. No whole sign-off run of the top has been made, and
+nothing is signed off. Each figure below names the run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -75,31 +79,30 @@ Closed in this state of the repository:
 
 Open:
 
-- The top has no routed database, GDS or whole sign-off run yet. Its detailed router found no
-  access point on the partitions' pins; the partition now keeps M6 free along its pin edge, and
-  with its abstract every pin has access (run record "Top clock tree and global route", section Pin
-  access of the partitions). The ports now stand on routing tracks. The column channels are
-  blocked after global placement and their 12,015 cells spread along the horizontal channels, which
-  took the placed setup from -72.6 to -710.4 ps (egress merge paths). The clock-tree stage on that
-  placement failed twice in legalization after hold repair, with 104 and then 71 cells beside the
-  control cluster left without a site; with hold repair stopped at 5% and a legalizer reach of
-  200 um across and 150 um up it passed, at setup -1,328.5 ps and hold -282.3 ps (run record "Top
-  clock tree and global route", last section). The global route on it still had overflow after
-  its first pass and had not finished its extra rounds at this commit, so whether it now fits over
-  the whole die has not been judged.
-- The egress merge and the control cluster need regions of their own in the horizontal channels
-  before global placement, so that nothing has to be moved after it.
-- The top's clock tree balances the partitions to within 18 ps of its flops' mean, but the spread
-  of its own flops (342 ps on the tree of commit 2b697f5) leaves hold misses of about 250 ps that
-  buffers do not mend.
+- The top has no routed database, GDS or whole sign-off run. Its global route overflows on
+  146,727 gcell edges over the whole die, most of them single wires over the partitions along the
+  columns of the M7 straps and back-row ingress jogs (the cut between columns 2 and 3 fits), and
+  one detailed-route pass took 60 minutes at twelve threads and left 435,077 violations, so the
+  route stage now stops after that pass. The global route has to be made clean before detailed
+  routing can converge (run record "Top clock tree and global route").
+- The global route was judged on the clock tree of commit ba99da3's stage (setup -483.8 ps, hold
+  -473.7 ps, 479.7 ps spread at the top's flops). The new tree stage (commit 33aeefa) has been run
+  only on a copy: 117.9 ps of spread, setup -232.6 ps (TNS -1,831 ps), hold -165.0 ps at SS, with
+  950 delay buffers in front of the partitions' pins because the top's flops sit about 1,000 ps
+  down the tree. Its trunks, balancing and hold repair are open (run record "Top clock tree and
+  global route", section Clock trunks along the channels).
+- Without the gather fences, which made the placer diverge once the column channels had no rows,
+  the stall buffer's slices sit beside the egress register, and 450 and 392 nets cross the cut
+  between columns 2 and 3 (359 and 129 with the fences).
 - The partition's routing and drc misses at eight pins of its south edge (the router's patches
   where it joins a pin from its inner end, beside the new M6 strip), its slew (17 pins, worst 665
   ps) and its IR drop (0.84% and 1.05% against 0.6%) stand in `signoff/pending`. Its utilization
   (56.22%) and hold buffer area (8.22%) miss their targets. The fourth route is worse than the third
   on all of these; the cause of its hold at global route (-136.7 ps before repair) has not been
   looked into.
-- Flat timing, the IR split and the gate-level runs have not run on final netlists of both levels,
-  since the top has none yet.
+- Flat timing, the IR split, the chain report and the gate-level runs have not run on a final
+  netlist of the top, since it has none yet. On a netlist of the top written from its global-route
+  database, the four-state reset check passed and the chain report found 32 chains with no problem.
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
   load check raises `scan_en` in functional mode, which shifts the top's own chains.
 - `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 364cfce with an empty
