@@ -15,7 +15,9 @@ TOP_RTL ?= $(STREAM_RTL) $(sort $(wildcard rtl/top/*.sv))
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 and DFFLQx4 are barred because they have no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-ORFS = make -C $(FLOW_HOME) PROJECT_ROOT=$(PROJECT) NUM_CORES=\$$NUM_CORES \
+# ORFS runs one job at a time: under make -j its synthesis steps race on
+# mem.json and the memory dump reads a half-written file.
+ORFS = make -j1 -C $(FLOW_HOME) PROJECT_ROOT=$(PROJECT) NUM_CORES=\$$NUM_CORES \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 STREAM_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/orfs/redm_stream.mk \
   WORK_HOME=$(PROJECT)/build/redm_stream/orfs STREAM_RTL='$(abspath $(STREAM_RTL))'
