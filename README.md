@@ -105,9 +105,9 @@ Open:
   database, the four-state reset check passed and the chain report found 32 chains with no problem.
 - The top's gate-level run of `mbist_csr` cannot pass once the top is stitched: its scan-enable
   load check raises `scan_en` in functional mode, which shifts the top's own chains.
-- `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 364cfce with an empty
-  HOME and `NUM_CORES=4` passed every step in about 29 minutes, sharing the machine with the top's
-  clock-tree stage. The top's mutants take about 12 of them.
+- `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 6108a49 with an empty
+  HOME and `NUM_CORES=4` passed every step in 27.6 minutes, sharing the machine with the
+  partition's route stage. The top's mutants took about 12 minutes of a run at commit 364cfce.
 
 ## Build and test
 
