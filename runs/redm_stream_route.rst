@@ -381,3 +381,38 @@ beside this record::
 
 The routing and drc misses were then added to ``signoff/pending`` with their cause, and the
 electrical row was brought up to this route's figures; the run has not been repeated with them.
+
+Fifth route, from a clean checkout
+----------------------------------
+
+Every stage of the partition was run again from an empty ``build/`` with the stages of commit
+6108a49, whose partition scripts are those of the fourth route but for the final stage's removal of
+the strip's obstruction (``make -j2 top-final NUM_CORES=4``, partition stages at eight threads,
+sharing the machine with the top's early stages and a CI run). Synthesis gave the same 29,178
+cells, but the route did not repeat the fourth: the router ended its passes at 48 markers
+(``route.log``, last passes 117, 103, 76, 48), against 26. On the extracted parasitics
+(``final.log``) setup is +22.47 ps and hold +5.85 ps. ``flow/check_targets.py`` on the final
+database::
+
+    SLVT share of cells                           at most 28.00%            9.67%, 3262 of 33748                      pass
+    hold buffer area                              under 8.00% of cell area  7.23%, 4476 buffers, 326.3 of 4512.7 um2  pass
+    utilization, cells, taps and SRAMs over core  54.00% within 2 points    56.03%, 13127.9 of 23430.6 um2            FAIL
+
+The clock report on the extracted database (``clock_final_SS.rpt``) has the registers at 210.9 to
+327.2 ps (116.3 ps of skew) and the SRAMs at 255.9 to 291.1 ps, against 88.2 ps of register skew on
+the fourth route.
+
+``signoff run signoff/redm_stream.toml --record -j 8`` (20 minutes) on this final database wrote the
+figures in ``signoff.csv`` beside this record::
+
+    PASS  lock, size, structure, design, equiv, bench, coverage, mutants, rtl, gatesim (20 of 20)
+    PASS  placement, macros, grid, lvs, power, parasitics, corners
+    PASS  slack (72 of 72), clocks, sdc, constrained, exceptions, crossings
+    OPEN  routing      5 of 7 items passed   (M5 spacing 12, Rect Only 24, at pins of the south edge)
+    OPEN  drc          3 of 4 items passed   (M5.AUX.3 'M5 may not bend', 8 at y = 0.38 um)
+    OPEN  electrical   17 of 25 items passed (9 pins over the slew limit at SS, worst 520 ps; 2 at TT)
+    OPEN  ir           0 of 2 items passed   (0.84% on VDD, 0.99% on VSS against 0.6%)
+    SIGNOFF OPEN redm_stream (not signed off): 23 passed; open: routing, ir, drc, electrical
+
+Every miss is of a kind already in ``signoff/pending``, whose rows now carry this run's figures. The
+partition's views for the top were written from this route, one corner per session.

@@ -2,15 +2,15 @@ name,figure,value
 redm_stream,bench_mbist_cycles,7698
 redm_stream,bench_mu2_symbol_cycles,3307
 redm_stream,bench_su_symbol_cycles,1669
-redm_stream,cell_area_um2,4557.82
+redm_stream,cell_area_um2,4512.68
 redm_stream,core_area_um2,23430.6
 redm_stream,die_area_um2,24102.5
 redm_stream,excepted_endpoints,0
 redm_stream,exceptions,2
-redm_stream,hold_slack_ns,0.00058
+redm_stream,hold_slack_ns,0.005847
 redm_stream,period_ns,0.9042
-redm_stream,power_mw,66.9592
-redm_stream,setup_slack_ns,0.020639
+redm_stream,power_mw,66.8667
+redm_stream,setup_slack_ns,0.022475
 redm_stream,synth_cells,29178
 redm_stream,timed_endpoints,41792
-redm_stream,wire_length_um,259545
+redm_stream,wire_length_um,256721
