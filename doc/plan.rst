@@ -238,18 +238,38 @@ Clock tree
 ~~~~~~~~~~
 
 The top has three trees, one each for ``clk``, ``ctl_clk`` and ``tck``, built in the top's clock-tree
-stage with clock wires estimated on M5. The tree builder makes the register trees, the branches
-behind the clock gates included. The eight partition ``clk`` pins are taken off ``clk`` while it
-runs and get a trunk of their own: a root buffer beside the ``clk`` pin, repeaters along the
-channels and a BUFx24 in the channel under each partition's pin.
+stage (``flow/zircon_redm/cts.tcl``) with clock wires estimated on M5. The partitions stand in two
+rows of four, so the top's own flops lie only in the channels, and the stage builds the trees in
+four steps:
 
-A partition's flops see its pin arrival plus its own insertion delay, which its timing model gives
-as the ``max_clock_tree_path`` arc on ``clk``. The stage compares that sum with the mean arrival at
-the top's flops at SS and puts BUFx4 delay buffers in front of whichever side is early: the register
-tree's root when the partitions are late, a partition's own buffer when it is early. ``ctl_clk``
-is then delayed at its root to the mean arrival of ``core_clk``, so that the paths between the two
-domains keep exactly the margin of the constraints (20 ps of pin skew on top of the uncertainty).
-``tck`` serves only the TAP and is not balanced.
+- Trunks. ``clk`` and ``ctl_clk`` each get a trunk of placed BUFx24 buffers from a root in the
+  west channel (4, 80 um), in hops of about 128 um along the channels, to one leaf in the middle
+  of each channel that holds sinks: south, middle, west, east (reached along the middle channel)
+  and north. Each sink is moved onto the leaf of its own channel, and a sink in a column channel
+  stops the stage, since the column channels have no rows. The tree builder then sees strips
+  12 um wide; given the whole die it put branch points over the partitions, and the last
+  legalization moved those buffers up to 110 um.
+- Register trees. The tree builder runs once with ``-clk_nets`` on the channel leaves, ``tck`` and
+  every clock gate's output, with BUFx4, BUFx8 and BUFx12f below a BUFx24 root. The clock gates are
+  held in place while it runs, because it would otherwise move each gate to the middle of its
+  flops, which for most gates lies over a partition.
+- Branch padding. Given the nets one by one, the tree builder balances none against another. Each
+  group of flops behind one clock gate or one channel's register tree whose earliest flop is more
+  than 110 ps ahead of the clock's latest flop gets BUFx4 delay buffers in front of its gate or
+  tree root. The window counts from the latest flop, so that a few late groups do not drag the
+  others up.
+- Partition trunk and balance. The eight partition ``clk`` pins are taken off ``clk`` while the
+  tree builder runs and get a trunk of their own: a root buffer beside the ``clk`` port and a
+  BUFx24 in the channel under each partition's pin. A partition's flops see its pin arrival plus
+  its own insertion delay, which its timing model gives as the ``max_clock_tree_path`` arc on
+  ``clk``. The stage compares that sum with the mean arrival at the top's flops at SS and puts
+  delay buffers in front of whichever side is early, in turns, until every partition is within
+  8 ps. ``ctl_clk`` is then delayed at its root to the mean arrival of ``core_clk``, so that the
+  paths between the two domains keep the margin of the constraints (20 ps of pin skew on top of
+  the uncertainty). ``tck`` serves only the TAP and is not balanced.
+
+Setup is then repaired with 20 ps of margin, and hold with 15 ps and ``scan_en`` and ``test_mode``
+free, stopping at a twentieth more instances, before the last legalization.
 
 A timing model written from a partition without a tree is treated differently. Its ``clk`` pin
 carries the capacitance of the whole clock net (1,658 fF in the models of the placed partition),
@@ -259,13 +279,13 @@ net (866 ps at SS). Balancing to that figure would contradict its own arcs, so a
 partition has a buffer's capacitance on ``clk`` and arcs that contain the partition's latency, and
 its insertion delay is counted.
 
-The figures below come from the clock report (``flow/zircon_redm/clock_report.tcl``) on the
-top's clock-tree database, after timing repair, with the views of the routed partition (commit
-6646f27 for the RTL, this commit for the stage). Each is measured in a session with one corner
-loaded, as the arrival of the rising clock edge at every clock pin. The tree builder ran with
-level balancing for the gated branches and kept its buffers off the partitions.
+The figures below come from the clock report (``flow/zircon_redm/clock_report.tcl``) that the
+clock-tree stage runs on its database, after timing repair and legalization, with placement wire
+estimates and the views of the routed partition, in the rebuild from a clean checkout with the
+stages of commit 6108a49. Each is measured in a session with one corner loaded, as the arrival of
+the rising clock edge at every clock pin.
 
-.. list-table:: Clock arrival in ps, mean and spread (max - min)
+.. list-table:: Top clock arrival in ps, mean and spread (max - min), clock-tree stage
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -274,54 +294,55 @@ level balancing for the gated branches and kept its buffers off the partitions.
      - TT
      - FF
    * - ``core_clk``, 10,155 top flops
-     - 1,047, 342
-     - 829, 299
-     - 707, 277
-   * - ``ctl_clk``, 1,357 top flops
-     - 955, 142
-     - 731, 118
-     - 600, 110
+     - 851.9, 116.5
+     - 665.7, 110.0
+     - 557.3, 130.3
+   * - ``ctl_clk``, 1,355 top flops
+     - 874.5, 395.9
+     - 660.0, 323.4
+     - 534.7, 299.7
    * - ``tck``, 130 top flops
-     - 297, 59
-     - 236, 56
-     - 204, 55
+     - 280.6, 23.8
+     - 221.7, 22.3
+     - 191.0, 21.7
    * - partition ``clk`` pins, 8
-     - 733, 24
-     - 568, 39
-     - 474, 67
-   * - partition flops (pin plus the view's 256, 205 and 177 ps)
-     - 988, 24
-     - 772, 39
-     - 651, 67
+     - 600.5, 39.9
+     - 476.6, 38.8
+     - 406.3, 66.3
+   * - partition flops (pin plus the view's 282.3, 229.2 and 199.8 ps)
+     - 882.8, 39.9
+     - 705.8, 38.8
+     - 606.1, 66.3
    * - partitions after the top's flops
-     - -59
-     - -57
-     - -56
+     - +31.0
+     - +40.1
+     - +48.9
    * - ``ctl_clk`` after ``core_clk``
-     - -93
-     - -98
-     - -107
+     - +22.7
+     - -5.7
+     - -22.6
 
-With the routed partition's views the partitions arrived 100 to 430 ps before the top's flops, so
-102 delay buffers went in front of the partition pins, and 18 on ``ctl_clk``. The stage balanced
-both to within 16 ps on the estimated parasitics before repair, but timing repair and legalization
-moved the clock buffers, and the report above, read after them, has the partitions 59 ps early and
-``ctl_clk`` 93 ps early at SS.
-
-The register tree still spreads over 342 ps at SS, and hold repair stopped at its limit of a tenth
-more instances (6,301 buffers) with -269 ps left, mostly on shift paths between neighbours on
-different branches and at the ports' flops. After repair the stage read setup -287 ps at SS (the
-scan hops into the partitions of columns 2 and 3, and the egress output registers) and -127 ps on
-``ctl_clk`` (the CSR read data).
+The stage's log (``cts.log``) shows how it got there: the trunk leaves took 2,217 sinks in the
+middle channel, 1,862 in the south, 91 in the east and 10 in the west for ``clk``, and 138, 71 and
+34 in the west, south and middle for ``ctl_clk``; the north channel has none. Branch padding put 210
+delay buffers on 80 ``core_clk`` branches and 361 on 72 ``ctl_clk`` branches. Before balancing the
+partitions' flops were 295 ps early to 11 ps late against the top's flops; 645 delay buffers in all
+brought them to -1.7 to +16.2 ps, and ``ctl_clk`` came out +15.2 ps after ``core_clk`` with no
+buffer of its own. Timing repair and the last legalization then moved both: the partitions end
+31 ps late and ``ctl_clk`` 23 ps late at SS. Hold repair stopped at its limit with 2,788 buffers,
+at setup -194.5 ps (TNS -642.9 ps) and hold -241.3 ps at SS.
 
 Open for the tree:
 
-- Balance again after repair, at both corners, for example to the middle of the SS and FF offsets.
-- Bring the spread of the register tree down to the 30 ps that sign-off allows at the ports'
-  flops. Buffering the long wires inside the tree builder (a buffer every 100 um) made it worse
-  (945 to 1,815 ps at SS), and level balancing left it at 342 ps.
-- Place each entry lockup latch beside its partition's ``scan_in`` pin, so that the scan hop into
-  a partition in columns 2 and 3 meets the core period in the functional modes.
+- ``ctl_clk`` spreads over 396 ps at SS, and the cause has not been traced. One sign in the log:
+  for 28 of its flops the padding step's walk up the tree met no channel leaf and went on to the
+  trunk's root, so those flops were padded there together with the whole clock.
+- The top's flops sit about 850 ps down the tree at SS, so the partitions need hundreds of delay
+  buffers in front of their pins; a shorter register tree (fewer levels under each leaf) would save
+  most of them.
+- Balance again after repair and legalization, at both corners, for example to the middle of the
+  SS and FF offsets.
+- Bring the spread at the ports' flops down to the 30 ps that sign-off allows.
 
 Partition tree
 ^^^^^^^^^^^^^^
