@@ -15,7 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 # M8 and M9 carry the grid only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_macro_extension 2
+# No macro extension: two gcells (1.14 um) beside each partition took a fifth
+# of each 12 um channel, and the overflow on the same tree database fell from
+# 148,366 to 90,146 gcell edges without it.
 
 # The tree builder gave 370 clock nets a double-spacing rule, which the thin
 # channels cannot hold: the router took the rules off a batch at a time, each
