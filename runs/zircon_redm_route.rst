@@ -470,3 +470,102 @@ Still open in the tree:
   own tree, and ``ctl_clk`` still spreads over 257.5 ps.
 - Hold repair stops at its limit of a twentieth more instances (2,808 buffers) with -165.0 ps left.
 - Only SS was measured on the copy. The routed database below uses the stage of commit ba99da3.
+
+Rebuild from a clean checkout: tree, global route and detailed route
+--------------------------------------------------------------------
+
+Every stage of both levels was run again from an empty ``build/`` (``make top-final
+NUM_CORES=4``), with the stages of commit 6108a49 up to the tree and the global-route stage of the
+commit after it. The partition's new views (run record "Partition clock tree and routing",
+section Fifth route) changed the top's placement: setup -23.25 ps, hold +22.04 ps at SS
+(``place.log``).
+
+Clock tree (``cts.log``, ``clock_SS.rpt``; the figures at all three corners are in the plan, section
+Clock tree)::
+
+    cts.tcl: clk trunk leaf clk_trunk_middle_384_154, 2217 sinks
+    cts.tcl: clk trunk leaf clk_trunk_south_384_6, 1862 sinks
+    cts.tcl: core_clk, 80 branches, 210 delay buffers in front of gates and register trees
+    cts.tcl: ctl_clk, 72 branches, 361 delay buffers in front of gates and register trees
+    cts.tcl: partition flops after the top's flops before balancing, ps: -295.3 -318.1 -184.5 -134.3 -95.6 -46.1 -38.3 11.4
+    cts.tcl: 645 delay buffers, partition flops from -1.7 to +16.2 ps after the top's flops
+    cts.tcl: hold buffers 2788
+
+    sinks                         count      min     mean      max   spread
+    core_clk top flops            10155    823.5    851.9    940.0    116.5
+    ctl_clk top flops              1355    684.6    874.5   1080.6    395.9
+    core_clk partition flops          8    869.0    882.8    908.9     39.9
+    partition flops after top flops  +31.0 ps (mean)
+    ctl_clk after core_clk           +22.7 ps (mean)
+
+After repair and legalization setup is -194.53 ps (TNS -642.94 ps) and hold -241.30 ps at SS, the
+design area 201,685 um2 (86% of the core). The worst setup path is the back-row ingress
+``ing5_tdata[118]`` into ``u_stream5``: three BUFx16f repeaters of about 120 ps each carry it from
+the south edge across the front row, and it reaches the pin with 353 ps of slew. Next come scan hops
+into ``u_stream7`` and ``u_stream5`` (-47.05 ps and less). For 28 ``ctl_clk`` flops the padding
+step's walk met no channel leaf (``branch of ctl_clk_trunk_root reaches a port``), and ``ctl_clk``
+spreads over 396 ps; its cause has not been traced.
+
+Global route. The first run of the stage on this tree kept the macro extension of two gcells
+(1.14 um) beside each partition, which takes about a fifth of each 12 um channel::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1175199        436156           37.11%             8 /  1 / 52384
+    M3             1489662        531297           35.67%             1 /  5 / 40795
+    M4             1109887        405792           36.56%             6 /  1 / 20470
+    M5             1074267        209800           19.53%             1 /  3 / 7893
+    M6              698577        243388           34.84%            22 /  1 / 25219
+    M7              701148         22982            3.28%             1 /  3 / 1605
+    Total          6248740       1849415           29.60%            39 / 14 / 148366
+
+A trial on a copy of the same tree database without the extension (three threads, the script
+otherwise as committed) gave 90,146, and the stage was run again without it at four threads, with
+the same figures::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1279579        428132           33.46%             7 /  0 / 27932
+    M3             1628543        453108           27.82%             1 /  4 / 25702
+    M4             1230003        417670           33.96%             6 /  1 / 10305
+    M5             1181566        209610           17.74%             1 /  2 / 3549
+    M6              771657        247225           32.04%            22 /  1 / 22470
+    M7              770412         29140            3.78%             0 /  2 / 188
+
+    cut at x = 573.36 um, between columns 2 and 3
+    channel    gcells   mean %    max %       M2       M4       M6     nets   tracks
+    south          21     79.6     85.7  223/311  138/250   73/188      434      749
+    middle         21     71.8     85.3  223/311   90/250   67/187      380      748
+    north          18     34.6     48.6    0/273    0/220    0/165        0      658
+
+The cut still fits (R10). Of the first 20,000 entries of the congestion report (the router writes
+no more), 9,746 are vertical and 6,079 horizontal edges of zero capacity over the partitions, 565
+more at the partitions' south edges, and 3,516 horizontal edges of the channels. The nets with the
+most zero-capacity edges are the back-row ingress (``ing7_tdata`` 1,316 edges, ``ing5_tdata``
+291, ``ing3_tdata`` 213) and ``egr_tuser``, and single nets with about 95 each: the egress beat
+bits from the slices' repeaters in the middle channel (y = 150 um) down to the egress register at
+x = 660 um, y = 6 um, and back-row ingress bits from repeaters in the south channel up to their
+pins at y = 160 um. Both kinds cross a front-row partition, where only M7 runs upright and its
+straps (0.544 um wide at a 10.8 um pitch, pairs 1.632 um wide) leave about one gcell column in
+seven without capacity, and both jog sideways over the partitions' lower part, as the white areas
+over ``u_stream6`` in ``runs/zircon_redm_congestion.png`` (this run) show. What is left to clear
+them: the ingress of the back row enters from the south edge, and the slices' egress bits come down
+over ``u_stream6``; routing both along the column channels, or giving the back row's ingress ports
+a place on the north edge, and fewer M7 straps over the partitions, are the candidates. None was
+tried.
+
+Detailed route (``make top-route``, twelve threads). ``-droute_end_iter 1`` runs the first pass and
+one repair pass, not the single pass that the stage's comment says: 44 and 47 minutes, 91 in all::
+
+    [INFO DRT-0199]   Number of violations = 285425.
+    [INFO DRT-0199]   Number of violations = 150702.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1060      0    967      0   1131      0  10550      0
+    EOL                  0    732      0    209      0    637      0     76      0    211      0     63
+    Metal Spacing       18    404      0   1013      0    612      0   1060      0   2288      0    559
+    Rect Only            0      0      0      0      0      0      0   1245      0      0      0      0
+    Short                0   2862    407   2543    463   3468    522   2526    564  17411   8914  11525
+    eolKeepOut           0   2884      0   1618      0   6666      0   4953      0  31631      0  26877
+
+Two thirds of the markers are on M6, V6 and M7, the layers by which the top reaches the partitions'
+pins and crosses the partitions. The stage's own count, 51,160, reads the router's report, which
+holds at most 10,000 markers of a kind, so it falls short of the router's 150,702.

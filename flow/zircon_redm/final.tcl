@@ -94,14 +94,16 @@ if {$points == 0} {
 puts "final.tcl: $points feed points, each on an M9 wire of its net"
 
 # REPORTS
+# This timer takes the corner of a report as a scene.
 report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 foreach corner {SS FF} {
   puts "corner $corner"
-  report_worst_slack -max -corner $corner
-  report_tns -corner $corner
-  report_worst_slack -min -corner $corner
+  report_checks -path_delay min_max -scenes $corner -format slack_only
 }
-report_checks -path_delay max -corner SS -group_path_count 10 -format end
-report_checks -path_delay max -corner SS -fields {slew cap fanout}
-report_checks -path_delay min -corner FF -fields {slew cap fanout}
+report_checks -path_delay max -scenes SS -group_path_count 10 -format end
+report_checks -path_delay max -scenes SS -fields {slew cap fanout}
+report_checks -path_delay min -scenes FF -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
