@@ -81,3 +81,60 @@ reason = "the chains are stitched after placement, and the RTL joins scan_in and
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, at each partition crossing and each clock change"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_bresp[1]", "csr_rresp[0]", "csr_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (interface specification, section AXI4-Lite control)"
+
+[[allow]]
+what = "constant_output"
+names = ["egr_tuser[0]"]
+reason = "bit 0 of the tag's subcarrier field is always 0: data beats start at subcarrier 4w or 4w+2 and pilot beats at 4w (interface specification, section Egress, table Egress tag)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "bits 30 to 21 of the write data belong to no register"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wstrb"]
+reason = "wstrb is ignored and a write always writes the whole register (interface specification, section AXI4-Lite control)"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done", "u_tap.mbist_start"]
+reason = "MBIST flags into tck and the TAP's start into core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset_sync.u_stage1", "u_ctl_reset_sync.u_stage2"]
+reason = "control reset, asserted asynchronously and released through its synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2", "u_egress_reset_sync.u_stage1", "u_egress_reset_sync.u_stage2", "u_ingress_reset_sync*.u_stage*"]
+reason = "core reset, asserted asynchronously and released through the core, egress and ingress synchronizers on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.ir", "u_tap.mbist_start", "u_tap.state", "u_tap.tdo"]
+reason = "the TAP's test reset clears its controller, instruction register and start flag directly, as IEEE 1149.1 asks, and works with tck stopped (design review R4); it is released with TMS high, which holds the controller in Test-Logic-Reset across the first tck edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result"]
+to = ["u_tap.dr"]
+reason = "the TAP captures the result only while the synchronized done flag is set, and the result holds still from done until the next start"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_stream*.scan_in"]
+reason = "scan path from a chain's lockup latch on tck into a partition's scan input, which reaches only the partition's scan muxes; scan_en holds them off outside shift, where every clock is the one scan clock; the partition's view cannot show the mux"
