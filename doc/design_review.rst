@@ -114,14 +114,14 @@ commit named in the README.
      - The north channel is listed, and the back-row egress can climb to it over its partition on
        M7 with no new partition pins.
      - Top's global-route congestion map at the column 2/3 cut.
-     - passes at the cut: on the placement whose column channels have no rows, 450 nets cross it
-       in the south channel (77.7% mean, 85.7% peak use of its gcells) and 392 in the middle one
-       (72.0%, 77.8%), against about 750 tracks each, with the stall buffer's slices placed beside
-       the egress register; the north channel is not needed. The top's global route as a whole
-       still overflows on 146,727 gcell edges (378,380 before the column channels lost their rows),
-       most of them single wires over the partitions along the columns of the M7 straps and
-       back-row ingress jogs (run record "Top clock tree and global route", section Clock tree and
-       global route on the rowless placement)
+     - passes at the cut: in the rebuild from a clean checkout (global-route stage of commit
+       d0f99d8), 434 nets cross it in the south channel (79.6% mean, 85.7% peak use of its gcells)
+       and 380 in the middle one (71.8%, 85.3%), against about 750 tracks each, with the stall
+       buffer's slices placed beside the egress register; the north channel is not needed. The
+       top's global route as a whole still overflows on 90,146 gcell edges, most of them single
+       wires over the front-row partitions (back-row ingress and the slices' egress bits), and
+       the detailed route left 150,702 markers (run record "Top clock tree and global route",
+       section Rebuild from a clean checkout; ``runs/zircon_redm_congestion.png``)
    * - R11
      - The SRAMs have every pin on one long edge, and banks in a row along the north edge cannot
        face their pins to the logic. Four grid banks turned R90 need 336 um of a 170 um edge.
@@ -138,8 +138,9 @@ commit named in the README.
        ``scan_en`` is high (the integration notes, section Test-mode clocking), and the shift
        constraints time ``ctl_clk`` at the shift period.
      - Scan shift simulation with every clock at the shift rate.
-     - 32 of 32 chains shift on the stitched netlists (``make gate-scan``); not yet run on the
-       final netlists
+     - 32 of 32 chains shift on the final netlists of both levels (``make gate-scan`` on a
+       netlist written from the top's global-route database, byte-identical to ``final.v``, with the
+       partition's ``final.v``; rebuild from a clean checkout)
    * - R13
      - Error counters on ``ctl_clk`` miss one-cycle core events that fall between its edges.
      - minor
