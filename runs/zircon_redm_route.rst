@@ -569,3 +569,46 @@ one repair pass, not the single pass that the stage's comment says: 44 and 47 mi
 Two thirds of the markers are on M6, V6 and M7, the layers by which the top reaches the partitions'
 pins and crosses the partitions. The stage's own count, 51,160, reads the router's report, which
 holds at most 10,000 markers of a kind, so it falls short of the router's 150,702.
+
+Final stage, hand-off and our own scripts
+-----------------------------------------
+
+The final stage (fill, extraction, GDS merge with the partition's GDS, picture) took five minutes;
+its first run stopped on ``report_worst_slack -corner``, which this timer does not have, and the
+reports now go by scene. The stream-out warns once per layer that it has no mapping for the
+purpose ``SPNET``, but the top cell of ``final.gds`` holds 122 shapes on M9 and 61 on M8, which
+only the grid uses. ``make handoff`` wrote the views. ``make power-sources`` found that the feed
+points committed for sign-off were those of an older grid, and they were copied again from the grid
+stage before the whole run.
+
+The netlist written from the global-route database (with the final stage's net renames) is
+byte-identical to ``final.v`` (``cmp``), so the gate-level runs below, started on it while the
+router ran, are runs on the final netlists of both levels:
+
+- ``make gate-scan``: ``SCAN-SHIFT PASS: 32 of 32 chains`` (Icarus, 56 minutes).
+- ``make gate-mbist``: ``MBIST-GATE PASS: 96 of 96 macros, 8186 cycles`` (26 minutes).
+- ``make gate-reset``: ``RESET-X PASS``.
+- ``make scan-chains`` on ``final.v``: ``32 chains, 48268 of 48268 scan flops, 1508 to 1509 a
+  chain, 72 lockup latches``, ``SCAN CHAINS PASS``.
+
+``make check-targets``: the top passes all ten (SLVT 7.18%, 3,774 of 52,586 cells; hold buffers
+2.34% of cell area, 2,788 buffers; every channel 12 um or less); the partition misses utilization
+(56.03%).
+
+``make flat-sta`` (both final netlists and SPEF, eleven minutes at three threads)::
+
+    corner SS, mode func                 result
+    setup WNS                            -592.2 ps
+    setup TNS                         -285875.5 ps
+    hold WNS                             -460.0 ps
+    hold TNS                          -171897.6 ps
+    corner FF, mode func                 result
+    setup WNS                            -439.0 ps
+    setup TNS                          -25569.2 ps
+    hold WNS                             -466.1 ps
+    hold TNS                          -248587.5 ps
+
+The worst setup path at SS, ``u_table.list_data[14]`` to ``g_channel[4].u_down.q[32]``, runs
+through seven repeaters and reaches the flop with 1,030 ps of slew after a detour of the
+unconverged route; the worst hold paths are ``ctl_clk`` shift paths into the table
+(``u_table.g_bank[0].g_entry[10].stored0[18]`` SI), where that tree spreads most.

@@ -56,7 +56,7 @@ signed off. Each figure below names the run and the commit that made it.
 | Top global route, whole die | no overflow | 90,146 gcell edges of overflow (148,366 with the macro extension), most of them single wires over the front-row partitions | same |
 | Top routed, first pass | no router markers | 150,702 markers after two router passes (91 minutes at twelve threads), two thirds of them on M6, V6 and M7 | `make top-route` in the rebuild (stage of commit 3bf33ec), run record "Top clock tree and global route", last section |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
-| Top sign-off | SIGNOFF PASS | not finished at this commit: 14 checks pass (lock, size, placement, design, structure, grid, bench, crossings, coverage, macros, parasitics, corners, mutants), gatesim, electrical, slack, equiv, rtl and lvs fail and power and ir stop with an error, all in `signoff/pending`; routing, drc and the constraint checks still running | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997) |
+| Top sign-off | SIGNOFF PASS | not finished at this commit: 13 checks pass (lock, size, placement, design, structure, grid, bench, crossings, coverage, macros, parasitics, corners, mutants), gatesim, electrical, slack, equiv, rtl and lvs fail and power and ir stop with an error, all in `signoff/pending`; routing, drc and the constraint checks still running | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997) |
 
 ## Closed and open
 
