@@ -585,8 +585,8 @@ The netlist written from the global-route database (with the final stage's net r
 byte-identical to ``final.v`` (``cmp``), so the gate-level runs below, started on it while the
 router ran, are runs on the final netlists of both levels:
 
-- ``make gate-scan``: ``SCAN-SHIFT PASS: 32 of 32 chains`` (Icarus, 56 minutes).
-- ``make gate-mbist``: ``MBIST-GATE PASS: 96 of 96 macros, 8186 cycles`` (26 minutes).
+- ``make gate-scan``: ``SCAN-SHIFT PASS: 32 of 32 chains`` (Icarus, 57 minutes).
+- ``make gate-mbist``: ``MBIST-GATE PASS: 96 of 96 macros, 8186 cycles`` (27 minutes).
 - ``make gate-reset``: ``RESET-X PASS``.
 - ``make scan-chains`` on ``final.v``: ``32 chains, 48268 of 48268 scan flops, 1508 to 1509 a
   chain, 72 lockup latches``, ``SCAN CHAINS PASS``.
