@@ -96,7 +96,9 @@ Open:
   paths). The top's flops sit about 850 ps down the tree, so 645 delay buffers balance the
   partitions (the plan, section Clock tree).
 - The top's sign-off misses stand in `signoff/pending`, among them: every gate-level run stops at
-  the first clock edge on an output-queue assertion in the partition's RTL (cause not found);
+  the first clock edge on an output-queue assertion in the partition's RTL, because each
+  partition's reset passes a channel pipeline flop without reset, which holds its power-up value
+  (1 under random starts) for the first cycle;
   the RTL-to-netlist comparison differs on 286 registers of the tag generator, the CSR read value
   and the egress flight tags (not yet traced); the partitions' scan_in pins differ because the
   chains are stitched after synthesis; LVS finds 404 shorts from the route.
