@@ -504,7 +504,7 @@ design area 201,685 um2 (86% of the core). The worst setup path is the back-row 
 the south edge across the front row, and it reaches the pin with 353 ps of slew. Next come scan hops
 into ``u_stream7`` and ``u_stream5`` (-47.05 ps and less). For 28 ``ctl_clk`` flops the padding
 step's walk met no channel leaf (``branch of ctl_clk_trunk_root reaches a port``), and ``ctl_clk``
-spreads over 396 ps; its cause has not been traced. In the final netlist 30 loads of ``ctl_clk``
+spreads over 396 ps; its cause has not been traced. In the final netlist 29 loads of ``ctl_clk``
 hang on ``clonenet_1_ctl_clk_trunk_middle_384_154``, a copy of the middle leaf under a name that the
 padding step does not look for.
 
