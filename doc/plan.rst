@@ -337,8 +337,9 @@ Open for the tree:
 - ``ctl_clk`` spreads over 396 ps at SS, and the cause has not been traced. One sign in the log:
   for 28 of its flops the padding step's walk up the tree met no channel leaf and went on to the
   trunk's root, so those flops were padded there together with the whole clock. In the final
-  netlist 29 loads of ``ctl_clk`` (28 flops and a buffer) hang on ``clonenet_1_ctl_clk_trunk_middle_384_154``, a copy of
-  the middle leaf that the step does not know by name; the walk should stop at such copies too.
+  netlist 29 loads of ``ctl_clk`` (28 flops and a buffer) hang on
+  ``clonenet_1_ctl_clk_trunk_middle_384_154``, a copy of the middle leaf that the step does not
+  know by name; the walk should stop at such copies too.
 - The top's flops sit about 850 ps down the tree at SS, so the partitions need hundreds of delay
   buffers in front of their pins; a shorter register tree (fewer levels under each leaf) would save
   most of them.
