@@ -171,7 +171,9 @@ commit named in the README.
      - ``ctl_clk`` is undivided only while ``scan_en`` is high, and capture is timed with the
        divided clock (the integration notes, section Test-mode clocking).
      - Sign-off timing in capture mode. Scan shift simulation.
-     - not run yet (no sign-off timing)
+     - the top's first whole sign-off run timed capture with the divided clock: setup -631 ps and
+       hold -460 ps at SS, the same paths as in func, on the first detailed route (listed in
+       ``signoff/pending``); scan shift passes on the final netlists
    * - C3
      - A core reset during the list broadcast leaves the partitions' list copies mixed or empty.
      - serious
@@ -195,7 +197,10 @@ commit named in the README.
      - A skew limit in the integration notes, section Clocks, and the same amount added to the
        setup and hold uncertainty between the two clocks in every mode in which both run.
      - Sign-off timing.
-     - SDC carries the allowance; sign-off timing not run yet
+     - SDC carries the allowance; the top's first whole sign-off run timed it and fails setup
+       (-631 ps) and hold (-460 ps) on the first detailed route, ``ctl_clk`` paths among them
+       (CSR read data, table shift paths), with the pin skew between the two clocks' port
+       registers over its bound (listed in ``signoff/pending``)
    * - C6
      - A table change could retag beats of the previous slot that are still queued.
      - serious

@@ -14,3 +14,18 @@ redm_stream,setup_slack_ns,0.022475
 redm_stream,synth_cells,29178
 redm_stream,timed_endpoints,41792
 redm_stream,wire_length_um,256721
+zircon_redm,bench_mbist_cycles,7698
+zircon_redm,bench_mu2_symbol_cycles,3307
+zircon_redm,bench_su_symbol_cycles,1669
+zircon_redm,cell_area_um2,8691.62
+zircon_redm,core_area_um2,233273
+zircon_redm,die_area_um2,235590
+zircon_redm,excepted_endpoints,1264
+zircon_redm,exceptions,9
+zircon_redm,hold_slack_ns,-0.466133
+zircon_redm,max_delays_ns,0.9042
+zircon_redm,period_ns,0.9042
+zircon_redm,setup_slack_ns,-0.630916
+zircon_redm,synth_cells,43477
+zircon_redm,timed_endpoints,127665
+zircon_redm,wire_length_um,1.02924e+06
