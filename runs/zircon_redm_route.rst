@@ -614,3 +614,41 @@ The worst setup path at SS, ``u_table.list_data[14]`` to ``g_channel[4].u_down.q
 through seven repeaters and reaches the flop with 1,030 ps of slew after a detour of the
 unconverged route; the worst hold paths are ``ctl_clk`` shift paths into the table
 (``u_table.g_bank[0].g_entry[10].stored0[18]`` SI), where that tree spreads most.
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/zircon_redm.toml --record -j 10`` (98 minutes, drc 97 of them in 478
+windows) on the final database of the rebuild, with the configuration of commit 7329997. A first
+start of the run was stopped after its structure and crossings checks named the top's allowed
+constant outputs, unread inputs and crossings as missing from the configuration; they were added
+with their reasons, and the run began again. Its figures are in ``signoff.csv`` beside this
+record::
+
+    PASS  lock, size, placement, design, structure, grid, bench (15 of 15), crossings (14 of 14)
+    PASS  coverage, macros, parasitics, corners, mutants, exceptions, constrained, sdc, goals, faults
+    FAIL  gatesim      0 of 20   (every run stops at the first clock edge, output-queue assertion)
+    FAIL  equiv        5 of 6    (the partitions' 32 scan_in pins, stitched after synthesis)
+    FAIL  rtl          3 of 6    (egr_tuser[0], 286 registers differ, 10 undecided, the scan_in pins)
+    ERROR power, ir              (macro_mw: fakeram_256x128 must be a macro of the layout)
+    FAIL  electrical   0 of 31   (1,492 pins over the slew limit at SS, worst 1.413 ns)
+    FAIL  slack        30 of 84  (setup -631 ps, hold -460 ps at SS in func)
+    FAIL  lvs          6 of 7    (404 shorts, VDD to VSS among them)
+    FAIL  routing      4 of 46   (67,515 markers)
+    FAIL  clocks       26 of 55  (port skew 167 ps on core_clk, 195 ps on ctl_clk; clock slew 246 ps)
+    FAIL  drc          3 of 29   (9,367 markers)
+    OPEN  levels       0 of 1    (the partition's run is OPEN)
+    SIGNOFF FAIL zircon_redm (not signed off): 18 passed; failed: gatesim, equiv, rtl, routing,
+      power, ir, drc, lvs, slack, clocks, electrical; open: levels
+
+The run read ``signoff/pending`` as it stood when it began, with no row for the top; each miss was
+then added there with its figure and cause, and the run has not been repeated with them. Two of the
+causes were read after the run:
+
+- Each partition's ``rst_n`` is ``channel_rst_pipe``, a channel pipeline flop without reset behind
+  the core reset synchronizer. At the first clock edge it still holds its power-up value, which is
+  1 under the gate-level runs' random and all-ones starts, so the partition leaves reset for one
+  cycle from a random state and its output queue's assertion fires.
+- power and ir stop before any analysis: the locked limits give ``macro_mw`` for the two SRAMs,
+  which the command wants to find as macros of the top's layout, and at this level they sit inside
+  the partitions. These stand as ``tool:`` rows.

@@ -23,10 +23,10 @@ and the final stage of commit 4395e53 (the rebuild). The partition's recorded wh
 is SIGNOFF OPEN, every miss in `signoff/pending`: routing and drc markers at pins of its south
 edge, slew and IR drop. The top is placed at -23.25 ps, its clock tree is built on placed trunks
 along the channels, and its global route, which still overflows over the partitions, was taken
-through two detailed-route passes to a first GDS with 150,702 router markers. The top's whole
-sign-off run had not finished its routing, drc and constraint checks at this commit; each miss
-that it had shown stands in `signoff/pending`. Our own scripts ran on the final netlists of both levels. Nothing is
-signed off. Each figure below names the run and the commit that made it.
+through two detailed-route passes to a first GDS with 150,702 router markers. The top's recorded
+whole sign-off run is SIGNOFF FAIL: 18 checks pass, and every miss now stands in `signoff/pending`
+(the run read that list before the top's rows were added). Our own scripts ran on the final
+netlists of both levels. Nothing is signed off. Each figure below names the run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ signed off. Each figure below names the run and the commit that made it.
 | MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the final netlists through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the final netlists of the rebuild (commit 4395e53) |
 | Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | whole partition run at commit 8382e6e |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants` at commit 6646f27 |
-| RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | whole partition run at commit 8382e6e; top `--only coverage` at commit 2b697f5 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants` at commit 6646f27; the same in the top's whole run of the rebuild |
+| RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | whole partition run at commit 8382e6e; top `--only coverage` at commit 2b697f5 and the top's whole run of the rebuild |
 | Gate-level bench, partition | passes | 20 of 20 (synthesized and final netlists, four seeds each) | whole partition run at commit 8382e6e |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
@@ -56,7 +56,7 @@ signed off. Each figure below names the run and the commit that made it.
 | Top global route, whole die | no overflow | 90,146 gcell edges of overflow (148,366 with the macro extension), most of them single wires over the front-row partitions | same |
 | Top routed, first pass | no router markers | 150,702 markers after two router passes (91 minutes at twelve threads), two thirds of them on M6, V6 and M7 | `make top-route` in the rebuild (stage of commit 3bf33ec), run record "Top clock tree and global route", last section |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
-| Top sign-off | SIGNOFF PASS | not finished at this commit: 13 checks pass (lock, size, placement, design, structure, grid, bench, crossings, coverage, macros, parasitics, corners, mutants), gatesim, electrical, slack, equiv, rtl and lvs fail and power and ir stop with an error, all in `signoff/pending`; routing, drc and the constraint checks still running | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; gatesim (0 of 20), equiv and rtl (scan pins; 286 registers against the RTL), routing (67,515 markers), drc (9,367), lvs (404 shorts), slack (setup -631 ps, hold -460 ps), clocks (port skew), electrical (1,492 slew pins) fail, power and ir stop on the locked SRAM powers, levels open; every miss in `signoff/pending` | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997), 98 minutes; run record "Top clock tree and global route", last section; figures in `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -71,8 +71,8 @@ Closed in this state of the repository:
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
   scan stitching, clock-tree, route, final and view stages at both levels;
 - both levels to GDS and the hand-off views from `make` on an empty `build/` (`make handoff`),
-  with a recorded whole sign-off run of the partition (SIGNOFF OPEN, every miss in
-  `signoff/pending`) and a whole sign-off run of the top with its misses in `signoff/pending`;
+  with recorded whole sign-off runs of the partition (SIGNOFF OPEN) and of the top (SIGNOFF FAIL,
+  its misses added to `signoff/pending` after the run);
 - scan stitching at both levels in placement order (`flow/scan_stitch.tcl`) and the chain report
   (`flow/scan_chains.py`);
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
