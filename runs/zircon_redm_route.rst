@@ -652,3 +652,7 @@ causes were read after the run:
 - power and ir stop before any analysis: the locked limits give ``macro_mw`` for the two SRAMs,
   which the command wants to find as macros of the top's layout, and at this level they sit inside
   the partitions. These stand as ``tool:`` rows.
+
+``make ir-split`` after the run: ``redm_stream: build/signoff/redm_stream/report.json, ir open,
+66.87 mW``, then ``build/signoff/zircon_redm/report.json: no ir_drop_pct (ir status error)`` and
+``FAIL ir_split``, so the split of the plan's drop between the levels is not judged.
