@@ -656,3 +656,22 @@ causes were read after the run:
 ``make ir-split`` after the run: ``redm_stream: build/signoff/redm_stream/report.json, ir open,
 66.87 mW``, then ``build/signoff/zircon_redm/report.json: no ir_drop_pct (ir status error)`` and
 ``FAIL ir_split``, so the split of the plan's drop between the levels is not judged.
+
+Own IR analysis of the top
+--------------------------
+
+Since sign-off's ir check stops at this level, ``make ir-top`` (``flow/zircon_redm/ir_top.py``
+with ``flow/zircon_redm/ir_top.tcl``) stands in: OpenROAD's static analysis of each net of the
+final database at SS, fed at the grid stage's 135 feed points of the net (a 1.6 um source each on
+its M9 strap), with M8 and M9 at the extraction rules' resistance and each partition at the 66.87
+mW of its own sign-off run. Three minutes at two threads a net::
+
+    partitions at 66.87 mW each, from build/signoff/redm_stream/report.json
+    VDD: 135 feed points, 0.568 W, worst drop 40.50 mV, 6.43% (at most 1.8%)  FAIL
+    VSS: 135 feed points, 0.568 W, worst drop 39.20 mV, 6.22% (at most 1.8%)  FAIL
+    FAIL ir_top
+
+It also failed on a feed-point file without points (``no M9 feed points for VDD``) and on a
+missing partition report. A first trial with OpenROAD's own bump array (50 um pitch, 16 um bumps,
+``-source_type BUMPS``) in place of the feed points read 3.12% on VDD; the stand-in keeps the feed
+points that sign-off is given. Where in the grid the worst drop lies has not been read yet.
