@@ -228,12 +228,6 @@ flat-sta:
 ir-split:
 	python3 flow/ir_split.py
 
-# The top's static drop by our own analysis, while sign-off's ir check stops
-# at this level (see signoff/pending).
-.PHONY: ir-top
-ir-top:
-	python3 flow/zircon_redm/ir_top.py
-
 # The partition through placement, held to its constraints, macros and supplies.
 ci-flow: stream-place
 	CHECK_DB=build/redm_stream/global_place.odb CHECK_SDC=flow/redm_stream.sdc CHECK_GLOBAL=1 \
@@ -275,7 +269,7 @@ signoff: stream-abstract top-final handoff
 	@status=0; \
 	signoff run signoff/redm_stream.toml -j $$NUM_CORES || status=1; \
 	signoff run signoff/zircon_redm.toml -j $$NUM_CORES || status=1; \
-	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split ir-top gate-scan gate-mbist \
+	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split gate-scan gate-mbist \
 	  gate-reset ci-reset || status=1; \
 	exit $$status
 

@@ -675,3 +675,8 @@ It also failed on a feed-point file without points (``no M9 feed points for VDD`
 missing partition report. A first trial with OpenROAD's own bump array (50 um pitch, 16 um bumps,
 ``-source_type BUMPS``) in place of the feed points read 3.12% on VDD; the stand-in keeps the feed
 points that sign-off is given. Where in the grid the worst drop lies has not been read yet.
+
+The locked limits were changed after this run: the top's ``[power]`` no longer names the SRAMs'
+power, so sign-off's power and ir checks judge the top, each partition counting with its own run's
+power. ``make ir-top`` and its scripts were removed, since they duplicate that check; the IR split
+stays.

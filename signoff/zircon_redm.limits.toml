@@ -11,8 +11,6 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_128x64 = 1.0
 
 [timing]
 max_delay_ns = 0.9042
@@ -102,3 +100,7 @@ max = 3400
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 247000

@@ -56,7 +56,7 @@ netlists of both levels. Nothing is signed off. Each figure below names the run 
 | Top global route, whole die | no overflow | 90,146 gcell edges of overflow (148,366 with the macro extension), most of them single wires over the front-row partitions | same |
 | Top routed, first pass | no router markers | 150,702 markers after two router passes (91 minutes at twelve threads), two thirds of them on M6, V6 and M7 | `make top-route` in the rebuild (stage of commit 3bf33ec), run record "Top clock tree and global route", last section |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
-| Top static IR drop at SS (own stand-in) | 1.8% | VDD 6.43%, VSS 6.22% (0.568 W) | `make ir-top` on the rebuild |
+| Top static IR drop at SS | 1.8% | VDD 6.43%, VSS 6.22% (0.568 W) by an own stand-in analysis, since removed: sign-off's ir check judges the top once its locked limits no longer name the SRAMs' power | `make ir-top` on the rebuild (commit bbf5232) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; gatesim (0 of 20), equiv and rtl (scan pins; 286 registers against the RTL), routing (67,515 markers), drc (9,367), lvs (404 shorts), slack (setup -631 ps, hold -460 ps), clocks (port skew), electrical (1,492 slew pins) fail, power and ir stop on the locked SRAM powers, levels open; every miss in `signoff/pending` | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997), 98 minutes; run record "Top clock tree and global route", last section; figures in `runs/signoff.csv` |
 
 ## Closed and open
@@ -103,12 +103,10 @@ Open:
   the RTL-to-netlist comparison differs on 286 registers of the tag generator, the CSR read value
   and the egress flight tags (not yet traced); the partitions' scan_in pins differ because the
   chains are stitched after synthesis; LVS finds 404 shorts from the route.
-- Power and IR drop of the top cannot be judged by `signoff`: the locked limits give SRAM powers
-  that the command takes as macros of the top's layout, where the SRAMs sit inside the partitions,
-  and it stops with an error (`tool:` rows in `signoff/pending`). Our own static analysis stands
-  in (`make ir-top`): fed at the bump feed points, with each partition at its sign-off power, the
-  top's grid drops 6.43% on VDD and 6.22% on VSS at SS against its 1.8%. The IR split (`make
-  ir-split`) reads sign-off's figures and cannot run.
+- The top's power and static drop have not yet been judged by `signoff`. The locked limits no
+  longer give the SRAMs' power at this level, where each partition counts with its own run's power,
+  so the check can now run; the last figure, from an own stand-in analysis that has since been
+  removed (commit bbf5232), was 6.43% on VDD and 6.22% on VSS at SS against the top's 1.8%.
 - The partition's routing (36) and drc (8) markers at pins of its south edge, its slew (9 pins,
   worst 520 ps) and its IR drop (0.84% and 0.99% against 0.6%) stand in `signoff/pending`, and its
   utilization (56.03%) misses its target. The rebuild did not repeat the fourth route (48 router
@@ -136,7 +134,7 @@ missing.
 - Top: `make top` through placement (its global placement is a stage of its own,
   `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
   `top-final` and `handoff`.
-- Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`, `ir-top`,
+- Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
   `gate-scan`, `gate-mbist`, `gate-reset`, and `python3 flow/scan_chains.py --top TOP.v
   --partition PARTITION.v` for the chain report.
 - Everything: `make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off
