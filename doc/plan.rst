@@ -621,45 +621,109 @@ supply through via stacks from M8 down to their M1 and M2 rails.
 Channel budget
 ~~~~~~~~~~~~~~
 
-The egress gather is the crowded cut. Between columns 2 and 3 each horizontal channel carries the
-queue outputs of three partitions, 3 x 64 = 192 bits, plus about 100 bits of broadcast and scan. We
-count the horizontal tracks in a 12 um channel from the ASAP7 technology LEF and the platform's track
-definitions.
+The top's own cells stand only in the channels, and its signals route on M2 to M7. Over a
+partition the top has M7 alone, which runs north and south, so a top net can never turn over a
+partition. Every net that leaves a channel must therefore cross a partition in a straight M7
+line, or run round it in a column channel, with every bend in a channel.
 
-.. list-table:: Horizontal tracks in a 12 um channel
+The first global route of the rebuilt top (commit d0f99d8) overflowed on 90,146 gcell edges. The
+column 2/3 cut fitted, and the overflow lay along the whole of both horizontal channels and over
+the front row. Three causes were read off that placement and route:
+
+- The ingress pins were packed into the west quarter of each column at a 0.192 um pitch, while
+  the partitions take them at 0.384 um over 53 um. Every ingress bit bent 5 to 59 um along the
+  south or middle channel (about 35,000 um of horizontal wire), and the back-row bits, which had
+  no room left in the south channel, bent over the front row.
+- The placer drew the slices of the stall buffer towards the egress register and spread each
+  partition's channel stages over up to 350 um, so that the 102 return bits of each partition ran
+  along the channels several times. The slice of stream 0 stood 300 um east of its partition.
+- With both channels at 80 to 110% of their horizontal capacity, repair buffer trees and the
+  ``scan_en`` and ``test_mode`` nets found no room for their bends and bent over the partitions.
+
+We keep the floorplan and the partition pins, and change where the top's pins and channel cells
+stand.
+
+Capacity
+^^^^^^^^
+
+.. list-table:: Capacity of a 12 um channel and of M7 over a partition
    :header-rows: 1
-   :widths: 12 48 20
+   :widths: 40 30 30
 
-   * - Layer
-     - Pitch
+   * - Resource
      - Tracks
-   * - M2
-     - 0.036 um, seven tracks per 0.27 um cell row, one of them on the row's supply rail
-     - 266 (44.4 rows x 6)
-   * - M4
-     - 0.048 um
-     - 250
-   * - M6
-     - 0.064 um
-     - 187
-   * - total
-     -
-     - 703
-   * - after the global router's 25% derate on M2 to M7
-     -
-     - 527
-   * - planning figure
-     -
-     - about 380
+     - Planning figure
+   * - Horizontal, M2, M4 and M6 in a 12 um channel
+     - 703 (266, 250 and 187)
+     - 380
+   * - Vertical M7 over one partition (177.1 um)
+     - 2,767 at 0.064 um
+     - 2,490, after the supply straps (0.544 um at 10.8 um, about one track in ten)
+   * - Vertical M7 over a partition's ingress pins (53.4 um)
+     - 834
+     - 750
 
-The planning figure of about 380 is half of the 770 tracks at the plain LEF pitches. It keeps room
-for the pin access of the cells in the channel, which takes M2, and for the supply via stacks, which
-block tracks on every layer. That allowance is an estimate. The demand of about 292 tracks is 77% of
-the planning figure and 55% of the derated capacity.
+The planning figure for a channel keeps room for the pin access of the channel cells on M2 and
+for the supply via stacks. The M7 figures take off the straps and their spacing only.
 
-If global routing overflows at this cut, part of the back-row egress moves to the north channel over
-M7, with no change to the partition pins. The top's global-route congestion map at the column 2/3
-cut decides.
+Groups of nets
+^^^^^^^^^^^^^^
+
+.. list-table:: Nets that leave their channel, and their paths
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Group
+     - Bits
+     - Path
+   * - Front-row ingress
+     - 4 x 140
+     - Die pin at the x of the partition pin it feeds, straight north on M5 for 12 um. No
+       horizontal track.
+   * - Back-row ingress
+     - 4 x 140
+     - Die pin 0.192 um east of the x of its partition pin, straight north on M7 over the front
+       partition, a 0.192 um step in the middle channel. 140 of the 750 M7 tracks over the
+       ingress pins of the column.
+   * - Channel stages and slices
+     - 60 down, 102 up, 102 capture, 520 slice flops a partition
+     - Placed before global placement, each flop at the x of the partition pin or flop that it
+       takes or drives, in the rows of the partition's own channel nearest its pins. The slice
+       of stream 6 stands in the east channel beside the egress register. No net of these
+       groups leaves its channel.
+   * - Egress gather
+     - 8 x 64
+     - Along the south channel from slices 0, 2 and 4 and along the middle channel from slices
+       1, 3 and 5 to column 3, then straight south over stream 6 on M7 to the egress register.
+       192 tracks in each channel at the column 2/3 cut, and 256 of the 2,490 M7 tracks over
+       stream 6.
+   * - Broadcast
+     - 59 shared, 1 a partition
+     - From the control cluster at the west ends of the south and middle channels to each
+       partition's down stage, along both channels. 60 tracks in each.
+   * - Returns
+     - 38 a partition
+     - From each capture register to the walk, sorter, Gold and MBIST logic at the west end of
+       its channel. 114 tracks at the column 0/1 cut, fewer further east.
+   * - Slice pointers
+     - 8
+     - From the egress merge to the eight slices, along both channels and the east channel.
+   * - Scan links, ``scan_en``, ``test_mode``, resets
+     - about 50
+     - From the west pins along the channels, with their buffers in the channels. Scan links
+       between the channels cross a partition straight on M7.
+   * - Clock trunks
+     - 2 a channel
+     - Along the channels from the west channel (section Clock tree).
+
+The heaviest cuts then carry about 320 of 380 planning tracks: 192 gather bits, 60 broadcast,
+38 returns, 8 pointers and about 20 scan, reset and clock tracks at the column 2/3 cut, and 64
+gather bits, 60 broadcast and 114 returns, next to the control cluster's own wiring, at the column
+0/1 cut. The north channel stays in reserve. If the global route still overflows in the middle
+channel, the back-row slices move there, with their gather bits climbing over the back row on M7.
+
+The placement stage places the stage flops and slices by query and holds them while the global
+placer places the rest. The global route must show no overflow before a detailed route starts.
 
 Power and IR drop
 -----------------
