@@ -1,4 +1,5 @@
 PROJECT := $(CURDIR)
+export PROJECT
 export NUM_CORES ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -17,13 +18,15 @@ TOP_RTL ?= $(STREAM_RTL) $(sort $(wildcard rtl/top/*.sv))
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # ORFS runs one job at a time: under make -j its synthesis steps race on
 # mem.json and the memory dump reads a half-written file.
-ORFS = make -j1 -C $(FLOW_HOME) PROJECT_ROOT=$(PROJECT) NUM_CORES=\$$NUM_CORES \
+# The checkout's own path is also left for the stage's shell, so that a
+# stage's hash does not change with the folder that holds the checkout.
+ORFS = make -j1 -C $(FLOW_HOME) PROJECT_ROOT=\$$PROJECT NUM_CORES=\$$NUM_CORES \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
-STREAM_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/orfs/redm_stream.mk \
-  WORK_HOME=$(PROJECT)/build/redm_stream/orfs STREAM_RTL='$(abspath $(STREAM_RTL))'
+STREAM_ORFS = $(ORFS) DESIGN_CONFIG=\$$PROJECT/flow/orfs/redm_stream.mk \
+  WORK_HOME=\$$PROJECT/build/redm_stream/orfs STREAM_RTL=\"$(addprefix \$$PROJECT/,$(STREAM_RTL))\"
 STREAM_RESULTS = build/redm_stream/orfs/results/asap7/redm_stream/base
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/orfs/zircon_redm.mk \
-  WORK_HOME=$(PROJECT)/build/zircon_redm/orfs TOP_RTL='$(abspath $(TOP_RTL))'
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=\$$PROJECT/flow/orfs/zircon_redm.mk \
+  WORK_HOME=\$$PROJECT/build/zircon_redm/orfs TOP_RTL=\"$(addprefix \$$PROJECT/,$(TOP_RTL))\"
 TOP_RESULTS = build/zircon_redm/orfs/results/asap7/zircon_redm/base
 
 .PHONY: stream stream-synth stream-scan stream-floorplan stream-pdn stream-place \
