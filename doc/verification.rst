@@ -52,7 +52,6 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
 - the generator's refusal of a step list whose result would depend on timing
-- the table words and setting registers after a scan enable load, with the enable bits kept
 
 Each check has been seen to fail with the model broken on purpose.
 
@@ -74,12 +73,11 @@ runs are built so that they do not depend on any other point left open.
 - The model refuses a DMRS allocation that is served at one word of a pair and not at the other
   (a fifth covering allocation whose rank changes inside a pair), and no run has one.
 - No run has two symbols whose sequence numbers differ by exactly 140, for which neither is older.
-- While ``scan_en`` is high every clock gate passes the clock, so each register behind a gate loads
-  its functional input on every edge. Before scan insertion this is the only effect of ``scan_en``.
-  The table words and the registers ``NID0``, ``NID1``, ``CARRIER`` and ``DMRS`` then take
-  ``csr_wdata``, masked to their fields. The table enable bits have no gate and keep their values.
-  In the stitched partitions ``scan_en`` also shifts the chains, so ``rst_n`` is held low from two
-  cycles before the pulse to two cycles after it, and the model takes the pulse as a core reset.
+- ``scan_en`` is raised only in test mode, for production test. In the stitched netlists it shifts
+  the chains, so what each register on a chain holds afterwards follows from the chain map and
+  ``scan_in``, which the model does not know. No run raises it, and the testbench fails a step
+  that raises it while ``test_mode`` is low. The chains are checked by the scan shift simulation
+  after insertion.
 - In test mode the block behaves as in functional use, except that each reset acts directly from
   its pin.
 
@@ -167,13 +165,11 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
    * - ``mbist_csr``
      - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
        1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
-       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then
-       ``scan_en`` high for 8 cycles with ``csr_wdata`` at 0x001A_C5A3, inside a core reset.
+       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``.
      - MBIST, R4
      - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
        start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
-       macro 25 fails). All 32 table window words and the four setting registers after the scan
-       enable. ``mbist_cycles`` against 20,000.
+       macro 25 fails). ``mbist_cycles`` against 20,000.
    * - ``mbist_tap``
      - Sixteen users in four groups of four. The users of a group share a start PRB (30, 70, 120
        or 200) and differ in count and port, and the table is written from entry 15 down. A data
@@ -296,8 +292,8 @@ sent in order as fast as ``tready`` allows, up to the stream's gate.
        data.
    * - 10
      - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
-       next ``clk`` edge. Both are low at the start of a run. ``rst_n`` is held low while
-       ``data[2]`` is set.
+       next ``clk`` edge. Both are low at the start of a run. Fail if ``data[1]`` is set and
+       ``data[0]`` is not.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the

@@ -202,17 +202,6 @@ class Redm:
         self.registers = dict.fromkeys(FIELD_MASKS, 0)
         self.pending = False
 
-    # SCAN ENABLE
-    # scan_en opens every clock gate, so each table word and setting register behind one loads
-    # csr_wdata on every control clock edge. The enable bits have no gate and keep their values.
-    def scan_load(self, data):
-        for bank in self.banks:
-            for entry, (word0, _) in enumerate(bank):
-                enable = word0 & (1 << 31)
-                bank[entry] = (enable | (data & TABLE_MASKS[0] & ~(1 << 31)), data & TABLE_MASKS[1])
-        self.registers = {address: data & mask for address, mask in FIELD_MASKS.items()}
-        self.committed = dict(self.registers)
-
     # INGRESS AND MATCHING
     def ingress(self, stream, tuser, tlast, row):
         self.streams[stream].receive(tuser, tlast, row)

@@ -21,7 +21,6 @@ IR_MBIST_START = 0b1000
 IR_MBIST_RESULT = 0b1001
 IR_BYPASS = 0b1111
 
-SCAN_PATTERN = 0x001A_C5A3
 
 Config = namedtuple("Config", "allocations nids carrier dmrs")
 
@@ -344,16 +343,6 @@ def mbist_csr():
     run.read(STATUS)
     for register in range(3):
         run.read(MBIST_RESULT + 4 * register)
-
-    # Every table word and setting register takes csr_wdata while scan_en holds the gates open. The
-    # table is cleared first, so that a gate left shut shows in the read.
-    run.write_table([])
-    run.scan_load(SCAN_PATTERN)
-    for entry in range(ENTRIES):
-        run.read(TABLE + 8 * entry)
-        run.read(TABLE + 8 * entry + 4)
-    for address in (NID0, NID1, CARRIER, DMRS):
-        run.read(address)
     run.end()
     return run
 

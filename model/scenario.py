@@ -40,9 +40,6 @@ TAP_DR_UNTIL_DONE = 0x300
 TAP_DR_AND_STAY = 0x400
 
 TEST_MODE = 1 << 0
-SCAN_ENABLE = 1 << 1
-CORE_RESET_PIN = 1 << 2
-UNMAPPED = 0xFFC
 
 TCK_IN_CLK = 45                     # 40 ns of tck in 904.2 ps cycles, rounded up
 MBIST_CYCLES = 7680 + 320
@@ -244,27 +241,8 @@ class Run:
         self.step(TAP_RESET, 0, width_ns)
 
     # TEST PINS
-    def test_pins(self, test_mode=False, scan_enable=False, core_reset=False):
-        self.step(TEST_PINS, 0, (TEST_MODE if test_mode else 0) | (SCAN_ENABLE if scan_enable else 0)
-                  | (CORE_RESET_PIN if core_reset else 0))
-
-    def scan_load(self, data, cycles=8):
-        # A write to an unmapped address leaves data on csr_wdata, which the open gates load. The
-        # core is held in reset around the pulse, because in the stitched partitions scan_en also
-        # shifts the chains and leaves no functional state behind.
-        self.write(UNMAPPED, data)
-        self.test_pins(core_reset=True)
-        self.wait_cycles(2)
-        self.test_pins(scan_enable=True, core_reset=True)
-        self.wait_cycles(cycles)
-        self.test_pins(core_reset=True)
-        self.wait_cycles(2)
-        self.test_pins()
-        self.model.scan_load(data)
-        bank = self.model.active_bank
-        self.model.core_reset()
-        self.step(RESTART, 0, len(self.model.egress))
-        self.effect_unsettled = self.model.active_bank != bank
+    def test_pins(self, test_mode=False):
+        self.step(TEST_PINS, 0, TEST_MODE if test_mode else 0)
 
     # TAP
     def tap_instruction(self, code):

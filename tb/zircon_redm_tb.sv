@@ -523,17 +523,18 @@ module zircon_redm_tb;
     join
   endtask
 
-  // Changed just after a clk edge, while clk is high and the gate latches on clk are closed.
-  // Bit 2 holds rst_n low, so that scan_en can be raised with the core in reset.
+  // Changed just after a clk edge, while clk is high and the gate latches on clk are closed. In
+  // the stitched netlists scan_en shifts the chains, so a step that raises it outside test mode
+  // is refused.
   task automatic set_test_pins(input logic [31:0] levels);
     @(posedge clk);
     #(DRIVE_DELAY);
-    if (levels[2] && rst_n) begin
-      u_egress.stop_checking();
+    if (levels[1] && !levels[0]) begin
+      $display("ERROR step %0d: scan_en raised with test_mode low", step);
+      bench_errors = bench_errors + 1;
     end
     test_mode = levels[0];
     scan_en   = levels[1];
-    rst_n     = !levels[2];
   endtask
 
   // A TAP step is followed by its expected tdo words (step 0e), and words without one are not compared.

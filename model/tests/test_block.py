@@ -1,7 +1,6 @@
 import numpy as np
 
-from model.block import (BANK, CARRIER, CTRL, DMRS, ERR, NID0, PENDING, STATUS, TABLE, Redm, make_tuser,
-                         older, sequence_number)
+from model.block import BANK, CTRL, ERR, PENDING, STATUS, TABLE, Redm, make_tuser, older, sequence_number
 from model.table import GRID_WORDS, Allocation
 
 ROW = np.zeros((4, 2), dtype=np.int64)
@@ -88,13 +87,3 @@ def test_core_reset_keeps_table_and_applies_pending_commit():
     assert block.csr_read(ERR) == 1
     send_all(block, 1, 2)
     assert [user.index for user in block.walks[-1].order if user.enable] == [9]
-
-
-def test_scan_load_keeps_enable_bits():
-    block = Redm()
-    block.csr_write(TABLE + 8 * 5, USER.words()[0])
-    block.scan_load(0xFFFF_FFFF)
-    assert block.csr_read(TABLE + 8 * 5) == 0x801F_FFFF
-    assert block.csr_read(TABLE + 8 * 6) == 0x001F_FFFF
-    assert block.csr_read(TABLE + 8 * 6 + 4) == 0x3FFF
-    assert [block.csr_read(address) for address in (NID0, CARRIER, DMRS)] == [0xFFFF, 0x1FF, 0x3FFF]
