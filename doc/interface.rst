@@ -116,7 +116,9 @@ Symbol matching. A walk starts when every stream holds a complete symbol and all
 slot and symbol. If all eight hold a complete symbol and they differ, each stream whose symbol is
 older than another stream's is dropped and the stream's dropped counter increments. Symbol
 sequence numbers are 14 x slot + symbol (0 to 279), and a is older than b when (b - a) mod 280 lies
-in 1 to 139.
+in 1 to 139. Of two symbols exactly 140 apart, which are half a frame apart either way, the one
+with the smaller sequence number is older. Of any two different sequence numbers exactly one is
+therefore older, so when the eight complete symbols differ, at least one of them is dropped.
 
 Egress
 ------

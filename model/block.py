@@ -44,7 +44,11 @@ def sequence_number(tuser):
 
 
 def older(first, second):
-    return 1 <= (second - first) % SEQUENCE_LENGTH <= SEQUENCE_LENGTH // 2 - 1
+    # Half a frame apart, the smaller sequence number is older, so no pair of symbols is left
+    # undecided.
+    distance = (second - first) % SEQUENCE_LENGTH
+    half = SEQUENCE_LENGTH // 2
+    return 1 <= distance < half or (distance == half and first < second)
 
 
 def macro(partition, bank):

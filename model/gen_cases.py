@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.block import (CARRIER, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0, NID1,
                          STATUS, TABLE, macro)
+from model.demapper import STREAMS
 from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
 from model.stimulus import flat_channel_grid, random_channels, random_grid
 from model.table import ENTRIES, GRID_WORDS, Allocation
@@ -431,8 +432,31 @@ def malformed():
     return run
 
 
+def half_frame():
+    run = Run("half_frame", 11)
+    config = Config([user(4, 10, 10, port=1)], (123, 124), 0, mask(2, 11))
+    setup(run, config)
+
+    # The two symbols of each case are exactly 140 sequence numbers apart, and the streams that hold
+    # the smaller number drop it: streams 0 to 3, then streams 4 to 7, then stream 7 alone.
+    cases = (((0, 5), (10, 5), range(4)),
+             ((4, 4), (14, 4), range(4, 8)),
+             ((9, 13), (19, 13), [7]))
+    for low, high, behind in cases:
+        grids = {tag: symbol_grid(run, config, *tag) for tag in (low, high)}
+        for stream in range(STREAMS):
+            first = low if stream in behind else high
+            run.add_symbol(*first, grids[first], streams=[stream])
+        run.add_symbol(*high, grids[high], streams=behind)
+        run.open_gates()
+        run.read_errors()
+        run.sync()
+    run.end()
+    return run
+
+
 RUNS = [workload, table_change, overlap, backpressure, reset_core, reset_ctl, reset_tap, mbist_csr, mbist_tap,
-        malformed]
+        malformed, half_frame]
 
 
 def main(names):

@@ -60,6 +60,26 @@ def test_matching_drops_older_symbols_across_frame_wrap():
     assert [walk.tuser for walk in block.walks] == [make_tuser(0, 0)]
 
 
+def test_half_frame_apart_drops_smaller_number():
+    assert older(5, 145) and not older(145, 5)
+    assert older(60, 200) and not older(200, 60)
+    for first in range(280):
+        for second in range(280):
+            if first != second:
+                assert older(first, second) != older(second, first), (first, second)
+
+    block = Redm()
+    configure(block, USER)
+    for stream in range(8):
+        slot = 14 if stream < 4 else 4
+        send(block, stream, slot, 4)
+    assert [block.csr_read(ERR + 4 * stream) for stream in range(8)] == [0] * 4 + [1 << 16] * 4
+    assert block.walks == []
+    for stream in range(4, 8):
+        send(block, stream, 14, 4)
+    assert [walk.tuser for walk in block.walks] == [make_tuser(14, 4)]
+
+
 def test_commit_waits_for_next_slot():
     block = Redm()
     configure(block, USER)
