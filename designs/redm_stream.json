@@ -72,7 +72,8 @@
       "+test=mbist_csr +sram_stuck=u_stream2.u_grid.g_bank[1].u_sram.u_ram +sram_stuck_bit=77 +sram_stuck_value=1",
       "+test=mbist_tap",
       "+test=malformed",
-      "+test=half_frame"
+      "+test=half_frame",
+      "+test=fifth_pilot"
     ],
     "instance": "dut.u_stream0"
   },

@@ -181,10 +181,13 @@ allocations in list order are served. Positions past word 818 are never covered.
 
 - Data symbol: each covering allocation gives two beats, subcarriers (4w, 4w+1) and then
   (4w+2, 4w+3).
-- DMRS symbol: each covering allocation gives one pilot value per grid word (below). Values pair up
-  in the allocation's own words: the value of its word w goes out with that of word w+1 in one beat,
-  when w - 3 x start is even. The beat is sent in the position of word w+1. An allocation whose last
-  word is unpaired sends that value alone, in the position of that word, with the single bit set.
+- DMRS symbol: each allocation gives one pilot value for every grid word at which it is served
+  (below). Values pair up in the allocation's own words: the value of its word w goes out with that
+  of word w+1 in one beat, when w - 3 x start is even and the allocation is served at both words.
+  The beat is sent in the position of word w+1. A value whose partner word is not served goes out
+  alone, in the position of its own word, with the single bit set. This happens at the last word of
+  an allocation with an odd PRB count, and at the first served word of an allocation that was beyond
+  the first four, when that word lies at an odd offset from the allocation's first word.
 
 A symbol with no covered word sends no beat. ``egr_tlast`` is set on the last beat of every symbol
 that sends beats.

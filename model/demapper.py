@@ -11,10 +11,6 @@ STREAMS = 8
 Beat = namedtuple("Beat", "tuser tlast tdata")
 
 
-class AmbiguousOrder(ValueError):
-    pass
-
-
 def make_tag(subcarrier, port, pilot, allocation, symbol, single=False):
     return (subcarrier | (port << 12) | (int(pilot) << 14) | (allocation << 15) | (symbol << 19)
             | (int(single) << 23))
@@ -81,6 +77,9 @@ def walk(order, slot, symbol, dmrs, grid, nids=(0, 0), carrier=0):
                     beats.append((make_tag(4 * word + pair, user.port, False, user.index, symbol), tdata))
 
     # DMRS SYMBOL
+    # A value whose partner word in the pair is not served goes out alone at its own word. Besides
+    # an unpaired last word, this is the first served word of an allocation that moves into the first
+    # four at an odd offset.
     else:
         values = pilots(grid, slot, symbol, nids, carrier)
         packed = {}
@@ -90,17 +89,14 @@ def walk(order, slot, symbol, dmrs, grid, nids=(0, 0), carrier=0):
                 if key not in packed:
                     packed[key] = pack_streams(np.transpose(values[user.scid][user.port], (1, 0, 2)))
                 words = packed[key]
-                offset = word - user.first_word
-                if offset % 2 == 1:
-                    if user not in users[word - 1]:
-                        raise AmbiguousOrder(f"allocation {user.index} served at word {word} only")
-                    tdata = words[word - 1] | (words[word] << 256)
-                    beats.append((make_tag(4 * (word - 1), user.port, True, user.index, symbol), tdata))
-                elif word == user.end_word - 1:
+                odd = (word - user.first_word) % 2 == 1
+                partner = word - 1 if odd else word + 1
+                if partner >= user.end_word or user not in users[partner]:
                     tag = make_tag(4 * word, user.port, True, user.index, symbol, single=True)
                     beats.append((tag, words[word]))
-                elif user not in users[word + 1]:
-                    raise AmbiguousOrder(f"allocation {user.index} served at word {word} only")
+                elif odd:
+                    tdata = words[word - 1] | (words[word] << 256)
+                    beats.append((make_tag(4 * (word - 1), user.port, True, user.index, symbol), tdata))
 
     last = len(beats) - 1
     return [Beat(tuser, int(number == last), tdata) for number, (tuser, tdata) in enumerate(beats)]

@@ -455,8 +455,31 @@ def half_frame():
     return run
 
 
+def fifth_pilot():
+    run = Run("fifth_pilot", 12)
+
+    # In each group a user beyond the first four is served once users ahead of it end, from a PRB
+    # at an odd offset in its own allocation, so its first served word has no partner: alone in
+    # the first slot at word 327, in the third slot behind two pairs at word 483, and in the
+    # fourth slot at word 615 beside a user that moves in at an even offset.
+    first = [user(index, 100, 9, port=index % 4, scid=index // 2 % 2) for index in range(4)]
+    first.append(user(4, 104, 10, port=1, scid=1))
+    second = [user(5, 150, 11, port=0), user(6, 150, 11, port=2), user(7, 150, 30, port=1, scid=1),
+              user(8, 150, 30, port=3), user(9, 152, 20, port=2, scid=1)]
+    third = [user(10, 200, 5, port=3), user(11, 200, 5, port=1, scid=1), user(12, 200, 20, port=0),
+             user(13, 200, 20, port=2, scid=1), user(14, 201, 10, port=1), user(15, 202, 9, port=3, scid=1)]
+    config = Config(first + second + third, (211, 212), 0, mask(2, 11))
+    setup(run, config)
+
+    send_symbol(run, config, 6, 2)
+    send_symbol(run, config, 6, 11)
+    run.sync()
+    run.end()
+    return run
+
+
 RUNS = [workload, table_change, overlap, backpressure, reset_core, reset_ctl, reset_tap, mbist_csr, mbist_tap,
-        malformed, half_frame]
+        malformed, half_frame, fifth_pilot]
 
 
 def main(names):

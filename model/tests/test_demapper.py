@@ -122,6 +122,26 @@ def test_odd_length_pilot_allocation():
         assert beat_value(beats[3].tdata, stream, 1) == tuple(values[1][0][stream, 3])
 
 
+def test_fifth_allocation_served_from_odd_offset():
+    # Four users end at PRB 9, and the fifth, from PRB 2, is served from word 27, its offset 21.
+    ahead = [Allocation(index=index, start=0, count=9, port=index, symbols=EVERY_SYMBOL, enable=True)
+             for index in range(4)]
+    fifth = Allocation(index=7, start=2, count=10, port=1, scid=1, symbols=EVERY_SYMBOL, enable=True)
+    grid = random_grid(7)
+    beats = walk(list_order(ahead + [fifth]), SLOT, SYMBOL, True, grid, NIDS, CARRIER)
+
+    assert tags(beats)[-9:] == [(4 * 26, index, 1) for index in range(4)] + [(4 * 27, 7, 1)] + [
+        (4 * word, 7, 0) for word in (28, 30, 32, 34)]
+    values = pilots(grid, SLOT, SYMBOL, NIDS, CARRIER)[1][1]
+    single = beats[-5]
+    assert single.tuser == make_tag(4 * 27, 1, True, 7, SYMBOL, single=True)
+    for stream in range(8):
+        assert beat_value(single.tdata, stream, 0) == tuple(values[stream, 27])
+        assert beat_value(single.tdata, stream, 1) == (0, 0)
+        assert beat_value(beats[-4].tdata, stream, 0) == tuple(values[stream, 28])
+        assert beat_value(beats[-4].tdata, stream, 1) == tuple(values[stream, 29])
+
+
 def test_allocation_past_band_edge():
     edge = Allocation(index=3, start=270, count=10, port=2, symbols=EVERY_SYMBOL, enable=True)
     beats = walk([edge], SLOT, SYMBOL, True, random_grid(6), NIDS, CARRIER)
