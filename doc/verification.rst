@@ -361,8 +361,8 @@ This subsection is kept by the testbench owner and adds to the step table above.
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer
   accepted in the cycle before the reset has no effect that a run can read.
-- A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``
-  and the expected and received tuser, tlast and tdata.
+- A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``,
+  the simulation time in ns and the expected and received tuser, tlast and tdata.
 
 Figures
 -------

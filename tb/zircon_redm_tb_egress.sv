@@ -139,7 +139,7 @@ module zircon_redm_tb_egress #(
           line   = line + 1;
         end else begin
           if (tuser != expected[line][539:516] || tlast != expected[line][512] || tdata != expected[line][511:0]) begin
-            $display("ERROR egress: line %0d of egr.hex", line);
+            $display("ERROR egress: line %0d of egr.hex at %0.3f ns", line, $realtime);
             $display("  expected tuser %h tlast %0d tdata %h", expected[line][539:516], expected[line][512], expected[line][511:0]);
             $display("  received tuser %h tlast %0d tdata %h", tuser, tlast, tdata);
             errors = errors + 1;
