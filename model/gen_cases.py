@@ -22,7 +22,6 @@ IR_MBIST_START = 0b1000
 IR_MBIST_RESULT = 0b1001
 IR_BYPASS = 0b1111
 
-
 Config = namedtuple("Config", "allocations nids carrier dmrs")
 
 
