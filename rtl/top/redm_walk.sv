@@ -111,7 +111,8 @@ module redm_walk (
   end
 
   // MATCH
-  // Stream p is older than stream q when (q - p) mod 280 lies in 1 to 139.
+  // Stream p is older than stream q when (q - p) mod 280 lies in 1 to 140, so that of two
+  // symbols exactly 140 apart the smaller number is older.
   logic       match_valid;
   logic       match_equal;
   logic [7:0] match_drop;
@@ -127,8 +128,8 @@ module redm_walk (
         if (q > p) begin
           logic signed [10:0] distance;
           distance = $signed({2'b00, stream_sequence[q]}) - $signed({2'b00, stream_sequence[p]});
-          older[p][q] = (distance >= 11'sd1 && distance <= 11'sd139) || distance <= -11'sd141;
-          older[q][p] = (distance <= -11'sd1 && distance >= -11'sd139) || distance >= 11'sd141;
+          older[p][q] = (distance >= 11'sd1 && distance <= 11'sd140) || distance <= -11'sd141;
+          older[q][p] = (distance <= -11'sd1 && distance >= -11'sd140) || distance >= 11'sd141;
         end
       end
     end
