@@ -120,6 +120,7 @@ module redm_tag_gen (
   logic        cover_any;
   logic        cover_end;
   logic [63:0] cover_slot;      // bit 16i + p: list position p takes slot i
+  logic [15:0] served_before;   // list positions served in the PRB before the cover stage's
   logic [15:0] cover_more;
 
   logic        beat_valid;
@@ -129,6 +130,7 @@ module redm_tag_gen (
   logic        beat_last;
   logic [11:0] beat_emit;       // bit 4j + i: slot i sends a beat at word j of the PRB
   logic [3:0]  beat_single;     // slot i sends an unpaired pilot at word 2
+  logic [3:0]  beat_alone;      // slot i sends an unpaired pilot at word 0
   logic        beat_half;       // second data beat of the current bit
   logic [3:0][3:0] beat_index;
   logic [3:0][1:0] beat_port;
@@ -262,6 +264,7 @@ module redm_tag_gen (
       cover_end    <= scan_end;
       cover_slot   <= scan_slot;
       cover_more   <= scan_more;
+      served_before <= cover_slot[15:0] | cover_slot[31:16] | cover_slot[47:32] | cover_slot[63:48];
     end
   end
 
@@ -271,8 +274,10 @@ module redm_tag_gen (
   logic [3:0][1:0] slot_port;
   logic        slot_odd [4];      // the PRB's first word has an odd offset in the allocation
   logic        slot_more [4];     // the allocation goes on past this PRB
+  logic        slot_fresh [4];    // the allocation was not served in the PRB before
   logic [11:0] load_emit;
   logic [3:0]  load_single;
+  logic [3:0]  load_alone;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -288,10 +293,12 @@ module redm_tag_gen (
         end
       end
       slot_more[i] = (cover_slot[16*i +: 16] & cover_more) != 16'd0;
+      slot_fresh[i] = (cover_slot[16*i +: 16] & served_before) == 16'd0;
     end
   end
 
-  // A pilot beat goes out at each odd offset, and alone at an even last word.
+  // A pilot beat goes out at each odd offset, and alone at an even last word. An allocation that
+  // is first served at an odd offset, once an earlier one has ended, sends its first value alone.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (cover_dmrs) begin
@@ -299,11 +306,13 @@ module redm_tag_gen (
         load_emit[4+i]   = slot_valid[i] && !slot_odd[i];
         load_emit[8+i]   = slot_valid[i] && (slot_odd[i] || !slot_more[i]);
         load_single[i]   = slot_valid[i] && !slot_odd[i] && !slot_more[i];
+        load_alone[i]    = slot_valid[i] && slot_odd[i] && slot_fresh[i];
       end else begin
         load_emit[i]     = slot_valid[i];
         load_emit[4+i]   = slot_valid[i];
         load_emit[8+i]   = slot_valid[i];
         load_single[i]   = 1'b0;
+        load_alone[i]    = 1'b0;
       end
     end
   end
@@ -314,6 +323,7 @@ module redm_tag_gen (
   logic        emit_clear;
   logic [3:0]  emit_slot;
   logic [1:0]  emit_step;       // word of the PRB
+  logic        emit_alone;      // the beat's pilot value goes out unpaired
   logic [3:0]  emit_index;
   logic [1:0]  emit_port;
 
@@ -324,6 +334,8 @@ module redm_tag_gen (
   assign emit_rest  = emit_clear ? (beat_emit & ~emit_low) : beat_emit;
   assign emit_slot  = emit_low[3:0] | emit_low[7:4] | emit_low[11:8];
   assign emit_step  = {emit_low[11:8] != 4'd0, emit_low[7:4] != 4'd0};
+  assign emit_alone = (emit_step[1] && (emit_slot & beat_single) != 4'd0) ||
+                      (emit_step == 2'd0 && (emit_slot & beat_alone) != 4'd0);
 
   assign beat_finish = emit_go && (emit_rest == 12'd0);
   assign beat_load   = !beat_valid || beat_finish;
@@ -355,6 +367,7 @@ module redm_tag_gen (
       beat_last   <= cover_end;
       beat_emit   <= load_emit;
       beat_single <= load_single;
+      beat_alone  <= load_alone;
       beat_half   <= 1'b0;
       beat_index  <= slot_index;
       beat_port   <= slot_port;
@@ -377,9 +390,9 @@ module redm_tag_gen (
     if (emit_go) begin
       stage_word   <= beat_word;
       stage_step   <= emit_step;
-      stage_pair   <= beat_dmrs && !(emit_step[1] && (emit_slot & beat_single) != 4'd0);
+      stage_pair   <= beat_dmrs && !emit_alone;
       stage_half   <= beat_half;
-      stage_single <= beat_dmrs && emit_step[1] && (emit_slot & beat_single) != 4'd0;
+      stage_single <= beat_dmrs && emit_alone;
       stage_index  <= emit_index;
       stage_port   <= emit_port;
       stage_symbol <= beat_symbol;
