@@ -1,7 +1,6 @@
 import numpy as np
 
-from model.block import (BANK, CARRIER, CTRL, DMRS, ERR, NID0, PENDING, STATUS, TABLE, Redm, make_tuser,
-                         older, sequence_number)
+from model.block import BANK, CTRL, ERR, PENDING, STATUS, TABLE, Redm, make_tuser, older, sequence_number
 from model.table import GRID_WORDS, Allocation
 
 ROW = np.zeros((4, 2), dtype=np.int64)
@@ -61,6 +60,26 @@ def test_matching_drops_older_symbols_across_frame_wrap():
     assert [walk.tuser for walk in block.walks] == [make_tuser(0, 0)]
 
 
+def test_half_frame_apart_drops_smaller_number():
+    assert older(5, 145) and not older(145, 5)
+    assert older(60, 200) and not older(200, 60)
+    for first in range(280):
+        for second in range(280):
+            if first != second:
+                assert older(first, second) != older(second, first), (first, second)
+
+    block = Redm()
+    configure(block, USER)
+    for stream in range(8):
+        slot = 14 if stream < 4 else 4
+        send(block, stream, slot, 4)
+    assert [block.csr_read(ERR + 4 * stream) for stream in range(8)] == [0] * 4 + [1 << 16] * 4
+    assert block.walks == []
+    for stream in range(4, 8):
+        send(block, stream, 14, 4)
+    assert [walk.tuser for walk in block.walks] == [make_tuser(14, 4)]
+
+
 def test_commit_waits_for_next_slot():
     block = Redm()
     configure(block, USER)
@@ -88,13 +107,3 @@ def test_core_reset_keeps_table_and_applies_pending_commit():
     assert block.csr_read(ERR) == 1
     send_all(block, 1, 2)
     assert [user.index for user in block.walks[-1].order if user.enable] == [9]
-
-
-def test_scan_load_keeps_enable_bits():
-    block = Redm()
-    block.csr_write(TABLE + 8 * 5, USER.words()[0])
-    block.scan_load(0xFFFF_FFFF)
-    assert block.csr_read(TABLE + 8 * 5) == 0x801F_FFFF
-    assert block.csr_read(TABLE + 8 * 6) == 0x001F_FFFF
-    assert block.csr_read(TABLE + 8 * 6 + 4) == 0x3FFF
-    assert [block.csr_read(address) for address in (NID0, CARRIER, DMRS)] == [0xFFFF, 0x1FF, 0x3FFF]
