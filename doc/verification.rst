@@ -206,19 +206,22 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
 Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
 is not covered by these runs. The scan chains themselves are checked after insertion, not here.
 
-On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` fail and the other ten
-runs pass (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72, and
-the same with the partition's configuration). The two failures are left in until the RTL follows
-the interface specification:
+On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
+ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
+and the same with the partition's configuration):
 
-- ``half_frame``: streams 0 to 3 hold slot 0, symbol 5 and streams 4 to 7 hold slot 10, symbol 5,
-  and neither is walked or dropped. Streams 0 to 3 take 1,026 beats and then hold
-  ``ing{i}_tready`` low (cycle 1,324 in a trace), no egress beat leaves, and the watchdog ends the
-  run at cycle 58,935.
-- ``fifth_pilot``: the six lone values (words 327, 483 and 615 of both symbols) carry the right
-  data, value 0 alone and value 1 zero, but their tags are those of a pair, with the subcarrier of
-  the word before and the single bit clear. The first is line 56 at 1,396.776 ns, tuser 0x125518
-  against 0x92551C.
+- ``half_frame``: streams 0 to 3 held slot 0, symbol 5 and streams 4 to 7 held slot 10, symbol 5,
+  and neither was walked or dropped. Streams 0 to 3 took 1,026 beats and then held
+  ``ing{i}_tready`` low, no egress beat left, and the watchdog ended the run at cycle 58,935.
+- ``fifth_pilot``: the six lone values (words 327, 483 and 615 of both symbols) carried the right
+  data, but their tags were those of a pair, with the subcarrier of the word before and the single
+  bit clear. The first was line 56 at 1,396.776 ns, tuser 0x125518 against 0x92551C.
+
+The walk now takes the smaller of two numbers exactly 140 apart as older, and the tag generator
+marks a value single where its allocation is first served at an odd offset. All twelve runs pass at
+both levels (commit 4355f70), and the mutant and coverage figures are unchanged: top 26 of 30 and 18
+of 20 mutants, 99.35% of lines and 95.64% of branches; partition 27 of 30 and 17 of 20, 99.85% and
+99.09%.
 
 The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
 SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
