@@ -66,8 +66,8 @@ module redm_egress (
   assign idle = credit_used == 4'd0;
 
   // TAGS IN FLIGHT
-  logic [6:0]  flight_valid;
-  logic [24:0] flight_tag [7];
+  logic [6:0]       flight_valid;
+  logic [6:0][24:0] flight_tag;     // packed, so that synthesis keeps the RTL's flop names
 
   assign flight_valid[0] = out_pop;
 

@@ -24,13 +24,15 @@ module redm_tag_gen (
   localparam logic [8:0] LAST_PRB = 9'd272;
 
   // SORTED LIST COPY
-  logic        list_clk;
-  logic [3:0]  entry_index [16];
-  logic [8:0]  entry_start [16];
-  logic [8:0]  entry_end [16];    // one past the last PRB served
-  logic [1:0]  entry_port [16];
-  logic [13:0] entry_mask [16];
-  logic        entry_live [16];   // enabled with a non-zero count
+  // Register banks here are packed arrays. Unpacked, they become memories whose words synthesis
+  // merges and renumbers, and the netlist's flops then carry RTL names of other bits.
+  logic              list_clk;
+  logic [15:0][3:0]  entry_index;
+  logic [15:0][8:0]  entry_start;
+  logic [15:0][8:0]  entry_end;     // one past the last PRB served
+  logic [15:0][1:0]  entry_port;
+  logic [15:0][13:0] entry_mask;
+  logic [15:0]       entry_live;    // enabled with a non-zero count
   logic [9:0]  load_reach;
   logic [8:0]  load_end;
 
@@ -397,9 +399,9 @@ module redm_tag_gen (
                      tag_word, stage_half, 1'b0};
 
   // TAG FIFO
-  logic [24:0] tag_entry [8];
-  logic [2:0]  tag_write;
-  logic [2:0]  tag_read;
+  logic [7:0][24:0] tag_entry;
+  logic [2:0]       tag_write;
+  logic [2:0]       tag_read;
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin

@@ -13,9 +13,10 @@ module redm_top_errors (
 );
 
   // COUNTERS
-  logic [7:0] short_count [8];
-  logic [7:0] long_count [8];
-  logic [7:0] dropped_count [8];
+  // Packed, so that synthesis keeps one flop per bit under its RTL name rather than a memory.
+  logic [7:0][7:0] short_count;
+  logic [7:0][7:0] long_count;
+  logic [7:0][7:0] dropped_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -90,9 +90,9 @@ module redm_walk (
   end
 
   // SYMBOL SEQUENCE NUMBERS
-  logic [8:0] stream_sequence [8];
-  logic [7:0] stream_valid;
-  logic [8:0] first_tag;
+  logic [7:0][8:0] stream_sequence;  // packed, so that synthesis keeps the RTL's flop names
+  logic [7:0]      stream_valid;
+  logic [8:0]      first_tag;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
