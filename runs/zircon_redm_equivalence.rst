@@ -19,8 +19,9 @@ Cause
 
 The check passes on the scan and placed databases of the rebuild and on a synthesis of the same
 RTL, every register proved, and fails from the stitched database on, with the same points as on
-the final one. It pairs
-registers by name there, and its note says so::
+the final one. The stitch is also where the partitions' ``scan_in`` pins start to differ from the
+RTL. Once the design differs somewhere, the check leans on register names, as its note on the
+stitched database of the fix says::
 
     note: every difference comes through those registers: rebuild if the RTL changed; if synthesis
     moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
@@ -53,6 +54,10 @@ the RTL alike. Indexing is unchanged, so only the declarations moved, in the tag
 error counters, the walk and the egress. The other unpacked arrays of the top kept their words
 and names, and the check proves them.
 
+The function is the same. The check proves the packed RTL equal to the netlist synthesized from
+the frozen RTL (every register, output and partition input), as it proves the frozen RTL equal to
+that netlist.
+
 Results
 -------
 
@@ -77,6 +82,12 @@ Results
      - 588 of 588
      - all proved
      - ``be8284e``
+   * - synthesized from the frozen RTL
+     - packed banks
+     - 11,650 of 11,650 proved
+     - 588 of 588
+     - all proved
+     - ``61a405b``
    * - rebuild, stitched
      - frozen RTL
      - 438 of 11,664 differ, the same points as the final
@@ -103,7 +114,19 @@ Results
      - ``61a405b``
 
 The bench passes its ten runs with the packed banks, at 1,669, 3,307 and 7,698 cycles as before
-(``--only lock,design,bench``).
+(``--only lock,design,bench``), and coverage passes. The mutants check fails (``--only
+lock,design,coverage,mutants -j 3``, 17 minutes)::
+
+    FAIL  mutants      1 of 2 items passed, 1036 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: survivor 21 (all): rtl/top/redm_top_errors.sv:36: 'dropped_count[p] != 8'hff'
+            stuck at 1 in 'dropped_symbol[p] && dropped_count[p] != 8'hff', in the logic of
+            u_errors.dropped_count
+
+The draw places mutants on the cells of the RTL as Yosys reads it. At the freeze, mutant 21 sat
+on a memory read port of ``short_count`` (caught by ``reset_core``), a cell that the packed banks
+no longer have, so it now lands on the counter's saturation. It survives every run, so no run
+takes a dropped-symbol counter to 255 and reads it there. The control draw still catches 18 of 20.
 
 Open
 ----
@@ -115,4 +138,7 @@ Open
 - The 32 ``scan_in`` pins of the partitions differ because the chains are stitched after placement,
   as under the equiv check.
 - The top has not been routed from the packed banks, so the final database of the build is still
-  older than the RTL, and the check on it keeps failing until the top is rebuilt.
+  older than the RTL, and the check on it keeps failing until the top is rebuilt. Neither the
+  clock tree, route and final stages nor the equiv and gatesim checks were run on the packed
+  banks.
+- The top's mutants miss their 85% by one mutant until a bench run saturates an error counter.
