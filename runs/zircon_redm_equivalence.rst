@@ -82,18 +82,18 @@ Results
      - 588 of 588
      - all proved
      - ``be8284e``
-   * - synthesized from the frozen RTL
-     - packed banks
-     - 11,650 of 11,650 proved
-     - 588 of 588
-     - all proved
-     - ``61a405b``
    * - rebuild, stitched
      - frozen RTL
      - 438 of 11,664 differ, the same points as the final
      - ``egr_tuser[0]`` differs
      - 32 differ
      - ``be8284e``
+   * - synthesized from the frozen RTL
+     - packed banks
+     - 11,650 of 11,650 proved
+     - 588 of 588
+     - all proved
+     - ``61a405b``
    * - synthesized
      - packed banks
      - 11,646 of 11,647 proved, ``beat_emit[0]`` on 64 random runs of 20,000 cycles
