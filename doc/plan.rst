@@ -613,10 +613,63 @@ place them as facing pairs standing upright, one in MY and one in R0, with a pin
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partitions route signals on M1 to M6 and bring their supplies out on M6. The top routes signals up
-to M7, which is vertical in ASAP7, and uses it to cross the partitions. M8 and M9 carry power only,
-fed from a 50 um bump array with VDD and VSS alternating. The cells in the channels take their
-supply through via stacks from M8 down to their M1 and M2 rails.
+Partitions route signals on M1 to M6 and bring their supplies out as M6 bars across their width.
+The top routes signals up to M7, which is vertical in ASAP7 and is the only layer on which a top
+net crosses a partition. The top's grid runs from M1 to M9 and is fed from a 50 um bump array with
+VDD and VSS alternating. M8 and M9 carry power only.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+   :widths: 12 24 26 38
+
+   * - Layer
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um (rails)
+     - channel rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - channels
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - channels
+   * - M7
+     - 0.544 um, pair 0.096 um apart
+     - 10.8 um
+     - channels; over each partition from a grid of its own, with one more strap of each net at
+       the partition's centre line
+   * - M8
+     - 1.96 um
+     - 6.0 um
+     - whole die
+   * - M9
+     - 1.48 um
+     - 5.0 um
+     - whole die, every bump column midway between a VDD and a VSS strap
+
+The channel cells take their supply from the rails through via stacks up to M5, then through M6
+and M7 to M8 and M9. The M5 and M6 stripes take 8.5% of the vertical M5 tracks and 26 of the
+155 horizontal M6 tracks of a channel's rows. We tried fewer. With M5 at 10.8 um, the clock
+drivers under the clock pin of ``u_stream6`` read 14.8 mV of drop, and with a single M6 pair near
+the top of each channel, the bottom rows read 14.5 mV. Both are more than the partitions read, so
+M5 and M6 stay at 5.4 um.
+
+Over a partition the M7 straps stand at the same place in every partition, so the tracks that
+they leave to the crossing signals are the same in every column. One pair straddles the middle of
+the partition's bars, 0.32 um either side, and a VDD strap 1.6 um west and a VSS strap 1.6 um east
+of it join that pair. The other pairs follow every 10.8 um. The 36 straps block 383 of the 2,767
+M7 tracks over a partition, and 86.2% stay free (85% required; the previous grid left 86.5%).
+Every strap takes each bar of its net by a V6 array of 28 cuts.
+
+M8 and M9 are close to their density limit: the deck asks 1 um between straps longer than 1 um,
+and no strap may be wider than 2 um. Three M9 straps of each net lie under every 16 um bump pad,
+and the grid stage writes ten feed points along each of them for sign-off. The section Power and
+IR drop derives these sizes.
 
 Channel budget
 ~~~~~~~~~~~~~~
@@ -748,32 +801,120 @@ followed by full-band data with two users on every PRB, with every macro active.
      - Top
      - Block
    * - macros
-     - 18 mW
+     - 55.45 mW
      -
-     - 144 mW
-   * - logic (estimate)
-     - about 7 mW
-     - about 6 mW
-     - about 60 mW
-   * - peak power (estimate)
-     - about 25 mW
-     - about 6 mW
-     - about 205 mW
-   * - peak current (estimate)
-     - about 40 mA
-     - about 10 mA
-     - about 325 mA
+     - 443.6 mW
+   * - logic
+     - 11.42 mW
+     - 25.55 mW
+     - 116.9 mW
+   * - peak power
+     - 66.87 mW
+     - 25.55 mW
+     - 560.5 mW
+   * - peak current
+     - 106.1 mA
+     - 40.6 mA
+     - 889.7 mA
    * - drop allowed at peak
      - 0.6%, 3.8 mV
      - 1.8%, 11.3 mV
      - 2.4%, 15.1 mV
 
-The macro figures are 4 x 2.5 + 8 x 1.0 = 18 mW per partition and 32 x 2.5 + 64 x 1.0 = 144 mW for
-the block. The logic figure is an estimate from about 7,000 flops per partition and 6,000 in the top,
-each with about 1.5 fF of clock load including its share of the tree, switched every cycle at
-0.63 V and 1,105.92 MHz (0.66 uW per flop), plus half as much again for data switching and leakage.
-It is replaced by the power from the workload run's activity. The block covers about 90 bump sites
-of the 50 um array, about 45 of them VDD, which gives about 7 mA per VDD bump at peak (estimate).
+These are measured figures, from sign-off's power check on the workload run. The partition's come
+from its recorded run (commit d2ff647), and the top's from ``signoff run signoff/zircon_redm.toml
+--only power,ir`` on the rebuilt top (commit be8284e), which counts each partition at its own
+run's 66.87 mW. Sign-off counts 55.45 mW of macro power in each partition, where the plan took
+18 mW from 2.5 mW and 1.0 mW a macro, so the block draws 2.7 times the 205 mW that the plan
+estimated. Each of the 45 VDD bumps then carries 19.8 mA on average, not 7 mA.
+
+Top grid
+~~~~~~~~
+
+Sign-off draws each partition's current at the middle of each of its 25 VDD and 25 VSS bars, and
+all these middles lie on one line, 88.56 um into the partition. The 106.1 mA of a partition
+therefore enter the top's grid along one vertical line, 4.24 mA at each bar, and the top's drop is
+set by the way from that line to the bumps. The nearest bump column lies 5.3 to 5.6 um from the
+line of a partition in columns 1 and 2, and 16.2 to 16.5 um from that of a partition in columns 0
+and 3. The array is centred on the die, and its phase is within 0.2 um of the one that gives the
+shortest worst distance, since the lines stand 189.12 um apart and the columns 50 um.
+
+Sign-off takes the kit's resistances: 0.38 ohm a square on M6, 0.401 ohm a square on M7 to M9, and
+8.2, 8.2 and 6.3 ohm a cut on V6, V7 and V8. For the worst net of an outer partition the way
+splits as follows:
+
+.. list-table:: Drop of the top at an outer partition, by segment
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Segment
+     - Resistance
+     - Current
+     - Drop
+   * - bar, from its middle to the M7 straps 0.32 um and 1.6 um away (1.32 ohm/um), each with a
+       V6 of 28 cuts (0.29 ohm)
+     - 0.71 and 2.40 ohm, 0.55 ohm together
+     - 4.24 mA a bar
+     - 2.3 mV
+   * - M7, from the bar to the edge of the nearest M8 strap of its net (0 to 2 um at 0.74 ohm/um),
+       and a V7 of 175 cuts (0.05 ohm)
+     - about 0.4 ohm a bar, two straps
+     - 4.24 mA a bar
+     - about 1.7 mV
+   * - M8, sideways from the line to the nearest M9 strap of its net under the nearest pad
+       (12.7 um), as a sheet of 1.23 ohm a square for one net, 1.05 with the partition's bars
+     - 13.3 ohm for each um of line
+     - 0.39 mA for each um of line and side
+     - 5.2 mV
+   * - M9 to the pad, with V8 arrays of 221 cuts (0.03 ohm): 19.8 mA a bump on average, 6.6 mA in
+       each of the three straps of its net under the pad (0.27 ohm/um)
+     -
+     -
+     - the rest
+   * - total
+     -
+     -
+     - about 11 mV by hand, 13.2 mV in the estimate below
+
+The first two rows set the M7 straps at the partition's centre line, and the third the sizes of
+M8 and M9, which stand near their density limit. In the estimate below, making one group of layers
+ideal takes the worst partition from 13.2 mV to 2.5 mV for M8 and V8, 7.4 mV for M9, 7.8 mV for
+M7 and V7, and 1.3 mV for M6 and V6. The sideways run through M8 is the largest part, and the bar
+run sets how far every other part must carry the current.
+
+We estimated the drop of this grid before a route, on the placement of the rebuilt top. The grid
+stage's commands ran on the top's final database after its own grid was removed, and OpenROAD's
+``analyze_power_grid`` solved the result at 0.63 V with the kit's resistances, the feed points of
+the grid stage, each top cell at its power from sign-off's power check and each partition at
+66.87 mW. The same method on the old grid reads 43.9 mV on VDD, where sign-off read 43.87 mV, so the
+estimate is calibrated against sign-off.
+
+.. list-table:: Static drop at peak, SS
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst channel cell, VDD and VSS
+   * - previous (M7 at a fixed pitch over the die, M8 1.6 um at 10 um, M9 1.6 um at 12.5 um),
+       sign-off
+     - 6.96%, 43.9 mV (``u_stream6``)
+     - 6.83%, 43.0 mV (``u_stream7``)
+     - 28.8 mV, not read
+   * - this grid, pre-route estimate
+     - 2.09%, 13.2 mV (``u_stream0``)
+     - 2.12%, 13.4 mV (``u_stream7``)
+     - 12.0 mV and 11.0 mV
+
+The grid misses the top's 1.8% by about 2 mV, and we found no grid within the layer rules and the
+M7 track budget that meets it. M8 is at its density limit, M9 at 2.0 um and 6 um read 0.5 mV more
+(fewer straps under each pad), and another pair of straps at the centre line gains 0.2 mV. The bump
+array is the chip's. With M6 and V6 made ideal, so that the bars carry a partition's current as the
+partition's own run assumes, the partitions read 1.3 mV in the same grid. What is left therefore
+comes from drawing a partition's whole current at the middles of its bars. A partition abstract
+that brings each bar out as several pin shapes would spread that current over the partition, and is
+the change that we propose for the partition.
 
 MBIST tests the grid banks and the queue banks in turn, at 80 mW and 64 mW of macro power, both
 below the functional peak.
