@@ -652,8 +652,8 @@ VDD and VSS alternating. M8 and M9 carry power only.
      - 5.0 um
      - whole die, every bump column midway between a VDD and a VSS strap
 
-The channel cells take their supply from the rails through via stacks up to M5, then through M6
-and M7 to M8 and M9. The M5 and M6 stripes take 8.5% of the vertical M5 tracks and 26 of the
+The rails of the channel rows reach the M5 stripes through via stacks, the M5 stripes reach the M7
+straps through M6, and M7 reaches M8 and M9. The M5 and M6 stripes take 8.5% of the vertical M5 tracks and 26 of the
 155 horizontal M6 tracks of a channel's rows. We tried fewer. With M5 at 10.8 um, the clock
 drivers under the clock pin of ``u_stream6`` read 14.8 mV of drop, and with a single M6 pair near
 the top of each channel, the bottom rows read 14.5 mV. Both are more than the partitions read, so
