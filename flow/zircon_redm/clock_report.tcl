@@ -76,4 +76,55 @@ summary "core_clk partition flops" $internal
 line [format "partition insertion %.1f ps in its view, %.1f ps counted" $view_insertion $insertion]
 line [format "partition flops after top flops  %+.1f ps (mean)" [expr {[mean $internal] - $means(core_clk)}]]
 line [format "ctl_clk after core_clk           %+.1f ps (mean)" [expr {$means(ctl_clk) - $means(core_clk)}]]
+
+# PORT REGISTERS
+# Registers that an input port reaches or that reach an output port, with
+# the partitions among them, against the mean of all the clock's registers.
+# The bound is 5% of the clock's period. scan_en and test_mode are held by
+# case analysis, so the flops that they reach are left out.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend inputs $port
+  }
+}
+set facing {}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  dict set facing [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach object [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[sta::object_type $object] ne "Pin"} continue
+  dict set facing [get_full_name [get_cells -of_objects $object]] 1
+}
+foreach clock {core_clk ctl_clk} {
+  set times {}
+  foreach pin [register_clock_pins $clock] {
+    if {[dict exists $facing [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend times [lindex [edge_arrivals [list $pin]] 0]
+    }
+  }
+  if {$clock eq "core_clk"} {
+    foreach pin $partition_pins time $internal {
+      if {[dict exists $facing [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    error "clock_report.tcl: no port register on $clock"
+  }
+  set bound [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $means($clock))}}]]
+  set over [llength [lsearch -all -inline -not [lmap time $times {expr {abs($time - $means($clock)) > $bound}}] 0]]
+  summary "$clock port registers" $times
+  line [format "%s port registers from the mean   %.1f ps at most, bound %.1f ps, %d over" $clock $worst $bound $over]
+}
+
+# CLOCK SLEW
+# Slew of the rising edge at every register clock pin, bound 60 ps at TT.
+set slews [lmap pin [get_pins [all_registers -clock_pins]] {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}]
+set over [llength [lsearch -all -inline -not [lmap slew $slews {expr {$slew > 60.0}}] 0]]
+line [format "clock slew at register pins   %.1f ps at most, %d pins over 60 ps" [tcl::mathfunc::max {*}$slews] $over]
 close $output

@@ -12,36 +12,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc port_y {name} {
-  global block dbu
-  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}
-}
-
 # Puts one delay buffer in front of a pin, beside its instance.
 set delay_buffers 0
 proc delay_pin {pin} {
   global block dbu delay_buffers
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
   lassign [$inst getLocation] x y
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx4_ASAP7_75t_SL \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clock_delay$delay_buffers -net_name clock_delay$delay_buffers
   incr delay_buffers
 }
 
-# Delay buffers in front of each pin until its branch is no more than 8 ps
-# early. The command gives how early each branch is, in ps. The delay of one
-# buffer is measured in the first round, and later rounds add as many as the
-# rest needs, so that the timer is updated only a few times.
-proc pad {pins command} {
+# Delay buffers in front of each pin until its branch is no more than the
+# tolerance early. The command gives how early each branch is, in ps. The
+# delay of one buffer is measured in the first round, and later rounds add as
+# many as the rest needs, so that the timer is updated only a few times.
+proc pad {pins command tolerance} {
   set steps [lmap pin $pins {expr {0.0}}]
   set early [uplevel #0 $command]
   for {set round 0} {$round < 6} {incr round} {
     set counts {}
     foreach pin $pins time $early step $steps {
       set count 0
-      if {$time > 8.0} {
+      if {$time > $tolerance} {
         set count [expr {$step > 0.0 ? max(1, round($time / $step)) : 1}]
         for {set index 0} {$index < $count} {incr index} {
           delay_pin $pin
@@ -63,8 +57,8 @@ proc pad {pins command} {
 }
 
 # PARTITION PINS
-# The partitions' clk pins are taken off clk while the tree builder runs, so
-# that they form no macro tree of their own beside the register tree.
+# The partitions' clk pins are taken off clk before the tree builder runs,
+# so that they form no macro tree of their own, and hang on the trunk.
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "redm_stream"} {
@@ -77,36 +71,13 @@ if {[llength $partition_pins] != 8} {
   error "cts.tcl: [llength $partition_pins] partition clk pins, expected 8"
 }
 
-# CLOCK TRUNKS
-# clk and ctl_clk each get a trunk of placed buffers from a root in the west
-# channel, with a leaf in the middle of each channel that holds their sinks,
-# reached by hops of about 128 um along the channels. Each sink is put on the
-# leaf of its own channel, so the tree builder sees strips 12 um wide. Given
-# the whole die, it put H-tree branch points over the partitions and the
-# legalizer later moved those buffers up to 110 um; with two leaves, for the
-# sinks south and north of the die's middle, the stall buffer's slices in the
-# east channel still came out 340 ps late.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-proc trunk_buffer {name x y input} {
-  global block dbu trunk_master
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  return $net
-}
-
-set stream_boxes [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "redm_stream"} continue
-  $inst getBBox
-}]
+# CHANNELS
+set stream_boxes [lmap iterm $partition_pins {[$iterm getInst] getBBox}]
 set partition_west [tcl::mathfunc::min {*}[lmap box $stream_boxes {$box xMin}]]
 set partition_east [tcl::mathfunc::max {*}[lmap box $stream_boxes {$box xMax}]]
 set partition_bottoms [lsort -integer -unique [lmap box $stream_boxes {$box yMin}]]
 set partition_tops [lsort -integer -unique [lmap box $stream_boxes {$box yMax}]]
+set die_top [[$block getDieArea] yMax]
 proc sink_channel {x y} {
   global partition_west partition_east partition_bottoms partition_tops
   if {$y < [lindex $partition_bottoms 0]} {
@@ -126,224 +97,530 @@ proc sink_channel {x y} {
   }
   return column
 }
-
-# Hops from the root to each leaf, in um. Each leaf has a chain of its own,
-# the east one along the middle channel.
+set channel_y [dict create \
+  south [expr {[lindex $partition_bottoms 0] / 2.0 / $dbu}] \
+  middle [expr {([lindex $partition_tops 0] + [lindex $partition_bottoms 1]) / 2.0 / $dbu}] \
+  north [expr {([lindex $partition_tops 1] + $die_top) / 2.0 / $dbu}]]
+set west_x [expr {$partition_west / 2.0 / $dbu}]
 set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set east_x [expr {$die_east - 6.0}]
-set hops [dict create \
-  south {{4.0 6.0} {128.0 6.0} {256.0 6.0} {384.0 6.0}} \
-  middle {{4.0 154.0} {128.0 154.0} {256.0 154.0} {384.0 154.0}} \
-  east [list {4.0 154.0} {128.0 154.0} {256.0 154.0} {384.0 157.0} {512.0 154.0} {640.0 154.0} [list $east_x 154.0]] \
-  west {{6.0 154.0}} \
-  north {{4.0 230.0} {4.0 301.0} {128.0 301.0} {256.0 301.0} {384.0 301.0}}]
 
-set channel_nets {}
-foreach port {clk ctl_clk} {
-  set source [[$block findBTerm $port] getNet]
-  set sinks {}
-  foreach iterm [$source getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set channel [sink_channel $x $y]
-    if {$channel eq "column"} {
-      error "cts.tcl: [[$iterm getInst] getName] on $port stands in a column channel segment"
+# CLOCK GATES
+# Global placement leaves some gates over 100 um from their flops (the CSR
+# gates in the west channel with their flops in the middle one), and the
+# long wire from the gate to its tree made those branches up to 250 ps late.
+# Each gate moves to the middle of its flops, or to the nearest point in a
+# channel when that lies over a partition, and is held there while the tree
+# builder runs, which would otherwise move it onto the partition.
+set die_box [$block getDieArea]
+set channel_boxes [list \
+  [list 0 0 [$die_box xMax] [lindex $partition_bottoms 0]] \
+  [list 0 [lindex $partition_tops 0] [$die_box xMax] [lindex $partition_bottoms 1]] \
+  [list 0 [lindex $partition_tops 1] [$die_box xMax] [$die_box yMax]] \
+  [list 0 0 $partition_west [$die_box yMax]] \
+  [list $partition_east 0 [$die_box xMax] [$die_box yMax]]]
+# Lower left corner, in dbu, that puts a cell of the given size nearest to
+# (x, y) inside a channel.
+proc channel_point {x y width height} {
+  global channel_boxes
+  set best {}
+  foreach box $channel_boxes {
+    lassign $box left bottom right top
+    set snapped_x [expr {max($left, min($right - $width, $x - $width / 2))}]
+    set snapped_y [expr {max($bottom, min($top - $height, $y - $height / 2))}]
+    set distance [expr {abs($snapped_x + $width / 2 - $x) + abs($snapped_y + $height / 2 - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $snapped_x $snapped_y]
     }
-    dict lappend sinks $channel $iterm
   }
-  set root [trunk_buffer ${port}_trunk_root 4.0 80.0 $source]
-  dict for {channel iterms} $sinks {
-    set net $root
-    foreach hop [dict get $hops $channel] {
-      lassign $hop x y
-      set net [trunk_buffer ${port}_trunk_${channel}_[expr {int($x)}]_[expr {int($y)}] $x $y $net]
-    }
-    lappend channel_nets [$net getName]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    puts "cts.tcl: $port trunk leaf [$net getName], [llength $iterms] sinks"
-  }
+  lrange $best 1 2
 }
 
-# REGISTER TREES
-# One tree each for the channel nets, tck and the gated clocks under them.
-# The tree builder moves a clock gate to the middle of its flops, which for
-# most gates lies over a partition, so the gates are held in place while it
-# runs. This tree builder ignores -balance_levels and -obstruction_aware
-# (CTS-0132, CTS-0128), so they are left out.
-set tree_options {-root_buf BUFx24_ASAP7_75t_L
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-                  -dont_use_dummy_load}
 set clock_gates [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set inst
 }]
-foreach inst $clock_gates {
-  $inst setPlacementStatus FIRM
+foreach gate $clock_gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  set master [$gate getMaster]
+  $gate setLocation {*}[channel_point [expr {round([mean $xs])}] [expr {round([mean $ys])}] [$master getWidth] [$master getHeight]]
+  $gate setPlacementStatus FIRM
 }
+
+# CLOCK TRUNKS
+# Each clock gets a trunk of placed BUFx24 from a root in the west channel to
+# the middle of every horizontal channel that it serves, and from there a
+# binary tree along the channel, three levels deep, to eight taps that each
+# take the sinks of one eighth of the die's width (96 um). Every tap lies the
+# same wire length and number of buffers from the root, and ctl_clk's trunk
+# is a copy of clk's, so the taps of both clocks agree at every corner. A hop
+# longer than 128 um gets a repeater halfway. The buffers are SLVT, as in
+# the partition's tree, so that what the top adds below the partition pins
+# scales over the corners as the partition's own insertion does.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set trunk_hop 128.0
+set tap_levels 3
+set partition_level 1
+set trunk_insts {}
+set tap_insts {}
+proc trunk_buffer {name x y input} {
+  global block dbu trunk_master trunk_insts
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  dict set trunk_insts $name 1
+  return $net
+}
+
+# A buffer at (x, y) fed from the net of a node at (from_x, from_y), with
+# repeaters along a hop that is too long.
+proc trunk_hop {name from_x from_y x y input} {
+  global trunk_hop
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set count [expr {max(1, int(ceil($length / $trunk_hop - 1e-6)))}]
+  for {set step 1} {$step < $count} {incr step} {
+    set share [expr {double($step) / $count}]
+    set input [trunk_buffer ${name}_repeater$step \
+      [expr {$from_x + ($x - $from_x) * $share}] [expr {$from_y + ($y - $from_y) * $share}] $input]
+  }
+  trunk_buffer $name $x $y $input
+}
+
+# Node (level, index) of a channel's tree lies at (2 index + 1) / 2^(level+1)
+# of the die's width. Nodes are made on first use, with their parents.
+proc node_x {level index} {
+  global die_east
+  expr {(2 * $index + 1) * $die_east / (2 ** ($level + 1))}
+}
+proc channel_node {port channel level index} {
+  global nodes channel_y west_x root_y trunk_hop
+  set key "$port $channel $level $index"
+  if {[info exists nodes($key)]} {
+    return $nodes($key)
+  }
+  set y [dict get $channel_y $channel]
+  set x [node_x $level $index]
+  set name ${port}_trunk_${channel}_[expr {int(round($x))}]
+  if {$level > 0} {
+    set parent [channel_node $port $channel [expr {$level - 1}] [expr {$index / 2}]]
+    set nodes($key) [trunk_hop $name [node_x [expr {$level - 1}] [expr {$index / 2}]] $y $x $y $parent]
+    return $nodes($key)
+  }
+  # The channel's middle is reached from the root along the west channel and
+  # then the channel, in even hops.
+  set feed [trunk_hop ${port}_trunk_${channel}_feed $west_x $root_y $west_x $y $nodes($port)]
+  set length [expr {$x - $west_x}]
+  set count [expr {int(ceil($length / $trunk_hop - 1e-6))}]
+  set net $feed
+  for {set step 1} {$step < $count} {incr step} {
+    set net [trunk_buffer ${port}_trunk_${channel}_hop$step [expr {$west_x + $length * $step / $count}] $y $net]
+  }
+  set nodes($key) [trunk_buffer $name $x $y $net]
+  return $nodes($key)
+}
+
+# Sinks in the west and east channels get side taps of their own, two
+# beside each partition row, fed from the nearest node of the level above
+# the taps along the horizontal channel and then up or down the side
+# channel. A side tap is a buffer later than a channel tap, which the
+# balance below takes up. On the channel taps, the trees of the flops up
+# the side channels had 50 um of wire to their leaves and up to 200 ps of
+# clock slew at TT.
+set tap_count [expr {2 ** $tap_levels}]
+set sinks_by_port {}
+set channels_used {south middle}
+foreach port {clk ctl_clk} {
+  set source [[$block findBTerm $port] getNet]
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set channel [sink_channel [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {$channel eq "column"} {
+      error "cts.tcl: [[$iterm getInst] getName] on $port stands in a column channel segment"
+    }
+    if {$channel eq "north" && "north" ni $channels_used} {
+      lappend channels_used north
+    }
+    dict lappend sinks_by_port $port [list $iterm $x $y $channel]
+  }
+}
+set root_y [expr {([tcl::mathfunc::min {*}[lmap channel $channels_used {dict get $channel_y $channel}]] + \
+  [tcl::mathfunc::max {*}[lmap channel $channels_used {dict get $channel_y $channel}]]) / 2.0}]
+set east_x [expr {($partition_east / double($dbu) + $die_east) / 2.0}]
+set side_taps {}
+foreach row {0 1} channel {south middle} {
+  set bottom [expr {[lindex $partition_bottoms $row] / double($dbu)}]
+  set height [expr {[lindex $partition_tops $row] / double($dbu) - $bottom}]
+  foreach share {0.25 0.75} {
+    foreach side {west east} x [list $west_x $east_x] {
+      set feed [expr {$share < 0.5 ? $channel : [lindex {middle north} $row]}]
+      lappend side_taps [list $side $x [expr {$bottom + $share * $height}] $feed]
+    }
+  }
+}
+proc side_node {port side x y feed} {
+  global nodes tap_levels tap_count channel_y
+  set key "$port $side $y"
+  if {[info exists nodes($key)]} {
+    return $nodes($key)
+  }
+  set level [expr {$tap_levels - 1}]
+  set index [expr {$side eq "west" ? 0 : 2 ** $level - 1}]
+  set parent [channel_node $port $feed $level $index]
+  set name ${port}_trunk_${side}_[expr {int(round($y))}]
+  set corner [trunk_hop ${name}_turn [node_x $level $index] [dict get $channel_y $feed] $x [dict get $channel_y $feed] $parent]
+  set nodes($key) [trunk_hop $name $x [dict get $channel_y $feed] $x $y $corner]
+  return $nodes($key)
+}
+
+# Every sink goes to its nearest tap: in the west and east channels a side
+# tap, elsewhere a tap of the horizontal channels that the clock uses.
+set tap_nets {}
+foreach port {clk ctl_clk} {
+  set nodes($port) [trunk_buffer ${port}_trunk_root $west_x $root_y [[$block findBTerm $port] getNet]]
+  set taps {}
+  foreach sink [dict get $sinks_by_port $port] {
+    lassign $sink iterm x y channel
+    set best {}
+    if {$channel in {west east}} {
+      foreach tap $side_taps {
+        lassign $tap side tap_x tap_y feed
+        if {$side ne $channel} continue
+        set distance [expr {abs($y - $tap_y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance side $tap]
+        }
+      }
+    } else {
+      foreach channel $channels_used {
+        set index [expr {max(0, min($tap_count - 1, int(floor($x / $die_east * $tap_count))))}]
+        set distance [expr {abs($x - [node_x $tap_levels $index]) + abs($y - [dict get $channel_y $channel])}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance channel [list $channel $index]]
+        }
+      }
+    }
+    dict lappend taps [lrange $best 1 2] $iterm
+  }
+  foreach tap [lsort [dict keys $taps]] {
+    lassign $tap kind place
+    if {$kind eq "side"} {
+      set net [side_node $port {*}$place]
+    } else {
+      set net [channel_node $port [lindex $place 0] $tap_levels [lindex $place 1]]
+    }
+    dict set tap_insts [$net getName] 1
+    lappend tap_nets [$net getName]
+    foreach iterm [dict get $taps $tap] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "cts.tcl: $port tap [$net getName], [llength [dict get $taps $tap]] sinks"
+  }
+}
+
+# Each partition pin gets a BUFx24 under it in its own channel, fed from the
+# nearest node two levels above the taps, 95 um away. The buffer is thus a
+# sibling of the nodes one level above the taps, and the partition's flops
+# see that level's arrival plus the view's insertion.
+set partition_buffers {}
+foreach iterm $partition_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set channel [expr {abs($y - [dict get $channel_y south]) < abs($y - [dict get $channel_y middle]) ? "south" : "middle"}]
+  set level [expr {$tap_levels - 1 - $partition_level}]
+  set index [expr {max(0, min(2 ** $level - 1, int(floor($x / $die_east * 2 ** $level))))}]
+  set parent [channel_node clk $channel $level $index]
+  set name clk_partition_[[$iterm getInst] getName]
+  set net [trunk_hop $name [node_x $level $index] [dict get $channel_y $channel] $x [dict get $channel_y $channel] $parent]
+  $iterm connect $net
+  lappend partition_buffers $name
+}
+
+# REGISTER TREES
+# One tree under each tap, for tck and for every gated clock, built as the
+# partition builds its own, from SLVT buffers, so that a tap's flops track
+# the partition's insertion over the corners. This tree builder ignores
+# -balance_levels and -obstruction_aware (CTS-0132, CTS-0128), so they are
+# left out.
 repair_clock_inverters
 set gated_nets [lmap inst $clock_gates {
   [$inst findITerm GCLK] getNet
 }]
+
+# A gated clock with one sink in another channel, more than 100 um from its
+# gate (a table flop or lockup latch that placement put in the middle
+# channel), got a tree whose root stood between the two channels and came
+# out 140 ps late. One or two such sinks are taken off the net while the
+# tree builder runs and get a buffer of their own on the gate's output
+# afterwards. The egress slots' 30 flops up the east channel stay on their
+# tree, where they arrive with the rest.
+set strays {}
+foreach gate $clock_gates {
+  set box [$gate getBBox]
+  set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gate_channel [sink_channel $gate_x $gate_y]
+  set far {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[sink_channel $x $y] ne $gate_channel && abs($x - $gate_x) + abs($y - $gate_y) > 100 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] && [llength $far] <= 2} {
+    dict set strays [$gate getName] $far
+    foreach sink $far {
+      [lindex $sink 0] disconnect
+    }
+  }
+}
 # The net names are joined by hand, because a Tcl list would brace the
 # escaped brackets in them and the tree builder would look up the braces.
-clock_tree_synthesis {*}$tree_options -sink_clustering_enable -repair_clock_nets \
-  -clk_nets [join [list {*}$channel_nets tck {*}[lmap net $gated_nets {$net getName}]]]
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -dont_use_dummy_load -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+  -clk_nets [join [list {*}$tap_nets tck {*}[lmap net $gated_nets {$net getName}]]]
 foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
-
-# PARTITION TREE
-# A trunk of its own from a root buffer beside the clk port, with a buffer
-# under each partition's clk pin. The tree builder cannot serve these sinks
-# while a view gives the pin the capacitance of a whole clock net.
-set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set root [odb::dbInst_create $block $buffer_master clk_partition_root]
-$root setLocation [expr {round(4.0 * $dbu)}] [expr {round([port_y clk] * $dbu)}]
-$root setPlacementStatus PLACED
-set trunk [odb::dbNet_create $block clk_partition]
-$trunk setSigType CLOCK
-[$root findITerm A] connect [[$block findBTerm clk] getNet]
-[$root findITerm Y] connect $trunk
-set partition_buffers {}
-foreach iterm $partition_pins {
-  set name [[$iterm getInst] getName]
-  set box [$iterm getBBox]
-  set partition_box [[$iterm getInst] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master clk_partition_$name]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$partition_box yMin] - round(2.0 * $dbu)}]
+set stray_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set stray_count 0
+dict for {gate sinks} $strays {
+  set name clock_stray[incr stray_count]
+  set buffer [odb::dbInst_create $block $stray_buffer_master $name]
+  $buffer setLocation {*}[channel_point [expr {round([mean [lmap sink $sinks {lindex $sink 1}]])}] \
+    [expr {round([mean [lmap sink $sinks {lindex $sink 2}]])}] [$stray_buffer_master getWidth] [$stray_buffer_master getHeight]]
   $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block clk_partition_$name]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $leaf
-  $iterm connect $leaf
-  lappend partition_buffers clk_partition_$name
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$block findInst $gate] findITerm GCLK] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    [lindex $sink 0] connect $net
+  }
+  puts "cts.tcl: [llength $sinks] sinks of $gate on a buffer of their own"
 }
+
+# CLOCK BUFFERS OVER THE PARTITIONS
+# The tree builder puts the branch points of a gated clock whose sinks lie
+# in two channels over the partition between them, where the last
+# legalization used to move them up to 110 um. They go to the nearest
+# channel now, so that the balance below sees their real wires.
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  if {[sink_channel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ne "column"} continue
+  $inst setLocation {*}[channel_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$master getWidth] [$master getHeight]]
+  incr moved
+}
+puts "cts.tcl: $moved clock buffers moved off the partitions"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 report_cts
 
-# GATED BRANCHES
-# Given the nets one by one, the tree builder balances none against another,
-# so the flops behind each clock gate and those on each channel's register
-# tree arrive at different times. Delay buffers go in front of the gate, or
-# of the register tree, of every group whose earliest flop is more than a
-# window ahead of the clock's latest flop. The window is taken from the
-# latest rather than the mean, so that a few late groups do not drag every
-# other group up to them.
-# A path that reaches a port or a cell other than a buffer, an inverter or a
-# clock gate before a channel net is padded at the last pin reached.
-proc branch_head {iterm} {
-  global channel_nets
-  while {[lsearch -exact $channel_nets [[$iterm getNet] getName]] < 0} {
+# CLOCK SLEW
+# A gated clock that reaches one lockup latch or a few flops far from the
+# rest of its sinks leaves them on a long wire, with up to 200 ps of slew.
+# Each group of such pins within 30 um on one net gets a BUFx8 of its own at
+# its middle. Clock slew at SS is within a few ps of TT, where the bound of
+# 60 ps applies, so the pins are picked at 50 ps.
+set slew_buffers 0
+proc slow_pins {} {
+  set pins {}
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 50.0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set groups {}
+foreach pin [slow_pins] {
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $groups {
+  set left [lmap pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }]
+  while {[llength $left]} {
+    lassign [lindex $left 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach item $left {
+      lassign $item pin x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 30 * $dbu} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set left $rest
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    lassign [channel_point [expr {round([mean [lmap item $group {lindex $item 1}]])}] \
+      [expr {round([mean [lmap item $group {lindex $item 2}]])}] [$master getWidth] [$master getHeight]] x y
+    insert_buffer -load_pins [lmap item $group {lindex $item 0}] -buffer_cell BUFx8_ASAP7_75t_SL \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_slew$slew_buffers -net_name clock_slew$slew_buffers
+    incr slew_buffers
+  }
+}
+estimate_parasitics -placement
+puts "cts.tcl: $slew_buffers buffers at pins of [dict size $groups] clock nets over 50 ps of slew, [llength [slow_pins]] pins over it now"
+
+# BALANCE
+# A branch is the tree under one tap or clock gate. Its head is the pin
+# where it leaves the trunk or the gate's clock input. The walk goes up
+# through buffers, whatever their names, until it meets a trunk buffer, so
+# that copies made by the tree builder or by repair end no branch early.
+proc trunk_driver {iterm} {
+  global trunk_insts
+  while {1} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
-      puts "cts.tcl: branch of [[$iterm getInst] getName] reaches a port"
-      return $iterm
+      error "cts.tcl: the clock of [[$iterm getInst] getName] reaches a port before the trunk"
     }
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst findITerm CLK]
+    if {[dict exists $trunk_insts [$inst getName]]} {
+      return $inst
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
-      puts "cts.tcl: branch of [[$iterm getInst] getName] reaches [$inst getName] ([[$inst getMaster] getName])"
-      return $iterm
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      error "cts.tcl: the clock of [[$iterm getInst] getName] passes [$inst getName] ([[$inst getMaster] getName])"
     }
     set iterm $input
   }
-  return $iterm
 }
-set branch_window 110.0
+proc branch_head {iterm} {
+  global trunk_insts
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    set inst [$driver getInst]
+    if {[dict exists $trunk_insts [$inst getName]]} {
+      return $iterm
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set branches {}
+set branch_taps {}
+set tap_pins {}
 foreach clock {core_clk ctl_clk} {
-  set branches {}
   foreach pin [register_clock_pins $clock] {
-    set head [branch_head [sta::sta_to_db_pin $pin]]
-    dict lappend branches "[[$head getInst] getName]/[[$head getMTerm] getName]" $pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set tap [[trunk_driver $iterm] getName]
+    if {![dict exists $tap_insts $tap]} {
+      error "cts.tcl: [get_full_name $pin] hangs on $tap, which is no tap"
+    }
+    set head [pin_name [branch_head $iterm]]
+    dict lappend branches $head $pin
+    dict set branch_taps $head $tap
+    dict lappend tap_pins $tap/A $pin
   }
-  # The target is fixed before any buffer goes in, so that a group whose own
-  # delay buffers load a shared parent cannot move it between rounds.
-  set latest [tcl::mathfunc::max {*}[edge_arrivals [concat {*}[dict values $branches]]]]
-  set early_command [list apply {{branches target} {
-    lmap pins [dict values $branches] {expr {$target - [tcl::mathfunc::min {*}[edge_arrivals $pins]]}}
-  }} $branches [expr {$latest - $branch_window}]]
-  puts [format "cts.tcl: %s latest flop %.1f ps, branches padded to %.1f ps" $clock $latest [expr {$latest - $branch_window}]]
-  set before $delay_buffers
-  pad [dict keys $branches] $early_command
-  puts [format "cts.tcl: %s, %d branches, %d delay buffers in front of gates and register trees" \
-    $clock [dict size $branches] [expr {$delay_buffers - $before}]]
 }
-
-# PARTITION BALANCE
-# The partition's flops see its pin arrival plus the insertion delay of its
-# view. If the partitions are late, delay buffers go in front of the register
-# tree, and each partition that is early gets its own in front of its
-# buffer, until every partition agrees with the top's mean within a buffer.
-set register_pins [register_clock_pins core_clk]
-set insertion [partition_balance_insertion SS]
+set partition_insertion [partition_balance_insertion SS]
 lassign [partition_insertion SS] view_insertion
-puts [format "cts.tcl: partition insertion in the view %.1f ps, balanced to %.1f ps" $view_insertion $insertion]
-
-set register_head {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_partition_root"} {
-    lappend register_head "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
-if {[llength $register_head] != 1} {
-  error "cts.tcl: clk drives [llength $register_head] register tree roots, expected 1"
-}
-set register_head [lindex $register_head 0]
-
-proc partition_offsets {} {
-  global register_pins partition_pins insertion
-  set top [mean [edge_arrivals $register_pins]]
+puts [format "cts.tcl: partition insertion in the view %.1f ps, balanced to %.1f ps" $view_insertion $partition_insertion]
+proc partition_times {} {
+  global partition_pins partition_insertion
   lmap iterm $partition_pins {
-    set pin [get_pins "[[$iterm getInst] getName]/clk"]
-    expr {[lindex [edge_arrivals [list $pin]] 0] + $insertion - $top}
+    expr {[lindex [edge_arrivals [get_pins [[$iterm getInst] getName]/clk]] 0] + $partition_insertion}
   }
 }
-set offsets [partition_offsets]
-puts "cts.tcl: partition flops after the top's flops before balancing, ps: [lmap offset $offsets {format %.1f $offset}]"
-# A partition's own buffers unload the trunk and speed up the others, so the
-# two steps take turns until both hold.
-for {set turn 0} {$turn < 3} {incr turn} {
-  pad [list $register_head] {list [tcl::mathfunc::max {*}[partition_offsets]]}
-  pad [lmap buffer $partition_buffers {string cat $buffer /A}] {lmap offset [partition_offsets] {expr {-$offset}}}
-  set offsets [partition_offsets]
-  if {[tcl::mathfunc::max {*}$offsets] <= 8.0} break
+proc summary {label times} {
+  puts [format "cts.tcl: %s, %d sinks, %.1f to %.1f ps, mean %.1f ps" $label [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
 }
-puts [format "cts.tcl: %d delay buffers, partition flops from %+.1f to %+.1f ps after the top's flops" \
-  $delay_buffers [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+proc balance_summary {stage} {
+  summary "core_clk top flops $stage" [edge_arrivals [register_clock_pins core_clk]]
+  summary "ctl_clk top flops $stage" [edge_arrivals [register_clock_pins ctl_clk]]
+  summary "partition flops $stage" [partition_times]
+}
+balance_summary "as built"
 
-# CONTROL CLOCK
-# The ctl_clk tree serves far fewer flops and comes out shorter than the core
-# tree. Buffers at its root delay it to the core tree's mean arrival, so that
-# the paths between the two domains keep the margin of the constraints.
-set control_pins [register_clock_pins ctl_clk]
-set control_head {}
-foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend control_head "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
-if {![llength $control_head]} {
-  error "cts.tcl: ctl_clk drives no tree root"
-}
-puts "cts.tcl: ctl_clk tree roots [join $control_head {, }]"
-proc control_offset {} {
-  global register_pins control_pins
-  expr {[mean [edge_arrivals $control_pins]] - [mean [edge_arrivals $register_pins]]}
-}
+# The partitions set the target. Their pins lie where the trunk reaches
+# them, the farthest 735 um from the root, and their flops sit the view's
+# insertion below that, which is more than any tap's own tree adds, so no
+# branch of the top can be balanced to an earlier time. Each tap first gets
+# delay buffers in front of it, as many as the latest tenth of its flops
+# allows, and then every branch that is still more than the window early
+# gets its own at its head. A tap is not held back by its single latest
+# branch, because one late gate on the table's tap left the other 63 to be
+# padded one by one. ctl_clk takes the same target, which keeps the two
+# clocks together at every corner.
+set target [mean [partition_times]]
+set window 20.0
+puts [format "cts.tcl: top branches balanced to the partitions' flops at %.1f ps, within %.1f ps" $target $window]
 set before $delay_buffers
-pad $control_head {lrepeat [llength $control_head] [expr {-[control_offset]}]}
-puts [format "cts.tcl: %d delay buffers on ctl_clk, %+.1f ps after core_clk" \
-  [expr {$delay_buffers - $before}] [control_offset]]
+set tap_heads [dict keys $tap_pins]
+pad $tap_heads [list apply {{branches branch_taps tap_heads target} {
+  set needs {}
+  dict for {head pins} $branches {
+    dict lappend needs [dict get $branch_taps $head]/A \
+      [list [expr {$target - [mean [edge_arrivals $pins]]}] [llength $pins]]
+  }
+  lmap tap $tap_heads {
+    set total [tcl::mathop::+ {*}[lmap need [dict get $needs $tap] {lindex $need 1}]]
+    set count 0
+    foreach need [lsort -real -index 0 [dict get $needs $tap]] {
+      incr count [lindex $need 1]
+      if {$count > 0.1 * $total} break
+    }
+    lindex $need 0
+  }
+}} $branches $branch_taps $tap_heads $target] $window
+puts "cts.tcl: [expr {$delay_buffers - $before}] delay buffers on [llength $tap_heads] taps"
+balance_summary "after taps"
+
+set before $delay_buffers
+pad [dict keys $branches] [list apply {{branches target} {
+  lmap pins [dict values $branches] {expr {$target - [mean [edge_arrivals $pins]]}}
+}} $branches $target] $window
+puts "cts.tcl: [expr {$delay_buffers - $before}] delay buffers on [dict size $branches] branches"
+balance_summary "after branches"
+
+# Late branches pull the top's mean above the partitions, which then get
+# delay buffers of their own.
+set before $delay_buffers
+pad [lmap buffer $partition_buffers {string cat $buffer /A}] {apply {{} {
+  set top [mean [edge_arrivals [register_clock_pins core_clk]]]
+  lmap time [partition_times] {expr {$top - $time}}
+}}} 8.0
+puts "cts.tcl: [expr {$delay_buffers - $before}] delay buffers on the partitions, $delay_buffers in all"
+balance_summary "balanced"
 
 # CONSTRAINTS AFTER THE TREE
 # With the tree built the port budgets count from the mean register arrival.
