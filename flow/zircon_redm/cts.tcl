@@ -160,8 +160,8 @@ foreach gate $clock_gates {
 # binary tree along the channel, three levels deep, to eight taps that each
 # take the sinks of one eighth of the die's width (96 um). Every tap lies the
 # same wire length and number of buffers from the root, and ctl_clk's trunk
-# is a copy of clk's, so the taps of both clocks agree at every corner. A hop
-# longer than 128 um gets a repeater halfway. The buffers are SLVT, as in
+# is a copy of clk's, so the two clocks track each other over the corners. A
+# hop longer than 128 um gets a repeater halfway. The buffers are SLVT, as in
 # the partition's tree, so that what the top adds below the partition pins
 # scales over the corners as the partition's own insertion does.
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
