@@ -239,34 +239,98 @@ Clock tree
 
 The top has three trees, one each for ``clk``, ``ctl_clk`` and ``tck``, built in the top's clock-tree
 stage (``flow/zircon_redm/cts.tcl``) with clock wires estimated on M5. The partitions stand in two
-rows of four, so the top's own flops lie only in the channels, and the stage builds the trees in
-four steps:
+rows of four, so the top's own flops lie only in the channels. ``clk`` and ``ctl_clk`` are built
+alike, as a balanced trunk down to taps in the channels with a register tree under each tap.
+``tck`` serves only the TAP, gets a tree from its port and is not balanced.
 
-- Trunks. ``clk`` and ``ctl_clk`` each get a trunk of placed BUFx24 buffers from a root in the
-  west channel (4, 80 um), in hops of about 128 um along the channels, to one leaf in the middle
-  of each channel that holds sinks: south, middle, west, east (reached along the middle channel)
-  and north. Each sink is moved onto the leaf of its own channel, and a sink in a column channel
-  stops the stage, since the column channels have no rows. The tree builder then sees strips
-  12 um wide; given the whole die it put branch points over the partitions, and the last
-  legalization moved those buffers up to 110 um.
-- Register trees. The tree builder runs once with ``-clk_nets`` on the channel leaves, ``tck`` and
-  every clock gate's output, with BUFx4, BUFx8 and BUFx12f below a BUFx24 root. The clock gates are
-  held in place while it runs, because it would otherwise move each gate to the middle of its
-  flops, which for most gates lies over a partition.
-- Branch padding. Given the nets one by one, the tree builder balances none against another. Each
-  group of flops behind one clock gate or one channel's register tree whose earliest flop is more
-  than 110 ps ahead of the clock's latest flop gets BUFx4 delay buffers in front of its gate or
-  tree root. The window counts from the latest flop, so that a few late groups do not drag the
-  others up.
-- Partition trunk and balance. The eight partition ``clk`` pins are taken off ``clk`` while the
-  tree builder runs and get a trunk of their own: a root buffer beside the ``clk`` port and a
-  BUFx24 in the channel under each partition's pin. A partition's flops see its pin arrival plus
-  its own insertion delay, which its timing model gives as the ``max_clock_tree_path`` arc on
-  ``clk``. The stage compares that sum with the mean arrival at the top's flops at SS and puts
-  delay buffers in front of whichever side is early, in turns, until every partition is within
-  8 ps. ``ctl_clk`` is then delayed at its root to the mean arrival of ``core_clk``, so that the
-  paths between the two domains keep the margin of the constraints (20 ps of pin skew on top of
-  the uncertainty). ``tck`` serves only the TAP and is not balanced.
+Target insertion
+^^^^^^^^^^^^^^^^
+
+The partitions set the insertion delay of both core-side clocks. A partition's flops see its pin
+arrival plus the insertion of its own tree, which its timing model gives as the
+``max_clock_tree_path`` arc on ``clk``. The ``clk`` port is on the west edge at y = 55 um, and the
+pins of ``u_stream6`` and ``u_stream7`` (x = 667 um) lie about 740 um of channel from the trunk's
+root. A BUFx24 trunk with hops of up to 128 um on M5 covers about 0.6 ps/um at SS, so these pins are
+not reached much before 450 ps at SS. All eight pins are given the same trunk, and every flop of
+``core_clk`` and ``ctl_clk`` is balanced to the partitions' flops.
+
+.. list-table:: Target insertion delay in ps, partition pins on the trunk of commit ec4bc39
+   :header-rows: 1
+
+   * - Corner
+     - Partition pins
+     - Partition insertion (view)
+     - Target at the top's flops
+   * - SS
+     - 455.2
+     - 282.3
+     - 737.5
+   * - TT
+     - 383.6
+     - 229.2
+     - 612.9
+   * - FF
+     - 346.3
+     - 199.8
+     - 546.1
+
+The target is about 115 ps below the previous tree's 852 ps at SS, and it is as low as the
+floorplan allows. A tap's own register tree adds only about 85 ps at SS, so the top's flops need
+100 to 150 ps of delay buffers below the taps to meet the partitions. Without them the partitions'
+flops would be late by that much.
+
+Structure
+^^^^^^^^^
+
+- Trunk. ``clk`` and ``ctl_clk`` each get a trunk of placed SLVT BUFx24 buffers from a root in the
+  west channel (6, 80 um). A buffer in the west channel feeds each horizontal channel that holds
+  sinks, and three hops along the channel reach its middle (x = 384 um). From there a binary tree
+  runs along the channel in three levels, each node 192, 96 or 48 um to either side of its parent,
+  down to eight taps 96 um apart (x = 48 to 720 um). A hop longer than 128 um gets a repeater halfway.
+  Every tap is nine buffers and about 790 um of wire from the root. ``ctl_clk``'s trunk is a copy of
+  ``clk``'s, built only as far as its sinks need, so the two clocks pass the same wires and buffers
+  and track each other over the corners. Its nodes carry fewer loads, and its taps come up to 30 ps
+  earlier, which the balance takes up. The buffers are SLVT, as in the partition's tree.
+- Side taps. The west and east channels get two taps beside each partition row, made where they
+  have sinks, which today is beside the front row only (y = 46 and 114 um). They are fed from the
+  end node one level above the taps and then along the side channel, one buffer later than a
+  channel tap.
+- Sinks. Each sink goes to the nearest tap by its location: in a side channel to the nearer side
+  tap, elsewhere to the tap of its eighth of the die in the nearer horizontal channel. No
+  coordinate of a sink is written in the stage, so a new placement only changes which tap takes
+  which sink. A sink in a column channel stops the stage.
+- Partition pins. Each partition pin gets a BUFx24 under it in the channel below, fed from the
+  nearest node two levels above the taps, 95 um away. This buffer stands at the depth of the nodes
+  one level above the taps, and the eight pins arrive within 1.6 ps of each other.
+- Register trees. The tree builder runs once with ``-clk_nets`` on the taps, ``tck`` and every
+  clock gate's output, with SLVT BUFx4, BUFx8 and BUFx12f under a BUFx16f root, as in the partition,
+  and clusters of at most 12 sinks within 40 um. The trees under the taps have two or three levels.
+- Clock gates. Each gate is moved to the middle of its flops, or to the nearest point in a channel,
+  and held there while the tree builder runs. Global placement had left some gates over 100 um
+  from their flops. One or two sinks of a gate that lie in another channel more than 100 um from
+  it are taken off its net while the tree builder runs and get a BUFx8 of their own on the gate's
+  output. Left on the net, such a sink drew the tree's root between the two channels.
+- Clean-up. Clock buffers that the tree builder put over a partition are moved to the nearest
+  channel, and each group of register clock pins within 30 um that sees more than 50 ps of slew at
+  SS gets a BUFx8 of its own.
+
+Balance
+^^^^^^^
+
+The stage balances at SS, with the mean of the partitions' flops as the target for both clocks:
+
+- Each tap gets SLVT BUFx4 delay buffers in front of it, as many as the latest tenth of its flops
+  allows.
+- Each branch, the tree under one tap or under one clock gate, whose mean is still more than 20 ps
+  early gets delay buffers at its head.
+- If late branches put the top's mean more than 8 ps after the partitions, the partitions get
+  delay buffers in front of their own buffers.
+
+The walk from a flop to the head of its branch goes up through any buffer until it meets a trunk
+buffer. Copies of a net that the tree builder or repair make can therefore not send it past the
+branch. ``ctl_clk`` has the same target and the same trunk, so it is balanced to ``core_clk`` at
+every corner without a step of its own. The constraints leave 20 ps of pin skew between the two
+clocks to the chip.
 
 Setup is then repaired with 20 ps of margin, and hold with 15 ps and ``scan_en`` and ``test_mode``
 free, stopping at a twentieth more instances, before the last legalization.
@@ -279,11 +343,16 @@ net (866 ps at SS). Balancing to that figure would contradict its own arcs, so a
 partition has a buffer's capacitance on ``clk`` and arcs that contain the partition's latency, and
 its insertion delay is counted.
 
+Figures
+^^^^^^^
+
 The figures below come from the clock report (``flow/zircon_redm/clock_report.tcl``) that the
 clock-tree stage runs on its database, after timing repair and legalization, with placement wire
-estimates and the views of the routed partition, in the rebuild from a clean checkout with the
-stages of commit 6108a49. Each is measured in a session with one corner loaded, as the arrival of
-the rising clock edge at every clock pin.
+estimates and the views of the routed partition. The stage ran with the scripts of commit ec4bc39
+on the stitched placement of the rebuild (run record "Top clock tree rebuilt"). Each figure is
+measured in a session with one corner loaded, as the arrival of the rising clock edge at every
+clock pin. Port registers are the registers that an input port reaches or that reach an output
+port, with the partitions among them, and each is compared with the mean of its clock's registers.
 
 .. list-table:: Top clock arrival in ps, mean and spread (max - min), clock-tree stage
    :header-rows: 1
@@ -294,58 +363,81 @@ the rising clock edge at every clock pin.
      - TT
      - FF
    * - ``core_clk``, 10,155 top flops
-     - 851.9, 116.5
-     - 665.7, 110.0
-     - 557.3, 130.3
+     - 739.3, 67.3
+     - 602.9, 57.0
+     - 530.7, 52.7
    * - ``ctl_clk``, 1,355 top flops
-     - 874.5, 395.9
-     - 660.0, 323.4
-     - 534.7, 299.7
+     - 727.2, 133.5
+     - 593.5, 106.8
+     - 522.4, 93.3
    * - ``tck``, 130 top flops
-     - 280.6, 23.8
-     - 221.7, 22.3
-     - 191.0, 21.7
+     - 235.6, 56.1
+     - 190.0, 48.1
+     - 167.0, 43.6
    * - partition ``clk`` pins, 8
-     - 600.5, 39.9
-     - 476.6, 38.8
-     - 406.3, 66.3
+     - 455.2, 1.6
+     - 383.6, 1.6
+     - 346.3, 1.6
    * - partition flops (pin plus the view's 282.3, 229.2 and 199.8 ps)
-     - 882.8, 39.9
-     - 705.8, 38.8
-     - 606.1, 66.3
+     - 737.5, 1.6
+     - 612.9, 1.6
+     - 546.1, 1.6
    * - partitions after the top's flops
-     - +31.0
-     - +40.1
-     - +48.9
+     - -1.8
+     - +10.0
+     - +15.4
    * - ``ctl_clk`` after ``core_clk``
-     - +22.7
-     - -5.7
-     - -22.6
+     - -12.1
+     - -9.4
+     - -8.3
+   * - ``core_clk`` port registers (1,160), farthest from the mean
+     - 21.0
+     - 16.9
+     - 16.2
+   * - ``ctl_clk`` port registers (84), farthest from the mean
+     - 40.1
+     - 35.3
+     - 31.9
+   * - clock slew at any register clock pin
+     - 48.9
+     - 47.3
+     - 47.3
 
-The stage's log (``cts.log``) shows how it got there: the trunk leaves took 2,217 sinks in the
-middle channel, 1,862 in the south, 91 in the east and 10 in the west for ``clk``, and 138, 71 and
-34 in the west, south and middle for ``ctl_clk``; the north channel has none. Branch padding put 210
-delay buffers on 80 ``core_clk`` branches and 361 on 72 ``ctl_clk`` branches. Before balancing the
-partitions' flops were 295 ps early to 11 ps late against the top's flops; 645 delay buffers in all
-brought them to -1.7 to +16.2 ps, and ``ctl_clk`` came out +15.2 ps after ``core_clk`` with no
-buffer of its own. Timing repair and the last legalization then moved both: the partitions end
-31 ps late and ``ctl_clk`` 23 ps late at SS. Hold repair stopped at its limit with 2,788 buffers,
-at setup -194.5 ps (TNS -642.9 ps) and hold -241.3 ps at SS.
+The stage's log (``cts.log``) shows how it got there. ``clk`` uses all sixteen channel taps, with
+10 to 525 sinks each, and three side taps, and ``ctl_clk`` six taps near the west end. Three gates
+had a stray sink, eight clock buffers stood over a partition, and seven slew buffers went in. As
+built, the top's flops were 521 to 754 ps at SS against the partitions' 738.7 ps. 151 delay buffers
+went in front of 25 taps and 120 in front of branches, 271 in all, and none in front of the
+partitions. Hold repair found 8,033 endpoints under its margin, the worst at -113.4 ps, and stopped
+at its limit with 2,770 buffers at -88.4 ps. After the last legalization setup is at -196.8 ps
+(TNS -698.3 ps) at ``u_stream5``'s ingress inputs and hold at -90.2 ps at SS.
 
-Open for the tree:
+Done and open
+^^^^^^^^^^^^^
 
-- ``ctl_clk`` spreads over 396 ps at SS, and the cause has not been traced. One sign in the log:
-  for 28 of its flops the padding step's walk up the tree met no channel leaf and went on to the
-  trunk's root, so those flops were padded there together with the whole clock. In the final
-  netlist 29 loads of ``ctl_clk`` (28 flops and a buffer) hang on
-  ``clonenet_1_ctl_clk_trunk_middle_384_154``, a copy of the middle leaf that the step does not
-  know by name; the walk should stop at such copies too.
-- The top's flops sit about 850 ps down the tree at SS, so the partitions need hundreds of delay
-  buffers in front of their pins; a shorter register tree (fewer levels under each leaf) would save
-  most of them.
-- Balance again after repair and legalization, at both corners, for example to the middle of the
-  SS and FF offsets.
-- Bring the spread at the ports' flops down to the 30 ps that sign-off allows.
+Done, at placement, from the figures above:
+
+- Every port register lies within 5% of its clock's period of the clock's mean at every corner,
+  the bound of sign-off's clocks check, with 24 ps to spare on ``core_clk`` at SS.
+- ``ctl_clk`` is within 13 ps of ``core_clk`` at every corner.
+- Clock slew is at most 47.3 ps at TT at every register clock pin, against 60 ps.
+- The partitions' flops land within 16 ps of the top's at every corner, with 271 delay buffers in
+  the tree where there were 645, none of them at the partitions.
+
+Still open:
+
+- None of this is signed off. The tree has not been routed, and sign-off's clocks check reads the
+  routed, extracted layout, whose detours add to every figure above.
+- Hold repair still stops at its limit, a twentieth more instances. Its worst endpoints are shift
+  paths from ``QN`` to the next ``SI`` between branches.
+- The partitions drift later toward FF, from -1.8 ps at SS to +15.4 ps at FF, because what the top
+  adds below the partition pins speeds up more than the partition's own tree. Balancing to the
+  middle of the SS and FF offsets would halve that.
+- Three flops or lockup latches on buffers of their own arrive up to 85 ps after their branch, and
+  one table flop among them gives ``ctl_clk`` its spread. They lie 100 um or more from the rest of
+  their gate's flops and should be placed beside them.
+- The top's placement is to be redone with the channel flops beside their partitions. The tap
+  assignment follows the sinks, and the stage and its balance have to be run again on it.
 
 Partition tree
 ^^^^^^^^^^^^^^
