@@ -74,8 +74,84 @@ The 24 pins over 50 ps at SS after the slew buffers are under 50 ps at TT, where
 Before and after
 ----------------
 
-The port registers and the clock slew of the previous tree were read with this commit's clock
-report on the rebuild's clock-tree database, so that both columns are measured alike.
+The port registers and the clock slew of the previous tree were read with the clock report of
+commit 690b211 on the rebuild's clock-tree database, so that all runs are measured alike. Each
+cell gives the mean and spread in ps at SS, TT and FF.
+
+.. list-table:: Arrivals per run
+   :header-rows: 1
+
+   * - Run
+     - ``core_clk`` top flops
+     - ``ctl_clk`` top flops
+     - ``core_clk`` port registers
+     - ``ctl_clk`` port registers
+     - partition flops, mean
+   * - previous tree
+     - 851.9, 116.5; 665.7, 110.0; 557.3, 130.3
+     - 874.5, 395.9; 660.0, 323.4; 534.7, 299.7
+     - 838.9, 105.6; 653.1, 108.2; 545.8, 136.4
+     - 741.2, 142.3; 550.1, 135.0; 437.8, 130.0
+     - 882.8; 705.8; 606.1
+   * - run 2
+     - 795.4, 38.8; 634.9, 33.3; 541.1, 32.8
+     - 803.9, 167.5; 645.1, 156.6; 551.8, 155.3
+     - 795.1, 28.0; 637.1, 32.3; 545.3, 41.9
+     - 796.8, 51.9; 638.4, 42.6; 544.0, 36.2
+     - 801.0; 655.1; 569.8
+   * - run 3
+     - 740.1, 65.6; 603.5, 48.7; 531.2, 39.8
+     - 730.9, 188.0; 596.9, 169.7; 525.6, 162.3
+     - 734.3, 34.2; 598.9, 31.3; 527.3, 31.3
+     - 747.2, 40.8; 612.8, 32.6; 540.9, 28.6
+     - 737.5; 612.9; 546.1
+   * - run 4
+     - 740.1, 68.3; 603.5, 58.8; 531.2, 53.0
+     - 731.4, 185.0; 597.1, 157.5; 525.7, 144.1
+     - 734.3, 34.2; 598.9, 31.3; 527.3, 31.3
+     - 747.2, 40.8; 612.8, 32.6; 540.9, 28.6
+     - 737.5; 612.9; 546.1
+   * - runs 5 and 6
+     - 739.3, 67.3; 602.9, 57.0; 530.7, 52.7
+     - 727.2, 133.5; 593.5, 106.8; 522.4, 93.3
+     - 734.3, 34.5; 598.9, 31.5; 527.3, 31.3
+     - 747.2, 40.8; 612.8, 32.6; 540.9, 28.6
+     - 737.5; 612.9; 546.1
+
+.. list-table:: Buffers and slack per run, slack at SS after the last legalization
+   :header-rows: 1
+
+   * - Run
+     - Delay buffers
+     - Hold buffers
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - previous tree
+     - 645
+     - 2,788
+     - -194.5
+     - -241.3
+   * - run 2
+     - 403
+     - 2,777
+     - -201.1
+     - -133.5
+   * - run 3
+     - 299
+     - 2,771
+     - -195.8
+     - -150.3
+   * - run 4
+     - 299
+     - 2,772
+     - -195.8
+     - -132.2
+   * - runs 5 and 6
+     - 271
+     - 2,770
+     - -196.8
+     - -90.2
+
 
 .. list-table:: Clock-tree stage, previous tree and run 6
    :header-rows: 1
