@@ -55,6 +55,9 @@ What changed, run by run
 - Run 6. Run 5 repeated with the scripts of commit ec4bc39, whose changes from run 5 are in
   comments only. It gave the same figures. A first try stopped on a garbled variable name in
   ``cts.tcl``, because the script's comments were edited while it ran.
+- Run 7, stopped after the balance. ``ctl_clk``'s taps padded until its mean met ``core_clk``'s
+  within 5 ps. One BUFx4 is 22 ps at SS, so the 9 ps that ``ctl_clk`` lay before ``core_clk``
+  became 13 ps after it, and the step was not kept.
 
 The log of run 6::
 
