@@ -79,8 +79,8 @@ line [format "ctl_clk after core_clk           %+.1f ps (mean)" [expr {$means(ct
 
 # PORT REGISTERS
 # Registers that an input port reaches or that reach an output port, with
-# the partitions among them, against the mean of all the clock's registers.
-# The bound is 5% of the clock's period. scan_en and test_mode are held by
+# the partitions among them, against the mean of the top's registers on the
+# clock. The bound is 5% of the clock's period. scan_en and test_mode are held by
 # case analysis, so the flops that they reach are left out.
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -121,7 +121,7 @@ foreach clock {core_clk ctl_clk} {
 }
 
 # CLOCK SLEW
-# Slew of the rising edge at every register clock pin, bound 60 ps at TT.
+# Slew of the worse edge at every register clock pin, bound 60 ps at TT.
 set slews [lmap pin [get_pins [all_registers -clock_pins]] {
   expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }]
