@@ -281,6 +281,12 @@ module redm_tag_gen (
   logic [3:0]  load_single;
   logic [3:0]  load_alone;
 
+  logic [15:0] start_odd;
+
+  for (genvar p = 0; p < 16; p++) begin : g_start_odd
+    assign start_odd[p] = entry_start[p][0];
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       slot_valid[i] = cover_slot[16*i +: 16] != 16'd0;
@@ -291,7 +297,7 @@ module redm_tag_gen (
         if (cover_slot[16*i+p]) begin
           slot_index[i] = slot_index[i] | entry_index[p];
           slot_port[i]  = slot_port[i] | entry_port[p];
-          slot_odd[i]   = slot_odd[i] ^ entry_start[p][0];
+          slot_odd[i]   = slot_odd[i] ^ start_odd[p];
         end
       end
       slot_more[i] = (cover_slot[16*i +: 16] & cover_more) != 16'd0;
@@ -439,8 +445,13 @@ module redm_tag_gen (
   end
 
   assign tag_valid = tag_count != 4'd0;
-  assign tag_user  = tag_entry[tag_read][23:0];
-  assign tag_last  = tag_entry[tag_read][24];
+  // The head entry is read whole before its fields are taken, because Icarus cannot select
+  // bits behind a variable index of a packed array.
+  logic [24:0] tag_head;
+
+  assign tag_head  = tag_entry[tag_read];
+  assign tag_user  = tag_head[23:0];
+  assign tag_last  = tag_head[24];
 
   always_ff @(posedge clk) begin
     if (rst_n && tag_pop) begin
