@@ -20,6 +20,7 @@
     "rtl/top/redm_gold.sv",
     "rtl/top/redm_mbist.sv",
     "rtl/top/redm_pipe.sv",
+    "rtl/top/redm_reset_stage.sv",
     "rtl/top/redm_sorter.sv",
     "rtl/top/redm_table.sv",
     "rtl/top/redm_tag_gen.sv",

@@ -5,7 +5,8 @@ set db [ord::get_db]
 
 # SCAN TWINS
 # DFFHQN maps to SDFH and DFFLQN to SDFL at the same drive and flavour. The
-# asynchronous-reset flops of the reset synchronizers have no twin and stay out.
+# asynchronous-reset flops of the reset synchronizers and of the partitions'
+# reset stages have no twin and stay out.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "scan.tcl: no scan_en net in [$block getName]"

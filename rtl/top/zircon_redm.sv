@@ -164,7 +164,7 @@ module zircon_redm (
   logic [7:0]   stream_bist_done;
   logic [95:0]  stream_bist_fail;
 
-  logic [7:0]   channel_rst_pipe;
+  logic [7:0]   channel_rst_stage;
   logic [7:0]   channel_rst_n;
   logic [7:0]   channel_list_valid;
   logic [319:0] channel_list_data;
@@ -219,19 +219,26 @@ module zircon_redm (
     logic [101:0] gather;
 
     redm_pipe #(
-      .WIDTH (60)
+      .WIDTH (59)
     ) u_down (
       .clk (clk),
-      .d   ({core_sync_n, list_valid, list_data, seq_start, seq_symbol, seq_dmrs, seq_drop[p],
-             gold_valid0, gold_bits1, gold_bits0, out_pop, bist_start}),
-      .q   ({channel_rst_pipe[p], channel_list_valid[p], channel_list_data[40*p +: 40],
-             channel_start[p], channel_symbol[4*p +: 4], channel_dmrs[p], channel_drop[p],
-             channel_gold_valid[p], channel_gold_bits[8*p +: 8], channel_pop[p],
-             channel_bist_start[p]})
+      .d   ({list_valid, list_data, seq_start, seq_symbol, seq_dmrs, seq_drop[p], gold_valid0,
+             gold_bits1, gold_bits0, out_pop, bist_start}),
+      .q   ({channel_list_valid[p], channel_list_data[40*p +: 40], channel_start[p],
+             channel_symbol[4*p +: 4], channel_dmrs[p], channel_drop[p], channel_gold_valid[p],
+             channel_gold_bits[8*p +: 8], channel_pop[p], channel_bist_start[p]})
+    );
+
+    // The reset stage is cleared by the core synchronizer, so the partition's reset is low from
+    // the moment rst_n falls and not only after the first clock edge.
+    redm_reset_stage u_reset (
+      .clk        (clk),
+      .rst_sync_n (core_sync_n),
+      .rst_n      (channel_rst_stage[p])
     );
 
     // In test mode the reset pin drives the partitions directly.
-    assign channel_rst_n[p] = test_mode ? rst_n : channel_rst_pipe[p];
+    assign channel_rst_n[p] = test_mode ? rst_n : channel_rst_stage[p];
 
     redm_pipe #(
       .WIDTH (102)
