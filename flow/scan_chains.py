@@ -491,7 +491,8 @@ def check(chains, count):
                             "after": f"{previous['place']} {previous['name']}" if previous else "",
                             "before": "port", "clock": latch["clock"], "reason": "none"})
         problems.extend(synchronizer_problems(chains, chain, flops))
-        head, tail, shape = loop_shape(chain, elements)
+        bits = count // len(chains.partitions)
+        head, tail, shape = loop_shape(chain, elements, chains.partitions[chain // bits], f"scan_in[{chain % bits}]")
         problems.extend(shape)
         domains = []
         for flop in flops:
@@ -529,10 +530,10 @@ def check(chains, count):
     return records, problems, len(expected)
 
 
-def loop_shape(chain, elements):
-    """A chain must leave the top on a flop of its partition's clock, enter and
-    leave the partition through a top latch on each side, and come back to a
-    flop of that clock."""
+def loop_shape(chain, elements, expected_partition, expected_pin):
+    """A chain must enter its partition straight from its scan_in port, at the
+    pin that the RTL joins to that port, leave the partition through a top
+    latch on the partition's clock, and end on a top flop of that clock."""
     problems = []
     kinds = [element["kind"] for element in elements]
     if kinds.count("enter") != 1 or kinds.count("leave") != 1:
@@ -545,20 +546,19 @@ def loop_shape(chain, elements):
         return head, tail, [f"chain {chain} holds no flop of {partition}"]
     clock = inside[0]["clock"]
 
-    def on_clock(element):
-        return element["kind"] == "flop" and element["clock"] == clock
-
-    if not head or not on_clock(head[0]):
-        problems.append(f"chain {chain} does not start on a {clock} flop of the top")
-    if not tail or not on_clock(tail[-1]):
-        problems.append(f"chain {chain} does not end on a {clock} flop of the top")
-    if not head or head[-1]["kind"] != "latch":
-        problems.append(f"chain {chain} enters {partition} without a lockup latch")
+    if (partition, elements[enter]["name"]) != (expected_partition, expected_pin):
+        problems.append(f"chain {chain} enters {partition} at {elements[enter]['name']}, "
+                        f"not {expected_partition} at {expected_pin}")
+    if head:
+        problems.append(f"chain {chain} passes {len(head)} flops or latches of the top before {partition}, "
+                        f"where the RTL joins scan_in[{chain}] straight to it")
     if not tail or tail[0]["kind"] != "latch":
         problems.append(f"chain {chain} leaves {partition} without a lockup latch")
     elif tail[0]["clock"] != clock or tail[0]["transparent"] != "low":
         problems.append(f"chain {chain}: exit lockup {tail[0]['name']} is clocked by {tail[0]['clock']} "
                         f"transparent {tail[0]['transparent']}, not by {clock} transparent low")
+    if not tail or tail[-1]["kind"] != "flop" or tail[-1]["clock"] != clock:
+        problems.append(f"chain {chain} does not end on a {clock} flop of the top")
     return head, tail, problems
 
 

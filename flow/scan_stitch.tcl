@@ -271,9 +271,10 @@ if {$counted != [llength $flops]} {
 
 # SEGMENTS
 # The partition has a segment for each scan_in bit, from the port and back to
-# the scan_out bit of the same index. The top has one for each scan_in port,
-# in two parts: a head from the port to the scan_in pin of partition k/4, bit
-# k mod 4, and a tail from the scan_out pin of the same bit back to scan_out[k].
+# the scan_out bit of the same index. At the top, scan_in[k] stays joined to
+# the scan_in pin of partition k/4, bit k mod 4, as in the RTL, and segment k
+# runs from the scan_out pin of the same bit through the top's flops to
+# scan_out[k].
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
@@ -289,17 +290,15 @@ if {!$segment_count} {
 }
 array set start_point {}
 array set end_point {}
-array set return_point {}
-array set finish_point {}
+array set entry_point {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   set start_point($segment) [port_centre [$block findBTerm "scan_in\[$segment\]"]]
-  set finish_point($segment) [port_centre [$block findBTerm "scan_out\[$segment\]"]]
+  set end_point($segment) [port_centre [$block findBTerm "scan_out\[$segment\]"]]
   if {[dict size $partitions]} {
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
-    set end_point($segment) [pin_centre [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]]
-    set return_point($segment) [pin_centre [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]]
-  } else {
-    set end_point($segment) $finish_point($segment)
+    set bit [expr {$segment % 4}]
+    set entry_point($segment) [pin_centre [$partition findITerm "scan_in\[$bit\]"]]
+    set start_point($segment) [pin_centre [$partition findITerm "scan_out\[$bit\]"]]
   }
 }
 
@@ -319,9 +318,11 @@ proc distance {ax ay bx by} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Domains in a segment: the main clock first (at the top the partitions'
-# clock, which the scan ports are timed against), then the others, and in
-# each clock the falling-edge flops ahead of the rising-edge ones.
+# Domains in a segment: the other clocks first and the main clock last (at
+# the top the partitions' clock, which the scan ports are timed against), so
+# that a top segment leaves its partition through one latch and ends on the
+# main clock at its scan_out port. In each clock the falling-edge flops come
+# ahead of the rising-edge ones.
 if {[dict size $partitions]} {
   set main_clock [lindex [clock_root [[[lindex [dict values $partitions] 0] findITerm clk] getNet]] 0]
 } else {
@@ -330,17 +331,7 @@ if {[dict size $partitions]} {
 proc domain_key {unit} {
   global members domain edge main_clock
   set flop [lindex $members($unit) 0]
-  return [list [expr {$domain($flop) ne $main_clock}] $domain($flop) [expr {$edge($flop) eq "rise"}]]
-}
-
-proc on_main_clock {units} {
-  set found {}
-  foreach unit $units {
-    if {[lindex [domain_key $unit] 0] == 0} {
-      lappend found $unit
-    }
-  }
-  return $found
+  return [list [expr {$domain($flop) eq $main_clock}] $domain($flop) [expr {$edge($flop) eq "rise"}]]
 }
 
 proc sort_keys {keys} {
@@ -406,61 +397,22 @@ proc deal {group segments} {
     dict set dealt $segment $bin
   }
 
-  # A segment that got no flop of the main clock trades a flop with
-  # the segment that has most of them, so that no scan_in port feeds another
-  # clock directly.
-  foreach segment $segments {
-    if {[llength [on_main_clock [dict get $dealt $segment]]]} continue
-    set donor {}
-    set most 1
-    foreach other $segments {
-      set count [llength [on_main_clock [dict get $dealt $other]]]
-      if {$count > $most} {
-        set donor $other
-        set most $count
-      }
-    }
-    if {$donor eq ""} {
-      error "scan_stitch.tcl: segment $segment has no flop on $::main_clock"
-    }
-    set given {}
-    foreach unit [lreverse [on_main_clock [dict get $dealt $donor]]] {
-      if {[unit_size $unit] == 1} {
-        set given $unit
-        break
-      }
-    }
-    set taken {}
-    foreach unit [dict get $dealt $segment] {
-      if {[unit_size $unit] == 1} {
-        set taken $unit
-        break
-      }
-    }
-    if {$given eq "" || $taken eq ""} {
-      error "scan_stitch.tcl: segment $segment has no flop on $::main_clock"
-    }
-    dict set dealt $donor [lmap unit [dict get $dealt $donor] {expr {$unit == $given ? $taken : $unit}}]
-    dict set dealt $segment [lmap unit [dict get $dealt $segment] {expr {$unit == $taken ? $given : $unit}}]
-  }
   return $dealt
 }
 
-# HEADS AND TAILS
+# TAILS
 # The kit's scan flops time SI whatever SE is, and the scan ports keep 40% of
 # the period in every mode, so each top segment must meet the core period hop
-# by hop. A head starts on a main-clock flop next to its scan_in port and
-# steps toward its partition over flops at most 200 um apart. A tail starts on
-# the flop nearest the partition's scan_out pin and steps back the same way to
-# a main-clock flop next to its scan_out port. The other flops are dealt out
-# afterwards, and each head takes its share of them near the partition.
+# by hop. Its tail starts on the flop nearest the partition's scan_out pin and
+# steps back toward the west edge over main-clock flops at most 200 um apart,
+# to a main-clock flop next to its scan_out port. The other flops are dealt
+# out afterwards, and each segment takes its share of them near its partition
+# ahead of the tail.
 set step [expr {round(200 * $dbu)}]
-array set head {}
 array set tail {}
 array set taken {}
 array set share {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
-  set head($segment) {}
   set tail($segment) {}
 }
 
@@ -506,7 +458,7 @@ proc stepping {from goal} {
 if {[dict size $partitions]} {
   set free {}
   foreach unit $units {
-    if {[unit_size $unit] == 1 && [domain_key $unit] eq [list 0 $main_clock 1]} {
+    if {[unit_size $unit] == 1 && [domain_key $unit] eq [list 1 $main_clock 1]} {
       lappend free $unit
     }
   }
@@ -516,28 +468,23 @@ if {[dict size $partitions]} {
   # first over all ports.
   set offers {}
   for {set segment 0} {$segment < $segment_count} {incr segment} {
-    foreach end {in out} point [list $start_point($segment) $finish_point($segment)] {
-      foreach record [nearest $point [expr {2 * $segment_count}]] {
-        lappend offers [list $segment $end {*}$record]
-      }
+    foreach record [nearest $end_point($segment) $segment_count] {
+      lappend offers [list $segment {*}$record]
     }
   }
   array set port_flop {}
-  foreach offer [lsort -integer -index 3 $offers] {
-    lassign $offer segment end unit
-    if {[info exists taken($unit)] || [info exists port_flop($segment,$end)]} continue
-    set port_flop($segment,$end) $unit
+  foreach offer [lsort -integer -index 2 $offers] {
+    lassign $offer segment unit
+    if {[info exists taken($unit)] || [info exists port_flop($segment)]} continue
+    set port_flop($segment) $unit
     set taken($unit) 1
   }
 
   # Steps
   for {set segment 0} {$segment < $segment_count} {incr segment} {
-    set first $port_flop($segment,in)
-    set head($segment) [concat [list $first] \
-      [stepping [list $unit_x($first) $unit_y($first)] $end_point($segment)]]
-    set turn [lindex [nearest $return_point($segment) 1] 0 0]
+    set turn [lindex [nearest $start_point($segment) 1] 0 0]
     set taken($turn) 1
-    set last $port_flop($segment,out)
+    set last $port_flop($segment)
     set tail($segment) [concat [list $turn] \
       [stepping [list $unit_x($turn) $unit_y($turn)] [list $unit_x($last) $unit_y($last)]] [list $last]]
   }
@@ -545,7 +492,7 @@ if {[dict size $partitions]} {
 
 set dealt_units {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
-  set share($segment) [expr {$target($segment) - [llength $head($segment)] - [llength $tail($segment)]}]
+  set share($segment) [expr {$target($segment) - [llength $tail($segment)]}]
 }
 foreach unit $units {
   if {![info exists taken($unit)]} {
@@ -702,11 +649,10 @@ proc total {lengths} {
 
 # In the partition both ends of a segment lie at the ports, so each domain
 # goes out along the half of its strip away from the ports and comes back
-# along the other. In the top the dealt flops follow the head's last step to
-# the partition pin, and each domain is a snake across x in whichever
+# along the other. In the top the dealt flops run from the partition pin to
+# the tail's first flop, and each domain is a snake across x in whichever
 # direction joins it to the path better.
 array set order {}
-array set tail_order {}
 array set path_um {}
 array set longest_um {}
 array set port_um {}
@@ -720,11 +666,11 @@ dict for {segment group} $segment_units {
   set snaked {}
   set path {}
   set from $start_point($segment)
-  if {[llength $head($segment)]} {
-    set last [lindex $head($segment) end]
-    set from [list $unit_x($last) $unit_y($last)]
-  }
   set to $end_point($segment)
+  if {[llength $tail($segment)]} {
+    set first [lindex $tail($segment) 0]
+    set to [list $unit_x($first) $unit_y($first)]
+  }
   foreach key [sort_keys [dict keys $keyed]] {
     set part [dict get $keyed $key]
     if {[dict size $partitions]} {
@@ -756,26 +702,17 @@ dict for {segment group} $segment_units {
     set last [lindex $walk end]
     set from [list $unit_x($last) $unit_y($last)]
   }
-  set snaked [concat $head($segment) $snaked]
-  set path [concat $head($segment) $path]
-  set lengths [hops $path $start_point($segment) $to]
-  set returns {}
-  if {[dict size $partitions]} {
-    set returns [hops $tail($segment) $return_point($segment) $finish_point($segment)]
-  }
-  set snake_length [expr {$snake_length + [total [hops $snaked $start_point($segment) $to]] + [total $returns]}]
-  set final_length [expr {$final_length + [total $lengths] + [total $returns]}]
-  set path_um($segment) [expr {([total $lengths] + [total $returns]) / double($dbu)}]
-  set all [concat $lengths $returns]
-  set port_um($segment) [list [expr {[lindex $all 0] / double($dbu)}] [expr {[lindex $all end] / double($dbu)}]]
-  set longest_um($segment) [expr {[tcl::mathfunc::max 0 {*}[lrange $all 1 end-1]] / double($dbu)}]
+  set snaked [concat $snaked $tail($segment)]
+  set path [concat $path $tail($segment)]
+  set lengths [hops $path $start_point($segment) $end_point($segment)]
+  set snake_length [expr {$snake_length + [total [hops $snaked $start_point($segment) $end_point($segment)]]}]
+  set final_length [expr {$final_length + [total $lengths]}]
+  set path_um($segment) [expr {[total $lengths] / double($dbu)}]
+  set port_um($segment) [list [expr {[lindex $lengths 0] / double($dbu)}] [expr {[lindex $lengths end] / double($dbu)}]]
+  set longest_um($segment) [expr {[tcl::mathfunc::max 0 {*}[lrange $lengths 1 end-1]] / double($dbu)}]
   set order($segment) {}
   foreach unit $path {
     lappend order($segment) {*}$members($unit)
-  }
-  set tail_order($segment) {}
-  foreach unit $tail($segment) {
-    lappend tail_order($segment) {*}$members($unit)
   }
 }
 puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
@@ -784,9 +721,9 @@ puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
 # STITCH
 # Each scan input is moved from the flop's own output to the chain. A lockup
 # latch, open while its clock is low, follows the launching flop wherever the
-# clock changes and ahead of every partition pin. It takes the launching
-# flop's own clock net, so it sits on the same branch of the tree. The latch
-# after a partition's scan_out pin takes the net at the partition's clk pin.
+# clock changes. It takes the launching flop's own clock net, so it sits on
+# the same branch of the tree. The latch after a partition's scan_out pin
+# takes the net at the partition's clk pin.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set stale {}
@@ -808,6 +745,53 @@ proc add_lockup {segment clock source location after} {
   return $output
 }
 
+# The net from scan_in[k] to its partition pin runs up to 0.8 mm through the
+# channels. Placement does not time the partitions' scan arcs and leaves its
+# buffer next to the port, and the pin's Liberty sets no slew limit, so
+# repair_design would not split the wire either. A repeater therefore goes
+# every 100 um or less, along the west channel to the channel under the pin
+# and then along that channel.
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set spacing [expr {round(100 * $dbu)}]
+set lane_offset [expr {round(6 * $dbu)}]
+
+proc add_repeaters {segment pin} {
+  global block repeater_master spacing lane_offset
+  set net [$pin getNet]
+  lassign [driver_of $net] kind driver
+  if {$kind eq "port"} {
+    lassign [port_centre $driver] x y
+  } elseif {$kind eq "pin"} {
+    lassign [pin_centre $driver] x y
+  } else {
+    error "scan_stitch.tcl: the net of [[$pin getInst] getName]/[[$pin getMTerm] getName] has no driver"
+  }
+  lassign [pin_centre $pin] pin_x pin_y
+  set lane [expr {$pin_y - $lane_offset}]
+  set upright [expr {abs($lane - $y)}]
+  set length [expr {$upright + abs($pin_x - $x)}]
+  set count [expr {$length / $spacing}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1)}]
+    if {$along <= $upright} {
+      set location [list $x [expr {$lane > $y ? $y + $along : $y - $along}]]
+    } else {
+      set across [expr {$along - $upright}]
+      set location [list [expr {$pin_x > $x ? $x + $across : $x - $across}] $lane]
+    }
+    set name scan_repeater_${segment}_$index
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_y]
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation {*}$location
+    $repeater setPlacementStatus PLACED
+  }
+  $pin disconnect
+  $pin connect $net
+  return $count
+}
+
 proc thread {segment flops source} {
   global domain edge stale
   set previous {}
@@ -827,39 +811,29 @@ proc thread {segment flops source} {
   return [list $source $previous]
 }
 
+set repeaters 0
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   dict set lockups $segment {}
-  if {[dict size $partitions]} {
-    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
-    set partition_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
-    set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
-    # The repeaters that placement put between the ports and the partition pins
-    # are pruned once the pins leave their nets.
-    foreach pin [list $partition_pin $exit_pin] {
-      if {[$pin getNet] ne "NULL"} {
-        lappend stale [$pin getNet]
-        $pin disconnect
-      }
-    }
-  }
   set source [[$block findBTerm "scan_in\[$segment\]"] getNet]
-  lassign [thread $segment $order($segment) $source] source previous
-
   if {[dict size $partitions]} {
-    # The crossing latches go in the channel under the partition pins, so
-    # their wires to the pins stay short.
-    lassign [pin_centre $partition_pin] x y
-    set source [add_lockup $segment [[$previous findITerm CLK] getNet] $source [list $x [expr {$y - $dbu}]] \
-      "[$previous getName] ($domain($previous) $edge($previous))"]
-    $partition_pin connect $source
-
+    # scan_in[k] keeps its net to the partition pin, with repeaters added. The
+    # buffers that placement put between the partition's scan_out pin and
+    # scan_out[k] are pruned once the pin leaves its net. The crossing latch
+    # goes in the channel under the pin, so its wire to the pin stays short.
+    set partition [dict get $partitions u_stream[expr {$segment / 4}]]
+    incr repeaters [add_repeaters $segment [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]]
+    set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
+    if {[$exit_pin getNet] ne "NULL"} {
+      lappend stale [$exit_pin getNet]
+      $exit_pin disconnect
+    }
     set returned [odb::dbNet_create $block scan_return_$segment]
     $exit_pin connect $returned
     lassign [pin_centre $exit_pin] x y
     set source [add_lockup $segment [[$partition findITerm clk] getNet] $returned [list $x [expr {$y - $dbu}]] \
       "[$partition getName]/[[$exit_pin getMTerm] getName] ($main_clock rise)"]
-    lassign [thread $segment $tail_order($segment) $source] source previous
   }
+  lassign [thread $segment $order($segment) $source] source previous
 
   # The RTL ties scan_out low through a port buffer, which is moved to the
   # chain. A tie cell on the port itself gets a buffer instead. At the top the
@@ -891,6 +865,10 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
   }
 }
 
+if {[dict size $partitions]} {
+  puts "scan_stitch.tcl: $repeaters repeaters from the scan_in ports to the partition pins"
+}
+
 set removed [llength [$block getInsts]]
 set destroyed [dict create]
 foreach net [lsort -unique $stale] {
@@ -915,9 +893,10 @@ proc legalize {} {
 legalize
 
 # ELECTRICAL REPAIR
-# The chain's long hops, the lead-in from the ports and the return from the
-# partition pins, are buffered here. As in placement, the case analysis on the
-# test controls is lifted while the nets are repaired.
+# The chain's long hops, the lead-in from the scan_in ports to the partition
+# pins and the return from the partition pins, are buffered here. As in
+# placement, the case analysis on the test controls is lifted while the nets
+# are repaired.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
@@ -928,7 +907,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # partition 11 ps on its worst path, so the setup repair of placement is run
 # again with its 45 ps margin. The kit's scan flops keep a setup arc on SI
 # that ignores SE, so the functional modes time every chain hop at the core
-# period, and the hops stay in this repair.
+# period, and the hops stay in this repair, as do the paths from the scan_in
+# ports into the partitions, which the placement stages leave untimed.
 repair_timing -setup -setup_margin 45
 legalize
 check_placement -verbose
@@ -937,8 +917,9 @@ global_connect
 # CHECKS
 # The chains are traced again from the database, through whatever buffers
 # repair added, and the stage fails on a branch, a break, a flop in no segment
-# or a segment out of balance. At the top each segment must also begin and end
-# on a main-clock flop, and its partition must sit between two latches.
+# or a segment out of balance. At the top scan_in[k] must reach its partition
+# pin through buffers alone, and each segment must leave the partition through
+# a latch on its clk net and end on a main-clock flop.
 set seen [dict create]
 
 proc follow {segment net} {
@@ -977,31 +958,33 @@ proc on_main {element} {
 
 set table {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
-  lassign [follow $segment [[$block findBTerm "scan_in\[$segment\]"] getNet]] head_cells kind object
-  set tail_cells {}
+  set start [[$block findBTerm "scan_in\[$segment\]"] getNet]
   if {[dict size $partitions]} {
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
     set bit [expr {$segment % 4}]
+    lassign [follow $segment $start] cells kind object
     if {$kind ne "partition" || [[$object getInst] getName] ne [$partition getName] || [[$object getMTerm] getName] ne "scan_in\[$bit\]"} {
-      error "scan_stitch.tcl: head $segment does not end at [$partition getName]/scan_in\[$bit\]"
+      error "scan_stitch.tcl: scan_in\[$segment\] does not reach [$partition getName]/scan_in\[$bit\]"
     }
-    if {[lindex $head_cells end 0] ne "latch"} {
-      error "scan_stitch.tcl: head $segment enters [$partition getName] without a lockup latch"
+    if {[llength $cells]} {
+      error "scan_stitch.tcl: scan_in\[$segment\] passes [llength $cells] flops or latches on its way to [$partition getName]"
     }
-    lassign [follow $segment [[$partition findITerm "scan_out\[$bit\]"] getNet]] tail_cells kind object
-    lassign [lindex $tail_cells 0] first_kind first
+    set start [[$partition findITerm "scan_out\[$bit\]"] getNet]
+  }
+  lassign [follow $segment $start] cells kind object
+  if {[dict size $partitions]} {
+    lassign [lindex $cells 0] first_kind first
     if {$first_kind ne "latch" || [[$first findITerm CLK] getNet] ne [[$partition findITerm clk] getNet]} {
-      error "scan_stitch.tcl: tail $segment leaves [$partition getName] without a latch on its clk net"
+      error "scan_stitch.tcl: segment $segment leaves [$partition getName] without a latch on its clk net"
     }
-    if {![on_main [lindex $head_cells 0]] || ![on_main [lindex $tail_cells end]]} {
-      error "scan_stitch.tcl: segment $segment does not start and end on $main_clock flops"
+    if {![on_main [lindex $cells end]]} {
+      error "scan_stitch.tcl: segment $segment does not end on a $main_clock flop"
     }
   }
   if {$kind ne "port" || [$object getName] ne "scan_out\[$segment\]"} {
     error "scan_stitch.tcl: segment $segment does not end at scan_out\[$segment\]"
   }
-  lappend table [list $segment [count $head_cells flop] [count $tail_cells flop] \
-    [expr {[count $head_cells latch] + [count $tail_cells latch]}]]
+  lappend table [list $segment [count $cells flop] [count $cells latch]]
 }
 
 set stray 0
@@ -1020,18 +1003,24 @@ if {$stray} {
 
 # REPORTS
 # Distances are Manhattan, between cell centres and pins before legalization.
-# The port hops are reported apart from the longest of the other hops.
+# The first and last hops of a segment are reported apart from the longest of
+# the others, and at the top the distance from scan_in[k] to its partition pin.
 puts ""
-puts [format "%-8s %-22s %5s %5s %6s %8s %8s %7s %7s %7s" segment partition head tail flops lockups \
-  path_um in_um out_um hop_um]
+puts [format "%-8s %-22s %6s %8s %8s %7s %7s %7s %7s" segment partition flops lockups path_um entry_um \
+  first_um last_um hop_um]
 set lengths {}
 set latch_total 0
 foreach row $table {
-  lassign $row segment head_length tail_length latches
-  set length [expr {$head_length + $tail_length}]
-  set through [expr {[dict size $partitions] ? "u_stream[expr {$segment / 4}] bit [expr {$segment % 4}]" : "-"}]
-  puts [format "%-8d %-22s %5d %5d %6d %8d %8.0f %7.1f %7.1f %7.1f" $segment $through $head_length $tail_length \
-    $length $latches $path_um($segment) {*}$port_um($segment) $longest_um($segment)]
+  lassign $row segment length latches
+  set through -
+  set entry_um 0.0
+  if {[dict size $partitions]} {
+    set through "u_stream[expr {$segment / 4}] bit [expr {$segment % 4}]"
+    set entry_um [expr {[distance {*}[port_centre [$block findBTerm "scan_in\[$segment\]"]] \
+      {*}$entry_point($segment)] / double($dbu)}]
+  }
+  puts [format "%-8d %-22s %6d %8d %8.0f %7.1f %7.1f %7.1f %7.1f" $segment $through $length $latches \
+    $path_um($segment) $entry_um {*}$port_um($segment) $longest_um($segment)]
   lappend lengths $length
   incr latch_total $latches
 }

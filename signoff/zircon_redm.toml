@@ -75,7 +75,7 @@ says = "RESET-X FAIL"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL joins scan_in and scan_out straight to the partitions"
+reason = "the chains are stitched after placement: scan_in still reaches the partitions as the RTL joins them, and each partition's scan_out returns through the top's flops to scan_out"
 
 [[allow]]
 what = "latch"
@@ -133,8 +133,3 @@ from = ["u_mbist.result"]
 to = ["u_tap.dr"]
 reason = "the TAP captures the result only while the synchronized done flag is set, and the result holds still from done until the next start"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_stream*.scan_in"]
-reason = "scan path from a chain's lockup latch on tck into a partition's scan input, which reaches only the partition's scan muxes; scan_en holds them off outside shift, where every clock is the one scan clock; the partition's view cannot show the mux"
