@@ -34,7 +34,7 @@ the egress beats in order, the error counters and every register value that a ru
    * - ``model/scenario.py``
      - One run: keeps the step list, the ingress files and the model in step
    * - ``model/gen_cases.py``
-     - The ten runs
+     - The twelve runs
 
 The model is exact. Pilots are computed with unbounded integers and then shifted and saturated as
 the interface specification states, so the testbench compares pilots exactly and not within one
@@ -48,11 +48,13 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
   other port of its CDM group
 - the beat counts of full-band symbols (1,638 for one user, 3,276 for two users, 820 for two users
   in a DMRS symbol)
-- the beat order on a three-user word, on an odd-length pilot allocation and at PRB 272
+- the beat order on a three-user word, on an odd-length pilot allocation, at PRB 272 and for a
+  fifth allocation served from an odd offset, whose first served value goes out alone
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
+- symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
+  different sequence numbers exactly one is older
 - the generator's refusal of a step list whose result would depend on timing
-- the table words and setting registers after a scan enable load, with the enable bits kept
 
 Each check has been seen to fail with the model broken on purpose.
 
@@ -71,15 +73,11 @@ runs are built so that they do not depend on any other point left open.
   (word 818) is unpaired and goes out alone with the single bit set.
 - Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
   and not 17, and no other input reaches the saturation.
-- The model refuses a DMRS allocation that is served at one word of a pair and not at the other
-  (a fifth covering allocation whose rank changes inside a pair), and no run has one.
-- No run has two symbols whose sequence numbers differ by exactly 140, for which neither is older.
-- While ``scan_en`` is high every clock gate passes the clock, so each register behind a gate loads
-  its functional input on every edge. Before scan insertion this is the only effect of ``scan_en``.
-  The table words and the registers ``NID0``, ``NID1``, ``CARRIER`` and ``DMRS`` then take
-  ``csr_wdata``, masked to their fields. The table enable bits have no gate and keep their values.
-  In the stitched partitions ``scan_en`` also shifts the chains, so ``rst_n`` is held low from two
-  cycles before the pulse to two cycles after it, and the model takes the pulse as a core reset.
+- ``scan_en`` is raised only in test mode, for production test. In the stitched netlists it shifts
+  the chains, so what each register on a chain holds afterwards follows from the chain map and
+  ``scan_in``, which the model does not know. No run raises it, and the testbench fails a step
+  that raises it while ``test_mode`` is low. The chains are checked by the scan shift simulation
+  after insertion.
 - In test mode the block behaves as in functional use, except that each reset acts directly from
   its pin.
 
@@ -167,13 +165,11 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
    * - ``mbist_csr``
      - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
        1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
-       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then
-       ``scan_en`` high for 8 cycles with ``csr_wdata`` at 0x001A_C5A3, inside a core reset.
+       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``.
      - MBIST, R4
      - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
        start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
-       macro 25 fails). All 32 table window words and the four setting registers after the scan
-       enable. ``mbist_cycles`` against 20,000.
+       macro 25 fails). ``mbist_cycles`` against 20,000.
    * - ``mbist_tap``
      - Sixteen users in four groups of four. The users of a group share a start PRB (30, 70, 120
        or 200) and differ in count and port, and the table is written from entry 15 down. A data
@@ -190,9 +186,42 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
        wrap, and seven streams dropping theirs when stream 7 skips a symbol.
      - R13
      - ``ERR0`` to ``ERR7`` including saturation at 255, and the walks that follow.
+   * - ``half_frame``
+     - One user on PRBs 10 to 19 in data symbols. Three times, some streams hold a symbol exactly
+       140 sequence numbers below the one that the others hold, and then send that symbol too:
+       streams 0 to 3 with slot 0 against slot 10 (symbol 5), streams 4 to 7 with slot 4 against
+       slot 14 (symbol 4), and stream 7 alone with slot 9 against slot 19 (symbol 13).
+     - Symbol matching
+     - The streams with the smaller sequence number drop their symbol (``ERR0`` to ``ERR7``), and
+       every beat of the symbol walked after it.
+   * - ``fifth_pilot``
+     - DMRS symbols 2 and 11 with all sixteen entries in three groups. In each group a user beyond
+       the first four is served once users ahead of it end, from a PRB at an odd offset in its own
+       allocation: alone (PRBs 100 to 113), behind two users that go on (PRBs 150 to 179), and
+       beside a sixth user that moves in at an even offset (PRBs 200 to 219).
+     - Pilot pairing
+     - Every beat. The first served value of each such user goes out alone with the single bit
+       set, in the position of its own word (words 327, 483 and 615).
 
 Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
 is not covered by these runs. The scan chains themselves are checked after insertion, not here.
+
+On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
+ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
+and the same with the partition's configuration):
+
+- ``half_frame``: streams 0 to 3 held slot 0, symbol 5 and streams 4 to 7 held slot 10, symbol 5,
+  and neither was walked or dropped. Streams 0 to 3 took 1,026 beats and then held
+  ``ing{i}_tready`` low, no egress beat left, and the watchdog ended the run at cycle 58,935.
+- ``fifth_pilot``: the six lone values (words 327, 483 and 615 of both symbols) carried the right
+  data, but their tags were those of a pair, with the subcarrier of the word before and the single
+  bit clear. The first was line 56 at 1,396.776 ns, tuser 0x125518 against 0x92551C.
+
+The walk now takes the smaller of two numbers exactly 140 apart as older, and the tag generator
+marks a value single where its allocation is first served at an odd offset. All twelve runs pass at
+both levels (commit 4355f70), and the mutant and coverage figures are unchanged: top 26 of 30 and 18
+of 20 mutants, 99.35% of lines and 95.64% of branches; partition 27 of 30 and 17 of 20, 99.85% and
+99.09%.
 
 The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
 SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
@@ -214,7 +243,7 @@ Test vectors
 ------------
 
 The files of each run are in ``tests/cases/<run>/``. They are generated by ``model/gen_cases.py``
-with fixed seeds and are never edited by hand. ``python3 model/gen_cases.py`` writes all ten runs
+with fixed seeds and are never edited by hand. ``python3 model/gen_cases.py`` writes all twelve runs
 again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
 
 .. list-table:: Files
@@ -296,8 +325,8 @@ sent in order as fast as ``tready`` allows, up to the stream's gate.
        data.
    * - 10
      - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
-       next ``clk`` edge. Both are low at the start of a run. ``rst_n`` is held low while
-       ``data[2]`` is set.
+       next ``clk`` edge. Both are low at the start of a run. Fail if ``data[1]`` is set and
+       ``data[0]`` is not.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -349,8 +378,8 @@ This subsection is kept by the testbench owner and adds to the step table above.
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer
   accepted in the cycle before the reset has no effect that a run can read.
-- A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``
-  and the expected and received tuser, tlast and tdata.
+- A run stops after ten errors. Every egress mismatch is reported with its line of ``egr.hex``,
+  the simulation time in ns and the expected and received tuser, tlast and tdata.
 
 Figures
 -------

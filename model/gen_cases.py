@@ -8,6 +8,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.block import (CARRIER, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0, NID1,
                          STATUS, TABLE, macro)
+from model.demapper import STREAMS
 from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
 from model.stimulus import flat_channel_grid, random_channels, random_grid
 from model.table import ENTRIES, GRID_WORDS, Allocation
@@ -20,8 +21,6 @@ IR_IDCODE = 0b0010
 IR_MBIST_START = 0b1000
 IR_MBIST_RESULT = 0b1001
 IR_BYPASS = 0b1111
-
-SCAN_PATTERN = 0x001A_C5A3
 
 Config = namedtuple("Config", "allocations nids carrier dmrs")
 
@@ -344,16 +343,6 @@ def mbist_csr():
     run.read(STATUS)
     for register in range(3):
         run.read(MBIST_RESULT + 4 * register)
-
-    # Every table word and setting register takes csr_wdata while scan_en holds the gates open. The
-    # table is cleared first, so that a gate left shut shows in the read.
-    run.write_table([])
-    run.scan_load(SCAN_PATTERN)
-    for entry in range(ENTRIES):
-        run.read(TABLE + 8 * entry)
-        run.read(TABLE + 8 * entry + 4)
-    for address in (NID0, NID1, CARRIER, DMRS):
-        run.read(address)
     run.end()
     return run
 
@@ -442,8 +431,54 @@ def malformed():
     return run
 
 
+def half_frame():
+    run = Run("half_frame", 11)
+    config = Config([user(4, 10, 10, port=1)], (123, 124), 0, mask(2, 11))
+    setup(run, config)
+
+    # The two symbols of each case are exactly 140 sequence numbers apart, and the streams that hold
+    # the smaller number drop it: streams 0 to 3, then streams 4 to 7, then stream 7 alone.
+    cases = (((0, 5), (10, 5), range(4)),
+             ((4, 4), (14, 4), range(4, 8)),
+             ((9, 13), (19, 13), [7]))
+    for low, high, behind in cases:
+        grids = {tag: symbol_grid(run, config, *tag) for tag in (low, high)}
+        for stream in range(STREAMS):
+            first = low if stream in behind else high
+            run.add_symbol(*first, grids[first], streams=[stream])
+        run.add_symbol(*high, grids[high], streams=behind)
+        run.open_gates()
+        run.read_errors()
+        run.sync()
+    run.end()
+    return run
+
+
+def fifth_pilot():
+    run = Run("fifth_pilot", 12)
+
+    # In each group a user beyond the first four is served once users ahead of it end, from a PRB
+    # at an odd offset in its own allocation, so its first served word has no partner: alone in
+    # the first slot at word 327, in the third slot behind two pairs at word 483, and in the
+    # fourth slot at word 615 beside a user that moves in at an even offset.
+    first = [user(index, 100, 9, port=index % 4, scid=index // 2 % 2) for index in range(4)]
+    first.append(user(4, 104, 10, port=1, scid=1))
+    second = [user(5, 150, 11, port=0), user(6, 150, 11, port=2), user(7, 150, 30, port=1, scid=1),
+              user(8, 150, 30, port=3), user(9, 152, 20, port=2, scid=1)]
+    third = [user(10, 200, 5, port=3), user(11, 200, 5, port=1, scid=1), user(12, 200, 20, port=0),
+             user(13, 200, 20, port=2, scid=1), user(14, 201, 10, port=1), user(15, 202, 9, port=3, scid=1)]
+    config = Config(first + second + third, (211, 212), 0, mask(2, 11))
+    setup(run, config)
+
+    send_symbol(run, config, 6, 2)
+    send_symbol(run, config, 6, 11)
+    run.sync()
+    run.end()
+    return run
+
+
 RUNS = [workload, table_change, overlap, backpressure, reset_core, reset_ctl, reset_tap, mbist_csr, mbist_tap,
-        malformed]
+        malformed, half_frame, fifth_pilot]
 
 
 def main(names):
