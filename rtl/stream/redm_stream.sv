@@ -36,15 +36,21 @@ module redm_stream (
   output logic [3:0]   scan_out,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         test_mode   // the reset arrives synchronized, so nothing here needs it
+  input  logic         test_mode   // in test mode the reset comes straight from the chip's pin
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
   // RESET
+  // The stage is cleared with the reset it carries, so that it holds no power-up value while
+  // rst_n is low.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
   end
 
   assign scan_out = '0;
