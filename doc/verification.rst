@@ -223,8 +223,12 @@ both levels (commit 4355f70), and the mutant and coverage figures are unchanged:
 of 20 mutants, 99.35% of lines and 95.64% of branches; partition 27 of 30 and 17 of 20, 99.85% and
 99.09%.
 
-The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
-SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
+The ``mbist_csr`` run plants a stuck bit in grid bank 1 of ``u_stream2`` with
+``+sram_stuck=u_stream2.u_grid.g_bank[1].u_sram.u_ram``, ``+sram_stuck_bit=77`` and
+``+sram_stuck_value=1``. An SRAM model takes the stuck bit when its instance path ends in the whole
+names of the first plusarg. The first of these names (the partition) may also carry a ``u_``
+prefix, because the gate-level simulation flattens the top and names the partitions
+``u_u_stream0`` to ``u_u_stream7``. The model that takes the bit prints its path. The run has no
 traffic, because the stuck bit would corrupt it.
 
 A run must give the same beats for any timing of the RTL, so the generator follows these rules

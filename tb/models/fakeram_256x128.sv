@@ -11,60 +11,39 @@ module fakeram_256x128 (
   logic [127:0] mem [256];
 
   // FAULT INJECTION
-  // +sram_stuck=PARTITION.PATH selects the instance whose path holds PARTITION as a whole
-  // name and ends in PATH; +sram_stuck_bit=N and +sram_stuck_value=V give the stuck cell column.
-  // A netlist keeps the partition's instance names as escaped names, which the flattened
-  // gate-level model may give a prefix, so PATH is matched as a suffix of the whole path and
-  // PARTITION as a name anywhere before it.
+  // +sram_stuck=PARTITION.PATH selects the instance whose path ends in PARTITION.PATH, whole
+  // names only; +sram_stuck_bit=N and +sram_stuck_value=V give the stuck cell column. The
+  // gate-level simulation flattens the top and names the partitions u_u_stream0 to u_u_stream7,
+  // so PARTITION may also appear behind a u_ prefix there.
   string stuck_path;
   string own_path;
   int    stuck_bit;
   int    stuck_value;
   bit    stuck_on;
 
-  // Where PATTERN starts when it is matched against the end of PATH, skipping the blanks and
-  // backslashes of escaped names in PATH; -1 when it does not match.
-  function automatic int suffix_start(input string path, input string pattern);
-    int i;
-    i = path.len() - 1;
-    for (int j = pattern.len() - 1; j >= 0; j--) begin
-      while (i >= 0 && (path[i] == "\\" || path[i] == " ")) begin
-        i = i - 1;
+  // Backslashes and blanks of escaped names are dropped before matching.
+  function automatic string plain_path(input string path);
+    string result;
+    result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        result = {result, path.substr(i, i)};
       end
-      if (i < 0 || path[i] != pattern[j]) begin
-        return -1;
-      end
-      i = i - 1;
     end
-    return i + 1;
+    return result;
+  endfunction
+
+  function automatic bit ends_with(input string text, input string tail);
+    if (tail.len() > text.len()) begin
+      return 1'b0;
+    end
+    return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
   function automatic bit path_matches(input string path, input string pattern);
-    int    dot;
-    int    start;
-    string head;
-    string tail;
-    dot = -1;
-    for (int i = 0; i < pattern.len(); i++) begin
-      if (dot < 0 && pattern[i] == ".") begin
-        dot = i;
-      end
-    end
-    if (dot < 0) begin
-      return suffix_start(path, pattern) >= 0;
-    end
-    head  = {".", pattern.substr(0, dot - 1), "."};
-    tail  = pattern.substr(dot + 1, pattern.len() - 1);
-    start = suffix_start(path, tail);
-    if (start < 0) begin
-      return 1'b0;
-    end
-    for (int i = 0; i + head.len() <= start; i++) begin
-      if (path.substr(i, i + head.len() - 1) == head) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+    string plain;
+    plain = {".", plain_path(path)};
+    return ends_with(plain, {".", pattern}) || ends_with(plain, {".u_", pattern});
   endfunction
 
   initial begin
@@ -78,6 +57,9 @@ module fakeram_256x128 (
     if ($value$plusargs("sram_stuck_bit=%d", stuck_bit)) begin
     end
     if ($value$plusargs("sram_stuck_value=%d", stuck_value)) begin
+    end
+    if (stuck_on) begin
+      $display("SRAM stuck bit %0d at %0d in %s", stuck_bit, stuck_value, own_path);
     end
   end
 
