@@ -231,6 +231,15 @@ prefix, because the gate-level simulation flattens the top and names the partiti
 ``u_u_stream0`` to ``u_u_stream7``. The model that takes the bit prints its path. The run has no
 traffic, because the stuck bit would corrupt it.
 
+With this rule (commit 3a23215) the bit lands in ``dut.u_stream2.u_grid.g_bank[1].u_sram.u_ram`` on
+RTL and in ``dut.u_u_stream2.u_grid.g_bank[1].u_sram.u_ram`` at gate level, and in no other model.
+All twelve runs pass on RTL (``signoff run signoff/zircon_redm.toml --only lock,design,bench``), and
+sign-off's gatesim (``--only lock,design,gatesim``) passes all twelve from all four starts on the
+synthesized netlist and on a placed and stitched one that was not routed. We also checked that the
+run fails when the plusarg names another SRAM. On RTL, ``u_stream3`` or bank 2 moves the bit there
+and ``u_stream20`` or ``u_stream12`` plants none, and each of these fails at step 19 or 20. The
+synthesized netlist fails the same way for ``u_stream3``, bank 2 and ``u_stream20``.
+
 A run must give the same beats for any timing of the RTL, so the generator follows these rules
 and refuses a step list that breaks them:
 
