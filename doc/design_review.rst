@@ -5,7 +5,8 @@ Before design work the plan was checked against the requirements by working conc
 it and recomputing its budgets. Each row below is a fault shown by a failing case, with the fix that
 went into the plan and the interface specification, or the reason for none, and the testbench run
 or check that covers it. R1 to R14 come from that review and C1 to C6 from a second reading of the
-plan after the fixes. Run names are those of the top-level testbench. The
+plan after the fixes. P1 to P7 come from a reading of the replanned channel budget (the plan,
+section Channel budget) against the requirements and the architecture before it was built. Run names are those of the top-level testbench. The
 results are those of the bench runs under ``signoff run --only bench`` and of the CI checks at the
 commit named in the README.
 
@@ -208,3 +209,59 @@ commit named in the README.
        walked so far, so each beat is tagged with the table its symbol was walked with.
      - Run table_change.
      - table_change passes
+   * - P1
+     - The first replan interleaved the die pins of a column's two ingress streams, so that stream
+       2c+1 no longer lay east of stream 2c. The fronthaul decompressor abuts the block and cannot
+       reorder them.
+     - serious
+     - Each stream keeps its own span: the front stream over the west half of the partition pins
+       that both feed, the back stream over the east half, in the partition's pin order. Bits step
+       up to 27 um in a channel, 70 tracks at most.
+     - The pin order file written by the floorplan stage.
+     - ingress 0 to 7 west to east, each bus bit-ascending, in the trial floorplan of the replan
+   * - P2
+     - With the ingress under the partitions, 539 egress pins at 0.192 um from ingress 7 end at
+       770.5 um, past the die's usable 767.0 um.
+     - serious
+     - The egress takes 0.144 um (three M5 tracks) and ends at 745.6 um.
+     - The floorplan stage's own check on the south edge.
+     - passes in the trial floorplan
+   * - P3
+     - Slices beside their partitions had missed setup by up to 73 ps (pointer copies 650 um from
+       the egress merge), and the replan placed them there again with no timing budget.
+     - serious
+     - The slices stay with the timing-driven placer. Only the channel stages are placed by query.
+     - Placed timing of the top.
+     - open until the replan's placement is read
+   * - P4
+     - Fixing about 6,300 flops by query repeated the fence trial that made the global placer
+       diverge.
+     - moderate
+     - Only the 2,112 stage flops are placed by query, in the nine channel rows next to each
+       partition's pins.
+     - The global placement's overflow and wire length.
+     - the trial global placement converged (see the run record of the replan)
+   * - P5
+     - The M7 capacity over a partition left out the spacing beside the supply strap pairs, and
+       the straight-line rule ignored crossings that fall on a strap or between M5 and M7 tracks.
+     - moderate
+     - 2,383 tracks over a partition and 722 over an ingress span. A crossing takes the nearest
+       free M7 track and makes its offset in the channel.
+     - Global route overflow.
+     - open until the global route of the replan
+   * - P6
+     - The south channel at column 3 carries about 390 tracks against a planning figure of 380,
+       and the north channel fallback would make the gather about 1,100 um long.
+     - moderate
+     - The fallback is part of the back-row gather down the column 2/3 channel.
+     - Global route overflow and channel use at the column 2/3 cut.
+     - open until the global route of the replan
+   * - P7
+     - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
+       partition's flops were up to 48.9 ps later at FF, and buffers can stand only at a
+       crossing's ends.
+     - moderate
+     - The partitions' flops are balanced to the top's at FF as well as SS (the plan, section
+       Clock tree).
+     - Sign-off hold at FF.
+     - open

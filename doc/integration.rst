@@ -110,10 +110,11 @@ of the pin's centre along the edge in um from the south-west corner.
 The pins are placed in this order:
 
 - The south edge holds ingress streams 0 to 7 from west to east, followed by the egress.
-- Each ingress stream is ordered ``ing{i}_tdata``, ``ing{i}_tuser``, ``ing{i}_tlast``,
-  ``ing{i}_tvalid``, ``ing{i}_tready``.
+- Each ingress stream is ordered ``ing{i}_tdata``, ``ing{i}_tvalid``, ``ing{i}_tlast``,
+  ``ing{i}_tuser``, ``ing{i}_tready``, the order of the partition's own ingress pins, at a pitch of
+  0.192 um.
 - The egress is ordered ``egr_tdata``, ``egr_tuser``, ``egr_tlast``, ``egr_tvalid``,
-  ``egr_tready``.
+  ``egr_tready``, at a pitch of 0.144 um, starting 1 um east of ingress 7.
 - The west edge holds, from south to north, the AXI4-Lite port (write address, write data, write
   response, read address, read data), then ``clk``, ``ctl_clk``, ``rst_n`` and ``ctl_rst_n``, then
   ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``, and last ``scan_en``, ``test_mode``,
@@ -121,8 +122,10 @@ The pins are placed in this order:
 - Every bus is bit-ascending, from west to east on the south edge and from south to north on the
   west edge.
 
-The ingress pins of streams 2c and 2c+1 lie under column c of the partitions, and the pins are not
-spread evenly along the edge. The file gives the exact offsets.
+The ingress pins of streams 2c and 2c+1 lie under column c of the partitions, over the span of the
+partition pins that they feed: stream 2c starts at the x of its partition's first ingress pin and
+stream 2c+1 follows it. The pins are therefore not spread evenly along the edge, and the file gives
+the exact offsets.
 
 Hand-off views
 --------------

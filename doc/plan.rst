@@ -627,21 +627,22 @@ partition. Every net that leaves a channel must therefore cross a partition in a
 line, or run round it in a column channel, with every bend in a channel.
 
 The first global route of the rebuilt top (commit d0f99d8) overflowed on 90,146 gcell edges. The
-column 2/3 cut fitted, and the overflow lay along the whole of both horizontal channels and over
-the front row. Three causes were read off that placement and route:
+column 2/3 cut fitted, and the overflow lay along both horizontal channels and over the front row,
+most of it over the ingress spans of columns 1 to 3. Three causes were read off that placement and
+route:
 
 - The ingress pins were packed into the west quarter of each column at a 0.192 um pitch, while
-  the partitions take them at 0.384 um over 53 um. Every ingress bit bent 5 to 59 um along the
-  south or middle channel (about 35,000 um of horizontal wire), and the back-row bits, which had
-  no room left in the south channel, bent over the front row.
-- The placer drew the slices of the stall buffer towards the egress register and spread each
-  partition's channel stages over up to 350 um, so that the 102 return bits of each partition ran
-  along the channels several times. The slice of stream 0 stood 300 um east of its partition.
+  the partitions take them at 0.384 um over 53 um. Every ingress bit stepped 5 to 59 um along the
+  south or middle channel (about 35,000 um of horizontal wire), and back-row bits that found no
+  room in the south channel stepped over the front row.
+- The placer spread each partition's channel stages over up to 350 um of channel, so that their
+  162 nets ran along the channels several times.
 - With both channels at 80 to 110% of their horizontal capacity, repair buffer trees and the
   ``scan_en`` and ``test_mode`` nets found no room for their bends and bent over the partitions.
 
-We keep the floorplan and the partition pins, and change where the top's pins and channel cells
-stand.
+We keep the floorplan, the partition pins and the pin order of the architecture (ingress 0 to 7
+from west to east, then the egress, each bus bit-ascending), and change where the top's pins and
+channel stages stand.
 
 Capacity
 ^^^^^^^^
@@ -658,13 +659,13 @@ Capacity
      - 380
    * - Vertical M7 over one partition (177.1 um)
      - 2,767 at 0.064 um
-     - 2,490, after the supply straps (0.544 um at 10.8 um, about one track in ten)
-   * - Vertical M7 over a partition's ingress pins (53.4 um)
+     - 2,383, after the supply strap pairs (0.544 um at 10.8 um, 13% of the tracks with spacing)
+   * - Vertical M7 over a column's ingress pins (53.4 um)
      - 834
-     - 750
+     - 722
 
 The planning figure for a channel keeps room for the pin access of the channel cells on M2 and
-for the supply via stacks. The M7 figures take off the straps and their spacing only.
+for the supply via stacks.
 
 Groups of nets
 ^^^^^^^^^^^^^^
@@ -678,36 +679,41 @@ Groups of nets
      - Path
    * - Front-row ingress
      - 4 x 140
-     - Die pin at the x of the partition pin it feeds, straight north on M5 for 12 um. No
-       horizontal track.
+     - Die pins at 0.192 um over the west half of the span of the partition pins that they feed,
+       in the partition's pin order. Each bit steps up to 27 um east in the south channel, about
+       70 tracks at the middle of the span.
    * - Back-row ingress
      - 4 x 140
-     - Die pin 0.192 um east of the x of its partition pin, straight north on M7 over the front
-       partition, a 0.192 um step in the middle channel. 140 of the 750 M7 tracks over the
-       ingress pins of the column.
-   * - Channel stages and slices
-     - 60 down, 102 up, 102 capture, 520 slice flops a partition
-     - Placed before global placement, each flop at the x of the partition pin or flop that it
-       takes or drives, in the rows of the partition's own channel nearest its pins. The slice
-       of stream 6 stands in the east channel beside the egress register. No net of these
-       groups leaves its channel.
+     - Die pins at 0.192 um over the east half of the same span. Each bit crosses the front
+       partition straight on M7 at the x of its die pin, on the nearest free track, and steps up
+       to 27 um west in the middle channel, about 70 tracks there. 140 of the 722 M7 tracks over
+       the span.
+   * - Channel stages
+     - 60 down, 102 up and 102 capture flops a partition
+     - Placed by query before global placement, in the nine rows of the partition's own channel
+       nearest its pins, each flop as near the x of the partition pin that it takes or drives
+       (a capture flop: its up flop) as the rows allow. Only the 38 return bits and the 64 data
+       bits of each capture register leave the partition's stretch of channel.
    * - Egress gather
      - 8 x 64
-     - Along the south channel from slices 0, 2 and 4 and along the middle channel from slices
-       1, 3 and 5 to column 3, then straight south over stream 6 on M7 to the egress register.
-       192 tracks in each channel at the column 2/3 cut, and 256 of the 2,490 M7 tracks over
-       stream 6.
+     - Left to the timing-driven placer, which puts the slices of the stall buffer between their
+       capture registers and the egress register. Beside their partitions, the slices missed setup
+       by up to 73 ps on their pointer copies, 650 um from the egress merge (run record "Stall
+       buffer in slices"). 192 tracks in each channel at the column 2/3 cut. The back-row slices
+       reach the egress register straight over stream 6 on M7, 256 of its 2,383 tracks.
    * - Broadcast
      - 59 shared, 1 a partition
      - From the control cluster at the west ends of the south and middle channels to each
-       partition's down stage, along both channels. 60 tracks in each.
+       partition's down stage, along both channels. 60 tracks in each. ``out_pop`` starts at the
+       egress merge in the east.
    * - Returns
      - 38 a partition
      - From each capture register to the walk, sorter, Gold and MBIST logic at the west end of
-       its channel. 114 tracks at the column 0/1 cut, fewer further east.
-   * - Slice pointers
-     - 8
-     - From the egress merge to the eight slices, along both channels and the east channel.
+       its channel, and ``out_written`` to the egress merge. 114 tracks at the column 0/1 cut.
+   * - Slice pointers and merge flags
+     - about 20
+     - From the egress merge to the eight slices, and ``symbol_full``, ``tag_idle`` and
+       ``merge_idle`` between the merge and the control cluster.
    * - Scan links, ``scan_en``, ``test_mode``, resets
      - about 50
      - From the west pins along the channels, with their buffers in the channels. Scan links
@@ -716,14 +722,29 @@ Groups of nets
      - 2 a channel
      - Along the channels from the west channel (section Clock tree).
 
-The heaviest cuts then carry about 320 of 380 planning tracks: 192 gather bits, 60 broadcast,
-38 returns, 8 pointers and about 20 scan, reset and clock tracks at the column 2/3 cut, and 64
-gather bits, 60 broadcast and 114 returns, next to the control cluster's own wiring, at the column
-0/1 cut. The north channel stays in reserve. If the global route still overflows in the middle
-channel, the back-row slices move there, with their gather bits climbing over the back row on M7.
+The heaviest cut is the south channel at column 3, where the ingress steps of stream 6 meet the
+gather, the broadcast and the egress merge: about 390 tracks against the planning figure of 380
+(192 gather, 60 broadcast, 38 returns, 20 pointers and flags, 20 scan, reset and clock, and up to
+70 ingress steps). The column 0/1 cut carries about 260 next to the control cluster's own wiring.
+If the global route overflows at column 3, part of the back-row gather goes down the column 2/3
+channel instead of over stream 6.
 
-The placement stage places the stage flops and slices by query and holds them while the global
-placer places the rest. The global route must show no overflow before a detailed route starts.
+Rules for the stages that build it:
+
+- ``flow/zircon_redm/floorplan.tcl`` places the ingress pins from the partition's own pins and
+  the instance origin, and the egress at 0.144 um (three M5 tracks) from 1 um east of ingress 7,
+  since at 0.192 um it would run past the die's east edge.
+- ``flow/zircon_redm/global_place.tcl`` places the channel stages by query and holds them while
+  the global placer places the rest. Fences that held whole slices under their partitions made
+  the placer diverge; the stages are a fifth of those cells, in rows that the placer would leave
+  for them anyway.
+- The global route is judged on its overflow, which must be zero before a detailed route starts,
+  and on the channel use at the column 2/3 cut.
+
+Hold on the crossings is left to the clock tree: the ingress inputs are timed from the top's
+mean register arrival, and a partition's flops must not sit more than the wire delay of the
+crossing (about 23 ps over the front row, 1 ps for a front-row pin) later than that at FF.
+Buffers on a crossing can stand only at its ends, in a channel.
 
 Power and IR drop
 -----------------

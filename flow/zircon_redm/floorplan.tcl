@@ -134,24 +134,54 @@ proc place_west {names start pitch} {
   return $y
 }
 
-set pin_pitch 0.192
-set x 0
-foreach stream {0 1 2 3 4 5 6 7} {
-  set column [expr {$stream / 2}]
-  if {$stream % 2 == 0} {
-    set x [expr {$channel + $column * ($partition_width + $channel) + 2.0}]
-  }
-  set ingress {}
-  foreach base [list ing${stream}_tdata ing${stream}_tuser ing${stream}_tlast ing${stream}_tvalid ing${stream}_tready] {
-    lappend ingress {*}[bus_bits $block $base]
-  }
-  set x [place_south $ingress [expr {$x + $pin_pitch}] $pin_pitch]
+# Ingress 0 to 7 run west to east, so a column's two streams share the span
+# of partition pins that each of them feeds: the front stream takes its west
+# half and the back stream its east half, 0.192 um apart, in the order of the
+# partition's pins. A front-row bit then steps at most 27 um east in the
+# south channel and a back-row bit at most 27 um west in the middle channel,
+# after crossing the front partition straight on M7.
+set partition_insts [dict create]
+foreach entry $partitions {
+  lassign $entry stream inst
+  dict set partition_insts $stream $inst
 }
+set pin_pitch 0.192
+set ingress_end 0
+foreach column {0 1 2 3} {
+  set even [expr {2 * $column}]
+  set inst [dict get $partition_insts $even]
+  lassign [$inst getLocation] origin_x origin_y
+  set first ""
+  foreach stream [list $even [expr {$even + 1}]] {
+    set ingress {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match "ing${stream}_*" $name]} continue
+      set pin_name [string map [list ing${stream}_ ing_] $name]
+      set mterm [[$inst getMaster] findMTerm $pin_name]
+      if {$mterm eq "NULL"} {
+        error "floorplan.tcl: partition has no pin $pin_name"
+      }
+      set box [$mterm getBBox]
+      lappend ingress [list [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}] $name]
+    }
+    set ingress [lsort -integer -index 0 $ingress]
+    if {$first eq ""} {
+      set first [expr {[lindex $ingress 0 0] / double($dbu)}]
+      set x $first
+    }
+    set x [place_south [lmap entry $ingress {lindex $entry 1}] $x $pin_pitch]
+  }
+  set ingress_end $x
+}
+
+# The egress takes a 0.144 um pitch (three M5 tracks), since at 0.192 um it
+# would run past the die's east edge.
 set egress {}
 foreach base {egr_tdata egr_tuser egr_tlast egr_tvalid egr_tready} {
   lappend egress {*}[bus_bits $block $base]
 }
-set x [place_south $egress [expr {$x + 2.0}] $pin_pitch]
+set x [place_south $egress [expr {$ingress_end + 1.0}] 0.144]
 if {$x > $die_width - $margin} {
   error "floorplan.tcl: south pins run to $x um on a die of $die_width um"
 }
