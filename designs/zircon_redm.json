@@ -20,6 +20,7 @@
     "rtl/top/redm_gold.sv",
     "rtl/top/redm_mbist.sv",
     "rtl/top/redm_pipe.sv",
+    "rtl/top/redm_reset_stage.sv",
     "rtl/top/redm_sorter.sv",
     "rtl/top/redm_table.sv",
     "rtl/top/redm_tag_gen.sv",
@@ -88,7 +89,9 @@
       "+test=reset_tap",
       "+test=mbist_csr +sram_stuck=u_stream2.u_grid.g_bank[1].u_sram.u_ram +sram_stuck_bit=77 +sram_stuck_value=1",
       "+test=mbist_tap",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=half_frame",
+      "+test=fifth_pilot"
     ]
   },
   "spec": "doc/interface.rst",
