@@ -70,7 +70,7 @@ Trials
      - +17.5
 
 The rerun of trial 1 from the committed scripts came within 0.2% of the first, at the same four
-threads; the global placer's result moves slightly with the machine's load.
+threads. Where the small difference comes from was not traced.
 
 Trial 1 cleared the overflow over columns 0 to 2 almost entirely. The overflow moved into column 3
 and grew there: 8,484 of the 9,194 units of horizontal overflow over the front row lie between x
