@@ -266,6 +266,31 @@ and its utilization of the core.
      -
      - not routed
      -
+   * - ``zircon_redm`` global route, replan trial 1: pins over the partition pins, stages by query
+       (scratch)
+     - global route
+     - +50.0 (placed)
+     -
+     - +21.6 (placed)
+     - 110,629 gcell edges
+     - not routed
+     -
+   * - ``zircon_redm`` global route, replan trial 2: slices halfway to the egress (scratch)
+     - global route
+     - +17.5 (placed)
+     -
+     - +22.9 (placed)
+     - 159,909 gcell edges
+     - not routed
+     -
+   * - ``zircon_redm`` clock tree rebuilt, on the rebuild's placement (scratch)
+     - clock tree, repaired
+     - -196.8
+     -
+     - -90.2
+     -
+     - not routed
+     -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
@@ -303,6 +328,11 @@ of the two, with propagated clocks. Their timing is from placement wire RC after
 global-route parasitics after routing, and their overflow is the global router's. The router's
 count is the markers it still held when the run was stopped, and no marker report was written.
 
+The replan's global-route rows ran the top's stages by hand on the rebuild's synthesized netlist in
+a scratch build folder, with the clock tree of the rebuild; their timing is the placement stage's
+at SS. The rebuilt clock tree ran on the rebuild's stitched placement, and its timing is that of
+the clock-tree stage after repair at SS.
+
 Records of the runs that decided something:
 
 - Partition placement: timing repair
@@ -310,3 +340,8 @@ Records of the runs that decided something:
 - Top power grid and bumps
 - Top placement
 - Top clock tree and global route
+- Top netlist against the RTL
+- Top power grid and static drop
+- Top clock tree rebuilt
+- Top route replan, first trials
+- Partition electrical ECO

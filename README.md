@@ -16,106 +16,113 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The RTL is frozen at commit 6646f27 (run record "RTL freeze"). Both levels were rebuilt from an
-empty `build/` with `make` and have reached GDS and the hand-off views (`make handoff`): the
-partition with the stages of commit 6108a49, the top with the global-route stage of commit d0f99d8
-and the final stage of commit 4395e53 (the rebuild). The partition's recorded whole sign-off run
-is SIGNOFF OPEN, every miss in `signoff/pending`: routing and drc markers at pins of its south
-edge, slew and IR drop. The top is placed at -23.25 ps, its clock tree is built on placed trunks
-along the channels, and its global route, which still overflows over the partitions, was taken
-through two detailed-route passes to a first GDS with 150,702 router markers. The top's recorded
-whole sign-off run is SIGNOFF FAIL: 18 checks pass, and every miss now stands in `signoff/pending`
-(the run read that list before the top's rows were added). Our own scripts ran on the final
-netlists of both levels. Nothing is signed off. Each figure below names the run and the commit that made it.
+The RTL was frozen at commit 6646f27 (run record "RTL freeze"). Both levels were then rebuilt from
+an empty `build/` with `make` to GDS and the hand-off views (the rebuild: the partition with the
+stages of commit 6108a49, the top with the global-route stage of commit d0f99d8 and the final stage
+of commit 4395e53). The partition's recorded whole sign-off run of that rebuild is SIGNOFF OPEN and
+the top's SIGNOFF FAIL. Nothing is signed off.
+
+Since the rebuild, this state of the repository has changed the RTL, the top's route plan, its
+clock tree and power grid, and the partition's floorplan, pins, clock tree and grid. No level has
+been rebuilt from a clean checkout since, and no whole sign-off run has read these changes. The
+figures of this state come from runs of single checks and of the flow's stages on copies of the
+rebuild's databases, each named below.
+
+- RTL, each change with its failing check: every partition's reset comes from a stage cleared with
+  the core synchronizer, and the partition's registered reset is cleared with its pin (the top's
+  gate-level runs all stopped at the first edge); the walk takes the smaller of two sequence numbers
+  exactly 140 apart as older, and the tag generator marks a pilot value single where its allocation
+  is first served at an odd offset (the two behaviours that the specification had left open, now
+  settled in `doc/interface.rst`, each with a directed run); the top's register arrays are packed,
+  so that synthesis keeps their flop names and the RTL comparison holds.
+- Top: a replanned channel budget (the plan, section Channel budget, read against the requirements
+  before it was built, findings P1 to P7 in `doc/design_review.rst`): ingress pins over the
+  partition pins that they feed and the channel stages placed by query beside their partitions.
+  Its trials cleared the global route's overflow over columns 0 to 2 and moved it into column 3,
+  where the egress register and the stall buffer's slices meet; the total did not fall (run
+  record "Top route replan, first trials"). A new clock tree (run record "Top clock tree rebuilt") and a
+  new power grid (run record "Top power grid and static drop") are in, judged at placement and
+  by a pre-route estimate.
+- Scan: each chain now enters its partition straight from its `scan_in` port, as the RTL joins
+  them, and the top's own flops follow the partition's `scan_out`.
+- Partition: outline from the routed growth, narrower south-edge pins, a clock branch for each SRAM
+  and a denser grid, with every stage on eight threads (run record "Partition clock tree and
+  routing", section Sixth route).
+
+Each figure below names the run and the commit that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench` at commit 8382e6e, run table_change |
+| Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench`, run table_change, unchanged from commit 8382e6e to this state |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
 | MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the final netlists through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the final netlists of the rebuild (commit 4395e53) |
-| Bench runs | 12 at most, 40 s | 10 runs, about 7 s of simulation | same |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | whole partition run at commit 8382e6e |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `--only mutants` at commit 6646f27; the same in the top's whole run of the rebuild |
-| RTL coverage, lines and branches | 90% | partition 99.8% and 99.1%, top 99.3% and 95.6% | whole partition run at commit 8382e6e; top `--only coverage` at commit 2b697f5 and the top's whole run of the rebuild |
+| Bench runs | 12 at most, 40 s | BENCH_RUNS | BENCH_RUN |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only bench,mutants,coverage` on the partition's configuration at commit 0eded23 |
+| Mutants caught, top | 26 of 30, 14 of 20 | TOP_MUTANTS | TOP_MUTANTS_RUN |
+| RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.64% | partition at commit 0eded23; top at commit 4355f70 |
 | Gate-level bench, partition | passes | 20 of 20 (synthesized and final netlists, four seeds each) | whole partition run at commit 8382e6e |
+| Gate-level bench, top | passes | 24 of 24 items: all 12 runs from all four starts on the synthesized netlist and on a placed and stitched stand-in for the final one (0 of 20 in the rebuild) | `--only gatesim` at commit 9e40852 (test plan, `doc/verification.rst`) |
+| Top against its RTL (rtl check) | no register differs | synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs; stitched stand-in: none differ, 26 undecided (286 differed in the rebuild) | `--only rtl` on the packed RTL, run record "Top netlist against the RTL" |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 56.03% routed (missed, over the 2-point band) | `flow/check_targets.py` on the final database of the rebuild (partition stages of commit 6108a49) |
-| Partition routed, extracted (SS and FF) | met at both corners | setup +22.47 ps, hold +5.85 ps; the router ended at 48 markers at pins of the south edge | `make stream-final` in the rebuild (stages of commit 6108a49), run record "Partition clock tree and routing", section Fifth route |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; routing (36 markers) and drc (8 'M5 may not bend') at pins of the south edge, electrical (9 pins, worst 520 ps against 320 ps) and ir (0.84% VDD, 0.99% VSS against 0.6%) open, all in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` on the rebuild (commit d2ff647); figures in `runs/signoff.csv` |
-| Partition clock tree at SS, routed | | 210.9 to 327.2 ps at the registers (116.3 ps skew), 255.9 to 291.1 ps at the SRAMs | `clock_final_SS.rpt` of the rebuild |
-| Placed setup WNS at SS, top | -45 ps or better | -23.25 ps, hold +22.04 ps | `make top-place` in the rebuild (stages of commit 6108a49), run record "Top clock tree and global route", last section |
-| Top clock tree at SS | | 851.9 ps mean, 116.5 ps spread at the top's flops; partitions +31.0 ps after them; `ctl_clk` 395.9 ps spread; setup -194.5 ps, hold -241.3 ps after repair and legalization | `make top-cts` in the rebuild (stage of commit 33aeefa), the plan, section Clock tree |
-| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,509 flops, 72 lockup latches | `make scan-chains` on the final netlists of the rebuild |
-| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on a netlist of the top's global-route database, byte-identical to its `final.v`, with the partition's `final.v` (rebuild) |
-| Four-state reset check | no control output unknown | passes on RTL and on the final netlists | `make ci-reset`; `make gate-reset` on the same netlists as the scan shift |
+| Partition utilization | 54% | 56.03% routed in the rebuild (missed); the outline now follows the routed growth, 180.144 x 138.24 um (24,903 um2, goal 25,300) | `flow/check_targets.py` on the rebuild; run record "Partition clock tree and routing", section Sixth route |
+| Partition routed, extracted (SS and FF) | met at both corners | setup +22.47 ps, hold +5.85 ps; the router ended at 48 markers at pins of the south edge | `make stream-final` in the rebuild (stages of commit 6108a49) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN in the rebuild: 23 checks pass; routing (36 markers) and drc (8 'M5 may not bend') at pins of the south edge, electrical (9 pins, worst 520 ps against 320 ps) and ir (0.84% VDD, 0.99% VSS against 0.6%) open, all in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` on the rebuild (commit d2ff647); figures in `runs/signoff.csv` |
+| Partition electrical ECO | no slew miss, route kept | the stage (`flow/eco.tcl`) added 3 cells, resized 1 and rerouted 8 nets, but left 3 nets open, so it is not in the flow | run record "Partition electrical ECO" |
+| Placed setup WNS at SS, top | -45 ps or better | +50.0 ps, hold +21.6 ps with the replan (-23.25 ps in the rebuild) | stages of commit 721d1a2 by hand on the rebuild's netlist, run record "Top route replan, first trials" |
+| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | `core_clk` 739.3 ps mean, 67.3 ps spread at SS; port registers within 21.0 ps (`core_clk`) and 40.1 ps (`ctl_clk`) of the mean; clock slew 47.3 ps at TT; partitions -1.8 to +15.4 ps after the top's flops at SS to FF; 271 delay buffers (645); hold repair at its limit (2,770 buffers), setup -196.8 ps, hold -90.2 ps | the clock-tree stage of commit e8c4ccc on the rebuild's placement, run record "Top clock tree rebuilt" |
+| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,509 flops, 38 lockup latches, each entering its partition from its port (72 latches in the rebuild) | `flow/scan_chains.py` on a stitched netlist of the rebuild's placement with the scripts of commit 9f6c00f |
+| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the same stitched netlist |
+| Four-state reset check | no control output unknown | passes on RTL | `make ci-reset` at commit 25ed748 and 0eded23 |
 | SLVT share | 28% at most | partition 9.67%, top 7.18% routed | `make check-targets` on the rebuild |
 | Hold buffer area | under 8% of cell area | partition 7.23%, top 2.34% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
-| Top global route at the column 2/3 cut (R10) | fits | south 434 nets, 79.6% mean and 85.7% peak gcell use; middle 380 nets, 71.8% and 85.3%; north none | `make top-global-route` in the rebuild (stage of commit d0f99d8); run record "Top clock tree and global route", `runs/zircon_redm_congestion.png` |
-| Top global route, whole die | no overflow | 90,146 gcell edges of overflow (148,366 with the macro extension), most of them single wires over the front-row partitions | same |
-| Top routed, first pass | no router markers | 150,702 markers after two router passes (91 minutes at twelve threads), two thirds of them on M6, V6 and M7 | `make top-route` in the rebuild (stage of commit 3bf33ec), run record "Top clock tree and global route", last section |
+| Top global route, whole die | no overflow | 110,629 gcell edges with the replan, nearly all in column 3 (90,146 in the rebuild, spread over every column) | stages of commit 721d1a2, run record "Top route replan, first trials" |
+| Top routed, first pass | no router markers | 150,702 markers after two router passes | `make top-route` in the rebuild (stage of commit 3bf33ec) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
-| Top static IR drop at SS | 1.8% | VDD 6.43%, VSS 6.22% (0.568 W) by an own stand-in analysis, since removed: sign-off's ir check judges the top once its locked limits no longer name the SRAMs' power | `make ir-top` on the rebuild (commit bbf5232) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; gatesim (0 of 20), equiv and rtl (scan pins; 286 registers against the RTL), routing (67,515 markers), drc (9,367), lvs (404 shorts), slack (setup -631 ps, hold -460 ps), clocks (port skew), electrical (1,492 slew pins) fail, power and ir stop on the locked SRAM powers, levels open; every miss in `signoff/pending` | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997), 98 minutes; run record "Top clock tree and global route", last section; figures in `runs/signoff.csv` |
+| Top static IR drop at SS | 1.8% | sign-off on the rebuild's grid: 6.96% VDD, 6.83% VSS at 560.49 mW; the new grid, estimated before routing: 2.09% and 2.12% | `signoff run --only power,ir` on the rebuild (commit be8284e); run record "Top power grid and static drop" |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the rebuild: 18 checks pass; every miss in `signoff/pending` | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997); figures in `runs/signoff.csv` |
 
 ## Closed and open
 
 Closed in this state of the repository:
 
 - the specification, the reference model (`model/`, self-checks in `model/tests`) and the vectors
-  it writes (`tests/cases/`, generated by `python3 model/gen_cases.py`);
-- the RTL of both levels at full size, frozen at commit 6646f27, with the egress stall buffer's data
-  entries in eight slices beside the partitions;
-- the top-level testbench (`tb/`), ten runs that pass at both levels, the gate-level runs of the
-  partition, and mutants and coverage at both levels, which CI runs from the freeze on;
+  it writes (`tests/cases/`, generated by `python3 model/gen_cases.py`), with the two behaviours
+  that it had left open now settled;
+- the RTL of both levels at full size, with the changes above since the freeze, each with its
+  failing check;
+- the top-level testbench (`tb/`), twelve runs that pass at both levels, the gate-level runs of
+  both levels, and mutants and coverage at both levels, which CI runs;
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
-  scan stitching, clock-tree, route, final and view stages at both levels;
-- both levels to GDS and the hand-off views from `make` on an empty `build/` (`make handoff`),
-  with recorded whole sign-off runs of the partition (SIGNOFF OPEN) and of the top (SIGNOFF FAIL,
-  its misses added to `signoff/pending` after the run);
-- scan stitching at both levels in placement order (`flow/scan_stitch.tcl`) and the chain report
-  (`flow/scan_chains.py`);
+  scan stitching, clock-tree, route, final and view stages at both levels, which took both levels
+  to GDS and the hand-off views in the rebuild;
+- scan stitching with the partitions entered from their ports (equiv agrees at the 32 partition
+  `scan_in` pins) and the chain report;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
   (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
-  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input; all
-  but the IR split ran on the final netlists of the rebuild.
+  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input.
 
-Open:
+Open (each miss of the last whole runs stands in `signoff/pending`):
 
-- The top's route is a first pass. Its global route overflows on 90,146 gcell edges, most of them
-  single wires over the front-row partitions: back-row ingress bits from the south edge and the
-  stall buffer's egress bits from the middle channel down to the egress register, where only M7
-  runs upright and its straps leave gcell columns without capacity (the cut between columns 2
-  and 3 fits). Two detailed-route passes left 150,702 markers, and the route stage's comment says
-  one pass where `-droute_end_iter 1` runs two. The global route has to be made clean before
-  detailed routing can converge (run record "Top clock tree and global route", section Rebuild
-  from a clean checkout).
-- The top's timing is far from met: flat timing reads setup -592.2 ps and hold -460.0 ps at SS,
-  sign-off -631 ps and -460 ps, with 1,492 pins over the slew limit, from the detours of the
-  unconverged route, the back-row ingress and the `ctl_clk` tree's 396 ps spread (hold on its shift
-  paths). The top's flops sit about 850 ps down the tree, so 645 delay buffers balance the
-  partitions (the plan, section Clock tree).
-- The top's sign-off misses stand in `signoff/pending`, among them: every gate-level run stops at
-  the first clock edge on an output-queue assertion in the partition's RTL, because each
-  partition's reset passes a channel pipeline flop without reset, which holds its power-up value
-  (1 under random starts) for the first cycle;
-  the RTL-to-netlist comparison differs on 286 registers of the tag generator, the CSR read value
-  and the egress flight tags (not yet traced); the partitions' scan_in pins differ because the
-  chains are stitched after synthesis; LVS finds 404 shorts from the route.
-- The top's power and static drop have not yet been judged by `signoff`. The locked limits no
-  longer give the SRAMs' power at this level, where each partition counts with its own run's power,
-  so the check can now run; the last figure, from an own stand-in analysis that has since been
-  removed (commit bbf5232), was 6.43% on VDD and 6.22% on VSS at SS against the top's 1.8%.
-- The partition's routing (36) and drc (8) markers at pins of its south edge, its slew (9 pins,
-  worst 520 ps) and its IR drop (0.84% and 0.99% against 0.6%) stand in `signoff/pending`, and its
-  utilization (56.03%) misses its target. The rebuild did not repeat the fourth route (48 router
-  markers against 26, from the same scripts and synthesis).
-- The top's gate-level run of `mbist_csr` could not pass once the top was stitched: its
-  scan-enable load check raises `scan_en` in functional mode, which shifts the top's own chains.
-- `make ci` is above the 20-minute aim: `.ci/run` on a fresh clone of commit 6108a49 with an empty
-  HOME and `NUM_CORES=4` passed every step in 27.6 minutes, sharing the machine with the
-  partition's route stage. The top's mutants took about 12 minutes of a run at commit 364cfce.
+- Nothing of this state has been through a clean rebuild and a whole sign-off run; that is the
+  next run, and its figures replace the rebuild's.
+- The top's global route. The replan cleared columns 0 to 2 but not column 3, where the egress
+  register, the slices of the stall buffer, stream 6's stages and the crossings of ingress 7 share
+  the south channel; about a seventh of the back-row crossings also fall on the M7 strap pairs.
+  No detailed route has run on the replan.
+- The top's timing and clocks: the new tree meets its skew and slew bounds at placement, but hold
+  repair stops at its limit, and the restitched chains miss setup in the functional modes by up to
+  106 ps at the `scan_in` pins of streams 6 and 7, about 0.8 mm from the west pins.
+- The top's static drop: the new grid reads about 2.1% against 1.8% before routing; the rest comes
+  from each partition's current entering at the middle of its supply bars, which the partition's
+  abstract would have to spread.
+- The partition's sixth run (pins, outline, SRAM clock branches, grid) had not finished routing
+  in this state, so its routing, drc, slew and IR rows still carry the rebuild's figures; its
+  route's repeatability is not yet shown (the databases agree byte for byte through the tree
+  stage).
+- The electrical ECO stage leaves nets open on the partition and is not in the flow.
+- `make ci` is above its 20-minute aim (27.6 minutes on a fresh clone of commit 6108a49).
 
 ## Build and test
 
