@@ -6,8 +6,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.block import (CARRIER, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0, NID1,
-                         STATUS, TABLE, macro)
+from model.block import (CARRIER, COUNTER_MAX, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0,
+                         NID1, SEQUENCE_LENGTH, STATUS, TABLE, macro, make_tuser, sequence_number)
 from model.demapper import STREAMS
 from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
 from model.stimulus import flat_channel_grid, random_channels, random_grid
@@ -16,6 +16,7 @@ from model.table import ENTRIES, GRID_WORDS, Allocation
 CASES = ROOT / "tests" / "cases"
 EVERY_SYMBOL = 0x3FFF
 FULL_BAND = 273
+SATURATING_SYMBOLS = 262
 
 IR_IDCODE = 0b0010
 IR_MBIST_START = 0b1000
@@ -425,6 +426,25 @@ def malformed():
     grid = symbol_grid(run, config, 0, 1)
     run.add_symbol(0, 1, grid, streams=range(7))
     send_symbol(run, config, 0, 2)
+    run.read_errors()
+    run.sync()
+
+    # Every dropped counter runs past 255. Symbol k of stream s has sequence number 3 + 8k + s, so
+    # the stream with the newest head keeps it for one round and the other seven drop theirs.
+    first = sequence_number(make_tuser(0, 3))
+    for stream in range(STREAMS):
+        for number in range(SATURATING_SYMBOLS):
+            run.add_zero_symbol(stream, *divmod((first + 8 * number + stream) % SEQUENCE_LENGTH, 14))
+    run.open_gates()
+    run.read_errors()
+
+    held = [len(stream.held) for stream in run.model.streams]
+    if min(SATURATING_SYMBOLS - count for count in held) <= COUNTER_MAX:
+        raise RuntimeError(f"malformed: {held} symbols still held, some dropped counter stays below saturation")
+
+    # The symbol still held is dropped behind a symbol that every stream sends, which is walked.
+    last = (first + 8 * SATURATING_SYMBOLS) % SEQUENCE_LENGTH
+    send_symbol(run, config, *divmod(last, 14))
     run.read_errors()
     run.sync()
     run.end()

@@ -41,6 +41,9 @@ TAP_DR_AND_STAY = 0x400
 
 TEST_MODE = 1 << 0
 
+ZERO_RUN = 0x2                      # tlast field of an ingress line that stands for a run of zero beats
+ZERO_ROW = np.zeros((4, 2), dtype=np.int64)
+
 TCK_IN_CLK = 45                     # 40 ns of tck in 904.2 ps cycles, rounded up
 MBIST_CYCLES = 7680 + 320
 CONTROL_ADDRESSES = {NID0, NID1, CARRIER, DMRS}
@@ -146,6 +149,11 @@ class Run:
             for word in range(GRID_WORDS):
                 self.beats[stream].append((tuser, int(word == GRID_WORDS - 1), grid[stream, word]))
 
+    def add_zero_symbol(self, stream, slot, symbol):
+        tuser = make_tuser(slot, symbol)
+        for word in range(GRID_WORDS):
+            self.beats[stream].append((tuser, int(word == GRID_WORDS - 1), None))
+
     def add_beats(self, stream, tuser, rows, tlast_at=None):
         for number, row in enumerate(rows):
             tlast = int(tlast_at is not None and number == tlast_at)
@@ -159,7 +167,7 @@ class Run:
             raise ValueError(f"{self.name}: gate {total} for stream {stream}")
         bank = self.model.active_bank
         for tuser, tlast, row in self.beats[stream][self.gates[stream]:total]:
-            self.model.ingress(stream, tuser, tlast, row)
+            self.model.ingress(stream, tuser, tlast, ZERO_ROW if row is None else row)
         self.gates[stream] = total
         if self.model.active_bank != bank:
             self.effect_unsettled = True
@@ -277,11 +285,7 @@ class Run:
 
         for stream, beats in enumerate(self.beats):
             if beats:
-                rows = np.array([row for _, _, row in beats], dtype=np.int64)
-                words = ((rows[..., 0] & 0xFFFF) | ((rows[..., 1] & 0xFFFF) << 16)).astype("<u4")
-                lines = [f"{tuser:03x}{tlast:x}{int.from_bytes(word.tobytes(), 'little'):032x}"
-                         for (tuser, tlast, _), word in zip(beats, words)]
-                (folder / f"ing{stream}.hex").write_text("\n".join(lines) + "\n")
+                (folder / f"ing{stream}.hex").write_text("\n".join(ingress_lines(beats)) + "\n")
 
         if self.model.egress:
             lines = [f"{beat.tuser:06x}{beat.tlast:x}{beat.tdata:0128x}" for beat in self.model.egress]
@@ -289,3 +293,23 @@ class Run:
 
         lines = [f"{opcode:02x}{address:03x}000{data:08x}" for opcode, address, data in self.steps]
         (folder / "ctl.hex").write_text("\n".join(lines) + "\n")
+
+
+def ingress_lines(beats):
+    rows = np.array([row for _, _, row in beats if row is not None], dtype=np.int64).reshape(-1, 4, 2)
+    words = ((rows[..., 0] & 0xFFFF) | ((rows[..., 1] & 0xFFFF) << 16)).astype("<u4")
+    data = (int.from_bytes(word.tobytes(), "little") for word in words)
+
+    # A run of zero beats of one tuser is written as one line, which ends at a tlast.
+    lines = []
+    length = 0
+    for number, (tuser, tlast, row) in enumerate(beats):
+        if row is not None:
+            lines.append(f"{tuser:03x}{tlast:x}{next(data):032x}")
+            continue
+        length += 1
+        following = beats[number + 1] if number + 1 < len(beats) else None
+        if tlast or following is None or following[2] is not None or following[0] != tuser:
+            lines.append(f"{tuser:03x}{ZERO_RUN | tlast:x}{length:032x}")
+            length = 0
+    return lines

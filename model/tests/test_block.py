@@ -36,6 +36,24 @@ def test_short_and_long_symbols():
     assert [walk.tuser for walk in block.walks] == [make_tuser(0, 2)]
 
 
+def test_counters_saturate_at_255():
+    block = Redm()
+    configure(block, USER)
+    for stream in (0, 1, 2, 4, 5, 6, 7):
+        send(block, stream, 0, 2)
+    for _ in range(260):
+        send(block, 1, 0, 1, beats=1, tlast_at=0)
+        send(block, 2, 0, 1, beats=GRID_WORDS, tlast_at=None)
+        send(block, 2, 0, 1, beats=1, tlast_at=0)
+        send(block, 3, 0, 1)
+    assert [block.csr_read(ERR + 4 * stream) for stream in range(8)] == [0, 255, 255 << 8, 255 << 16, 0, 0, 0, 0]
+    assert block.walks == []
+
+    send(block, 3, 0, 2)
+    assert block.csr_read(ERR + 12) == 255 << 16
+    assert [walk.tuser for walk in block.walks] == [make_tuser(0, 2)]
+
+
 def test_long_symbol_discards_to_next_tlast():
     block = Redm()
     configure(block, USER)
