@@ -52,6 +52,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
   fifth allocation served from an odd offset, whose first served value goes out alone
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
+- the short, long and dropped counters, each held at 255 after 260 events
 - symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
   different sequence numbers exactly one is older
 - the generator's refusal of a step list whose result would depend on timing
@@ -88,8 +89,9 @@ Every run starts with a full reset: ``rst_n`` low for 16 ``clk`` cycles and ``ct
 8 ``ctl_clk`` cycles at the same time, with ``trst_n`` pulsed at power-up. The first steps then
 write all sixteen entries of bank 1 in index order, the identities, the carrier offset and the
 DMRS mask, commit, and poll ``STATUS.BANK``. Unless a run states otherwise the carrier offset is
-0, N_ID(0) and N_ID(1) are non-zero, and the DMRS symbols are 2 and 11. Ingress data are random. The REs of a
-DMRS symbol carry the pilots of its users through flat channels, one channel per user and stream.
+0, N_ID(0) and N_ID(1) are non-zero, the DMRS symbols are 2 and 11, and ingress data are random.
+The REs of a DMRS symbol carry the pilots of its users through flat channels, one channel per user
+and stream.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -183,9 +185,13 @@ DMRS symbol carry the pilots of its users through flat channels, one channel per
        later beats carry another tuser. Short symbols ending in adjacent cycles on streams 4 and 5
        and in one cycle on streams 6 and 7, two one-beat symbols back to back on stream 6, and
        260 one-beat symbols on stream 7. A symbol dropped by symbol matching across the frame
-       wrap, and seven streams dropping theirs when stream 7 skips a symbol.
+       wrap, and seven streams dropping theirs when stream 7 skips a symbol. Then every stream
+       sends 262 symbols of zero data, symbol k of stream s with sequence number 3 + 8k + s, so
+       that in each round the stream with the newest symbol keeps it and the other seven drop
+       theirs, and all streams end with one symbol that is walked.
      - R13
-     - ``ERR0`` to ``ERR7`` including saturation at 255, and the walks that follow.
+     - ``ERR0`` to ``ERR7`` including saturation at 255 (the short counter of stream 7 and every
+       dropped counter, each after more than 256 events), and the walks that follow.
    * - ``half_frame``
      - One user on PRBs 10 to 19 in data symbols. Three times, some streams hold a symbol exactly
        140 sequence numbers below the one that the others hold, and then send that symbol too:
@@ -223,6 +229,55 @@ both levels (commit 4355f70), and the mutant and coverage figures are unchanged:
 of 20 mutants, 99.35% of lines and 95.64% of branches; partition 27 of 30 and 17 of 20, 99.85% and
 99.09%.
 
+Once the top's register banks were declared packed (commit 61a405b), the top's draw took a mutant
+of the error counters that no run reached: ``dropped_count[p] != 8'hff`` stuck at 1 in
+``redm_top_errors``, which lets a dropped counter wrap past 255. The top fell to 25 of 30. The
+``malformed`` run now takes every stream's dropped counter past 255 and reads ``ERR0`` to ``ERR7``
+after the last drop and again after the walk that follows, with the values that the model gives.
+With the model's dropped counter made to wrap, the run failed at the first of these reads (``ERR0``
+read 0x00FF_0001, expected 0x0007_0001), and so did the model's self-check of saturation. On the
+RTL all twelve runs pass (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at
+commit bf78355), in 15.7 s of simulation together, of which the ``malformed`` run takes 9.4 s for
+224 us. The top's figures below come from ``signoff run
+signoff/zircon_redm.toml --only lock,design,coverage,mutants -j 4`` and the partition's from
+``signoff run signoff/redm_stream.toml --only lock,design,bench,coverage,mutants -j 4``. The runs of
+commit 9ae4ff4 were made on an export of that commit, without the lock group.
+
+.. list-table:: Mutants and coverage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Commit 9ae4ff4
+     - Commit bf78355
+   * - Top, mutants over all modules
+     - 25 of 30
+     - 26 of 30
+   * - Top, mutants in control logic
+     - 18 of 20
+     - 18 of 20
+   * - Top, lines and branches
+     - 99.35% and 95.64%
+     - 99.35% and 95.64%
+   * - Partition, mutants over all modules
+     - 27 of 30
+     - 27 of 30
+   * - Partition, mutants in control logic
+     - 17 of 20
+     - 17 of 20
+   * - Partition, lines and branches
+     - 99.85% and 99.09%
+     - 99.85% and 99.09%
+
+Every mutant that survives at commit bf78355 is of a kind listed in the section Mutants no run can
+catch: at the top a March C- read dropped, a queue bank's capture gate held
+open, a grid bank's BIST read held on, the settle count of 5, a BIST engine that runs on after its
+result, and the tag generator's scan stage left out of the idle flag; in the partition a queue
+bank's ``we`` forced on out of MBIST (its collar takes the BIST engine's write, which is high while
+idle), one functional address bit of a grid bank inverted, the even bits of the checkerboard
+inverted, a grid bank's ``ce`` forced on, the queue's BIST read held on and a done flag kept through
+a new start. The partition's draw and verdicts are those of commit 9ae4ff4.
+
 The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
 SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
 traffic, because the stuck bit would corrupt it.
@@ -255,7 +310,9 @@ again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
      - Fields
    * - ``ing0.hex`` to ``ing7.hex``
      - 36
-     - ``[143:132]`` tuser (9 bits, zero-extended), ``[131:128]`` tlast, ``[127:0]`` tdata
+     - ``[143:132]`` tuser (9 bits, zero-extended), ``[131:128]`` tlast, ``[127:0]`` tdata. With
+       bit 1 of the tlast field set, the line stands for a run of ``[31:0]`` beats (at least one)
+       with zero tdata, and bit 0 sets tlast on the last of them only.
    * - ``egr.hex``
      - 135
      - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
@@ -267,7 +324,8 @@ Every line is one word in lowercase hex with no spaces, and the files hold nothi
 testbench finds the end of a file by pre-filling its arrays with ones: no ingress beat has a tuser
 field of 0xFFF, no egress beat a tlast field of 0xF, and no step an opcode of 0xFF. A file that
 would be empty is not written, and the testbench then treats it as empty. Each stream's beats are
-sent in order as fast as ``tready`` allows, up to the stream's gate.
+sent in order as fast as ``tready`` allows, up to the stream's gate. Gates and 0a steps count
+beats, so a line that stands for a run counts once for each of its beats.
 
 .. list-table:: Steps
    :header-rows: 1
@@ -369,11 +427,11 @@ This subsection is kept by the testbench owner and adds to the step table above.
   register goes on shifting in zeros until the next TAP step, which must be 08 or operation 0. A 08
   step after it stops ``tck`` with the TAP in Shift-DR.
 - The watchdog fails a run after 20,000 cycles of ``clk``, plus twice the lines of ``egr.hex`` and
-  of the longest ingress file, plus the time that the steps allow: the cycles of every 05, 06 and
-  0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles and two for
-  every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f poll, and
-  four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
-  instead.
+  the beats of the longest ingress file, plus the time that the steps allow: the cycles of every
+  05, 06 and 0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles
+  and two for every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f
+  poll, and four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N``
+  sets the limit to N instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer

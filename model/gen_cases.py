@@ -442,7 +442,7 @@ def malformed():
     if min(SATURATING_SYMBOLS - count for count in held) <= COUNTER_MAX:
         raise RuntimeError(f"malformed: {held} symbols still held, some dropped counter stays below saturation")
 
-    # The symbol still held is dropped behind a symbol that every stream sends, which is walked.
+    # The symbols still held are dropped against one that every stream sends, which is walked.
     last = (first + 8 * SATURATING_SYMBOLS) % SEQUENCE_LENGTH
     send_symbol(run, config, *divmod(last, 14))
     run.read_errors()
