@@ -278,9 +278,22 @@ idle), one functional address bit of a grid bank inverted, the even bits of the 
 inverted, a grid bank's ``ce`` forced on, the queue's BIST read held on and a done flag kept through
 a new start. The partition's draw and verdicts are those of commit 9ae4ff4.
 
-The ``mbist_csr`` run needs ``+sram_stuck=SUFFIX +sram_stuck_bit=77 +sram_stuck_value=1``, where
-SUFFIX ends the instance path of the SRAM model of grid bank 1 in ``u_stream2``. The run has no
+The ``mbist_csr`` run plants a stuck bit in grid bank 1 of ``u_stream2`` with
+``+sram_stuck=u_stream2.u_grid.g_bank[1].u_sram.u_ram``, ``+sram_stuck_bit=77`` and
+``+sram_stuck_value=1``. An SRAM model takes the stuck bit when its instance path ends in the whole
+names of the first plusarg. The first of these names (the partition) may also carry a ``u_``
+prefix, because the gate-level simulation flattens the top and names the partitions
+``u_u_stream0`` to ``u_u_stream7``. The model that takes the bit prints its path. The run has no
 traffic, because the stuck bit would corrupt it.
+
+With this rule (commit 3a23215) the bit lands in ``dut.u_stream2.u_grid.g_bank[1].u_sram.u_ram`` on
+RTL and in ``dut.u_u_stream2.u_grid.g_bank[1].u_sram.u_ram`` at gate level, and in no other model.
+All twelve runs pass on RTL (``signoff run signoff/zircon_redm.toml --only lock,design,bench``), and
+sign-off's gatesim (``--only lock,design,gatesim``) passes all twelve from all four starts on the
+synthesized netlist and on a placed and stitched one that was not routed. We also checked that the
+run fails when the plusarg names another SRAM. On RTL, ``u_stream3`` or bank 2 moves the bit there
+and ``u_stream20`` or ``u_stream12`` plants none, and each of these fails at step 19 or 20. The
+synthesized netlist fails the same way for ``u_stream3``, bank 2 and ``u_stream20``.
 
 A run must give the same beats for any timing of the RTL, so the generator follows these rules
 and refuses a step list that breaks them:
