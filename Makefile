@@ -32,6 +32,12 @@ TOP_RESULTS = build/zircon_redm/orfs/results/asap7/zircon_redm/base
   ci-function-top ci-reset clean-flow
 
 # PARTITION
+# Every OpenROAD stage of the partition runs on eight threads whatever
+# NUM_CORES says, and the count is part of each stage's command and hash.
+# Global placement and detailed routing differ with the thread count, and
+# the rebuild's route at another count did not repeat the one before it.
+STREAM_OPENROAD = openroad -threads 8 -exit -no_init
+
 stream: stream-image
 
 stream-synth:
@@ -40,30 +46,28 @@ stream-synth:
 	  $(STREAM_RTL) flow/orfs/redm_stream.mk flow/redm_stream.sdc
 
 stream-scan: stream-synth
-	@$(STAGE) build/redm_stream/scan "LEVEL=redm_stream $(OPENROAD) flow/scan.tcl" \
+	@$(STAGE) build/redm_stream/scan "LEVEL=redm_stream $(STREAM_OPENROAD) flow/scan.tcl" \
 	  build/redm_stream/synth.odb flow/scan.tcl
 
 stream-floorplan: stream-scan
-	@$(STAGE) build/redm_stream/floorplan "$(OPENROAD) flow/redm_stream/floorplan.tcl" \
+	@$(STAGE) build/redm_stream/floorplan "$(STREAM_OPENROAD) flow/redm_stream/floorplan.tcl" \
 	  build/redm_stream/scan.odb flow/redm_stream/floorplan.tcl flow/common.tcl
 
 stream-pdn: stream-floorplan
-	@$(STAGE) build/redm_stream/pdn "$(OPENROAD) flow/redm_stream/pdn.tcl" \
+	@$(STAGE) build/redm_stream/pdn "$(STREAM_OPENROAD) flow/redm_stream/pdn.tcl" \
 	  build/redm_stream/floorplan.odb flow/redm_stream/pdn.tcl
 
 stream-place: stream-pdn
-	@$(STAGE) build/redm_stream/place "$(OPENROAD) flow/redm_stream/place.tcl" \
+	@$(STAGE) build/redm_stream/place "$(STREAM_OPENROAD) flow/redm_stream/place.tcl" \
 	  build/redm_stream/pdn.odb flow/redm_stream/place.tcl flow/common.tcl flow/redm_stream.sdc
 
 .PHONY: stream-stitch top-stitch
 stream-stitch: stream-place
-	@$(STAGE) build/redm_stream/stitch "LEVEL=redm_stream $(OPENROAD) flow/scan_stitch.tcl" \
+	@$(STAGE) build/redm_stream/stitch "LEVEL=redm_stream $(STREAM_OPENROAD) flow/scan_stitch.tcl" \
 	  build/redm_stream/place.odb flow/scan_stitch.tcl flow/common.tcl flow/redm_stream.sdc
 
 # PARTITION, CLOCK TREE TO HAND-OFF
-# OpenROAD runs on eight threads here whatever NUM_CORES says.
 .PHONY: stream-cts stream-route stream-final
-STREAM_OPENROAD = openroad -threads 8 -exit -no_init
 STREAM_CLOCK_REPORT = for corner in SS TT FF; do CLOCK_DB=build/redm_stream/\$$stage.odb \
   CLOCK_SDC=flow/redm_stream.sdc CLOCK_CORNER=\$$corner CLOCK_REPORT=build/redm_stream/clock_\$${stage}_\$$corner.rpt \
   $(STREAM_OPENROAD) flow/clock_report.tcl || exit 1; done
@@ -96,11 +100,11 @@ stream-final: stream-route
 
 stream-image: stream-place
 	@$(STAGE) build/redm_stream/image \
-	  "LAYOUT_DB=build/redm_stream/place.odb LAYOUT_DEF=build/redm_stream/place.def $(OPENROAD) flow/write_def.tcl && klayout -zz -rd def=build/redm_stream/place.def -rd image=build/redm_stream/place.png -r flow/layout_image.py" \
+	  "LAYOUT_DB=build/redm_stream/place.odb LAYOUT_DEF=build/redm_stream/place.def $(STREAM_OPENROAD) flow/write_def.tcl && klayout -zz -rd def=build/redm_stream/place.def -rd image=build/redm_stream/place.png -r flow/layout_image.py" \
 	  build/redm_stream/place.odb flow/write_def.tcl flow/layout_image.py
 
 stream-lef: stream-place
-	@$(STAGE) build/redm_stream/lef "$(OPENROAD) flow/redm_stream/lef.tcl" \
+	@$(STAGE) build/redm_stream/lef "$(STREAM_OPENROAD) flow/redm_stream/lef.tcl" \
 	  build/redm_stream/place.odb flow/redm_stream/lef.tcl flow/common.tcl
 
 stream-abstract: stream-final

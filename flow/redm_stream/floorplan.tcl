@@ -4,10 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds the cells at 54% with the SRAMs, after placement adds its
-# repair buffers and taps. The first placement with this growth came out at 53.8%.
+# The core holds the routed partition at 54%: cells, taps and SRAMs. In the
+# rebuild the cells grew from 3,993.6 um2 here to 4,512.7 um2 routed, nearly
+# all of it in the clock tree and hold repair, and the taps took 108.1 um2,
+# so the synthesized cell area is scaled by 4,620.8 / 3,993.6.
 set target_utilization 0.54
-set placement_growth 1.06
+set routed_growth 1.157
 set aspect_ratio 1.3 ;# 170 by 130 um in the floorplan plan
 set cell_area 0.0
 set macro_area 0.0
@@ -20,7 +22,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_utilization}]
+set core_area [expr {($cell_area * $routed_growth + $macro_area) / $target_utilization}]
 
 # The core width is a multiple of 0.432 um (8 sites, 9 M5 tracks) and the
 # height a multiple of 2.16 um (8 rows, 45 M4 tracks).
@@ -136,10 +138,15 @@ proc bus_bits {block base} {
   return $names
 }
 
+# Each pin is an M5 wire of the layer's own width on an M5 track. A wider
+# pin is outside M5's width table, takes the wide-metal spacing and bends
+# where a router via meets it, which left M5 spacing and Rect Only markers at
+# its inner end. The pin runs to 0.48 um so that the partition's own via
+# from M6 at y = 0.4 um lands on it.
 proc place_pin_row {names start pitch} {
   set x $start
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.032 0.384}
+    place_pin -pin_name $name -layer M5 -location [list $x 0.24] -pin_size {0.024 0.48}
     set x [expr {$x + $pitch}]
   }
   return $x

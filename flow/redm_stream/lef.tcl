@@ -8,7 +8,7 @@ set lef build/redm_stream/redm_stream.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # TOP ACCESS STRIP
-# The route stage keeps M6 free below 0.28 um along the south edge, where
+# The route stage keeps M6 free below 0.328 um along the south edge, where
 # the pins are, so that the top can drop a via onto each pin from M7. The M6
 # blockage of the abstract starts at 0.3 um, and the top's router keeps its
 # spacing from there. Without the strip the top's detailed router found no

@@ -14,13 +14,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # finds no other access to a pin inside the partition's outline
 # (DRT-0073 on every pin, with only M5 opened beside the pins), so M6 stays
 # free along the pin edge, and the partition reaches its pins from their
-# inner end (a via at y = 0.336 um or M5 from the north). The abstract's M6
-# blockage starts at 0.3 um (lef.tcl). The strip here ends at 0.28 um: ended
-# at 0.3 um, the partition's own via pads at 0.32 um stood too close to it,
-# and the router left 26 markers at the pins.
+# inner end (a via at y = 0.4 um or M5 from the north). The abstract's M6
+# blockage starts at 0.3 um (lef.tcl). The strip ends at 0.328 um, over the
+# M6 track at 0.336 um, because a via pad there stood 0.04 um from a strip
+# ended at 0.28 um, inside M6's corner spacing. The next track's pads, at
+# 0.384 um, clear it by 0.056 um.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_top [expr {round(0.28 * $dbu)}]
+set strip_top [expr {round(0.328 * $dbu)}]
 set die [$block getDieArea]
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
   [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip_top}]
