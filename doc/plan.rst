@@ -368,14 +368,27 @@ buffers, with the clock wire estimated on M5 (19 ohm/um, against the platform's 
   the capture registers of grid bank 0 at +23 ps. Moving a late gate up the tree slowed every
   register on the gate's new net.
 - The SRAM clock pins are taken off the net before the tree is built, because the builder would
-  otherwise give the SRAMs a tree of their own. Afterwards each SRAM gets a copy of its nearest
-  ungated leaf buffer, placed at its clock pin and driven from the net that feeds that leaf, so
-  that its 25 fF pin loads no shared leaf.
+  otherwise give the SRAMs a tree of their own. Afterwards each SRAM gets a branch of its own,
+  described below.
 
-The grid banks' clock pins lie at the top of their 84 um macros, 72 um from the nearest leaf, and
-those banks are clocked about 38 ps after the register mean. The queue banks are 14 to 26 ps late.
-Each SRAM input needs 50 ps of hold at every corner, and the late SRAM clock adds to that, so most
-hold buffers sit on the SRAM inputs.
+The grid banks' clock pins lie at the top of their 84 um macros, 72 um from the nearest leaf. A
+copy of the nearest leaf buffer at the pin, fed over that distance from the leaf's input net,
+clocked them 45 to 50 ps after the register mean, and the queue banks 12 to 28 ps after it. Each
+SRAM input needs 50 ps of hold at every corner, and the late SRAM clock added to that, so most hold
+buffers sat on the SRAM inputs (about 3,800 in the pin channels after routing).
+
+Each SRAM clock pin now has a designed branch: a ``BUFx8`` at the pin, fed through ``BUFx12f``
+repeaters at most 40 um apart from the nearest pin of a tree net, all SLVT. The branch is balanced
+at SS to the mean arrival at the ungated registers, within 5 ps where the steps allow:
+
+- The tree nets above the SRAM's nearest leaf are tried from the leaf upwards (the root's delay
+  buffers included), and the branch hangs on the first net that does not make the pin late by
+  more than 5 ps.
+- A pin more than 5 ps early gets ``BUFx4`` delay buffers ahead of its pin buffer, one at a time.
+- The newest buffer of the branch (the last delay buffer, or the pin buffer) is then sized among
+  six buffers, and the size that brings the pin closest to the mean is kept.
+
+The twelve branches take their steps together, with one estimate of the parasitics a round.
 
 Setup and hold are repaired with the slow and fast corners loaded together, after the constraints
 are read again on the built tree. Hold is repaired to 10 ps, which leaves 4 to 6 ps for flat timing
@@ -489,8 +502,9 @@ Derived sizes
 
 We count utilization as signoff does: standard cells, taps and macros over the core area. The 54%
 target therefore includes the SRAMs, and the CI floorplan check measures it that way on the placed
-partition. The floorplan stage sizes the core from the synthesized cell area, with 6% allowed for
-what placement adds, plus the SRAM area, all over 0.54.
+partition. The floorplan stage sizes the core from the cell area that it reads (the synthesized
+cells after the scan swap), scaled by the growth that the routed partition showed, plus the SRAM
+area, all over 0.54.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -504,13 +518,25 @@ what placement adds, plus the SRAM area, all over 0.54.
      - 2,889 um2
    * - cells at first synthesis, 29,178 (run record "Cells at first synthesis")
      - 3,407 um2
-   * - core at 54%, (3,407 x 1.06 + 8,507) / 0.54
-     - 22,440 um2
-   * - placed outline, 177.1 x 136.1 um
-     - 24,103 um2
+   * - cells after the scan swap, read by the floorplan stage
+     - 3,994 um2
+   * - routed cells and taps of the rebuild, 4,512.7 + 108.1 um2 (growth 1.157)
+     - 4,621 um2
+   * - core at 54%, (3,994 x 1.157 + 8,507) / 0.54
+     - 24,311 um2
+   * - core on the placement grid, 177.984 x 136.08 um
+     - 24,220 um2
+   * - outline, 180.144 x 138.24 um (at most 25,300 um2)
+     - 24,903 um2
+
+The core width is a multiple of 0.432 um (eight sites, nine M5 tracks) and its height a multiple of
+2.16 um (eight rows), with a 1.08 um margin on every side. The first outline (177.12 x 136.08 um)
+allowed 6% for placement and read 53.8% placed, but placement added almost nothing and the clock
+tree and hold repair added 13%, so the routed partition read 56.03%. The growth is now taken from
+the routed rebuild instead.
 
 The average cell is 0.117 um2, about half of what we assumed before synthesis, so the partition
-holds more cells than planned in about the planned area. The placed partition reads 53.8%.
+holds more cells than planned in about the planned area.
 
 The cell count is 29,178 against the 24,000 we planned. The crossbar (about 7,700 cells) and the
 output queue with its holding registers (about 3,500) came out at or above their estimates, and the
@@ -609,6 +635,41 @@ place them as facing pairs standing upright, one in MY and one in R0, with a pin
 - The eight queue banks (21.6 um tall) form two facing columns of four (86.4 um tall) at the
   north-east, 43.4 um wide.
 - The logic fills the south of the partition, about 40 um deep, and the space between the groups.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Every signal pin of the partition is on its south edge on M5, which is vertical in ASAP7. Each pin
+is 0.024 um wide, the M5 wire width, and runs 0.48 um in from the edge, centred on an M5 track
+(0.012 um plus a multiple of 0.048 um). The pins stand 0.384 um (eight tracks) apart, in the order
+of the floorplan stage: ingress, then ``clk`` and ``rst_n`` just west of the middle, then the queue
+output, sequencer, Gold, BIST and test ports.
+
+.. list-table:: South-edge pins of the 180.144 um outline, pin centres
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Group
+     - Pins
+     - x
+   * - ingress (``ing_*``)
+     - 140
+     - 35.532 to 88.908 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - 89.292 and 89.676 um
+   * - queue output, sequencer, Gold, BIST and test
+     - 175
+     - 90.444 to 157.644 um
+
+The top reaches a pin from M7 through a via onto M6 and another onto the pin, both inside the
+partition's outline. The route stage therefore keeps M6 free up to 0.328 um along the south edge,
+and the abstract's M6 blockage starts at 0.3 um. The partition joins a pin from M6 at the track at
+0.4 um, whose via lands inside the pin, or on M5 beyond its end. A pin 0.032 um wide, as before,
+lies outside M5's width table. It took the 0.072 um spacing of wide metal, and where a via of M5's
+own width met it the shape bent, so the router left spacing and Rect Only markers at the inner end
+of the pins. The strip used to end at 0.28 um, where the via pads on the M6 track at 0.336 um stood
+0.04 um from it, within M6's corner spacing.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,6 +774,85 @@ of the 50 um array, about 45 of them VDD, which gives about 7 mA per VDD bump at
 
 MBIST tests the grid banks and the queue banks in turn, at 80 mW and 64 mW of macro power, both
 below the functional peak.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The partition's grid has rails on M1 and M2 along the rows, M5 straps across the whole partition
+and M6 bars, which are its supply pins and which the top's M7 straps take by vias.
+
+.. list-table:: Partition grid
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - Width
+     - Pitch, each net
+     - Vias down
+   * - M6
+     - 0.288 um
+     - 5.4 um, horizontal
+     - 2 cuts to each M5 strap
+   * - M5
+     - 0.12 um
+     - 2.7 um, vertical
+     - stack to M2, with 2, 2 and 3 cuts in V4, V3 and V2
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um, the rows
+     - V1 along the rail
+
+Sign-off's power of the partition at SS is 66.87 mW, 55.4 mW of it in the SRAMs and 4.4 mW in the
+clock tree, which is 106 mA at 0.63 V. The 0.6% share allows 3.78 mV. Sign-off feeds each net over
+its M6 bars, so the bars count as sources, and a cell's drop is made of the M5 run from the nearest
+bar of its net (at most 2.7 um), the two-cut via onto M6, the via stack from M5 down to the rail
+and the run along the rail to the stack. With the kit's sheet and cut resistances the two rails in
+parallel have 27.9 ohm/um, a stack 20.2 ohm (5.9, 8.6 and 5.7 ohm in V4, V3 and V2) and the M5
+strap 3.9 ohm/um.
+
+The drop is local. Spread over the logic, the current is about 0.7 uA per um of rail, and a rail
+between two stacks drops well under 0.1 mV. The worst cells are the clock tree's root and leaf
+buffers, whose rails carry up to 36 uA beside them (M1 and M2 together, in sign-off's current
+report). Where a row ends beside an SRAM halo, the nearest strap of the net can fall inside the
+halo, where the rows and their rails are cut, so such a current runs one way along the rail for up
+to one strap pitch. At the old pitch of 5.4 um the root buffer stood 4.1 um from its stack:
+36 uA x (27.9 x 4.1 + 20.2) ohm = 4.8 mV, and about 0.5 mV in the strap and its via, make the
+5.3 mV that sign-off read (0.84%).
+
+The pitch p must therefore satisfy 36 uA x (27.9 p + 20.2) ohm + 0.3 mV <= 3.78 mV, where the
+strap's share falls as twice the straps carry the current. This gives p <= 2.74 um, and we take
+2.7 um, half the M6 pitch, so that every M6 bar crosses the same pattern of straps. The bound
+assumes a full pitch of one-sided rail under the worst buffer, so the drop at 2.7 um should come
+out well below it. The M5 width stays at 0.12 um, the narrowest width in M5's table above the wire
+width. The via arrays stay as the grid generator makes them: two cuts fill the 0.12 um strap on V5,
+and the 0.018 um rail holds a single row of V2 cuts, so only the pitch shortens the rail run. The
+M6 bars stay as they are, because the top lands on them and sign-off feeds them. The straps now
+take 0.456 um of every 2.7 um of M5 tracks (17%), against 8% before, while the global route used
+15% of M5.
+
+We checked the choice on the rebuild's final database, with its grid generated again at each
+pitch and the instance powers of sign-off's power run (the SRAMs with their 2.5 and 1.0 mW added),
+in an OpenROAD static analysis of our own fed at the M6 bars. The same analysis of the old grid
+reads 0.83% and 0.94%, against sign-off's 0.84% and 0.99%.
+
+.. list-table:: Static drop at SS for the M5 strap pitch, rebuild's placement
+   :header-rows: 1
+
+   * - M5 pitch
+     - VDD
+     - VSS
+   * - 5.4 um
+     - 0.83%
+     - 0.94%
+   * - 3.6 um
+     - 0.56%
+     - 0.62%
+   * - 2.7 um
+     - 0.41%
+     - 0.45%
+   * - 2.16 um
+     - 0.26%
+     - 0.33%
 
 Throughput
 ----------

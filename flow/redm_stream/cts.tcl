@@ -112,12 +112,169 @@ foreach gate [array names balanced] {
     [expr {[mean_arrival $gate] - $target}]]
 }
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a copy of the nearest ungated leaf buffer, placed
-# at the pin and driven from the net that feeds that leaf, because the 25 fF
-# pin would slow a shared leaf. The long input wire makes the grid SRAMs up to
-# 50 ps late. Hanging them a level higher slowed the registers on that net
-# instead, and a copy beside its driver made them 80 ps late.
+# SRAM CLOCK BRANCHES
+# Each SRAM clock pin gets a branch of its own from the register tree: a
+# BUFx8 at the pin, fed through BUFx12f repeaters at most 40 um apart from
+# the nearest pin of a tree net. A buffer copied from the nearest leaf and
+# fed over one long wire clocked the grid banks, 72 um from any leaf, 45 to
+# 50 ps after the registers, and hold repair then put most of its buffers on
+# the SRAM inputs. Each branch is balanced to the registers' mean arrival:
+# the nets above the nearest leaf are tried from the leaf upwards until the
+# pin is no longer late by more than the tolerance, and the pin buffer and
+# any delay buffers ahead of it are then sized. All twelve branches take
+# their steps together, so that each round needs one estimate of the
+# parasitics.
+set branch_step 40.0
+set branch_tolerance 5.0
+set branch_count 0
+set delay_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f}
+set pin_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc add_buffer {master_name x y input output} {
+  global block dbu branch_count
+  set inst [odb::dbInst_create $block [master $master_name] sram_clkbuf_$branch_count]
+  incr branch_count
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+proc add_net {} {
+  global block branch_count
+  set net [odb::dbNet_create $block sram_clknet_$branch_count]
+  incr branch_count
+  $net setSigType CLOCK
+  return $net
+}
+
+# Nearest pin of a net to a point, in um.
+proc nearest_pin {net x y} {
+  global dbu
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set pin_x [expr {double($pin_x) / $dbu}]
+    set pin_y [expr {double($pin_y) / $dbu}]
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  return $best
+}
+
+# Buffers along the x-then-y path from the tap net to the SRAM pin, the
+# last one at the pin. Returns the buffers, first to last.
+proc build_branch {tap pin pin_x pin_y} {
+  global branch_step
+  lassign [nearest_pin $tap $pin_x $pin_y] distance start_x start_y
+  set count [expr {1 + int(ceil($distance / $branch_step))}]
+  set run_x [expr {abs($pin_x - $start_x)}]
+  set insts {}
+  set input $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$count == 1 ? $distance : $distance * $index / ($count - 1)}]
+    if {$along <= $run_x} {
+      set x [expr {$start_x + ($pin_x > $start_x ? $along : -$along)}]
+      set y $start_y
+    } else {
+      set x $pin_x
+      set rest [expr {$along - $run_x}]
+      set y [expr {$start_y + ($pin_y > $start_y ? $rest : -$rest)}]
+    }
+    if {$index == $count - 1} {
+      set output [add_net]
+      $pin connect $output
+      lappend insts [add_buffer BUFx8_ASAP7_75t_SL $x $y $input $output]
+    } else {
+      set output [add_net]
+      lappend insts [add_buffer BUFx12f_ASAP7_75t_SL $x $y $input $output]
+      set input $output
+    }
+  }
+  return $insts
+}
+
+proc remove_branch {insts pin} {
+  set nets [list [$pin getNet]]
+  foreach inst $insts {
+    lappend nets [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+  }
+  $pin disconnect
+  foreach net [lsort -unique $nets] {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The tree nets from a leaf's input up to the root.
+proc nets_above {leaf} {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc size_name {inst} {
+  regsub {_ASAP7_75t_SL$} [[$inst getMaster] getName] {} name
+  return $name
+}
+
+# The registers' mean is taken again every round, because branches on the
+# upper tree nets load them and move the whole tree by a few ps.
+set ungated_pins {}
+dict for {pin above} $sinks {
+  if {$above eq ""} {
+    lappend ungated_pins [get_pins $pin]
+  }
+}
+proc register_mean {} {
+  global ungated_pins
+  set total 0.0
+  foreach pin $ungated_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $ungated_pins]}]
+}
+
+proc add_delay {pin_buffer} {
+  global dbu
+  set input [[$pin_buffer findITerm A] getNet]
+  set between [add_net]
+  [$pin_buffer findITerm A] disconnect
+  [$pin_buffer findITerm A] connect $between
+  lassign [$pin_buffer getLocation] x y
+  return [add_buffer BUFx4_ASAP7_75t_SL [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    $input $between]
+}
+
+proc remove_delay {delay pin_buffer} {
+  set input [[$delay findITerm A] getNet]
+  set between [[$delay findITerm Y] getNet]
+  odb::dbInst_destroy $delay
+  [$pin_buffer findITerm A] disconnect
+  odb::dbNet_destroy $between
+  [$pin_buffer findITerm A] connect $input
+}
+
+# One state per SRAM: its pin and place, the tree nets to try, the branch
+# built so far, the step it is in, its delay buffers, the buffer being
+# sized and the sizes tried on it.
+set branches {}
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
@@ -125,21 +282,123 @@ foreach pin $sram_pins {
     lassign [[lindex $leaf 0] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$leaf]
+      set best [list $distance [lindex $leaf 0]]
     }
   }
-  lassign $best distance leaf parent
-  set sram [[$pin getInst] getName]
-  $pin connect $parent
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $sram/clk] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clkbuf -net_name sram_clknet
-  estimate_parasitics -placement
-  set offset [expr {[late_arrival $sram/clk] - $target}]
-  puts [format "cts.tcl: %s %.1f um from leaf %s, %+.1f ps" $sram \
-    [expr {double($distance) / $dbu}] [$leaf getName] $offset]
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set taps [nets_above [lindex $best 1]]
+  lappend branches [dict create pin $pin sram [[$pin getInst] getName] x $pin_x y $pin_y \
+    taps $taps tap 0 insts [build_branch [lindex $taps 0] $pin $pin_x $pin_y] step walk \
+    delays {} sized {} sizes {} tried {}]
 }
+
+# The pin buffer is sized first. A pin still early by more than the
+# tolerance then gets a delay buffer, which is sized in turn against going
+# without it, at most twice.
+set rounds 0
+set passes 0
+while {1} {
+  estimate_parasitics -placement
+  set target [register_mean]
+  set busy 0
+  set next {}
+  foreach branch $branches {
+    set offset [expr {[late_arrival [dict get $branch sram]/clk] - $target}]
+    set step [dict get $branch step]
+    set insts [dict get $branch insts]
+    set delays [dict get $branch delays]
+    if {$step eq "walk"} {
+      set tap [dict get $branch tap]
+      puts [format "cts.tcl: %s from %s, %d buffers, %+.1f ps" [dict get $branch sram] \
+        [[lindex [dict get $branch taps] $tap] getName] [llength $insts] $offset]
+      if {$offset > $branch_tolerance && $tap + 1 < [llength [dict get $branch taps]]} {
+        remove_branch $insts [dict get $branch pin]
+        incr tap
+        dict set branch tap $tap
+        dict set branch insts [build_branch [lindex [dict get $branch taps] $tap] \
+          [dict get $branch pin] [dict get $branch x] [dict get $branch y]]
+        set busy 1
+        lappend next $branch
+        continue
+      }
+      set step size
+      dict set branch sized [lindex $insts end]
+      dict set branch sizes $pin_sizes
+      dict set branch tried {}
+    }
+    if {$step eq "size"} {
+      set sized [dict get $branch sized]
+      dict lappend branch tried [list [size_name $sized] $offset]
+      set remaining {}
+      foreach size [dict get $branch sizes] {
+        if {[lsearch -index 0 [dict get $branch tried] $size] < 0} {
+          lappend remaining $size
+        }
+      }
+      if {[llength $remaining]} {
+        $sized swapMaster [master [lindex $remaining 0]_ASAP7_75t_SL]
+        set busy 1
+      } else {
+        set best [lindex [lsort -real -index 2 [lmap entry [dict get $branch tried] \
+          {list {*}$entry [expr {abs([lindex $entry 1])}]}]] 0]
+        lassign $best size best_offset
+        if {$size eq "none"} {
+          remove_delay [lindex $delays end] [lindex $insts end]
+          set delays [lrange $delays 0 end-1]
+          set step done
+        } else {
+          $sized swapMaster [master ${size}_ASAP7_75t_SL]
+          if {$best_offset < -$branch_tolerance && [llength $delays] < 2} {
+            lappend delays [add_delay [lindex $insts end]]
+            dict set branch sized [lindex $delays end]
+            dict set branch sizes $delay_sizes
+            dict set branch tried [list [list none $best_offset]]
+            set busy 1
+          } else {
+            set step done
+          }
+        }
+        dict set branch delays $delays
+      }
+    }
+    dict set branch step $step
+    lappend next $branch
+  }
+  set branches $next
+  incr rounds
+  if {$busy} continue
+
+  # Sizing one branch moves the others a little. A branch that ended off by
+  # more than the tolerance has its last buffer sized once more.
+  if {[incr passes] > 1} break
+  set next {}
+  foreach branch $branches {
+    set offset [expr {[late_arrival [dict get $branch sram]/clk] - $target}]
+    if {abs($offset) > $branch_tolerance} {
+      set delays [dict get $branch delays]
+      dict set branch sized [expr {[llength $delays] ? [lindex $delays end] : [lindex [dict get $branch insts] end]}]
+      dict set branch sizes [expr {[llength $delays] ? $delay_sizes : $pin_sizes}]
+      dict set branch tried {}
+      dict set branch step size
+      set busy 1
+    }
+    lappend next $branch
+  }
+  set branches $next
+  if {!$busy} break
+}
+
+estimate_parasitics -placement
+set target [register_mean]
+puts [format "cts.tcl: ungated registers at %.1f ps after the SRAM branches" $target]
+foreach branch $branches {
+  set tap [lindex [dict get $branch taps] [dict get $branch tap]]
+  set sizes [lmap buffer [concat [dict get $branch insts] [dict get $branch delays]] {size_name $buffer}]
+  puts [format "cts.tcl: %s on %s, buffers %s, %+.1f ps" [dict get $branch sram] [$tap getName] \
+    [join $sizes { }] [expr {[late_arrival [dict get $branch sram]/clk] - $target}]]
+}
+puts "cts.tcl: SRAM branches balanced in $rounds rounds"
 detailed_placement
 
 # TIMING REPAIR
