@@ -96,20 +96,29 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder balances the gated branches to within about 20 ps. A
 # branch more than 10 ps early gets a buffer ahead of its gate. Moving a late
 # gate up the tree was tried and slowed the registers that shared its new net.
-foreach gate [lsort -unique [dict values $sinks]] {
-  if {$gate eq ""} continue
+# The gates are taken in the order of their names, since a database handle
+# names a memory address, which differs from run to run.
+set gates {}
+foreach gate [dict values $sinks] {
+  if {$gate ne ""} {
+    dict set gates [$gate getName] $gate
+  }
+}
+set gate_names [lsort -dictionary [dict keys $gates]]
+foreach name $gate_names {
+  set gate [dict get $gates $name]
   estimate_parasitics -placement
-  set balanced($gate) [expr {[mean_arrival $gate] - $target}]
-  if {$balanced($gate) >= -10} continue
+  set balanced($name) [expr {[mean_arrival $gate] - $target}]
+  if {$balanced($name) >= -10} continue
   lassign [$gate getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins [$gate getName]/CLK] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $name/CLK] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name gate_clkbuf -net_name gate_clknet
 }
 estimate_parasitics -placement
-foreach gate [array names balanced] {
-  puts [format "cts.tcl: %s %+.1f ps, now %+.1f ps" [$gate getName] $balanced($gate) \
-    [expr {[mean_arrival $gate] - $target}]]
+foreach name $gate_names {
+  puts [format "cts.tcl: %s %+.1f ps, now %+.1f ps" $name $balanced($name) \
+    [expr {[mean_arrival [dict get $gates $name]] - $target}]]
 }
 
 # SRAM CLOCK BRANCHES
@@ -202,14 +211,16 @@ proc build_branch {tap pin pin_x pin_y} {
   return $insts
 }
 
+# Objects are destroyed in the branch's own order, because the database
+# reuses their slots and the order decides the next ones.
 proc remove_branch {insts pin} {
-  set nets [list [$pin getNet]]
+  set nets {}
   foreach inst $insts {
     lappend nets [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
   }
   $pin disconnect
-  foreach net [lsort -unique $nets] {
+  foreach net $nets {
     odb::dbNet_destroy $net
   }
 }
