@@ -412,6 +412,15 @@ foreach branch $branches {
 puts "cts.tcl: SRAM branches balanced in $rounds rounds"
 detailed_placement
 
+# The branch buffers stay where they are legalized now. Their repeaters
+# stand in line, where mirroring gains nothing either way, and the mirroring
+# step below turned two of them differently in two runs from the same input.
+foreach branch $branches {
+  foreach inst [concat [dict get $branch insts] [dict get $branch delays]] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # TIMING REPAIR
 # Port delays follow the tree once it is built, so the constraints are read
 # again. Hold repair runs with the test controls free, which times the shift
