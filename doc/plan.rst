@@ -397,7 +397,8 @@ FF alone, as sign-off reads it, the same database holds 4.9 ps of hold (the ``go
 and one shift path) where the two-corner session reads 8.7 ps, so the margin left for the top is
 smaller than intended until the routed partition is signed off.
 
-.. list-table:: Partition clock tree after the tree stage, placement wire estimates
+.. list-table:: Partition clock tree after the tree stage, placement wire estimates (stages of
+   commit 5d3b058, 180.144 x 138.24 um outline)
    :header-rows: 1
 
    * - Corner
@@ -406,20 +407,25 @@ smaller than intended until the routed partition is signed off.
      - SRAM arrivals
      - Skew, all sinks
    * - SS
-     - 259.5 ps
-     - 37.5 ps
-     - 276.6 to 297.4 ps
-     - 51.7 ps
+     - 266.4 ps
+     - 36.3 ps
+     - 266.1 to 273.3 ps
+     - 36.3 ps
    * - TT
-     - 196.2 ps
-     - 29.4 ps
-     - 209.9 to 229.7 ps
-     - 46.1 ps
+     - 201.4 ps
+     - 27.3 ps
+     - 201.7 to 209.5 ps
+     - 27.3 ps
    * - FF
-     - 163.9 ps
-     - 25.0 ps
-     - 175.7 to 194.9 ps
-     - 43.4 ps
+     - 168.1 ps
+     - 25.7 ps
+     - 168.8 to 178.2 ps
+     - 25.7 ps
+
+The branch step left every SRAM within 3.7 ps of the register mean (269.3 ps at SS at that point),
+and timing repair and legalization then moved the registers' mean by 3 ps. With the copied leaf
+buffers the same table read 276.6 to 297.4 ps at the SRAMs against 259.5 ps at the registers (SS,
+51.7 ps across all sinks).
 
 Insertion delay is the mean late arrival at the register clock pins, and skew is the spread of late
 arrivals. Both come from ``flow/clock_report.tcl``, with one corner loaded at a time.

@@ -416,3 +416,119 @@ figures in ``signoff.csv`` beside this record::
 
 Every miss is of a kind already in ``signoff/pending``, whose rows now carry this run's figures. The
 partition's views for the top were written from this route, one corner per session.
+
+Sixth route: pin access, outline, SRAM clock branches and grid
+---------------------------------------------------------------
+
+Five changes went into one run from the floorplan stage, with the stages of commit 5d3b058 (the
+synthesized netlist is that of the rebuild, byte for byte but for the source paths in its
+attributes).
+
+- Pins. The south-edge pins were 0.032 um wide on M5, whose wire width is 0.024 um and whose
+  width table has nothing between 0.024 and 0.12 um. A pin that wide takes the 0.072 um spacing of
+  wide metal, and where the router's via of M5's own width meets it the shape is no longer a
+  rectangle. The router's markers of the rebuild (``route_drc.rpt``) show both, at the inner end
+  of the pins::
+
+      violation type: Metal Spacing
+          srcs: net:seq_list_data[10]
+          bbox = (119.9760, 0.3090) - (120.0440, 0.3840) on Layer M5
+      violation type: Metal Spacing
+          srcs: obstruction:  net:seq_list_data[10]
+          bbox = (119.9410, 0.2800) - (120.0830, 0.3200) on Layer M6
+
+  The first is a 0.068 um gap from the pin to the wire on the second track, under the 0.072 um of
+  wide metal. The second is the via pad on the M6 track at 0.336 um, 0.04 um above the access
+  strip, within M6's corner spacing. Each pin is now 0.024 um wide and 0.48 um long, on its M5
+  track, and the strip ends at 0.328 um, over the track at 0.336 um, so that the partition's via
+  lands on the track at 0.4 um, inside the pin and 0.056 um from the strip.
+- Outline. The core is sized from the routed growth of the rebuild (the plan, section Derived
+  sizes): 180.144 x 138.24 um, 24,903 um2 of die, against 177.12 x 136.08 um. Every pin moved
+  1.488 um east with the middle of the edge.
+- SRAM clock. Each SRAM clock pin has a branch of its own, balanced at SS to the registers' mean
+  (the plan, section Partition tree).
+- Grid. The M5 straps stand at 2.7 um instead of 5.4 um (the plan, section Partition grid).
+- Threads. Every OpenROAD stage of the partition runs on eight threads, written into its command.
+
+Repeatability
+^^^^^^^^^^^^^
+
+The run was started twice at the same time, in this worktree's build folder and in a second copy
+of the committed tree with its own build folder, both from the floorplan stage. Synthesis ran again
+in the second copy, because its command names the folder, and gave a byte-identical ``synth.odb``.
+The databases of the floorplan, grid, placement and scan-stitch stages were byte-identical in the
+two folders, and so were the stage hashes.
+
+The tree stage was not. Its first version sorted the clock gates by their database handles, which
+name memory addresses, and destroyed the nets of each trial branch in that order too, which decides
+the slots of the objects made after them. With both sorted by name and destroyed in the branch's
+own order (commit 7977944), the two tree databases still differed in two instances, both repeaters
+of an SRAM branch standing in line, which the mirroring step turned R0 in one run and MY in the
+other (``optimize_mirroring`` gains nothing either way on them). With the branch buffers fixed
+once they are legalized (commit 5d3b058), the two ``cts.odb`` came out byte-identical
+(``647e1464...``), and both route stages started from it.
+
+The machine then carried a load of 28 on 15 cores. The second route was lowered in priority and,
+at 40% of its first pass after 15 minutes, stopped so that the first could reach sign-off in time.
+Route agreement (marker counts, final slack and a hash of the final DEF) is therefore not shown.
+
+Tree stage
+^^^^^^^^^^
+
+Every SRAM branch ended within 3.7 ps of the registers' mean at SS (269.3 ps at that point), the
+grid banks on the trunk (``clk_regs`` and ``clknet_0_clk_regs``, four or five ``BUFx12f``) and the
+queue banks on the second and third levels. The tree stage's report after repair (``clock_cts_*``)
+and the hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS
+     - Rebuild
+     - This run
+   * - Register mean, skew
+     - 265.9 ps, 55.3 ps
+     - 266.4 ps, 36.3 ps
+   * - SRAM arrivals
+     - 278.3 to 314.3 ps
+     - 266.1 to 273.3 ps
+   * - Hold buffers of the tree stage
+     - 2,422
+     - 2,266
+   * - Setup, hold (two corners)
+     - +27.39 ps, +8.70 ps
+     - +23.19 ps, +8.43 ps
+
+The same branch code on the rebuild's own placement put in 2,139 hold buffers against 2,422. Most
+of the hold repair stays on the SRAM inputs, which need 50 ps of hold at every corner in any case.
+
+Global route
+^^^^^^^^^^^^
+
+Global route had no overflow (19.7% usage). M5 lost 4% of its resource to the denser straps
+(467,277 against 485,604) and its use rose from 14.9% to 15.4%. The two repair rounds read::
+
+    worst slack max -179.12     worst slack min -137.75     (before repair)
+    [INFO RSZ-0032] Inserted 25 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -94.23      worst slack min -24.84      (first round)
+    [INFO RSZ-0032] Inserted 373 hold buffers.
+    worst slack max 13.19       worst slack min -14.38      (second round)
+
+against -33.36 and -36.40 ps before repair and +11.15 and +11.93 ps after it in the rebuild. The
+setup miss before repair came from 131 slew violations on long nets, which the first electrical
+repair cleared. The hold miss before repair was on the scan inputs of queue bank 3's capture
+registers, and the first round's hold repair stopped at 25 buffers; why it stopped there was not
+traced. The last miss is at the SRAMs' write data::
+
+    u_out_queue.g_bank[3].u_sram.u_ram/wd_in[28] (fakeram7_128x64)  265.96  251.58  -14.38 (VIOLATED)
+
+and its cause is the SRAM branches. Read on the global routes of the database before detailed
+routing, the registers' mean is 274.4 ps at SS, and the SRAM clocks stand at 273.1 ps (grid bank
+0), 308.5 ps (queue bank 3) and 328.6 ps (queue bank 6). The queue banks' branches run from a
+tree net west of the queue columns across the west column to their pins in the channel between
+the columns, and the global router takes those nets round or over the SRAMs: the net from
+``sram_clkbuf_151`` to ``sram_clkbuf_153`` of queue bank 3 has 26 M4 and 24 M5 guides for 31.5 um
+and adds 41 ps at FF. The balancing, done on placement estimates, does not see that. Branches
+that reach the channel from its open south end, or a balance on global-route parasitics, are the
+next step.
