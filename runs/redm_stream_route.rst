@@ -476,8 +476,8 @@ Tree stage
 ^^^^^^^^^^
 
 Every SRAM branch ended within 3.7 ps of the registers' mean at SS (269.3 ps at that point), the
-grid banks on the trunk (``clk_regs`` and ``clknet_0_clk_regs``, four or five ``BUFx12f``) and the
-queue banks on the second and third levels. The tree stage's report after repair (``clock_cts_*``)
+first two grid banks on the trunk (``clk_regs`` and ``clknet_0_clk_regs``, through four and five
+``BUFx12f``), the other two and the queue banks on the second and third levels. The tree stage's report after repair (``clock_cts_*``)
 and the hold repair:
 
 .. list-table::
@@ -532,3 +532,36 @@ the columns, and the global router takes those nets round or over the SRAMs: the
 and adds 41 ps at FF. The balancing, done on placement estimates, does not see that. Branches
 that reach the channel from its open south end, or a balance on global-route parasitics, are the
 next step.
+
+Detailed route and final stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The router reached no marker in seven passes, in 82 minutes on eight threads under a load of 20
+to 28::
+
+    [INFO DRT-0199]   Number of violations = 11942.
+    [INFO DRT-0199]   Number of violations = 1680.
+    [INFO DRT-0199]   Number of violations = 1261.
+    [INFO DRT-0199]   Number of violations = 39.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    route.tcl: 0 routing violations in build/redm_stream/route_drc.rpt
+
+On the extracted parasitics (``final.log``, SS and FF in one session) timing is missed::
+
+    worst slack max -8.96
+    worst slack min -15.75
+    u_dmrs.lane_difference[3][15]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1088.25 1097.21   -8.96 (VIOLATED)
+    u_out_queue.g_bank[3].u_sram.u_ram/wd_in[36] (fakeram7_128x64)  249.69  233.94  -15.75 (VIOLATED)
+
+Two pins are over the slew limit by 1.5 ps (``_30748_/B``, ``_33183_/A2``, 321 ps). The clock
+report on the extracted database (``clock_final_SS.rpt``) has the registers at 245.1 ps on average
+(54.8 ps of skew) and the grid banks at 241.1 to 247.2 ps, within 4 ps of that mean, but the queue
+banks at 249.9 to 294.9 ps, up to 50 ps late, as at global route. The hold miss at queue bank 3's
+write data follows from its clock, and the setup miss in the DMRS splitter from the route.
+``flow/check_targets.py`` on the final database::
+
+    SLVT share of cells                           at most 28.00%            9.67%, 3281 of 33947                      pass
+    hold buffer area                              under 8.00% of cell area  7.49%, 4657 buffers, 339.5 of 4534.4 um2  pass
+    utilization, cells, taps and SRAMs over core  54.00% within 2 points    54.30%, 13150.9 of 24220.1 um2            pass
