@@ -388,7 +388,16 @@ at SS to the mean arrival at the ungated registers, within 5 ps where the steps 
 - The newest buffer of the branch (the last delay buffer, or the pin buffer) is then sized among
   six buffers, and the size that brings the pin closest to the mean is kept.
 
-The twelve branches take their steps together, with one estimate of the parasitics a round.
+The twelve branches take their steps together, with one estimate of the parasitics a round. The
+branch buffers are fixed once legalized, because the mirroring step turned in-line repeaters
+differently from run to run.
+
+The balance holds for the grid banks, which are within 4 ps of the register mean after routing,
+but not for the queue banks. Their branches run from a tree net west of the queue columns across
+the west column to the channel between the columns, the router takes those nets round or over the
+SRAMs, and the routed queue banks are clocked 5 to 50 ps after the registers (SS). A branch that
+enters the channel from its open south end, or a balance on global-route parasitics, is still to
+be done.
 
 Setup and hold are repaired with the slow and fast corners loaded together, after the constraints
 are read again on the built tree. Hold is repaired to 10 ps, which leaves 4 to 6 ps for flat timing
