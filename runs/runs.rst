@@ -275,6 +275,15 @@ and its utilization of the core.
      - 110,629 gcell edges
      - not routed
      -
+   * - ``zircon_redm`` global route, replan trial 3: with the new RTL, stitching, grid and tree
+       (scratch)
+     - global route
+     - +45.8 (placed)
+     -
+     - +21.6 (placed)
+     - 99,434 gcell edges
+     - not routed
+     -
    * - ``zircon_redm`` global route, replan trial 2: slices halfway to the egress (scratch)
      - global route
      - +17.5 (placed)

@@ -62,6 +62,12 @@ Trials
      - 58,235
      - 5,312
      - +50.0 (hold +21.6)
+   * - Trial 3: trial 1 on the RTL, scan stitching, power grid and clock tree of commit 0eded23
+     - 99,434
+     - 20,014
+     - 57,074
+     - 4,283
+     - +45.8 (hold +21.6)
    * - Trial 2: trial 1 and each slice halfway to the egress pins
      - 159,909
      - 48,859
@@ -83,6 +89,14 @@ back-row bits cross.
 Trial 2 spread the slices by query halfway between each partition and the egress pins. The pile at
 column 3 shrank, but the 64-bit gather of each slice now ran both ways along the channels, and the
 router's demand rose from 1.75 to 1.92 million gcell edges. The slices went back to the placer.
+
+Trial 3 put the replan together with the other changes of this state: the synthesized netlist of
+the new RTL, the chains that enter each partition from its port, the new power grid and the new
+clock tree. The overflow kept the same two places. Of the units in the router's report, 10,810
+are horizontal over the front row, 10,153 of them between x = 560 and 680 um (column 3), and
+10,347 are vertical over the front row, almost all on back-row ingress nets (``ing7_tdata``
+1,998, ``ing3_tdata`` 1,918, ``ing5_tdata`` 957, ``ing1_tdata`` 767) in the gcell columns of the
+M7 strap pairs.
 
 What is left
 ------------

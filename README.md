@@ -77,7 +77,7 @@ Each figure below names the run and the commit that made it.
 | SLVT share | 28% at most | partition 9.67%, top 7.18% routed | `make check-targets` on the rebuild |
 | Hold buffer area | under 8% of cell area | partition 7.23%, top 2.34% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
-| Top global route, whole die | no overflow | 110,629 gcell edges with the replan, nearly all in column 3 (90,146 in the rebuild, spread over every column) | stages of commit 721d1a2, run record "Top route replan, first trials" |
+| Top global route, whole die | no overflow | 99,434 gcell edges with the replan and the other changes of this state (110,629 with the replan alone; 90,146 in the rebuild, spread over every column), nearly all over column 3 and in the M7 strap columns over the front row | stages of commit 0eded23 by hand, run record "Top route replan, first trials" |
 | Top routed, first pass | no router markers | 150,702 markers after two router passes | `make top-route` in the rebuild (stage of commit 3bf33ec) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
 | Top static IR drop at SS | 1.8% | sign-off on the rebuild's grid: 6.96% VDD, 6.83% VSS at 560.49 mW; the new grid, estimated before routing: 2.09% and 2.12% | `signoff run --only power,ir` on the rebuild (commit be8284e); run record "Top power grid and static drop" |
