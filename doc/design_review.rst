@@ -232,7 +232,8 @@ commit named in the README.
      - serious
      - The slices stay with the timing-driven placer. Only the channel stages are placed by query.
      - Placed timing of the top.
-     - open until the replan's placement is read
+     - placed setup +50.0 ps and hold +21.6 ps in trial 1 (run record "Top route replan, first
+       trials")
    * - P4
      - Fixing about 6,300 flops by query repeated the fence trial that made the global placer
        diverge.
@@ -248,14 +249,15 @@ commit named in the README.
      - 2,383 tracks over a partition and 722 over an ingress span. A crossing takes the nearest
        free M7 track and makes its offset in the channel.
      - Global route overflow.
-     - open until the global route of the replan
+     - open: in trial 3, 10,347 units of vertical overflow over the front row lie in the strap
+       columns, on back-row ingress nets
    * - P6
      - The south channel at column 3 carries about 390 tracks against a planning figure of 380,
        and the north channel fallback would make the gather about 1,100 um long.
      - moderate
      - The fallback is part of the back-row gather down the column 2/3 channel.
      - Global route overflow and channel use at the column 2/3 cut.
-     - open until the global route of the replan
+     - open: in trial 3, 10,153 units of horizontal overflow lie over stream 6 at column 3
    * - P7
      - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
        partition's flops were up to 48.9 ps later at FF, and buffers can stand only at a
