@@ -238,45 +238,56 @@ With the model's dropped counter made to wrap, the run failed at the first of th
 read 0x00FF_0001, expected 0x0007_0001), and so did the model's self-check of saturation. On the
 RTL all twelve runs pass (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at
 commit bf78355), in 15.7 s of simulation together, of which the ``malformed`` run takes 9.4 s for
-224 us. The top's figures below come from ``signoff run
-signoff/zircon_redm.toml --only lock,design,coverage,mutants -j 4`` and the partition's from
-``signoff run signoff/redm_stream.toml --only lock,design,bench,coverage,mutants -j 4``. The runs of
-commit 9ae4ff4 were made on an export of that commit, without the lock group.
+224 us. In the partition's run of commit 1e5fc55, on a busier machine, the twelve took 21.4 s and
+``malformed`` 14.1 s. The top's figures below come from ``signoff run signoff/zircon_redm.toml
+--only lock,design,coverage,mutants -j 4`` and the partition's from ``signoff run
+signoff/redm_stream.toml --only lock,design,bench,coverage,mutants -j 4``. The runs of commit
+9ae4ff4 were made on an export of that commit, without the lock group. Commit 1e5fc55 adds the RTL
+of main up to commit 7c47fbf (reset stages, tag generator), which moves a few mutants of the draw.
 
 .. list-table:: Mutants and coverage
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Commit 9ae4ff4
      - Commit bf78355
+     - Commit 1e5fc55
    * - Top, mutants over all modules
      - 25 of 30
      - 26 of 30
+     - 26 of 30
    * - Top, mutants in control logic
+     - 18 of 20
      - 18 of 20
      - 18 of 20
    * - Top, lines and branches
      - 99.35% and 95.64%
      - 99.35% and 95.64%
+     - 99.35% and 95.67%
    * - Partition, mutants over all modules
+     - 27 of 30
      - 27 of 30
      - 27 of 30
    * - Partition, mutants in control logic
      - 17 of 20
      - 17 of 20
+     - 18 of 20
    * - Partition, lines and branches
      - 99.85% and 99.09%
      - 99.85% and 99.09%
+     - 99.85% and 99.10%
 
-Every mutant that survives at commit bf78355 is of a kind listed in the section Mutants no run can
-catch: at the top a March C- read dropped, a queue bank's capture gate held
+Every mutant that survives at commits bf78355 and 1e5fc55 is of a kind listed in the section
+Mutants no run can catch: at the top a March C- read dropped, a queue bank's capture gate held
 open, a grid bank's BIST read held on, the settle count of 5, a BIST engine that runs on after its
 result, and the tag generator's scan stage left out of the idle flag; in the partition a queue
 bank's ``we`` forced on out of MBIST (its collar takes the BIST engine's write, which is high while
 idle), one functional address bit of a grid bank inverted, the even bits of the checkerboard
 inverted, a grid bank's ``ce`` forced on, the queue's BIST read held on and a done flag kept through
-a new start. The partition's draw and verdicts are those of commit 9ae4ff4.
+a new start. At commit bf78355 the partition's draw and verdicts are those of commit 9ae4ff4. At
+commit 1e5fc55 the grid bank's ``ce`` forced on is set aside by sign-off as a RAM's idle pins and
+redrawn, and the new mutant is caught.
 
 The ``mbist_csr`` run plants a stuck bit in grid bank 1 of ``u_stream2`` with
 ``+sram_stuck=u_stream2.u_grid.g_bank[1].u_sram.u_ram``, ``+sram_stuck_bit=77`` and
