@@ -57,9 +57,9 @@ Each figure below names the run and the commit that made it.
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
 | MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the final netlists through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the final netlists of the rebuild (commit 4395e53) |
 | Bench runs | 12 at most, 40 s | 12 runs, 15.7 s of simulation (the run malformed now takes every dropped counter past its saturation) | `--only bench` at commit f692623 |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `--only mutants,coverage` on the partition's configuration at commit f692623 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit f692623 |
-| RTL coverage, lines and branches | 90% | partition 99.85% and 99.09%, top 99.35% and 95.64% | same runs |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants,coverage` on the partition's configuration at commit 1e5fc55 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
+| RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
 | Gate-level bench, partition | passes | 20 of 20 (synthesized and final netlists, four seeds each) | whole partition run at commit 8382e6e |
 | Gate-level bench, top | passes | 24 of 24 items: all 12 runs from all four starts on the synthesized netlist and on a placed and stitched stand-in for the final one (0 of 20 in the rebuild) | `--only gatesim` at commit 9e40852 (test plan, `doc/verification.rst`) |
 | Top against its RTL (rtl check) | no register differs | synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs; stitched stand-in: none differ, 26 undecided (286 differed in the rebuild) | `--only rtl` on the packed RTL, run record "Top netlist against the RTL" |
