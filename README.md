@@ -65,9 +65,9 @@ Each figure below names the run and the commit that made it.
 | Top against its RTL (rtl check) | no register differs | synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs; stitched stand-in: none differ, 26 undecided (286 differed in the rebuild) | `--only rtl` on the packed RTL, run record "Top netlist against the RTL" |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 56.03% routed in the rebuild (missed); the outline now follows the routed growth, 180.144 x 138.24 um (24,903 um2, goal 25,300) | `flow/check_targets.py` on the rebuild; run record "Partition clock tree and routing", section Sixth route |
-| Partition routed, extracted (SS and FF) | met at both corners | setup +22.47 ps, hold +5.85 ps; the router ended at 48 markers at pins of the south edge | `make stream-final` in the rebuild (stages of commit 6108a49) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN in the rebuild: 23 checks pass; routing (36 markers) and drc (8 'M5 may not bend') at pins of the south edge, electrical (9 pins, worst 520 ps against 320 ps) and ir (0.84% VDD, 0.99% VSS against 0.6%) open, all in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` on the rebuild (commit d2ff647); figures in `runs/signoff.csv` |
+| Partition utilization | 54% | 54.30% routed in the sixth run, outline 180.144 x 138.24 um (24,903 um2, goal 25,300); 56.03% in the rebuild | `flow/check_targets.py` on the sixth run (stages of commit 5d3b058), run record "Partition clock tree and routing", section Sixth route |
+| Partition routed, extracted (SS and FF) | met at both corners | sixth run: no router marker after seven passes, setup -8.96 ps at SS, hold -15.75 ps at FF (queue banks clocked up to 50 ps late after routing); rebuild: setup +22.47 ps, hold +5.85 ps, 48 markers | `make stream-final` in the sixth run (stages of commit 5d3b058) and in the rebuild (stages of commit 6108a49) |
+| Partition sign-off | SIGNOFF PASS | sixth run, not recorded: routing, drc and ir (0.35% VDD, 0.38% VSS) pass, slack fails (as above), electrical open (2 pins at 321.5 ps), 23 checks pass; the run read the pending list before its cleared rows were taken out, so its verdict was SIGNOFF FAIL. Rebuild, recorded: SIGNOFF OPEN | `signoff run signoff/redm_stream.toml` on the sixth run; `--record` on the rebuild (commit d2ff647), figures in `runs/signoff.csv` |
 | Partition electrical ECO | no slew miss, route kept | the stage (`flow/eco.tcl`) added 3 cells, resized 1 and rerouted 8 nets, but left 3 nets open, so it is not in the flow | run record "Partition electrical ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | +50.0 ps, hold +21.6 ps with the replan (-23.25 ps in the rebuild) | stages of commit 721d1a2 by hand on the rebuild's netlist, run record "Top route replan, first trials" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | `core_clk` 739.3 ps mean, 67.3 ps spread at SS; port registers within 21.0 ps (`core_clk`) and 40.1 ps (`ctl_clk`) of the mean; clock slew 47.3 ps at TT; partitions -1.8 to +15.4 ps after the top's flops at SS to FF; 271 delay buffers (645); hold repair at its limit (2,770 buffers), setup -196.8 ps, hold -90.2 ps | the clock-tree stage of commit e8c4ccc on the rebuild's placement, run record "Top clock tree rebuilt" |
@@ -117,10 +117,11 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top's static drop: the new grid reads about 2.1% against 1.8% before routing; the rest comes
   from each partition's current entering at the middle of its supply bars, which the partition's
   abstract would have to spread.
-- The partition's sixth run (pins, outline, SRAM clock branches, grid) had not finished routing
-  in this state, so its routing, drc, slew and IR rows still carry the rebuild's figures; its
-  route's repeatability is not yet shown (the databases agree byte for byte through the tree
-  stage).
+- The partition's sixth run cleared its routing, drc and IR misses but misses timing after the
+  route (setup -8.96 ps, hold -15.75 ps): the queue banks' clock branches, balanced on placement
+  estimates, are routed round the SRAMs and arrive up to 50 ps late. Two runs agree byte for byte
+  through the clock-tree stage; the route's repeatability is not yet shown. The top's floorplan
+  grows with the new outline (about 780 x 311 um), which no top run has used yet.
 - The electrical ECO stage leaves nets open on the partition and is not in the flow.
 - `make ci` is above its 20-minute aim (27.6 minutes on a fresh clone of commit 6108a49).
 
