@@ -123,7 +123,9 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   through the clock-tree stage; the route's repeatability is not yet shown. The top's floorplan
   grows with the new outline (about 780 x 311 um), which no top run has used yet.
 - The electrical ECO stage leaves nets open on the partition and is not in the flow.
-- `make ci` is above its 20-minute aim (27.6 minutes on a fresh clone of commit 6108a49).
+- `make ci` is above its 20-minute aim: `.ci/run` on a fresh clone of commit 6915d95 with an empty
+  HOME and `NUM_CORES=4` passed every step in 33.9 minutes, sharing the machine with a partition
+  route and a top run; the top's mutants, now with the longer malformed run, take about 13 of them.
 
 ## Build and test
 
