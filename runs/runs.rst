@@ -284,6 +284,14 @@ and its utilization of the core.
      - 99,434 gcell edges
      - not routed
      -
+   * - ``zircon_redm`` global route, replan trial 4: with the partition's sixth run (scratch)
+     - global route
+     - +45.1 (placed)
+     -
+     - +21.9 (placed)
+     - 107,348 gcell edges
+     - not routed
+     - die 242,669 um2
    * - ``zircon_redm`` global route, replan trial 2: slices halfway to the egress (scratch)
      - global route
      - +17.5 (placed)

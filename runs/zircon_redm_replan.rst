@@ -68,6 +68,12 @@ Trials
      - 57,074
      - 4,283
      - +45.8 (hold +21.6)
+   * - Trial 4: trial 3 with the partition's sixth run (180.144 x 138.24 um)
+     - 107,348
+     - 20,666
+     - 63,325
+     - 1,576
+     - +45.1 (hold +21.9)
    * - Trial 2: trial 1 and each slice halfway to the egress pins
      - 159,909
      - 48,859
@@ -97,6 +103,12 @@ are horizontal over the front row, 10,153 of them between x = 560 and 680 um (co
 10,347 are vertical over the front row, almost all on back-row ingress nets (``ing7_tdata``
 1,998, ``ing3_tdata`` 1,918, ``ing5_tdata`` 957, ``ing1_tdata`` 767) in the gcell columns of the
 M7 strap pairs.
+
+Trial 4 took the partition of its sixth run, whose outline follows its routed content, and its
+timing models. The die grew to 780.192 x 311.040 um (242,669 um2, against the goal of at most
+247,000 um2), with every channel still at 12 um or less. The overflow stayed where it was: 10,011
+units horizontal over the front row, 8,551 of them between x = 560 and 720 um, and 10,580
+vertical in the strap columns.
 
 What is left
 ------------

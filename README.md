@@ -121,7 +121,8 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   route (setup -8.96 ps, hold -15.75 ps): the queue banks' clock branches, balanced on placement
   estimates, are routed round the SRAMs and arrive up to 50 ps late. Two runs agree byte for byte
   through the clock-tree stage; the route's repeatability is not yet shown. The top's floorplan
-  grows with the new outline (about 780 x 311 um), which no top run has used yet.
+  grows with the new outline to 780.192 x 311.040 um (242,669 um2, goal 247,000), so far only in a
+  trial up to global route (107,348 gcell edges of overflow, the same two places).
 - The electrical ECO stage leaves nets open on the partition and is not in the flow.
 - `make ci` is above its 20-minute aim: `.ci/run` on a fresh clone of commit 6915d95 with an empty
   HOME and `NUM_CORES=4` passed every step in 33.9 minutes, sharing the machine with a partition
