@@ -93,12 +93,13 @@ Closed in this state of the repository:
 - the RTL of both levels at full size, with the changes above since the freeze, each with its
   failing check;
 - the top-level testbench (`tb/`), twelve runs that pass at both levels, the gate-level runs of
-  both levels, and mutants and coverage at both levels, which CI runs;
+  both levels (the top's on its synthesized netlist and on a placed, stitched stand-in for the
+  final one), and mutants and coverage at both levels, which CI runs;
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
   scan stitching, clock-tree, route, final and view stages at both levels, which took both levels
   to GDS and the hand-off views in the rebuild;
 - scan stitching with the partitions entered from their ports (equiv agrees at the 32 partition
-  `scan_in` pins) and the chain report;
+  `scan_in` pins on a stitched stand-in) and the chain report;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
   (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
   scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input.
