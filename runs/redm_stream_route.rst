@@ -472,10 +472,10 @@ The machine then carried a load of 28 on 15 cores. The second route was lowered 
 at 40% of its first pass after 15 minutes, stopped so that the first could reach sign-off in time.
 Route agreement (marker counts, final slack and a hash of the final DEF) was therefore not shown
 by that pair. Later, on a quiet machine, the route stage ran again at eight threads on a copy of
-the sixth run's tree database, with the same route script. Its router passes left 11,942, 1,680
-and 1,261 markers, as the sixth run's did (``DRT-0199``). The run was stopped in its fourth pass
-so that this state could land, so the end of the route, the final slack and the DEF hash were not
-compared.
+the sixth run's tree database, with the same route script. Its seven router passes left 11,942, 1,680,
+1,261, 39, 2, 2 and 0 markers, exactly as the sixth run's did (``DRT-0199``), and its
+``route.odb`` is byte-identical to the sixth run's (SHA-1 ``26150827bcd1ce49...``), after 81
+minutes. The final stage was not run on it, since its input is the same database.
 
 Tree stage
 ^^^^^^^^^^

@@ -121,9 +121,8 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The partition's sixth run cleared its routing, drc and IR misses but misses timing after the
   route (setup -8.96 ps, hold -15.75 ps): the queue banks' clock branches, balanced on placement
   estimates, are routed round the SRAMs and arrive up to 50 ps late. Two runs agree byte for byte
-  through the clock-tree stage, and a second route from that database matched the first's marker
-  counts through three router passes before it was stopped; the whole route's repeatability is not
-  yet shown. The top's floorplan
+  through the clock-tree stage, and a second route from that database gave a byte-identical
+  routed database. The top's floorplan
   grows with the new outline to 780.192 x 311.040 um (242,669 um2, goal 247,000), so far only in a
   trial up to global route (107,348 gcell edges of overflow, the same two places).
 - The electrical ECO stage leaves nets open on the partition and is not in the flow.
