@@ -13,8 +13,9 @@ module fakeram_256x128 (
   // FAULT INJECTION
   // +sram_stuck=PARTITION.PATH selects the instance whose path ends in PARTITION.PATH, whole
   // names only; +sram_stuck_bit=N and +sram_stuck_value=V give the stuck cell column. The
-  // gate-level simulation flattens the top and names the partitions u_u_stream0 to u_u_stream7,
-  // so PARTITION may also appear behind a u_ prefix there.
+  // gate-level simulation flattens each netlist and puts a u_ before the instance names that it
+  // joins (u_u_stream0, u_u_grid.g_bank[1].u_sram.u_ram), so names are compared without their
+  // leading u_ prefixes.
   string stuck_path;
   string own_path;
   int    stuck_bit;
@@ -33,6 +34,26 @@ module fakeram_256x128 (
     return result;
   endfunction
 
+  // Drops every leading u_ of each name in a path.
+  function automatic string bare_names(input string path);
+    string result;
+    bit    name_start;
+    int    i;
+    result = "";
+    name_start = 1'b1;
+    i = 0;
+    while (i < path.len()) begin
+      if (name_start && i + 2 < path.len() && path.substr(i, i + 1) == "u_") begin
+        i = i + 2;
+      end else begin
+        name_start = path[i] == ".";
+        result = {result, path.substr(i, i)};
+        i = i + 1;
+      end
+    end
+    return result;
+  endfunction
+
   function automatic bit ends_with(input string text, input string tail);
     if (tail.len() > text.len()) begin
       return 1'b0;
@@ -41,9 +62,7 @@ module fakeram_256x128 (
   endfunction
 
   function automatic bit path_matches(input string path, input string pattern);
-    string plain;
-    plain = {".", plain_path(path)};
-    return ends_with(plain, {".", pattern}) || ends_with(plain, {".u_", pattern});
+    return ends_with({".", bare_names(plain_path(path))}, {".", bare_names(pattern)});
   endfunction
 
   initial begin
