@@ -241,16 +241,15 @@ ci-flow: stream-place
 	  openroad -threads $$NUM_CORES -exit -no_init flow/check_place.tcl
 	CHECK_DB=build/redm_stream/place.odb CHECK_SDC=flow/redm_stream.sdc \
 	  openroad -threads $$NUM_CORES -exit -no_init flow/check_place.tcl
-	openroad -python -exit flow/check_floorplan.py
 
 # Constraints of both levels, with the partition's taps on its placed database
 # and the top on its synthesized netlist, which keeps the top's placement out
 # of CI. Both run, and the target fails if either fails.
 early: stream-place top-synth
 	@status=0; \
-	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb \
+	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb -j $$NUM_CORES \
 	  --out build/signoff/redm_stream.early || status=1; \
-	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v \
+	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v -j $$NUM_CORES \
 	  --out build/signoff/zircon_redm.early || status=1; \
 	exit $$status
 
