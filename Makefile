@@ -288,11 +288,26 @@ power-sources:
 	grep -v '^#' signoff/zircon_redm_power.toml | cmp - build/zircon_redm/power_sources.toml
 
 # CI
-# The steps run in this order, and the first failure stops the target. With
-# make -k the later steps still run, and the target still fails.
-.NOTPARALLEL: ci
-ci: ci-model ci-function-stream ci-function-top ci-flow early check-floorplan ci-reset
+# Two lanes run side by side, each one step at a time: the function runs of
+# both levels, and the model, reset check, flow and early runs. The second
+# lane is mostly single-threaded, so it takes a quarter of NUM_CORES and the
+# function runs the rest; the partition's stages keep their own eight threads.
+# A failure stops both lanes after their current step. With make -k every
+# step still runs, and the target still fails.
+CI_FLOW_CORES := $(shell cores=$$(( $(NUM_CORES) / 4 )); echo $$(( cores > 0 ? cores : 1 )))
+CI_FUNCTION_CORES := $(shell cores=$$(( $(NUM_CORES) - $(CI_FLOW_CORES) )); echo $$(( cores > 0 ? cores : 1 )))
+
+.PHONY: ci-function-lane ci-flow-lane
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-lane ci-flow-lane
 	@echo "ci: every step passed"
+
+.NOTPARALLEL: ci-function-lane ci-flow-lane
+ci-function-lane: override export NUM_CORES := $(CI_FUNCTION_CORES)
+ci-function-lane: ci-function-stream ci-function-top
+
+ci-flow-lane: override export NUM_CORES := $(CI_FLOW_CORES)
+ci-flow-lane: ci-model ci-reset ci-flow check-floorplan early
 
 ci-model:
 	python3 -m pytest model/tests -q
