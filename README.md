@@ -126,9 +126,6 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   grows with the new outline to 780.192 x 311.040 um (242,669 um2, goal 247,000), so far only in a
   trial up to global route (107,348 gcell edges of overflow, the same two places).
 - The electrical ECO stage leaves nets open on the partition and is not in the flow.
-- `make ci` is above its 20-minute aim: `.ci/run` on a fresh clone of commit 6915d95 with an empty
-  HOME and `NUM_CORES=4` passed every step in 33.9 minutes, sharing the machine with a partition
-  route and a top run; the top's mutants, now with the longer malformed run, take about 13 of them.
 
 ## Build and test
 
@@ -140,7 +137,12 @@ missing.
 - Test command (what CI runs): `make ci`. It runs the model's self-checks, `signoff run
   --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement with
   its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan
-  check and the four-state reset check.
+  check and the four-state reset check. The two function runs take one lane and the other steps a
+  second, which run side by side on three quarters and a quarter of `NUM_CORES` (12 in `.ci/run`).
+  On a fresh clone of commit 46f6e2c with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
+  step in 18.0 minutes, against 23.5 minutes with the steps one after another at commit a501e92,
+  both on a machine shared with other runs. The top's function run (14.3 minutes) is the longest
+  step. CI's default of twelve cores has not been timed.
 - Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
   then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-final` and `stream-abstract`.
   Each stage reruns only when the content of its inputs changes.
