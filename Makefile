@@ -241,16 +241,15 @@ ci-flow: stream-place
 	  openroad -threads $$NUM_CORES -exit -no_init flow/check_place.tcl
 	CHECK_DB=build/redm_stream/place.odb CHECK_SDC=flow/redm_stream.sdc \
 	  openroad -threads $$NUM_CORES -exit -no_init flow/check_place.tcl
-	openroad -python -exit flow/check_floorplan.py
 
 # Constraints of both levels, with the partition's taps on its placed database
 # and the top on its synthesized netlist, which keeps the top's placement out
 # of CI. Both run, and the target fails if either fails.
 early: stream-place top-synth
 	@status=0; \
-	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb \
+	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb -j $$NUM_CORES \
 	  --out build/signoff/redm_stream.early || status=1; \
-	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v \
+	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v -j $$NUM_CORES \
 	  --out build/signoff/zircon_redm.early || status=1; \
 	exit $$status
 
@@ -289,11 +288,26 @@ power-sources:
 	grep -v '^#' signoff/zircon_redm_power.toml | cmp - build/zircon_redm/power_sources.toml
 
 # CI
-# The steps run in this order, and the first failure stops the target. With
-# make -k the later steps still run, and the target still fails.
-.NOTPARALLEL: ci
-ci: ci-model ci-function-stream ci-function-top ci-flow early check-floorplan ci-reset
+# Two lanes run side by side, each one step at a time: the function runs of
+# both levels, and the model, reset check, flow and early runs. The second
+# lane is mostly single-threaded, so it takes a quarter of NUM_CORES and the
+# function runs the rest; the partition's stages keep their own eight threads.
+# A failure stops both lanes after their current step. With make -k every
+# step still runs, and the target still fails.
+CI_FLOW_CORES := $(shell cores=$$(( $(NUM_CORES) / 4 )); echo $$(( cores > 0 ? cores : 1 )))
+CI_FUNCTION_CORES := $(shell cores=$$(( $(NUM_CORES) - $(CI_FLOW_CORES) )); echo $$(( cores > 0 ? cores : 1 )))
+
+.PHONY: ci-function-lane ci-flow-lane
+ci:
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-lane ci-flow-lane
 	@echo "ci: every step passed"
+
+.NOTPARALLEL: ci-function-lane ci-flow-lane
+ci-function-lane: override export NUM_CORES := $(CI_FUNCTION_CORES)
+ci-function-lane: ci-function-stream ci-function-top
+
+ci-flow-lane: override export NUM_CORES := $(CI_FLOW_CORES)
+ci-flow-lane: ci-model ci-reset ci-flow check-floorplan early
 
 ci-model:
 	python3 -m pytest model/tests -q
