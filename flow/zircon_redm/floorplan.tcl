@@ -114,14 +114,27 @@ proc check_pitch {layer_name axis pitch} {
   }
 }
 
-proc place_south {names start pitch} {
+proc place_south {names start pitch {keep_out {}}} {
   check_pitch M5 x $pitch
   set x [snap_up M5 x $start]
   foreach name $names {
+    while {[blocked $x $keep_out]} {
+      set x [expr {$x + $pitch}]
+    }
     place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.032 0.384}
     set x [expr {$x + $pitch}]
   }
   return $x
+}
+
+proc blocked {x spans} {
+  foreach span $spans {
+    lassign $span west east
+    if {$x >= $west && $x <= $east} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc place_west {names start pitch} {
@@ -145,6 +158,42 @@ foreach entry $partitions {
   lassign $entry stream inst
   dict set partition_insts $stream $inst
 }
+# M7 KEEP-OUTS OVER THE FRONT ROW
+# A back-row bit crosses the front partition on the M7 track of its die pin,
+# and the supply straps of the partition grid (the power grid stage) leave no
+# M7 track for about 2.4 um round each pair. Back-row pins skip those spans.
+# The grid stage puts each strap's centre line at its offset: a VDD and VSS
+# pair every 10.8 um in line with the pair that straddles the bars' middle,
+# and one strap of each net 1.6 um to either side. The placement stage checks
+# the pins against the grid's own shapes.
+set bar_middles {}
+foreach term [$partition_master getMTerms] {
+  if {[$term getName] ni {VDD VSS}} continue
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend bar_middles [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set bar_middles [lsort -unique -integer $bar_middles]
+if {[llength $bar_middles] != 1} {
+  error "floorplan.tcl: the supply bars of the partition have [llength $bar_middles] middles"
+}
+set bar_centre [expr {[lindex $bar_middles 0] / double($dbu)}]
+set strap_half 0.272
+set strap_step 0.64
+set strap_pitch 10.8
+set strap_clearance 0.6
+set strap_spans {}
+set first_pair [expr {fmod($bar_centre - $strap_step / 2, $strap_pitch)}]
+for {set pair $first_pair} {$pair < $partition_width} {set pair [expr {$pair + $strap_pitch}]} {
+  lappend strap_spans [list [expr {$pair - $strap_half}] [expr {$pair + $strap_step + $strap_half}]]
+}
+foreach side {-1.6 1.6} {
+  set middle [expr {$bar_centre + $side}]
+  lappend strap_spans [list [expr {$middle - $strap_half}] [expr {$middle + $strap_half}]]
+}
+
 set pin_pitch 0.192
 set ingress_end 0
 foreach column {0 1 2 3} {
@@ -166,25 +215,43 @@ foreach column {0 1 2 3} {
       lappend ingress [list [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}] $name]
     }
     set ingress [lsort -integer -index 0 $ingress]
+    set keep_out {}
     if {$first eq ""} {
       set first [expr {[lindex $ingress 0 0] / double($dbu)}]
       set x $first
+    } else {
+      set origin [expr {$origin_x / double($dbu)}]
+      foreach span $strap_spans {
+        lassign $span west east
+        lappend keep_out [list [expr {$origin + $west - $strap_clearance}] \
+          [expr {$origin + $east + $strap_clearance}]]
+      }
     }
-    set x [place_south [lmap entry $ingress {lindex $entry 1}] $x $pin_pitch]
+    set x [place_south [lmap entry $ingress {lindex $entry 1}] $x $pin_pitch $keep_out]
   }
   set ingress_end $x
 }
 
-# The egress takes a 0.144 um pitch (three M5 tracks), since at 0.192 um it
-# would run past the die's east edge.
+# The egress spreads over the rest of the south edge at the widest pitch of
+# whole M5 tracks that fits, so that its output register can stand over its
+# pins in the south channel.
 set egress {}
 foreach base {egr_tdata egr_tuser egr_tlast egr_tvalid egr_tready} {
   lappend egress {*}[bus_bits $block $base]
 }
-set x [place_south $egress [expr {$ingress_end + 1.0}] 0.144]
+set egress_start [expr {$ingress_end + 1.0}]
+set egress_room [expr {$die_width - $margin - 1.0 - $egress_start}]
+lassign [track_grid M5 x] origin count m5_step
+set m5_pitch [expr {$m5_step / double($dbu)}]
+set egress_pitch [expr {$m5_pitch * floor($egress_room / [llength $egress] / $m5_pitch)}]
+if {$egress_pitch < 3 * $m5_pitch} {
+  error "floorplan.tcl: the egress has $egress_room um of south edge for [llength $egress] pins"
+}
+set x [place_south $egress $egress_start $egress_pitch]
 if {$x > $die_width - $margin} {
   error "floorplan.tcl: south pins run to $x um on a die of $die_width um"
 }
+puts [format "floorplan.tcl: egress from %.3f um at %.3f um" $egress_start $egress_pitch]
 
 set west_pitch 0.384
 set control {}

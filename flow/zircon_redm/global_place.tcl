@@ -68,6 +68,37 @@ foreach segment $column_blocks {
 }
 puts "global_place.tcl: $removed_rows rows and $removed_cells tap and end cells removed from [llength $column_blocks] column channel segments"
 
+# BACK-ROW PINS
+# Each back-row ingress pin must leave its M7 track free of the supply straps
+# over the front partition that its bit crosses (floorplan stage).
+set m7 [[ord::get_db_tech] findLayer M7]
+set front_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+      lappend front_straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set front_south [lindex $row_edges 0]
+set clearance [expr {round(0.5 * $dbu)}]
+set pins_checked 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ing([0-9]+)_} [$bterm getName] -> stream] || $stream % 2 == 0} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach strap $front_straps {
+    lassign $strap x_min x_max y_min y_max
+    if {$y_min > $front_south + $dbu || $y_max < $front_south + $dbu} continue
+    if {$x > $x_min - $clearance && $x < $x_max + $clearance} {
+      error "global_place.tcl: [$bterm getName] at [expr {$x / double($dbu)}] um lies under an M7 strap"
+    }
+  }
+  incr pins_checked
+}
+puts "global_place.tcl: $pins_checked back-row ingress pins clear of the M7 straps"
+
 # CHANNEL STAGES
 # Each partition's reset, down, up and capture stages stand in the rows of its own
 # channel nearest its pins, every flop as near the x of the pin that it takes

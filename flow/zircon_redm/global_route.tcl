@@ -11,6 +11,17 @@ set_wire_estimates
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# PARTITIONS AS CORE CELLS
+# The global router takes an instance of a BLOCK master as blocked on every
+# routing layer, whatever its obstructions say, so with the partitions as
+# BLOCKs it saw no M7 over them (790,640 M7 resources against 3,961,383 as
+# CORE) and routed every crossing on blocked M3 and M5. The partition's
+# abstract blocks M1 to M6 with obstructions, which the router reads either
+# way, so the master is a CORE cell while this stage routes and a BLOCK again
+# before the database is written.
+set partition_master [[ord::get_db] findMaster redm_stream]
+$partition_master setType CORE
+
 # GLOBAL ROUTE
 # M8 and M9 carry the grid only.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -162,4 +173,5 @@ if {!$overflow} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+$partition_master setType BLOCK
 write_db $dir/global_route.odb
