@@ -953,8 +953,14 @@ channel instead of over stream 6.
 Rules for the stages that build it:
 
 - ``flow/zircon_redm/floorplan.tcl`` places the ingress pins from the partition's own pins and
-  the instance origin, and the egress at 0.144 um (three M5 tracks) from 1 um east of ingress 7,
-  since at 0.192 um it would run past the die's east edge.
+  the instance origin, and the egress from 1 um east of ingress 7 at the widest pitch of whole M5
+  tracks that fits the edge (0.144 um). A back-row ingress pin skips the span of each M7 strap
+  pair over the front partition, 0.6 um clear of it, since its bit crosses on the M7 track of
+  its pin. The global placement stage checks the pins against the grid's own straps.
+- The global router blocks every layer over an instance of a BLOCK master, whatever its
+  obstructions, so the global-route stage takes the partitions as CORE cells while it routes.
+  Their abstract still blocks M1 to M6, and M7 stays open over them (run record "Top route
+  replan, first trials", section Second trials).
 - ``flow/zircon_redm/global_place.tcl`` places the channel stages by query and holds them while
   the global placer places the rest. Fences that held whole slices under their partitions made
   the placer diverge; the stages are a fifth of those cells, in rows that the placer would leave

@@ -124,3 +124,105 @@ What is left
   of the rebuild.
 
 No detailed route was run on either trial.
+
+Second trials: the router's view of the partitions
+--------------------------------------------------
+
+These trials ran on the partition of the clean rebuild of commit a501e92 (179.712 x 138.24 um), with
+timing models written from its placed database (ideal clocks, placement wires), and the top's
+floorplan, grid, global placement and placement stages of the branch at four threads. The global
+route ran on the placement database with the stage's own settings and ten rounds, without a clock
+tree. All of them read the same synthesized netlist.
+
+Trial 5 put the back-row ingress pins off the spans of the M7 strap pairs over the front partition
+(2.4 um round each pair, 0.6 um clear), which the global placement stage now checks against the
+grid's own shapes. It also placed every slice of the stall buffer by query: the front row's in the
+middle channel and the back row's in the north channel. The overflow rose to 200,035 gcell edges
+and the placement missed setup by 191 ps, on the slices' head beats and pointer copies, which had
+to cross one or two partitions more.
+
+Trial 6 kept the pins and left the slices to the placer: 88,006 edges, most of them vertical over
+the front row on back-row ingress nets, though those nets no longer fall on the straps. The
+router's guides for the 560 back-row ingress nets at mid-height of the front row were 259 on M3,
+92 on M5 and 12 on M7, and the router's resource table gave M7 no more capacity than M6::
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    M6         Horizontal    1158308        786690          32.08%
+    M7         Vertical      1169133        790640          32.37%
+
+The partition's abstract obstructs M1 to M6 only. Removing its obstructions, its supply pins or
+the top's M7 to M9 straps in a scratch session changed none of these figures. Setting the master's
+type from BLOCK to CORE gave M7 3,961,383, with M2 to M6 unchanged, so the router blocks every
+layer over an instance of a BLOCK master. The global-route stage now takes the partitions as CORE
+cells while it routes and sets them back before it writes the database. On trial 6's placement the
+overflow fell to 12,123 edges, with none left vertical and none outside column 3: 2,806 units in
+the south channel and 5,866 horizontal over stream 6, between x = 600 and 700 um.
+
+At x = 660 um in the south channel the guides of that route carry 190 nets from buffers into the
+egress register, 130 buffer-to-buffer nets of the gather, 34 egress pin nets and about 60
+ingress 6 and 7 nets, against about 360 usable tracks. Two trials moved the gather off that cut:
+
+- Trial 7 placed the back row's slices by query in the middle channel over columns 2 and 3, so
+  that their head beats could drop over stream 6 on M7. The overflow rose to 14,136 edges, now
+  in the middle channel and over the back row too, and setup fell to -210.6 ps: the egress
+  register spread north after its slices, and its slot select reached the output muxes over
+  up to 500 um.
+- Trial 8 added the egress register's 1,072 slot flops by query in the south channel under their
+  pins. Setup came back to +45.9 ps, but the overflow rose to 35,839 edges, 10,425 units of it
+  horizontal over stream 6, where the back row's head beats came down at other x than their
+  register bits.
+
+Both placements went back out of the stages. Trial 6 with the CORE setting is the state of the
+scripts.
+
+.. list-table:: Second trials, global route overflow in gcell edges
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Run
+     - Total
+     - M2
+     - M3
+     - M6
+     - Placed setup (ps)
+   * - Trial 5: pins off the straps, every slice by query in the middle or north channel
+     - 200,035
+     - 25,167
+     - 107,096
+     - 6,559
+     - -191.4 (hold +23.1)
+   * - Trial 6: pins off the straps, slices with the placer
+     - 88,006
+     - 16,100
+     - 52,992
+     - 5,016
+     - +48.7 (hold +22.1)
+   * - Trial 6, partitions as CORE cells in the router
+     - 12,123
+     - 1,385
+     - 0
+     - 10,004
+     - +48.7 (hold +22.1)
+   * - Trial 7: as above, back row's slices in the middle channel over columns 2 and 3
+     - 14,136
+     - 1,789
+     - 4
+     - 11,290
+     - -210.6 (hold +21.5)
+   * - Trial 8: trial 7 and the egress register under its pins
+     - 35,839
+     - 4,115
+     - 2
+     - 28,509
+     - +45.9 (hold +21.9)
+
+The figures of trials 1 to 4 above came from the same router without the CORE setting, so their
+vertical overflow in the strap columns and over the ingress spans came at least in part from M7
+being closed to the router. The strap columns were not the only ones without capacity, as the
+record said. What the detailed router did with the guides on blocked M3 and M5 in the rebuild's
+first top route (150,702 markers) was not traced further.
+
+Column 3 is left. The egress register, its 537 pins, stream 6's stages and the ingress pins of
+streams 6 and 7 share about 180 um of south channel, and 512 bits of gather must reach the register
+from the west or from above. The east channel beside the egress pins (the plan, section
+Floorplan) holds no part of the register or the gather yet, and no trial has used it.
