@@ -249,15 +249,19 @@ commit named in the README.
      - 2,383 tracks over a partition and 722 over an ingress span. A crossing takes the nearest
        free M7 track and makes its offset in the channel.
      - Global route overflow.
-     - open: in trial 3, 10,347 units of vertical overflow over the front row lie in the strap
-       columns, on back-row ingress nets
+     - passes at global route: with the back-row pins off the strap spans and the partitions
+       taken as CORE cells by the global router, which had blocked M7 over them, no vertical
+       overflow is left (17 units on M5 and M7) in the release rebuild's global route of commit
+       519d6a6 (run record "Top route replan, first trials", section Second trials)
    * - P6
      - The south channel at column 3 carries about 390 tracks against a planning figure of 380,
        and the north channel fallback would make the gather about 1,100 um long.
      - moderate
      - The fallback is part of the back-row gather down the column 2/3 channel.
      - Global route overflow and channel use at the column 2/3 cut.
-     - open: in trial 3, 10,153 units of horizontal overflow lie over stream 6 at column 3
+     - open: the release rebuild's global route of commit 519d6a6 overflows on 12,645 gcell
+       edges, all of them horizontal in column 3 between x = 600 and 700 um, in the south channel
+       and over stream 6; two placements of the gather by query made it worse (same record)
    * - P7
      - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
        partition's flops were up to 48.9 ps later at FF, and buffers can stand only at a
