@@ -1243,18 +1243,19 @@ Scan chains
 ~~~~~~~~~~~
 
 Scan uses 32 chains. Each partition holds four chain segments, and the top holds 32 segments of its
-own flops. Chain k starts at ``scan_in[k]`` on the west edge and runs out through the head of top
-segment k to partition k/4. It passes through the partition's segment k mod 4 and comes back
-through the tail of top segment k to ``scan_out[k]``, also on the west edge. A lockup latch sits on
-each side of the partition and at each clock change. The chains are stitched after placement by
-``flow/scan_stitch.tcl`` (``make stream-stitch``, ``make top-stitch``), which fails on a flop left
-out, a segment out of balance or a segment of the wrong shape. ``flow/scan_chains.py`` traces every
-chain again in the written netlists of both levels and checks lengths, lockups, clocks and the
-shape of each chain.
+own flops. Chain k starts at ``scan_in[k]`` on the west edge and passes one head flop in the channel
+under partition k/4 (``g_channel[k/4].u_scan_head``, in the RTL). It enters the partition at
+``scan_in[k mod 4]``, runs through the partition's segment k mod 4, leaves it through a lockup latch
+and comes back through top segment k to ``scan_out[k]``, also on the west edge. The RTL joins the
+head flops and the partition pins, so the netlist and the RTL agree at every partition ``scan_in``
+pin, and only the top's own flops are stitched after placement by ``flow/scan_stitch.tcl``
+(``make stream-stitch``, ``make top-stitch``). The stage fails on a flop left out, a segment out of
+balance or a segment of the wrong shape. ``flow/scan_chains.py`` traces every chain again in the
+written netlists of both levels and checks lengths, lockups, clocks and the shape of each chain.
 
 Each level balances its own segments to within one flop, and the partitions are identical, so the
-chains come out within 1% of each other. The figures below are from the placed databases of this
-state of the repository.
+chains come out within 1% of each other. The figures below are from the stitched databases of the
+stages of this state of the repository, on the release partition.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -1266,24 +1267,29 @@ state of the repository.
      - Flops a segment
      - Lockup latches
    * - partition
-     - 4,592
+     - 4,591
      - 4
-     - 1,148
+     - 1,147 or 1,148
      - none
-   * - top
-     - 11,468
+   * - top, head flops
      - 32
-     - 359 (0 to 11), 358
-     - 72
+     - 32
+     - 1
+     - none
+   * - top, segments
+     - 11,541
+     - 32
+     - 360 or 361
+     - 38
    * - whole chain
-     - 48,204
+     - 48,301
      - 32
-     - 1,507 (0 to 11), 1,506
-     - 72
+     - 1,508 to 1,510
+     - 38
 
-One load at the 100 MHz shift rate takes 1,507 cycles, about 15.1 us. A scan flop has only an
-inverted output, and no chain holds an inverter, so chains 0 to 11 invert and chains 12 to 31 do
-not.
+One load at the 100 MHz shift rate takes 1,510 cycles, about 15.1 us. A scan flop has only an
+inverted output, and no chain holds an inverter, so the polarity of each chain follows from its
+length.
 
 Ordering
 ^^^^^^^^
@@ -1294,59 +1300,17 @@ comes back along the other half to ``scan_out``. Each half is walked as a snake 
 (twelve rows) wide, and crossings in the path are then undone by reversing short stretches. The
 partition's segments are 7.0 mm long in all, about 1.5 um a flop, with no hop above 97 um.
 
-In the top every hop must meet the core period (see Timing below), so a segment is laid out as a
-loop from the west edge to its partition and back:
+In the top every hop must meet the core period (see Timing below):
 
-- The head starts on the ``core_clk`` flop nearest its ``scan_in`` pin and steps toward the
-  partition over ``core_clk`` flops at most 200 um apart.
-- The tail starts on the flop nearest the partition's ``scan_out`` pin and steps back the same way
-  to the ``core_clk`` flop nearest ``scan_out[k]``.
-- The remaining flops are cut by x into the four partition columns, as many as each column's two
-  partitions take, and each column by y between its front and back partition. Each head takes its
-  share after its last step, ``core_clk`` first and the other clocks after it, each clock as a
-  snake in x, and ends at the partition pin.
-
-The 80 flops in the strip along the west edge are all on ``ctl_clk``, so the nearest ``core_clk``
-flops lie 137 um to 216 um from the scan pins. The top's segments are 57.2 mm long in all, against
-34.3 mm when they ended at the partition.
-
-.. list-table:: Top segments by partition column
-   :header-rows: 1
-   :widths: 12 22 12 12 18 24
-
-   * - Column
-     - Partitions
-     - Head flops
-     - Tail flops
-     - Segment length
-     - Longest hop between flops
-   * - 0
-     - ``u_stream0``, ``u_stream1``
-     - 357
-     - 2
-     - 1.2 to 2.1 mm
-     - 323 um
-   * - 1
-     - ``u_stream2``, ``u_stream3``
-     - 355, 356
-     - 3
-     - 1.3 to 1.9 mm
-     - 313 um
-   * - 2
-     - ``u_stream4``, ``u_stream5``
-     - 354
-     - 4
-     - 1.8 to 2.0 mm
-     - 276 um
-   * - 3
-     - ``u_stream6``, ``u_stream7``
-     - 353
-     - 5
-     - 2.1 to 2.4 mm
-     - 309 um
-
-The steps of heads and tails are 200 um or shorter, and the longer hops lie in a head's share or
-lead into it.
+- The head flop of chain k is placed halfway along the path from ``scan_in[k]`` to its partition
+  pin, down the west channel and along the channel under the partition. Each half gets a
+  ``BUFx12f`` repeater every 100 um or less. Without the head flop the path from the port to
+  ``u_stream7`` took 509 ps of the 517 ps that the port budget leaves, before the partition's own
+  path to its first flop, and missed setup by 312 ps after the clock tree in the release rebuild.
+- Top segment k starts at the lockup latch after the partition's ``scan_out`` pin and takes its
+  share of the top's flops near its partition first.
+- Its tail then steps back toward the west edge over ``core_clk`` flops at most 200 um apart, to
+  the ``core_clk`` flop nearest ``scan_out[k]``.
 
 Each first stage of a synchronizer is followed in its chain by its own second stage. A first stage
 therefore never ends a segment and drives no third flop. There are three in the top and none in the
@@ -1355,18 +1319,18 @@ partition.
 Lockup latches
 ^^^^^^^^^^^^^^
 
-A lockup latch (``DLLx1_ASAP7_75t_R``) follows the launching flop at each clock change inside a
-head and ahead of each partition ``scan_in`` pin. It is clocked from the launching flop's own clock
-net and is transparent while that clock is low, so the data reaches the next flop half a cycle
-later and hold is met across the skew between the two clock trees. A second latch follows each
-partition ``scan_out`` pin. It is clocked from the top's net at the partition's ``clk`` pin, which
-carries the clock of the partition flop that launches into it. Both crossing latches sit in the
-channel under the partition pins.
+A lockup latch (``DLLx1_ASAP7_75t_R``) follows each partition ``scan_out`` pin. It is clocked
+from the top's net at the partition's ``clk`` pin, which carries the clock of the partition flop
+that launches into it, and is transparent while that clock is low, so the data reaches the next
+flop half a cycle later and hold is met across the skew between the two clock trees. It sits in
+the channel under the pin. Another latch follows the launching flop at each clock change inside a
+top segment, clocked from that flop's own clock net.
 
-The partition's flops are all on ``clk`` and its segments need no latch. In the top the flops on
-``ctl_clk`` (1,347) and ``tck`` (106) fill seven heads, which adds eight latches to the 64 at the
-crossings. Every head starts and every tail ends on ``core_clk``, the clock that the scan ports are
-timed against. No scan flop is clocked on the falling edge.
+The partition's flops are all on ``clk`` and its segments need no latch. The head flops are on
+``core_clk`` and launch into the partition a clock-tree insertion later than the partition's own
+flops capture, so no latch stands ahead of a partition pin. In the top the flops on ``ctl_clk``
+and ``tck`` add six latches to the 32 after the partitions. Every tail ends on ``core_clk``, the
+clock that the scan ports are timed against. No scan flop is clocked on the falling edge.
 
 Timing
 ^^^^^^
@@ -1377,43 +1341,39 @@ stage, which includes the chain hops, brings the partition back to 47.3 ps of wo
 
 The kit's scan flops time SI whether or not SE is set, and the scan ports keep input and output
 delays of 40% of the period in every mode. The functional modes therefore time every chain hop at
-904.2 ps. We read the worst slack of the scan paths at SS with placement parasitics.
+904.2 ps, the lead from each ``scan_in`` port to its head flop included. We read the worst slack of
+the scan paths in func at SS after the clock tree, with placement parasitics, on the release
+partition's views.
 
-.. list-table:: Worst slack of the top's scan paths (ps)
+.. list-table:: Worst slack of the top's scan paths in func at SS after the clock tree (ps)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20 20 20
 
    * - Paths
-     - func, setup
-     - func, hold
-     - shift, setup
+     - setup, head flops
+     - hold, head flops
+     - setup, without
+     - hold, without
    * - from ``scan_in`` ports
-     - 331.6
-     - 60.8
-     - 5,789.0
-   * - to ``scan_out`` ports
-     - 112.0
-     - 221.0
-     - 5,569.4
+     - 57.1
+     - 30.0
+     - -322.1
+     - 217.3
    * - into partition ``scan_in`` pins
-     - 211.6
-     - 910.3
-     - 797.2
-   * - from partition ``scan_out`` pins
-     - 1,061.7
-     - 99.2
-     - 5,609.6
-   * - every chain hop (SI pins)
-     - 54.0
-     - 40.0
-     - 811.7
+     - 186.8
+     - 274.5
+     - -322.1
+     - 217.3
+   * - to ``scan_out`` ports
+     - 229.0
+     - 134.8
+     - 242.7
+     - 125.4
 
-The partition rows need a timing view with arcs on the partition's scan pins. The views in the flow
-are written before the partition is stitched and have none, so these rows were read with a view
-written from the stitched partition, and the flow does not time them yet. The shift figure into the
-partition is the 904.2 ps bound on the crossing from ``tck`` to ``core_clk``, because the head of
-chain 7 ends on ``tck``. The capture, MBIST and TAP modes share the 904.2 ps period of func and were
-not read separately.
+The partition's views are written from its final database, so they carry the arcs of its scan pins.
+The columns without head flops are the release rebuild's clock-tree stage, with each ``scan_in``
+port joined straight to its partition pin. The capture, MBIST and TAP modes share the 904.2 ps
+period of func and were not read separately.
 
 In shift our flow times only 3,720 of the 11,468 SI pins. OpenSTA passes no clock edge through an
 integrated clock gate whose test enable is held high, so the 7,214 flops behind the gates show as

@@ -37,8 +37,14 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
 
   # Each flop feeds its own SI until the chains are stitched after placement,
-  # which loads every QN with one SI pin as the chain will.
-  [$scan_flop findITerm SI] connect [dict get $nets QN]
+  # which loads every QN with one SI pin as the chain will. A chain's head flop
+  # in the channel already shifts from its scan_in port through D, so its SI
+  # joins D and the stitch leaves it in place.
+  if {[string match *.u_scan_head.* $instance_name]} {
+    [$scan_flop findITerm SI] connect [dict get $nets D]
+  } else {
+    [$scan_flop findITerm SI] connect [dict get $nets QN]
+  }
   incr swapped
 }
 puts "scan.tcl: $swapped flops replaced by their scan twins"

@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"^SDF([HL])")
 LATCH = re.compile(r"^D([HL])L")
 OTHER_FLOP = re.compile(r"^DFF")
 SYNCHRONIZER_FIRST_STAGE = "*_sync.meta*"
+HEAD_FLOP = re.compile(r"^\\?g_channel\[(\d+)\]\.u_scan_head\.q\[(\d+)\]")
 BALANCE = 0.01
 
 
@@ -466,7 +467,10 @@ def check(chains, count):
                 problems.append(f"{element['place']} {element['name']} is in chains {member[key]} and {chain}")
             member[key] = chain
             if previous is not None:
-                crossing = previous["place"] != element["place"]
+                # A head flop launches into its partition a clock-tree insertion after the
+                # partition's flops capture, so that crossing needs no latch.
+                crossing = (previous["place"] != element["place"]
+                            and not HEAD_FLOP.match(previous["name"]))
                 clock_change = previous["clock"] != element["clock"]
                 edge_change = previous["edge"] == "rise" and element["edge"] == "fall"
                 reason = ("partition crossing" if crossing else "clock change" if clock_change
@@ -531,8 +535,8 @@ def check(chains, count):
 
 
 def loop_shape(chain, elements, expected_partition, expected_pin):
-    """A chain must enter its partition straight from its scan_in port, at the
-    pin that the RTL joins to that port, leave the partition through a top
+    """A chain must enter its partition from its scan_in port through its head
+    flop alone, at the pin that the RTL joins to that flop, leave the partition through a top
     latch on the partition's clock, and end on a top flop of that clock."""
     problems = []
     kinds = [element["kind"] for element in elements]
@@ -549,9 +553,14 @@ def loop_shape(chain, elements, expected_partition, expected_pin):
     if (partition, elements[enter]["name"]) != (expected_partition, expected_pin):
         problems.append(f"chain {chain} enters {partition} at {elements[enter]['name']}, "
                         f"not {expected_partition} at {expected_pin}")
-    if head:
+    bits = int(re.search(r"\d+", expected_pin).group())
+    channel = int(re.search(r"\d+$", expected_partition).group())
+    matched = [HEAD_FLOP.match(element["name"]) for element in head]
+    if (len(head) != 1 or head[0]["kind"] != "flop" or not matched[0]
+            or (int(matched[0].group(1)), int(matched[0].group(2))) != (channel, bits)):
         problems.append(f"chain {chain} passes {len(head)} flops or latches of the top before {partition}, "
-                        f"where the RTL joins scan_in[{chain}] straight to it")
+                        f"where the RTL joins scan_in[{chain}] to it through its head flop "
+                        f"g_channel[{channel}].u_scan_head.q[{bits}] alone")
     if not tail or tail[0]["kind"] != "latch":
         problems.append(f"chain {chain} leaves {partition} without a lockup latch")
     elif tail[0]["clock"] != clock or tail[0]["transparent"] != "low":

@@ -170,11 +170,17 @@ proc prune {net} {
 }
 
 # SCAN FLOPS
+# The chains' head flops in the top's channels already sit between their
+# scan_in port and partition pin, and are placed apart below.
 set flops {}
+set heads [dict create]
 foreach inst [$block getInsts] {
-  if {[cell_kind $inst] eq "flop"} {
-    lappend flops $inst
+  if {[cell_kind $inst] ne "flop"} continue
+  if {[regexp {^g_channel\\?\[([0-9]+)\\?\]\.u_scan_head\.q\\?\[([0-9]+)\\?\]} [$inst getName] -> channel bit]} {
+    dict set heads [expr {4 * $channel + $bit}] $inst
+    continue
   }
+  lappend flops $inst
 }
 if {![llength $flops]} {
   error "scan_stitch.tcl: no scan flops in $level"
@@ -755,8 +761,8 @@ set repeater_master [$db findMaster BUFx12f_ASAP7_75t_R]
 set spacing [expr {round(100 * $dbu)}]
 set lane_offset [expr {round(6 * $dbu)}]
 
-proc add_repeaters {segment pin} {
-  global block repeater_master spacing lane_offset
+proc add_repeaters {prefix pin offset} {
+  global block repeater_master spacing
   set net [$pin getNet]
   lassign [driver_of $net] kind driver
   if {$kind eq "port"} {
@@ -767,7 +773,7 @@ proc add_repeaters {segment pin} {
     error "scan_stitch.tcl: the net of [[$pin getInst] getName]/[[$pin getMTerm] getName] has no driver"
   }
   lassign [pin_centre $pin] pin_x pin_y
-  set lane [expr {$pin_y - $lane_offset}]
+  set lane [expr {$pin_y - $offset}]
   set upright [expr {abs($lane - $y)}]
   set length [expr {$upright + abs($pin_x - $x)}]
   set count [expr {$length / $spacing}]
@@ -779,7 +785,7 @@ proc add_repeaters {segment pin} {
       set across [expr {$along - $upright}]
       set location [list [expr {$pin_x > $x ? $x + $across : $x - $across}] $lane]
     }
-    set name scan_repeater_${segment}_$index
+    set name ${prefix}_$index
     set repeater [odb::dbInst_create $block $repeater_master $name]
     [$repeater findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_y]
@@ -789,6 +795,55 @@ proc add_repeaters {segment pin} {
   }
   $pin disconnect
   $pin connect $net
+  return $count
+}
+
+# A head flop goes halfway along the same path from its port to its partition
+# pin, in the channel under the pin or in the west channel, so that each half
+# is a short part of the period. Its output inverter goes with it.
+proc place_head {head port pin} {
+  global lane_offset
+  lassign [port_centre $port] x y
+  lassign [pin_centre $pin] pin_x pin_y
+  set lane [expr {$pin_y - $lane_offset}]
+  set upright [expr {abs($lane - $y)}]
+  set along [expr {($upright + abs($pin_x - $x)) / 2}]
+  if {$along <= $upright} {
+    set location [list $x [expr {$lane > $y ? $y + $along : $y - $along}]]
+  } else {
+    set across [expr {$along - $upright}]
+    set location [list [expr {$pin_x > $x ? $x + $across : $x - $across}] $lane]
+  }
+  $head setLocation {*}$location
+  $head setPlacementStatus PLACED
+  set net [[$head findITerm QN] getNet]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[cell_kind $inst] in {buffer inverter}} {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set next [output_net $inst]
+      }
+    }
+    set net $next
+  }
+}
+
+# The head's lead-in is rebuilt from the port, because the buffers that
+# placement left on it stand where the head was before it moved.
+proc add_lead {segment head port} {
+  global stale
+  set data [$head findITerm D]
+  set scan [$head findITerm SI]
+  lappend stale [$data getNet]
+  $data disconnect
+  $scan disconnect
+  $data connect [$port getNet]
+  set count [add_repeaters scan_lead_$segment $data 0]
+  $scan connect [$data getNet]
   return $count
 }
 
@@ -821,7 +876,14 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     # scan_out[k] are pruned once the pin leaves its net. The crossing latch
     # goes in the channel under the pin, so its wire to the pin stays short.
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
-    incr repeaters [add_repeaters $segment [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]]
+    set entry_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
+    if {![dict exists $heads $segment]} {
+      error "scan_stitch.tcl: no head flop for scan_in\[$segment\]"
+    }
+    set head [dict get $heads $segment]
+    place_head $head [$block findBTerm "scan_in\[$segment\]"] $entry_pin
+    incr repeaters [add_lead $segment $head [$block findBTerm "scan_in\[$segment\]"]]
+    incr repeaters [add_repeaters scan_repeater_$segment $entry_pin $lane_offset]
     set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
     if {[$exit_pin getNet] ne "NULL"} {
       lappend stale [$exit_pin getNet]
@@ -966,8 +1028,8 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     if {$kind ne "partition" || [[$object getInst] getName] ne [$partition getName] || [[$object getMTerm] getName] ne "scan_in\[$bit\]"} {
       error "scan_stitch.tcl: scan_in\[$segment\] does not reach [$partition getName]/scan_in\[$bit\]"
     }
-    if {[llength $cells]} {
-      error "scan_stitch.tcl: scan_in\[$segment\] passes [llength $cells] flops or latches on its way to [$partition getName]"
+    if {[llength $cells] != 1 || [lindex $cells 0 1] ne [dict get $heads $segment]} {
+      error "scan_stitch.tcl: scan_in\[$segment\] passes [llength $cells] flops or latches on its way to [$partition getName], not its head flop alone"
     }
     set start [[$partition findITerm "scan_out\[$bit\]"] getNet]
   }

@@ -309,7 +309,11 @@ foreach inst [$block getInsts] {
       dict set up_target [$cell getName] [pin_x $driver]
     } elseif {$unit eq "u_capture"} {
       lappend capture $cell
-    } elseif {$unit ne "u_slice"} {
+    } elseif {$unit in {u_slice u_scan_head}} {
+      # The slices go with the placer, and the stitch stage places the
+      # chains' head flops on their way to the partition pins.
+      continue
+    } else {
       error "global_place.tcl: $name belongs to no channel stage"
     }
   }

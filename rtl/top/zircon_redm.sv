@@ -174,6 +174,7 @@ module zircon_redm (
   logic [7:0]   channel_drop;
   logic [7:0]   channel_gold_valid;
   logic [63:0]  channel_gold_bits;
+  logic [31:0]  channel_scan_in;
   logic [7:0]   channel_pop;
   logic [7:0]   channel_bist_start;
 
@@ -239,6 +240,17 @@ module zircon_redm (
 
     // In test mode the reset pin drives the partitions directly.
     assign channel_rst_n[p] = test_mode ? rst_n : channel_rst_stage[p];
+
+    // Each chain takes one flop in the channel before it enters its partition. The kit's scan
+    // flops time SI in every mode, and the 0.8 mm from the west pins to the east partitions does
+    // not fit in the part of the period that the port budget leaves.
+    redm_pipe #(
+      .WIDTH (4)
+    ) u_scan_head (
+      .clk (clk),
+      .d   (scan_in[4*p +: 4]),
+      .q   (channel_scan_in[4*p +: 4])
+    );
 
     redm_pipe #(
       .WIDTH (102)
@@ -308,7 +320,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[0]),
     .bist_done      (stream_bist_done[0]),
     .bist_fail      (stream_bist_fail[0 +: 12]),
-    .scan_in        (scan_in[0 +: 4]),
+    .scan_in        (channel_scan_in[0 +: 4]),
     .scan_out       (scan_out[0 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -345,7 +357,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[1]),
     .bist_done      (stream_bist_done[1]),
     .bist_fail      (stream_bist_fail[12 +: 12]),
-    .scan_in        (scan_in[4 +: 4]),
+    .scan_in        (channel_scan_in[4 +: 4]),
     .scan_out       (scan_out[4 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -382,7 +394,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[2]),
     .bist_done      (stream_bist_done[2]),
     .bist_fail      (stream_bist_fail[24 +: 12]),
-    .scan_in        (scan_in[8 +: 4]),
+    .scan_in        (channel_scan_in[8 +: 4]),
     .scan_out       (scan_out[8 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -419,7 +431,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[3]),
     .bist_done      (stream_bist_done[3]),
     .bist_fail      (stream_bist_fail[36 +: 12]),
-    .scan_in        (scan_in[12 +: 4]),
+    .scan_in        (channel_scan_in[12 +: 4]),
     .scan_out       (scan_out[12 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -456,7 +468,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[4]),
     .bist_done      (stream_bist_done[4]),
     .bist_fail      (stream_bist_fail[48 +: 12]),
-    .scan_in        (scan_in[16 +: 4]),
+    .scan_in        (channel_scan_in[16 +: 4]),
     .scan_out       (scan_out[16 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -493,7 +505,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[5]),
     .bist_done      (stream_bist_done[5]),
     .bist_fail      (stream_bist_fail[60 +: 12]),
-    .scan_in        (scan_in[20 +: 4]),
+    .scan_in        (channel_scan_in[20 +: 4]),
     .scan_out       (scan_out[20 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -530,7 +542,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[6]),
     .bist_done      (stream_bist_done[6]),
     .bist_fail      (stream_bist_fail[72 +: 12]),
-    .scan_in        (scan_in[24 +: 4]),
+    .scan_in        (channel_scan_in[24 +: 4]),
     .scan_out       (scan_out[24 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
@@ -567,7 +579,7 @@ module zircon_redm (
     .bist_busy      (stream_bist_busy[7]),
     .bist_done      (stream_bist_done[7]),
     .bist_fail      (stream_bist_fail[84 +: 12]),
-    .scan_in        (scan_in[28 +: 4]),
+    .scan_in        (channel_scan_in[28 +: 4]),
     .scan_out       (scan_out[28 +: 4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode)
