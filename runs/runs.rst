@@ -362,3 +362,4 @@ Records of the runs that decided something:
 - Top clock tree rebuilt
 - Top route replan, first trials
 - Partition electrical ECO
+- Top scan inputs: head flops
