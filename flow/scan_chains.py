@@ -412,13 +412,15 @@ class Chains:
             if kind == "flop":
                 clock, edge = self.domain(place, target)
                 elements.append({"kind": "flop", "place": place, "name": target,
-                                 "clock": clock, "edge": edge})
+                                 "cell": connectivity.cell(target), "clock": clock, "edge": edge,
+                                 "inverted": inverted})
                 inverted = not inverted
                 net = connectivity.net(target, "QN")
             elif kind == "latch":
                 clock, transparent = self.domain(place, target)
                 elements.append({"kind": "latch", "place": place, "name": target,
-                                 "clock": clock, "transparent": transparent})
+                                 "cell": connectivity.cell(target), "clock": clock,
+                                 "transparent": transparent, "inverted": inverted})
                 net = connectivity.net(target, "Q")
             elif kind == "partition":
                 instance, pin = target
@@ -512,6 +514,7 @@ def check(chains, count):
             "lockups": lockups,
             "inverting": inverted,
             "domains": domains,
+            "elements": elements,
         })
 
     expected = {("top", name) for name in flops_of(chains.top_net)}
@@ -576,11 +579,58 @@ def synchronizer_problems(chains, chain, flops):
     return problems
 
 
+# CHAIN MAP
+def segments(elements):
+    """Runs of flops in shift order, cut at every partition edge, clock or
+    edge change and lockup latch, with the latches that stand between them."""
+    runs = []
+    latches = []
+    for element in elements:
+        if element["kind"] == "latch":
+            latches.append(element)
+        elif element["kind"] == "flop":
+            key = (element["place"], element["clock"], element["edge"])
+            if latches or not runs or runs[-1]["key"] != key:
+                runs.append({"key": key, "before": latches, "flops": []})
+                latches = []
+            runs[-1]["flops"].append(element)
+    return runs, latches
+
+
+def hierarchical(element):
+    return element["name"] if element["place"] == "top" else f"{element['place']}/{element['name']}"
+
+
+def write_map(path, records, top_path, partition_path):
+    with open(path, "w") as output:
+        output.write(f"# scan chains of {os.path.basename(top_path)} with {os.path.basename(partition_path)}\n")
+        for record in records:
+            chain = record["chain"]
+            parity = "inverting" if record["inverting"] else "non-inverting"
+            output.write(f"chain {chain} scan_in[{chain}] scan_out[{chain}] {record['length']} {parity}\n")
+            runs, trailing = segments(record["elements"])
+            position = 0
+            for run in runs:
+                for latch in run["before"]:
+                    output.write(f"lockup {hierarchical(latch)} {latch['cell']} {latch['clock']} "
+                                 f"{latch['transparent']} {int(latch['inverted'])}\n")
+                place, clock, edge = run["key"]
+                output.write(f"segment {place} {clock} {edge} {len(run['flops'])}\n")
+                for flop in run["flops"]:
+                    output.write(f"cell {position} {hierarchical(flop)} {flop['cell']} {int(flop['inverted'])}\n")
+                    position += 1
+            for latch in trailing:
+                output.write(f"lockup {hierarchical(latch)} {latch['cell']} {latch['clock']} "
+                             f"{latch['transparent']} {int(latch['inverted'])}\n")
+            output.write("end\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a gate-level netlist.")
     parser.add_argument("--top", required=True, help="top netlist")
     parser.add_argument("--partition", required=True, help="partition netlist")
     parser.add_argument("--json", help="write the chains here")
+    parser.add_argument("--map", help="write the chain map here")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     arguments = parser.parse_args()
@@ -632,8 +682,16 @@ def main():
                                             if OTHER_FLOP.match(cell))
     print(f"{outside} flops without scan (asynchronous set or reset) stay outside the chains")
     if arguments.json:
+        summary = [{key: value for key, value in record.items() if key != "elements"} if record else None
+                   for record in records]
         with open(arguments.json, "w") as handle:
-            json.dump({"chains": records, "problems": problems}, handle, indent=1)
+            json.dump({"chains": summary, "problems": problems}, handle, indent=1)
+    # A chain that cannot be traced leaves the map incomplete, so none is written.
+    if arguments.map:
+        if all(records):
+            write_map(arguments.map, records, arguments.top, arguments.partition)
+        else:
+            problems.append(f"no chain map written, {records.count(None)} chains not traced")
     for problem in problems:
         print(f"scan_chains: {problem}")
     if problems:

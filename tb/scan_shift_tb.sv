@@ -1,12 +1,8 @@
-// Scan shift test of a gate-level netlist, in which every chain returns its pattern after its own length.
+// Scan shift test of the gate-level top, which loads and unloads every chain as the chain map describes it.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-`ifdef SCAN_PARTITION
-  localparam int CHAINS = 4;
-`else
-  localparam int CHAINS = 32;
-`endif
+  localparam int      CHAINS      = 32;
   localparam int      MAX_CYCLES  = 16384;
   localparam int      MARGIN      = 64;
   localparam realtime HALF_PERIOD = 5ns;   // 100 MHz shift clock
@@ -39,44 +35,6 @@ module scan_shift_tb;
   assign tck     = clk;
 
   // DUT
-`ifdef SCAN_PARTITION
-  redm_stream dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ing_tdata      (128'd0),
-    .ing_tvalid     (1'b0),
-    .ing_tlast      (1'b0),
-    .ing_tuser      (9'd0),
-    .ing_tready     (),
-    .seq_list_valid (1'b0),
-    .seq_list_data  (40'd0),
-    .seq_start      (1'b0),
-    .seq_symbol     (4'd0),
-    .seq_dmrs       (1'b0),
-    .seq_drop       (1'b0),
-    .seq_head_valid (),
-    .seq_head_tag   (),
-    .seq_rx_valid   (),
-    .seq_rx_tag     (),
-    .seq_done       (),
-    .seq_err_short  (),
-    .seq_err_long   (),
-    .gold_valid     (1'b0),
-    .gold_bits      (8'd0),
-    .gold_credit    (),
-    .out_pop        (1'b0),
-    .out_data       (),
-    .out_written    (),
-    .bist_start     (1'b0),
-    .bist_busy      (),
-    .bist_done      (),
-    .bist_fail      (),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode)
-  );
-`else
   logic [127:0] ing0_tdata = '0, ing1_tdata = '0, ing2_tdata = '0, ing3_tdata = '0;
   logic [127:0] ing4_tdata = '0, ing5_tdata = '0, ing6_tdata = '0, ing7_tdata = '0;
   logic [8:0]   ing0_tuser = '0, ing1_tuser = '0, ing2_tuser = '0, ing3_tuser = '0;
@@ -102,44 +60,43 @@ module scan_shift_tb;
   wire          tdo;
 
   zircon_redm dut (.*);
-`endif
 
-  // EXPECTED CHAINS
-  // One line per chain from the chain report: index, length in flops, inversion parity.
-  int expected_length [CHAINS];
-  int expected_parity [CHAINS];
+  // CHAIN MAP
+  // The include is written from the chain map by tests/scan_map.py. Its load_map fills the chain
+  // table, and cell_bit[i] is the cell at position i of the map, as the bit that scan_in carried
+  // into it.
+  int map_scan_in   [CHAINS];
+  int map_scan_out  [CHAINS];
+  int map_length    [CHAINS];
+  int map_inverting [CHAINS];
+  int map_first     [CHAINS];
+  int map_chains;
+
+  `include "scan_map.svh"
+
   int longest;
 
-  task automatic read_chains();
-    string path;
-    int    file;
-    int    chain;
-    int    length;
-    int    parity;
-    for (int k = 0; k < CHAINS; k++) begin
-      expected_length[k] = -1;
-      expected_parity[k] = -1;
-    end
-    if (!$value$plusargs("chains=%s", path)) begin
-      $display("SCAN-SHIFT FAIL: no +chains=FILE given");
-      $finish;
-    end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $display("SCAN-SHIFT FAIL: cannot open %s", path);
-      $finish;
-    end
-    while ($fscanf(file, "%d %d %d\n", chain, length, parity) == 3) begin
-      if (chain >= 0 && chain < CHAINS) begin
-        expected_length[chain] = length;
-        expected_parity[chain] = parity;
-      end
-    end
-    $fclose(file);
+  task automatic check_map();
+    bit [CHAINS-1:0] scan_in_used;
+    bit [CHAINS-1:0] scan_out_used;
+    scan_in_used  = '0;
+    scan_out_used = '0;
     longest = 0;
+    if (map_chains != CHAINS) begin
+      $display("SCAN-SHIFT FAIL: the map holds %0d chains, expected %0d", map_chains, CHAINS);
+      $finish;
+    end
     for (int k = 0; k < CHAINS; k++) begin
-      if (expected_length[k] > longest) begin
-        longest = expected_length[k];
+      if (map_scan_in[k] < 0 || map_scan_in[k] >= CHAINS || scan_in_used[map_scan_in[k]] ||
+          map_scan_out[k] < 0 || map_scan_out[k] >= CHAINS || scan_out_used[map_scan_out[k]]) begin
+        $display("SCAN-SHIFT FAIL: chain %0d has scan_in[%0d] and scan_out[%0d], out of range or used twice", k,
+                 map_scan_in[k], map_scan_out[k]);
+        $finish;
+      end
+      scan_in_used[map_scan_in[k]]   = 1'b1;
+      scan_out_used[map_scan_out[k]] = 1'b1;
+      if (map_length[k] > longest) begin
+        longest = map_length[k];
       end
     end
   endtask
@@ -158,6 +115,35 @@ module scan_shift_tb;
         pattern[k][s] = state[0];
       end
     end
+  endtask
+
+  // CELLS
+  // The cell at position j holds the bit that scan_in carried j + 1 rising edges before the check.
+  int cell_failures;
+
+  task automatic check_cells(input int edges);
+    cell_failures = 0;
+    for (int k = 0; k < CHAINS; k++) begin
+      int wrong;
+      int first_wrong;
+      wrong = 0;
+      first_wrong = -1;
+      for (int j = 0; j < map_length[k]; j++) begin
+        if (cell_bit[map_first[k] + j] !== pattern[k][edges - 1 - j]) begin
+          if (wrong == 0) begin
+            first_wrong = j;
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 0) begin
+        $display("chain %2d: %0d of %0d cells hold the wrong bit, the first at position %0d  FAIL", k, wrong,
+                 map_length[k], first_wrong);
+        cell_failures++;
+      end
+    end
+    $display("cells checked after %0d edges: %0d of %0d chains hold their pattern", edges, CHAINS - cell_failures,
+             CHAINS);
   endtask
 
   // MATCHING
@@ -204,26 +190,28 @@ module scan_shift_tb;
     test_mode = 1'b1;
     scan_in   = '0;
 
-    read_chains();
+    load_map();
+    check_map();
     pattern_length = longest + MARGIN;
     search = longest + MARGIN;
     cycles = pattern_length + search + 1;
     if (longest <= 0 || cycles > MAX_CYCLES) begin
-      $display("SCAN-SHIFT FAIL: longest expected chain %0d flops is out of range", longest);
+      $display("SCAN-SHIFT FAIL: longest chain in the map %0d cells is out of range", longest);
       $finish;
     end
     make_patterns(cycles);
-    $display("shifting %0d cycles, pattern of %0d bits, longest expected chain %0d", cycles, pattern_length, longest);
+    $display("shifting %0d cycles, pattern of %0d bits, longest chain in the map %0d", cycles, pattern_length,
+             longest);
 
-    // scan_in changes a quarter period after the rising edge, clear of both edges, and scan_out is
-    // taken just before the next rising edge.
+    // scan_in changes a quarter period after the rising edge, clear of both edges, and scan_out and
+    // the cells are taken just before the next rising edge.
     for (int s = 0; s < cycles; s++) begin
       if (s > 0) begin
         @(posedge clk);
         #(HALF_PERIOD / 2);
       end
       for (int k = 0; k < CHAINS; k++) begin
-        scan_in[k] = pattern[k][s];
+        scan_in[map_scan_in[k]] = pattern[k][s];
       end
       if (s > 0) begin
         #(HALF_PERIOD * 3 / 2 - SAMPLE_LEAD);
@@ -231,7 +219,15 @@ module scan_shift_tb;
         #(HALF_PERIOD - SAMPLE_LEAD);
       end
       for (int k = 0; k < CHAINS; k++) begin
-        observed[k][s] = scan_out[k];
+        observed[k][s] = scan_out[map_scan_out[k]];
+      end
+      if (s == longest) begin
+        check_cells(s);
+        if (cell_failures > 0) begin
+          $display("SCAN-SHIFT FAIL: %0d of %0d chains do not hold their pattern in the cells of the map",
+                   cell_failures, CHAINS);
+          $finish;
+        end
       end
       if (s % 1000 == 999) begin
         $display("%0d of %0d cycles shifted", s + 1, cycles);
@@ -246,13 +242,14 @@ module scan_shift_tb;
       int parity;
       bit pass;
       measure(k, pattern_length, search, length, parity);
-      pass = length > 0 && length == expected_length[k] && parity == expected_parity[k];
+      pass = length > 0 && length == map_length[k] && parity == map_inverting[k];
       if (length > 0) begin
-        $display("chain %2d: length %5d parity %0d, expected %5d parity %0d  %s", k, length, parity,
-                 expected_length[k], expected_parity[k], pass ? "PASS" : "FAIL");
+        $display("chain %2d: scan_in[%0d] to scan_out[%0d], length %5d parity %0d, map %5d parity %0d  %s", k,
+                 map_scan_in[k], map_scan_out[k], length, parity, map_length[k], map_inverting[k],
+                 pass ? "PASS" : "FAIL");
       end else begin
-        $display("chain %2d: pattern not returned within %0d cycles, expected %5d parity %0d  FAIL", k, search,
-                 expected_length[k], expected_parity[k]);
+        $display("chain %2d: pattern not returned within %0d cycles, map %5d parity %0d  FAIL", k, search,
+                 map_length[k], map_inverting[k]);
       end
       if (!pass) begin
         failures++;

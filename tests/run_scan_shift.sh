@@ -2,11 +2,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-level=${SCAN_LEVEL:-top}
 top_netlist=${TOP_NETLIST:-build/zircon_redm/final.v}
 stream_netlist=${STREAM_NETLIST:-build/redm_stream/final.v}
 simulator=${SIMULATOR:-icarus}
-out=${OUT:-build/gate/scan_$level}
+out=${OUT:-build/gate/scan}
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -16,52 +15,29 @@ fail() {
 }
 
 # INPUTS
-netlists=("$stream_netlist")
-defines=(-DSCAN_PARTITION)
-if [ "$level" = top ]; then
-  netlists+=("$top_netlist")
-  defines=()
-elif [ "$level" != stream ]; then
-  fail "SCAN_LEVEL must be top or stream, not $level"
-fi
+netlists=("$stream_netlist" "$top_netlist")
 for file in "${netlists[@]}"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
-# EXPECTED CHAINS
-# The chain report traces the netlists under test unless SCAN_CHAINS names another report. A
-# report that finds problems fails the run, but the simulation still runs for every chain traced.
+# CHAIN MAP
+# The run shifts through the chains as the map gives them. Without SCAN_MAP the chain script
+# writes the map from the netlists under test, and a chain report with problems fails the run
+# after the simulation.
 report_status=0
-if [ -n "${SCAN_CHAINS:-}" ]; then
-  chains=$SCAN_CHAINS
-  [ -s "$chains" ] || fail "missing $chains"
-elif [ "$level" = top ]; then
-  chains=$out/chains.json
-  rm -f "$chains"
-  python3 flow/scan_chains.py --top "$top_netlist" --partition "$stream_netlist" --json "$chains" \
-    > "$out/chains.log" 2>&1 || report_status=1
-  grep -E '^scan_chains:|^SCAN CHAINS' "$out/chains.log" | head -20 || true
-  [ -s "$chains" ] || fail "the chain report wrote no $chains"
+if [ -n "${SCAN_MAP:-}" ]; then
+  map=$SCAN_MAP
+  [ -s "$map" ] || fail "missing $map"
 else
-  fail "SCAN_CHAINS must name a chain report at the partition level"
+  map=$out/zircon_redm.chains
+  rm -f "$map"
+  python3 flow/scan_chains.py --top "$top_netlist" --partition "$stream_netlist" --json "$out/chains.json" \
+    --map "$map" > "$out/chains.log" 2>&1 || report_status=1
+  grep -E '^scan_chains:|^SCAN CHAINS' "$out/chains.log" | head -20 || true
+  [ -s "$map" ] || fail "the chain script wrote no map"
 fi
-
-# Every chain flop must shift on the rising edge, because only then is the shift delay in cycles
-# equal to the flop count.
-python3 - "$chains" "$out/chains.txt" <<'EOF' || fail "cannot use the chain report $chains"
-import json
-import sys
-
-report = json.load(open(sys.argv[1]))
-records = [record for record in report["chains"] if record]
-with open(sys.argv[2], "w") as table:
-    for record in records:
-        edges = {label.split("/")[1] for label, count in record["domains"]}
-        if edges != {"rise"}:
-            sys.exit(f"chain {record['chain']} holds flops on the falling edge: {record['domains']}")
-        table.write(f"{record['chain']} {record['length']} {int(record['inverting'])}\n")
-print(f"{len(records)} chains in {sys.argv[1]}, {len(report.get('problems', []))} problems")
-EOF
+echo "chain map: $map"
+python3 tests/scan_map.py "$map" "$out/scan_map.svh" || fail "cannot use the chain map $map"
 
 # CELL MODELS
 # The kit's models exist for the R flavour only, so a run-time copy is renamed for L and SL. Flop
@@ -83,18 +59,18 @@ sources=("$cells"/*.v tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv 
 start=$(date +%s)
 case "$simulator" in
   icarus)
-    iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb "${defines[@]}" "${sources[@]}" \
+    iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb -I "$out" "${sources[@]}" \
       > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -20; fail "compile error"; }
     compiled=$(date +%s)
-    timeout "${SIM_TIMEOUT:-7200}" vvp -n "$out/sim.vvp" +chains="$out/chains.txt" > "$out/sim.log" 2>&1 || true
+    timeout "${SIM_TIMEOUT:-7200}" vvp -n "$out/sim.vvp" > "$out/sim.log" 2>&1 || true
     ;;
   verilator)
     # The kit's models raise many lint warnings and carry specify blocks that Verilator ignores.
-    timeout "${COMPILE_TIMEOUT:-7200}" verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-      -Wno-SPECIFYIGN --top-module scan_shift_tb -Mdir "$out/obj" "${defines[@]}" "${sources[@]}" \
+    timeout "${COMPILE_TIMEOUT:-7200}" verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-SPECIFYIGN --top-module scan_shift_tb -Mdir "$out/obj" -I"$out" "${sources[@]}" \
       > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -20; fail "compile error"; }
     compiled=$(date +%s)
-    timeout "${SIM_TIMEOUT:-7200}" "$out/obj/Vscan_shift_tb" +chains="$out/chains.txt" > "$out/sim.log" 2>&1 || true
+    timeout "${SIM_TIMEOUT:-7200}" "$out/obj/Vscan_shift_tb" > "$out/sim.log" 2>&1 || true
     ;;
   *)
     fail "SIMULATOR must be icarus or verilator, not $simulator"
@@ -102,7 +78,7 @@ case "$simulator" in
 esac
 finished=$(date +%s)
 
-grep -E '^(chain|shifting|SCAN-SHIFT)' "$out/sim.log" || true
+grep -E '^(chain|cells|shifting|SCAN-SHIFT)' "$out/sim.log" || true
 echo "$simulator: compile $((compiled - start)) s, run $((finished - compiled)) s"
 if grep -q 'SCAN-SHIFT FAIL' "$out/sim.log"; then
   exit 1
