@@ -208,7 +208,9 @@ handoff: top-final
 	  build/zircon_redm/final.spef build/zircon_redm/zircon_redm.bumps build/redm_stream/final.gds \
 	  build/redm_stream/final.v build/redm_stream/final.spef build/redm_stream/redm_stream.lef $(TOP_VIEWS) \
 	  flow/zircon_redm/handoff.sh flow/zircon_redm/mode_sdc.tcl flow/zircon_redm/pinorder.tcl \
-	  flow/zircon_redm.sdc
+	  flow/zircon_redm/abstract.tcl flow/zircon_redm/lef.tcl flow/zircon_redm/gds_check.py \
+	  flow/liberty_corners.py flow/scan_chains.py flow/mbist_sequence.py flow/zircon_redm/timing.tcl \
+	  flow/common.tcl flow/zircon_redm.sdc
 
 # CHECKS
 check-floorplan: stream-place
@@ -255,13 +257,39 @@ early: stream-place top-synth
 
 # GATE-LEVEL SIMULATION
 # These take the netlists as they are and rebuild nothing. TOP_NETLIST and
-# STREAM_NETLIST name other netlists than the final ones.
-.PHONY: gate-scan gate-mbist gate-reset
-gate-scan:
-	bash tests/run_scan_shift.sh
+# STREAM_NETLIST name other netlists than the final ones. The chain map and
+# the MBIST sequence are written from the same netlists into the hand-off
+# folder, and the simulations play them from there.
+.PHONY: gate-scan gate-scan-bad-maps gate-mbist gate-mbist-fault gate-reset chain-map mbist-sequence
+TOP_NETLIST ?= build/zircon_redm/final.v
+STREAM_NETLIST ?= build/redm_stream/final.v
+export TOP_NETLIST STREAM_NETLIST
+CHAIN_MAP ?= build/handoff/zircon_redm.chains
+MBIST_SEQUENCE ?= build/handoff/zircon_redm.mbist
 
-gate-mbist:
-	bash tests/run_mbist_gate.sh
+chain-map:
+	@mkdir -p $(dir $(CHAIN_MAP)) build/gate
+	python3 flow/scan_chains.py --top $(TOP_NETLIST) --partition $(STREAM_NETLIST) \
+	  --json build/gate/chains.json --map $(CHAIN_MAP)
+
+mbist-sequence:
+	python3 flow/mbist_sequence.py --top $(TOP_NETLIST) --partition $(STREAM_NETLIST) --out $(MBIST_SEQUENCE)
+
+gate-scan: chain-map
+	SCAN_MAP=$(CHAIN_MAP) bash tests/run_scan_shift.sh
+
+# A map with two chains swapped and one with a cell renamed must both fail.
+gate-scan-bad-maps: chain-map
+	SCAN_MAP=$(CHAIN_MAP) bash tests/run_scan_map_faults.sh
+
+gate-mbist: mbist-sequence
+	MBIST_SEQUENCE=$(MBIST_SEQUENCE) bash tests/run_mbist_gate.sh
+
+# One grid bank and one queue bank of stream 5 fail, and the sequence must
+# report those two macros and no other.
+gate-mbist-fault: mbist-sequence
+	MBIST_SEQUENCE=$(MBIST_SEQUENCE) MBIST_FAULTS=tests/faults/mbist_two_banks.txt OUT=build/gate/mbist_fault \
+	  bash tests/run_mbist_gate.sh
 
 gate-reset:
 	bash tests/run_reset_x_gate.sh
@@ -275,8 +303,8 @@ signoff: stream-abstract top-final handoff
 	@status=0; \
 	signoff run signoff/redm_stream.toml -j $$NUM_CORES || status=1; \
 	signoff run signoff/zircon_redm.toml -j $$NUM_CORES || status=1; \
-	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split gate-scan gate-mbist \
-	  gate-reset ci-reset || status=1; \
+	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split gate-scan gate-scan-bad-maps \
+	  gate-mbist gate-mbist-fault gate-reset ci-reset || status=1; \
 	exit $$status
 
 scan-chains:

@@ -1,16 +1,10 @@
-// MBIST of the gate-level netlist, started and read back through the TAP.
+// MBIST of the gate-level netlist, played line by line from the MBIST sequence of the hand-off.
 `timescale 1ns/1ps
 module mbist_gate_tb;
 
-  localparam int      MACROS      = 96;
-  localparam int      CYCLE_LIMIT = 20000;
-  localparam int      WAIT_LIMIT  = 40000;
+  localparam int      RESULT_BITS = 98;
   localparam realtime HALF_PERIOD = 0.452ns;
   localparam realtime DRIVE_DELAY = 0.1ns;
-
-  localparam logic [3:0] IR_CAPTURE      = 4'b0001;
-  localparam logic [3:0] IR_MBIST_START  = 4'b1000;
-  localparam logic [3:0] IR_MBIST_RESULT = 4'b1001;
 
   // CLOCKS
   // ctl_clk rises with every second clk edge, as the chip's divider gives it.
@@ -56,14 +50,9 @@ module mbist_gate_tb;
   logic tdo_bit;
 
   initial begin
-    tck    = 1'b0;
-    trst_n = 1'b1;
-    tms    = 1'b1;
-    tdi    = 1'b0;
-    #0.1ns;
-    trst_n = 1'b0;
+    tck = 1'b0;
+    tdi = 1'b0;
     #(TCK_PHASE);
-    trst_n = 1'b1;
     forever begin
       #(TCK_HALF);
       tck = 1'b1;
@@ -90,30 +79,30 @@ module mbist_gate_tb;
   endtask
 
   // From Run-Test/Idle and back to it.
-  logic [3:0]  ir_captured;
-  logic [97:0] dr_shifted;
+  logic [RESULT_BITS-1:0] tap_shifted;
 
-  task automatic tap_ir_scan(input logic [3:0] instruction);
+  task automatic tap_ir_scan(input int length, input logic [RESULT_BITS-1:0] shift_in);
+    tap_shifted = '0;
     tap_bit(1'b1, 1'b0);
-    tap_bit(1'b1, 1'b0);
-    tap_bit(1'b0, 1'b0);
-    tap_bit(1'b0, 1'b0);
-    for (int i = 0; i < 4; i++) begin
-      tap_bit(i == 3, instruction[i]);
-      ir_captured[i] = tdo_bit;
-    end
-    tap_bit(1'b1, 1'b0);
-    tap_bit(1'b0, 1'b0);
-  endtask
-
-  task automatic tap_dr_scan(input int length, input logic [97:0] shift_in);
-    dr_shifted = '0;
     tap_bit(1'b1, 1'b0);
     tap_bit(1'b0, 1'b0);
     tap_bit(1'b0, 1'b0);
     for (int i = 0; i < length; i++) begin
       tap_bit(i == length - 1, shift_in[i]);
-      dr_shifted[i] = tdo_bit;
+      tap_shifted[i] = tdo_bit;
+    end
+    tap_bit(1'b1, 1'b0);
+    tap_bit(1'b0, 1'b0);
+  endtask
+
+  task automatic tap_dr_scan(input int length, input logic [RESULT_BITS-1:0] shift_in);
+    tap_shifted = '0;
+    tap_bit(1'b1, 1'b0);
+    tap_bit(1'b0, 1'b0);
+    tap_bit(1'b0, 1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_bit(i == length - 1, shift_in[i]);
+      tap_shifted[i] = tdo_bit;
     end
     tap_bit(1'b1, 1'b0);
     tap_bit(1'b0, 1'b0);
@@ -124,8 +113,8 @@ module mbist_gate_tb;
   logic         ctl_rst_n;
   logic [31:0]  scan_in = '0;
   wire  [31:0]  scan_out;
-  logic         scan_en = 0;
-  logic         test_mode = 0;
+  logic         scan_en;
+  logic         test_mode;
   logic [127:0] ing0_tdata = '0, ing1_tdata = '0, ing2_tdata = '0, ing3_tdata = '0;
   logic [127:0] ing4_tdata = '0, ing5_tdata = '0, ing6_tdata = '0, ing7_tdata = '0;
   logic [8:0]   ing0_tuser = '0, ing1_tuser = '0, ing2_tuser = '0, ing3_tuser = '0;
@@ -151,96 +140,368 @@ module mbist_gate_tb;
 
   zircon_redm dut (.*);
 
-  // RESULT
-  function automatic string macro_name(input int macro);
-    int bank;
-    bank = macro % 12;
-    if (bank < 4) begin
-      return $sformatf("macro %0d (partition %0d, grid bank %0d)", macro, macro / 12, bank);
+  // CONTROL PORT
+  // One AXI4-Lite transfer at a time on ctl_clk, driven just after its rising edge.
+  localparam int CSR_TIMEOUT = 64;
+  logic [31:0] csr_value;
+  int          csr_stuck;
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data);
+    int waited;
+    @(posedge ctl_clk);
+    #(DRIVE_DELAY);
+    csr_awaddr  = address;
+    csr_awvalid = 1'b1;
+    csr_wdata   = data;
+    csr_wstrb   = 4'hF;
+    csr_wvalid  = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge ctl_clk);
+      waited++;
+    end while (!(csr_awready && csr_wready) && waited < CSR_TIMEOUT);
+    #(DRIVE_DELAY);
+    csr_awvalid = 1'b0;
+    csr_wvalid  = 1'b0;
+    while (!csr_bvalid && waited < CSR_TIMEOUT) begin
+      @(posedge ctl_clk);
+      waited++;
     end
-    return $sformatf("macro %0d (partition %0d, queue bank %0d)", macro, macro / 12, bank - 4);
+    #(DRIVE_DELAY);
+    if (waited >= CSR_TIMEOUT) begin
+      csr_stuck++;
+    end
+  endtask
+
+  task automatic csr_read(input logic [11:0] address);
+    int waited;
+    @(posedge ctl_clk);
+    #(DRIVE_DELAY);
+    csr_araddr  = address;
+    csr_arvalid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge ctl_clk);
+      waited++;
+    end while (!csr_arready && waited < CSR_TIMEOUT);
+    #(DRIVE_DELAY);
+    csr_arvalid = 1'b0;
+    while (!csr_rvalid && waited < CSR_TIMEOUT) begin
+      @(posedge ctl_clk);
+      waited++;
+    end
+    csr_value = csr_rdata;
+    #(DRIVE_DELAY);
+    if (waited >= CSR_TIMEOUT) begin
+      csr_stuck++;
+      csr_value = 'x;
+    end
+  endtask
+
+  // SEQUENCE FILE
+  // Lines of the other port than +port= selects are skipped, and so are comments and blank lines.
+  // Words are read into wide vectors, because Icarus 13 scans no string variable.
+  typedef logic [8*1024-1:0] line_t;
+  typedef logic [8*64-1:0]   word_t;
+
+  word_t port;
+  line_t path;
+  int    file;
+  int    line_number;
+  int    played;
+  int    skipped;
+  int    errors;
+  int    failing;
+  int    macros;
+  int    start_cycle;
+  bit    done_seen;
+  logic [RESULT_BITS-1:0] tap_result;
+  logic [31:0]            csr_results [1024];   // by word address
+  bit                     csr_read_done [1024];
+
+  function automatic bit agrees(input logic [RESULT_BITS-1:0] value, input logic [RESULT_BITS-1:0] expected,
+                                 input logic [RESULT_BITS-1:0] mask);
+    return ((value ^ expected) & mask) === '0;
   endfunction
 
-  // SEQUENCE
-  int start_cycle;
-  int mbist_cycles;
-  int failures;
-  int failing;
-  bit busy_seen;
+  // A result error is a read that differs from a good part, which a fault run expects. Every
+  // other error means that the sequence could not be played.
+  int result_errors;
+
+  task automatic step_error(input string text);
+    $display("MBIST-GATE FAIL: line %0d: %s", line_number, text);
+    errors++;
+  endtask
+
+  task automatic result_error(input string text);
+    $display("MBIST-GATE FAIL: line %0d: result: %s", line_number, text);
+    result_errors++;
+  endtask
+
+  function automatic logic [7:0] first_character(input word_t word);
+    for (int i = $bits(word) / 8 - 1; i >= 0; i--) begin
+      if (word[8 * i +: 8] != 8'd0) begin
+        return word[8 * i +: 8];
+      end
+    end
+    return 8'd0;
+  endfunction
+
+  task automatic play_pin(input line_t line);
+    word_t name;
+    int    value;
+    name = '0;
+    if ($sscanf(line, "pin %s %d", name, value) != 2) begin
+      step_error("cannot read the pin line");
+      return;
+    end
+    if (name == "test_mode") begin
+      test_mode = value[0];
+    end else if (name == "scan_en") begin
+      scan_en = value[0];
+    end else if (name == "tms") begin
+      tms = value[0];
+    end else if (name == "trst_n") begin
+      trst_n = value[0];
+    end else if (name == "rst_n") begin
+      rst_n = value[0];
+    end else if (name == "ctl_rst_n") begin
+      ctl_rst_n = value[0];
+    end else begin
+      step_error($sformatf("no pin %0s", name));
+    end
+  endtask
+
+  task automatic play_tap(input line_t line);
+    word_t                  operation;
+    int                     length;
+    int                     limit;
+    int                     polls;
+    logic [RESULT_BITS-1:0] value;
+    logic [RESULT_BITS-1:0] expected;
+    logic [RESULT_BITS-1:0] mask;
+    operation = '0;
+    void'($sscanf(line, "tap %s", operation));
+    if (operation == "reset") begin
+      tap_logic_reset();
+    end else if (operation == "ir") begin
+      if ($sscanf(line, "tap ir %d %h expect %h mask %h", length, value, expected, mask) != 4) begin
+        step_error("cannot read the tap ir line");
+        return;
+      end
+      tap_ir_scan(length, value);
+      if (!agrees(tap_shifted, expected, mask)) begin
+        step_error($sformatf("IR captured %h, expected %h under mask %h", tap_shifted, expected, mask));
+      end
+    end else if (operation == "dr") begin
+      mask = '0;
+      expected = '0;
+      if ($sscanf(line, "tap dr %d %h expect %h mask %h", length, value, expected, mask) < 2) begin
+        step_error("cannot read the tap dr line");
+        return;
+      end
+      tap_dr_scan(length, value);
+      tap_result = tap_shifted;
+      start_cycle = cycle;
+      if (!agrees(tap_shifted, expected, mask)) begin
+        result_error($sformatf("DR read %h, expected %h under mask %h", tap_shifted, expected, mask));
+      end
+    end else if (operation == "poll") begin
+      if ($sscanf(line, "tap poll %d %h expect %h mask %h limit %d", length, value, expected, mask, limit) != 5)
+      begin
+        step_error("cannot read the tap poll line");
+        return;
+      end
+      polls = 0;
+      do begin
+        tap_dr_scan(length, value);
+        polls++;
+      end while (!agrees(tap_shifted, expected, mask) && polls < limit);
+      if (!agrees(tap_shifted, expected, mask)) begin
+        step_error($sformatf("poll not met after %0d scans, read %h", polls, tap_shifted));
+      end else begin
+        done_seen = 1'b1;
+        $display("MBIST done within %0d cycles of the start, %0d polls through the TAP", cycle - start_cycle,
+                 polls);
+      end
+    end else begin
+      step_error($sformatf("no tap operation %0s", operation));
+    end
+  endtask
+
+  task automatic play_csr(input line_t line);
+    word_t       operation;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          limit;
+    int          polls;
+    operation = '0;
+    void'($sscanf(line, "csr %s", operation));
+    if (operation == "write") begin
+      if ($sscanf(line, "csr write %h %h", address, data) != 2) begin
+        step_error("cannot read the csr write line");
+        return;
+      end
+      csr_write(address, data);
+      start_cycle = cycle;
+    end else if (operation == "read") begin
+      if ($sscanf(line, "csr read %h expect %h mask %h", address, expected, mask) != 3) begin
+        step_error("cannot read the csr read line");
+        return;
+      end
+      csr_read(address);
+      csr_results[address[11:2]]   = csr_value;
+      csr_read_done[address[11:2]] = 1'b1;
+      if (((csr_value ^ expected) & mask) !== '0) begin
+        result_error($sformatf("register %h read %h, expected %h under mask %h", address, csr_value, expected,
+                               mask));
+      end
+    end else if (operation == "poll") begin
+      if ($sscanf(line, "csr poll %h expect %h mask %h limit %d", address, expected, mask, limit) != 4) begin
+        step_error("cannot read the csr poll line");
+        return;
+      end
+      polls = 0;
+      do begin
+        csr_read(address);
+        polls++;
+      end while (((csr_value ^ expected) & mask) !== '0 && polls < limit);
+      if (((csr_value ^ expected) & mask) !== '0) begin
+        step_error($sformatf("poll not met after %0d reads, read %h", polls, csr_value));
+      end else begin
+        done_seen = 1'b1;
+        $display("MBIST done within %0d cycles of the start, %0d polls through the control port",
+                 cycle - start_cycle, polls);
+      end
+    end else begin
+      step_error($sformatf("no csr operation %0s", operation));
+    end
+    if (csr_stuck > 0) begin
+      step_error("the control port did not answer");
+      csr_stuck = 0;
+    end
+  endtask
+
+  // A macro line names the result bit of one macro on either port.
+  task automatic play_macro(input line_t line);
+    int    number;
+    word_t name;
+    word_t master;
+    int    tap_bit_index;
+    logic [11:0] address;
+    int    address_bit;
+    int    expected;
+    logic  value;
+    name   = '0;
+    master = '0;
+    if ($sscanf(line, "macro %d %s %s tap %d csr %h %d expect %d", number, name, master, tap_bit_index, address,
+                address_bit, expected) != 7) begin
+      step_error("cannot read the macro line");
+      return;
+    end
+    macros++;
+    if (port == "tap") begin
+      value = tap_bit_index < RESULT_BITS ? tap_result[tap_bit_index] : 1'bx;
+    end else if (csr_read_done[address[11:2]]) begin
+      value = csr_results[address[11:2]][address_bit];
+    end else begin
+      step_error($sformatf("register %h was not read before macro %0d", address, number));
+      return;
+    end
+    if (value !== expected[0]) begin
+      $display("macro %0d %0s %0s: FAIL (bit %b)", number, name, master, value);
+      failing++;
+    end
+  endtask
 
   initial begin
-    failures  = 0;
-    busy_seen = 1'b0;
-
-    // Full reset: rst_n for 16 clk cycles, ctl_rst_n with it, trst_n at power-up.
-    rst_n     = 1'b1;
-    ctl_rst_n = 1'b1;
-    #0.1ns;
-    rst_n     = 1'b0;
-    ctl_rst_n = 1'b0;
-    repeat (16) @(posedge clk);
-    #(DRIVE_DELAY);
-    rst_n     = 1'b1;
-    ctl_rst_n = 1'b1;
-    repeat (32) @(posedge clk);
-
-    // Start by MBIST_START, with a 1 in its one-bit register at Update-DR.
-    tap_logic_reset();
-    tap_ir_scan(IR_MBIST_START);
-    if (ir_captured !== IR_CAPTURE) begin
-      $display("MBIST-GATE FAIL: IR captured %b, expected %b", ir_captured, IR_CAPTURE);
-      failures++;
+    errors        = 0;
+    result_errors = 0;
+    failing       = 0;
+    macros        = 0;
+    played      = 0;
+    skipped     = 0;
+    line_number = 0;
+    csr_stuck   = 0;
+    start_cycle = 0;
+    done_seen   = 1'b0;
+    tap_result  = 'x;
+    port = '0;
+    path = '0;
+    if (!$value$plusargs("port=%s", port)) begin
+      port = "tap";
     end
-    tap_dr_scan(1, 98'd1);
-    start_cycle = cycle;
-    $display("MBIST started through the TAP at cycle %0d", start_cycle);
-    $fflush();
+    if (port != "tap" && port != "csr") begin
+      $display("MBIST-GATE FAIL: +port=%0s, expected tap or csr", port);
+      $finish;
+    end
+    if (!$value$plusargs("sequence=%s", path)) begin
+      $display("MBIST-GATE FAIL: no +sequence=FILE given");
+      $finish;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("MBIST-GATE FAIL: cannot open %0s", path);
+      $finish;
+    end
+    $display("MBIST sequence %0s, %0s lines", path, port);
 
-    // Poll done and busy, the first two bits of MBIST_RESULT.
-    tap_ir_scan(IR_MBIST_RESULT);
-    forever begin
-      tap_dr_scan(2, 98'd0);
-      if (dr_shifted[1] === 1'b1) begin
-        busy_seen = 1'b1;
-      end
-      if (dr_shifted[1:0] === 2'b01) begin
+    while (!$feof(file)) begin
+      line_t line;
+      word_t word;
+      int    count;
+      line = '0;
+      word = '0;
+      if ($fgets(line, file) == 0) begin
         break;
       end
-      if (cycle - start_cycle > WAIT_LIMIT) begin
-        $display("MBIST-GATE FAIL: not done after %0d cycles, done %b busy %b", cycle - start_cycle,
-                 dr_shifted[0], dr_shifted[1]);
-        $finish;
+      line_number++;
+      if ($sscanf(line, "%s", word) != 1 || first_character(word) == "#") begin
+        continue;
       end
+      if ((word == "tap" || word == "csr") && word != port) begin
+        skipped++;
+        continue;
+      end
+      played++;
+      if (word == "pin") begin
+        play_pin(line);
+      end else if (word == "clk") begin
+        if ($sscanf(line, "clk %d", count) != 1) begin
+          step_error("cannot read the clk line");
+        end else begin
+          repeat (count) @(posedge clk);
+          #(DRIVE_DELAY);
+        end
+      end else if (word == "tap") begin
+        play_tap(line);
+      end else if (word == "csr") begin
+        play_csr(line);
+      end else if (word == "macro") begin
+        play_macro(line);
+      end else begin
+        step_error($sformatf("cannot read %0s", word));
+      end
+      $fflush();
     end
-    mbist_cycles = cycle - start_cycle;
-    $display("MBIST done within %0d cycles of the start (upper bound, polled through the TAP)", mbist_cycles);
-    if (!busy_seen) begin
-      $display("MBIST-GATE FAIL: busy never read high");
-      failures++;
-    end
-    if (mbist_cycles > CYCLE_LIMIT) begin
-      $display("MBIST-GATE FAIL: %0d cycles, limit %0d", mbist_cycles, CYCLE_LIMIT);
-      failures++;
-    end
+    $fclose(file);
 
-    // Read all 98 bits: done, busy and one fail bit per macro.
-    tap_dr_scan(98, 98'd0);
-    if (dr_shifted[1:0] !== 2'b01) begin
-      $display("MBIST-GATE FAIL: result read done %b busy %b", dr_shifted[0], dr_shifted[1]);
-      failures++;
+    // VERDICT
+    $display("MBIST result %h", tap_result);
+    $display("%0d lines played, %0d of the other port skipped", played, skipped);
+    if (!done_seen) begin
+      step_error("no poll saw MBIST done");
     end
-    failing = 0;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (dr_shifted[2 + macro] !== 1'b0) begin
-        $display("%s: FAIL (bit %b)", macro_name(macro), dr_shifted[2 + macro]);
-        failing++;
-      end
+    if (macros == 0) begin
+      step_error("the sequence names no macro");
     end
-    $display("MBIST_RESULT %025h", dr_shifted);
-    if (failing == 0 && failures == 0) begin
-      $display("MBIST-GATE PASS: %0d of %0d macros, %0d cycles", MACROS, MACROS, mbist_cycles);
+    if (errors == 0 && result_errors == 0 && failing == 0) begin
+      $display("MBIST-GATE PASS: %0d of %0d macros", macros, macros);
     end else begin
-      $display("MBIST-GATE FAIL: %0d of %0d macros failing, %0d other errors", failing, MACROS, failures);
+      $display("MBIST-GATE FAIL: %0d of %0d macros failing, %0d result errors, %0d other errors", failing, macros,
+               result_errors, errors);
     end
     $finish;
   end

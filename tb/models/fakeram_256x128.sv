@@ -12,12 +12,14 @@ module fakeram_256x128 (
 
   // FAULT INJECTION
   // +sram_stuck=PARTITION.PATH selects the instance whose path ends in PARTITION.PATH, whole
-  // names only; +sram_stuck_bit=N and +sram_stuck_value=V give the stuck cell column. The
+  // names only, and a comma-separated list selects several; +sram_stuck_bit=N and
+  // +sram_stuck_value=V give the stuck cell column of each. The
   // gate-level simulation flattens each netlist and puts a u_ before the instance names that it
   // joins (u_u_stream0, u_u_grid.g_bank[1].u_sram.u_ram), so names are compared without their
   // leading u_ prefixes.
-  string stuck_path;
+  string stuck_list;
   string own_path;
+  int    name_start;
   int    stuck_bit;
   int    stuck_value;
   bit    stuck_on;
@@ -70,8 +72,16 @@ module fakeram_256x128 (
     stuck_bit   = 0;
     stuck_value = 0;
     own_path    = $sformatf("%m");
-    if ($value$plusargs("sram_stuck=%s", stuck_path)) begin
-      stuck_on = path_matches(own_path, stuck_path);
+    if ($value$plusargs("sram_stuck=%s", stuck_list)) begin
+      name_start = 0;
+      for (int i = 0; i <= stuck_list.len(); i++) begin
+        if (i == stuck_list.len() || stuck_list[i] == ",") begin
+          if (i > name_start && path_matches(own_path, stuck_list.substr(name_start, i - 1))) begin
+            stuck_on = 1'b1;
+          end
+          name_start = i + 1;
+        end
+      end
     end
     if ($value$plusargs("sram_stuck_bit=%d", stuck_bit)) begin
     end
