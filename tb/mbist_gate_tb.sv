@@ -489,7 +489,9 @@ module mbist_gate_tb;
     $fclose(file);
 
     // VERDICT
-    $display("MBIST result %h", tap_result);
+    if (port == "tap") begin
+      $display("MBIST result %h", tap_result);
+    end
     $display("%0d lines played, %0d of the other port skipped", played, skipped);
     if (!done_seen) begin
       step_error("no poll saw MBIST done");
