@@ -8,7 +8,8 @@ the block and what it can rely on. The ports and registers are specified in the 
 specification, the port timing budgets in Timing budgets, and the floorplan and power figures in the
 plan.
 
-No hand-off view has been built yet. The file names below are the ones that the flow will write.
+No hand-off view has yet been written from a final database of the top. The file names below are
+the ones that the flow writes.
 
 Clocks
 ------
@@ -59,6 +60,87 @@ this keeps it in Test-Logic-Reset, where the pattern generator expects it.
 
 MBIST runs at the functional clocks and is started from the control port or the TAP. The sequence
 is delivered with the views.
+
+Tester access
+-------------
+
+The tester reaches the scan chains through the scan ports and MBIST through the TAP or the control
+port. A scan test sets the pins and clocks as Test-mode clocking
+above gives them: ``test_mode`` high throughout, ``scan_en`` high only in shift, the 100 MHz scan
+clock on all three clock ports in shift (on ``ctl_clk`` undivided only while ``scan_en`` is high),
+and the reset pins and ``tms`` held high.
+
+The TAP flops are not in the chains. With ``test_mode`` high the clear from ``trst_n`` is held off,
+so the TAP reaches Test-Logic-Reset only through ``tck``: five edges with ``tms`` high, which the
+first load gives. Holding ``tms`` high keeps it there through shift and capture.
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. A load takes as many shift cycles as the
+chain's length, which the chain map gives (up to about 1,509 cycles, 15.1 us at 100 MHz). Every scan flop
+shifts on the rising edge of its clock. The map is a text file that the chain script writes from
+the final netlists of both levels. It holds these lines, in shift order from ``scan_in``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Line
+     - Meaning
+   * - ``chain K scan_in[K] scan_out[K] LENGTH PARITY``
+     - Start of a chain, its pins, its length in scan flops, and ``inverting`` or
+       ``non-inverting`` from ``scan_in`` to ``scan_out``.
+   * - ``segment PLACE CLOCK EDGE COUNT``
+     - A run of ``COUNT`` flops in ``top`` or in one partition (``u_stream0`` to ``u_stream7``) on
+       the clock port ``CLOCK`` and edge ``EDGE``.
+   * - ``cell POSITION PATH CELL POLARITY``
+     - A scan flop, numbered from 0 next to ``scan_in``. ``PATH`` is the instance in the top's
+       netlist or ``u_streamP/`` with the instance in the partition's netlist. ``POLARITY`` is 1
+       where the flop stores the ``scan_in`` bit inverted.
+   * - ``lockup PATH CELL CLOCK PHASE POLARITY``
+     - A lockup latch between two segments, with its clock port and the phase (``low``) in which
+       it is transparent. A latch adds no shift cycle.
+   * - ``end``
+     - End of the chain.
+
+The bit shifted in first ends in the cell at position LENGTH - 1 after a full load.
+
+For MBIST, ``test_mode`` and ``scan_en`` are low, ``clk`` and ``ctl_clk`` run at their functional
+rates and ``tck`` at 25 MHz or less. After ``trst_n`` the TAP is in Test-Logic-Reset with IDCODE
+selected. The MBIST sequence is a text file of steps that the tester plays in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Step
+     - Meaning
+   * - ``pin NAME VALUE``
+     - Drive a static pin (``test_mode``, ``scan_en``, ``tms``, ``trst_n``, ``rst_n`` or
+       ``ctl_rst_n``).
+   * - ``clk N``
+     - Wait N cycles of ``clk``.
+   * - ``tap reset``
+     - Five ``tck`` cycles with ``tms`` high, then one to Run-Test/Idle.
+   * - ``tap ir LENGTH VALUE expect CAPTURE mask MASK``
+     - Shift an instruction from Run-Test/Idle and back, comparing the captured bits under the
+       mask. Values are hexadecimal and shifted LSB first.
+   * - ``tap dr LENGTH VALUE [expect RESULT mask MASK]``
+     - Shift a data register the same way.
+   * - ``tap poll LENGTH VALUE expect RESULT mask MASK limit N``
+     - Repeat the data-register scan until the result agrees, at most N times.
+   * - ``csr write ADDRESS DATA``, ``csr read ADDRESS expect DATA mask MASK``,
+       ``csr poll ADDRESS expect DATA mask MASK limit N``
+     - The same through the AXI4-Lite control port.
+   * - ``macro NUMBER PATH CELL tap BIT csr ADDRESS BIT expect 0``
+     - One SRAM macro, its instance, its bit in ``MBIST_RESULT`` and in ``MBIST_RESULT0`` to ``2``,
+       and the result of a good part.
+
+A tester plays either the ``tap`` steps or the ``csr`` steps, and every other step in both cases.
+The sequence starts with a full reset, starts MBIST with ``MBIST_START``, polls done and busy and
+then reads all 98 bits of ``MBIST_RESULT``. The poll limits cover the 20,000-cycle bound of the
+interface specification, section MBIST, at any ``tck`` up to 25 MHz. A tester without a match loop
+can instead wait 460 ``tck`` cycles at 25 MHz in Run-Test/Idle, the bound and the synchronizers
+between the clocks. A failing macro shows as a 1 in its bit, and its ``macro`` line names the
+instance.
 
 Resets
 ------
@@ -130,37 +212,45 @@ the exact offsets.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` writes every view from the final databases of both levels into
+``build/handoff/`` (``flow/zircon_redm/handoff.sh``). It fails if the merged layout lacks the
+partition's layout, if a level's three timing models are not each of their own corner, or if the
+chain script finds a problem in the chains.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 20 36 44
 
    * - View
      - Files
      - Notes
    * - Layout
-     - ``zircon_redm.gds``
-     - Top with the eight partitions merged. The SRAMs are the kit's ``fakeram`` models, whose
-       layout cells are empty. The chip must put real memory layouts of the same size and pins
-       in their place.
+     - ``zircon_redm.gds``, ``redm_stream.gds``
+     - The top with the eight partitions merged, checked to place ``redm_stream`` eight times with
+       the same shapes and cells as the partition's own GDS. The SRAMs are the kit's ``fakeram``
+       models, whose layout cells are empty. The chip must put real memory layouts of the same
+       size and pins in their place.
    * - Abstracts
      - ``zircon_redm.lef``, ``redm_stream.lef``
-     - Pins and routing obstructions. The top's supply pins are its M9 straps, and the partition's
-       are on M6.
+     - Outline, pins and routing obstructions, every used layer blocked whole. The top's supply
+       pins are its M9 straps, and the partition's are on M6. The partition's is the view written
+       from its placed database, which the top was placed and routed against.
    * - Timing models
-     - ``zircon_redm_ss.lib``, ``zircon_redm_ff.lib``
-     - One Liberty file per corner, from the routed design. Paths through the SRAMs rest on the
-       typical-only SRAM model and are estimates.
-   * - Netlist
+     - ``zircon_redm_ss.lib``, ``_tt``, ``_ff``, and the same for ``redm_stream``
+     - One Liberty file per corner, each written in a session with only that corner loaded, from
+       the constraints without input drivers and with the extracted parasitics. The top's models
+       time the partitions by their own. Paths through the SRAMs rest on the typical-only SRAM
+       model, derated by 10%, and are estimates at SS and FF.
+   * - Netlists
      - ``zircon_redm.v``, ``redm_stream.v``
-     - Final netlists with scan inserted.
+     - Final netlists with scan inserted, without fill and tap cells.
    * - Parasitics
-     - ``zircon_redm_ss.spef``, ``zircon_redm_ff.spef``, and the same for ``redm_stream``
-     - Extracted from the routed design at each corner.
+     - ``zircon_redm_ss.spef``, ``_tt``, ``_ff``, and the same for ``redm_stream``
+     - Extracted from the routed design. The kit has one extraction rule set, so the three files of
+       a level hold the same extraction.
    * - Constraints
      - ``zircon_redm_func.sdc``, ``_shift``, ``_capture``, ``_mbist``, ``_tap``
-     - One file per mode, as signed off.
+     - One file per mode, as read on the final layout at SS.
    * - Pin order
      - ``zircon_redm.pinorder``
      - Described above.
@@ -169,9 +259,12 @@ The Makefile builds every view from a clean checkout into ``build/handoff/``.
      - Described above.
    * - Chain map
      - ``zircon_redm.chains``
-     - For each of the 32 chains, its ``scan_in`` and ``scan_out`` pins, its length, its lockup
-       latches and its scan cells in shift order, taken from the final netlist.
+     - Described in Tester access, traced from the final netlists. ``make gate-scan`` shifts
+       through the chains as the map gives them.
    * - MBIST sequence
      - ``zircon_redm.mbist``
-     - The TAP instructions and data-register values and the control-port accesses that start
-       MBIST, the wait before read-back, and the expected results of a good part.
+     - Described in Tester access, with the macro names of the final netlists.
+       ``make gate-mbist`` plays it through the TAP on the final netlists.
+
+The run record "Hand-off and test views" says which of these have been written and checked, and
+on which databases.

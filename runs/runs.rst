@@ -308,6 +308,14 @@ and its utilization of the core.
      -
      - not routed
      -
+   * - hand-off and test views, release rebuild's final partition and stitched top (scratch)
+     - chain map, MBIST sequence, gate-level runs
+     -
+     -
+     -
+     -
+     - not routed
+     -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
@@ -345,6 +353,9 @@ of the two, with propagated clocks. Their timing is from placement wire RC after
 global-route parasitics after routing, and their overflow is the global router's. The router's
 count is the markers it still held when the run was stopped, and no marker report was written.
 
+The hand-off row has no timing of its own. It wrote the chain map and the MBIST sequence from the
+release rebuild's netlists and ran the gate-level tests on them.
+
 The replan's global-route rows ran the top's stages by hand on the rebuild's synthesized netlist in
 a scratch build folder, with the clock tree of the rebuild; their timing is the placement stage's
 at SS. The rebuilt clock tree ran on the rebuild's stitched placement, and its timing is that of
@@ -362,3 +373,4 @@ Records of the runs that decided something:
 - Top clock tree rebuilt
 - Top route replan, first trials
 - Partition electrical ECO
+- Hand-off and test views

@@ -55,7 +55,7 @@ Each figure below names the run and the commit that made it.
 |---|---|---|---|
 | Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench`, run table_change, unchanged from commit 8382e6e to this state |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
-| MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 on the final netlists through the TAP (upper bounds, polled) | same, run mbist_csr; `make gate-mbist` on the final netlists of the rebuild (commit 4395e53) |
+| MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 through the TAP on gate-level netlists (upper bounds, polled); a fault in two macros reports exactly those two | same, run mbist_csr; `make gate-mbist` and `gate-mbist-fault` playing the hand-off sequence on the release rebuild's final partition and stitched top at commit 21406f4, run record "Hand-off and test views" (8,186 also on the final netlists of the rebuild, commit 4395e53) |
 | Bench runs | 12 at most, 40 s | 12 runs, 15.7 s of simulation (the run malformed now takes every dropped counter past its saturation) | `--only bench` at commit f692623 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants,coverage` on the partition's configuration at commit 1e5fc55 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
@@ -71,8 +71,8 @@ Each figure below names the run and the commit that made it.
 | Partition electrical ECO | no slew miss, route kept | the stage (`flow/eco.tcl`) added 3 cells, resized 1 and rerouted 8 nets, but left 3 nets open, so it is not in the flow | run record "Partition electrical ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | +50.0 ps, hold +21.6 ps with the replan (-23.25 ps in the rebuild) | stages of commit 721d1a2 by hand on the rebuild's netlist, run record "Top route replan, first trials" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | `core_clk` 739.3 ps mean, 67.3 ps spread at SS; port registers within 21.0 ps (`core_clk`) and 40.1 ps (`ctl_clk`) of the mean; clock slew 47.3 ps at TT; partitions -1.8 to +15.4 ps after the top's flops at SS to FF; 271 delay buffers (645); hold repair at its limit (2,770 buffers), setup -196.8 ps, hold -90.2 ps | the clock-tree stage of commit e8c4ccc on the rebuild's placement, run record "Top clock tree rebuilt" |
-| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,509 flops, 38 lockup latches, each entering its partition from its port (72 latches in the rebuild) | `flow/scan_chains.py` on a stitched netlist of the rebuild's placement with the scripts of commit 9f6c00f |
-| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate | `make gate-scan` on the same stitched netlist |
+| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,507 to 1,509 flops, 39 lockup latches, each entering its partition from its port (72 latches in the rebuild) | `flow/scan_chains.py --map` on the release rebuild's final partition and stitched top at commit 21406f4, run record "Hand-off and test views" |
+| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed fails | `make gate-scan` and `gate-scan-bad-maps` on the same netlists, run record "Hand-off and test views" |
 | Four-state reset check | no control output unknown | passes on RTL | `make ci-reset` at commit 25ed748 and 0eded23 |
 | SLVT share | 28% at most | partition 9.67%, top 7.18% routed | `make check-targets` on the rebuild |
 | Hold buffer area | under 8% of cell area | partition 7.23%, top 2.34% routed | same |
@@ -102,7 +102,11 @@ Closed in this state of the repository:
   `scan_in` pins on a stitched stand-in) and the chain report;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
   (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
-  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input.
+  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input;
+- the tester's chain map and MBIST sequence, written from the final netlists and played as they
+  are by `make gate-scan` and `gate-mbist`, with a wrong map and a fault run that must fail and
+  report the planted macros (`make gate-scan-bad-maps`, `gate-mbist-fault`; run record "Hand-off
+  and test views").
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
@@ -150,8 +154,10 @@ missing.
   `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
   `top-final` and `handoff`.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
-  `gate-scan`, `gate-mbist`, `gate-reset`, and `python3 flow/scan_chains.py --top TOP.v
-  --partition PARTITION.v` for the chain report.
+  `gate-scan`, `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`, and
+  `python3 flow/scan_chains.py --top TOP.v --partition PARTITION.v` for the chain report. The
+  gate-level targets take other netlists through `TOP_NETLIST` and `STREAM_NETLIST`, and write the
+  chain map and MBIST sequence that they play with `make chain-map` and `mbist-sequence`.
 - Everything: `make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off
   views, runs `signoff` on both and then our own checks; it takes hours (the rebuild's stages took
   about four, the top's detailed route 91 minutes of them) and runs outside CI.
