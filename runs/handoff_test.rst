@@ -104,6 +104,10 @@ Each new check was seen to fail once:
 - The top's timing model script stops if the constraints as read still set a driving cell. With
   the command left in force, it stopped with ``the constraints still set a driving cell``.
 
+The SRAM models now take a list of faulty instances. With them, ``signoff run --only
+lock,design,bench`` passed at both levels (17 and 15 items, its mbist_csr run with one stuck bit
+among them), and Verilator lints both models clean with ``-Wall``.
+
 The control-port lines of the sequence passed as well (``+port=csr``, 96 of 96, done within 7,700
 cycles, 770 polls), on the scan-stage top only.
 

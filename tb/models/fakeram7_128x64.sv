@@ -19,7 +19,7 @@ module fakeram7_128x64 (
   // leading u_ prefixes.
   string stuck_list;
   string own_path;
-  int    name_start;
+  int    list_start;
   int    stuck_bit;
   int    stuck_value;
   bit    stuck_on;
@@ -73,13 +73,13 @@ module fakeram7_128x64 (
     stuck_value = 0;
     own_path    = $sformatf("%m");
     if ($value$plusargs("sram_stuck=%s", stuck_list)) begin
-      name_start = 0;
+      list_start = 0;
       for (int i = 0; i <= stuck_list.len(); i++) begin
         if (i == stuck_list.len() || stuck_list[i] == ",") begin
-          if (i > name_start && path_matches(own_path, stuck_list.substr(name_start, i - 1))) begin
+          if (i > list_start && path_matches(own_path, stuck_list.substr(list_start, i - 1))) begin
             stuck_on = 1'b1;
           end
-          name_start = i + 1;
+          list_start = i + 1;
         end
       end
     end
