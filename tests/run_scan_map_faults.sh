@@ -2,8 +2,6 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Two wrong copies of a chain map must each fail the scan shift run: one with
-# the pins of two chains of equal length swapped, one with a cell renamed.
 map=${SCAN_MAP:-build/handoff/zircon_redm.chains}
 out=${OUT:-build/gate/scan_map_faults}
 mkdir -p "$out"
@@ -16,6 +14,7 @@ fail() {
 [ -s "$map" ] || fail "missing $map"
 
 # WRONG MAPS
+# One copy swaps the pins of two chains of equal length, the other renames a cell.
 python3 - "$map" "$out" <<'EOF' || fail "cannot make the wrong maps"
 import re
 import sys
