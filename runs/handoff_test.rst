@@ -108,8 +108,8 @@ The SRAM models now take a list of faulty instances. With them, ``signoff run --
 lock,design,bench`` passed at both levels (17 and 15 items, its mbist_csr run with one stuck bit
 among them), and Verilator lints both models clean with ``-Wall``.
 
-The control-port lines of the sequence passed as well (``+port=csr``, 96 of 96, done within 7,700
-cycles, 770 polls), on the scan-stage top only.
+The control-port lines of the sequence passed as well (``MBIST_PORT=csr``, 96 of 96, done within
+7,700 cycles, 770 polls), on the stand-in (1,711 s) and on the scan-stage top.
 
 Not run
 -------
