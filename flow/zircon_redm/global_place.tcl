@@ -105,7 +105,9 @@ puts "global_place.tcl: $pins_checked back-row ingress pins clear of the M7 stra
 # or drives as the rows allow, and they are held while the global placer
 # places the rest. Left to the placer, the stages of a partition spread over
 # up to 350 um of channel, so that their 162 nets ran along the channels
-# several times.
+# several times. The slices of the stall buffer stay with the placer: beside
+# their partitions they missed setup by up to 73 ps on their pointer copies,
+# and halfway to the egress pins they raised the global route's overflow.
 proc pin_x {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -340,83 +342,6 @@ foreach inst [$block getInsts] {
   incr query_placed [pack_cells $capture_cells [free_spans [lrange $rows 6 8] $west $east] 0.6]
 }
 puts "global_place.tcl: $query_placed channel stage flops placed by query"
-
-# EGRESS REGISTER AND SLICES
-# Both output registers stand under their pins, in the south channel rows
-# below stream 6's stages. The slices of streams 1, 3, 5, 6 and 7 fill bands
-# of the east channel, and stream 4's stands in the middle channel over the
-# egress pins, so that their head bits reach the registers from the east or
-# straight down over stream 6 on M7. The south channel west of the pins then
-# carries only the head bits of streams 0 and 2. Left to the placer, the
-# registers spread up to 75 um west of their pins and the back row's head
-# bits came down west of column 3, and the south channel overflowed there.
-set egress_x [dict create]
-foreach bterm [$block getBTerms] {
-  if {![string match egr_* [$bterm getName]]} continue
-  dict set egress_x [$bterm getName] [pin_x [lindex [$bterm getBPins] 0]]
-}
-proc beat_pin {bit} {
-  if {$bit < 512} {
-    return "egr_tdata\[$bit\]"
-  } elseif {$bit < 536} {
-    return "egr_tuser\[[expr {$bit - 512}]\]"
-  }
-  return egr_tlast
-}
-
-set slot_cells {}
-set slice_entries [dict create]
-foreach cell [$block getInsts] {
-  set name [$cell getName]
-  if {[regexp {^u_egress\.g_slot\\?\[[01]\\?\]\.beat\\?\[([0-9]+)\\?\]} $name -> bit]} {
-    lappend slot_cells [list $cell [dict get $egress_x [beat_pin $bit]]]
-  } elseif {[regexp {^g_channel\\?\[([0-7])\\?\]\.u_slice\.g_entry\\?\[[0-7]\\?\]\.stored\\?\[([0-9]+)\\?\]} $name -> stream bit]} {
-    dict lappend slice_entries $stream [list $cell $bit]
-  }
-}
-if {[llength $slot_cells] < 1024} {
-  error "global_place.tcl: [llength $slot_cells] output register flops"
-}
-
-set front [$block findInst u_stream6]
-set back [$block findInst u_stream7]
-set front_box [$front getBBox]
-set back_box [$back getBBox]
-set core_east [$core xMax]
-
-set west [expr {[$front_box xMin] - $halo_dbu}]
-set rows [band_rows $west [$core yMin] $core_east [expr {[$front_box yMin] - $halo_dbu}] south]
-set rows [lrange $rows 0 end-9]
-set register_placed [pack_cells $slot_cells [free_spans $rows $west $core_east] 0.6]
-
-# Places the 512 entries of a slice in the rows of a box, bit by bit from
-# the west, with each bit's entries in neighbouring rows.
-proc place_slice {stream rows west east spacing} {
-  global slice_entries
-  set entries [dict get $slice_entries $stream]
-  if {[llength $entries] != 512} {
-    error "global_place.tcl: slice $stream has [llength $entries] entries"
-  }
-  set cells [lmap entry $entries {list [lindex $entry 0] [expr {$west + [lindex $entry 1]}]}]
-  return [pack_cells $cells [free_spans $rows $west $east] $spacing]
-}
-
-# Each band leaves 45% of its rows to the slice's multiplexers, which went
-# into the middle channel when the entries filled the rows.
-set east_west [expr {[$front_box xMax] + $halo_dbu}]
-set band_height [expr {round(48.0 * $dbu)}]
-set slice_placed 0
-foreach {stream band} {6 0 7 1 5 2 1 3 3 4} {
-  set south [expr {[$front_box yMin] + $band * $band_height}]
-  set rows [band_rows $east_west $south $core_east [expr {$south + $band_height}] south]
-  incr slice_placed [place_slice $stream $rows $east_west $core_east 0.8]
-}
-
-set slice_west [tcl::mathfunc::min {*}[dict values $egress_x]]
-set rows [band_rows $slice_west [expr {[$front_box yMax] + $halo_dbu}] [$front_box xMax] \
-  [expr {[$back_box yMin] - $halo_dbu}] south]
-incr slice_placed [place_slice 4 [lrange $rows 0 end-9] $slice_west [$front_box xMax] 0.8]
-puts "global_place.tcl: $register_placed output register and $slice_placed slice flops placed by query"
 
 # GLOBAL PLACEMENT
 # The partitions are fixed macros over cut rows, so the cells can only land
