@@ -226,3 +226,343 @@ Column 3 is left. The egress register, its 537 pins, stream 6's stages and the i
 streams 6 and 7 share about 180 um of south channel, and 512 bits of gather must reach the register
 from the west or from above. The east channel beside the egress pins (the plan, section
 Floorplan) holds no part of the register or the gather yet, and no trial has used it.
+
+Third trials: the gather at column 3
+------------------------------------
+
+These trials ran on the release rebuild of commit 21406f4: its top floorplan and grid, and from
+trial 12 on its partition abstract (179.712 x 138.24 um). Trials 9 to 11 ran before the abstract
+was written, with timing models of the partition written from its clock-tree database with
+placement parasitics. Each trial ran the global placement and placement stages of the branch at
+four threads and then the global route on the placement database with the stage's own settings
+(partitions as CORE cells, 25% layer adjustment, ten rounds), without a clock tree. The release
+rebuild's own stages, on the scripts of trial 6, overflowed on 12,645 gcell edges at global route
+and placed with setup +16.92 ps (an ingress crossing of stream 1) and hold +21.67 ps. Our rerun of
+those scripts with the interim models gave 11,898 edges on its placement.
+
+Where the overflow came from
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We counted, for each net, the horizontal guides (M2, M4, M6) that cross a cut at a given x in a
+channel, and named each net by the flops and ports that it joins through buffers and gates. In
+the rerun of trial 6, 506 nets crossed the south channel at x = 660 um, against about 520 tracks
+that the router gives a 12 um channel after the layer adjustment. The overflow report named the
+same nets: the egress pin nets appeared in 8,782 of its congested gcells in the south channel,
+and the head bits of the slices into the output registers came next. Three things loaded the cut
+beyond what the front row's own bits need:
+
+- The output registers and their gates spread from x = 611 to 776 um, so that 88 egress pin
+  nets at x = 660 um and 144 at x = 700 um ran along the channel from their gates to pins up to
+  100 um away (median 19 um).
+- The back row's slices stood in the middle channel over columns 2 and 3, and 65 of their head
+  bits came down over stream 4 or stream 6 and ran east in the south channel.
+- The register's own select and gate nets, 81 at x = 660 um, because the register started
+  west of the pins.
+
+Over stream 6 the router then ran 110 nets horizontally on M6 between x = 600 and 700 um, where
+the partition's obstructions leave no horizontal capacity, and 6,031 units of the overflow lie
+there. The placement picture of column 3 shows the south channel full from x = 560 um to the die
+edge, the middle channel full up to x = 680 um and sparse east of it, and in the east channel
+only the slices of streams 6 and 7.
+
+Trials
+^^^^^^
+
+- Trial 9 placed both output registers under their pins by query and spread the back row's
+  slices over the middle channel of column 3, bit by bit in the order of their pins, so that each
+  head bit could drop over stream 6 on M7 beside its pin. Each slice then spanned 180 um, and
+  its pointer copies, clock gates and multiplexers joined flops over the whole span: up to 389
+  of the slices' own nets crossed one cut of the middle channel, and an ingress 7 bit, whose
+  buffers found no room there, missed setup by 32 ps.
+- Trial 10 kept the registers under their pins and put the back row's slices in bands of the
+  east channel, with their entries in the order of the netlist. The multiplexers, whose inputs
+  lay in all eight entry rows of a band, went west into the middle channel, and the overflow moved
+  to x = 740 to 767 um. The global placement of this trial spread the control cluster, and a
+  status read on ``ctl_clk`` missed by 195 ps.
+- Trial 11 placed only the registers under their pins. The front and back head bits then ran all
+  the way to the pins, and the overflow rose to 16,101 edges.
+- Trial 12 put the slices of streams 1, 3, 5, 6 and 7 in 48 um bands of the east channel, each
+  bit's eight entries in neighbouring rows and 55% of the rows' length left free, and kept the
+  registers under their pins. No back-row head bit ran in the south channel any more, but the
+  placer drew stream 4's slice to x = 596 to 662 um.
+- Trial 13 placed stream 4's slice by query in the middle channel over the egress pins (x = 686
+  to 767 um), so that its head bits drop over stream 6. The overflow fell to 4,475 edges. Of the
+  report's 695 congested gcells, those at x = 680 to 720 um held 719 of 810 units, in both
+  channels and over both partitions of column 3, where the middle channel took stream 4's
+  capture nets and multiplexers on top of the back row's capture nets. In the placement picture
+  the middle channel of column 3 is sparse up to x = 686 um and full east of it, the south
+  channel sparse from x = 600 to 680 um and full under the pins, and the east channel full over
+  its whole height.
+- Trials 14 and 15 also placed the gates between the registers and the pins by query, with
+  stream 4's slice in the east channel or in the south channel under stream 4. The timing-driven
+  global placement then buffered the pin nets away from those gates (19 um in the net that we
+  traced), 137 to 224 egress pin nets crossed each cut between x = 720 and 760 um, and the
+  overflow rose to 34,329 and 24,901 edges. The gates went back to the placer.
+- Trial 16 moved stream 4's slice to x = 700 to 767 um with more room between its entries, and
+  put the merge's tag entries and tags in flight in the lowest band of the east channel. Trial 17
+  made only the first of these changes. Both overflowed more (13,412 and 7,901 edges), again
+  horizontally at x = 680 to 720 um, in the middle channel and over both partitions, and
+  both placements missed setup: trial 16 by 51 ps on status reads into ``ctl_clk`` from a spread
+  control cluster, trial 17 by 71 ps on an ingress crossing of stream 5 whose buffer the
+  repair had put 270 ps of wire from the partition pin.
+- Trial 18 took stream 3's slice out of the east channel and into the north channel over the
+  east end of the egress pins, so that its capture nets could climb over stream 3 and run along
+  the empty north channel. The overflow came to 4,376 edges, with only 249 congested gcells left
+  in the report, at x = 680 to 700 um and in column 0, but stream 3's head bits, now 300 um above
+  their pins, missed setup by 4.45 ps.
+
+.. list-table:: Third trials, global route overflow in gcell edges
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Run
+     - Total
+     - M2
+     - M4
+     - M6
+     - Placed setup (ps)
+   * - Release rebuild, trial 6 scripts, global-route stage
+     - 12,645
+     - 1,821
+     - 1,504
+     - 9,303
+     - +16.92 (hold +21.67)
+   * - Trial 6 rerun, interim models
+     - 11,898
+     - 1,371
+     - 646
+     - 9,881
+     - +47.68 (hold +21.74)
+   * - Trial 9: registers under the pins, back slices spread by pin order (interim models)
+     - 47,501
+     - 5,645
+     - 4,061
+     - 37,650
+     - -32.08 (hold +21.54)
+   * - Trial 10: registers under the pins, back slices in the east channel (interim models)
+     - 14,200
+     - 1,368
+     - 1,123
+     - 11,665
+     - -195.02 on ``ctl_clk``, +41.15 on ``core_clk`` (hold +23.87)
+   * - Trial 11: registers under the pins only (interim models)
+     - 16,101
+     - 2,061
+     - 1,768
+     - 12,265
+     - -11.83 (hold +21.78)
+   * - Trial 12: registers under the pins, slices 1, 3, 5, 6 and 7 in east channel bands
+     - 9,917
+     - 1,442
+     - 1,187
+     - 7,272
+     - +44.49 (hold +22.71)
+   * - Trial 13: trial 12 and stream 4's slice in the middle channel over the egress pins
+     - 4,475
+     - 288
+     - 156
+     - 4,031
+     - +46.55 (hold +23.30)
+   * - Trial 14: trial 13 with stream 4's slice in the east channel, gates by query
+     - 34,329
+     - 4,458
+     - 3,167
+     - 26,424
+     - -15.67 (hold +33.41)
+   * - Trial 15: trial 13 with stream 4's slice under stream 4, gates by query
+     - 24,901
+     - 2,842
+     - 2,353
+     - 19,672
+     - +41.65 (hold +23.90)
+   * - Trial 16: trial 13, stream 4's slice at x = 700 um, tags in the east channel
+     - 13,412
+     - 1,857
+     - 1,068
+     - 10,469
+     - -51.36 on ``ctl_clk``, +3.07 on ``core_clk`` (hold +25.31)
+   * - Trial 17: trial 13, stream 4's slice at x = 700 um
+     - 7,901
+     - 1,020
+     - 493
+     - 6,386
+     - -70.57 (hold +24.68)
+   * - Trial 18: trial 13 with stream 3's slice in the north channel at x = 700 um
+     - 4,376
+     - 126
+     - 83
+     - 4,167
+     - -4.45 (hold +25.70)
+   * - Stages of commit 3588afa (trial 13's arrangement), global-route stage on the tree
+     - 23,543
+     - 3,158
+     - 2,419
+     - 17,907
+     - +15.87 (hold +24.62)
+
+M3, M5 and M7 held at most 210 units in any trial. The nets across the south and middle channels
+at column 3, by group, from the guides:
+
+.. list-table:: Nets with a horizontal guide across the cut
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Group
+     - South, x = 660, trial 6
+     - South, x = 660, trial 13
+     - South, x = 700, trial 6
+     - South, x = 700, trial 13
+     - Middle, x = 700, trial 6
+     - Middle, x = 700, trial 13
+   * - Front head bits (streams 0, 2, 4)
+     - 96
+     - 116
+     - 59
+     - 87
+     - 0
+     - 8
+   * - Back head bits (streams 1, 3, 5, 7)
+     - 65
+     - 0
+     - 47
+     - 0
+     - 23
+     - 0
+   * - Captures to slices elsewhere
+     - 0
+     - 0
+     - 34
+     - 38
+     - 26
+     - 259
+   * - Egress pin nets
+     - 88
+     - 0
+     - 144
+     - 27
+     - 0
+     - 0
+   * - Output registers' own nets
+     - 81
+     - 23
+     - 58
+     - 134
+     - 0
+     - 1
+   * - Slices' own nets and pointers
+     - 5
+     - 8
+     - 5
+     - 7
+     - 30
+     - 70
+   * - Merge and tags
+     - 22
+     - 63
+     - 3
+     - 5
+     - 0
+     - 0
+   * - Ingress steps
+     - 60
+     - 79
+     - 11
+     - 6
+     - 23
+     - 8
+   * - Returns, broadcast and the rest
+     - 89
+     - 99
+     - 120
+     - 127
+     - 105
+     - 98
+   * - Total
+     - 506
+     - 388
+     - 481
+     - 431
+     - 207
+     - 444
+
+The stages on trial 13's arrangement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We committed trial 13's global placement (commit 3588afa) and ran ``make -o stream-abstract
+top-global-route`` at four threads on copies of the release rebuild's databases, which reran the
+global placement, placement, stitching, clock-tree and global-route stages. The placement read::
+
+    worst slack max 15.87
+    worst slack min 24.62
+    u_stream1/ing_tdata[34] (redm_stream)  751.31  735.44   15.87 (MET)
+    u_egress.g_slot[0].beat[60]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  826.07  779.91   46.16 (MET)
+
+The worst path is an ingress crossing of stream 1 in column 0, as in the release placement
+(+16.92 ps), and the gather and egress paths start at +46.16 ps. The clock tree met its port
+bounds (31.9 ps and 33.6 ps from the mean, bounds 45.2 and 90.4 ps) and inserted 2,833 hold
+buffers, against 2,845 in the rebuild. Its worst setup path after the tree was ``scan_in[26]``
+into stream 6 at -315.10 ps (-164.33 ps in the rebuild), the open item on the restitched chains,
+and its worst hold -53.69 ps (-97.68 ps).
+
+The global-route stage overflowed on 23,543 gcell edges (M2 3,158, M4 2,419, M6 17,907), nearly
+twice the rebuild's 12,645. Its report (10,001 gcells, 14,633 units) puts the overflow under the
+egress pins: 11,531 units at x = 700 to 780 um, in the south channel and horizontally over stream
+6, most of it within 80 um of the partition's south edge, and 1,168 units at x = 100 to 200 um
+in column 0. The nets named most
+often are repair and hold buffer nets, ``egr_tdata``, the capture registers' outputs and the
+leaf clock nets of the output registers' and slices' clock gates. The south channel east of x
+= 680 um held these cells:
+
+.. list-table:: Cells in the south channel east of x = 680 um (um2)
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Cells
+     - Rebuild, tree
+     - Trial 13 arrangement, placed
+     - Trial 13 arrangement, tree
+   * - Netlist cells
+     - 423
+     - 623
+     - 625
+   * - Repair buffers
+     - 142
+     - 79
+     - 81
+   * - Clock tree
+     - 19
+     -
+     - 26
+   * - Hold buffers
+     - 20 (277)
+     -
+     - 43 (589)
+   * - Total (share of the rows)
+     - 607 (57%)
+     - 706 (67%)
+     - 780 (74%)
+
+The output registers under their pins took the rows that the clock tree and hold repair needed
+there, and the trials, routed without a tree, could not show it. The global placement went back
+to the arrangement of trial 6 (commit 223e3e8), and the trials are judged on the clock-tree
+database from now on.
+
+What is left
+^^^^^^^^^^^^
+
+- Column 3 is still open. The plan, section Channel budget, gives what each channel must carry:
+  the front row's bits in the south channel, the back row's in the middle channel or over the
+  north, and nothing else west of the pins. Two limits are not met yet: room for the output
+  registers beside the pins, with their tree and hold buffers (about 150 um2 beyond the rows
+  under the pins), and a place for stream 4's slice whose capture nets load neither the south
+  channel at x = 660 um nor the middle channel at x = 700 um.
+- The north channel took stream 3's capture nets in trial 18 and is otherwise empty. It can take
+  more of the back row's bits, if the head bits' 300 um to the pins can be timed.
+- The ingress crossings and the control cluster's status reads missed setup in trials 9, 10, 16
+  and 17 by up to 195 ps, from one global placement to the next, with no change near them.
+  Their repair buffers stood far from both ends of the crossing. This was not traced further.
+- The gates between the output registers and the pins, placed by query, were buffered away
+  from them by the timing-driven global placement (trials 14 and 15). Why the placer's repair
+  did so was not traced.
+
+No detailed route was run in these trials.
