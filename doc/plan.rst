@@ -884,9 +884,17 @@ Capacity
    * - Vertical M7 over a column's ingress pins (53.4 um)
      - 834
      - 722
+   * - Vertical M7 over the egress pins (77.5 um)
+     - 1,213
+     - 1,057, after the supply straps
+   * - Vertical, M3, M5 and M7 in the east channel (11.6 um)
+     - 726 (322, 242 and 182)
+     - 712, after the supply stripes
 
 The planning figure for a channel keeps room for the pin access of the channel cells on M2 and
-for the supply via stacks.
+for the supply via stacks. The global router sees about 520 horizontal tracks in a 12 um channel:
+the 691 of M2, M4 and M6 that the supply stripes leave, less the stage's 25% adjustment. Its
+overflow at column 3 started where about 440 nets crossed one cut.
 
 Groups of nets
 ^^^^^^^^^^^^^^
@@ -920,8 +928,9 @@ Groups of nets
      - Left to the timing-driven placer, which puts the slices of the stall buffer between their
        capture registers and the egress register. Beside their partitions, the slices missed setup
        by up to 73 ps on their pointer copies, 650 um from the egress merge (run record "Stall
-       buffer in slices"). 192 tracks in each channel at the column 2/3 cut. The back-row slices
-       reach the egress register straight over stream 6 on M7, 256 of its 2,383 tracks.
+       buffer in slices"). Each bit runs from its capture register to its slice and on to the
+       two output registers, and crosses each cut between them once. The column 3 budget below
+       says which channel each row's bits must take.
    * - Broadcast
      - 59 shared, 1 a partition
      - From the control cluster at the west ends of the south and middle channels to each
@@ -943,12 +952,76 @@ Groups of nets
      - 2 a channel
      - Along the channels from the west channel (section Clock tree).
 
-The heaviest cut is the south channel at column 3, where the ingress steps of stream 6 meet the
-gather, the broadcast and the egress merge: about 390 tracks against the planning figure of 380
-(192 gather, 60 broadcast, 38 returns, 20 pointers and flags, 20 scan, reset and clock, and up to
-70 ingress steps). The column 0/1 cut carries about 260 next to the control cluster's own wiring.
-If the global route overflows at column 3, part of the back-row gather goes down the column 2/3
-channel instead of over stream 6.
+Column 3 is the heaviest place. All 512 gather bits, stream 6's and stream 7's stages and the
+ingress steps of streams 6 and 7 meet there, and the egress pins take the south edge from x =
+686.6 to 764.1 um. The front row's bits can reach the pins only along the south channel. The back
+row's bits can reach them along the middle channel and straight down over stream 6 on M7, where
+1,057 tracks lie over the pins, or down the east channel. Each channel must carry its own row's
+bits and no more. With the back row's slices and stream 4's taken out of the south channel (the
+arrangement of trial 13 in the run record), the channels carry:
+
+.. list-table:: Nets across column 3 west of the egress pins, planned and in trial 13
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - South, x = 660 um, planned
+     - South, trial 13
+     - Middle, x = 700 um, planned
+     - Middle, trial 13
+   * - Head bits of streams 0 and 2
+     - 128
+     - 116
+     - 0
+     - 8
+   * - Capture nets of streams 1, 3, 5 and 7 into the east channel
+     - 0
+     - 0
+     - 224
+     - 211
+   * - Capture nets of stream 4 into its slice over the pins
+     - 0
+     - 0
+     - 64
+     - 48
+   * - Output registers' and slices' own nets
+     - 0
+     - 31
+     - 0
+     - 71
+   * - Ingress steps of streams 6 and 7
+     - 70
+     - 79
+     - 0
+     - 8
+   * - Returns, broadcast, merge, tags, scan and the rest
+     - 160
+     - 162
+     - 120
+     - 98
+   * - Total
+     - 358
+     - 388
+     - 408
+     - 444
+
+In the rerun of trial 6 the south channel carried 506 nets at x = 660 um, 153 of them back-row
+head bits and egress pin nets that the middle channel or the rows under the pins should have
+taken. The middle channel over the pins is over the planning figure of 380 while stream 4's
+slice stands there, and trial 13 overflowed exactly there. Two limits remain for the fix:
+
+- The rows under the egress pins. Both output registers (1,072 flops, about 1,450 um of row) and
+  their gates (about 480 um) need nearly all of the 2,100 um of row below stream 6's stages. With
+  the registers under their pins the south channel east of x = 680 um held 706 um2 of cells
+  after placement and 780 um2 (74% of its rows) after the clock tree and hold repair, against
+  607 um2 with the placer's registers after the clock tree, and the stage's global route
+  overflowed there. The registers need about 150 um2 more room beside the pins than the channel
+  has, for example the east channel's lowest band, which the slices then cannot take.
+- Stream 4's bits. In the south channel they bring it to 422 at x = 660 um, and in the middle
+  channel to 408 at x = 700 um. Their slice must stand where its capture nets avoid both cuts,
+  which no trial found.
+
+The column 0/1 cut carries about 260 next to the control cluster's own wiring.
 
 Rules for the stages that build it:
 
@@ -966,7 +1039,11 @@ Rules for the stages that build it:
   the placer diverge; the stages are a fifth of those cells, in rows that the placer would leave
   for them anyway.
 - The global route is judged on its overflow, which must be zero before a detailed route starts,
-  and on the channel use at the column 2/3 cut.
+  and on the channel use at the column 2/3 cut. A placement of the gather is judged by the
+  global-route stage on the clock-tree database. The route of trial 13's placement alone gave
+  4,475 gcell edges, and the stages' own route of the same arrangement 23,543, most of them
+  under the egress pins, where the tree and the hold buffers had gone (run record "Top route
+  replan, first trials", section Third trials).
 
 Hold on the crossings is left to the clock tree: the ingress inputs are timed from the top's
 mean register arrival, and a partition's flops must not sit more than the wire delay of the
