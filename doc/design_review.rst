@@ -257,11 +257,21 @@ commit named in the README.
      - The south channel at column 3 carries about 390 tracks against a planning figure of 380,
        and the north channel fallback would make the gather about 1,100 um long.
      - moderate
-     - The fallback is part of the back-row gather down the column 2/3 channel.
+     - Each row's bits take their own channel: the back row's slices stand east of the egress
+       pins, so that the south channel west of the pins carries only the front row's bits, and
+       both output registers stand under their pins (the plan, section Channel budget). Room
+       for the registers beside the pins and a place for stream 4's slice are not found yet.
      - Global route overflow and channel use at the column 2/3 cut.
-     - open: the release rebuild's global route of commit 519d6a6 overflows on 12,645 gcell
-       edges, all of them horizontal in column 3 between x = 600 and 700 um, in the south channel
-       and over stream 6; two placements of the gather by query made it worse (same record)
+     - open: the release rebuild's global route of commit 21406f4 overflows on 12,645 gcell
+       edges in column 3 between x = 600 and 700 um. Trial global routes of placements on the
+       release partition, without a clock tree (run record "Top route replan, first trials",
+       section Third trials): 4,475 edges with the back row's slices in the east channel (trial
+       13), 4,376 with one of them in the north channel (trial 18), 7,901 to 47,501 with eight
+       other arrangements. The stages of commit
+       3588afa (trial 13's arrangement) gave 23,543 edges at the global-route stage, under the
+       egress pins where the clock tree and hold buffers had filled the rows, with placed setup
+       +15.87 ps (an ingress crossing of stream 1, as in the rebuild's +16.92 ps) and hold
+       +24.62 ps, so the arrangement was taken out again
    * - P7
      - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
        partition's flops were up to 48.9 ps later at FF, and buffers can stand only at a
