@@ -892,9 +892,11 @@ Capacity
      - 712, after the supply stripes
 
 The planning figure for a channel keeps room for the pin access of the channel cells on M2 and
-for the supply via stacks. The global router sees about 520 horizontal tracks in a 12 um channel:
-the 691 of M2, M4 and M6 that the supply stripes leave, less the stage's 25% adjustment. Its
-overflow at column 3 started where about 440 nets crossed one cut.
+for the supply via stacks. The egress and east channel rows, and the 691 horizontal tracks of
+M2, M4 and M6 that the supply stripes leave in a 12 um channel (277, 250 and 164), were counted
+on the grid of the release rebuild of commit 21406f4. After the stage's 25% adjustment the
+global router sees about 520 of them, and its overflow at column 3 started where about 440 nets
+crossed one cut (run record "Top route replan, first trials", section Third trials).
 
 Groups of nets
 ^^^^^^^^^^^^^^
