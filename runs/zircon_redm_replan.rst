@@ -542,8 +542,11 @@ leaf clock nets of the output registers' and slices' clock gates. The south chan
      - 706 (67%)
      - 780 (74%)
 
-The output registers under their pins took the rows that the clock tree and hold repair needed
-there, and the trials, routed without a tree, could not show it. The global placement went back
+Against trial 13's route, the nets across the south channel at x = 740 um rose from 434 to 511,
+the output registers' own nets (with their leaf clock nets) from 134 to 243, and those across the
+middle channel at x = 700 um from 444 to 485. The output registers under their pins took the rows
+that the clock tree and hold repair needed there, and the trials, routed without a tree, could
+not show it. The global placement went back
 to the arrangement of trial 6 (commit 223e3e8), and the trials are judged on the clock-tree
 database from now on.
 
