@@ -501,17 +501,16 @@ The worst path is an ingress crossing of stream 1 in column 0, as in the release
 (+16.92 ps), and the gather and egress paths start at +46.16 ps. The clock tree met its port
 bounds (31.9 ps and 33.6 ps from the mean, bounds 45.2 and 90.4 ps) and inserted 2,833 hold
 buffers, against 2,845 in the rebuild. Its worst setup path after the tree was ``scan_in[26]``
-into stream 6 at -315.10 ps (-164.33 ps in the rebuild), the open item on the restitched chains,
-and its worst hold -53.69 ps (-97.68 ps).
+into stream 6 at -315.10 ps, the open item on the restitched chains, and its worst hold -53.69
+ps. The rebuild's tree read -164.33 ps and -97.68 ps.
 
 The global-route stage overflowed on 23,543 gcell edges (M2 3,158, M4 2,419, M6 17,907), nearly
 twice the rebuild's 12,645. Its report (10,001 gcells, 14,633 units) puts the overflow under the
 egress pins: 11,531 units at x = 700 to 780 um, in the south channel and horizontally over stream
 6, most of it within 80 um of the partition's south edge, and 1,168 units at x = 100 to 200 um
-in column 0. The nets named most
-often are repair and hold buffer nets, ``egr_tdata``, the capture registers' outputs and the
-leaf clock nets of the output registers' and slices' clock gates. The south channel east of x
-= 680 um held these cells:
+in column 0. The nets named most often are repair and hold buffer nets, ``egr_tdata``, the
+capture registers' outputs and the leaf clock nets of the output registers' and slices' clock
+gates. The south channel east of x = 680 um held these cells:
 
 .. list-table:: Cells in the south channel east of x = 680 um (um2)
    :header-rows: 1
@@ -546,9 +545,8 @@ Against trial 13's route, the nets across the south channel at x = 740 um rose f
 the output registers' own nets (with their leaf clock nets) from 134 to 243, and those across the
 middle channel at x = 700 um from 444 to 485. The output registers under their pins took the rows
 that the clock tree and hold repair needed there, and the trials, routed without a tree, could
-not show it. The global placement went back
-to the arrangement of trial 6 (commit 223e3e8), and the trials are judged on the clock-tree
-database from now on.
+not show it. The global placement went back to the arrangement of trial 6 (commit 223e3e8), and
+later trials must be judged on the clock-tree database.
 
 What is left
 ^^^^^^^^^^^^
@@ -559,7 +557,8 @@ What is left
   registers beside the pins, with their tree and hold buffers (about 150 um2 beyond the rows
   under the pins), and a place for stream 4's slice whose capture nets load neither the south
   channel at x = 660 um nor the middle channel at x = 700 um.
-- The north channel took stream 3's capture nets in trial 18 and is otherwise empty. It can take
+- The north channel took stream 3's capture nets in trial 18 (the back row's capture nets across
+  the middle channel at x = 700 um fell from 211 to 150) and is otherwise empty. It can take
   more of the back row's bits, if the head bits' 300 um to the pins can be timed.
 - The ingress crossings and the control cluster's status reads missed setup in trials 9, 10, 16
   and 17 by up to 195 ps, from one global placement to the next, with no change near them.
