@@ -399,6 +399,12 @@ Trials
      - 2,419
      - 17,907
      - +15.87 (hold +24.62)
+   * - Trial 19: stages on trial 13 with the lowest east channel band left free
+     - 47,060
+     - 6,246
+     - 4,704
+     - 35,731
+     - -27.94 (hold +22.62)
 
 M3, M5 and M7 held at most 210 units in any trial. The nets across the south and middle channels
 at column 3, by group, from the guides:
@@ -547,6 +553,13 @@ middle channel at x = 700 um from 444 to 485. The output registers under their p
 that the clock tree and hold repair needed there, and the trials, routed without a tree, could
 not show it. The global placement went back to the arrangement of trial 6 (commit 223e3e8), and
 later trials must be judged on the clock-tree database.
+
+Trial 19 ran the same stages in a scratch folder on trial 13's arrangement with the slices one
+band higher, so that the lowest band of the east channel was left to the registers' gates, tree
+and hold buffers, and with less room between the register flops (they then ended at x = 763 um
+instead of 772 um). The overflow doubled to 47,060 edges, 15,327 of the report's 16,639 units
+over stream 6 and in the south channel at x = 600 to 800 um. Stream 3's slice, now 48 um higher,
+left its head bits 3.22 ps of setup, and an ingress crossing of stream 7 missed by 27.94 ps.
 
 What is left
 ^^^^^^^^^^^^
