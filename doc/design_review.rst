@@ -271,7 +271,7 @@ commit named in the README.
        3588afa (trial 13's arrangement) gave 23,543 edges at the global-route stage, under the
        egress pins where the clock tree and hold buffers had filled the rows, with placed setup
        +15.87 ps (an ingress crossing of stream 1, as in the rebuild's +16.92 ps) and hold
-       +24.62 ps, so the arrangement was taken out again; the same stages with room left for
+       +24.62 ps, so the arrangement was taken out again. The same stages with room left for
        the registers in the east channel (trial 19) gave 47,060
    * - P7
      - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
