@@ -267,9 +267,9 @@ commit named in the README.
        release partition, without a clock tree (run record "Top route replan, first trials",
        section Third trials): 4,475 edges with the back row's slices in the east channel (trial
        13), 4,376 with one of them in the north channel (trial 18), 7,901 to 47,501 with eight
-       other arrangements. The stages of commit
-       3588afa (trial 13's arrangement) gave 23,543 edges at the global-route stage, under the
-       egress pins where the clock tree and hold buffers had filled the rows, with placed setup
+       other arrangements. The stages of commit 3588afa (trial 13's arrangement) gave 23,543
+       edges at the global-route stage, under the egress pins where the clock tree and hold
+       buffers had filled the rows, with placed setup
        +15.87 ps (an ingress crossing of stream 1, as in the rebuild's +16.92 ps) and hold
        +24.62 ps, so the arrangement was taken out again. The same stages with room left for
        the registers in the east channel (trial 19) gave 47,060
