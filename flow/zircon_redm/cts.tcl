@@ -175,7 +175,8 @@ proc trunk_buffer {name x y input} {
   set buffer [odb::dbInst_create $block $trunk_master $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # Verilog gives nets and instances one name space, so the net takes a suffix.
+  set net [odb::dbNet_create $block ${name}_y]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
@@ -322,7 +323,7 @@ foreach port {clk ctl_clk} {
     } else {
       set net [channel_node $port [lindex $place 0] $tap_levels [lindex $place 1]]
     }
-    dict set tap_insts [$net getName] 1
+    dict set tap_insts [[[$net getFirstOutput] getInst] getName] 1
     lappend tap_nets [$net getName]
     foreach iterm [dict get $taps $tap] {
       $iterm disconnect
@@ -409,7 +410,7 @@ dict for {gate sinks} $strays {
   $buffer setLocation {*}[channel_point [expr {round([mean [lmap sink $sinks {lindex $sink 1}]])}] \
     [expr {round([mean [lmap sink $sinks {lindex $sink 2}]])}] [$stray_buffer_master getWidth] [$stray_buffer_master getHeight]]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_y]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[[$block findInst $gate] findITerm GCLK] getNet]
   [$buffer findITerm Y] connect $net
