@@ -70,7 +70,7 @@ stream-stitch: stream-place
 	  build/redm_stream/place.odb flow/scan_stitch.tcl flow/common.tcl flow/redm_stream.sdc
 
 # PARTITION, CLOCK TREE TO HAND-OFF
-.PHONY: stream-cts stream-route stream-final
+.PHONY: stream-cts stream-route stream-eco stream-final
 STREAM_CLOCK_REPORT = for corner in SS TT FF; do CLOCK_DB=build/redm_stream/\$$stage.odb \
   CLOCK_SDC=flow/redm_stream.sdc CLOCK_CORNER=\$$corner CLOCK_REPORT=build/redm_stream/clock_\$${stage}_\$$corner.rpt \
   $(STREAM_OPENROAD) flow/clock_report.tcl || exit 1; done
@@ -86,6 +86,14 @@ stream-route: stream-cts
 	  build/redm_stream/cts.odb flow/redm_stream/route.tcl flow/redm_stream/corners.tcl \
 	  flow/common.tcl flow/redm_stream.sdc
 
+# Slew and hold repair on the extracted route, then a route of the changed
+# nets alone. Each step writes its own database.
+stream-eco: stream-route
+	@$(STAGE) build/redm_stream/eco \
+	  "LEVEL=redm_stream ECO_STEP=repair $(STREAM_OPENROAD) flow/eco.tcl && LEVEL=redm_stream ECO_STEP=route $(STREAM_OPENROAD) flow/eco.tcl" \
+	  build/redm_stream/route.odb build/redm_stream/route_drc.rpt flow/eco.tcl flow/redm_stream/corners.tcl \
+	  flow/common.tcl flow/redm_stream.sdc
+
 # The GDS takes the platform's layer map from a run-time copy of its KLayout
 # technology, whose LEF paths count from the DEF's folder. The SRAMs have no
 # layout of their own and stay empty cells.
@@ -95,10 +103,10 @@ STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_
 STREAM_GDS = $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-stream-final: stream-route
+stream-final: stream-eco
 	@$(STAGE) build/redm_stream/final \
 	  "$(STREAM_OPENROAD) flow/redm_stream/final.tcl && stage=final && CLOCK_SPEF=build/redm_stream/final.spef && export CLOCK_SPEF && $(STREAM_CLOCK_REPORT) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/redm_stream/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/redm_stream && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=redm_stream -rd in_def=build/redm_stream/final.def -rd in_files='$(STREAM_GDS)' -rd seal_file= -rd out_file=build/redm_stream/final.gds -rd tech_file=build/redm_stream/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/redm_stream/final.def -rd image=build/redm_stream/final.png -r flow/layout_image.py" \
-	  build/redm_stream/route.odb flow/redm_stream/final.tcl flow/redm_stream/corners.tcl \
+	  build/redm_stream/eco.odb flow/redm_stream/final.tcl flow/redm_stream/corners.tcl \
 	  flow/clock_report.tcl flow/common.tcl flow/redm_stream.sdc flow/layout_image.py
 
 stream-image: stream-place
@@ -163,7 +171,7 @@ top-image: top-place
 # TOP, CLOCK TREE TO HAND-OFF
 # These stages run OpenROAD on four threads whatever NUM_CORES says, so that
 # the router's result does not follow the machine.
-.PHONY: top-cts top-global-route top-route top-final handoff
+.PHONY: top-cts top-global-route top-route top-eco top-final handoff
 TOP_OPENROAD = openroad -threads 4 -exit -no_init
 # The detailed router scales with threads and has the machine to itself.
 TOP_ROUTE_OPENROAD = openroad -threads 12 -exit -no_init
@@ -195,10 +203,17 @@ top-route: top-global-route
 	  build/zircon_redm/global_route.odb flow/zircon_redm/route.tcl flow/zircon_redm/timing.tcl \
 	  flow/common.tcl
 
-top-final: top-route
+# The ECO's route step takes the detailed router's threads.
+top-eco: top-route
+	@$(STAGE) build/zircon_redm/eco \
+	  "LEVEL=zircon_redm ECO_STEP=repair $(TOP_OPENROAD) flow/eco.tcl && LEVEL=zircon_redm ECO_STEP=route $(TOP_ROUTE_OPENROAD) flow/eco.tcl" \
+	  build/zircon_redm/route.odb build/zircon_redm/route_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
+	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+
+top-final: top-eco
 	@$(STAGE) build/zircon_redm/final \
 	  "$(TOP_OPENROAD) flow/zircon_redm/final.tcl && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/zircon_redm/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/zircon_redm && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zircon_redm -rd in_def=build/zircon_redm/final.def -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=build/zircon_redm/final.gds -rd tech_file=build/zircon_redm/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/zircon_redm/final.def -rd image=build/zircon_redm/final.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/zircon_redm/route_image.py" \
-	  build/zircon_redm/route.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
+	  build/zircon_redm/eco.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
 	  flow/zircon_redm/final.tcl flow/zircon_redm/route_image.py flow/zircon_redm/timing.tcl flow/common.tcl \
 	  flow/zircon_redm.sdc
 

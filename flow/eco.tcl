@@ -1,62 +1,81 @@
 source flow/common.tcl
 set level $::env(LEVEL)
-set dir build/$level
-set rules $platform_dir/rcx_patterns.rules
-
-# EXTRACTION SESSION
-# Extraction rewrites the wires that it reads and drops the router's patches,
-# so the routed database is extracted in a session of its own, and this
-# session extracts only after the result is written.
-if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $::env(ECO_EXTRACT)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(ECO_SPEF)
-  exit
-}
-exec env ECO_EXTRACT=$dir/route.odb ECO_SPEF=$dir/eco_before.spef \
-  openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
-
-# DATABASE AND CORNERS
-# Routing layers and adjustments are those of the level's global route, so
-# that the incremental router sees the same capacities.
-read_db $dir/route.odb
 switch $level {
   redm_stream {
-    source flow/redm_stream/corners.tcl
-    read_repair_corners
-    set_routing_layers -signal M2-M6 -clock M4-M6
-    foreach layer {M1 M2 M3 M4 M5 M6} {
-      set_global_routing_layer_adjustment $layer 0.25
-    }
+    set dir [expr {[info exists ::env(STREAM_BUILD)] ? $::env(STREAM_BUILD) : "build/redm_stream"}]
   }
   zircon_redm {
     source flow/zircon_redm/timing.tcl
-    read_top_corners {SS FF}
-    suppress_message STA 1062
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    set dir [top_dir]
   }
   default {
     error "eco.tcl: no level $level"
   }
 }
-foreach corner {SS FF} {
-  read_spef -corner $corner $dir/eco_before.spef
-}
-set ::clock_tree_built 1
-read_constraints flow/$level.sdc
-if {$level eq "zircon_redm"} {
-  set_propagated_clock [all_clocks]
-}
-set_wire_estimates
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-set block [ord::get_db_block]
-set test_controls [get_ports -quiet {scan_en test_mode}]
+set rules $platform_dir/rcx_patterns.rules
 
-# FIGURES
+# EXTRACTION SESSION
+# Extraction rewrites the wires that it reads and drops the router's patches,
+# so the routed database is extracted in a session of its own. The DEF that
+# the new routes are compared with is written there too, and the router's
+# checker counts the markers that it finds in the database as read.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  write_def $::env(ECO_DEF)
+  drt::check_drc -output_file $::env(ECO_CHECK)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
+# CORNERS AND FIGURES
+proc load_timing {spef} {
+  global level
+  switch $level {
+    redm_stream {
+      source flow/redm_stream/corners.tcl
+      read_repair_corners
+    }
+    zircon_redm {
+      read_top_corners {SS FF}
+      suppress_message STA 1062
+    }
+  }
+  # Every net is estimated from placement first and then takes its
+  # extracted parasitics, so that only the nets that the repair changes
+  # are estimated again.
+  set_wire_estimates
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_constraints flow/$level.sdc
+  if {$level eq "zircon_redm"} {
+    set_propagated_clock [all_clocks]
+  }
+  set ::test_controls [get_ports -quiet {scan_en test_mode}]
+}
+
+proc routing_layers {} {
+  global level
+  switch $level {
+    redm_stream {
+      set_routing_layers -signal M2-M6 -clock M4-M6
+      foreach layer {M1 M2 M3 M4 M5 M6} {
+        set_global_routing_layer_adjustment $layer 0.25
+      }
+    }
+    zircon_redm {
+      set_routing_layers -signal M2-M7 -clock M4-M7
+      set_global_routing_layer_adjustment M2-M7 0.25
+    }
+  }
+}
+
 # Pins over their slew or capacitance limit in one corner, with the worst
-# slew there, read from the timer's own check report.
+# slew there, from the timer's own check report.
 proc electrical {corner} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
@@ -82,23 +101,46 @@ proc record {name value} {
   puts "eco.tcl: $name $value"
 }
 
-set figures {}
-foreach corner {SS FF} {
-  lassign [electrical $corner] count slew pin
-  record electrical_misses_before_$corner $count
-  record worst_slew_before_$corner "$slew $pin"
-  lassign [timing $corner] setup hold
-  record setup_before_$corner $setup
-  record hold_before_$corner $hold
-}
-if {$test_controls ne {}} {
-  unset_case_analysis $test_controls
-  lassign [electrical SS] count slew pin
-  record electrical_misses_before_test_free_SS $count
-  set_case_analysis 0 $test_controls
+proc free_test_controls {} {
+  if {$::test_controls ne {}} {
+    unset_case_analysis $::test_controls
+  }
 }
 
-# NETLIST BEFORE
+proc hold_test_controls {} {
+  if {$::test_controls ne {}} {
+    set_case_analysis 0 $::test_controls
+  }
+}
+
+# Slew, capacitance and slack in the functional mode, and the electrical
+# misses and hold with the test controls free, as in shift and capture.
+proc measure {when} {
+  foreach corner {SS FF} {
+    lassign [electrical $corner] count slew pin
+    record electrical_misses_${when}_$corner $count
+    record worst_slew_${when}_$corner "$slew $pin"
+    lassign [timing $corner] setup hold
+    record setup_${when}_$corner $setup
+    record hold_${when}_$corner $hold
+  }
+  free_test_controls
+  lassign [electrical SS] count slew pin
+  record electrical_misses_${when}_test_free_SS $count
+  record worst_slew_${when}_test_free_SS "$slew $pin"
+  record hold_${when}_test_free_FF [lindex [timing FF] 1]
+  hold_test_controls
+}
+
+proc write_figures {file} {
+  global figures
+  set output [open $file w]
+  foreach {name value} $figures {
+    puts $output "$name $value"
+  }
+  close $output
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -110,153 +152,270 @@ proc net_pins {net} {
   lsort $pins
 }
 
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
+set figures {}
+set step $::env(ECO_STEP)
+if {$step eq "repair"} {
+  set start [clock seconds]
+  file delete -force $dir/eco.odb $dir/eco_placed.odb $dir/eco_routed.odb $dir/eco.rpt $dir/eco_repair.rpt \
+    $dir/eco_drc.rpt $dir/eco_check_before.rpt $dir/eco_check_after.rpt
+  exec env ECO_EXTRACT=$dir/route.odb ECO_DEF=$dir/eco_before.def ECO_SPEF=$dir/eco_before.spef \
+    ECO_CHECK=$dir/eco_check_before.rpt \
+    openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
+
+  # DATABASE AND FIGURES BEFORE
+  read_db $dir/route.odb
+  routing_layers
+  load_timing $dir/eco_before.spef
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  measure before
+
+  # The route step checks its database against the cells of the route.
+  set output [open $dir/eco_cells.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set before_master($name) [[$inst getMaster] getName]
+    set before_origin($name) [list {*}[$inst getOrigin] [$inst getOrient]]
+    puts $output [list $name $before_master($name) {*}$before_origin($name)]
   }
-  list [$wire length] [$wire count]
-}
-
-foreach inst [$block getInsts] {
-  set before_master([$inst getName]) [[$inst getMaster] getName]
-  set before_origin([$inst getName]) [list {*}[$inst getOrigin] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set before_pins([$net getName]) [net_pins $net]
-  set before_wire([$net getName]) [wire_shape $net]
-}
-
-# REPAIR
-# Electrical repair runs with the test controls free, as at global route, so
-# that the scan enable's nets are judged too. Existing nets keep their
-# extracted parasitics; new nets are estimated from placement.
-global_route -start_incremental
-if {$test_controls ne {}} {
-  unset_case_analysis $test_controls
-}
-repair_design -slew_margin 10
-if {$test_controls ne {}} {
-  set_case_analysis 0 $test_controls
-}
-
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before_master($name)]} {
-    lappend added $inst
-  } elseif {$before_master($name) ne [[$inst getMaster] getName]} {
-    lappend resized $inst
+  close $output
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set before_pins([$net getName]) [net_pins $net]
   }
-}
-set removed 0
-foreach name [array names before_master] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-if {$removed > 0} {
-  error "eco.tcl: repair removed $removed cells"
-}
-foreach inst $added {
-  puts "eco.tcl: added [$inst getName] [[$inst getMaster] getName]"
-}
-foreach inst $resized {
-  puts "eco.tcl: resized [$inst getName] $before_master([$inst getName]) to [[$inst getMaster] getName]"
-}
 
-# LEGALISATION
-# Every cell that the repair left alone is locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added && $inst ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+  # REPAIR
+  # Slew and hold are repaired with the test controls free, as in the route
+  # stage, so that the scan enable's nets and the shift paths are judged
+  # too. Buffers are never removed, so that every cell of the route stays.
+  global_route -start_incremental
+  free_test_controls
+  repair_design -slew_margin 10
+  repair_timing -hold -hold_margin 15 -setup_margin 10 -skip_buffer_removal
 
-foreach inst $locked {
-  set name [$inst getName]
-  if {[list {*}[$inst getOrigin] [$inst getOrient]] ne $before_origin($name)} {
-    error "eco.tcl: locked cell $name moved"
+  # Hold repair can stop with a few endpoints left (RSZ-0064). Each of them
+  # gets a buffer of its own ahead of the pin, where setup allows it.
+  proc hold_misses {} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      lappend pins [get_full_name [$path_end pin]]
+    }
+    lsort -unique $pins
   }
-}
 
-# NETS TO REROUTE
-# A net is rerouted when its pins changed or a cell on it moved or changed
-# size. Only those nets lose their wires.
-set changed {}
-foreach inst [concat $added $resized] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  proc setup_slack {pin} {
+    set path_ends [find_timing_paths -path_delay max -scenes SS -to [get_pins $pin]]
+    if {$path_ends eq {}} {
+      return 1e9
+    }
+    sta::time_sta_ui [[lindex $path_ends 0] slack]
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses [hold_misses]
+    if {$misses eq {}} break
+    foreach pin $misses {
+      if {[get_pins -quiet $pin] eq {}} {
+        puts "eco.tcl: hold miss at port $pin left"
+        continue
+      }
+      if {[setup_slack $pin] < 40.0} {
+        puts "eco.tcl: hold miss at $pin left, setup too short for a buffer"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -buffer_name eco_hold -net_name eco_hold_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts "eco.tcl: hold buffer ahead of $pin"
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![info exists before_pins($name)] || $before_pins($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-foreach net [dict values $changed] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco.tcl: nets to reroute [dict keys $changed]"
-record cells_added [llength $added]
-record cells_resized [llength $resized]
+  hold_test_controls
 
-global_route -end_incremental -congestion_report_file $dir/eco_congestion.rpt
+  # Setup is repaired only where the hold buffers took it below zero.
+  if {[sta::worst_slack_scene [sta::find_scene SS] max] < 0} {
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_master($name)]} {
+      puts "eco.tcl: added $name [[$inst getMaster] getName]"
+      dict set touched $name $inst
+    } elseif {$before_master($name) ne [[$inst getMaster] getName]} {
+      puts "eco.tcl: resized $name $before_master($name) to [[$inst getMaster] getName]"
+      dict set touched $name $inst
+    }
+  }
+
+  # LEGALIZATION
+  # Every cell that the repair left alone is locked, so that only new and
+  # resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # NETS TO REROUTE
+  # A net loses its wires when its pins changed or a cell on it was added,
+  # moved or resized. Every other net keeps its wires.
+  set stripped {}
+  foreach inst [dict values $touched] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set stripped [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists before_pins($name)] || $before_pins($name) ne [net_pins $net]} {
+      dict set stripped $name $net
+    }
+  }
+  foreach net [dict values $stripped] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco.tcl: [dict size $stripped] nets lose their wires: [dict keys $stripped]"
+  global_route -end_incremental -congestion_report_file $dir/eco_congestion.rpt
+
+  set output [open $dir/eco_stripped.txt w]
+  foreach name [dict keys $stripped] {
+    puts $output [list $name]
+  }
+  close $output
+  record repair_minutes [expr {([clock seconds] - $start) / 60}]
+  write_figures $dir/eco_repair.rpt
+  write_db $dir/eco_placed.odb
+  exit
+}
+if {$step ne "route"} {
+  error "eco.tcl: no step $step"
+}
+
+# ROUTE STEP
+# The placed database is checked against the cells of the route: none may
+# be gone, and every cell that kept its master must keep its place.
+set start [clock seconds]
+file delete -force $dir/eco.odb $dir/eco_routed.odb $dir/eco.rpt $dir/eco_drc.rpt $dir/eco_check_after.rpt
+read_db $dir/eco_placed.odb
+routing_layers
+set block [ord::get_db_block]
+set input [open $dir/eco_repair.rpt]
+foreach line [split [string trim [read $input]] "\n"] {
+  regexp {^(\S+) (.*)$} $line -> name value
+  record $name $value
+}
+close $input
+
+set removed {}
+set moved {}
+set resized 0
+set resized_moved 0
+set kept {}
+set input [open $dir/eco_cells.txt]
+foreach line [split [string trim [read $input]] "\n"] {
+  lassign $line name master x y orient
+  dict set kept $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  set here [list {*}[$inst getOrigin] [$inst getOrient]]
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    if {$here ne [list $x $y $orient]} {
+      incr resized_moved
+    }
+  } elseif {$here ne [list $x $y $orient]} {
+    lappend moved "$name ($x $y $orient to $here)"
+  }
+}
+close $input
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $kept [$inst getName]]} {
+    incr added
+  }
+}
+record cells_added $added
+record cells_removed [llength $removed]
+record cells_resized $resized
+record cells_moved $resized_moved
+if {$removed ne {}} {
+  error "eco.tcl: [llength $removed] cells of the route are gone: [lrange $removed 0 9]"
+}
+if {$moved ne {}} {
+  error "eco.tcl: [llength $moved] cells that the repair left alone moved: [lrange $moved 0 9]"
+}
+
+set stripped {}
+set input [open $dir/eco_stripped.txt]
+foreach line [split [string trim [read $input]] "\n"] {
+  if {$line ne {}} {
+    dict set stripped [lindex $line 0] 1
+  }
+}
+close $input
 
 # DETAILED ROUTE
-# The router's own schedule works over the whole partition again in its
-# second pass, at the pace of a full route (25 minutes at four threads), so
-# the passes are run one at a time. The first, in incremental mode (3),
-# keeps the wires that are left and routes the nets without one. The second
-# rips up only the nets at markers (mode 0). Its costs are assumed from the
-# router's usual schedule, since this build does not print its own. On the
-# partition it took 27 minutes at
-# four threads, so only one such pass is run. A first pass that leaves
-# thousands of markers has routed the whole partition again, and the stage
-# stops there. The router's closing check stops the stage (DRT-0206) if the
-# last pass leaves a net open.
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch. That net's wires are then destroyed too,
-# and the router runs again.
+# The router's own schedule takes the whole level up again in its second
+# pass, so the passes are stepped here. The first, in incremental mode (3),
+# keeps every wire that is left and routes the nets without one. The later
+# passes rip up only the nets at markers (mode 0), at shifted worker
+# offsets, until no marker is left or four passes bring no fewer. Their
+# costs follow the router's usual marker passes, since this build does not
+# print its own.
 proc route_in_steps {report} {
   detailed_route -output_drc $report -single_step_dr -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
-  if {[drt::detailed_route_num_drvs] > 2000} {
-    error "eco.tcl: [drt::detailed_route_num_drvs] markers after the first pass"
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco.tcl: $markers markers after the incremental pass"
+  if {$markers > 2000} {
+    error "eco.tcl: $markers markers after the incremental pass, so it has routed far more than the repair changed"
   }
-  if {[drt::detailed_route_num_drvs] > 0} {
-    drt::step_dr 7 0 8 8 32 16 0.95 0 false
+  set best $markers
+  set stalled 0
+  foreach offset {0 -2 -5 -1 -3 -4 -6 0 -2 -5 -1 -3} {
+    if {$markers == 0 || $stalled == 4} break
+    drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
+    set markers [drt::detailed_route_num_drvs]
+    puts "eco.tcl: $markers markers after a marker pass at offset $offset"
+    if {$markers < $best} {
+      set best $markers
+      set stalled 0
+    } else {
+      incr stalled
+    }
   }
+  set ::router_markers $markers
   drt::step_end
 }
 
-file delete -force $dir/eco_drc.rpt
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {route_in_steps $dir/eco_drc.rpt} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set stuck {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
+# Net names in the router's messages, or the nets of the pins that they name.
+proc named_nets {lines} {
+  global block
+  set nets {}
+  foreach line $lines {
     foreach word [regexp -all -inline {[^\s,;:'"()]+} $line] {
       set net [$block findNet $word]
       if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term_name]} {
@@ -265,80 +424,142 @@ while 1 {
           set net [[$inst findITerm $term_name] getNet]
         }
       }
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-        dict set stuck [$net getName] $net
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
       }
     }
   }
-  if {[dict size $stuck] == 0 || [incr attempts] > 3} {
-    error "eco.tcl: detailed route failed: $message"
+  return $nets
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the repair did not touch, and its marker passes can leave a net that
+# they ripped up open (DRT-0206). Such nets lose their wires too, and the
+# router runs again, twice at most. An open net that the repair had already
+# stripped stops the stage.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {route_in_steps $dir/eco_drc.rpt} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  puts "eco.tcl: detailed route failed: $message"
+  set access [named_nets [regexp -all -inline -line {^.*DRT-1231.*$} $log]]
+  set open [named_nets [regexp -all -inline -line {^.*pin not visited.*$} $log]]
+  set again {}
+  dict for {name net} [dict merge $access $open] {
+    if {![dict exists $stripped $name]} {
+      dict set again $name $net
+    }
   }
-  foreach net [dict values $stuck] {
+  if {[dict size $again] == 0 || [incr attempts] > 2} {
+    error "eco.tcl: detailed route failed, [dict size $open] nets open: $message"
+  }
+  foreach net [dict values $again] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set changed [$net getName] $net
+    dict set stripped [$net getName] 1
   }
-  puts "eco.tcl: DRT-1231 on [dict size $stuck] untouched nets, rerouted too: [dict keys $stuck]"
+  puts "eco.tcl: [dict size $again] untouched nets stopped the router and are routed again: [dict keys $again]"
 }
-write_db $dir/eco.odb
-record nets_rerouted [dict size $changed]
+write_db $dir/eco_routed.odb
+write_def $dir/eco_after.def
 
 # ROUTE CHECK
-# The stepped router may end without its report, and the router's own
-# checker then writes one.
-if {![file exists $dir/eco_drc.rpt]} {
-  puts "eco.tcl: no marker report from the router, checking the routed database"
-  drt::check_drc -output_file $dir/eco_drc.rpt
+# The router's own count and its report must both be empty. Its checker,
+# run alone on a database, finds a few markers that the router does not
+# count (5 on a small block that it had left clean), so those figures
+# before and after are kept for the record only.
+proc markers {file} {
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
 }
-set report [open $dir/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-set report [open $dir/route_drc.rpt]
-set markers_before [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-record markers_before $markers_before
+set markers [expr {max($::router_markers, [markers $dir/eco_drc.rpt])}]
+drt::check_drc -output_file $dir/eco_check_after.rpt
+record markers_before [markers $dir/route_drc.rpt]
 record markers_after $markers
+record checker_markers_before [markers $dir/eco_check_before.rpt]
+record checker_markers_after [markers $dir/eco_check_after.rpt]
 
-set moved 0
+set unrouted {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  if {$before_wire([$net getName]) ne [wire_shape $net]} {
-    incr moved
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
 }
-record other_nets_rewired $moved
+record nets_without_wires [llength $unrouted]
+
+# ROUTES BEFORE AND AFTER
+# Each net's routing statement in the two DEFs, with its pieces sorted, since
+# the router writes the wires that it kept back in its own order.
+proc def_routes {file} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set first [string first "\nNETS " $text]
+  set last [string first "\nEND NETS" $text]
+  if {$first < 0 || $last < 0} {
+    error "eco.tcl: no NETS section in $file"
+  }
+  set routes {}
+  foreach statement [split [string range $text $first $last] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+    set pieces {}
+    if {[regexp -indices {\+\s+(ROUTED|FIXED|COVER)\s} $statement at]} {
+      set wiring [string range $statement [lindex $at 1] end]
+      foreach piece [split [regsub -all {\s+NEW\s+} $wiring "\n"] "\n"] {
+        set piece [regsub -all {\s+} [string trim $piece] " "]
+        # A via that the router writes back loses its TAPER mark, which
+        # changes no shape.
+        regsub {^(\S+) TAPER (\( \S+ \S+ \) [^ ()]+)$} $piece {\1 \2} piece
+        lappend pieces $piece
+      }
+    }
+    dict set routes [string map {\\ {}} $name] [lsort $pieces]
+  }
+  return $routes
+}
+set routes_before [def_routes $dir/eco_before.def]
+set routes_after [def_routes $dir/eco_after.def]
+set unescaped {}
+foreach name [dict keys $stripped] {
+  dict set unescaped [string map {\\ {}} $name] 1
+}
+set rerouted {}
+set rewired {}
+dict for {name pieces} $routes_after {
+  if {![dict exists $routes_before $name] || [dict get $routes_before $name] ne $pieces} {
+    lappend rerouted $name
+    if {![dict exists $unescaped $name]} {
+      lappend rewired $name
+    }
+  }
+}
+record nets_stripped [dict size $stripped]
+record nets_rerouted [llength $rerouted]
+record other_nets_rewired [llength $rewired]
+puts "eco.tcl: nets rewired although the stage kept their wires: $rewired"
 
 # PARASITICS AFTER
-# The database is written, so the extraction may now rewrite its wires.
+# The routed database is written, so the extraction may now rewrite wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $dir/eco_after.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $dir/eco_after.spef
-}
-foreach corner {SS FF} {
-  lassign [electrical $corner] count slew pin
-  record electrical_misses_after_$corner $count
-  record worst_slew_after_$corner "$slew $pin"
-  lassign [timing $corner] setup hold
-  record setup_after_$corner $setup
-  record hold_after_$corner $hold
-}
-if {$test_controls ne {}} {
-  unset_case_analysis $test_controls
-  lassign [electrical SS] count slew pin
-  record electrical_misses_after_test_free_SS $count
-  set_case_analysis 0 $test_controls
-}
+load_timing $dir/eco_after.spef
+measure after
+record route_minutes [expr {([clock seconds] - $start) / 60}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-set output [open $dir/eco.rpt w]
-foreach {name value} $figures {
-  puts $output "$name $value"
-}
-close $output
+write_figures $dir/eco.rpt
 
 if {$markers > 0} {
-  error "eco.tcl: the router left $markers markers in $dir/eco_drc.rpt"
+  error "eco.tcl: the router left $markers markers, listed in $dir/eco_drc.rpt"
 }
+if {$unrouted ne {}} {
+  error "eco.tcl: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+}
+file rename -force $dir/eco_routed.odb $dir/eco.odb
