@@ -556,10 +556,14 @@ record route_minutes [expr {([clock seconds] - $start) / 60}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_figures $dir/eco.rpt
 
+set failures {}
 if {$markers > 0} {
-  error "eco.tcl: the router left $markers markers, listed in $dir/eco_drc.rpt"
+  lappend failures "the router left $markers markers, listed in $dir/eco_drc.rpt"
 }
 if {$unrouted ne {}} {
-  error "eco.tcl: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  lappend failures "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+}
+if {$failures ne {}} {
+  error "eco.tcl: [join $failures {; }]"
 }
 file rename -force $dir/eco_routed.odb $dir/eco.odb
