@@ -381,10 +381,11 @@ close $input
 # The router's own schedule takes the whole level up again in its second
 # pass, so the passes are stepped here. The first, in incremental mode (3),
 # keeps every wire that is left and routes the nets without one. The later
-# passes rip up only the nets at markers (mode 0), at shifted worker
-# offsets, until no marker is left or four passes bring no fewer. Their
-# costs follow the router's usual marker passes, since this build does not
-# print its own.
+# passes rip up only the nets at markers (mode 0) or near them (mode 2),
+# until no marker is left or six passes bring no fewer. Repeated passes of
+# one kind stopped doing any work on the partition (135 markers left from
+# the third on), so the kind, the worker size and offset change from pass to
+# pass, and the marker cost doubles every second pass.
 proc route_in_steps {report} {
   detailed_route -output_drc $report -single_step_dr -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
@@ -395,11 +396,15 @@ proc route_in_steps {report} {
   }
   set best $markers
   set stalled 0
-  foreach offset {0 -2 -5 -1 -3 -4 -6 0 -2 -5 -1 -3} {
-    if {$markers == 0 || $stalled == 4} break
-    drt::step_dr 7 $offset 8 8 32 16 0.95 0 false
+  foreach {size offset maze_iterations marker_cost mode} {
+    7 0 8 32 0   7 -2 8 32 0   7 -5 8 32 0   7 -1 8 32 2
+    14 -3 8 64 0   7 -4 8 64 2   14 -6 8 128 0   7 0 8 128 2
+    14 -2 16 256 0   7 -5 16 256 2   14 -1 16 512 0   7 -3 16 512 2
+  } {
+    if {$markers == 0 || $stalled == 6} break
+    drt::step_dr $size $offset $maze_iterations 8 $marker_cost 16 0.95 $mode false
     set markers [drt::detailed_route_num_drvs]
-    puts "eco.tcl: $markers markers after a marker pass at offset $offset"
+    puts "eco.tcl: $markers markers after a pass in mode $mode, size $size, offset $offset"
     if {$markers < $best} {
       set best $markers
       set stalled 0
@@ -435,8 +440,8 @@ proc named_nets {lines} {
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the repair did not touch, and its marker passes can leave a net that
 # they ripped up open (DRT-0206). Such nets lose their wires too, and the
-# router runs again, twice at most. An open net that the repair had already
-# stripped stops the stage.
+# router runs again, four times at most (it took two on the partition). An
+# open net that the repair had already stripped stops the stage.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -452,7 +457,7 @@ while 1 {
       dict set again $name $net
     }
   }
-  if {[dict size $again] == 0 || [incr attempts] > 2} {
+  if {[dict size $again] == 0 || [incr attempts] > 4} {
     error "eco.tcl: detailed route failed, [dict size $open] nets open: $message"
   }
   foreach net [dict values $again] {
