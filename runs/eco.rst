@@ -1,118 +1,218 @@
-Partition electrical ECO
-========================
+Partition electrical and hold ECO
+=================================
 
-The routed partition of the rebuild (stages of commit 6108a49) had 9 pins over the 320 ps slew
-limit at SS on extracted parasitics, on two nets. The route stage repairs slew at global route with
-a 15% margin, and the extracted wires came out slower than that estimate. ``flow/eco.tcl`` is a
-stage between route and final that repairs these pins on the routed database and reroutes only the
-nets it changes. On the branch where it was written, ``make stream-eco`` ran it on
-``build/redm_stream/route.odb`` to write ``eco.odb`` for the final stage, and ``make top-eco`` on the
-top's route. Since its one complete run left three nets open, the Makefile does not run it yet:
-the final stage still reads ``route.odb``, and the script stands beside the flow.
+The route stage repairs slew and hold on global-route parasitics, and the extracted route then
+misses both. On the release route of commit 21406f4 the final stage read 39 pins over the 320 ps
+slew limit at SS (up to 653.86 ps at ``_36596_/A2``) and hold -6.51 ps at FF (the write data of
+queue bank 0), with setup +22.34 ps at SS. ``make stream-eco`` repairs these on the routed
+database and writes ``eco.odb``, which the final stage now reads in place of ``route.odb``. ``make
+top-eco`` runs the same script (``flow/eco.tcl``) on the top's route for ``make top-final``.
 
 The stage
 ---------
 
-- The routed database is extracted with the platform's rules in an OpenROAD session of its own,
-  because the extraction rewrites the wires that it reads and drops the router's patches (the
-  routed DEF shrank from 37 to 18 MB, with no patch left, after an extraction in the same
-  session). The ECO session reads that SPEF at SS and FF.
-- ``repair_design -slew_margin 10`` runs with the test controls free, as at global route. Existing
-  nets keep their extracted parasitics, and new nets are estimated from placement.
-- Every cell that the repair left alone is set LOCKED for ``detailed_placement`` and PLACED after
-  it. The stage stops if a locked cell moved or if the repair removed one.
-- A net loses its wires only when its pins changed or a cell on it was added, moved or resized.
-  Global routing runs between ``-start_incremental`` and ``-end_incremental``.
-- The detailed router's passes are run one at a time (``-single_step_dr``): a first pass in
-  incremental mode, then one pass that rips up only the nets at markers. A net that stops the
-  router with DRT-1231 loses its wires too, and the router runs again, three times at most.
-- The result is written as ``eco.odb`` ahead of a second extraction, which gives the figures
-  after. The figures go to ``eco.rpt``, and the stage fails if the router's report lists any
-  marker.
+The stage runs in two OpenROAD sessions, each of which writes its own database, so that a failed
+route can be started again from the placed database.
 
-Router schedule
----------------
+Repair step (``ECO_STEP=repair``):
 
-The first attempt ran ``detailed_route`` with its own schedule. Its first pass kept the existing
-wires and ended at 235 markers, but its second pass then worked over the whole partition again, at
-the pace of the full route's second pass (20% after 5.5 minutes, 50% after 13). We stopped it
-there. A stepped first pass in rip-up mode 1 went the way of a full route (12,440 markers at 30%),
-and was stopped too. A stepped first pass in mode 3 gave the same counts as the router's own first
-pass (86 markers at 30%, 235 at the end), so we take it for the same incremental pass. The costs
-of the marker pass are assumed from the router's usual schedule, since this build does not print
-its own.
+- The routed database is read in a session of its own, which writes its DEF, runs the router's
+  checker on it and extracts it, since extraction rewrites the wires that it reads. The repair
+  session reads that SPEF at SS and FF, after a placement estimate, so that only the nets that
+  the repair changes are estimated again.
+- With the test controls free, ``repair_design -slew_margin 10`` and ``repair_timing -hold
+  -hold_margin 15 -setup_margin 10 -skip_buffer_removal`` run inside an incremental global route.
+  A hold endpoint that repair leaves gets a ``BUFx2_ASAP7_75t_R`` of its own through
+  ``insert_buffer -load_pins`` where setup at SS has 40 ps to spare. Setup repair runs only if
+  setup at SS has gone below zero.
+- Every cell that the repair left alone is LOCKED for ``detailed_placement`` and PLACED again
+  after it.
+- A net loses its wires when its pins changed or a cell on it was added, moved or resized. The
+  step writes ``eco_placed.odb``, the route's cells with their masters and places
+  (``eco_cells.txt``) and the stripped nets.
 
-Run
----
+Route step (``ECO_STEP=route``):
 
-``make -o stream-route stream-eco`` at commit ad749b2, on a copy of the rebuild's partition
-databases, four threads, with the machine's load at 13 to 20. The stage took 65 minutes and
-failed in the router's closing check. The repair found 7 nets within the margin::
+- The placed database is checked against the route's cells. The step stops if a cell is gone or
+  if a cell that kept its master has moved.
+- The router's passes are stepped (``-single_step_dr``). The first, in incremental mode, keeps
+  every wire and routes the nets without one. Later passes rip up the nets at markers or near
+  them, with worker size, offset and marker cost changing from pass to pass, until no marker is
+  left or six passes bring no fewer.
+- A pin without an access point (DRT-1231) or a net that the passes leave open (DRT-0206) on a
+  net that the repair did not touch costs that net its wires, and the router runs again, four
+  times at most.
+- The routes are compared with the route stage's, net by net, in the two DEFs. The database is
+  extracted again for the figures after, which go to ``eco.rpt``. The stage fails if the router's
+  count or its report has a marker, or if a signal net with two or more pins has no wire. Only
+  then is ``eco_routed.odb`` renamed to ``eco.odb``.
 
-    [INFO RSZ-0034] Found 7 slew violations.
-    [INFO RSZ-0039] Resized 1 instances.
-    [INFO RSZ-0038] Inserted 3 buffers in 7 nets.
-    eco.tcl: added wire7500 BUFx3_ASAP7_75t_L
-    eco.tcl: added wire7501 BUFx6f_ASAP7_75t_L
-    eco.tcl: added wire7502 BUFx2_ASAP7_75t_SL
-    eco.tcl: resized _30630_ INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R
+Runs on the release route
+-------------------------
 
-The inverter ``_30630_`` drives the net that held the three worst pins (520 ps). Legalisation
-moved the four cells by 6.8 um at most and no other cell. Eight nets lost their wires. Pin access
-took 7 minutes, the incremental pass 28 minutes (235 markers) and the marker pass 27 minutes,
-which brought the markers down to 33. The marker pass also ripped up three nets at pins of the
-south edge, where the route's own markers stand, and left them open::
+Both runs read a copy of the release rebuild's partition databases (commit 21406f4, route stage
+with no router marker), with ``make -o stream-route stream-eco`` on eight threads and the
+machine's load at 11 to 16.
 
-    Error: seq_list_data[19] 1 pin not visited #guides = 9
-    Error: seq_list_data[39] 1 pin not visited #guides = 6
-    Error: seq_symbol[0] 1 pin not visited #guides = 6
-    [ERROR DRT-0206] checkConnectivity error.
-    Error: eco.tcl, 281 eco.tcl: detailed route failed: DRT-0206
+The repair step took 4 to 6 minutes and gave the same result in both runs. ``repair_design``
+found 18 nets over the slew margin, resized 8 cells and added 4 buffers. Hold repair read 128
+endpoints and inserted 137 buffers (``BUFx2_ASAP7_75t_R``, counted from the database), after which
+hold read +15.00 ps on the repair's estimates and no endpoint was left for ``insert_buffer``.
+Legalization moved 7 of the 8 resized cells. 290 nets lost their wires.
 
-No ``eco.odb`` was written.
+In both runs the router then stopped twice on pin access at flops beside new buffers, on nets
+that the repair had not touched::
 
-.. list-table::
+    [ERROR DRT-1231] Pin u_dmrs.values\[59\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_crossbar.g_pending\[0\].pending_value\[0\]$_DFF_P_/D does not have access point
+
+Each of those nets lost its wires too, and the third start of the router got through. Each start
+costs pin access again, about 5 minutes here. The incremental pass took 10 minutes and ended at
+695 markers.
+
+First run (commit be2e58d). The marker passes were all of one kind (rip-up at markers, worker size
+7) at offsets 0, -2, -5, -1, -3 and -4. The first two brought the markers to 269 and 135, in 12
+minutes and 1 minute. From the third on the router ran no worker at all (no elapsed time, 135
+markers), so the stage stopped after four passes that brought no fewer::
+
+    eco.tcl: 135 markers after a marker pass at offset -2
+    eco.tcl: 135 markers after a marker pass at offset -5
+    ...
+    Error: eco.tcl, 568 eco.tcl: the router left 135 markers, listed in build/redm_stream/eco_drc.rpt
+
+On a small block the same stall had ended when a pass of another kind or worker size followed, so
+the second run (commit fc8aec5) alternated rip-up at markers (mode 0) and near them (mode 2),
+worker sizes 7 and 14, and doubled the marker cost every second pass. It repeated the first run
+exactly up to the second marker pass (the same cells, the same two DRT-1231 stops, 695, 269 and
+135 markers, and a byte-identical marker report), and then none of the six later passes ran a
+worker either. The stage failed in the same way after 6 minutes of repair and 49 of routing, and
+wrote no ``eco.odb``.
+
+The 135 markers are 66 shorts, 40 spacing markers, 28 end-of-line markers and one cut short, on
+M1 to M6. Most lie between a rerouted net and an SRAM's read data, a clock net or a rail, for
+example::
+
+    violation type: Metal Spacing
+    	srcs: net:net2591 net:VSS
+    	bbox = (106.7040, 39.9770) - (106.7220, 39.9910) on Layer M3
+
+``net2591`` is one of the two nets that lost their wires after DRT-1231. We have not found why the
+router runs no worker on these markers, and this build does not print its reason. A restart of
+the router in the same session, with the nets at the markers stripped, was tried on the small
+block and is not in the stage: each restart kept the previous start's shapes and added 3 markers.
+
+.. list-table:: Partition figures before and after the ECO (both runs gave the same), extracted
+   parasitics, ps
    :header-rows: 1
 
    * - Figure
-     - Before (route.odb)
-     - After
-   * - Pins over the slew limit, SS (func)
-     - 9 (worst 520.20 ps, ``_33056_/A2``)
-     - not measured
-   * - Pins over the slew limit, FF
-     - 0 (worst 297.14 ps)
-     - not measured
-   * - Pins over the slew limit, SS, test controls free
-     - 9
-     - not measured
-   * - Setup and hold WNS, SS (ps)
-     - +22.47, +34.05
-     - not measured
-   * - Setup and hold WNS, FF (ps)
-     - +215.60, +5.85
-     - not measured
-   * - Cells added and resized
+     - Before (``route.odb``)
+     - After (``eco_routed.odb``, not kept as ``eco.odb``)
+   * - Pins over the slew or capacitance limit, SS
+     - 39 (worst 653.86 at ``_36596_/A2``)
+     - 1 (330.32 at ``_33870_/B``)
+   * - Pins over the limit, FF
+     - 23 (worst 392.77 at ``_34188_/B``)
+     - 0 (worst 251.24)
+   * - Setup WNS, SS and FF
+     - +22.34, +173.16
+     - +23.41, +172.12
+   * - Hold WNS, SS and FF
+     - +32.00, -6.51
+     - +32.48, +13.80
+   * - Hold WNS at FF, test controls free
+     - -6.51
+     - +13.80
+   * - Cells added, removed, resized, moved
      -
-     - 3 and 1
-   * - Nets rerouted
+     - 141, 0, 8, 7
+   * - Nets stripped, rerouted, rerouted without being stripped
      -
-     - 8
+     - 292, 690, 399
    * - Router markers
-     - 48 (route stage)
-     - 235 after the incremental pass, 33 after the marker pass, 3 nets open
+     - 0
+     - 135
+   * - Checker markers (``drt::check_drc`` on the database)
+     - 414
+     - 412
+   * - Stage time, repair and route steps, minutes
+     -
+     - 4 and 40 (first run), 6 and 49 (second)
 
-The figures before are from the stage's own extraction and agree with the rebuild's final report
-and sign-off's electrical check (9 pins, 520.2 ps).
+The repair met its electrical and hold aims on the extracted routes but for one pin. ``_33870_/B``
+was at 335.81 ps before and is at 330.32 ps after, and why the repair left it over the limit has
+not been traced. The frozen figures of the stage are those of ``eco.rpt`` above: 141 cells
+added, 8 resized and 690 nets rerouted, 399 of them by the router's marker passes alone.
+
+Sign-off on the routed database, by hand
+----------------------------------------
+
+To see what sign-off makes of the repair, the second run's ``eco_routed.odb`` was copied by hand
+to ``eco.odb`` in the scratch build folder, and ``make -o stream-route -o stream-eco
+stream-abstract`` ran the final stage and the views on it. The final stage read the same figures
+as the ECO (setup +23.41 ps, hold +13.80 ps, ``_33870_/B`` at 330.32 ps). Then ``signoff run
+signoff/redm_stream.toml --only slack,electrical,routing,drc,lvs,antenna -j 4 --out
+build/signoff/eco`` gave::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 170 s
+    OPEN  electrical   21 of 25 items passed, 946 s
+    FAIL  slack        96 of 97 items passed, 948 s
+            fail pending/*: nothing fails under the pending row redm_stream:slack: remove the row
+    PASS  routing      6 of 6 items passed, 1277 s
+    PASS  drc          3 of 3 items passed, 2243 s
+    figures: wire_length_um=2.5321e+05 period_ns=0.9042 setup_slack_ns=0.023407 hold_slack_ns=0.013803
+    SIGNOFF FAIL redm_stream (not signed off): 3 passed; failed: slack; open: electrical; not applicable: antenna; ...
+
+Setup, hold and the other slacks pass in every mode at both corners. The one item that fails is the
+pending row on the partition's slack, which nothing fails under on this database. We left the row
+in, because it stands for the flow's database, and the flow has no ``eco.odb`` yet. Electrical is
+open on ``_33870_/B`` (330.3 ps at SS) in all four modes. Sign-off's routing check finds no
+violation, open or short in the database that still holds the router's 135 markers, and the
+kit's deck (51 of 252 windows) and LVS pass on its GDS. The stage
+keeps to its rule and fails on any router marker, so this database is not the flow's.
+
+
+Broken inputs
+-------------
+
+Each of the stage's own stops was seen once on a broken database written by
+``tests/eco_broken_input.tcl`` (``BROKEN_FROM``, ``BROKEN_TO``, ``BROKEN_INST``, ``BROKEN_KIND``),
+with the stage pointed at a scratch folder by ``STREAM_BUILD``:
+
+- ``moved``: ``_30000_`` (``OA21x2_ASAP7_75t_L``, which the repair left alone) two sites east in a
+  copy of the partition's ``eco_placed.odb``. The route step stopped at once::
+
+      Error: eco.tcl, 369 eco.tcl: 1 cells that the repair left alone moved: {_30000_ (56700 42120 R0 to 56808 42120 R0)}
+
+- ``blocked`` and ``unrouted`` together: an M2 and M3 obstruction over one cell and the wires and
+  guides taken off another cell's output net. A route step on the partition costs about 40
+  minutes, so this one ran on a small routed block of the platform (the flow's ``gcd`` example,
+  with our stage, corners and a scratch SDC), where the whole stage takes two minutes. The router
+  left 3 markers at the obstruction and routed nothing for the net without guides, without a
+  DRT-0206 of its own, and the stage failed on both::
+
+      Error: eco.tcl, 568 eco.tcl: the router left 3 markers, listed in both/eco_drc.rpt; 1 nets have no wire: _132_
 
 Not run or not checked
 ----------------------
 
-- The slew, setup and hold after the ECO, ``make stream-final`` on ``eco.odb`` and sign-off's
-  lock, electrical, routing and timing groups were not run, because the stage wrote no database.
-- A second marker pass (offset -1) ahead of the closing check may reconnect the three nets. It
-  has not been tried, and each pass costs about 27 minutes at four threads here.
-- Whether the incremental and marker passes kept every other net's wires is not known. The stage
-  compares each net's wire after routing, but it stopped before that.
-- The top's ECO (``make top-eco``) has not been run. Its route leaves 150,702 markers, so the
-  stage would fail there, and the top's final stage still reads ``route.odb``.
+- The stage has not passed on the partition, so ``make stream-final``, ``stream-abstract`` and
+  ``make signoff`` stop at ``stream-eco`` on the current route. The final stage, the views and
+  sign-off above ran on a hand copy of the failed run's routed database, and none of their files
+  is the flow's.
+- Why the router's marker passes stop running workers with 135 markers left is not known.
+- The top's ECO (``make top-eco``) has not run. There is no routed top on this machine, and the
+  top's first route left 150,702 markers, which the stage would not clear.
+- Nets that the stage did not strip are rerouted by the router's marker passes (399 here). The
+  router has no way to hold a net's wires, so the stage reports them (``other_nets_rewired``,
+  names in ``eco.log``) but does not stop on them. Holding them would need the held nets turned
+  into special nets in a scratch session and the new routes spliced back.
+- A net left partly open is caught only by the router's own closing check (DRT-0206). The stage's
+  own check finds only nets without any wire.
+- The router's checker run alone on a database reports markers that the router does not count
+  (414 on the release route, which the router left clean, and 5 on the small block), so those
+  counts are recorded and not judged.
+- Pin access on untouched flops beside the new buffers failed twice in each run, and each retry
+  costs a full pin-access pass.
+- Sign-off's ``frozen`` check was not run: the partition's configuration names no start database.

@@ -308,6 +308,14 @@ and its utilization of the core.
      -
      - not routed
      -
+   * - ``redm_stream`` ECO on the release route (``make stream-eco``, commits be2e58d and fc8aec5)
+     - repair (141 cells added, 8 resized) and legalization; route stopped with 135 markers
+     - +23.41
+     - 0
+     - +13.80
+     -
+     - 135 (router's count)
+     -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
@@ -345,6 +353,9 @@ of the two, with propagated clocks. Their timing is from placement wire RC after
 global-route parasitics after routing, and their overflow is the global router's. The router's
 count is the markers it still held when the run was stopped, and no marker report was written.
 
+The ECO row reads the stage's own extraction of its routed database, SS and FF loaded together,
+with the worse of the two given for setup and hold at FF with the test controls free.
+
 The replan's global-route rows ran the top's stages by hand on the rebuild's synthesized netlist in
 a scratch build folder, with the clock tree of the rebuild; their timing is the placement stage's
 at SS. The rebuilt clock tree ran on the rebuild's stitched placement, and its timing is that of
@@ -361,4 +372,4 @@ Records of the runs that decided something:
 - Top power grid and static drop
 - Top clock tree rebuilt
 - Top route replan, first trials
-- Partition electrical ECO
+- Partition electrical and hold ECO

@@ -68,7 +68,7 @@ Each figure below names the run and the commit that made it.
 | Partition utilization | 54% | 54.30% routed in the sixth run, outline 180.144 x 138.24 um (24,903 um2, goal 25,300); 56.03% in the rebuild | `flow/check_targets.py` on the sixth run (stages of commit 5d3b058), run record "Partition clock tree and routing", section Sixth route |
 | Partition routed, extracted (SS and FF) | met at both corners | sixth run: no router marker after seven passes, setup -8.96 ps at SS, hold -15.75 ps at FF (queue banks clocked up to 50 ps late after routing); rebuild: setup +22.47 ps, hold +5.85 ps, 48 markers | `make stream-final` in the sixth run (stages of commit 5d3b058) and in the rebuild (stages of commit 6108a49) |
 | Partition sign-off | SIGNOFF PASS | sixth run, not recorded: routing, drc and ir (0.35% VDD, 0.38% VSS) pass, slack fails (as above), electrical open (2 pins at 321.5 ps), 23 checks pass; the run read the pending list before its cleared rows were taken out, so its verdict was SIGNOFF FAIL. Rebuild, recorded: SIGNOFF OPEN | `signoff run signoff/redm_stream.toml` on the sixth run; `--record` on the rebuild (commit d2ff647), figures in `runs/signoff.csv` |
-| Partition electrical ECO | no slew miss, route kept | the stage (`flow/eco.tcl`) added 3 cells, resized 1 and rerouted 8 nets, but left 3 nets open, so it is not in the flow | run record "Partition electrical ECO" |
+| Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 1 (330.32 ps), hold at FF from -6.51 to +13.80 ps, setup +23.41 ps at SS; 141 cells added, 8 resized, 690 nets rerouted, 399 of them by the router alone; the router left 135 markers that its later passes did not work on, so the stage failed and wrote no `eco.odb`. Sign-off on a hand copy of that routed database: routing, drc and lvs pass, slack fails only on its pending row (nothing fails under it), electrical open on `_33870_/B` (330.3 ps) | `make -o stream-route stream-eco` at commits be2e58d and fc8aec5 on a copy of the release rebuild's route (commit 21406f4); `signoff run --only slack,electrical,routing,drc,lvs,antenna`; run record "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | +50.0 ps, hold +21.6 ps with the replan (-23.25 ps in the rebuild) | stages of commit 721d1a2 by hand on the rebuild's netlist, run record "Top route replan, first trials" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | `core_clk` 739.3 ps mean, 67.3 ps spread at SS; port registers within 21.0 ps (`core_clk`) and 40.1 ps (`ctl_clk`) of the mean; clock slew 47.3 ps at TT; partitions -1.8 to +15.4 ps after the top's flops at SS to FF; 271 delay buffers (645); hold repair at its limit (2,770 buffers), setup -196.8 ps, hold -90.2 ps | the clock-tree stage of commit e8c4ccc on the rebuild's placement, run record "Top clock tree rebuilt" |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,509 flops, 38 lockup latches, each entering its partition from its port (72 latches in the rebuild) | `flow/scan_chains.py` on a stitched netlist of the rebuild's placement with the scripts of commit 9f6c00f |
@@ -125,7 +125,10 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   routed database. The top's floorplan
   grows with the new outline to 780.192 x 311.040 um (242,669 um2, goal 247,000), so far only in a
   trial up to global route (107,348 gcell edges of overflow, the same two places).
-- The electrical ECO stage leaves nets open on the partition and is not in the flow.
+- The ECO stage between route and final (`make stream-eco`, `top-eco`) is in the flow, but on the
+  release route the router leaves 135 markers that its later passes do not work on, so the stage
+  fails and `make stream-final` (and with it `make signoff`) stops there until it passes. It also
+  rewires 399 nets that it did not strip. The top's ECO has not run.
 
 ## Build and test
 
@@ -144,11 +147,13 @@ missing.
   both on a machine shared with other runs. The top's function run (14.3 minutes) is the longest
   step. CI's default of twelve cores has not been timed.
 - Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
-  then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-final` and `stream-abstract`.
+  then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-eco`, `stream-final` and
+  `stream-abstract`. The ECO repairs slew and hold on the extracted route and routes again the nets
+  that it changed, and the final stage reads its `eco.odb`.
   Each stage reruns only when the content of its inputs changes.
 - Top: `make top` through placement (its global placement is a stage of its own,
   `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
-  `top-final` and `handoff`.
+  `top-eco`, `top-final` and `handoff`.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
   `gate-scan`, `gate-mbist`, `gate-reset`, and `python3 flow/scan_chains.py --top TOP.v
   --partition PARTITION.v` for the chain report.
