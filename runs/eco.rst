@@ -101,6 +101,19 @@ router runs no worker on these markers, and this build does not print its reason
 the router in the same session, with the nets at the markers stripped, was tried on the small
 block and is not in the stage: each restart kept the previous start's shapes and added 3 markers.
 
+A new session does clear them. A scratch script read the second run's ``eco_routed.odb``, took
+the wires off the 114 signal nets named at the 135 markers and ran the same stepped router on
+eight threads. It ended with no marker and no open net::
+
+    RESTART step 7 0 3 8 0 8 0.95 3 true -> 602 in 1155 s
+    RESTART step 7 0 8 8 32 16 0.95 0 false -> 179 in 1050 s
+    RESTART step 7 -2 8 8 32 16 0.95 0 false -> 3 in 136 s
+    RESTART step 7 -5 8 8 32 16 0.95 0 false -> 0 in 8 s
+
+That database has not been through the final stage or sign-off, and its rerouted nets were not
+counted. A route step that starts a second session of its own on the nets at stuck markers is the
+next change to the stage.
+
 .. list-table:: Partition figures before and after the ECO (both runs gave the same), extracted
    parasitics, ps
    :header-rows: 1
@@ -201,7 +214,9 @@ Not run or not checked
   ``make signoff`` stop at ``stream-eco`` on the current route. The final stage, the views and
   sign-off above ran on a hand copy of the failed run's routed database, and none of their files
   is the flow's.
-- Why the router's marker passes stop running workers with 135 markers left is not known.
+- Why the router's marker passes stop running workers with 135 markers left is not known. A new
+  router session with the nets at those markers stripped cleared them (above), but the stage does
+  not do that yet.
 - The top's ECO (``make top-eco``) has not run. There is no routed top on this machine, and the
   top's first route left 150,702 markers, which the stage would not clear.
 - Nets that the stage did not strip are rerouted by the router's marker passes (399 here). The

@@ -127,8 +127,10 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   trial up to global route (107,348 gcell edges of overflow, the same two places).
 - The ECO stage between route and final (`make stream-eco`, `top-eco`) is in the flow, but on the
   release route the router leaves 135 markers that its later passes do not work on, so the stage
-  fails and `make stream-final` (and with it `make signoff`) stops there until it passes. It also
-  rewires 399 nets that it did not strip. The top's ECO has not run.
+  fails and `make stream-final` (and with it `make signoff`) stops there until it passes. A
+  second router session with the nets at those markers stripped cleared them in a scratch run,
+  which the stage does not do yet. It also rewires 399 nets that it did not strip. The top's ECO
+  has not run.
 
 ## Build and test
 
