@@ -182,9 +182,8 @@ pending row on the partition's slack, which nothing fails under on this database
 in, because it stands for the flow's database, and the flow has no ``eco.odb`` yet. Electrical is
 open on ``_33870_/B`` (330.3 ps at SS) in all four modes. Sign-off's routing check finds no
 violation, open or short in the database that still holds the router's 135 markers, and the
-kit's deck (51 of 252 windows) and LVS pass on its GDS. The stage
-keeps to its rule and fails on any router marker, so this database is not the flow's.
-
+kit's deck (51 of 252 windows) and LVS pass on its GDS. The stage keeps to its rule and fails on
+any router marker, so this database is not the flow's.
 
 Broken inputs
 -------------
