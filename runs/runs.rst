@@ -315,6 +315,13 @@ and its utilization of the core.
      -
      -
      - not routed
+   * - ``redm_stream`` ECO on the release route (``make stream-eco``, commits be2e58d and fc8aec5)
+     - repair (141 cells added, 8 resized) and legalization; route stopped with 135 markers
+     - +23.41
+     - 0
+     - +13.80
+     -
+     - 135 (router's count)
      -
 
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
@@ -356,6 +363,9 @@ count is the markers it still held when the run was stopped, and no marker repor
 The hand-off row has no timing of its own. It wrote the chain map and the MBIST sequence from the
 release rebuild's netlists and ran the gate-level tests on them.
 
+The ECO row reads the stage's own extraction of its routed database, SS and FF loaded together,
+with the worse of the two given for setup and hold at FF with the test controls free.
+
 The replan's global-route rows ran the top's stages by hand on the rebuild's synthesized netlist in
 a scratch build folder, with the clock tree of the rebuild; their timing is the placement stage's
 at SS. The rebuilt clock tree ran on the rebuild's stitched placement, and its timing is that of
@@ -372,6 +382,6 @@ Records of the runs that decided something:
 - Top power grid and static drop
 - Top clock tree rebuilt
 - Top route replan, first trials
-- Partition electrical ECO
+- Partition electrical and hold ECO
 - Top scan inputs: head flops
 - Hand-off and test views
