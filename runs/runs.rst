@@ -385,3 +385,4 @@ Records of the runs that decided something:
 - Partition electrical and hold ECO
 - Top scan inputs: head flops
 - Hand-off and test views
+- Release rebuild

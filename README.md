@@ -16,40 +16,35 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The RTL was frozen at commit 6646f27 (run record "RTL freeze"). Both levels were then rebuilt from
-an empty `build/` with `make` to GDS and the hand-off views (the rebuild: the partition with the
-stages of commit 6108a49, the top with the global-route stage of commit d0f99d8 and the final stage
-of commit 4395e53). The partition's recorded whole sign-off run of that rebuild is SIGNOFF OPEN and
-the top's SIGNOFF FAIL. Nothing is signed off.
+Nothing is signed off. Neither level has reached SIGNOFF PASS, and the block is not ready for
+release.
 
-Since the rebuild, this state of the repository has changed the RTL, the top's route plan, its
-clock tree and power grid, and the partition's floorplan, pins, clock tree and grid. No level has
-been rebuilt from a clean checkout since, and no whole sign-off run has read these changes. The
-figures of this state come from runs of single checks and of the flow's stages on copies of the
-rebuild's databases, each named below.
+The release rebuild is a clean clone on an empty `build/`, made with `make` on eight threads for
+the partition and four for the top (run record "Release rebuild"). The partition ran with the
+stages of commit 21406f4 through its final stage and views. Its route has no router marker, and
+its figures are the same, to the last digit, as those of the same commit's rebuild on an earlier
+machine (setup +22.34 ps at SS, hold -6.51 ps at FF, 39 pins over the 320 ps slew limit). The top
+ran with the stages of commit 3670d28, which adds the scan head flops, through global route and
+into its detailed route. Each figure below names the run and the commit that made it.
 
-- RTL, each change with its failing check: every partition's reset comes from a stage cleared with
-  the core synchronizer, and the partition's registered reset is cleared with its pin (the top's
-  gate-level runs all stopped at the first edge); the walk takes the smaller of two sequence numbers
-  exactly 140 apart as older, and the tag generator marks a pilot value single where its allocation
-  is first served at an odd offset (the two behaviours that the specification had left open, now
-  settled in `doc/interface.rst`, each with a directed run); the top's register arrays are packed,
-  so that synthesis keeps their flop names and the RTL comparison holds.
-- Top: a replanned channel budget (the plan, section Channel budget, read against the requirements
-  before it was built, findings P1 to P7 in `doc/design_review.rst`): ingress pins over the
-  partition pins that they feed and the channel stages placed by query beside their partitions.
-  Its trials cleared the global route's overflow over columns 0 to 2 and moved it into column 3,
-  where the egress register and the stall buffer's slices meet; the total did not fall (run
-  record "Top route replan, first trials"). A new clock tree (run record "Top clock tree rebuilt") and a
-  new power grid (run record "Top power grid and static drop") are in, judged at placement and
-  by a pre-route estimate.
-- Scan: each chain now enters its partition straight from its `scan_in` port, as the RTL joins
-  them, and the top's own flops follow the partition's `scan_out`.
-- Partition: outline from the routed growth, narrower south-edge pins, a clock branch for each SRAM
-  and a denser grid, with every stage on eight threads (run record "Partition clock tree and
-  routing", section Sixth route).
+Since the last state of this README:
 
-Each figure below names the run and the commit that made it.
+- Scan: each chain now passes one head flop in the channel under its partition before it enters
+  it (run record "Top scan inputs: head flops"). The path from the west `scan_in` pins to the east
+  partitions had missed func setup by 322 ps after the clock tree and now meets it by 57 ps.
+- ECO: `flow/eco.tcl` (`make stream-eco`, `top-eco`) repairs the release route's slew and hold
+  misses with the unchanged cells locked (39 slew pins to 1, hold -6.51 to +13.80 ps), but its
+  route step stops with 135 router markers, so the final stages still read `route.odb` (run record
+  "Partition electrical and hold ECO").
+- Hand-off: the chain map and MBIST sequence are written from the netlists and played as they are
+  by the gate-level runs, the top's views are written one corner a session, and the merged GDS is
+  checked (run record "Hand-off and test views"). `make handoff` has not run whole.
+- Top route plan: ten further trials of the gather at column 3 (run record "Top route replan, first
+  trials", section Third trials). The best cut the overflow to 4,475 gcell edges on a placement without a
+  clock tree, but 23,543 once the clock tree and hold buffers filled the channel, so none was
+  kept.
+- The top's clock tree names its trunk nets apart from its buffers, because Icarus refused the
+  netlist (90 names shared). The release rebuild's top ran before this change.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -66,18 +61,18 @@ Each figure below names the run and the commit that made it.
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 54.30% routed in the sixth run, outline 180.144 x 138.24 um (24,903 um2, goal 25,300); 56.03% in the rebuild | `flow/check_targets.py` on the sixth run (stages of commit 5d3b058), run record "Partition clock tree and routing", section Sixth route |
-| Partition routed, extracted (SS and FF) | met at both corners | sixth run: no router marker after seven passes, setup -8.96 ps at SS, hold -15.75 ps at FF (queue banks clocked up to 50 ps late after routing); rebuild: setup +22.47 ps, hold +5.85 ps, 48 markers | `make stream-final` in the sixth run (stages of commit 5d3b058) and in the rebuild (stages of commit 6108a49) |
+| Partition routed, extracted (SS and FF) | met at both corners | release rebuild: no router marker, setup +22.34 ps at SS, hold -6.51 ps at FF (queue bank 0 write data), the same figures as the same commit on an earlier machine; the sixth run had setup -8.96 ps, hold -15.75 ps | `make stream-final` in the release rebuild (stages of commit 21406f4), run record "Release rebuild" |
 | Partition sign-off | SIGNOFF PASS | sixth run, not recorded: routing, drc and ir (0.35% VDD, 0.38% VSS) pass, slack fails (as above), electrical open (2 pins at 321.5 ps), 23 checks pass; the run read the pending list before its cleared rows were taken out, so its verdict was SIGNOFF FAIL. Rebuild, recorded: SIGNOFF OPEN | `signoff run signoff/redm_stream.toml` on the sixth run; `--record` on the rebuild (commit d2ff647), figures in `runs/signoff.csv` |
 | Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 1 (330.32 ps), hold at FF from -6.51 to +13.80 ps, setup +23.41 ps at SS; 141 cells added, 8 resized, 690 nets rerouted, 399 of them by the router alone; the router left 135 markers that its later passes did not work on, so the stage failed and wrote no `eco.odb`. Sign-off on a hand copy of that routed database: routing, drc and lvs pass, slack fails only on its pending row (nothing fails under it), electrical open on `_33870_/B` (330.3 ps) | `make -o stream-route stream-eco` at commits be2e58d and fc8aec5 on a copy of the release rebuild's route (commit 21406f4); `signoff run --only slack,electrical,routing,drc,lvs,antenna`; run record "Partition electrical and hold ECO" |
-| Placed setup WNS at SS, top | -45 ps or better | +50.0 ps, hold +21.6 ps with the replan (-23.25 ps in the rebuild) | stages of commit 721d1a2 by hand on the rebuild's netlist, run record "Top route replan, first trials" |
-| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | `core_clk` 739.3 ps mean, 67.3 ps spread at SS; port registers within 21.0 ps (`core_clk`) and 40.1 ps (`ctl_clk`) of the mean; clock slew 47.3 ps at TT; partitions -1.8 to +15.4 ps after the top's flops at SS to FF; 271 delay buffers (645); hold repair at its limit (2,770 buffers), setup -196.8 ps, hold -90.2 ps | the clock-tree stage of commit e8c4ccc on the rebuild's placement, run record "Top clock tree rebuilt" |
-| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,507 to 1,509 flops, 39 lockup latches, each entering its partition from its port (72 latches in the rebuild) | `flow/scan_chains.py --map` on the release rebuild's final partition and stitched top at commit 21406f4, run record "Hand-off and test views" |
+| Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
+| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 46.5 ps at TT; partition flops 13.0 ps after the top's; 259 delay buffers; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps | `make top-cts` in the release rebuild (commit 3670d28), `build/zircon_redm/clock_SS.rpt`; run record "Release rebuild" |
+| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop (1,507 to 1,509 and 39 latches before the head flops) | `flow/scan_chains.py --map` on the clock-tree netlist of the top stages of commit 3670d28 with the release partition; run record "Top scan inputs: head flops" |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed fails | `make gate-scan` and `gate-scan-bad-maps` on the same netlists, run record "Hand-off and test views" |
 | Four-state reset check | no control output unknown | passes on RTL | `make ci-reset` at commit 25ed748 and 0eded23 |
 | SLVT share | 28% at most | partition 9.67%, top 7.18% routed | `make check-targets` on the rebuild |
 | Hold buffer area | under 8% of cell area | partition 7.23%, top 2.34% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
-| Top global route, whole die | no overflow | 99,434 gcell edges with the replan and the other changes of this state (110,629 with the replan alone; 90,146 in the rebuild, spread over every column), nearly all over column 3 and in the M7 strap columns over the front row | stages of commit 0eded23 by hand, run record "Top route replan, first trials" |
+| Top global route, whole die | no overflow | release rebuild: 11,272 gcell edges, nearly all in column 3 (12,645 at commit 21406f4); best trial 4,475 without a clock tree, 23,543 through the stages | `make top-global-route` in the release rebuild (commit 3670d28); run record "Top route replan, first trials", section Third trials |
 | Top routed, first pass | no router markers | 150,702 markers after two router passes | `make top-route` in the rebuild (stage of commit 3bf33ec) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
 | Top static IR drop at SS | 1.8% | sign-off on the rebuild's grid: 6.96% VDD, 6.83% VSS at 560.49 mW; the new grid, estimated before routing: 2.09% and 2.12% | `signoff run --only power,ir` on the rebuild (commit be8284e); run record "Top power grid and static drop" |
@@ -98,43 +93,39 @@ Closed in this state of the repository:
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
   scan stitching, clock-tree, route, final and view stages at both levels, which took both levels
   to GDS and the hand-off views in the rebuild;
-- scan stitching with the partitions entered from their ports (equiv agrees at the 32 partition
-  `scan_in` pins on a stitched stand-in) and the chain report;
+- scan stitching with each chain entering its partition through a head flop that the RTL holds,
+  and the chain report, which requires it;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
   (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
   scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input;
-- the tester's chain map and MBIST sequence, written from the final netlists and played as they
+- the tester's chain map and MBIST sequence, written from the netlists and played as they
   are by `make gate-scan` and `gate-mbist`, with a wrong map and a fault run that must fail and
   report the planted macros (`make gate-scan-bad-maps`, `gate-mbist-fault`; run record "Hand-off
   and test views").
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
-- Nothing of this state has been through a clean rebuild and a whole sign-off run; that is the
-  next run, and its figures replace the rebuild's.
-- The top's global route. The replan cleared columns 0 to 2 but not column 3, where the egress
-  register, the slices of the stall buffer, stream 6's stages and the crossings of ingress 7 share
-  the south channel; about a seventh of the back-row crossings also fall on the M7 strap pairs.
-  No detailed route has run on the replan.
-- The top's timing and clocks: the new tree meets its skew and slew bounds at placement, but hold
-  repair stops at its limit, and the restitched chains miss setup in the functional modes by up to
-  106 ps at the `scan_in` pins of streams 6 and 7, about 0.8 mm from the west pins.
-- The top's static drop: the new grid reads about 2.1% against 1.8% before routing; the rest comes
-  from each partition's current entering at the middle of its supply bars, which the partition's
-  abstract would have to spread.
-- The partition's sixth run cleared its routing, drc and IR misses but misses timing after the
-  route (setup -8.96 ps, hold -15.75 ps): the queue banks' clock branches, balanced on placement
-  estimates, are routed round the SRAMs and arrive up to 50 ps late. Two runs agree byte for byte
-  through the clock-tree stage, and a second route from that database gave a byte-identical
-  routed database. The top's floorplan
-  grows with the new outline to 780.192 x 311.040 um (242,669 um2, goal 247,000), so far only in a
-  trial up to global route (107,348 gcell edges of overflow, the same two places).
-- The ECO stage between route and final (`make stream-eco`, `top-eco`) is in the flow, but on the
-  release route the router leaves 135 markers that its later passes do not work on, so the stage
-  fails and `make stream-final` (and with it `make signoff`) stops there until it passes. A
-  second router session with the nets at those markers stripped cleared them in a scratch run,
-  which the stage does not do yet. It also rewires 399 nets that it did not strip. The top's ECO
-  has not run.
+- The partition is not signed off. In the release rebuild it misses hold at FF by 6.51 ps and
+  has 39 pins over the slew limit. The ECO stage repairs both on the routed database, but its
+  route step leaves 135 router markers that the router's later passes do not work on, so it is
+  not in the chain yet. A second router session with the nets at those markers stripped cleared
+  them in a scratch run, and that restart is the stage's next change. The stage also rewires 399
+  nets that it did not strip.
+- The top's global route overflows on 11,272 gcell edges in column 3, where the egress
+  registers, the stall buffer's slices and their gather, stream 6's stages and the ingress pins of
+  streams 6 and 7 share the south channel. The plan, section Channel budget, now gives the column
+  3 budget by group and two limits that no trial met (about 150 um2 more room beside the egress
+  pins, and a place for stream 4's slice). The detailed route of the release rebuild ran on that
+  overflow.
+- The top's timing: ingress paths across the front partitions into the back row miss setup by up
+  to 124 ps at the clock-tree stage, hold repair stops at its limit of 2,845 buffers, and two
+  `core_clk` port registers lie 62.9 ps from the mean against 45.2 ps.
+- The top's static drop: the grid reads about 2.1% against 1.8% before routing, from an estimate.
+- The top's final netlist of the release rebuild shares 90 names between nets and instances,
+  which Icarus refuses, so the gate-level runs on it cannot compile. The clock-tree stage now
+  names them apart (commit abe40f7), and the next top rebuild takes the change.
+- `make handoff` has not run whole, and the test-team runs have run on stand-ins for the top's
+  final netlist (run record "Hand-off and test views").
 
 ## Build and test
 
