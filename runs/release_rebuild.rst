@@ -61,16 +61,16 @@ gcell edges, and the detailed route left 57,119 markers after its first pass, an
 Sign-off
 --------
 
-The partition's whole run with ``--record`` (``build/signoff/redm_stream``) had not ended when this
-record was written. Of its checks, 20 had passed (among them routing, lvs, grid, ir, power,
-parasitics, corners, clocks, sdc, constrained, exceptions, equiv, rtl, crossings and the bench),
-antenna is not applicable in the kit, and two are open, each with its row in ``signoff/pending``::
+The partition's whole run with ``--record`` (``build/signoff/redm_stream``, 50 minutes) ended
+SIGNOFF OPEN, its figures in ``runs/signoff.csv``::
 
     OPEN  electrical   13 of 25 items passed, 1631 s
     OPEN  slack        92 of 96 items passed, 1633 s
+    SIGNOFF OPEN redm_stream (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Still running then: gatesim, drc, mutants, goals, levels and record. The partition cannot pass
-while those two rows stand, so its verdict is not SIGNOFF PASS.
+The 26 checks that passed include gatesim (24 of 24), rtl, equiv, routing, drc, lvs, grid, ir,
+power, clocks, crossings, mutants and coverage. The two open checks are the rows of
+``signoff/pending`` for the hold miss at FF and the slew pins, so the partition is not signed off.
 
 The top's whole run has not run on this rebuild, because its final stage had not run. The
 function checks passed on the RTL of commit 768025c in ``make ci`` (lock, design, bench, mutants

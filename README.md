@@ -62,7 +62,7 @@ Since the last state of this README:
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 54.30% routed in the sixth run, outline 180.144 x 138.24 um (24,903 um2, goal 25,300); 56.03% in the rebuild | `flow/check_targets.py` on the sixth run (stages of commit 5d3b058), run record "Partition clock tree and routing", section Sixth route |
 | Partition routed, extracted (SS and FF) | met at both corners | release rebuild: no router marker, setup +22.34 ps at SS, hold -6.51 ps at FF (queue bank 0 write data), the same figures as the same commit on an earlier machine; the sixth run had setup -8.96 ps, hold -15.75 ps | `make stream-final` in the release rebuild (stages of commit 21406f4), run record "Release rebuild" |
-| Partition sign-off | SIGNOFF PASS | sixth run, not recorded: routing, drc and ir (0.35% VDD, 0.38% VSS) pass, slack fails (as above), electrical open (2 pins at 321.5 ps), 23 checks pass; the run read the pending list before its cleared rows were taken out, so its verdict was SIGNOFF FAIL. Rebuild, recorded: SIGNOFF OPEN | `signoff run signoff/redm_stream.toml` on the sixth run; `--record` on the rebuild (commit d2ff647), figures in `runs/signoff.csv` |
+| Partition sign-off | SIGNOFF PASS | release rebuild, recorded: SIGNOFF OPEN, 26 checks pass (gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir, clocks, mutants among them); slack open (hold -6.51 ps at FF) and electrical open (39 slew pins), each in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` at commit 768025c on the release partition (stages of commit 21406f4); figures in `runs/signoff.csv`; run record "Release rebuild" |
 | Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 1 (330.32 ps), hold at FF from -6.51 to +13.80 ps, setup +23.41 ps at SS; 141 cells added, 8 resized, 690 nets rerouted, 399 of them by the router alone; the router left 135 markers that its later passes did not work on, so the stage failed and wrote no `eco.odb`. Sign-off on a hand copy of that routed database: routing, drc and lvs pass, slack fails only on its pending row (nothing fails under it), electrical open on `_33870_/B` (330.3 ps) | `make -o stream-route stream-eco` at commits be2e58d and fc8aec5 on a copy of the release rebuild's route (commit 21406f4); `signoff run --only slack,electrical,routing,drc,lvs,antenna`; run record "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 46.5 ps at TT; partition flops 13.0 ps after the top's; 259 delay buffers; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps | `make top-cts` in the release rebuild (commit 3670d28), `build/zircon_redm/clock_SS.rpt`; run record "Release rebuild" |
