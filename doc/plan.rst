@@ -1454,10 +1454,13 @@ The columns without head flops are the release rebuild's clock-tree stage, with 
 port joined straight to its partition pin. The capture, MBIST and TAP modes share the 904.2 ps
 period of func and were not read separately.
 
-In shift our flow times only 3,720 of the 11,468 SI pins. OpenSTA passes no clock edge through an
-integrated clock gate whose test enable is held high, so the 7,214 flops behind the gates show as
-unclocked there, and the flow checks the hops into and out of them in func only, at the core period.
-Sign-off's timing of the shift mode clocks them.
+In shift our flow times only 3,886 of the top's 11,573 SI pins (stitched database of the release
+rebuild's top, commit 3670d28, shift constraints, ideal clocks). OpenSTA passes no clock edge through
+an integrated clock gate whose test enable is held high, so the 7,214 flops behind the gates show as
+unclocked there. 435 more take their SI from one of those flops, so their check has no launch,
+and 38 take it from a buffer that we did not trace further (``flow/zircon_redm/shift_si.tcl``
+counts them). The flow checks the hops into and out of them in func only, at the core
+period. Sign-off's timing of the shift mode clocks them.
 
 Non-scan flops
 ^^^^^^^^^^^^^^
