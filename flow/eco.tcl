@@ -87,7 +87,8 @@ proc electrical {corner} {
   if {![regexp -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)$} $worst -> pin limit slew]} {
     error "eco.tcl: no slew check read at $corner"
   }
-  return [list [llength $lines] $slew $pin]
+  set pins [lmap line $lines {lindex $line 0}]
+  return [list [llength $lines] $slew $pin $pins]
 }
 
 proc timing {corner} {
@@ -166,7 +167,8 @@ if {$step eq "repair"} {
   read_db $dir/route.odb
   routing_layers
   load_timing $dir/eco_before.spef
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+  set ::dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+  set_dont_use $::dont_use
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   measure before
@@ -192,6 +194,68 @@ if {$step eq "repair"} {
   global_route -start_incremental
   free_test_controls
   repair_design -slew_margin 10
+
+  # repair_design judges a net by its driver's slew, so a long wire can still
+  # bring a load over the limit: on the release route _33870_/B stayed at
+  # 331.31 ps behind a BUFx2 whose own output read 242.81 ps. The driver of
+  # each load that the extracted wires still take over the limit gets at
+  # least twice its drive strength in its own family, once; the resizer's
+  # estimate of the changed net cannot judge it, so the route step's
+  # extraction does.
+  proc next_drive {master} {
+    if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive fast vt]} {
+      return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {![regexp "^${base}x(\[0-9\]+)(f?)_ASAP7_75t_${vt}\$" $name -> size]} continue
+      if {$size < 2 * $drive} continue
+      set usable 1
+      foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {!$usable} continue
+      if {$best eq "" || $size < $best_drive} {
+        set best $name
+        set best_drive $size
+      }
+    }
+    return $best
+  }
+  set upsized {}
+  foreach corner {SS FF} {
+    foreach pin [lindex [electrical $corner] 3] {
+      set name $pin
+      set pin [get_pins -quiet $name]
+      if {$pin eq {}} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq {}} {
+        error "eco.tcl: no pin $name"
+      }
+      if {[get_property $pin direction] ne "input"} continue
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $upsized $name]} continue
+      set master [get_property $cell ref_name]
+      set larger [next_drive $master]
+      if {$larger eq ""} {
+        puts "eco.tcl: no larger cell than $master for $name, which drives [get_full_name $pin]"
+        continue
+      }
+      replace_cell $name $larger
+      dict set upsized $name $larger
+      puts "eco.tcl: $name from $master to $larger for the load [get_full_name $pin]"
+    }
+  }
+  record drivers_upsized_for_loads [dict size $upsized]
+
   repair_timing -hold -hold_margin 15 -setup_margin 10 -skip_buffer_removal
 
   # Hold repair can stop with a few endpoints left (RSZ-0064). Each of them
@@ -311,72 +375,6 @@ if {$step ne "route"} {
   error "eco.tcl: no step $step"
 }
 
-# ROUTE STEP
-# The placed database is checked against the cells of the route: none may
-# be gone, and every cell that kept its master must keep its place.
-set start [clock seconds]
-file delete -force $dir/eco.odb $dir/eco_routed.odb $dir/eco.rpt $dir/eco_drc.rpt $dir/eco_check_after.rpt
-read_db $dir/eco_placed.odb
-routing_layers
-set block [ord::get_db_block]
-set input [open $dir/eco_repair.rpt]
-foreach line [split [string trim [read $input]] "\n"] {
-  regexp {^(\S+) (.*)$} $line -> name value
-  record $name $value
-}
-close $input
-
-set removed {}
-set moved {}
-set resized 0
-set resized_moved 0
-set kept {}
-set input [open $dir/eco_cells.txt]
-foreach line [split [string trim [read $input]] "\n"] {
-  lassign $line name master x y orient
-  dict set kept $name 1
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend removed $name
-    continue
-  }
-  set here [list {*}[$inst getOrigin] [$inst getOrient]]
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-    if {$here ne [list $x $y $orient]} {
-      incr resized_moved
-    }
-  } elseif {$here ne [list $x $y $orient]} {
-    lappend moved "$name ($x $y $orient to $here)"
-  }
-}
-close $input
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $kept [$inst getName]]} {
-    incr added
-  }
-}
-record cells_added $added
-record cells_removed [llength $removed]
-record cells_resized $resized
-record cells_moved $resized_moved
-if {$removed ne {}} {
-  error "eco.tcl: [llength $removed] cells of the route are gone: [lrange $removed 0 9]"
-}
-if {$moved ne {}} {
-  error "eco.tcl: [llength $moved] cells that the repair left alone moved: [lrange $moved 0 9]"
-}
-
-set stripped {}
-set input [open $dir/eco_stripped.txt]
-foreach line [split [string trim [read $input]] "\n"] {
-  if {$line ne {}} {
-    dict set stripped [lindex $line 0] 1
-  }
-}
-close $input
-
 # DETAILED ROUTE
 # The router's own schedule takes the whole level up again in its second
 # pass, so the passes are stepped here. The first, in incremental mode (3),
@@ -437,39 +435,199 @@ proc named_nets {lines} {
   return $nets
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the repair did not touch, and its marker passes can leave a net that
-# they ripped up open (DRT-0206). Such nets lose their wires too, and the
-# router runs again, four times at most (it took two on the partition). An
-# open net that the repair had already stripped stops the stage.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {route_in_steps $dir/eco_drc.rpt} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  puts "eco.tcl: detailed route failed: $message"
-  set access [named_nets [regexp -all -inline -line {^.*DRT-1231.*$} $log]]
-  set open [named_nets [regexp -all -inline -line {^.*pin not visited.*$} $log]]
-  set again {}
-  dict for {name net} [dict merge $access $open] {
-    if {![dict exists $stripped $name]} {
-      dict set again $name $net
+proc read_names {file} {
+  set names {}
+  set input [open $file]
+  foreach line [split [string trim [read $input]] "\n"] {
+    if {$line ne {}} {
+      dict set names [lindex $line 0] 1
     }
   }
-  if {[dict size $again] == 0 || [incr attempts] > 4} {
-    error "eco.tcl: detailed route failed, [dict size $open] nets open: $message"
+  close $input
+  return $names
+}
+
+proc append_names {file names} {
+  set output [open $file a]
+  foreach name $names {
+    puts $output [list $name]
   }
-  foreach net [dict values $again] {
+  close $output
+}
+
+# ROUTER SESSION
+# Each start of the router runs in an OpenROAD session of its own (below),
+# which reads a database, strips the nets listed in ECO_RESTRIP, routes,
+# writes eco_routed.odb and eco_drc.rpt, and adds the nets that it stripped
+# to the route step's list. Its last line in eco_router.txt is its marker
+# count.
+if {[info exists ::env(ECO_ROUTER)]} {
+  read_db $::env(ECO_ROUTER)
+  routing_layers
+  set block [ord::get_db_block]
+  set stripped [read_names $dir/eco_stripped_route.txt]
+  set restrip {}
+  foreach name [dict keys [read_names $::env(ECO_RESTRIP)]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco.tcl: no net $name to strip"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set stripped [$net getName] 1
+    dict set stripped $name 1
+    lappend restrip [$net getName]
   }
-  puts "eco.tcl: [dict size $again] untouched nets stopped the router and are routed again: [dict keys $again]"
+  append_names $dir/eco_stripped_route.txt $restrip
+  puts "eco.tcl: [llength $restrip] nets at the last session's markers lose their wires: $restrip"
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that the repair did not touch, and its marker passes can leave a net
+  # that they ripped up open (DRT-0206). Such nets lose their wires too, and
+  # the router runs again, four times at most (it took two on the
+  # partition). An open net that was already stripped stops the stage.
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {route_in_steps $dir/eco_drc.rpt} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    puts "eco.tcl: detailed route failed: $message"
+    set access [named_nets [regexp -all -inline -line {^.*DRT-1231.*$} $log]]
+    set open [named_nets [regexp -all -inline -line {^.*pin not visited.*$} $log]]
+    set again {}
+    dict for {name net} [dict merge $access $open] {
+      if {![dict exists $stripped $name]} {
+        dict set again $name $net
+      }
+    }
+    if {[dict size $again] == 0 || [incr attempts] > 4} {
+      error "eco.tcl: detailed route failed, [dict size $open] nets open: $message"
+    }
+    foreach net [dict values $again] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set stripped [$net getName] 1
+    }
+    append_names $dir/eco_stripped_route.txt [dict keys $again]
+    puts "eco.tcl: [dict size $again] untouched nets stopped the router and are routed again: [dict keys $again]"
+  }
+  write_db $dir/eco_routed.odb
+  set output [open $dir/eco_router.txt a]
+  puts $output "markers $::router_markers"
+  close $output
+  exit
 }
-write_db $dir/eco_routed.odb
+
+# ROUTE STEP
+# The first router session reads the placed database. Where it leaves
+# markers, the next session reads its routed database with the nets named at
+# the markers stripped, since the router's marker passes stop working on
+# them within one session (135 markers left on the partition, pass after
+# pass) and a new session routed them clean. Three sessions at most.
+set start [clock seconds]
+file delete -force $dir/eco.odb $dir/eco_routed.odb $dir/eco_restart.odb $dir/eco.rpt $dir/eco_drc.rpt \
+  $dir/eco_check_after.rpt $dir/eco_router.txt $dir/eco_restrip.txt
+file copy -force $dir/eco_stripped.txt $dir/eco_stripped_route.txt
+close [open $dir/eco_restrip.txt w]
+set router_input $dir/eco_placed.odb
+set sessions 0
+while 1 {
+  incr sessions
+  exec env ECO_ROUTER=$router_input ECO_RESTRIP=$dir/eco_restrip.txt \
+    openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
+  set input [open $dir/eco_router.txt]
+  set lines [split [string trim [read $input]] "\n"]
+  close $input
+  if {[llength $lines] != $sessions || ![regexp {^markers (\d+)$} [lindex $lines end] -> router_markers]} {
+    error "eco.tcl: router session $sessions wrote no marker count"
+  }
+  puts "eco.tcl: router session $sessions left $router_markers markers"
+  if {$router_markers == 0 || $sessions == 3} break
+  set report [open $dir/eco_drc.rpt]
+  set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
+  close $report
+  set restrip {}
+  foreach line $sources {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set restrip $name 1
+    }
+  }
+  if {[dict size $restrip] == 0} {
+    puts "eco.tcl: the markers name no net, so no further router session"
+    break
+  }
+  set output [open $dir/eco_restrip.txt w]
+  foreach name [dict keys $restrip] {
+    puts $output [list $name]
+  }
+  close $output
+  file rename -force $dir/eco_routed.odb $dir/eco_restart.odb
+  set router_input $dir/eco_restart.odb
+}
+
+# ROUTED CELLS
+# The routed database is checked against the cells of the route: none may
+# be gone, and every cell that kept its master must keep its place.
+read_db $dir/eco_routed.odb
 write_def $dir/eco_after.def
+routing_layers
+set block [ord::get_db_block]
+set input [open $dir/eco_repair.rpt]
+foreach line [split [string trim [read $input]] "\n"] {
+  regexp {^(\S+) (.*)$} $line -> name value
+  record $name $value
+}
+close $input
+
+set removed {}
+set moved {}
+set resized 0
+set resized_moved 0
+set kept {}
+set input [open $dir/eco_cells.txt]
+foreach line [split [string trim [read $input]] "\n"] {
+  lassign $line name master x y orient
+  dict set kept $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed $name
+    continue
+  }
+  set here [list {*}[$inst getOrigin] [$inst getOrient]]
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    if {$here ne [list $x $y $orient]} {
+      incr resized_moved
+    }
+  } elseif {$here ne [list $x $y $orient]} {
+    lappend moved "$name ($x $y $orient to $here)"
+  }
+}
+close $input
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $kept [$inst getName]]} {
+    incr added
+  }
+}
+record cells_added $added
+record cells_removed [llength $removed]
+record cells_resized $resized
+record cells_moved $resized_moved
+if {$removed ne {}} {
+  error "eco.tcl: [llength $removed] cells of the route are gone: [lrange $removed 0 9]"
+}
+if {$moved ne {}} {
+  error "eco.tcl: [llength $moved] cells that the repair left alone moved: [lrange $moved 0 9]"
+}
+
+set stripped [read_names $dir/eco_stripped_route.txt]
 
 # ROUTE CHECK
 # The router's own count and its report must both be empty. Its checker,
