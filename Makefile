@@ -103,12 +103,12 @@ STREAM_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_
 STREAM_GDS = $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-# The ECO's route step still stops with markers on the release route, so the
-# final stages read the routed database until it writes eco.odb.
-stream-final: stream-route
+# The final stage reads the ECO's database: the route with its slew and hold
+# misses repaired.
+stream-final: stream-eco
 	@$(STAGE) build/redm_stream/final \
 	  "$(STREAM_OPENROAD) flow/redm_stream/final.tcl && stage=final && CLOCK_SPEF=build/redm_stream/final.spef && export CLOCK_SPEF && $(STREAM_CLOCK_REPORT) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/redm_stream/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/redm_stream && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=redm_stream -rd in_def=build/redm_stream/final.def -rd in_files='$(STREAM_GDS)' -rd seal_file= -rd out_file=build/redm_stream/final.gds -rd tech_file=build/redm_stream/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/redm_stream/final.def -rd image=build/redm_stream/final.png -r flow/layout_image.py" \
-	  build/redm_stream/route.odb flow/redm_stream/final.tcl flow/redm_stream/corners.tcl \
+	  build/redm_stream/eco.odb flow/redm_stream/final.tcl flow/redm_stream/corners.tcl \
 	  flow/clock_report.tcl flow/common.tcl flow/redm_stream.sdc flow/layout_image.py
 
 stream-image: stream-place
@@ -212,6 +212,8 @@ top-eco: top-route
 	  build/zircon_redm/route.odb build/zircon_redm/route_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
 	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
 
+# The top's final stage reads its route: the route keeps the markers of the
+# global route's overflow, and the ECO's route step stops beyond 2,000.
 top-final: top-route
 	@$(STAGE) build/zircon_redm/final \
 	  "$(TOP_OPENROAD) flow/zircon_redm/final.tcl && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/zircon_redm/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/zircon_redm && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zircon_redm -rd in_def=build/zircon_redm/final.def -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=build/zircon_redm/final.gds -rd tech_file=build/zircon_redm/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/zircon_redm/final.def -rd image=build/zircon_redm/final.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/zircon_redm/route_image.py" \

@@ -6,14 +6,16 @@ misses both. On the release route of commit 21406f4 the final stage read 39 pins
 slew limit at SS (up to 653.86 ps at ``_36596_/A2``) and hold -6.51 ps at FF (the write data of
 queue bank 0), with setup +22.34 ps at SS. ``make stream-eco`` repairs these on the routed
 database and writes ``eco.odb``, and ``make top-eco`` runs the same script (``flow/eco.tcl``) on the
-top's route. Until the stage passes on the partition, the final stages of both levels read
-``route.odb`` and the ECO stands beside the flow as its own target.
+top's route. Since the stage passed on the partition (section Router sessions below), the
+partition's final stage reads ``eco.odb``. The top's final stage still reads its route, whose
+markers the stage cannot clear.
 
 The stage
 ---------
 
-The stage runs in two OpenROAD sessions, each of which writes its own database, so that a failed
-route can be started again from the placed database.
+The stage runs in OpenROAD sessions, each of which writes its own database, so that a failed
+route can be started again from the placed database: a repair session, and a route step that
+starts the router in sessions of its own.
 
 Repair step (``ECO_STEP=repair``):
 
@@ -23,6 +25,10 @@ Repair step (``ECO_STEP=repair``):
   the repair changes are estimated again.
 - With the test controls free, ``repair_design -slew_margin 10`` and ``repair_timing -hold
   -hold_margin 15 -setup_margin 10 -skip_buffer_removal`` run inside an incremental global route.
+- Between the two, each load that the extracted wires still take over the slew limit has its
+  driver sized to at least twice its drive strength in its own family, once. ``repair_design``
+  judges a net by its driver's output, so a long wire behind a small driver stays over the limit
+  at its load.
   A hold endpoint that repair leaves gets a ``BUFx2_ASAP7_75t_R`` of its own through
   ``insert_buffer -load_pins`` where setup at SS has 40 ps to spare. Setup repair runs only if
   setup at SS has gone below zero.
@@ -34,8 +40,10 @@ Repair step (``ECO_STEP=repair``):
 
 Route step (``ECO_STEP=route``):
 
-- The placed database is checked against the route's cells. The step stops if a cell is gone or
-  if a cell that kept its master has moved.
+- Each start of the router runs in a session of its own. The first reads the placed database.
+  If it leaves markers, the next reads its routed database with the signal nets named at the
+  markers stripped, three sessions at most. Within one session the marker passes stopped working
+  on 135 markers, and a new session cleared them.
 - The router's passes are stepped (``-single_step_dr``). The first, in incremental mode, keeps
   every wire and routes the nets without one. Later passes rip up the nets at markers or near
   them, with worker size, offset and marker cost changing from pass to pass, until no marker is
@@ -43,6 +51,8 @@ Route step (``ECO_STEP=route``):
 - A pin without an access point (DRT-1231) or a net that the passes leave open (DRT-0206) on a
   net that the repair did not touch costs that net its wires, and the router runs again, four
   times at most.
+- The routed database is checked against the route's cells. The step stops if a cell is gone or
+  if a cell that kept its master has moved.
 - The routes are compared with the route stage's, net by net, in the two DEFs. The database is
   extracted again for the figures after, which go to ``eco.rpt``. The stage fails if the router's
   count or its report has a marker, or if a signal net with two or more pins has no wire. Only
@@ -158,6 +168,97 @@ was at 335.81 ps before and is at 330.32 ps after, and why the repair left it ov
 not been traced. The frozen figures of the stage are those of ``eco.rpt`` above: 141 cells
 added, 8 resized and 690 nets rerouted, 399 of them by the router's marker passes alone.
 
+Router sessions
+---------------
+
+The route step then started each router run in an OpenROAD session of its own, with a further
+session on the nets named at the markers wherever one left markers. Both runs below read the same
+release route (commit 21406f4) in the release clone with ``make stream-eco`` on eight threads,
+beside the top's detailed route on twelve.
+
+Third run (route step of commit 0cd940a, repair step without the rule for loads). The repair and
+the first router session repeated the second run: the same two DRT-1231 stops, 695, 269 and then
+135 markers on every later pass::
+
+    eco.tcl: 135 markers after a pass in mode 2, size 7, offset 0
+    eco.tcl: router session 1 left 135 markers
+    eco.tcl: 114 nets at the last session's markers lose their wires: _02032_ _02038_ ...
+    eco.tcl: 602 markers after the incremental pass
+    eco.tcl: 179 markers after a pass in mode 0, size 7, offset 0
+    eco.tcl: 3 markers after a pass in mode 0, size 7, offset -2
+    eco.tcl: 0 markers after a pass in mode 0, size 7, offset -5
+    eco.tcl: router session 2 left 0 markers
+
+The stage passed (85 minutes of routing). Hold at FF was +11.48 ps and setup at SS +23.51 ps, but
+``_33870_/B`` stayed over the slew limit at 331.31 ps. Its net, ``net6630``, runs 23 um from
+``hold6631`` (a ``BUFx2_ASAP7_75t_R`` that the route stage had added) and carries 28.7 fF of
+wire. The buffer's own output read 242.81 ps, under the 288 ps that ``repair_design`` aims at with
+its 10% margin, so the repair never saw the net: it judges the driver's slew, and the wire adds the
+rest at the load.
+
+Fourth run (commit 0cd940a). The repair step now gives the driver of each load that the extracted
+wires still take over the limit twice its drive strength, once. It resized two hold buffers::
+
+    eco.tcl: hold6631 from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R for the load _33870_/B
+    eco.tcl: hold6802 from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R for the load _34143_/B
+
+The first router session stopped at 154 markers, and the second, on 126 stripped nets, went from
+709 to 249, 2 and 0 markers. The stage passed and wrote ``eco.odb`` in 6 minutes of repair and 81
+of routing. Its figures (``eco.rpt``) are those of the last column below.
+
+.. list-table:: Partition figures of the runs with router sessions, extracted parasitics, ps
+   :header-rows: 1
+
+   * - Figure
+     - Before (``route.odb``)
+     - Third run
+     - Fourth run (``eco.odb``)
+   * - Pins over the slew or capacitance limit, SS
+     - 39 (worst 653.86 at ``_36596_/A2``)
+     - 1 (331.31 at ``_33870_/B``)
+     - 0 (worst 317.31 at ``hold6659/A``)
+   * - Pins over the limit, FF
+     - 23 (worst 392.77)
+     - 0 (worst 251.24)
+     - 0 (worst 251.24)
+   * - Setup WNS, SS and FF
+     - +22.34, +173.16
+     - +23.51, +173.23
+     - +22.53, +173.07
+   * - Hold WNS, SS and FF
+     - +32.00, -6.51
+     - +32.67, +11.48
+     - +32.56, +12.43
+   * - Hold WNS at FF, test controls free
+     - -6.51
+     - +11.48
+     - +12.43
+   * - Cells added, removed, resized, moved
+     -
+     - 141, 0, 8, 7
+     - 141, 0, 10, 9
+   * - Nets stripped (repair, DRT-1231 and markers), rerouted, rerouted without being stripped
+     -
+     - 369, 1,063, 698
+     - 382, 1,190, 812
+   * - Router markers, router sessions
+     - 0
+     - 0, 2
+     - 0, 2
+   * - Checker markers (``drt::check_drc`` on the database)
+     - 414
+     - 418
+     - 429
+   * - Repair and route minutes
+     -
+     - 4 and 85
+     - 6 and 81
+
+The frozen figures of the stage are those of the fourth run: 141 cells added, 10 resized and
+1,190 nets rerouted, 812 of them by the router's marker passes and its second session alone, so
+the second session takes up far more of the route than the repair changed. The worst slew after
+the ECO, 317.31 ps, is 2.69 ps under the limit.
+
 Sign-off on the routed database, by hand
 ----------------------------------------
 
@@ -210,19 +311,23 @@ with the stage pointed at a scratch folder by ``STREAM_BUILD``:
 Not run or not checked
 ----------------------
 
-- The stage has not passed on the partition, so the final stages still read ``route.odb`` and
-  ``make signoff`` does not run the ECO. The final stage, the views and
-  sign-off above ran on a hand copy of the failed run's routed database, and none of their files
-  is the flow's.
-- Why the router's marker passes stop running workers with 135 markers left is not known. A new
-  router session with the nets at those markers stripped cleared them (above), but the stage does
-  not do that yet.
-- The top's ECO (``make top-eco``) has not run. There is no routed top on this machine, and the
-  top's first route left 150,702 markers, which the stage would not clear.
-- Nets that the stage did not strip are rerouted by the router's marker passes (399 here). The
-  router has no way to hold a net's wires, so the stage reports them (``other_nets_rewired``,
-  names in ``eco.log``) but does not stop on them. Holding them would need the held nets turned
-  into special nets in a scratch session and the new routes spliced back.
+- The hand sign-off run above read the second run's database. The flow's ``eco.odb`` of the
+  fourth run goes through the final stage and the partition's recorded sign-off run (run record
+  "Release rebuild").
+- Why the router's marker passes stop running workers with 135 markers left within one session is
+  not known. The stage works round it with a new session, which costs another pin-access pass
+  and a full incremental pass (about 30 minutes here).
+- The top's ECO (``make top-eco``) has not run. The top's route in the release rebuild left 20,932
+  markers, more than the stage's limit of 2,000 after its incremental pass.
+- The rule for loads over the limit sizes a driver once and does not judge the result, which only
+  the route step's extraction can; a load that stays over the limit shows in ``eco.rpt`` and in
+  sign-off. The 2.69 ps left under the limit at ``hold6659/A`` is not a margin that the stage
+  aims at.
+- Nets that the stage did not strip are rerouted by the router's marker passes and its later
+  sessions (812 in the fourth run). The router has no way to hold a net's wires, so the stage
+  reports them (``other_nets_rewired``, names in ``eco.log``) but does not stop on them. Holding
+  them would need the held nets turned into special nets in a scratch session and the new routes
+  spliced back.
 - A net left partly open is caught only by the router's own closing check (DRT-0206). The stage's
   own check finds only nets without any wire.
 - The router's checker run alone on a database reports markers that the router does not count

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/redm_stream/corners.tcl
 set build [expr {[info exists ::env(STREAM_BUILD)] ? $::env(STREAM_BUILD) : "build/redm_stream"}]
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # TOP ACCESS STRIP
 # The route stage's M6 obstruction along the pin edge only keeps the router
