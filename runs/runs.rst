@@ -323,7 +323,30 @@ and its utilization of the core.
      -
      - 135 (router's count)
      -
-
+   * - ``redm_stream`` ECO on the release route with router sessions (``make stream-eco``, commit 0cd940a)
+     - repair (141 cells added, 10 resized), two router sessions, ``eco.odb``
+     - +22.53
+     - 0
+     - +12.43
+     -
+     - 0 (router's count)
+     -
+   * - ``redm_stream`` final on the ECO's database, release rebuild (commit 8260481)
+     - final, views, sign-off (SIGNOFF PASS)
+     - +22.53
+     - 0
+     - +12.43
+     -
+     - 0 (drc passes)
+     - sign-off's cell area 4,450.2 um2, utilization 54.04%
+   * - ``zircon_redm`` release rebuild, top stages of commit 1121335
+     - route (two router passes), final, hand-off
+     - -403.46
+     - -73,312.06
+     - -201.69
+     - 11,254 gcell edges
+     - 20,932 (router's count)
+     - sign-off's cell area 8,830 um2
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
 stages, so it wrote no database and no timing. The later runs are on newer netlists, as the RTL
@@ -365,6 +388,10 @@ release rebuild's netlists and ran the gate-level tests on them.
 
 The ECO row reads the stage's own extraction of its routed database, SS and FF loaded together,
 with the worse of the two given for setup and hold at FF with the test controls free.
+
+The rows of the ECO with router sessions, the partition's final stage on its database and the
+top's release rebuild read extracted parasitics and propagated clocks: setup at SS and hold at FF,
+both levels' views at the top. The top's TNS is its final stage's setup TNS at SS.
 
 The replan's global-route rows ran the top's stages by hand on the rebuild's synthesized netlist in
 a scratch build folder, with the clock tree of the rebuild; their timing is the placement stage's

@@ -16,67 +16,65 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-Nothing is signed off. Neither level has reached SIGNOFF PASS, and the block is not ready for
-release.
+The partition `redm_stream` is signed off: its recorded whole sign-off run on the release
+rebuild's final database is SIGNOFF PASS, 28 checks (commit 8260481, run record "Release
+rebuild", section Sign-off). The top `zircon_redm` is not signed off, so the
+block is not ready for release.
 
 The release rebuild is a clean clone on an empty `build/`, made with `make` on eight threads for
-the partition and four for the top (run record "Release rebuild"). The partition ran with the
-stages of commit 21406f4 through its final stage and views. Its route has no router marker, and
-its figures are the same, to the last digit, as those of the same commit's rebuild on an earlier
-machine (setup +22.34 ps at SS, hold -6.51 ps at FF, 39 pins over the 320 ps slew limit). The top
-ran with the stages of commit 3670d28, which adds the scan head flops, through global route and
-into its detailed route. Each figure below names the run and the commit that made it.
+the partition and four for the top (twelve for the top's detailed route). The partition's stages
+through the route are those of commit 21406f4, and its ECO, final stage and views those of commit
+8260481. The top ran with the stages of commit 1121335 (clock tree onwards) on the partition's
+views from its route, through its final stage and `make handoff`. Each figure below names the run
+and the commit that made it.
 
 Since the last state of this README:
 
-- Scan: each chain now passes one head flop in the channel under its partition before it enters
-  it (run record "Top scan inputs: head flops"). The path from the west `scan_in` pins to the east
-  partitions had missed func setup by 322 ps after the clock tree and now meets it by 57 ps.
-- ECO: `flow/eco.tcl` (`make stream-eco`, `top-eco`) repairs the release route's slew and hold
-  misses with the unchanged cells locked (39 slew pins to 1, hold -6.51 to +13.80 ps), but its
-  route step stops with 135 router markers, so the final stages still read `route.odb` (run record
-  "Partition electrical and hold ECO").
-- Hand-off: the chain map and MBIST sequence are written from the netlists and played as they are
-  by the gate-level runs, the top's views are written one corner a session, and the merged GDS is
-  checked (run record "Hand-off and test views"). `make handoff` has not run whole.
-- Top route plan: ten further trials of the gather at column 3 (run record "Top route replan, first
-  trials", section Third trials). The best cut the overflow to 4,475 gcell edges on a placement without a
-  clock tree, but 23,543 once the clock tree and hold buffers filled the channel, so none was
-  kept.
-- The top's clock tree names its trunk nets apart from its buffers, because Icarus refused the
-  netlist (90 names shared). The release rebuild's top ran before this change.
+- ECO: the route step starts the router in sessions of its own, and a session that leaves markers
+  is followed by one on the nets named at them. The repair gives the driver of a load that the
+  extracted wires still take over the slew limit twice its drive. On the release route the stage
+  now passes: no router marker, no pin over the slew limit (worst 317.31 ps), hold +12.43 ps at FF
+  (run record "Partition electrical and hold ECO", section Router sessions). The partition's final
+  stage reads its database.
+- The top ran through its final stage and `make handoff` on the release rebuild. Its route keeps
+  the global route's overflow (11,254 gcell edges) and left 20,932 router markers. `make
+  handoff` wrote every hand-off file in 13 minutes. The top's scripts ran on its final netlists:
+  MBIST through the TAP passes on all 96 macros in 8,186 cycles. The top's sign-off run without
+  drc is open or failing on routing, slack, electrical, clocks, ir and gatesim (below).
+- The plan's shift-mode counts now come from the release rebuild's top (3,886 of 11,573 SI pins
+  timed in the flow's shift mode).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench`, run table_change, unchanged from commit 8382e6e to this state |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
-| MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 through the TAP on gate-level netlists (upper bounds, polled); a fault in two macros reports exactly those two | same, run mbist_csr; `make gate-mbist` and `gate-mbist-fault` playing the hand-off sequence on the release rebuild's final partition and stitched top at commit 21406f4, run record "Hand-off and test views" (8,186 also on the final netlists of the rebuild, commit 4395e53) |
+| MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 through the TAP on gate-level netlists (upper bounds, polled); a fault in two macros reports exactly those two | same, run mbist_csr; `make gate-mbist` and `gate-mbist-fault` playing the hand-off sequence on the final netlists of the release rebuild (partition of commit 21406f4, top stages of commit 1121335), run record "Release rebuild" |
 | Bench runs | 12 at most, 40 s | 12 runs, 15.7 s of simulation (the run malformed now takes every dropped counter past its saturation) | `--only bench` at commit f692623 |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants,coverage` on the partition's configuration at commit 1e5fc55 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
 | RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
-| Gate-level bench, partition | passes | 20 of 20 (synthesized and final netlists, four seeds each) | whole partition run at commit 8382e6e |
-| Gate-level bench, top | passes | 24 of 24 items: all 12 runs from all four starts on the synthesized netlist and on a placed and stitched stand-in for the final one (0 of 20 in the rebuild) | `--only gatesim` at commit 9e40852 (test plan, `doc/verification.rst`) |
-| Top against its RTL (rtl check) | no register differs | synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs; stitched stand-in: none differ, 26 undecided (286 differed in the rebuild) | `--only rtl` on the packed RTL, run record "Top netlist against the RTL" |
+| Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run at commit 8260481 |
+| Gate-level bench, top | passes | synthesized netlist: 12 of 12 runs from all four starts; final netlist of the release rebuild: 12 of 12 from all ones and one random start, every run fails from the other two random starts on the out-queue check of `u_stream6` at the first clock edge (not traced; listed in `signoff/pending`) | `signoff run signoff/zircon_redm.toml --only ...` without drc on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
+| Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 54.30% routed in the sixth run, outline 180.144 x 138.24 um (24,903 um2, goal 25,300); 56.03% in the rebuild | `flow/check_targets.py` on the sixth run (stages of commit 5d3b058), run record "Partition clock tree and routing", section Sixth route |
-| Partition routed, extracted (SS and FF) | met at both corners | release rebuild: no router marker, setup +22.34 ps at SS, hold -6.51 ps at FF (queue bank 0 write data), the same figures as the same commit on an earlier machine; the sixth run had setup -8.96 ps, hold -15.75 ps | `make stream-final` in the release rebuild (stages of commit 21406f4), run record "Release rebuild" |
-| Partition sign-off | SIGNOFF PASS | release rebuild, recorded: SIGNOFF OPEN, 26 checks pass (gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir, clocks, mutants among them); slack open (hold -6.51 ps at FF) and electrical open (39 slew pins), each in `signoff/pending` | `signoff run signoff/redm_stream.toml --record` at commit 768025c on the release partition (stages of commit 21406f4); figures in `runs/signoff.csv`; run record "Release rebuild" |
-| Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 1 (330.32 ps), hold at FF from -6.51 to +13.80 ps, setup +23.41 ps at SS; 141 cells added, 8 resized, 690 nets rerouted, 399 of them by the router alone; the router left 135 markers that its later passes did not work on, so the stage failed and wrote no `eco.odb`. Sign-off on a hand copy of that routed database: routing, drc and lvs pass, slack fails only on its pending row (nothing fails under it), electrical open on `_33870_/B` (330.3 ps) | `make -o stream-route stream-eco` at commits be2e58d and fc8aec5 on a copy of the release rebuild's route (commit 21406f4); `signoff run --only slack,electrical,routing,drc,lvs,antenna`; run record "Partition electrical and hold ECO" |
+| Partition utilization | 54% | 54.04% on the release rebuild's final database after the ECO, outline 179.712 x 138.24 um (24,843 um2, goal 25,300) | `make check-targets` on the release rebuild (partition at commit 8260481) |
+| Partition routed, extracted (SS and FF) | met at both corners | release rebuild after the ECO: no router marker, setup +22.53 ps at SS, hold +12.43 ps at FF, no pin over the slew limit (worst 317.31 ps); before the ECO setup +22.34 ps, hold -6.51 ps, 39 slew pins | `make stream-final` at commit 8260481 on the release route (stages of commit 21406f4), run record "Release rebuild" |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (slack 96 of 96, electrical 25 of 25, gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir 0.432%, clocks, mutants); `--release` also SIGNOFF PASS, 29 checks | `signoff run signoff/redm_stream.toml --record` and `--release` at commit 8260481 on the release rebuild; figures in `runs/signoff.csv`; run record "Release rebuild" |
+| Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 0 (worst 317.31 ps), hold at FF from -6.51 to +12.43 ps, setup +22.53 ps at SS; 141 cells added, 10 resized, 1,190 nets rerouted, 812 of them by the router alone; two router sessions, no marker | `make stream-eco` at commit 0cd940a on the release route (commit 21406f4); run record "Partition electrical and hold ECO", section Router sessions |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
-| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 46.5 ps at TT; partition flops 13.0 ps after the top's; 259 delay buffers; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps | `make top-cts` in the release rebuild (commit 3670d28), `build/zircon_redm/clock_SS.rpt`; run record "Release rebuild" |
-| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop (1,507 to 1,509 and 39 latches before the head flops) | `flow/scan_chains.py --map` on the clock-tree netlist of the top stages of commit 3670d28 with the release partition; run record "Top scan inputs: head flops" |
+| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
+| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed fails | `make gate-scan` and `gate-scan-bad-maps` on the same netlists, run record "Hand-off and test views" |
 | Four-state reset check | no control output unknown | passes on RTL | `make ci-reset` at commit 25ed748 and 0eded23 |
-| SLVT share | 28% at most | partition 9.67%, top 7.18% routed | `make check-targets` on the rebuild |
-| Hold buffer area | under 8% of cell area | partition 7.23%, top 2.34% routed | same |
+| SLVT share | 28% at most | partition 9.68%, top 9.89% routed | `make check-targets` on the release rebuild |
+| Hold buffer area | under 8% of cell area | partition 6.81%, top 2.35% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
-| Top global route, whole die | no overflow | release rebuild: 11,272 gcell edges, nearly all in column 3 (12,645 at commit 21406f4); best trial 4,475 without a clock tree, 23,543 through the stages | `make top-global-route` in the release rebuild (commit 3670d28); run record "Top route replan, first trials", section Third trials |
-| Top routed, first pass | no router markers | 150,702 markers after two router passes | `make top-route` in the rebuild (stage of commit 3bf33ec) |
-| Flat timing, both levels' final netlists and SPEF | met | SS: setup -592.2 ps, hold -460.0 ps; FF: setup -439.0 ps, hold -466.1 ps (func) | `make flat-sta` on the rebuild |
-| Top static IR drop at SS | 1.8% | sign-off on the rebuild's grid: 6.96% VDD, 6.83% VSS at 560.49 mW; the new grid, estimated before routing: 2.09% and 2.12% | `signoff run --only power,ir` on the rebuild (commit be8284e); run record "Top power grid and static drop" |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the rebuild: 18 checks pass; every miss in `signoff/pending` | `signoff run signoff/zircon_redm.toml --record` on the rebuild (configuration of commit 7329997); figures in `runs/signoff.csv` |
+| Top global route, whole die | no overflow | release rebuild: 11,254 gcell edges, nearly all in column 3 (11,272 at commit 3670d28); best trial 4,475 without a clock tree, 23,543 through the stages | `make top-global-route` in the release rebuild (commit 1121335); run record "Top route replan, first trials", section Third trials |
+| Top routed | no router markers | 20,932 markers after the route stage's two router passes; sign-off's routing check lists 19,759 | `make top-route` in the release rebuild (commit 1121335) |
+| Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
+| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
+| Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
 
 ## Closed and open
 
@@ -87,12 +85,14 @@ Closed in this state of the repository:
   that it had left open now settled;
 - the RTL of both levels at full size, with the changes above since the freeze, each with its
   failing check;
+- the partition `redm_stream`, signed off (SIGNOFF PASS, and with `--release`) on the release
+  rebuild through its ECO stage;
 - the top-level testbench (`tb/`), twelve runs that pass at both levels, the gate-level runs of
-  both levels (the top's on its synthesized netlist and on a placed, stitched stand-in for the
-  final one), and mutants and coverage at both levels, which CI runs;
+  the partition and of the top's synthesized netlist, and mutants and coverage at both levels,
+  which CI runs;
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
-  scan stitching, clock-tree, route, final and view stages at both levels, which took both levels
-  to GDS and the hand-off views in the rebuild;
+  scan stitching, clock-tree, route, ECO, final and view stages at both levels, which took both
+  levels to GDS and `make handoff` through every hand-off file in the release rebuild;
 - scan stitching with each chain entering its partition through a head flop that the RTL holds,
   and the chain report, which requires it;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
@@ -105,27 +105,25 @@ Closed in this state of the repository:
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
-- The partition is not signed off. In the release rebuild it misses hold at FF by 6.51 ps and
-  has 39 pins over the slew limit. The ECO stage repairs both on the routed database, but its
-  route step leaves 135 router markers that the router's later passes do not work on, so it is
-  not in the chain yet. A second router session with the nets at those markers stripped cleared
-  them in a scratch run, and that restart is the stage's next change. The stage also rewires 399
-  nets that it did not strip.
-- The top's global route overflows on 11,272 gcell edges in column 3, where the egress
-  registers, the stall buffer's slices and their gather, stream 6's stages and the ingress pins of
-  streams 6 and 7 share the south channel. The plan, section Channel budget, now gives the column
-  3 budget by group and two limits that no trial met (about 150 um2 more room beside the egress
-  pins, and a place for stream 4's slice). The detailed route of the release rebuild ran on that
-  overflow.
-- The top's timing: ingress paths across the front partitions into the back row miss setup by up
-  to 124 ps at the clock-tree stage, hold repair stops at its limit of 2,845 buffers, and two
-  `core_clk` port registers lie 62.9 ps from the mean against 45.2 ps.
-- The top's static drop: the grid reads about 2.1% against 1.8% before routing, from an estimate.
-- The top's final netlist of the release rebuild shares 90 names between nets and instances,
-  which Icarus refuses, so the gate-level runs on it cannot compile. The clock-tree stage now
-  names them apart (commit abe40f7), and the next top rebuild takes the change.
-- `make handoff` has not run whole, and the test-team runs have run on stand-ins for the top's
-  final netlist (run record "Hand-off and test views").
+- The top is not signed off. Its global route overflows on 11,254 gcell edges in column 3, where
+  the egress registers, the stall buffer's slices and their gather, stream 6's stages and the
+  ingress pins of streams 6 and 7 share the south channel. The plan, section Channel budget, gives
+  the column 3 budget by group and two limits that no trial met (about 150 um2 more room beside
+  the egress pins, and a place for stream 4's slice). The detailed route runs on that overflow and
+  leaves 20,932 router markers, and the top's routing, drc, lvs, electrical (416 slew pins at SS)
+  and the clocks' `core_clk` port skew (146.8 ps routed) follow from it.
+- The top's timing on the release rebuild: setup -403.46 ps and hold -201.69 ps after the route
+  (flat SS setup -440.2 ps, hold -193.2 ps). At the clock-tree stage ingress paths across the front
+  partitions into the back row miss setup by up to 124 ps, and hold repair stops at its limit of
+  2,845 buffers.
+- The top's static drop: 1.99% on VDD against 1.8% (sign-off on the routed top), and 3.03%
+  against 3% for both levels at 1.25 times peak.
+- The top's gate-level bench on its final netlist fails from two of the four starts, at the first
+  clock edge, on a partition check in `u_stream6` (listed in `signoff/pending`, not traced).
+- The top ran on the partition's views from before the ECO; the release needs the top again on
+  the views of commit 8260481, and a top that passes.
+- `gate-scan-bad-maps` and the top's drc and lvs have not run on the release rebuild's netlists
+  and GDS.
 
 ## Build and test
 
@@ -146,20 +144,21 @@ missing.
 - Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
   then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-eco`, `stream-final` and
   `stream-abstract`. The ECO repairs slew and hold on the extracted route and routes again the nets
-  that it changed; until its route step passes, the final stage reads `route.odb` and the ECO runs
-  only as its own target.
+  that it changed, and the final stage reads its database.
   Each stage reruns only when the content of its inputs changes.
 - Top: `make top` through placement (its global placement is a stage of its own,
   `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
-  `top-eco`, `top-final` and `handoff`.
+  `top-final` and `handoff`. The top's final stage reads its route: `top-eco` runs only as its
+  own target, and stops on a route with more than 2,000 markers after its first pass.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
   `gate-scan`, `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`, and
   `python3 flow/scan_chains.py --top TOP.v --partition PARTITION.v` for the chain report. The
   gate-level targets take other netlists through `TOP_NETLIST` and `STREAM_NETLIST`, and write the
   chain map and MBIST sequence that they play with `make chain-map` and `mbist-sequence`.
 - Everything: `make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off
-  views, runs `signoff` on both and then our own checks; it takes hours (the rebuild's stages took
-  about four, the top's detailed route 91 minutes of them) and runs outside CI.
+  views, runs `signoff` on both and then our own checks; it takes hours (the release rebuild's
+  partition stages took about three with the ECO, the top's about three, its detailed
+  route 103 minutes of them) and runs outside CI.
 - Bench alone: `signoff run signoff/zircon_redm.toml --only lock,design,bench --out build/signoff/bench`.
 
 `build/` holds every result and is never committed.
