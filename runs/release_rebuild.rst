@@ -168,11 +168,12 @@ on its route):
   hold -201.7 ps.
 - ``make ir-split`` (with the partition's release run and the top's ir run): partition 0.432%
   against 0.6%, top 1.990% against 1.8%, and 3.028% against 3% for both at 1.25 times peak; fails.
-- ``make gate-scan`` had shifted 2,000 of 3,149 cycles when this record was written.
+- ``make gate-scan``: SCAN-SHIFT PASS, 32 of 32 chains, each of the map's length and parity (Icarus,
+  compile 20 minutes, run 76 minutes).
 
 Not run
 -------
 
 - The top on the partition's views after the ECO, and the top's whole sign-off run, drc and lvs.
-- ``make gate-scan-bad-maps`` on the release netlists.
+- ``make gate-scan-bad-maps`` on the release netlists: it had started when this record was written.
 - ``signoff run --release`` at the top, since it does not pass.

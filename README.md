@@ -36,11 +36,11 @@ Since the last state of this README:
   now passes: no router marker, no pin over the slew limit (worst 317.31 ps), hold +12.43 ps at FF
   (run record "Partition electrical and hold ECO", section Router sessions). The partition's final
   stage reads its database.
-- The top ran through its final stage and `make handoff` on the release rebuild. Its route keeps
-  the global route's overflow (11,254 gcell edges) and left 20,932 router markers. `make
-  handoff` wrote every hand-off file in 13 minutes. The top's scripts ran on its final netlists:
-  MBIST through the TAP passes on all 96 macros in 8,186 cycles. The top's sign-off run without
-  drc is open or failing on routing, slack, electrical, clocks, ir and gatesim (below).
+- The top ran through its final stage and `make handoff` on the release rebuild. Its route keeps the
+  global route's overflow (11,254 gcell edges) and left 20,932 router markers. `make handoff` wrote
+  every hand-off file in 13 minutes. The top's scripts ran on its final netlists: MBIST through the
+  TAP passes on all 96 macros in 8,186 cycles, and scan shift on all 32 chains. The top's sign-off
+  run without drc is open or failing on routing, slack, electrical, clocks, ir and gatesim (below).
 - The plan's shift-mode counts now come from the release rebuild's top (3,886 of 11,573 SI pins
   timed in the flow's shift mode).
 
@@ -65,8 +65,8 @@ Since the last state of this README:
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
-| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed fails | `make gate-scan` and `gate-scan-bad-maps` on the same netlists, run record "Hand-off and test views" |
-| Four-state reset check | no control output unknown | passes on RTL | `make ci-reset` at commit 25ed748 and 0eded23 |
+| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed failed on the earlier stand-ins (not yet run on the final netlists) | `make gate-scan` on the release rebuild (top stages of commit 1121335), run record "Release rebuild"; `gate-scan-bad-maps` in run record "Hand-off and test views" |
+| Four-state reset check | no control output unknown | passes on RTL and on the final netlists of the release rebuild | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild |
 | SLVT share | 28% at most | partition 9.68%, top 9.89% routed | `make check-targets` on the release rebuild |
 | Hold buffer area | under 8% of cell area | partition 6.81%, top 2.35% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
