@@ -314,17 +314,24 @@ gate-reset:
 	bash tests/run_reset_x_gate.sh
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and the hand-off views, then both
-# sign-off runs and our own checks. It takes hours and runs outside CI. Every
-# step runs, and the target fails if any of them fails.
-.PHONY: signoff scan-chains power-sources
+# Both levels from a clean checkout to GDS and the hand-off views, then the
+# partition's sign-off run, which the top's levels check reads, and then the
+# top's run and our own checks side by side, six steps at a time (the top's
+# run on four threads, the simulations on one or three). The IR split reads
+# both runs' reports and comes last. It takes hours and runs outside CI.
+# Every step runs, and the target fails if any of them fails.
+.PHONY: signoff signoff-top scan-chains power-sources
+SIGNOFF_STEPS = signoff-top power-sources scan-chains check-targets flat-sta gate-scan gate-scan-bad-maps \
+  gate-mbist gate-mbist-fault gate-reset ci-reset
 signoff: stream-abstract top-final handoff
 	@status=0; \
-	signoff run signoff/redm_stream.toml -j $$NUM_CORES || status=1; \
-	signoff run signoff/zircon_redm.toml -j $$NUM_CORES || status=1; \
-	$(MAKE) -k power-sources scan-chains check-targets flat-sta ir-split gate-scan gate-scan-bad-maps \
-	  gate-mbist gate-mbist-fault gate-reset ci-reset || status=1; \
+	signoff run signoff/redm_stream.toml -j 8 || status=1; \
+	$(MAKE) -k -j 6 --output-sync=target $(SIGNOFF_STEPS) || status=1; \
+	$(MAKE) ir-split || status=1; \
 	exit $$status
+
+signoff-top:
+	signoff run signoff/zircon_redm.toml -j 4
 
 scan-chains:
 	python3 flow/scan_chains.py --top build/zircon_redm/final.v --partition build/redm_stream/final.v \
