@@ -3,15 +3,15 @@ source flow/redm_stream/corners.tcl
 set build [expr {[info exists ::env(STREAM_BUILD)] ? $::env(STREAM_BUILD) : "build/redm_stream"}]
 read_db $build/eco.odb
 
-# TOP ACCESS STRIP
+# TOP BAND
 # The route stage's M6 obstruction along the pin edge only keeps the router
-# off the strip that the top uses. It is no layout shape, and left in the
+# off the band that the top uses. It is no layout shape, and left in the
 # database the routing check counts the partition's wires beside it as
 # spacing violations.
 set block [ord::get_db_block]
 set obstructions [$block getObstructions]
 if {[llength $obstructions] != 1} {
-  error "final.tcl: [llength $obstructions] obstructions in the routed database, expected the strip alone"
+  error "final.tcl: [llength $obstructions] obstructions in the routed database, expected the band alone"
 }
 odb::dbObstruction_destroy [lindex $obstructions 0]
 

@@ -7,17 +7,17 @@ read_db build/redm_stream/place.odb
 set lef build/redm_stream/redm_stream.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
-# TOP ACCESS STRIP
-# The route stage keeps M6 free below 0.328 um along the south edge, where
-# the pins are, so that the top can drop a via onto each pin from M7. The M6
-# blockage of the abstract starts at 0.3 um, and the top's router keeps its
-# spacing from there. Without the strip the top's detailed router found no
-# access point on any pin (DRT-0073).
+# TOP BAND
+# The route stage keeps M6 free below 37.576 um, so the top can run its
+# horizontal wires over the partition's south band and drop a via from M7
+# onto each pin. The abstract's M6 blockage starts at 37.548 um, and the
+# top's router keeps its spacing from there. Without an opening at the pins
+# the top's detailed router found no access point on any pin (DRT-0073).
 set input [open $lef]
 set text [read $input]
 close $input
 set pattern {(LAYER M6 ;\s+RECT\s+\S+) 0 (\S+ \S+ ;)}
-if {[regsub -all $pattern $text {\1 0.3 \2} text] != 1} {
+if {[regsub -all $pattern $text {\1 37.548 \2} text] != 1} {
   error "lef.tcl: expected one M6 blockage from the south edge in $lef"
 }
 set output [open $lef w]

@@ -8,23 +8,23 @@ read_constraints flow/redm_stream.sdc
 set_wire_estimates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
-# TOP ACCESS STRIP
-# The top reaches each pin from above: a via from M6 onto the M5 pin and
-# another up to M7, which the partition leaves free. Its detailed router
-# finds no other access to a pin inside the partition's outline
-# (DRT-0073 on every pin, with only M5 opened beside the pins), so M6 stays
-# free along the pin edge, and the partition reaches its pins from their
-# inner end (a via at y = 0.4 um or M5 from the north). The abstract's M6
-# blockage starts at 0.3 um (lef.tcl). The strip ends at 0.328 um, over the
-# M6 track at 0.336 um, because a via pad there stood 0.04 um from a strip
-# ended at 0.28 um, inside M6's corner spacing. The next track's pads, at
-# 0.384 um, clear it by 0.056 um.
+# TOP BAND
+# M6 stays free over the south band of the partition, from the pin edge to
+# 37.576 um. The top runs its horizontal wires there, since the channels
+# alone could not carry them (11,376 gcell edges of overflow without the
+# band), and reaches each pin by a via from M6 onto the M5 pin. The partition
+# used M6 little below 40 um, where its logic stands, and reaches its pins
+# from their inner end. The band's edges sit where the old pin strip's did
+# against the M6 tracks: the abstract's blockage starts 0.036 um and this
+# obstruction ends 0.008 um below a track (37.584 um here, 0.336 um for the
+# strip), so that the via pads on the next track up clear the obstruction
+# by M6's corner spacing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_top [expr {round(0.328 * $dbu)}]
+set band_top [expr {round(37.576 * $dbu)}]
 set die [$block getDieArea]
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
-  [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $strip_top}]
+  [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band_top}]
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M6, below the top's M7 crossings, and the clock on
