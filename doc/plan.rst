@@ -769,21 +769,22 @@ output, sequencer, Gold, BIST and test ports.
      - 175
      - 90.444 to 157.644 um
 
-The top reaches a pin from M7 through a via onto M6 and another onto the pin, both inside the
-partition's outline. The route stage therefore keeps M6 free up to 0.328 um along the south edge,
-and the abstract's M6 blockage starts at 0.3 um. The partition joins a pin from M6 at the track at
-0.4 um, whose via lands inside the pin, or on M5 beyond its end. A pin 0.032 um wide, as before,
-lies outside M5's width table. It took the 0.072 um spacing of wide metal, and where a via of M5's
-own width met it the shape bent, so the router left spacing and Rect Only markers at the inner end
-of the pins. The strip used to end at 0.28 um, where the via pads on the M6 track at 0.336 um stood
-0.04 um from it, within M6's corner spacing.
+The top reaches a pin from M7 or from M6 through a via onto the pin, inside the partition's
+outline. The route stage therefore keeps M6 free over the partition's south band, up to 37.576
+um, and the abstract's M6 blockage starts at 37.548 um (section Channel budget). The partition
+joins a pin on M5 from the north. A pin 0.032 um wide, as before, lies outside M5's width table.
+It took the 0.072 um spacing of wide metal, and where a via of M5's own width met it the shape
+bent, so the router left spacing and Rect Only markers at the inner end of the pins. The band's
+edges stand 0.036 um and 0.008 um below an M6 track, as the old 0.3 um pin strip's did, because a
+strip that ended at 0.28 um stood 0.04 um from the via pads on the track at 0.336 um, within M6's
+corner spacing.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route signals on M1 to M6 and bring their supplies out as M6 bars across their width.
-The top routes signals up to M7, which is vertical in ASAP7 and is the only layer on which a top
-net crosses a partition. The top's grid runs from M1 to M9 and is fed from a 50 um bump array with
+The top routes signals up to M7, which is vertical in ASAP7, and crosses a partition on M7 or
+runs along it in its south band on M6. The top's grid runs from M1 to M9 and is fed from a 50 um bump array with
 VDD and VSS alternating. M8 and M9 carry power only.
 
 .. list-table:: Top power grid
@@ -843,9 +844,16 @@ Channel budget
 ~~~~~~~~~~~~~~
 
 The top's own cells stand only in the channels, and its signals route on M2 to M7. Over a
-partition the top has M7 alone, which runs north and south, so a top net can never turn over a
-partition. Every net that leaves a channel must therefore cross a partition in a straight M7
-line, or run round it in a column channel, with every bend in a channel.
+partition the top has M7, which runs north and south, and M6 over the partition's south band,
+37.5 um deep, which the partition leaves free (below). A net that leaves a channel crosses a
+partition in a straight M7 line, runs round it in a column channel, or runs east or west in the
+band beside its channel.
+
+Until commit acbb71f the partition blocked M6 up to its pin strip, and the top had only the
+channels for its horizontal wires. No arrangement of the gather fitted column 3 that way (run
+record "Top route replan, first trials"), and the release rebuild's placement overflowed on 11,376 gcell edges. The same
+placement routes with 249 once the band is open, and the figures of this section before the band
+describe the channels alone.
 
 The first global route of the rebuilt top (commit d0f99d8) overflowed on 90,146 gcell edges. The
 column 2/3 cut fitted, and the overflow lay along both horizontal channels and over the front row,
@@ -890,6 +898,13 @@ Capacity
    * - Vertical, M3, M5 and M7 in the east channel (11.6 um)
      - 726 (322, 242 and 182)
      - 712, after the supply stripes
+
+The band gives each row of partitions about 420 more horizontal tracks beside its channel (the
+router's M6 resources rose from 796,666 to 1,597,402 gcell track units, 100,000 a partition, or
+about 320 tracks over 315 gcells after the 25% adjustment). The partition had used 1,130 um of
+M6 below 40 um on its release route, against 3,500 um in each 10 um band over its macros, so it
+gives the band up at little cost. The band's lower edge is the partition's pin edge, where the
+top drops its vias onto the M5 pins, as it did through the old 0.3 um strip.
 
 The planning figure for a channel keeps room for the pin access of the channel cells on M2 and
 for the supply via stacks. The egress and east channel rows, and the 691 horizontal tracks of
@@ -1034,8 +1049,8 @@ Rules for the stages that build it:
   its pin. The global placement stage checks the pins against the grid's own straps.
 - The global router blocks every layer over an instance of a BLOCK master, whatever its
   obstructions, so the global-route stage takes the partitions as CORE cells while it routes.
-  Their abstract still blocks M1 to M6, and M7 stays open over them (run record "Top route
-  replan, first trials", section Second trials).
+  Their abstract still blocks M1 to M5 and M6 above the band, and M7 stays open over them (run
+  record "Top route replan, first trials", section Second trials).
 - ``flow/zircon_redm/global_place.tcl`` places the channel stages by query and holds them while
   the global placer places the rest. Fences that held whole slices under their partitions made
   the placer diverge; the stages are a fifth of those cells, in rows that the placer would leave

@@ -347,6 +347,14 @@ and its utilization of the core.
      - 11,254 gcell edges
      - 20,932 (router's count)
      - sign-off's cell area 8,830 um2
+   * - ``zircon_redm`` global route with the partition's M6 band open (scratch, stages of commit a1dc705, abstract of commit acbb71f)
+     - clock tree, global route
+     - -123.69
+     - -2,094.96
+     - -82.92
+     - 249 gcell edges (11,376 without the band)
+     - not routed
+     - as the release placement
 The first top placement ran on the netlist of commit ``9df24fd`` and stopped after detailed
 placement, because the group report's pattern did not match the escaped names of the channel
 stages, so it wrote no database and no timing. The later runs are on newer netlists, as the RTL

@@ -581,3 +581,57 @@ What is left
   did so was not traced.
 
 No detailed route was run in these trials.
+
+The M6 band over the partitions
+-------------------------------
+
+Every trial above kept the top's horizontal wires in the channels, since the partition's abstract
+blocked M6 from 0.3 um above its pin edge. The router's picture of the release rebuild shows its
+overflow as horizontal wires laid over stream 6, where a horizontal edge has capacity 0. The
+partition's release route used M6 little in its south 40 um, where the logic stands, against
+about 3,500 um of M6 in each 10 um band over its macros::
+
+    y (um)     0    10    20    30    40    50    60   ...  120   130
+    M6 (um)  852    13    35   230  2888  2444  3497  ...  3161  1967
+
+So the partition's route stage now keeps M6 free up to 37.576 um, and its abstract opens M6 to
+the top up to 37.548 um (commit acbb71f). We judged the change at the top's global route first,
+on the abstract alone: the top's stages of commit a1dc705 ran from synthesis through the global
+route at six threads in a scratch build, with the partition's placed abstract carrying the band
+and its release views (commit 8260481). The clock-tree stage read exactly what the release run of
+the same commit at eight threads read (setup -123.69 ps, hold -82.92 ps, 2,845 hold buffers), so
+the global route compares like with like.
+
+.. list-table:: Top global route on the release placement, with and without the band
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Without (commit a1dc705)
+     - With the band
+   * - Overflow, gcell edges
+     - 11,376
+     - 249
+   * - Overflow on M2, M4 and M6
+     - 1,607, 1,186 and 8,546
+     - 5, 18 and 225
+   * - M6 resources
+     - 796,666
+     - 1,597,402
+   * - Wire length
+     - 1,064,734 um
+     - 1,030,236 um
+   * - Congested gcells in the report
+     -
+     - 16
+
+The 16 gcells left lie in the south channel at x = 649 to 688 um, within 9 um of the die edge,
+at the ingress pins of streams 6 and 7 just west of the egress pins, each one or two units over.
+The band carries the gather along the front row and beside the middle channel
+(``runs/zircon_redm_congestion_band.png``, the stage's heat map: red is no horizontal capacity,
+the striped bands are the partitions' south bands between their M6 supply bars).
+
+Not run yet: the partition's route with the band (its M6 below 37.576 um now goes to M2 to M5,
+and it joins its pins on M5 from the north), its ECO and sign-off, and the top's detailed route
+on that partition. The release run of commit acbb71f does these in order.
+
