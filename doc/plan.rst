@@ -1120,7 +1120,7 @@ estimated. Each of the 45 VDD bumps then carries 19.8 mA on average, not 7 mA.
 Sign-off adds the locked ``macro_mw`` to the power that each macro's Liberty already gives (3.11
 mW a macro, 37.4 mW for a partition's twelve, at the workload's activity), so the requirements'
 2.5 mW and 1.0 mW a macro are counted on top of the model's figure instead of in its place. At the
-requirements' figure a partition draws 29.7 mW and the block about 263 mW, and the top's drop,
+requirements' figure a partition draws 29.7 mW and the block about 264 mW, and the top's drop,
 linear in current, would be about 0.93% (scaled from the release rebuild's 1.99%, not run). The
 limit is locked, so the top is judged at the higher power, and the miss stays listed with this
 reason.
