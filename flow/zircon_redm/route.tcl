@@ -5,12 +5,12 @@ read_db $dir/global_route.odb
 
 # DETAILED ROUTE
 # The guides of the global route are in the database. Threads are those of
-# the session, which the Makefile pins to twelve. The first pass over the
-# global route's overflow took 60 minutes and left 435,077 violations, so the
-# router stops after that pass and leaves its markers to sign-off, until the
-# global route is clean.
+# the session, which the Makefile pins to twelve. With the partitions' M6
+# band the global route leaves only a few gcells over at the pins, so the
+# router runs on to its end. The pass limit keeps a stalled run finite, and
+# it still writes its markers for sign-off.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 1 -verbose 1
+detailed_route -output_drc $dir/route_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas
 write_db $dir/route.odb
 
