@@ -279,7 +279,8 @@ early: stream-place top-synth
 # STREAM_NETLIST name other netlists than the final ones. The chain map and
 # the MBIST sequence are written from the same netlists into the hand-off
 # folder, and the simulations play them from there.
-.PHONY: gate-scan gate-scan-bad-maps gate-mbist gate-mbist-fault gate-reset chain-map mbist-sequence
+.PHONY: gate-scan gate-scan-bad-maps gate-mbist gate-mbist-fault gate-reset gate-reset-fault chain-map \
+  mbist-sequence
 TOP_NETLIST ?= build/zircon_redm/final.v
 STREAM_NETLIST ?= build/redm_stream/final.v
 export TOP_NETLIST STREAM_NETLIST
@@ -313,6 +314,11 @@ gate-mbist-fault: mbist-sequence
 gate-reset:
 	bash tests/run_reset_x_gate.sh
 
+# With the clear of the partition's registered reset tied off, the reset check
+# must report every partition's reset while the clock is stopped.
+gate-reset-fault:
+	bash tests/run_reset_x_gate_fault.sh
+
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and the hand-off views, then the
 # partition's sign-off run, which the top's levels check reads, and then the
@@ -322,7 +328,7 @@ gate-reset:
 # Every step runs, and the target fails if any of them fails.
 .PHONY: signoff signoff-top scan-chains power-sources
 SIGNOFF_STEPS = signoff-top power-sources scan-chains check-targets flat-sta gate-scan gate-scan-bad-maps \
-  gate-mbist gate-mbist-fault gate-reset ci-reset
+  gate-mbist gate-mbist-fault gate-reset gate-reset-fault ci-reset
 signoff: stream-abstract top-final handoff
 	@status=0; \
 	signoff run signoff/redm_stream.toml -j 8 || status=1; \

@@ -209,6 +209,29 @@ module reset_x_tb;
     expect_known(tdo, "tdo", phase);
   endtask
 
+  // PARTITION RESETS
+  // The registered reset inside each partition must fall with rst_n while clk is stopped, through
+  // the asynchronous clears of the core synchronizer, the channel stage and the partition's flop.
+  // In the netlists the flop keeps the name that synthesis gave it and only its QN is brought out.
+  logic [7:0] partition_reset_n;
+
+`ifdef RESET_X_NETLIST
+  assign partition_reset_n = ~{dut.u_stream7.\reset_n$_DFF_PN0_ .QN, dut.u_stream6.\reset_n$_DFF_PN0_ .QN,
+                               dut.u_stream5.\reset_n$_DFF_PN0_ .QN, dut.u_stream4.\reset_n$_DFF_PN0_ .QN,
+                               dut.u_stream3.\reset_n$_DFF_PN0_ .QN, dut.u_stream2.\reset_n$_DFF_PN0_ .QN,
+                               dut.u_stream1.\reset_n$_DFF_PN0_ .QN, dut.u_stream0.\reset_n$_DFF_PN0_ .QN};
+`else
+  assign partition_reset_n = {dut.u_stream7.reset_n, dut.u_stream6.reset_n, dut.u_stream5.reset_n,
+                              dut.u_stream4.reset_n, dut.u_stream3.reset_n, dut.u_stream2.reset_n,
+                              dut.u_stream1.reset_n, dut.u_stream0.reset_n};
+`endif
+
+  task automatic check_partition_reset_low(input string phase);
+    for (int stream = 0; stream < 8; stream++) begin
+      expect_low(partition_reset_n[stream], $sformatf("u_stream%0d reset", stream), phase);
+    end
+  endtask
+
   // TAP ACCESS
   // tdo changes on the falling edge, so the value seen at a rising edge is the bit shifted out there.
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
@@ -272,6 +295,7 @@ module reset_x_tb;
     #20000;
     check_core_ready_low("power-up, clocks stopped");
     check_control_ready_low("power-up, clocks stopped");
+    check_partition_reset_low("power-up, clocks stopped");
     expect_known(tdo, "tdo", "power-up, tck stopped");
 
     rst_n = 1'b1;
@@ -293,6 +317,7 @@ module reset_x_tb;
     rst_n = 1'b0;
     #3000;
     check_core_ready_low("core reset, clk stopped");
+    check_partition_reset_low("core reset, clk stopped");
     rst_n = 1'b1;
     #3000;
     clk_run = 1'b1;

@@ -33,7 +33,7 @@ grep -q 'buf #(0.02) (QN, int_fwire_IQN)' "$cells"/R_asap7sc7p5t_SEQ_*.v || fail
 
 # COMPILE AND RUN
 start=$(date +%s)
-iverilog -g2012 -o "$out/sim.vvp" -s reset_x_tb "$cells"/*.v tb/models/fakeram_256x128.sv \
+iverilog -g2012 -DRESET_X_NETLIST -o "$out/sim.vvp" -s reset_x_tb "$cells"/*.v tb/models/fakeram_256x128.sv \
   tb/models/fakeram7_128x64.sv "$stream_netlist" "$top_netlist" tb/reset_x_tb.sv \
   > "$out/compile.log" 2>&1 || { grep -v "sorry: ifnone" "$out/compile.log" | tail -20; fail "compile error"; }
 compiled=$(date +%s)
