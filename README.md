@@ -54,7 +54,7 @@ Since the last state of this README:
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
 | RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
 | Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run at commit 8260481 |
-| Gate-level bench, top | passes | synthesized netlist: 12 of 12 runs from all four starts; final netlist of the release rebuild: 12 of 12 from all ones and one random start, every run fails from the other two random starts on the out-queue check of `u_stream6` at the first clock edge (not traced; listed in `signoff/pending`) | `signoff run signoff/zircon_redm.toml --only ...` without drc on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
+| Gate-level bench, top | passes | synthesized netlist: 12 of 12 runs from all four starts; final netlist of the release rebuild: 12 of 12 from all ones and one random start, every run fails from the other two random starts at the first clock edge, on the out-queue check of `u_stream6` from the first and of `u_stream5` from the second. Traced to the two-state random starts, which leave a partition's RTL reset flop without a clear edge (a `tool:` row in `signoff/pending`, run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only ...` without drc on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
 | Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
@@ -66,7 +66,7 @@ Since the last state of this README:
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed failed on the earlier stand-ins (not yet run on the final netlists) | `make gate-scan` on the release rebuild (top stages of commit 1121335), run record "Release rebuild"; `gate-scan-bad-maps` in run record "Hand-off and test views" |
-| Four-state reset check | no control output unknown | passes on RTL and on the final netlists of the release rebuild | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild |
+| Four-state reset check | no control output unknown, every partition's reset low with the clock stopped | passes on RTL and on the final netlists of the release rebuild; fails with the partition's reset clear tied off in its netlist, and on RTL with that flop cleared only on the clock | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild; partition resets and `make gate-reset-fault` on the release rebuild's final netlists, run record "Top gate-level bench from random starts" |
 | SLVT share | 28% at most | partition 9.68%, top 9.89% routed | `make check-targets` on the release rebuild |
 | Hold buffer area | under 8% of cell area | partition 6.81%, top 2.35% routed | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
@@ -96,8 +96,9 @@ Closed in this state of the repository:
 - scan stitching with each chain entering its partition through a head flop that the RTL holds,
   and the chain report, which requires it;
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
-  (`make gate-scan`, `gate-mbist`, `gate-reset`), and the target checks, flat timing and IR split
-  scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to fail on a bad input;
+  (`make gate-scan`, `gate-mbist`, `gate-reset`, `gate-reset-fault`), and the target checks,
+  flat timing and IR split scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to
+  fail on a bad input;
 - the tester's chain map and MBIST sequence, written from the netlists and played as they
   are by `make gate-scan` and `gate-mbist`, with a wrong map and a fault run that must fail and
   report the planted macros (`make gate-scan-bad-maps`, `gate-mbist-fault`; run record "Hand-off
@@ -119,7 +120,11 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top's static drop: 1.99% on VDD against 1.8% (sign-off on the routed top), and 3.03%
   against 3% for both levels at 1.25 times peak.
 - The top's gate-level bench on its final netlist fails from two of the four starts, at the first
-  clock edge, on a partition check in `u_stream6` (listed in `signoff/pending`, not traced).
+  clock edge, on a partition check in `u_stream6` or `u_stream5`. Those starts put the core reset
+  synchronizer in reset from the start, so no partition reset pin ever falls, and the partition's
+  RTL reset flop keeps its start value. The synthesized netlist fails the same way from another
+  start. The four-state reset check stands in (a `tool:` row in `signoff/pending`, run record "Top
+  gate-level bench from random starts").
 - The top ran on the partition's views from before the ECO; the release needs the top again on
   the views of commit 8260481, and a top that passes.
 - `gate-scan-bad-maps` and the top's drc and lvs have not run on the release rebuild's netlists
@@ -151,7 +156,8 @@ missing.
   `top-final` and `handoff`. The top's final stage reads its route: `top-eco` runs only as its
   own target, and stops on a route with more than 2,000 markers after its first pass.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
-  `gate-scan`, `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`, and
+  `gate-scan`, `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`,
+  `gate-reset-fault`, and
   `python3 flow/scan_chains.py --top TOP.v --partition PARTITION.v` for the chain report. The
   gate-level targets take other netlists through `TOP_NETLIST` and `STREAM_NETLIST`, and write the
   chain map and MBIST sequence that they play with `make chain-map` and `mbist-sequence`.
