@@ -272,7 +272,11 @@ commit named in the README.
        buffers had filled the rows, with placed setup
        +15.87 ps (an ingress crossing of stream 1, as in the rebuild's +16.92 ps) and hold
        +24.62 ps, so the arrangement was taken out again. The same stages with room left for
-       the registers in the east channel (trial 19) gave 47,060
+       the registers in the east channel (trial 19) gave 47,060. With the partition's south
+       band of M6 opened to the top (commit acbb71f) the release placement of commit a1dc705
+       routes globally with 249 units over (16 gcells at the ingress pins of streams 6 and 7),
+       against 11,376 without it (run record "Top route replan, first trials", section The M6
+       band over the partitions). Detailed route and sign-off on that partition are not run yet.
    * - P7
      - Hold on the ingress crossings: inputs are timed from the top's mean register arrival, a
        partition's flops were up to 48.9 ps later at FF, and buffers can stand only at a
