@@ -88,7 +88,7 @@ proc electrical {corner} {
     error "eco.tcl: no slew check read at $corner"
   }
   set pins [lmap line $lines {lindex $line 0}]
-  return [list [llength $lines] $slew $pin $pins]
+  return [list [llength $lines] $slew $pin $pins $limit]
 }
 
 proc timing {corner} {
@@ -198,10 +198,15 @@ if {$step eq "repair"} {
   # repair_design judges a net by its driver's slew, so a long wire can still
   # bring a load over the limit: on the release route _33870_/B stayed at
   # 331.31 ps behind a BUFx2 whose own output read 242.81 ps. The driver of
-  # each load that the extracted wires still take over the limit gets at
+  # each load that the extracted wires take within 10% of the limit gets at
   # least twice its drive strength in its own family, once; the resizer's
   # estimate of the changed net cannot judge it, so the route step's
-  # extraction does.
+  # extraction does. The margin is needed because a buffer that
+  # repair_design adds is judged on estimated wires: wire6855/A read 319.05
+  # ps here and 320.80 ps after the route step. The timer takes the tighter
+  # of the design's and the library's limits, so the design's limit is
+  # lowered for the search and then raised out of the way.
+  set_max_transition [expr {0.9 * [lindex [electrical SS] 4]}] [current_design]
   proc next_drive {master} {
     if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive fast vt]} {
       return ""
@@ -254,6 +259,7 @@ if {$step eq "repair"} {
       puts "eco.tcl: $name from $master to $larger for the load [get_full_name $pin]"
     }
   }
+  set_max_transition 1e6 [current_design]
   record drivers_upsized_for_loads [dict size $upsized]
 
   repair_timing -hold -hold_margin 15 -setup_margin 10 -skip_buffer_removal
