@@ -347,6 +347,14 @@ and its utilization of the core.
      - 11,254 gcell edges
      - 20,932 (router's count)
      - sign-off's cell area 8,830 um2
+   * - ``redm_stream`` with the M6 band, route, ECO and final stage (commits acbb71f and b3a7eb5)
+     - final, views
+     - +26.91
+     - 0
+     - +14.47
+     -
+     - 0 (router's count)
+     - utilization 54.06%
    * - ``zircon_redm`` global route with the partition's M6 band open (scratch, stages of commit a1dc705, abstract of commit acbb71f)
      - clock tree, global route
      - -123.69
@@ -421,3 +429,4 @@ Records of the runs that decided something:
 - Top scan inputs: head flops
 - Hand-off and test views
 - Release rebuild
+- Rebuild with the partition's M6 band
