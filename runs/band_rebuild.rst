@@ -75,10 +75,82 @@ The ECO's router session left no marker, so one session sufficed. ``check_target
 final database: SLVT 9.66% (3,193 of 33,045 cells), hold buffers 6.88% of cell area (4,197
 buffers), utilization 54.06% of the core.
 
+Partition sign-off
+------------------
+
+``signoff run signoff/redm_stream.toml -j 4 --record`` on the clone of commit b3a7eb5, with its own
+output folder, while the top's stages ran (38 minutes)::
+
+    PASS  electrical   25 of 25 items passed, 886 s
+    PASS  slack        96 of 96 items passed, 888 s
+    PASS  routing      6 of 6 items passed, 753 s
+    PASS  drc          3 of 3 items passed, 2101 s
+    PASS  mutants      2 of 2 items passed, 2251 s
+    SIGNOFF PASS redm_stream: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +26.91 ps, hold +14.47 ps, 67.09 mW, static drop 0.432% (2.72 mV), die area 24,843 um2
+against the goal of 25,300 um2. ``runs/signoff.csv`` is this run's. The mutant check names the
+same five survivors as before, which no test has yet been written to catch. ``make signoff`` runs
+the partition's sign-off again into its default folder before the top's, which the top's levels
+check reads. ``--release`` was not run on this partition.
+
 Top
 ---
 
-Not finished in this run. The sections below give what ran and what did not.
+With the partition's views of this rebuild, the top's clock-tree stage read setup -103.87 ps and
+hold -58.98 ps at its end, with 2,842 hold buffers (-123.69 ps and -82.92 ps on the release
+rebuild's views). The global route overflowed on 55 gcell edges, 13 gcells in the report, all in
+the south channel at the ingress pins of streams 6 and 7::
+
+    M2             1294718        326392           25.21%             1 /  0 /  4
+    M4             1253519        343121           27.37%             2 /  0 / 46
+    M6             1597402        280125           17.54%             1 /  0 /  5
+    Total         10963143       1597079           14.57%             4 /  0 / 55
+
+The detailed route (twelve threads, at most 20 passes) was still running when this record was
+written. A trial of the same route script at five threads, on the band's first global route (249
+edges over, run record "Top route replan, first trials"), ran two passes before it was stopped
+to free the machine for the rebuild's route::
+
+    [INFO DRT-0199]   Number of violations = 26981.
+    [INFO DRT-0199]   Number of violations = 5913.
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     71      0     28      0     60      0      4
+    EOL                  0    207      0     26      0     53      0      3      0      2      0
+    Metal Spacing        7     46      0    421      0     78      0    425      0      2      0
+    Recheck              2    548      0    387      0     47      0      1      0      0      0
+    Rect Only            0      0      0      0      0      0      0   1791      0      0      0      0
+    Short                0    110      1     80      0     65      0      1      0      5      0
+    eolKeepOut           0    972      0     96      0    214      0    154      0      6      0
+
+.. list-table:: Top detailed route, markers after each pass
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Route
+     - After the first pass
+     - After the second
+     - M6, V6 and M7 after the second
+   * - Release rebuild, without the band (twelve threads)
+     - 56,445
+     - 20,932
+     - 9,657
+   * - Trial with the band (five threads)
+     - 26,981
+     - 5,913
+     - 19
+
+The band takes away nearly all markers on the layers by which the top crosses and runs along the
+partitions. What remains lies on M2 to M5. The ``Rect Only`` markers on M5 rose between the
+passes in both routes (1,515 to 1,818 without the band, 1,467 to 1,791 with it), while every
+other kind fell. The partition's pins are M5 shapes 0.032 um wide, outside M5's width table, and
+the partition's own route once left ``Rect Only`` markers on M5 patches at its pins' ends (plan,
+section Partition pins). That the top's markers stand at those pins is likely but not checked,
+since a stopped run writes no marker report. The trial's passes took 78 and 15 minutes.
+
+Not run on this rebuild: the top's final stage, ``make handoff``, the top's sign-off run, our own
+scripts on its final netlists, and ``--release`` at either level.
 
 Continuous integration
 ----------------------

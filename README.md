@@ -16,33 +16,45 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The partition `redm_stream` is signed off: its recorded whole sign-off run on the release
-rebuild's final database is SIGNOFF PASS, 28 checks (commit 8260481, run record "Release
-rebuild", section Sign-off). The top `zircon_redm` is not signed off, so the
-block is not ready for release.
+The partition `redm_stream` is signed off at commit b3a7eb5: its recorded whole sign-off run on
+the rebuild with its M6 band is SIGNOFF PASS, 28 checks (run record "Rebuild with the partition's
+M6 band"). The top `zircon_redm` is not signed off, so the block is not ready for release, and
+release 1.0 is not recorded yet.
 
-The release rebuild is a clean clone on an empty `build/`, made with `make` on eight threads for
-the partition and four for the top (twelve for the top's detailed route). The partition's stages
-through the route are those of commit 21406f4, and its ECO, final stage and views those of commit
-8260481. The top ran with the stages of commit 1121335 (clock tree onwards) on the partition's
-views from its route, through its final stage and `make handoff`. Each figure below names the run
-and the commit that made it.
+Two rebuilds stand behind the figures below. The release rebuild is a clean clone on an empty
+`build/`: the partition's stages through the route of commit 21406f4, its ECO, final stage and
+views of commit 8260481, and the top's stages of commit 1121335 on the partition's views from its
+route, through its final stage and `make handoff`. The rebuild with the M6 band is `make -j2
+signoff` on a fresh clone of commit b3a7eb5, with the release rebuild's partition stages through
+the clock tree kept because their inputs are unchanged: partition route, ECO, final stage, views
+and sign-off, and the top through its global route. Its top detailed route was still running when
+this README was written. Each figure names the run and the commit that made it.
 
 Since the last state of this README:
 
-- ECO: the route step starts the router in sessions of its own, and a session that leaves markers
-  is followed by one on the nets named at them. The repair gives the driver of a load that the
-  extracted wires still take over the slew limit twice its drive. On the release route the stage
-  now passes: no router marker, no pin over the slew limit (worst 317.31 ps), hold +12.43 ps at FF
-  (run record "Partition electrical and hold ECO", section Router sessions). The partition's final
-  stage reads its database.
-- The top ran through its final stage and `make handoff` on the release rebuild. Its route keeps the
-  global route's overflow (11,254 gcell edges) and left 20,932 router markers. `make handoff` wrote
-  every hand-off file in 13 minutes. The top's scripts ran on its final netlists: MBIST through the
-  TAP passes on all 96 macros in 8,186 cycles, and scan shift on all 32 chains. The top's sign-off
-  run without drc is open or failing on routing, slack, electrical, clocks, ir and gatesim (below).
-- The plan's shift-mode counts now come from the release rebuild's top (3,886 of 11,573 SI pins
-  timed in the flow's shift mode).
+- The partition leaves M6 free over its south band, up to 37.576 um, and its abstract opens the
+  band to the top, which can now run horizontal wires over the partitions beside its channels. The
+  top's global route fell from 11,376 gcell edges of overflow to 55 (13 gcells at the ingress pins
+  of streams 6 and 7), and the partition still routes to no marker (plan, section Channel budget;
+  run records "Top route replan, first trials", section The M6 band over the partitions, and
+  "Rebuild with the partition's M6 band").
+- The ECO's repair step upsizes the driver of every load within 10% of the slew limit, since a
+  buffer added in the same step is judged on estimated wires (one pin ended 0.8 ps over). The
+  partition's ECO then leaves no pin over the limit, with hold +14.47 ps at FF.
+- The top's detailed route runs on to at most 20 passes now that the global route is nearly
+  clean. A trial on the band's first global route went from 26,981 markers after the first pass
+  to 5,913 after the second, 1,791 of them `Rect Only` on M5 (run record "Rebuild with the
+  partition's M6 band", section Top).
+- The top's gate-level bench misses from two random starts are traced to the two-state random
+  starts of sign-off's run, in which the partition's RTL reset flop never sees its clear fall. The
+  row is now a `tool:` row, and the four-state reset check, which now requires every partition's
+  reset low with the clock stopped, stands in (`make gate-reset`, `gate-reset-fault`; run record
+  "Top gate-level bench from random starts").
+- Sign-off adds the locked `macro_mw` to the power that each macro's Liberty already gives, so each
+  partition counts 55.44 mW of macros against the requirements' 18 mW. The top's static drop miss
+  (1.99% against 1.8%) rests on that power; at the requirements' figure it would scale to about
+  0.93% (plan, section Power and IR drop; not run).
+- `make signoff` runs the top's sign-off and our own checks side by side after the partition's run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -53,25 +65,25 @@ Since the last state of this README:
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants,coverage` on the partition's configuration at commit 1e5fc55 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
 | RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
-| Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run at commit 8260481 |
+| Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run on the rebuild with the M6 band (commit b3a7eb5) |
 | Gate-level bench, top | passes | synthesized netlist: 12 of 12 runs from all four starts; final netlist of the release rebuild: 12 of 12 from all ones and one random start, every run fails from the other two random starts at the first clock edge, on the out-queue check of `u_stream6` from the first and of `u_stream5` from the second. Traced to the two-state random starts, which leave a partition's RTL reset flop without a clear edge (a `tool:` row in `signoff/pending`, run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only ...` without drc on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
 | Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
-| Partition utilization | 54% | 54.04% on the release rebuild's final database after the ECO, outline 179.712 x 138.24 um (24,843 um2, goal 25,300) | `make check-targets` on the release rebuild (partition at commit 8260481) |
-| Partition routed, extracted (SS and FF) | met at both corners | release rebuild after the ECO: no router marker, setup +22.53 ps at SS, hold +12.43 ps at FF, no pin over the slew limit (worst 317.31 ps); before the ECO setup +22.34 ps, hold -6.51 ps, 39 slew pins | `make stream-final` at commit 8260481 on the release route (stages of commit 21406f4), run record "Release rebuild" |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (slack 96 of 96, electrical 25 of 25, gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir 0.432%, clocks, mutants); `--release` also SIGNOFF PASS, 29 checks | `signoff run signoff/redm_stream.toml --record` and `--release` at commit 8260481 on the release rebuild; figures in `runs/signoff.csv`; run record "Release rebuild" |
-| Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the release route: pins over the slew limit at SS from 39 (653.86 ps) to 0 (worst 317.31 ps), hold at FF from -6.51 to +12.43 ps, setup +22.53 ps at SS; 141 cells added, 10 resized, 1,190 nets rerouted, 812 of them by the router alone; two router sessions, no marker | `make stream-eco` at commit 0cd940a on the release route (commit 21406f4); run record "Partition electrical and hold ECO", section Router sessions |
+| Partition utilization | 54% | 54.06% on the final database of the rebuild with the M6 band (commit b3a7eb5), outline 179.712 x 138.24 um (24,843 um2, goal 25,300); 54.04% on the release rebuild | `check_targets.py` for the partition on that database; `make check-targets` on the release rebuild |
+| Partition routed, extracted (SS and FF) | met at both corners | the rebuild with the M6 band (commit b3a7eb5), after the ECO: no router marker, setup +26.91 ps at SS, hold +14.47 ps at FF, no pin over the slew limit (worst 277.27 ps); before the ECO setup +26.96 ps, hold +6.89 ps, 2 slew pins (321.21 ps). Release rebuild after its ECO: setup +22.53 ps, hold +12.43 ps | `make stream-route`, `stream-eco` and `stream-final` in that rebuild; run record "Rebuild with the partition's M6 band" |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (slack 96 of 96, electrical 25 of 25, gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir 0.432%, clocks, mutants); the release rebuild's partition (commit 8260481) also passed with `--release`, which has not run on the band's | `signoff run signoff/redm_stream.toml --record` on the rebuild with the M6 band (commit b3a7eb5); figures in `runs/signoff.csv`; run record "Rebuild with the partition's M6 band" |
+| Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the band's route: pins over the slew limit at SS from 2 (321.21 ps) to 0 (worst 277.27 ps), hold at FF from +6.89 to +14.47 ps, setup +26.91 ps at SS; 161 cells added, 5 resized, 849 nets rerouted, 520 of them by the router alone; one router session, no marker. On the release route (commit 0cd940a): 39 slew pins to 0, hold -6.51 to +12.43 ps | `make stream-eco` in the rebuild with the M6 band (commit b3a7eb5); run records "Rebuild with the partition's M6 band" and "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
-| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
+| Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | rebuild with the M6 band (commit b3a7eb5) at SS: port registers within 33.2 ps of the mean for `core_clk` (none over 45.2 ps) and 21.3 ps for `ctl_clk`, clock slew 49.9 ps, partition flops 16.0 ps after the top's; setup -103.87 ps, hold -58.98 ps, 2,842 hold buffers. Release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in both rebuilds, `build/zircon_redm/clock_SS.rpt`; `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
 | Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped or a cell renamed failed on the earlier stand-ins (not yet run on the final netlists) | `make gate-scan` on the release rebuild (top stages of commit 1121335), run record "Release rebuild"; `gate-scan-bad-maps` in run record "Hand-off and test views" |
 | Four-state reset check | no control output unknown, every partition's reset low with the clock stopped | passes on RTL and on the final netlists of the release rebuild; fails with the partition's reset clear tied off in its netlist, and on RTL with that flop cleared only on the clock | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild; partition resets and `make gate-reset-fault` on the release rebuild's final netlists, run record "Top gate-level bench from random starts" |
-| SLVT share | 28% at most | partition 9.68%, top 9.89% routed | `make check-targets` on the release rebuild |
-| Hold buffer area | under 8% of cell area | partition 6.81%, top 2.35% routed | same |
+| SLVT share | 28% at most | partition 9.66% (the rebuild with the M6 band (commit b3a7eb5)), top 9.89% routed (release rebuild) | `check_targets.py` and `make check-targets` |
+| Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
-| Top global route, whole die | no overflow | release rebuild: 11,254 gcell edges, nearly all in column 3 (11,272 at commit 3670d28); best trial 4,475 without a clock tree, 23,543 through the stages | `make top-global-route` in the release rebuild (commit 1121335); run record "Top route replan, first trials", section Third trials |
-| Top routed | no router markers | 20,932 markers after the route stage's two router passes; sign-off's routing check lists 19,759 | `make top-route` in the release rebuild (commit 1121335) |
+| Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
+| Top routed | no router markers | release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759. With the band: a trial on its first global route left 26,981 and then 5,913 markers after two passes (1,791 `Rect Only` on M5, 19 on M6, V6 and M7); the rebuild's own route was still running | `make top-route` in the release rebuild (commit 1121335); the trial and the rebuild in run record "Rebuild with the partition's M6 band" |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
 | Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
 | Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
@@ -85,8 +97,9 @@ Closed in this state of the repository:
   that it had left open now settled;
 - the RTL of both levels at full size, with the changes above since the freeze, each with its
   failing check;
-- the partition `redm_stream`, signed off (SIGNOFF PASS, and with `--release`) on the release
-  rebuild through its ECO stage;
+- the partition `redm_stream`, signed off (SIGNOFF PASS) with its M6 band on the rebuild of
+  commit b3a7eb5, and before the band (SIGNOFF PASS, also with `--release`) on the release
+  rebuild;
 - the top-level testbench (`tb/`), twelve runs that pass at both levels, the gate-level runs of
   the partition and of the top's synthesized netlist, and mutants and coverage at both levels,
   which CI runs;
@@ -106,29 +119,31 @@ Closed in this state of the repository:
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
-- The top is not signed off. Its global route overflows on 11,254 gcell edges in column 3, where
-  the egress registers, the stall buffer's slices and their gather, stream 6's stages and the
-  ingress pins of streams 6 and 7 share the south channel. The plan, section Channel budget, gives
-  the column 3 budget by group and two limits that no trial met (about 150 um2 more room beside
-  the egress pins, and a place for stream 4's slice). The detailed route runs on that overflow and
-  leaves 20,932 router markers, and the top's routing, drc, lvs, electrical (416 slew pins at SS)
-  and the clocks' `core_clk` port skew (146.8 ps routed) follow from it.
-- The top's timing on the release rebuild: setup -403.46 ps and hold -201.69 ps after the route
-  (flat SS setup -440.2 ps, hold -193.2 ps). At the clock-tree stage ingress paths across the front
-  partitions into the back row miss setup by up to 124 ps, and hold repair stops at its limit of
-  2,845 buffers.
-- The top's static drop: 1.99% on VDD against 1.8% (sign-off on the routed top), and 3.03%
-  against 3% for both levels at 1.25 times peak.
+- The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
+  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3). Its
+  detailed route on the rebuild of commit b3a7eb5 was still running. A trial route of the band
+  left 5,913 markers after two passes, 1,791 of them `Rect Only` on M5, a kind that grew between
+  the passes and is likely at the partitions' 0.032 um M5 pins (not checked). Until the route is
+  clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
+  the release rebuild's figures (20,932 markers, 416 slew pins at SS, 146.8 ps port skew).
+- The top's timing. On the band's rebuild the clock-tree stage reads setup -103.87 ps (ingress
+  paths across the front partitions into the back row) and hold -58.98 ps, with hold repair
+  stopped at its limit of 2,842 buffers. The release rebuild's routed top read setup -403.46 ps and
+  hold -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
+- The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
+  and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
+  counts each macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR
+  drop).
 - The top's gate-level bench on its final netlist fails from two of the four starts, at the first
   clock edge, on a partition check in `u_stream6` or `u_stream5`. Those starts put the core reset
   synchronizer in reset from the start, so no partition reset pin ever falls, and the partition's
   RTL reset flop keeps its start value. The synthesized netlist fails the same way from another
   start. The four-state reset check stands in (a `tool:` row in `signoff/pending`, run record "Top
   gate-level bench from random starts").
-- The top ran on the partition's views from before the ECO; the release needs the top again on
-  the views of commit 8260481, and a top that passes.
-- `gate-scan-bad-maps` and the top's drc and lvs have not run on the release rebuild's netlists
-  and GDS.
+- Release 1.0: the rebuild of commit b3a7eb5 must finish the top's route, final stage, `make
+  handoff`, both sign-off runs and our own scripts (`make signoff` reruns only what changed), and
+  the top must pass. `gate-scan-bad-maps`, `gate-reset-fault` and the top's drc and lvs have not
+  run on release netlists and GDS.
 
 ## Build and test
 
@@ -142,10 +157,10 @@ missing.
   its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan
   check and the four-state reset check. The two function runs take one lane and the other steps a
   second, which run side by side on three quarters and a quarter of `NUM_CORES` (12 in `.ci/run`).
-  On a fresh clone of commit 46f6e2c with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
-  step in 18.0 minutes, against 23.5 minutes with the steps one after another at commit a501e92,
-  both on a machine shared with other runs. The top's function run (14.3 minutes) is the longest
-  step. CI's default of twelve cores has not been timed.
+  On a fresh clone of commit b3a7eb5 with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
+  step in 35.6 minutes on a machine that was routing beside it (18.0 minutes at commit 46f6e2c on a
+  quieter one). The top's function run (14.3 minutes) is the longest step. CI's default of twelve
+  cores has not been timed.
 - Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
   then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-eco`, `stream-final` and
   `stream-abstract`. The ECO repairs slew and hold on the extracted route and routes again the nets
@@ -162,9 +177,10 @@ missing.
   gate-level targets take other netlists through `TOP_NETLIST` and `STREAM_NETLIST`, and write the
   chain map and MBIST sequence that they play with `make chain-map` and `mbist-sequence`.
 - Everything: `make signoff` rebuilds both levels from a clean checkout to GDS and the hand-off
-  views, runs `signoff` on both and then our own checks; it takes hours (the release rebuild's
-  partition stages took about three with the ECO, the top's about three, its detailed
-  route 103 minutes of them) and runs outside CI.
+  views, runs the partition's `signoff` run, and then the top's run and our own checks side by
+  side. It takes hours (the release rebuild's partition stages took about three with the ECO, the
+  top's about three, its detailed route 103 minutes of them) and runs outside CI. `make -j2
+  signoff` lets the top's synthesis to grid run beside the partition's route.
 - Bench alone: `signoff run signoff/zircon_redm.toml --only lock,design,bench --out build/signoff/bench`.
 
 `build/` holds every result and is never committed.
