@@ -7,7 +7,11 @@ detector each user's data and pilots, two subcarriers of all eight streams in ea
 It is built in ASAP7 at 904.2 ps (1,105.92 MHz) as one hardened partition, `redm_stream`, placed
 eight times, and a top level, `zircon_redm`, with 96 SRAM macros in all.
 
-![Routed partition redm_stream](runs/redm_stream_final.png)
+![Routed top zircon_redm, release rebuild before the M6 band](runs/zircon_redm_final.png)
+
+The picture is the top's route on the release rebuild, before the partition's M6 band, with the
+eight partitions in two rows and the channels between them; `runs/redm_stream_final.png` shows
+the routed partition.
 
 The specification is in `doc/interface.rst` (ports, registers, beat order, resets) and
 `doc/plan.rst` (architecture, floorplan, clocking, derived sizes); `doc/integration.rst` says what
