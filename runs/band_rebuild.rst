@@ -74,8 +74,7 @@ step's extraction found no pin over the limit.
 The ECO's router session left no marker, so one session sufficed. ``check_targets.py`` on the
 final database: SLVT 9.66% (3,193 of 33,045 cells), hold buffers 6.88% of cell area (4,197
 buffers), utilization 54.06% of the core.
-``runs/redm_stream_final.png`` is this rebuild's final partition, with no M6 (orange) below the
-band's edge.
+``runs/redm_stream_final.png`` is the picture of this rebuild's final partition.
 
 Partition sign-off
 ------------------
