@@ -114,6 +114,10 @@ proc check_pitch {layer_name axis pitch} {
   }
 }
 
+# A south pin is an M5 wire of the layer's own width. At 0.032 um it lay
+# outside M5's width table, and each via that the router dropped onto its end
+# made a bent shape: the route of the release rebuild left 1,818 Rect Only
+# markers, every one of them on a die pin within 0.41 um of the edge.
 proc place_south {names start pitch {keep_out {}}} {
   check_pitch M5 x $pitch
   set x [snap_up M5 x $start]
@@ -121,7 +125,7 @@ proc place_south {names start pitch {keep_out {}}} {
     while {[blocked $x $keep_out]} {
       set x [expr {$x + $pitch}]
     }
-    place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.032 0.384}
+    place_pin -pin_name $name -layer M5 -location [list $x 0.192] -pin_size {0.024 0.384}
     set x [expr {$x + $pitch}]
   }
   return $x
