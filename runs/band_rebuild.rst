@@ -145,10 +145,18 @@ to free the machine for the rebuild's route::
 The band takes away nearly all markers on the layers by which the top crosses and runs along the
 partitions. What remains lies on M2 to M5. The ``Rect Only`` markers on M5 rose between the
 passes in both routes (1,515 to 1,818 without the band, 1,467 to 1,791 with it), while every
-other kind fell. The partition's pins are M5 shapes 0.032 um wide, outside M5's width table, and
-the partition's own route once left ``Rect Only`` markers on M5 patches at its pins' ends (plan,
-section Partition pins). That the top's markers stand at those pins is likely but not checked,
-since a stopped run writes no marker report. The trial's passes took 78 and 15 minutes.
+other kind fell. The release rebuild's marker report places all 1,818 of them on the top's own
+south pins, within 0.41 um of the die edge, for example::
+
+    violation type: Rect Only
+        srcs: net:ing0_tdata[10]
+        bbox = (49.2480, 0.3600) - (49.2720, 0.4080) on Layer M5
+
+These pins were M5 shapes 0.032 um wide, outside M5's width table, and each via that the router
+dropped onto a pin's end made a bent shape, as at the partition's pins before their width went
+to 0.024 um (plan, section Partition pins). The top's south pins are 0.024 um wide from commit
+dbdb676, and the top's stages from its floorplan run again on that commit, on this rebuild's
+partition. The trial's passes took 78 and 15 minutes.
 
 Not run on this rebuild: the top's final stage, ``make handoff``, the top's sign-off run, our own
 scripts on its final netlists, and ``--release`` at either level.
