@@ -31,8 +31,10 @@ views of commit 8260481, and the top's stages of commit 1121335 on the partition
 route, through its final stage and `make handoff`. The rebuild with the M6 band is `make -j2
 signoff` on a fresh clone of commit b3a7eb5, with the release rebuild's partition stages through
 the clock tree kept because their inputs are unchanged: partition route, ECO, final stage, views
-and sign-off, and the top through its global route. Its top detailed route was still running when
-this README was written. Each figure names the run and the commit that made it.
+and sign-off, and the top through its global route. Its top's detailed route was still running
+when this README was written, on die pins that have since changed (commit dbdb676), and the top's
+stages from its floorplan run again at that commit on the same partition. Each figure names the
+run and the commit that made it.
 
 Since the last state of this README:
 
@@ -146,9 +148,9 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   RTL reset flop keeps its start value. The synthesized netlist fails the same way from another
   start. The four-state reset check stands in (a `tool:` row in `signoff/pending`, run record "Top
   gate-level bench from random starts").
-- Release 1.0: the rebuild of commit b3a7eb5 must finish the top's route, final stage, `make
-  handoff`, both sign-off runs and our own scripts (`make signoff` reruns only what changed), and
-  the top must pass. `gate-scan-bad-maps`, `gate-reset-fault` and the top's drc and lvs have not
+- Release 1.0: a rebuild of commit dbdb676 or later, on the partition of the band's rebuild, must
+  finish the top's route, final stage, `make handoff`, both sign-off runs and our own scripts
+  (`make signoff` reruns only what changed), and the top must pass. `gate-scan-bad-maps`, `gate-reset-fault` and the top's drc and lvs have not
   run on release netlists and GDS.
 
 ## Build and test
