@@ -141,6 +141,10 @@ to free the machine for the rebuild's route::
      - 26,981
      - 5,913
      - 19
+   * - Rebuild with the band (twelve threads)
+     - 26,920 (1,725 Rect Only on M5), in 39 minutes
+     - not finished when this record was written
+     -
 
 The band takes away nearly all markers on the layers by which the top crosses and runs along the
 partitions. What remains lies on M2 to M5. The ``Rect Only`` markers on M5 rose between the
@@ -156,7 +160,7 @@ These pins were M5 shapes 0.032 um wide, outside M5's width table, and each via 
 dropped onto a pin's end made a bent shape, as at the partition's pins before their width went
 to 0.024 um (plan, section Partition pins). The top's south pins are 0.024 um wide from commit
 dbdb676, and the top's stages from its floorplan run again on that commit, on this rebuild's
-partition. The trial's passes took 78 and 15 minutes.
+partition. The trial's passes took 78 and 93 minutes.
 
 Not run on this rebuild: the top's final stage, ``make handoff``, the top's sign-off run, our own
 scripts on its final netlists, and ``--release`` at either level.
