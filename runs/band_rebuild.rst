@@ -143,6 +143,10 @@ to free the machine for the rebuild's route::
      - 19
    * - Rebuild with the band (twelve threads)
      - 26,920 (1,725 Rect Only on M5), in 39 minutes
+     - stopped at 70% of the pass, 11,296
+     -
+   * - Same, die pins 0.024 um wide (commit dbdb676, twelve threads)
+     - 24,804 (no Rect Only, M5 metal spacing 21 against 448), in 41 minutes
      - not finished when this record was written
      -
 
@@ -159,8 +163,22 @@ south pins, within 0.41 um of the die edge, for example::
 These pins were M5 shapes 0.032 um wide, outside M5's width table, and each via that the router
 dropped onto a pin's end made a bent shape, as at the partition's pins before their width went
 to 0.024 um (plan, section Partition pins). The top's south pins are 0.024 um wide from commit
-dbdb676, and the top's stages from its floorplan run again on that commit, on this rebuild's
-partition. The trial's passes took 78 and 93 minutes.
+dbdb676, and the top's stages from its floorplan ran again on that commit, on this rebuild's
+partition, in a fresh clone seeded with this rebuild's partition stages (all of them unchanged).
+Its clock tree read the same -103.87 ps and -58.98 ps, its global route 55 gcell edges, and the
+first pass of its detailed route left no ``Rect Only`` marker::
+
+    [INFO DRT-0199]   Number of violations = 24804.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    192      0     63      0    126      0     91      0
+    EOL                  0   1125      0    197      0    185      0     18      0     19      0      0
+    Metal Spacing       27    547      0    958      0    309      0     21      0     25      0      5
+    Recheck             10   4008      0   2995      0    787      0    257      0     65      0      4
+    Short                0   2354     85    798     24    666     21    403     24    331      6     49
+    eolKeepOut           0   6159      0    698      0    890      0    183      0     78      0      1
+
+The rebuild of commit b3a7eb5 stopped its own route in the second pass to give this one the
+machine. The trial's passes took 78 and 93 minutes.
 
 Not run on this rebuild: the top's final stage, ``make handoff``, the top's sign-off run, our own
 scripts on its final netlists, and ``--release`` at either level.
