@@ -128,13 +128,12 @@ Closed in this state of the repository:
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
-  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3). Its
-  detailed route on the rebuild of commit b3a7eb5 was still running. A trial route of the band
-  left 5,913 markers after two passes, 1,791 of them `Rect Only` on M5 at the die's south pins,
-  which are now 0.024 um wide (commit dbdb676). The top's stages reran from the floorplan on that
-  commit, and the first pass of its route left 24,804 markers, none of them `Rect Only`, but no
-  route with the band has finished. Until the route is
-  clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
+  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3). A
+  trial route of the band left 5,913 markers after two passes, 1,791 of them `Rect Only` on M5 at
+  the die's south pins, which are now 0.024 um wide (commit dbdb676). The top's stages reran from
+  the floorplan on that commit, and the first pass of its route left 24,804 markers, none of them
+  `Rect Only`, but no route with the band has finished; a pass takes about 40 minutes at twelve
+  threads. Until the route is clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
   the release rebuild's figures (20,932 markers, 416 slew pins at SS, 146.8 ps port skew).
 - The top's timing. On the band's rebuild the clock-tree stage reads setup -103.87 ps (ingress
   paths across the front partitions into the back row) and hold -58.98 ps, with hold repair
