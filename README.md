@@ -31,9 +31,10 @@ views of commit 8260481, and the top's stages of commit 1121335 on the partition
 route, through its final stage and `make handoff`. The rebuild with the M6 band is `make -j2
 signoff` on a fresh clone of commit b3a7eb5, with the release rebuild's partition stages through
 the clock tree kept because their inputs are unchanged: partition route, ECO, final stage, views
-and sign-off, and the top through its global route. Its top's detailed route was still running
-when this README was written, on die pins that have since changed (commit dbdb676), and the top's
-stages from its floorplan run again at that commit on the same partition. Each figure names the
+and sign-off, and the top through its global route. Its top's detailed route was stopped in its
+second pass, because the die pins had changed (commit dbdb676), and the top's stages from its
+floorplan ran again at that commit on the same partition; their route was in its second pass when
+this README was written. Each figure names the
 run and the commit that made it.
 
 Since the last state of this README:
