@@ -170,10 +170,14 @@ on its route):
   against 0.6%, top 1.990% against 1.8%, and 3.028% against 3% for both at 1.25 times peak; fails.
 - ``make gate-scan``: SCAN-SHIFT PASS, 32 of 32 chains, each of the map's length and parity (Icarus,
   compile 20 minutes, run 76 minutes).
+- ``make gate-scan-bad-maps`` (run later, on the same netlists and the same scripts as at the
+  current commit): the map with the pins of chains 0 and 4 swapped failed on exactly those two
+  chains (``793 of 1510 cells hold the wrong bit``), and the map with
+  ``u_stream2/u_crossbar.bank_word[255]$_DFF_P_`` renamed failed to compile on that name, so
+  ``SCAN-MAP-FAULTS PASS: both wrong maps failed``.
 
 Not run
 -------
 
 - The top on the partition's views after the ECO, and the top's whole sign-off run, drc and lvs.
-- ``make gate-scan-bad-maps`` on the release netlists: it had started when this record was written.
 - ``signoff run --release`` at the top, since it does not pass.
