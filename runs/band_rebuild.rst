@@ -147,8 +147,8 @@ to free the machine for the rebuild's route::
      -
    * - Same, die pins 0.024 um wide (commit dbdb676, twelve threads)
      - 24,804 (no Rect Only, M5 metal spacing 21 against 448), in 41 minutes
-     - not finished when this record was written
-     -
+     - 3,075, in 40 minutes (the route went on)
+     - 12
 
 The band takes away nearly all markers on the layers by which the top crosses and runs along the
 partitions. What remains lies on M2 to M5. The ``Rect Only`` markers on M5 rose between the

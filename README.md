@@ -53,7 +53,7 @@ Since the last state of this README:
   to 5,913 after the second, 1,791 of them `Rect Only` on M5 (run record "Rebuild with the
   partition's M6 band", section Top). Those stand on the top's south die pins, which were 0.032
   um wide and are now 0.024 um, the M5 wire width, as the partition's are. With the new pins the
-  first pass left 24,804 markers and no `Rect Only` marker (commit dbdb676).
+  first pass left 24,804 markers and no `Rect Only` marker, and the second 3,075 (commit dbdb676).
 - The top's gate-level bench misses from two random starts are traced to the two-state random
   starts of sign-off's run, in which the partition's RTL reset flop never sees its clear fall. The
   row is now a `tool:` row, and the four-state reset check, which now requires every partition's
@@ -133,8 +133,8 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   trial route of the band left 5,913 markers after two passes, 1,791 of them `Rect Only` on M5 at
   the die's south pins, which are now 0.024 um wide (commit dbdb676). The top's stages reran from
   the floorplan on that commit, and the first pass of its route left 24,804 markers, none of them
-  `Rect Only`, but no route with the band has finished; a pass takes about 40 minutes at twelve
-  threads. Until the route is clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
+  `Rect Only`, and the second 3,075 (12 of them on M6, V6 and M7), but no route with the band has
+  finished; a pass takes about 40 minutes at twelve threads. Until the route is clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
   the release rebuild's figures (20,932 markers, 416 slew pins at SS, 146.8 ps port skew).
 - The top's timing. On the band's rebuild the clock-tree stage reads setup -103.87 ps (ingress
   paths across the front partitions into the back row) and hold -58.98 ps, with hold repair
