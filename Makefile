@@ -265,13 +265,17 @@ ci-flow: stream-place
 
 # Constraints of both levels, with the partition's taps on its placed database
 # and the top on its synthesized netlist, which keeps the top's placement out
-# of CI. Both run, and the target fails if either fails.
+# of CI. Both run, and the target fails if either fails. The partition is not
+# built to its final netlist here, so the top's configuration takes the
+# partition's RTL as its model (the variable stream_model), as in CI's
+# function checks.
+STREAM_RTL_MODEL = rtl/stream/redm_stream.sv
 early: stream-place top-synth
 	@status=0; \
 	signoff run signoff/redm_stream.toml --early build/redm_stream/place.odb -j $$NUM_CORES \
 	  --out build/signoff/redm_stream.early || status=1; \
 	signoff run signoff/zircon_redm.toml --early build/zircon_redm/synth.v -j $$NUM_CORES \
-	  --out build/signoff/zircon_redm.early || status=1; \
+	  -D stream_model=$(STREAM_RTL_MODEL) --out build/signoff/zircon_redm.early || status=1; \
 	exit $$status
 
 # GATE-LEVEL SIMULATION
@@ -378,7 +382,7 @@ ci-function-stream:
 
 ci-function-top:
 	signoff run signoff/zircon_redm.toml --only lock,design,bench,mutants,coverage -j $$NUM_CORES \
-	  --out build/signoff/zircon_redm.function
+	  -D stream_model=$(STREAM_RTL_MODEL) --out build/signoff/zircon_redm.function
 
 ci-reset:
 	bash tests/run_reset_x.sh

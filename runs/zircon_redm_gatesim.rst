@@ -114,14 +114,45 @@ partition's netlist and must see all eight partitions reported in both phases:
        0eded23
      - RESET-X FAIL, 16 checks (every partition's reset unknown at power-up, 1 in the core reset)
 
+The partition's netlist as its model
+------------------------------------
+
+Sign-off's gatesim takes a macro's ``model`` before its RTL (``signoff help function``, section
+gatesim). The top's configuration now gives the ``redm_stream`` macro the partition's final
+netlist, ``build/redm_stream/final.v``, through the variable ``stream_model``. The top's
+gate-level runs then simulate the block as built: the top's netlist with eight copies of the
+partition's netlist. Each partition's ``reset_n`` is then the kit's flop, with the power-up
+evaluation that the other flops already have. The partition's netlist is judged against its RTL
+at the partition's own level (its rtl, equiv and gatesim checks, 24 of 24 on the band's rebuild),
+and the top's RTL bench, coverage and mutants still simulate the partition's RTL: their build
+files name only the SRAM models, with or without the key.
+
+The key needs the file to exist, and CI and ``make early`` run before the partition is routed, so
+they pass ``-D stream_model=rtl/stream/redm_stream.sv``. A model that names a missing file fails
+the design check (``error ports: macro redm_stream's model: there is no file ...``).
+
+``signoff run --only gatesim -j 2`` on the release rebuild's netlists (top stages of commit
+1121335, partition of commit 8260481), in 2,662 s. The configuration was a copy of the top's,
+which was the same at that commit and at commit 0e55dfd, with the model line added and the name
+``zircon_redm`` given::
+
+    PASS  gatesim      24 of 24 items passed, 2662 s
+            pass synth/test=workload: passes from seed1, seed2, seed3, ones
+            ...
+            pass final/test=workload: passes from seed1, seed2, seed3, ones
+            pass final/test=reset_core: passes from seed1, seed2, seed3, ones
+
+The same check without the key, run again just before on the same netlists, failed as before:
+every run on the final netlist failed from the first and second random starts on the out-queue
+check of ``u_stream6`` and ``u_stream5``. ``--only design,bench,macros`` with the key passed
+(design 14 of 14, bench 17 of 17, macros 7 of 7), and ``--only design,bench`` with the RTL as the
+model passed too.
+
 Not done
 --------
 
-- The gatesim row stays in ``signoff/pending`` as a ``tool:`` row. The four-state check stands in
-  for it, and the top's sign-off still fails gatesim from these starts.
-- Sign-off's gatesim was not rerun as a whole. Only single runs were repeated.
-- Giving the ``redm_stream`` macro the partition's final netlist as its model would let the top's
-  gate-level runs use the kit's flop in its place. This was not tried, because it changes what the
-  check judges.
+- The gatesim row has left ``signoff/pending``. The four-state check stays beside it.
+- The run above used the release rebuild's netlists, before the band. The top's whole sign-off
+  run on the band's rebuild repeats it on that rebuild's netlists.
 - Nothing in the RTL, the top's testbench, the netlists or the flow changed, so no stage needs to
-  rerun. Only the four-state check changed.
+  rerun.

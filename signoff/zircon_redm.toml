@@ -1,6 +1,14 @@
 include = ["signoff/zircon_redm.limits.toml", "signoff/zircon_redm_power.toml"]
 design = "designs/zircon_redm.json"
 
+# The partition's model in the top's gate-level runs is its final netlist, so
+# that the whole block runs as built and each partition flop takes the kit
+# model's power-up evaluation: the RTL's reset flop sees no clear edge from
+# a two-state random start (run record "Top gate-level bench from random
+# starts"). Runs without a built partition (CI, the early run) pass its RTL.
+[vars]
+stream_model = "build/redm_stream/final.v"
+
 [files]
 synth = "build/zircon_redm/synth.v"
 odb = "build/zircon_redm/final.odb"
@@ -16,6 +24,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "redm_stream"
+model = ["$stream_model"]
 lef = "build/redm_stream/redm_stream.lef"
 gds = "build/redm_stream/final.gds"
 lib = { slow = "build/redm_stream/redm_stream_SS.lib", typical = "build/redm_stream/redm_stream_TT.lib", fast = "build/redm_stream/redm_stream_FF.lib" }

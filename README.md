@@ -56,9 +56,12 @@ Since the last state of this README:
   first pass left 24,804 markers and no `Rect Only` marker, and the second 3,075 (commit dbdb676).
 - The top's gate-level bench misses from two random starts are traced to the two-state random
   starts of sign-off's run, in which the partition's RTL reset flop never sees its clear fall. The
-  row is now a `tool:` row, and the four-state reset check, which now requires every partition's
-  reset low with the clock stopped, stands in (`make gate-reset`, `gate-reset-fault`; run record
-  "Top gate-level bench from random starts").
+  top's configuration now gives the partition its final netlist as its model, so the top's
+  gate-level runs simulate the block as built, and sign-off's gatesim passed 24 of 24 on the
+  release rebuild's netlists from all four starts; the `tool:` row is gone. The four-state reset
+  check, which requires every partition's reset low with the clock stopped, stays (`make
+  gate-reset`, `gate-reset-fault`; run record "Top gate-level bench from random starts", section
+  The partition's netlist as its model).
 - Sign-off adds the locked `macro_mw` to the power that each macro's Liberty already gives, so each
   partition counts 55.44 mW of macros against the requirements' 18 mW. The top's static drop miss
   (1.99% against 1.8%) rests on that power; at the requirements' figure it would scale to about
@@ -75,7 +78,7 @@ Since the last state of this README:
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
 | RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
 | Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run on the rebuild with the M6 band (commit b3a7eb5) |
-| Gate-level bench, top | passes | synthesized netlist: 12 of 12 runs from all four starts; final netlist of the release rebuild: 12 of 12 from all ones and one random start, every run fails from the other two random starts at the first clock edge, on the out-queue check of `u_stream6` from the first and of `u_stream5` from the second. Traced to the two-state random starts, which leave a partition's RTL reset flop without a clear edge (a `tool:` row in `signoff/pending`, run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only ...` without drc on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
+| Gate-level bench, top | passes | 24 of 24 items: 12 runs on the synthesized and on the final netlist of the release rebuild from all four starts, with the partition's final netlist as its model; without that model every run on the final netlist failed from two random starts, in the partition's RTL reset flop (run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only gatesim` on the release rebuild (top stages of commit 1121335, partition of commit 8260481) with the configuration of this commit |
 | Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
@@ -144,12 +147,6 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
   counts each macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR
   drop).
-- The top's gate-level bench on its final netlist fails from two of the four starts, at the first
-  clock edge, on a partition check in `u_stream6` or `u_stream5`. Those starts put the core reset
-  synchronizer in reset from the start, so no partition reset pin ever falls, and the partition's
-  RTL reset flop keeps its start value. The synthesized netlist fails the same way from another
-  start. The four-state reset check stands in (a `tool:` row in `signoff/pending`, run record "Top
-  gate-level bench from random starts").
 - Release 1.0: a rebuild of commit dbdb676 or later, on the partition of the band's rebuild, must
   finish the top's route, final stage, `make handoff`, both sign-off runs and our own scripts
   (`make signoff` reruns only what changed), and the top must pass. `gate-reset-fault` and the
@@ -191,6 +188,6 @@ missing.
   side. It takes hours (the release rebuild's partition stages took about three with the ECO, the
   top's about three, its detailed route 103 minutes of them) and runs outside CI. `make -j2
   signoff` lets the top's synthesis to grid run beside the partition's route.
-- Bench alone: `signoff run signoff/zircon_redm.toml --only lock,design,bench --out build/signoff/bench`.
+- Bench alone: `signoff run signoff/zircon_redm.toml --only lock,design,bench -D stream_model=rtl/stream/redm_stream.sv --out build/signoff/bench` (without a built partition the top takes its RTL as the partition's model).
 
 `build/` holds every result and is never committed.
