@@ -212,12 +212,13 @@ top-eco: top-route
 	  build/zircon_redm/route.odb build/zircon_redm/route_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
 	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
 
-# The top's final stage reads its route: the route keeps the markers of the
-# global route's overflow, and the ECO's route step stops beyond 2,000.
-top-final: top-route
+# The top's final stage reads the ECO's database, as the partition's does: the
+# ECO repairs slew, hold and setup on the extracted route and routes again only
+# the nets that it changed.
+top-final: top-eco
 	@$(STAGE) build/zircon_redm/final \
 	  "$(TOP_OPENROAD) flow/zircon_redm/final.tcl && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/zircon_redm/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/zircon_redm && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zircon_redm -rd in_def=build/zircon_redm/final.def -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=build/zircon_redm/final.gds -rd tech_file=build/zircon_redm/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/zircon_redm/final.def -rd image=build/zircon_redm/final.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/zircon_redm/route_image.py" \
-	  build/zircon_redm/route.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
+	  build/zircon_redm/eco.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
 	  flow/zircon_redm/final.tcl flow/zircon_redm/route_image.py flow/zircon_redm/timing.tcl flow/common.tcl \
 	  flow/zircon_redm.sdc
 
