@@ -235,15 +235,27 @@ if {$step eq "repair"} {
   foreach corner {SS FF} {
     foreach pin [lindex [electrical $corner] 3] {
       set name $pin
+      set load $pin
       set pin [get_pins -quiet $name]
       if {$pin eq {}} {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       }
+      # At the top an output port is a load of its own net too.
+      set port {}
       if {$pin eq {}} {
-        error "eco.tcl: no pin $name"
+        set port [get_ports -quiet $name]
+        if {$port eq {}} {
+          set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$port eq {}} {
+          error "eco.tcl: no pin or port $name"
+        }
+        if {[get_property $port direction] ne "output"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+      } else {
+        if {[get_property $pin direction] ne "input"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       }
-      if {[get_property $pin direction] ne "input"} continue
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {[llength $driver] != 1} continue
       set cell [get_cells -of_objects $driver]
       set name [get_full_name $cell]
@@ -251,12 +263,12 @@ if {$step eq "repair"} {
       set master [get_property $cell ref_name]
       set larger [next_drive $master]
       if {$larger eq ""} {
-        puts "eco.tcl: no larger cell than $master for $name, which drives [get_full_name $pin]"
+        puts "eco.tcl: no larger cell than $master for $name, which drives $load"
         continue
       }
       replace_cell $name $larger
       dict set upsized $name $larger
-      puts "eco.tcl: $name from $master to $larger for the load [get_full_name $pin]"
+      puts "eco.tcl: $name from $master to $larger for the load $load"
     }
   }
   set_max_transition 1e6 [current_design]
