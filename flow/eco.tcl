@@ -251,7 +251,8 @@ if {$step eq "repair"} {
           error "eco.tcl: no pin or port $name"
         }
         if {[get_property $port direction] ne "output"} continue
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
       } else {
         if {[get_property $pin direction] ne "input"} continue
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
