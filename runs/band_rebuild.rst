@@ -145,10 +145,14 @@ to free the machine for the rebuild's route::
      - 26,920 (1,725 Rect Only on M5), in 39 minutes
      - stopped at 70% of the pass, 11,296
      -
-   * - Same, die pins 0.024 um wide (commit dbdb676, twelve threads)
+   * - Same, die pins 0.024 um wide (commit dbdb676, twelve threads), first attempt
      - 24,804 (no Rect Only, M5 metal spacing 21 against 448), in 41 minutes
-     - 3,075, in 40 minutes (the route went on)
+     - 3,075, in 40 minutes (stopped in the third pass at the end of the session)
      - 12
+   * - Same inputs, run again from the start (commit 0e55dfd, twelve threads)
+     - 24,804, in 38 minutes
+     - 3,075, in 36 minutes; then 2,065, 53, 11, 10, 10 and 0 after the eighth pass
+     - 0 at the end
 
 The band takes away nearly all markers on the layers by which the top crosses and runs along the
 partitions. What remains lies on M2 to M5. The ``Rect Only`` markers on M5 rose between the
@@ -180,8 +184,84 @@ first pass of its detailed route left no ``Rect Only`` marker::
 The rebuild of commit b3a7eb5 stopped its own route in the second pass to give this one the
 machine. The trial's passes took 78 and 93 minutes.
 
-Not run on this rebuild: the top's final stage, ``make handoff``, the top's sign-off run, our own
-scripts on its final netlists, and ``--release`` at either level.
+Top route to no marker
+~~~~~~~~~~~~~~~~~~~~~~
+
+The route of commit dbdb676 ended with the session that started it. In the next session the same
+clone moved to commit 0e55dfd, which changed only documents, and ``make top-route NUM_CORES=8``
+found every stage before the route unchanged and ran the route again from the global route's
+database. Its first two passes repeated the first attempt's marker counts exactly (24,804 and
+3,075), as they should at a fixed thread count. The later passes took the rest away::
+
+    [INFO DRT-0199]   Number of violations = 24804.
+    [INFO DRT-0199]   Number of violations = 3075.
+    [INFO DRT-0199]   Number of violations = 2065.
+    [INFO DRT-0199]   Number of violations = 53.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 15:38:34, elapsed time = 01:29:04, memory = 11602.20 (MB), peak = 15902.18 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+    route.tcl: 0 routing violations in build/zircon_redm/route_drc.rpt
+
+This is the first route of the top that the router leaves clean: 89 minutes of detailed routing
+at twelve threads, eight passes, after 4 minutes of pin access. Sign-off's routing, drc and lvs
+checks have not yet judged it.
+
+Timing on the route
+~~~~~~~~~~~~~~~~~~~
+
+The ECO stage's extraction of this route gives, before any repair (``eco.log``)::
+
+    eco.tcl: electrical_misses_before_SS 219
+    eco.tcl: worst_slew_before_SS 695.92 u_csr.u_nid0_gate.u_icg/ENA
+    eco.tcl: setup_before_SS -205.91
+    eco.tcl: hold_before_SS -82.39
+    eco.tcl: electrical_misses_before_FF 181
+    eco.tcl: setup_before_FF -22.13
+    eco.tcl: hold_before_FF -107.65
+
+We grouped the 596 setup endpoints below zero at SS in func, on the same database and
+extraction (one worst path for each endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst (ps)
+   * - Egress registers to ``egr_tdata``, ``egr_tuser``, ``egr_tvalid`` and ``egr_tlast``
+     - 368
+     - -145.51
+   * - Ingress ports to the partitions' ingress pins (``u_stream7``, ``u_stream3``,
+       ``u_stream5``, ``u_stream1``)
+     - 59
+     - -203.20 (``u_stream7``)
+   * - Top registers on ``core_clk`` (error counters, walk, channel stages, egress slots, MBIST
+       result)
+     - 135
+     - -119.46
+   * - Crossings between ``core_clk`` and ``ctl_clk`` (CSR read data, table bank scan inputs,
+       walk handshakes)
+     - 34
+     - -82.89
+
+The worst egress path runs from ``u_egress.head`` through a BUFx24 with 72 loads to an AOI21x1
+that drives a long wire to the port (245.53 ps in that cell alone), and its register's clock
+arrives 37 ps after the mean of the top's registers. The worst ingress paths cross the front row
+to the back row, where no buffer can stand over a partition. The first attempt of the ECO stopped
+at an output port over the slew limit (``csr_rdata[30]``), which the step that upsizes the
+drivers of loads near the limit did not expect at a port; the step now takes an output port as a
+load and finds its driver through the database's net (commits 0ce5b34 and 7206eae). The
+partition's ECO stage reads the same script, so ``make`` runs the partition's ECO, final stage and
+views again after these commits. The partition's ports were never such loads, so its result
+should not change, but that has not been run yet; the top's ECO ran with ``make top-eco -o
+top-route``, which keeps the route and the stages before it as they are.
+
+Not run on this rebuild when this record was written: the top's ECO to its end, the top's final
+stage, ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
+``--release`` at either level.
 
 Continuous integration
 ----------------------

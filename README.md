@@ -33,11 +33,22 @@ signoff` on a fresh clone of commit b3a7eb5, with the release rebuild's partitio
 the clock tree kept because their inputs are unchanged: partition route, ECO, final stage, views
 and sign-off, and the top through its global route. Its top's detailed route was stopped in its
 second pass, because the die pins had changed (commit dbdb676), and the top's stages from its
-floorplan ran again at that commit on the same partition; their route was in its second pass when
-this README was written. Each figure names the
-run and the commit that made it.
+floorplan ran again at that commit on the same partition. That clone, moved to commit 0e55dfd
+(documents only), ran the top's route again with every earlier stage unchanged, to no router
+marker, and its ECO was running when this README was written. Each figure names the run and the
+commit that made it.
 
 Since the last state of this README:
+
+- The top routes to no router marker for the first time: with the partition's M6 band and the
+  0.024 um die pins, the detailed route took eight passes (24,804, 3,075, 2,065, 53, 11, 10, 10
+  and 0 markers) in 89 minutes at twelve threads, and no antenna violation is left. Sign-off has
+  not judged it yet. On its extraction, before the ECO, setup is -205.91 ps at SS (egress ports
+  -145.51 ps on 368 endpoints, ingress to the back row -203.20 ps), hold -107.65 ps at FF and
+  219 pins over the slew limit at SS (run record "Rebuild with the partition's M6 band", sections
+  Top route to no marker and Timing on the route).
+- The top's final stage reads the ECO's database, as the partition's does, and the ECO's
+  load-driver step now takes an output port over the slew limit as a load.
 
 - The partition leaves M6 free over its south band, up to 37.576 um, and its abstract opens the
   band to the top, which can now run horizontal wires over the partitions beside its channels. The
@@ -95,7 +106,7 @@ Since the last state of this README:
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759. With the band: a trial on its first global route left 26,981 and then 5,913 markers after two passes (1,791 `Rect Only` on M5, 19 on M6, V6 and M7); the rebuild's own route was still running | `make top-route` in the release rebuild (commit 1121335); the trial and the rebuild in run record "Rebuild with the partition's M6 band" |
+| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads), not yet judged by sign-off; release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676), run record "Rebuild with the partition's M6 band", section Top route to no marker; `make top-route` in the release rebuild (commit 1121335) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
 | Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
 | Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
@@ -132,17 +143,17 @@ Closed in this state of the repository:
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
-  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3). A
-  trial route of the band left 5,913 markers after two passes, 1,791 of them `Rect Only` on M5 at
-  the die's south pins, which are now 0.024 um wide (commit dbdb676). The top's stages reran from
-  the floorplan on that commit, and the first pass of its route left 24,804 markers, none of them
-  `Rect Only`, and the second 3,075 (12 of them on M6, V6 and M7), but no route with the band has
-  finished; a pass takes about 40 minutes at twelve threads. Until the route is clean the top's routing, drc, lvs, electrical and the clocks' `core_clk` port skew stand open on
-  the release rebuild's figures (20,932 markers, 416 slew pins at SS, 146.8 ps port skew).
-- The top's timing. On the band's rebuild the clock-tree stage reads setup -103.87 ps (ingress
-  paths across the front partitions into the back row) and hold -58.98 ps, with hold repair
-  stopped at its limit of 2,842 buffers. The release rebuild's routed top read setup -403.46 ps and
-  hold -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
+  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
+  its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
+  0e55dfd). Sign-off's routing, drc and lvs have not judged that route, so those rows, electrical
+  and the clocks' `core_clk` port skew stand open on the release rebuild's figures (20,932
+  markers, 416 slew pins at SS, 146.8 ps port skew).
+- The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
+  registers reach their ports 145.51 ps late (a weak output gate on a long wire, and registers
+  clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
+  late; hold -107.65 ps at FF; 219 slew pins at SS. The ECO stage on that route was running when
+  this README was written. The release rebuild's routed top read setup -403.46 ps and hold
+  -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
 - The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
   and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
   counts each macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR
