@@ -259,8 +259,42 @@ views again after these commits. The partition's ports were never such loads, so
 should not change, but that has not been run yet; the top's ECO ran with ``make top-eco -o
 top-route``, which keeps the route and the stages before it as they are.
 
-Not run on this rebuild when this record was written: the top's ECO to its end, the top's final
-stage, ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
+The top's ECO on the route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco -o top-route NUM_CORES=8`` at commit 7206eae on that route. The repair step took
+25 minutes at four threads::
+
+    [INFO RSZ-0038] Inserted 158 buffers in 141 nets.
+    eco.tcl: drivers_upsized_for_loads 21
+    [INFO RSZ-0046] Found 7915 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -107.654 | -14215.500 | g_channel[6].u_slice.g_entry[6].stored[60]$_DFF_P_/SI
+        final |       0 |    1124 |            0 |    +0.3% |  15.002 |   0.000 | g_channel[7].u_slice.g_entry[0].stored[6]$_DFF_P_/SI
+    [INFO RSZ-0094] Found 632 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -111.48
+    worst slack min -9.87
+
+The step lists 9,980 added cells, 9,800 of them hold buffers (the resizer's own line counts
+1,124), 155 slew buffers, 22 setup buffers and 3 load-slew buffers, and 195 resized cells;
+19,530 nets lost their wires. The route step's incremental pass then left 36,343 markers, and the
+stage stopped, as it must beyond 2,000, since such a pass no longer keeps the route::
+
+    eco.tcl: 36343 markers after the incremental pass
+    stage build/zircon_redm/eco: failed, see build/zircon_redm/eco.log
+
+So this ECO is not the way to close the top. Hold needs nearly 10,000 buffers because the routed
+clock tree is far from the estimate that the tree stage balanced: the scan-shift paths between
+the channel slices (``g_channel[*].u_slice`` to the next slice's ``SI``) miss hold by up to
+107.65 ps at FF, where the tree stage read -58.98 ps, and the trunk hops that the tree stage put
+at 37 ps each take 85 ps on the route (``clk_trunk_south_hop1`` and ``hop2``). Setup is left at
+-111.48 ps by the egress and ingress paths above, which no resizing in the channels mends. Both
+go back to the clock tree and the port paths, before the route: the trunk sized for its routed
+wire, the slices' shift paths given their hold margin at the tree stage, the egress output gates
+sized for the wire to the port, and the back row's ingress given a repeater in the middle
+channel. None of that has been built yet.
+
+Not run on this rebuild: the top's final stage (it reads the ECO's database), ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
 ``--release`` at either level.
 
 Continuous integration

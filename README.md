@@ -35,7 +35,7 @@ and sign-off, and the top through its global route. Its top's detailed route was
 second pass, because the die pins had changed (commit dbdb676), and the top's stages from its
 floorplan ran again at that commit on the same partition. That clone, moved to commit 0e55dfd
 (documents only), ran the top's route again with every earlier stage unchanged, to no router
-marker, and its ECO was running when this README was written. Each figure names the run and the
+marker; its ECO stopped in its route step (below). Each figure names the run and the
 commit that made it.
 
 Since the last state of this README:
@@ -47,6 +47,12 @@ Since the last state of this README:
   -145.51 ps on 368 endpoints, ingress to the back row -203.20 ps), hold -107.65 ps at FF and
   219 pins over the slew limit at SS (run record "Rebuild with the partition's M6 band", sections
   Top route to no marker and Timing on the route).
+- The top's ECO on that route brought hold to +15.0 ps with 9,800 hold buffers and setup only to
+  -111.48 ps, and its route step's incremental pass left 36,343 markers, so the stage stopped (it
+  stops beyond 2,000). The hold comes from a routed clock tree far from the tree stage's estimate
+  (trunk hops of 85 ps against 37 ps), and the setup from the egress and ingress port paths; both
+  go back to the tree and port stages before the route (same record, section The top's ECO on
+  the route).
 - The top's final stage reads the ECO's database, as the partition's does, and the ECO's
   load-driver step now takes an output port over the slew limit as a load.
 
@@ -151,8 +157,12 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
   registers reach their ports 145.51 ps late (a weak output gate on a long wire, and registers
   clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
-  late; hold -107.65 ps at FF; 219 slew pins at SS. The ECO stage on that route was running when
-  this README was written. The release rebuild's routed top read setup -403.46 ps and hold
+  late; hold -107.65 ps at FF; 219 slew pins at SS. The ECO on that route needs 9,800 hold
+  buffers and leaves setup at -111.48 ps, and its incremental route broke the route (36,343
+  markers), so the top has no final stage on this route; the fix belongs in the clock tree
+  (trunk sized for its routed wire, hold margin for the slices' shift paths) and the port paths
+  (egress output gates, a repeater for the back row's ingress in the middle channel), not built
+  yet. The release rebuild's routed top read setup -403.46 ps and hold
   -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
 - The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
   and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
@@ -175,10 +185,12 @@ missing.
   its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan
   check and the four-state reset check. The two function runs take one lane and the other steps a
   second, which run side by side on three quarters and a quarter of `NUM_CORES` (12 in `.ci/run`).
-  On a fresh clone of commit b3a7eb5 with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
-  step in 35.6 minutes on a machine that was routing beside it (18.0 minutes at commit 46f6e2c on a
-  quieter one). The top's function run (14.3 minutes) is the longest step. CI's default of twelve
-  cores has not been timed.
+  On a fresh clone of commit 1ee13f2 with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
+  step in 23.0 minutes on a machine that ran the top's ECO beside it (35.6 minutes at commit
+  b3a7eb5 beside a route, 18.0 minutes at commit 46f6e2c on a quieter one). The top's function run
+  (mutants 1,058 s) is the longest step. Without a built partition the top's function and early
+  runs take the partition's RTL as its model (`-D stream_model=...`). CI's default of twelve cores
+  has not been timed.
 - Partition: `make stream` (synthesis, scan swap, floorplan, power grid, placement, picture),
   then `make stream-stitch`, `stream-cts`, `stream-route`, `stream-eco`, `stream-final` and
   `stream-abstract`. The ECO repairs slew and hold on the extracted route and routes again the nets
