@@ -294,6 +294,31 @@ wire, the slices' shift paths given their hold margin at the tree stage, the egr
 sized for the wire to the port, and the back row's ingress given a repeater in the middle
 channel. None of that has been built yet.
 
+Sign-off on the route itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To have sign-off judge the clean route while the ECO is not settled, the top's final stage's own
+commands (``flow/zircon_redm/final.tcl``, the GDS merge and the picture) ran outside ``make`` on a
+copy of ``route.odb`` in a folder of its own (``TOP_DIR=build/zircon_redm_trial``), and sign-off
+ran on that final database and GDS with a copy of the top's configuration whose ``[files]`` name
+that folder: ``signoff run --only routing,antenna,lvs,drc -j 12`` (commit 426fa12)::
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  routing      6 of 7 items passed, 821 s
+            fail pending/*: nothing fails under the pending row zircon_redm:routing: remove the row
+    OPEN  lvs          6 of 7 items passed, 1051 s
+            fail shorts: 5 shorts: _30284_ to _30305_ to _36015_ to net12543, _28194_ to _28376_ to
+            net17805 to net17863, _37407_ to g_channel[3].u_slice.head_data[9] to net12626 to net13265,
+            net12497 to net13733 to net13739 to net13751, net18558 to the inside of u_stream7
+
+Sign-off's routing check finds nothing on the top's route, and the routing row has left
+``signoff/pending``. LVS traces 5 shorts through the GDS's metal where the first route had 404.
+At least two touch the ingress of ``u_stream7``: ``net12497`` is its ``ing_tdata[125]``, and
+``net18558`` runs from ``wire18559`` to ``wire12512``, the buffer of its ``ing_tdata[111]`` in
+the east channel, and meets metal inside the partition. The router reported no marker on any of
+them; they have not been traced further. The drc check was still running when this record was
+written. The picture ``runs/zircon_redm_route_band.png`` is this trial's.
+
 Not run on this rebuild: the top's final stage (it reads the ECO's database), ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
 ``--release`` at either level.
 

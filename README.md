@@ -7,11 +7,14 @@ detector each user's data and pilots, two subcarriers of all eight streams in ea
 It is built in ASAP7 at 904.2 ps (1,105.92 MHz) as one hardened partition, `redm_stream`, placed
 eight times, and a top level, `zircon_redm`, with 96 SRAM macros in all.
 
-![Routed top zircon_redm, release rebuild before the M6 band](runs/zircon_redm_final.png)
+![Routed top zircon_redm with the partitions' M6 band](runs/zircon_redm_route_band.png)
 
-The picture is the top's route on the release rebuild, before the partition's M6 band, with the
-eight partitions in two rows and the channels between them; `runs/redm_stream_final.png` shows
-the routed partition.
+The picture is the top's route with the partition's M6 band, the first that the router leaves
+with no marker: the eight partitions in two rows, the channels between them, and the M7 wires
+that take the ingress of the back row over the front one. It comes from the final stage's own
+commands run on the route before any ECO (run record "Rebuild with the partition's M6 band",
+section Sign-off on the route itself); `runs/zircon_redm_final.png` is the release rebuild's
+route before the band and `runs/redm_stream_final.png` the routed partition.
 
 The specification is in `doc/interface.rst` (ports, registers, beat order, resets) and
 `doc/plan.rst` (architecture, floorplan, clocking, derived sizes); `doc/integration.rst` says what
@@ -47,6 +50,9 @@ Since the last state of this README:
   -145.51 ps on 368 endpoints, ingress to the back row -203.20 ps), hold -107.65 ps at FF and
   219 pins over the slew limit at SS (run record "Rebuild with the partition's M6 band", sections
   Top route to no marker and Timing on the route).
+- Sign-off's routing check passes on that route (the routing row has left `signoff/pending`), and
+  its lvs traces 5 shorts through the GDS's metal where the first route had 404, at least two of
+  them on the ingress of `u_stream7` (same record, section Sign-off on the route itself).
 - The top's ECO on that route brought hold to +15.0 ps with 9,800 hold buffers and setup only to
   -111.48 ps, and its route step's incremental pass left 36,343 markers, so the stage stopped (it
   stops beyond 2,000). The hold comes from a routed clock tree far from the tree stage's estimate
@@ -112,7 +118,7 @@ Since the last state of this README:
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads), not yet judged by sign-off; release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676), run record "Rebuild with the partition's M6 band", section Top route to no marker; `make top-route` in the release rebuild (commit 1121335) |
+| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads); sign-off's routing check passes on it and its lvs finds 5 shorts (404 on the first route); release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676); `signoff run --only routing,antenna,lvs,drc` on the final stage's commands run on that route, run record "Rebuild with the partition's M6 band", sections Top route to no marker and Sign-off on the route itself; `make top-route` in the release rebuild (commit 1121335) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
 | Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
 | Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
@@ -151,9 +157,10 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
   of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
   its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
-  0e55dfd). Sign-off's routing, drc and lvs have not judged that route, so those rows, electrical
-  and the clocks' `core_clk` port skew stand open on the release rebuild's figures (20,932
-  markers, 416 slew pins at SS, 146.8 ps port skew).
+  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts, not yet traced, and its
+  drc had not ended when this README was written. Electrical and the clocks' `core_clk` port skew
+  stand open on the release rebuild's figures (416 slew pins at SS, 146.8 ps port skew); on the
+  band's route before the ECO 219 pins are over the slew limit at SS.
 - The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
   registers reach their ports 145.51 ps late (a weak output gate on a long wire, and registers
   clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
