@@ -316,8 +316,20 @@ Sign-off's routing check finds nothing on the top's route, and the routing row h
 At least two touch the ingress of ``u_stream7``: ``net12497`` is its ``ing_tdata[125]``, and
 ``net18558`` runs from ``wire18559`` to ``wire12512``, the buffer of its ``ing_tdata[111]`` in
 the east channel, and meets metal inside the partition. The router reported no marker on any of
-them; they have not been traced further. The drc check was still running when this record was
-written. The picture ``runs/zircon_redm_route_band.png`` is this trial's.
+them. The other three, and the ingress net, are nets that cross the front row on their way to
+the back row or the north edge (``net12543`` from y = 1.8 to 162.5 um at x = 366 to 467 um,
+``net13265`` at x = 568 um from y = 9.9 to 153.0 um, ``net17863`` at x = 182 um from the middle
+channel to the north), so the shorts lie where the top's M7 crosses the partitions; they have not
+been traced further. The drc check ended after 3,322 s::
+
+    OPEN  drc          3 of 4 items passed, 3322 s
+            fail rule/V2.S.1: 1 of 'Min. spacing between V2 instances on parallel M3 tracks, if they are
+            not aligned with each other : 27nm' at (422.14, 149.72) in zircon_redm; stock blocks have none
+            note: the deck ran on 500 of the die's 2496 windows; --seed draws others
+
+One marker in the windows drawn, where the first route had 9,367; the run's verdict was
+``SIGNOFF FAIL`` only because of the routing row. The picture ``runs/zircon_redm_route_band.png``
+is this trial's.
 
 Not run on this rebuild: the top's final stage (it reads the ECO's database), ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
 ``--release`` at either level.

@@ -51,8 +51,9 @@ Since the last state of this README:
   219 pins over the slew limit at SS (run record "Rebuild with the partition's M6 band", sections
   Top route to no marker and Timing on the route).
 - Sign-off's routing check passes on that route (the routing row has left `signoff/pending`), and
-  its lvs traces 5 shorts through the GDS's metal where the first route had 404, at least two of
-  them on the ingress of `u_stream7` (same record, section Sign-off on the route itself).
+  its lvs traces 5 shorts through the GDS's metal where the first route had 404, all on nets that
+  cross the front row, and its drc finds 1 marker (V2 spacing) in the windows drawn, where the
+  first route had 9,367 (same record, section Sign-off on the route itself).
 - The top's ECO on that route brought hold to +15.0 ps with 9,800 hold buffers and setup only to
   -111.48 ps, and its route step's incremental pass left 36,343 markers, so the stage stopped (it
   stops beyond 2,000). The hold comes from a routed clock tree far from the tree stage's estimate
@@ -118,7 +119,7 @@ Since the last state of this README:
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads); sign-off's routing check passes on it and its lvs finds 5 shorts (404 on the first route); release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676); `signoff run --only routing,antenna,lvs,drc` on the final stage's commands run on that route, run record "Rebuild with the partition's M6 band", sections Top route to no marker and Sign-off on the route itself; `make top-route` in the release rebuild (commit 1121335) |
+| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads); sign-off's routing check passes on it, its lvs finds 5 shorts (404 on the first route) and its drc 1 marker (9,367); release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676); `signoff run --only routing,antenna,lvs,drc` on the final stage's commands run on that route, run record "Rebuild with the partition's M6 band", sections Top route to no marker and Sign-off on the route itself; `make top-route` in the release rebuild (commit 1121335) |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
 | Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
 | Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
@@ -157,8 +158,9 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
   of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
   its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
-  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts, not yet traced, and its
-  drc had not ended when this README was written. Electrical and the clocks' `core_clk` port skew
+  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts on nets that cross the
+  front row, not yet traced, and its drc 1 marker (V2 spacing, in the 500 of 2,496 windows that
+  the deck drew; 9,367 on the first route). Electrical and the clocks' `core_clk` port skew
   stand open on the release rebuild's figures (416 slew pins at SS, 146.8 ps port skew); on the
   band's route before the ECO 219 pins are over the slew limit at SS.
 - The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
