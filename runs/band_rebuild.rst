@@ -147,7 +147,7 @@ to free the machine for the rebuild's route::
      -
    * - Same, die pins 0.024 um wide (commit dbdb676, twelve threads), first attempt
      - 24,804 (no Rect Only, M5 metal spacing 21 against 448), in 41 minutes
-     - 3,075, in 40 minutes (stopped in the third pass at the end of the session)
+     - 3,075, in 40 minutes (stopped in the third pass)
      - 12
    * - Same inputs, run again from the start (commit 0e55dfd, twelve threads)
      - 24,804, in 38 minutes
@@ -187,7 +187,7 @@ machine. The trial's passes took 78 and 93 minutes.
 Top route to no marker
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The route of commit dbdb676 ended with the session that started it. In the next session the same
+The route of commit dbdb676 was stopped in its third pass. Later the same
 clone moved to commit 0e55dfd, which changed only documents, and ``make top-route NUM_CORES=8``
 found every stage before the route unchanged and ran the route again from the global route's
 database. Its first two passes repeated the first attempt's marker counts exactly (24,804 and
