@@ -210,7 +210,7 @@ top-eco: top-route
 	@$(STAGE) build/zircon_redm/eco \
 	  "LEVEL=zircon_redm ECO_STEP=repair $(TOP_OPENROAD) flow/eco.tcl && LEVEL=zircon_redm ECO_STEP=route $(TOP_ROUTE_OPENROAD) flow/eco.tcl" \
 	  build/zircon_redm/route.odb build/zircon_redm/route_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
-	  flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
+	  flow/zircon_redm/clock_balance.tcl flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
 
 # The top's final stage reads the ECO's database, as the partition's does: the
 # ECO repairs slew, hold and setup on the extracted route and routes again only

@@ -192,6 +192,18 @@ if {$step eq "repair"} {
   # stage, so that the scan enable's nets and the shift paths are judged
   # too. Buffers are never removed, so that every cell of the route stays.
   global_route -start_incremental
+
+  # At the top the clock tree is balanced again on the route first, so that
+  # hold repair meets only the skew that the route leaves.
+  if {$level eq "zircon_redm"} {
+    source flow/zircon_redm/clock_balance.tcl
+    record clock_delay_buffers $balance_buffers
+    # The port budgets count from the mean register arrival, which moved.
+    read_constraints flow/$level.sdc
+    set_propagated_clock [all_clocks]
+    measure balanced
+  }
+
   free_test_controls
   repair_design -slew_margin 10
 
@@ -275,7 +287,12 @@ if {$step eq "repair"} {
   set_max_transition 1e6 [current_design]
   record drivers_upsized_for_loads [dict size $upsized]
 
-  repair_timing -hold -hold_margin 15 -setup_margin 10 -skip_buffer_removal
+  # The top repairs hold to 5 ps above the sign-off bound, not 15 ps. The
+  # channel slices' shift paths sit a few ps under 15 ps all along the route
+  # (7,914 endpoints, 717 of them below zero), and the 9,800 buffers that
+  # 15 ps took broke the incremental route.
+  set hold_margin [expr {$level eq "zircon_redm" ? 5 : 15}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -skip_buffer_removal
 
   # Hold repair can stop with a few endpoints left (RSZ-0064). Each of them
   # gets a buffer of its own ahead of the pin, where setup allows it.
