@@ -420,13 +420,20 @@ if {$step ne "route"} {
 # one kind stopped doing any work on the partition (135 markers left from
 # the third on), so the kind, the worker size and offset change from pass to
 # pass, and the marker cost doubles every second pass.
-proc route_in_steps {report} {
+#
+# The first pass leaves about two markers for each stripped net in the top's
+# crowded channels (36,343 on 19,530 nets, 8,713 at four fifths of the pass
+# on 4,890), which the later passes clear as they cleared the full route's
+# 24,804. Three markers a net, and at least 2,000, bound a pass that kept
+# the route; one that ripped up the level leaves far more.
+proc route_in_steps {report stripped_nets} {
   detailed_route -output_drc $report -single_step_dr -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set markers [drt::detailed_route_num_drvs]
-  puts "eco.tcl: $markers markers after the incremental pass"
-  if {$markers > 2000} {
-    error "eco.tcl: $markers markers after the incremental pass, so it has routed far more than the repair changed"
+  set bound [expr {max(2000, 3 * $stripped_nets)}]
+  puts "eco.tcl: $markers markers after the incremental pass on $stripped_nets stripped nets"
+  if {$markers > $bound} {
+    error "eco.tcl: $markers markers after the incremental pass, over $bound, so it has routed far more than the repair changed"
   }
   set best $markers
   set stalled 0
@@ -529,7 +536,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
   set attempts 0
   while 1 {
     utl::teeStringBegin
-    set failed [catch {route_in_steps $dir/eco_drc.rpt} message]
+    set failed [catch {route_in_steps $dir/eco_drc.rpt [dict size $stripped]} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     puts "eco.tcl: detailed route failed: $message"
