@@ -236,6 +236,13 @@ handoff: top-final
 check-floorplan: stream-place
 	openroad -python -exit flow/check_floorplan.py
 
+# The partition's metal in its final GDS must lie under the pins and
+# obstructions of the abstract that the top's router read. It can run as soon
+# as the partition's GDS is written, well before the top's route ends.
+.PHONY: check-abstract
+check-abstract: stream-final stream-lef
+	klayout -zz -r flow/redm_stream/abstract_check.py
+
 # SLVT share, hold buffers, utilization and channels on the final databases,
 # flat timing at both corners, and the IR split from both levels' sign-off
 # reports. Each runs every level or corner, and fails if any of them fails.
@@ -333,7 +340,7 @@ gate-reset-fault:
 # Every step runs, and the target fails if any of them fails.
 .PHONY: signoff signoff-top scan-chains power-sources
 SIGNOFF_STEPS = signoff-top power-sources scan-chains check-targets flat-sta gate-scan gate-scan-bad-maps \
-  gate-mbist gate-mbist-fault gate-reset gate-reset-fault ci-reset
+  gate-mbist gate-mbist-fault gate-reset gate-reset-fault ci-reset check-abstract
 signoff: stream-abstract top-final handoff
 	@status=0; \
 	signoff run signoff/redm_stream.toml -j 8 || status=1; \
