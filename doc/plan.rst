@@ -1049,8 +1049,9 @@ Rules for the stages that build it:
   its pin. The global placement stage checks the pins against the grid's own straps.
 - The global router blocks every layer over an instance of a BLOCK master, whatever its
   obstructions, so the global-route stage takes the partitions as CORE cells while it routes.
-  Their abstract still blocks M1 to M5 and M6 above the band, and M7 stays open over them (run
-  record "Top route replan, first trials", section Second trials).
+  Their abstract still blocks M1 to M5 and M6 above the band, out to the die edge, and M7 stays
+  open over them (run records "Top route replan, first trials", section Second trials, and "LVS
+  shorts of the top's first clean route", section Fix).
 - ``flow/zircon_redm/global_place.tcl`` places the channel stages by query and holds them while
   the global placer places the rest. Fences that held whole slices under their partitions made
   the placer diverge; the stages are a fifth of those cells, in rows that the placer would leave
