@@ -331,8 +331,111 @@ One marker in the windows drawn, where the first route had 9,367; the run's verd
 ``SIGNOFF FAIL`` only because of the routing row. The picture ``runs/zircon_redm_route_band.png``
 is this trial's.
 
-Not run on this rebuild: the top's final stage (it reads the ECO's database), ``make handoff``, the top's sign-off run, our own scripts on its final netlists, and
-``--release`` at either level.
+The clock tree balanced again in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured the trunk on the route against the tree stage's estimate, with the same timer
+session on both databases (arrival at the input of each trunk buffer at SS, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk buffer
+     - Estimate
+     - Route
+   * - ``clk_trunk_south_hop1``
+     - 224.0
+     - 224.1
+   * - ``clk_trunk_middle_hop1``
+     - 168.3
+     - 135.8
+   * - ``clk_trunk_south_584``
+     - 461.0
+     - 486.2
+   * - ``clk_partition_u_stream6``
+     - 519.0
+     - 592.4
+   * - ``clk_trunk_south_633`` (a tap)
+     - 681.9
+     - 781.2
+   * - ``clk_trunk_north_146`` (a tap)
+     - 757.7
+     - 731.3
+
+The extracted wire is close to the estimate per micron (``clk_trunk_south_hop1_y``: 2,157 ohm and
+34.9 fF over 146 um, against 2,470 ohm and 22 fF estimated on 128 um of M5), but the router took
+the trunk onto M4 and M6 with detours: ``clk_trunk_south_584_y`` has 192 um of M6, 54 um of M7 and
+49 um of M5 for loads 97 um either side, and its far loads see 216 ps of slew against 75 ps
+estimated. The south channel's taps came out 20 to 99 ps late and the middle and north channels'
+up to 45 ps early, so the top's flops spread from 789.7 to 920.0 ps and the partitions' from 820.5
+to 923.2 ps. A tree stage that only estimates cannot see this, so the ECO now measures it.
+
+``flow/zircon_redm/clock_balance.tcl`` runs first in the ECO's repair step at the top. It pads
+the partitions' trunk buffers, then the taps and then the branches with BUFx4 delay buffers up to
+the latest group (923.2 ps), as the tree stage did on the estimate, and every other net keeps its
+extracted wires. A first version stepped each pin by its own change and overshot one partition
+by 55 ps, because a buffer in front of one branch lightens the trunk and speeds up the others;
+the step is now the delay measured across the buffers themselves. After it the constraints are
+read again, since the port budgets count from the mean register arrival. From ``eco.log``::
+
+    clock_balance.tcl: core_clk top flops on the route, 10172 sinks, 789.7 to 920.0 ps, mean 862.4 ps
+    clock_balance.tcl: partition flops on the route, 8 sinks, 820.5 to 923.2 ps, mean 864.3 ps
+    clock_balance.tcl: partition flops after partitions, 8 sinks, 920.8 to 935.9 ps, mean 930.6 ps
+    clock_balance.tcl: core_clk top flops after branches, 10172 sinks, 875.9 to 961.7 ps, mean 914.7 ps
+    clock_balance.tcl: 142 delay buffers in all
+    eco.tcl: setup_balanced_SS -160.51
+    eco.tcl: hold_balanced_FF -69.94
+
+The balance alone took hold at FF from -107.65 to -69.94 ps and setup at SS from -205.91 to
+-160.51 ps. It does not make the 9,800 hold buffers go, though: at FF only 717 endpoints missed
+hold before it (554 after), but 7,914 lay under the repair's 15 ps margin, nearly all of them the
+channel slices' and the egress's own shift paths, a few ps under 15 ps all along the channels. The
+top's ECO therefore repairs hold to 5 ps above the sign-off bound, which already carries 8 ps of
+uncertainty and the 5% derate; the partition keeps 15 ps. With both changes (commit 0072772) the
+repair step took 16 minutes::
+
+    [INFO RSZ-0046] Found 1479 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1435 hold buffers.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -89.35
+    worst slack min 5.00
+    eco.tcl: 4890 nets lose their wires
+
+It added 2,490 cells (2,185 BUFx2, of which the resizer's own line counts 1,435, as it counted
+1,124 of 9,800 before; 142 delay buffers; slew and setup buffers) and resized 138, and 4,890 nets
+lost their wires, against 19,530. The route step's first pass left 8,713 markers at four fifths
+of the pass, over the stage's bound of 2,000, so it was stopped: the earlier attempt's 36,343 on
+19,530 nets was the same two markers a net, which the later passes are there to clear. The bound
+now scales with the nets stripped, three a net and at least 2,000 (commit b434e66), and the route
+step ran again by itself on the repair step's database (the make stage's second command, outside
+make, since the repair step's script and database are unchanged)::
+
+    eco.tcl: 11665 markers after the incremental pass on 4890 stripped nets
+
+The later passes cleared them as the full route's did, each pass that found work in the die's
+many small workers taking up to 70 minutes at twelve threads::
+
+    eco.tcl: 5687 markers after a pass in mode 0, size 7, offset 0
+    eco.tcl: 72 markers after a pass in mode 0, size 7, offset -2
+    eco.tcl: 7 markers after a pass in mode 0, size 7, offset -5
+    eco.tcl: 6 markers after a pass in mode 2, size 7, offset -1
+    eco.tcl: router session 1 left 6 markers
+    eco.tcl: 3 nets at the last session's markers lose their wires: net15309 net13221 net17286
+    eco.tcl: detailed route failed: DRT-1231
+    eco.tcl: 1 untouched nets stopped the router and are routed again: net18409
+
+Six passes on 6 markers changed nothing, so the stage's second router session took the three nets
+at the markers up again; its first start stopped on a pin without an access point on a net that
+the repair had not touched, which the stage strips and routes again as it did on the partition.
+That session was still running when this record was written, so the ECO's figures after the
+route, the top's final stage and sign-off on it are not in this record.
+
+The partition's ECO, final stage and views ran again under the ECO script of commit 0072772 in
+the rebuild of commit b3a7eb5: its figures, final netlist and Liberty views are identical to the
+recorded ones, and the final stage and views found their inputs unchanged.
+
+Not run on this rebuild: ``make handoff``, the top's whole sign-off run, our own scripts on its
+final netlists, and ``--release`` at either level.
 
 Continuous integration
 ----------------------

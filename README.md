@@ -38,11 +38,26 @@ and sign-off, and the top through its global route. Its top's detailed route was
 second pass, because the die pins had changed (commit dbdb676), and the top's stages from its
 floorplan ran again at that commit on the same partition. That clone, moved to commit 0e55dfd
 (documents only), ran the top's route again with every earlier stage unchanged, to no router
-marker; its ECO stopped in its route step (below). Each figure names the run and the
-commit that made it.
+marker; its first ECO stopped in its route step, and the ECO of commit b434e66, which balances
+the clock tree again on the route, ran on the same route (below). Each figure names the run and
+the commit that made it.
 
 Since the last state of this README:
 
+- The top's ECO balances the clock tree again on the extracted route before it repairs anything.
+  On the clean route the south channel's trunk came out up to 99 ps later than the tree stage's
+  estimate and the middle channel's up to 45 ps earlier, because the router took the trunk onto
+  M4 and M6 with detours. 142 delay buffers brought the partitions' flops from 820.5 to 923.2 ps
+  to 920.8 to 935.9 ps, hold at FF from -107.65 to -69.94 ps and setup at SS from -205.91 to
+  -160.51 ps. The top repairs hold to 5 ps above the bound instead of 15 ps, since 7,914 shift
+  endpoints lay just under 15 ps and only 717 below zero, and the route step's first-pass bound
+  scales with the nets that it strips. The repair then added 2,490 cells and stripped 4,890 nets
+  (19,530 before), with hold +5.00 ps and setup -89.35 ps on its estimate, and the route step took
+  the 11,665 markers of its first pass to 6 in four passes. Its second router session was still
+  running when this state was written, so the ECO has no final figures yet (run record "Rebuild
+  with the partition's M6 band", section The clock tree balanced again in the ECO).
+- Rerun under the new ECO script, the partition's ECO gave the same figures, netlist and views as
+  its recorded run.
 - The five lvs shorts and the drc marker on the top's first clean route come from the partition's
   abstract. Its blockages, written from the placed partition, stopped 1.08 um short of the east
   and north die edges, where the partition's router later put wires, and the top's router ran
@@ -166,20 +181,25 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
   of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
   its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
-  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts on nets that cross the
-  front row, not yet traced, and its drc 1 marker (V2 spacing, in the 500 of 2,496 windows that
-  the deck drew; 9,367 on the first route). Electrical and the clocks' `core_clk` port skew
+  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts and its drc 1 marker
+  (V2 spacing, in the 500 of 2,496 windows that the deck drew; 9,367 on the first route), all of
+  them top wires over partition metal in the margins that the old abstract left open. The
+  corrected abstract changes the top's inputs from its synthesis on, so the top must be built
+  again on it; that rebuild has started but not finished. Electrical and the clocks' `core_clk` port skew
   stand open on the release rebuild's figures (416 slew pins at SS, 146.8 ps port skew); on the
   band's route before the ECO 219 pins are over the slew limit at SS.
 - The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
   registers reach their ports 145.51 ps late (a weak output gate on a long wire, and registers
   clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
-  late; hold -107.65 ps at FF; 219 slew pins at SS. The ECO on that route needs 9,800 hold
-  buffers and leaves setup at -111.48 ps, and its incremental route broke the route (36,343
-  markers), so the top has no final stage on this route; the fix belongs in the clock tree
-  (trunk sized for its routed wire, hold margin for the slices' shift paths) and the port paths
-  (egress output gates, a repeater for the back row's ingress in the middle channel), not built
-  yet. The release rebuild's routed top read setup -403.46 ps and hold
+  late; hold -107.65 ps at FF; 219 slew pins at SS. The first ECO needed 9,800 hold buffers and
+  its incremental route stopped at 36,343 markers. The ECO now balances the clock on the route
+  and repairs hold to 5 ps (above), which leaves setup at -89.35 ps on the repair's estimate. The
+  rest is the back row's ingress: the budgets give the top 100 ps from the south edge to the
+  back row with repeaters, but no cell can stand over the front row, and on the route the path
+  from `ing7_tdata[82]` to `u_stream7` takes 393 ps, 200.7 ps of it on one wire over the front
+  row. Closing it needs the ingress of the back row to be
+  moved (pins, a register in the middle channel, or the partition's inner budget), which is a
+  change to the plan and has not been made. The release rebuild's routed top read setup -403.46 ps and hold
   -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
 - The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
   and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
@@ -202,8 +222,9 @@ missing.
   its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan
   check and the four-state reset check. The two function runs take one lane and the other steps a
   second, which run side by side on three quarters and a quarter of `NUM_CORES` (12 in `.ci/run`).
-  On a fresh clone of commit 1ee13f2 with an empty HOME and `NUM_CORES=4`, `.ci/run` passed every
-  step in 23.0 minutes on a machine that ran the top's ECO beside it (35.6 minutes at commit
+  On a fresh clone of commit 09a85fb with an empty HOME and `NUM_CORES=3`, `.ci/run` passed every
+  step in 38.4 minutes beside a top route on twelve threads. On a fresh clone of commit 1ee13f2
+  with `NUM_CORES=4` it passed in 23.0 minutes on a machine that ran the top's ECO beside it (35.6 minutes at commit
   b3a7eb5 beside a route, 18.0 minutes at commit 46f6e2c on a quieter one). The top's function run
   (mutants 1,058 s) is the longest step. Without a built partition the top's function and early
   runs take the partition's RTL as its model (`-D stream_model=...`). CI's default of twelve cores
