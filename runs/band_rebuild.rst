@@ -423,10 +423,21 @@ many small workers taking up to 70 minutes at twelve threads::
     eco.tcl: 3 nets at the last session's markers lose their wires: net15309 net13221 net17286
     eco.tcl: detailed route failed: DRT-1231
     eco.tcl: 1 untouched nets stopped the router and are routed again: net18409
+    [ERROR DRT-1231] Pin g_channel\[0\].u_slice.g_entry\[4\].stored\[33\]$_DFF_P_/SE does not have access point
+    eco.tcl: 1 untouched nets stopped the router and are routed again: net18278
 
 Six passes on 6 markers changed nothing, so the stage's second router session took the three nets
 at the markers up again; its first start stopped on a pin without an access point on a net that
-the repair had not touched, which the stage strips and routes again as it did on the partition.
+the repair had not touched, which the stage strips and routes again as it did on the partition, and the next start stopped
+the same way on a flop's scan enable in the channel slices. Each start takes about 20 minutes
+for its first pass, and the stage allows four.
+A separate timer session on the repair step's database (the new nets estimated from placement,
+every other net on its extraction) grouped the 331 setup endpoints below zero at SS by endpoint:
+the egress outputs lead, -133.79 ps on 237 ``egr_tdata`` ports and -149.77 ps on ``egr_tvalid``,
+then pins of ``u_stream3`` (-71.22 ps), ``u_csr`` (-69.45 ps) and ``u_stream1`` (-54.84 ps). The
+egress paths are the ones traced above on the route: the head register's select on a BUFx24 with
+72 loads over a long wire, and an AOI21x1 that drives each port's wire.
+
 That session was still running when this record was written, so the ECO's figures after the
 route, the top's final stage and sign-off on it are not in this record.
 

@@ -193,13 +193,18 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
   late; hold -107.65 ps at FF; 219 slew pins at SS. The first ECO needed 9,800 hold buffers and
   its incremental route stopped at 36,343 markers. The ECO now balances the clock on the route
-  and repairs hold to 5 ps (above), which leaves setup at -89.35 ps on the repair's estimate. The
-  rest is the back row's ingress: the budgets give the top 100 ps from the south edge to the
-  back row with repeaters, but no cell can stand over the front row, and on the route the path
-  from `ing7_tdata[82]` to `u_stream7` takes 393 ps, 200.7 ps of it on one wire over the front
-  row. Closing it needs the ingress of the back row to be
-  moved (pins, a register in the middle channel, or the partition's inner budget), which is a
-  change to the plan and has not been made. The release rebuild's routed top read setup -403.46 ps and hold
+  and repairs hold to 5 ps (above), which leaves setup at -89.35 ps in the repair's own timer. A
+  separate timer session on the repaired database (new nets estimated, the rest extracted) puts
+  the worst at the egress outputs, -133.79 ps on 237 `egr_tdata` ports and -149.77 ps on
+  `egr_tvalid`, where the head register's select fans out to 72 gates over a long wire and each
+  AOI21x1 drives the wire to its port, and then paths into `u_stream3` (-71.22 ps), `u_csr`
+  (-69.45 ps) and `u_stream1` (-54.84 ps), grouped by endpoint only. The egress needs its output gates and select tree
+  sized for the port wires before the route. The ingress of the back row cannot meet the
+  budgets' 100 ps from the south edge with repeaters, since no cell can stand over the front
+  row: on the route the path from `ing7_tdata[82]` to `u_stream7` takes 393 ps, 200.7 ps of it
+  on one wire over the front row. That needs a change to the plan (pins, a register in the
+  middle channel, or the partition's inner budget), which has not been made.
+  The release rebuild's routed top read setup -403.46 ps and hold
   -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
 - The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
   and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
