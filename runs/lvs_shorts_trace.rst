@@ -265,3 +265,20 @@ Not done
 - The check reads metal layers only. Cuts under blocked metal on both sides are not tested.
 - The GDS merge of the first clean route warned that the DEF's special wires on M1 to M9 have
   no layer mapping. We did not follow this up.
+
+Rebuild on the corrected abstract
+---------------------------------
+
+``make top-eco`` on a fresh clone of commit 09a85fb, with the partition's stages of the rebuild
+with the M6 band copied in, reran the partition's abstract and the top from its synthesis. The
+partition's ECO ran again under the new ECO script and its final stage and views found their
+inputs unchanged. The top's placement and clock tree gave the same figures as before the fix
+(setup -103.87 ps and hold -58.98 ps at the tree stage, 2,842 hold buffers), since the abstract's
+blockages change only what the router sees. Its global route leaves 47 gcell edges of overflow,
+against 55 on the old abstract::
+
+    Total         10428233       1598574           15.33%             3 /  0 / 47
+    global_route.tcl: 24 congested gcell edges left, see build/zircon_redm/global_route_congestion.rpt
+
+Its detailed route was running when this note was last changed, so sign-off's lvs and drc have not
+judged the fix yet.

@@ -185,7 +185,10 @@ Open (each miss of the last whole runs stands in `signoff/pending`):
   (V2 spacing, in the 500 of 2,496 windows that the deck drew; 9,367 on the first route), all of
   them top wires over partition metal in the margins that the old abstract left open. The
   corrected abstract changes the top's inputs from its synthesis on, so the top must be built
-  again on it; that rebuild has started but not finished. Electrical and the clocks' `core_clk` port skew
+  again on it. That rebuild (`make top-eco` on a clone of commit 09a85fb with the band's
+  partition stages, whose ECO, final stage and views came out unchanged) reached the detailed
+  route: its tree stage gives the same figures as before the fix (setup -103.87 ps, hold -58.98
+  ps, 2,842 hold buffers), and its global route leaves 47 gcell edges of overflow (55 before). Electrical and the clocks' `core_clk` port skew
   stand open on the release rebuild's figures (416 slew pins at SS, 146.8 ps port skew); on the
   band's route before the ECO 219 pins are over the slew limit at SS.
 - The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
