@@ -62,9 +62,10 @@ Since the last state of this README:
   abstract. Its blockages, written from the placed partition, stopped 1.08 um short of the east
   and north die edges, where the partition's router later put wires, and the top's router ran
   its own over them (141 top nets overlap partition metal). The abstract now blocks M1 to M6 out
-  to the die edge (M6 from 37.548 um), which raises the top's global-route overflow on the same
-  clock-tree database from 55 to 83 gcell edges, and `make check-abstract` holds the partition's
-  GDS to its abstract. The top has not been rebuilt on the new abstract (run record "LVS shorts
+  to the die edge (M6 from 37.548 um), and `make check-abstract` holds the partition's GDS to its
+  abstract. A trial that widened the blockages in a copy of the old tree database gave 83 gcell
+  edges of global-route overflow against 55; the top rebuilt on the new abstract gives 47 (below).
+  The rebuilt top has not reached sign-off yet (run record "LVS shorts
   of the top's first clean route").
 - The top routes to no router marker for the first time: with the partition's M6 band and the
   0.024 um die pins, the detailed route took eight passes (24,804, 3,075, 2,065, 53, 11, 10, 10
