@@ -430,7 +430,14 @@ Six passes on 6 markers changed nothing, so the stage's second router session to
 at the markers up again; its first start stopped on a pin without an access point on a net that
 the repair had not touched, which the stage strips and routes again as it did on the partition, and the next start stopped
 the same way on a flop's scan enable in the channel slices. Each start takes about 20 minutes
-for its first pass, and the stage allows four.
+for its first pass, and the stage allows four. The third start's first pass left 115 markers::
+
+    eco.tcl: 115 markers after the incremental pass on 4893 stripped nets
+
+Its next pass had run 32 minutes beside the rebuild's detailed route when we stopped it, to give
+the machine to that route: the corrected abstract (run record "LVS shorts of the top's first
+clean route") means this route will not be signed off, and the ECO has to run again on the
+rebuild.
 A separate timer session on the repair step's database (the new nets estimated from placement,
 every other net on its extraction) grouped the 331 setup endpoints below zero at SS by endpoint:
 the egress outputs lead, -133.79 ps on 237 ``egr_tdata`` ports and -149.77 ps on ``egr_tvalid``,
@@ -438,8 +445,8 @@ then pins of ``u_stream3`` (-71.22 ps), ``u_csr`` (-69.45 ps) and ``u_stream1`` 
 egress paths are the ones traced above on the route: the head register's select on a BUFx24 with
 72 loads over a long wire, and an AOI21x1 that drives each port's wire.
 
-That session was still running when this record was written, so the ECO's figures after the
-route, the top's final stage and sign-off on it are not in this record.
+So the ECO's figures after the route, the top's final stage and sign-off on it are not in this
+record.
 
 The partition's ECO, final stage and views ran again under the ECO script of commit 0072772 in
 the rebuild of commit b3a7eb5: its figures, final netlist and Liberty views are identical to the

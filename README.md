@@ -53,8 +53,10 @@ Since the last state of this README:
   endpoints lay just under 15 ps and only 717 below zero, and the route step's first-pass bound
   scales with the nets that it strips. The repair then added 2,490 cells and stripped 4,890 nets
   (19,530 before), with hold +5.00 ps and setup -89.35 ps on its estimate, and the route step took
-  the 11,665 markers of its first pass to 6 in four passes. Its second router session was still
-  running when this state was written, so the ECO has no final figures yet (run record "Rebuild
+  the 11,665 markers of its first pass to 6 in four passes. Its second router session met pins
+  without an access point on untouched nets twice, and its third start's first pass left 115
+  markers; it was stopped there to give the machine to the rebuild on the corrected abstract
+  (below), so the ECO has no figures after its route (run record "Rebuild
   with the partition's M6 band", section The clock tree balanced again in the ECO).
 - Rerun under the new ECO script, the partition's ECO gave the same figures, netlist and views as
   its recorded run.
