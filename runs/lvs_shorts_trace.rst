@@ -280,5 +280,6 @@ against 55 on the old abstract::
     Total         10428233       1598574           15.33%             3 /  0 / 47
     global_route.tcl: 24 congested gcell edges left, see build/zircon_redm/global_route_congestion.rpt
 
-Its detailed route was running when this note was last changed, so sign-off's lvs and drc have not
-judged the fix yet.
+Its detailed route at twelve threads left 26,184 markers after its first pass and 3,555 after its
+second (24,804 and 3,075 on the old abstract), and was in its third pass when this note was last
+changed, so sign-off's lvs and drc have not judged the fix yet.
