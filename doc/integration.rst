@@ -148,10 +148,11 @@ Resets
 ``rst_n``, ``ctl_rst_n`` and ``trst_n`` are each asynchronous at the pin, and the chip needs no
 synchronizer of its own for them.
 
-- ``rst_n`` and ``ctl_rst_n`` can be asserted and released at any time. Each is released through
-  the block's own synchronizer two edges of its clock after the pin rises. The domain's clock must
-  be running when the pin rises, because the flops behind the synchronizer are reset synchronously
-  in those two edges.
+- ``rst_n`` and ``ctl_rst_n`` can be asserted and released at any time, with one exception:
+  ``ctl_rst_n`` must not fall from the rise of ``rst_n`` until the core domain's release two ``clk``
+  edges later. Each is released through the block's own synchronizer two edges of its clock after
+  the pin rises. The domain's clock must be running when the pin rises, because the flops behind
+  the synchronizer are reset synchronously in those two edges.
 - ``trst_n`` puts the TAP in Test-Logic-Reset without ``tck``. It clears the TAP controller
   directly and must be released while ``tck`` is stopped or ``tms`` is high. The controller then
   stays in Test-Logic-Reset whatever the release time.
@@ -164,7 +165,8 @@ The ready outputs of a domain fall in the same cycle as its reset pin. The chip 
 accepting a transfer while the logic behind it is in reset.
 
 While ``test_mode`` is high, ``rst_n`` and ``ctl_rst_n`` drive their domains directly and are
-controlled by the test controller.
+controlled by the test controller. In test mode each reset pin must be held low for at least three
+``clk`` cycles.
 
 Power and bumps
 ---------------

@@ -37,16 +37,16 @@ Clocks and resets
      - TAP reset, active low, asynchronous.
 
 Each reset is released inside the block through its own synchronizer, two edges of its clock after
-the pin rises. The ready outputs of a domain fall in the same cycle as its reset pin, so no port
-accepts a transfer while the logic behind it is in reset.
+the pin rises. The ready outputs of a domain, and ``egr_tvalid`` with the core's, fall in the same
+cycle as its reset pin, so no port accepts a transfer while the logic behind it is in reset.
 
 A core reset (``rst_n`` alone):
 
 - empties the four grids, the output queues, the stall buffer and the walk, and drops any symbol in
   progress;
 - holds every ``ing{i}_tready`` and ``egr_tvalid`` low;
-- clears the error counters, the partition-mismatch status and the MBIST status, so that
-  ``MBIST_RESULT`` reads zero until the next run ends;
+- stops a running MBIST and clears the error counters, the partition-mismatch status and the MBIST
+  status, so that ``MBIST_RESULT`` reads zero until the next run ends;
 - keeps the control registers, both table banks, the active table and the scrambling identities,
   carrier offset and DMRS symbol mask that were committed with it.
 
@@ -56,14 +56,16 @@ walk starts, so a reset during a table broadcast leaves no partition with a mixe
 A control reset (``ctl_rst_n`` alone) clears the control registers, withdraws a commit that has not
 yet taken effect and holds ``csr_awready``, ``csr_wready`` and ``csr_arready`` low. The core goes
 on with the active table and its committed identities, offset and mask. A reset of both ``rst_n``
-and ``ctl_rst_n`` together is a full reset, which also clears the table: no allocation is active
-until the first commit.
+and ``ctl_rst_n`` together, with both domains in reset at once, each from its pin's fall to its
+release, is a full reset, which also clears the table: no allocation is active until the first
+commit.
 
 A TAP reset (``trst_n``) puts the TAP in Test-Logic-Reset with IDCODE in the instruction register,
-at once and without ``tck``. It does not stop an MBIST run that the control port started.
+at once and without ``tck``. It does not stop an MBIST run, whichever port started it.
 
 While ``test_mode`` is high the reset pins drive their domains directly, and the asynchronous clears
-of the synchronizers and of the TAP are held off.
+of the synchronizers and of the TAP are held off. In test mode each reset pin must be held low for at
+least three ``clk`` cycles.
 
 Ingress
 -------
@@ -99,8 +101,10 @@ A symbol is 819 beats (grid words 0 to 818), beat w holding subcarriers 4w to 4w
 first beat.
 
 ``ing{i}_tready`` is low in reset, during MBIST, while the stream's two-entry skid is full and
-while its grid has no free word. A grid holds 1,024 words: one whole symbol and the first 205 words
-of the next.
+while its grid has no free word. After a core reset it may stay low for three cycles after the
+release. A grid holds 1,024 words: one whole symbol and the first 205 words of the next. With no
+walk running a stream takes 1,026 beats before ``ing{i}_tready`` falls, 1,024 in the grid and two in
+the skid.
 
 Malformed symbols. The unpacker counts beats from the first beat of each symbol.
 
@@ -264,8 +268,9 @@ table window, ``NID0``, ``NID1``, ``CARRIER`` and ``DMRS`` ignore writes. The co
 effect, with those four registers, once all of the following hold:
 
 - no walk is running and the egress has sent every beat of the symbols walked so far;
-- either no symbol has been walked since the last core reset, or some stream has received the first
-  beat of a symbol whose slot differs from that of the last walked symbol.
+- either no symbol has been walked since the last core reset, or some stream is receiving, or holds
+  complete, a symbol whose slot differs from that of the last walked symbol (a dropped symbol does
+  not count).
 
 ``STATUS.PENDING`` then clears, the committed bank becomes the active one, and its list is sorted
 and sent to the partitions before the next walk. While a commit is pending, a symbol whose slot
@@ -285,10 +290,10 @@ The protection signals are not used.
 A write needs both address and data. They may come in either order or together. One transfer is in
 progress at a time: ``awready`` and ``wready`` rise together for one cycle once both are valid, and
 the response follows. ``wstrb`` is ignored, so a write always writes the whole register. Every
-response is OKAY. Reads of unmapped addresses return zero, and writes there are ignored. A read and
-a write offered in the same cycle are served write first. A read returns the register as it stood
-at the clock edge that completed the address handshake, and ``csr_rvalid`` rises one cycle after
-that edge.
+response is OKAY. Reads of unmapped addresses return zero, and writes there are ignored. Addresses
+that are not a multiple of four are unmapped. A read and a write offered in the same cycle are
+served write first. A read returns the register as it stood at the clock edge that completed the
+address handshake, and ``csr_rvalid`` rises at the next ``ctl_clk`` edge after that edge.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -359,8 +364,9 @@ and their inverses where March C- writes ones). The four grid banks of every par
 together, then the eight queue banks. All eight partitions run in parallel.
 
 It starts from ``CTRL.MBIST`` or from the TAP. Start it with the block idle. A ``CTRL.MBIST`` write
-that arrives while the core is in reset is held and starts the run once the core leaves reset. While it runs,
-``ing{i}_tready`` is low and no walk starts. It ends with ``STATUS.MBIST_DONE`` set and one fail bit
+that arrives while the core is in reset is held and starts the run once the core leaves reset. A
+control reset drops a start that is held in this way. While it runs, ``ing{i}_tready`` is low and
+no walk starts. It ends with ``STATUS.MBIST_DONE`` set and one fail bit
 for each macro. A new start clears the results. The grids and queues hold test patterns afterwards,
 so a core reset must come before traffic. It takes at most 20,000 cycles of ``clk``.
 

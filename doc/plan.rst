@@ -1320,7 +1320,9 @@ at up to one word per cycle and is not the limit.
      - about 3,320
      - 3,400
 
-The expected figures add about 40 cycles of walk start and pipeline fill. From the latencies of the
+The targets are for a symbol that reaches an idle block, and for the period of back-to-back
+symbols. A symbol that arrives while earlier ones are still being walked waits for them. The
+expected figures add about 40 cycles of walk start and pipeline fill. From the latencies of the
 interface and the six-cycle pipeline we count about 25 of them: the last beat into the grid, the
 complete-symbol flags to the top and the start back, the grid-read pipeline, the written counts to
 the top, the three cycles from pop to data and the egress register. The rest covers the retiming

@@ -80,7 +80,7 @@ runs are built so that they do not depend on any other point left open.
   that raises it while ``test_mode`` is low. The chains are checked by the scan shift simulation
   after insertion.
 - In test mode the block behaves as in functional use, except that each reset acts directly from
-  its pin.
+  its pin and is held low for at least three ``clk`` cycles.
 
 Test plan
 ---------
