@@ -184,7 +184,7 @@ module redm_tag_gen (
     for (int level = 0; level < 4; level++) begin
       for (int p = 0; p < 16; p++) begin
         if (p >= (1 << level)) begin
-          prefix[level+1][p] = saturate_four(prefix[level][p] + prefix[level][p-(1<<level)]);
+          prefix[level+1][p] = saturate_four({1'b0, prefix[level][p]} + {1'b0, prefix[level][p-(1<<level)]});
         end else begin
           prefix[level+1][p] = prefix[level][p];
         end
@@ -202,8 +202,9 @@ module redm_tag_gen (
 
   assign scan_end = (scan_more == 16'd0) || (scan_prb == LAST_PRB);
 
-  function automatic logic [2:0] saturate_four(input logic [2:0] sum);
-    saturate_four = (sum > 3'd4) ? 3'd4 : sum;
+  // The sum of two saturated counts reaches eight and needs four bits before the clamp.
+  function automatic logic [2:0] saturate_four(input logic [3:0] sum);
+    saturate_four = (sum > 4'd4) ? 3'd4 : 3'(sum);
   endfunction
 
   // SCAN STAGE
