@@ -89,7 +89,7 @@ module redm_mbist (
   // The fail bits change only when done rises, which the TAP relies on to read them from TCK.
   // The result is therefore not cleared by a start or a reset. Readers qualify it with done.
   always_ff @(posedge clk) begin
-    if (busy && hold_count == 4'd0 && finished) begin
+    if (rst_n && busy && hold_count == 4'd0 && finished) begin
       result <= fail_seen;
     end
   end

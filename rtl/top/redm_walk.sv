@@ -242,8 +242,10 @@ module redm_walk (
   // COMMIT HANDSHAKE
   // The acknowledge follows the control domain's pending flag and so has no core reset. A core
   // reset between the activation and the clearing of the flag must not activate a second time.
+  // It is set only at an edge that also sets activate. An edge in core reset clears activate, and
+  // the commit then stays pending.
   always_ff @(posedge clk) begin
-    commit_ack <= commit_pending && (commit_ack || activate_now);
+    commit_ack <= commit_pending && (commit_ack || (rst_n && activate_now));
   end
 
 endmodule
