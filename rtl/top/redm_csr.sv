@@ -42,6 +42,7 @@ module redm_csr (
   input  logic         mbist_done,
   input  logic         mbist_fail,
   input  logic         active_bank,
+  input  logic         activate,
   input  logic [95:0]  mbist_result,
   input  logic [191:0] error_count
 );
@@ -193,6 +194,17 @@ module redm_csr (
     dmrs_mask <= rst_n ? write_data_q[13:0] : 14'd0;
   end
 
+  // STATUS BANK
+  // The core's bank toggles one clk edge after the commit acknowledge, which can lie between two
+  // ctl_clk edges, while PENDING clears at the first ctl_clk edge after the acknowledge. BANK is
+  // sampled here from the bank that a pending activation leads to, so that it changes at the same
+  // ctl_clk edge as PENDING.
+  logic status_bank;
+
+  always_ff @(posedge ctl_clk) begin
+    status_bank <= active_bank ^ activate;
+  end
+
   // READ
   // Core state reads as zero while the core is in reset.
   logic [9:0]  read_address;
@@ -202,7 +214,7 @@ module redm_csr (
   assign read_address = read_addr_q[11:2];
   assign read_entry   = read_address[4:1];
   assign read_word    = read_address[0];
-  assign status       = {26'd0, active_bank, mbist_fail, mbist_done, mbist_busy, mismatch, commit_pending};
+  assign status       = {26'd0, status_bank, mbist_fail, mbist_done, mbist_busy, mismatch, commit_pending};
 
   always_comb begin
     read_value = '0;

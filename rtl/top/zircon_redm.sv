@@ -620,6 +620,7 @@ module zircon_redm (
   logic         mbist_fail;
   logic [95:0]  mbist_result;
   logic         active_bank;
+  logic         activate;
   logic [191:0] error_count;
 
   redm_csr u_csr (
@@ -663,6 +664,7 @@ module zircon_redm (
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
     .active_bank    (active_bank),
+    .activate       (activate),
     .mbist_result   (mbist_result),
     .error_count    (error_count)
   );
@@ -672,7 +674,6 @@ module zircon_redm (
   assign csr_arready = csr_read_ready && ctl_sync_n;
 
   // ALLOCATION TABLE
-  logic         activate;
   logic [15:0]  active_nid0;
   logic [15:0]  active_nid1;
   logic [8:0]   active_carrier;
