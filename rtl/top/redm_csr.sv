@@ -205,8 +205,21 @@ module redm_csr (
     status_bank <= active_bank ^ activate;
   end
 
+  // CORE RESET
+  // core_rst_n falls with rst_n at any time. The read mux takes it through a synchronizer, so
+  // that read_value_q never captures the fall inside its setup and hold window.
+  logic core_running;
+
+  redm_sync #(
+    .WIDTH (1)
+  ) u_core_sync (
+    .clk      (ctl_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_running)
+  );
+
   // READ
-  // Core state reads as zero while the core is in reset.
+  // Core state reads as zero while the synchronized core reset is low.
   logic [9:0]  read_address;
   logic [31:0] read_value;
   logic [31:0] status;
@@ -220,18 +233,18 @@ module redm_csr (
     read_value = '0;
     if (read_addr_q[1:0] == 2'b00) begin
       case (read_address)
-        10'h000: read_value = core_rst_n ? ID_VALUE : 32'd0;
-        10'h002: read_value = core_rst_n ? status : 32'd0;
+        10'h000: read_value = core_running ? ID_VALUE : 32'd0;
+        10'h002: read_value = core_running ? status : 32'd0;
         10'h003: read_value = {16'd0, nid0};
         10'h004: read_value = {16'd0, nid1};
         10'h005: read_value = {23'd0, carrier};
         10'h006: read_value = {18'd0, dmrs_mask};
-        10'h010: read_value = core_rst_n && mbist_done ? mbist_result[31:0] : 32'd0;
-        10'h011: read_value = core_rst_n && mbist_done ? mbist_result[63:32] : 32'd0;
-        10'h012: read_value = core_rst_n && mbist_done ? mbist_result[95:64] : 32'd0;
+        10'h010: read_value = core_running && mbist_done ? mbist_result[31:0] : 32'd0;
+        10'h011: read_value = core_running && mbist_done ? mbist_result[63:32] : 32'd0;
+        10'h012: read_value = core_running && mbist_done ? mbist_result[95:64] : 32'd0;
         default: begin
           if (read_address[9:3] == 7'b0000100) begin
-            read_value = core_rst_n ? {8'd0, error_count[24*read_address[2:0] +: 24]} : 32'd0;
+            read_value = core_running ? {8'd0, error_count[24*read_address[2:0] +: 24]} : 32'd0;
           end
         end
       endcase
