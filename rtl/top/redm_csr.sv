@@ -42,6 +42,7 @@ module redm_csr (
   input  logic         mbist_done,
   input  logic         mbist_fail,
   input  logic         active_bank,
+  input  logic         activate,
   input  logic [95:0]  mbist_result,
   input  logic [191:0] error_count
 );
@@ -193,8 +194,32 @@ module redm_csr (
     dmrs_mask <= rst_n ? write_data_q[13:0] : 14'd0;
   end
 
+  // STATUS BANK
+  // The core's bank toggles one clk edge after the commit acknowledge, which can lie between two
+  // ctl_clk edges, while PENDING clears at the first ctl_clk edge after the acknowledge. BANK is
+  // sampled here from the bank that a pending activation leads to, so that it changes at the same
+  // ctl_clk edge as PENDING.
+  logic status_bank;
+
+  always_ff @(posedge ctl_clk) begin
+    status_bank <= active_bank ^ activate;
+  end
+
+  // CORE RESET
+  // core_rst_n falls with rst_n at any time. The read mux takes it through a synchronizer, so
+  // that read_value_q never captures the fall inside its setup and hold window.
+  logic core_running;
+
+  redm_sync #(
+    .WIDTH (1)
+  ) u_core_sync (
+    .clk      (ctl_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_running)
+  );
+
   // READ
-  // Core state reads as zero while the core is in reset.
+  // Core state reads as zero while the synchronized core reset is low.
   logic [9:0]  read_address;
   logic [31:0] read_value;
   logic [31:0] status;
@@ -202,24 +227,24 @@ module redm_csr (
   assign read_address = read_addr_q[11:2];
   assign read_entry   = read_address[4:1];
   assign read_word    = read_address[0];
-  assign status       = {26'd0, active_bank, mbist_fail, mbist_done, mbist_busy, mismatch, commit_pending};
+  assign status       = {26'd0, status_bank, mbist_fail, mbist_done, mbist_busy, mismatch, commit_pending};
 
   always_comb begin
     read_value = '0;
     if (read_addr_q[1:0] == 2'b00) begin
       case (read_address)
-        10'h000: read_value = core_rst_n ? ID_VALUE : 32'd0;
-        10'h002: read_value = core_rst_n ? status : 32'd0;
+        10'h000: read_value = core_running ? ID_VALUE : 32'd0;
+        10'h002: read_value = core_running ? status : 32'd0;
         10'h003: read_value = {16'd0, nid0};
         10'h004: read_value = {16'd0, nid1};
         10'h005: read_value = {23'd0, carrier};
         10'h006: read_value = {18'd0, dmrs_mask};
-        10'h010: read_value = core_rst_n && mbist_done ? mbist_result[31:0] : 32'd0;
-        10'h011: read_value = core_rst_n && mbist_done ? mbist_result[63:32] : 32'd0;
-        10'h012: read_value = core_rst_n && mbist_done ? mbist_result[95:64] : 32'd0;
+        10'h010: read_value = core_running && mbist_done ? mbist_result[31:0] : 32'd0;
+        10'h011: read_value = core_running && mbist_done ? mbist_result[63:32] : 32'd0;
+        10'h012: read_value = core_running && mbist_done ? mbist_result[95:64] : 32'd0;
         default: begin
           if (read_address[9:3] == 7'b0000100) begin
-            read_value = core_rst_n ? {8'd0, error_count[24*read_address[2:0] +: 24]} : 32'd0;
+            read_value = core_running ? {8'd0, error_count[24*read_address[2:0] +: 24]} : 32'd0;
           end
         end
       endcase
