@@ -50,6 +50,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
   in a DMRS symbol)
 - the beat order on a three-user word, on an odd-length pilot allocation, at PRB 272 and for a
   fifth allocation served from an odd offset, whose first served value goes out alone
+- the tags of nine allocations on one PRB, which name allocations 0 to 3 at each of its words
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
 - the short, long and dropped counters, each held at 255 after 260 events
@@ -119,10 +120,13 @@ and stream.
      - Carrier offset N = 3. Three users (PRBs 20 to 29), four users on ports 0 to 3 (PRBs 60 to
        71) and five users (PRBs 100 to 113) on the same PRBs, in two DMRS symbols and a data
        symbol. Two users on port 0 with n_SCID 0 and 1 and different channels (PRBs 150 to 156).
-       Allocations at PRBs 0 to 2 and from PRB 268 with a count of 9, reaching past PRB 272.
+       Allocations at PRBs 0 to 2 and from PRB 268 with a count of 9, reaching past PRB 272. Then a
+       table of nine users on PRB 10 (entries 0 to 8, port = index mod 4) and a data symbol of
+       slot 0.
      - R2, R6, R7, R9
      - Every beat. Only the first four covering users are served, so the fifth starts at word 330.
-       Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel.
+       Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel. Of
+       the nine users only allocations 0 to 3 are tagged at words 30 to 32.
    * - ``backpressure``
      - All sixteen entries enabled. Two users on PRBs 50 to 149 in every symbol, and one entry with a
        count of 0. DMRS symbol 2 adds a full-band user (first in list order) and three users from
@@ -211,6 +215,12 @@ and stream.
 
 Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
 is not covered by these runs. The scan chains themselves are checked after insertion, not here.
+
+On the RTL of this state the runs below fail, each at the steps written for it:
+
+- ``overlap``: with nine users on PRB 10 the two beats of allocation 0 at each of words 30 to 32
+  are tagged with allocation 8. The first is line 1285 at 4,531.848 ns, tuser 0x0C0078 against
+  0x080078.
 
 On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
 ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,

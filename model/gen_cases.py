@@ -145,6 +145,14 @@ def overlap():
     for symbol in (2, 3, 11):
         run.add_symbol(9, symbol, symbol_grid(run, config, 9, symbol, flat))
     run.open_gates()
+    run.sync()
+
+    # Nine allocations on PRB 10. The ninth must not take a slot, and the tags of words 30 to 32
+    # name allocations 0 to 3.
+    nine = Config([user(index, 10, 1, port=index % 4) for index in range(9)], (17, 1006), 3, 0)
+    run.configure(*nine)
+    run.commit()
+    send_symbol(run, nine, 0, 1)
     run.wait_egress()
     run.end()
     return run

@@ -125,3 +125,22 @@ def test_core_reset_keeps_table_and_applies_pending_commit():
     assert block.csr_read(ERR) == 1
     send_all(block, 1, 2)
     assert [user.index for user in block.walks[-1].order if user.enable] == [9]
+
+
+def test_nine_allocations_on_one_word_serve_the_first_four():
+    block = Redm()
+    for index in range(9):
+        allocation = Allocation(index=index, start=10, count=1, port=index % 4, symbols=0x3FFF, enable=True)
+        for word, value in enumerate(allocation.words()):
+            block.csr_write(TABLE + 8 * index + 4 * word, value)
+    block.csr_write(CTRL, 1)
+    send_all(block, 0, 1)
+
+    beats = block.egress
+    assert len(beats) == 3 * 8
+    assert beats[0].tuser == 0x080078
+    for word in (30, 31, 32):
+        served = beats[8 * (word - 30):8 * (word - 29)]
+        assert [(beat.tuser >> 15) & 0xF for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
+        assert [(beat.tuser >> 12) & 0x3 for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
+        assert [beat.tuser & 0xFFF for beat in served] == [4 * word, 4 * word + 2] * 4
