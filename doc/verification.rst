@@ -53,6 +53,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - the tags of nine allocations on one PRB, which name allocations 0 to 3 at each of its words
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
+- a commit written just before a core reset, which takes effect
 - the short, long and dropped counters, each held at 255 after 260 events
 - symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
   different sequence numbers exactly one is older
@@ -145,10 +146,14 @@ and stream.
        Case 3: a new table pending when stream 0 sends the first beat of a new slot, and a core
        reset 4, 16 or 32 cycles later. Stream 0 then sends the rest of that symbol (a short
        symbol) and the whole symbol again. A core reset while a symbol of 1,200 beats is leaving
-       the egress. The gates open in the first cycle after every reset.
+       the egress. The gates open in the first cycle after every reset. Last, a core reset, a new
+       table with other identities and DMRS mask, and ``CTRL.COMMIT`` written with ``rst_n``
+       falling in the ``clk`` cycle after its handshake (step 11), then DMRS symbol 4 of slot 11.
      - Cases 1 and 3, R4
      - Beats before each reset are a prefix of the expected lines. ``ERR`` before and after the
-       resets. Table and identities kept, and the pending table used whole after the reset.
+       resets. Table and identities kept, and the pending table used whole after the reset. The
+       commit written into the last reset takes effect after it (``BANK`` set, ``PENDING``
+       clear) and the symbol after it uses the new table, identities and mask.
    * - ``reset_ctl``
      - N_ID(0) = 500 and N_ID(1) = 501. After DMRS symbol 2 of slot 3 a new table with other
        identities is committed and stays pending. A control reset during the ingress of DMRS symbol
@@ -221,6 +226,9 @@ On the RTL of this state the runs below fail, each at the steps written for it:
 - ``overlap``: with nine users on PRB 10 the two beats of allocation 0 at each of words 30 to 32
   are tagged with allocation 8. The first is line 1285 at 4,531.848 ns, tuser 0x0C0078 against
   0x080078.
+- ``reset_core``: the commit written into the core reset never takes effect. ``STATUS.BANK`` is not
+  set (step 379), ``STATUS`` reads 0x00 against 0x20, and DMRS symbol 4 is sent as data under the
+  old table (line 3904, tuser 0x221168 against 0x21E1E0).
 
 On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
 ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
@@ -352,7 +360,8 @@ again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
      - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
    * - ``ctl.hex``
      - 16
-     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` zero, ``[31:0]`` data
+     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (step 11, zero
+       in the others), ``[31:0]`` data
 
 Every line is one word in lowercase hex with no spaces, and the files hold nothing else. The
 testbench finds the end of a file by pre-filling its arrays with ones: no ingress beat has a tuser
@@ -419,6 +428,10 @@ beats, so a line that stands for a run counts once for each of its beats.
      - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
        next ``clk`` edge. Both are low at the start of a run. Fail if ``data[1]`` is set and
        ``data[0]`` is not.
+   * - 11
+     - CSR write of ``data`` to ``address`` with a core reset. ``rst_n`` falls 0.1 ns after the
+       edge that completes the address handshake, before the next ``clk`` edge, and stays low for
+       ``count`` cycles of ``clk``.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -464,8 +477,8 @@ This subsection is kept by the testbench owner and adds to the step table above.
   the beats of the longest ingress file, plus the time that the steps allow: the cycles of every
   05, 06 and 0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles
   and two for every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f
-  poll, and four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N``
-  sets the limit to N instead.
+  poll, the reset cycles and 200 more for an 11 step, and four times the lines of ``egr.hex`` once
+  a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer

@@ -260,6 +260,18 @@ def reset_core():
     run.core_reset()
     send_symbol(run, tables[2], 10, 2)
     run.sync()
+
+    # COMMIT INTO A CORE RESET
+    # A commit with nothing walked since the last core reset, and rst_n falling in the cycle after
+    # the CTRL write's handshake. The commit takes effect after the release.
+    run.core_reset()
+    kept = Config([user(3, 40, 20, port=2, scid=1), user(9, 120, 30, port=1)], (708, 709), 0, mask(2, 4))
+    run.configure(*kept)
+    run.commit_into_core_reset()
+    run.read(STATUS)
+    send_symbol(run, kept, 11, 4)
+    run.sync()
+    run.read(STATUS)
     run.end()
     return run
 

@@ -25,6 +25,7 @@ TAP = 0x0D
 TAP_EXPECT = 0x0E
 POLL = 0x0F
 TEST_PINS = 0x10
+WRITE_CORE_RESET = 0x11
 
 ALL_STREAMS = 0xFFF
 MEASURE_SU = 1
@@ -66,8 +67,8 @@ class Run:
         self.released = False
         self.estimate = 0
 
-    def step(self, opcode, address=0, data=0):
-        self.steps.append((opcode, address, data))
+    def step(self, opcode, address=0, data=0, count=0):
+        self.steps.append((opcode, address, data, count))
 
     # DETERMINISM
     # A commit takes effect in the RTL at a time set by the traffic. The model applies it at a
@@ -120,6 +121,18 @@ class Run:
     def commit(self):
         bank = self.model.active_bank
         self.write(CTRL, COMMIT)
+        if self.model.active_bank != bank:
+            self.settle_commit()
+
+    def commit_into_core_reset(self, cycles=8):
+        # rst_n falls between the clk edge that completes the handshake and the next one, at which
+        # the commit would take effect.
+        bank = self.model.active_bank
+        self.require_stable("write of 0x004")
+        self.step(WRITE_CORE_RESET, CTRL, COMMIT, cycles)
+        self.model.csr_write(CTRL, COMMIT)
+        self.model.core_reset()
+        self.restart(bank)
         if self.model.active_bank != bank:
             self.settle_commit()
 
@@ -238,6 +251,9 @@ class Run:
         self.step(CORE_RESET, int(reading), cycles)
         bank = self.model.active_bank
         self.model.core_reset()
+        self.restart(bank)
+
+    def restart(self, bank):
         self.step(RESTART, 0, len(self.model.egress))
         self.effect_unsettled = self.model.active_bank != bank
 
@@ -291,7 +307,7 @@ class Run:
             lines = [f"{beat.tuser:06x}{beat.tlast:x}{beat.tdata:0128x}" for beat in self.model.egress]
             (folder / "egr.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [f"{opcode:02x}{address:03x}000{data:08x}" for opcode, address, data in self.steps]
+        lines = [f"{opcode:02x}{address:03x}{count:03x}{data:08x}" for opcode, address, data, count in self.steps]
         (folder / "ctl.hex").write_text("\n".join(lines) + "\n")
 
 

@@ -423,6 +423,7 @@ module zircon_redm_tb;
         end
         8'h0d: watchdog_limit += (steps[i][55:52] == 4'd3) ? 40000 : 6000;
         8'h0f: watchdog_limit += 30000;
+        8'h11: watchdog_limit += steps[i][43:32] + 200;
         default: begin
         end
       endcase
@@ -519,6 +520,27 @@ module zircon_redm_tb;
             bench_errors = bench_errors + 1;
           end
         end
+      end
+    join
+  endtask
+
+  // Core reset from just after the ctl_clk edge that completes the write's address handshake, so
+  // that the first clk edge in reset is the one after that edge.
+  task automatic write_into_core_reset(input logic [11:0] address, input logic [31:0] data, input int cycles);
+    fork
+      u_csr.write(address, data);
+      begin
+        do begin
+          @(posedge ctl_clk);
+        end while (!(csr_awvalid && csr_awready));
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        u_egress.stop_checking();
+        #1ps;
+        check_core_outputs_idle();
+        repeat (cycles) @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
       end
     join
   endtask
@@ -686,6 +708,7 @@ module zircon_redm_tb;
         8'h0d: tap_step(argument, data);
         8'h0f: csr_poll(argument, data);
         8'h10: set_test_pins(data);
+        8'h11: write_into_core_reset(argument, data, int'(steps[step][43:32]));
         default: begin
           $display("ERROR step %0d: unknown opcode %02h", step, opcode);
           bench_errors = bench_errors + 1;

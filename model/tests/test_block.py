@@ -144,3 +144,18 @@ def test_nine_allocations_on_one_word_serve_the_first_four():
         assert [(beat.tuser >> 15) & 0xF for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
         assert [(beat.tuser >> 12) & 0x3 for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
         assert [beat.tuser & 0xFFF for beat in served] == [4 * word, 4 * word + 2] * 4
+
+
+def test_commit_just_before_core_reset_takes_effect():
+    block = Redm()
+    configure(block, USER)
+    send_all(block, 1, 0)
+    block.core_reset()
+    moved = Allocation(index=9, start=5, count=1, symbols=0x3FFF, enable=True)
+    for word, value in enumerate(moved.words()):
+        block.csr_write(TABLE + 8 * moved.index + 4 * word, value)
+    block.csr_write(CTRL, 1)
+    block.core_reset()
+    assert block.csr_read(STATUS) == 0
+    send_all(block, 1, 1)
+    assert [user.index for user in block.walks[-1].order if user.enable] == [9]

@@ -1,8 +1,8 @@
 import numpy as np
 import pytest
 
-from model.block import NID0, TABLE
-from model.scenario import WRITE, Run
+from model.block import BANK, COMMIT, CTRL, NID0, STATUS, TABLE
+from model.scenario import WRITE, WRITE_CORE_RESET, Run
 from model.table import GRID_WORDS, Allocation
 
 USER = Allocation(index=1, start=0, count=2, symbols=0x3FFF, enable=True)
@@ -58,7 +58,7 @@ def test_tied_starts_take_index_order_whatever_the_write_order():
     run.commit()
     run.add_symbol(4, 3, grid())
     run.open_gates()
-    written = [address for opcode, address, _ in run.steps if opcode == WRITE and address >= TABLE]
+    written = [address for opcode, address, *_ in run.steps if opcode == WRITE and address >= TABLE]
     assert written[:2] == [TABLE + 8 * 15, TABLE + 8 * 15 + 4]
     assert [allocation.index for allocation in run.model.walks[0].order if allocation.enable] == [4, 9]
     tags = [beat.tuser for beat in run.model.egress[:4]]
@@ -69,3 +69,18 @@ def test_table_order_must_name_every_entry_once():
     run = Run("check", 0)
     with pytest.raises(ValueError):
         run.write_table([USER], order=range(15))
+
+
+def test_commit_into_core_reset_is_kept():
+    run = started_run()
+    run.add_symbol(5, 0, grid())
+    run.open_gates()
+    run.sync()
+    run.core_reset()
+    run.configure([USER], (5, 6), 0, 0)
+    run.commit_into_core_reset()
+    assert (WRITE_CORE_RESET, CTRL, COMMIT, 8) in run.steps
+    assert run.model.csr_read(STATUS) == BANK
+    run.add_symbol(5, 1, grid())
+    run.open_gates()
+    assert run.model.walks[-1].nids == (5, 6)
