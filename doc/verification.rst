@@ -54,6 +54,8 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
 - a commit written just before a core reset, which takes effect
+- the pending and committed ``STATUS`` values around a commit that waits for the egress, and the
+  generator's refusal of such a step without a beat of a new slot
 - the short, long and dropped counters, each held at 255 after 260 events
 - symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
   different sequence numbers exactly one is older
@@ -112,11 +114,16 @@ and stream.
      - Two table changes, each committed in mid-slot. Slot 4 and the first symbol of slot 5 carry
        one user on the full band. The last symbol of slot 5 carries two users on every PRB while
        the egress is held low for 3,000 cycles, so the queue is full (about 1,000 words) when the
-       first symbol of slot 6 arrives with the third table.
+       first symbol of slot 6 arrives with the third table. Then eight commits alternate between
+       two one-user tables (PRB 100, and PRBs 200 and 201). Each is held behind the last symbol of
+       a slot with the egress low and the first beat of the next slot on stream 0, and the egress
+       is released 1 to 8 cycles after a ``ctl_clk`` edge, one phase for each commit (step 12).
      - Case 6, case 4, R14
      - Tags of every beat (old table up to the boundary, new table after it). ``STATUS`` before
        and after each change. Writes to ``NID0`` and the table window ignored while ``PENDING`` is
        set. ``su_symbol_cycles`` against 1,700, including the first symbol after a change.
+       ``STATUS`` read back to back across the last egress beat before each of the eight commits
+       takes effect, never with the new bank while ``PENDING`` is set.
    * - ``overlap``
      - Carrier offset N = 3. Three users (PRBs 20 to 29), four users on ports 0 to 3 (PRBs 60 to
        71) and five users (PRBs 100 to 113) on the same PRBs, in two DMRS symbols and a data
@@ -226,6 +233,8 @@ On the RTL of this state the runs below fail, each at the steps written for it:
 - ``overlap``: with nine users on PRB 10 the two beats of allocation 0 at each of words 30 to 32
   are tagged with allocation 8. The first is line 1285 at 4,531.848 ns, tuser 0x0C0078 against
   0x080078.
+- ``table_change``: at the sixth phase of the commit watch a ``STATUS`` read gave 0x01, the new
+  bank with ``PENDING`` still set, against 0x21 or then 0x00 (step 405).
 - ``reset_core``: the commit written into the core reset never takes effect. ``STATUS.BANK`` is not
   set (step 379), ``STATUS`` reads 0x00 against 0x20, and DMRS symbol 4 is sent as data under the
   old table (line 3904, tuser 0x221168 against 0x21E1E0).
@@ -360,8 +369,8 @@ again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
      - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
    * - ``ctl.hex``
      - 16
-     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (step 11, zero
-       in the others), ``[31:0]`` data
+     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (steps 11 and 12,
+       zero in the others), ``[31:0]`` data
 
 Every line is one word in lowercase hex with no spaces, and the files hold nothing else. The
 testbench finds the end of a file by pre-filling its arrays with ones: no ingress beat has a tuser
@@ -432,6 +441,11 @@ beats, so a line that stands for a run counts once for each of its beats.
      - CSR write of ``data`` to ``address`` with a core reset. ``rst_n`` falls 0.1 ns after the
        edge that completes the address handshake, before the next ``clk`` edge, and stays low for
        ``count`` cycles of ``clk``.
+   * - 12
+     - Commit watch. From a ``ctl_clk`` edge ``address`` is read back to back, and ``egr_tready``
+       rises ``count`` + 1 cycles of ``clk`` after that edge. The reads go on until one returns
+       ``data[31:16]``. Fail if any read before it returns other than ``data[15:0]``, if none
+       does, or after 64 reads.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -477,8 +491,9 @@ This subsection is kept by the testbench owner and adds to the step table above.
   the beats of the longest ingress file, plus the time that the steps allow: the cycles of every
   05, 06 and 0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles
   and two for every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f
-  poll, the reset cycles and 200 more for an 11 step, and four times the lines of ``egr.hex`` once
-  a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N instead.
+  poll, the reset cycles and 200 more for an 11 step and 1,000 for a 12 step, and four times the
+  lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
+  instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer

@@ -138,6 +138,14 @@ class Redm:
         self.committed = dict(self.registers)
         self.pending = False
 
+    def commit_due(self):
+        # Egress emptiness is a matter of timing, so the caller settles it.
+        if not self.pending:
+            return False
+        if not self.walked_since_reset:
+            return True
+        return any(tag >> 4 != self.last_slot for stream in self.streams for tag in stream.symbols_in_progress())
+
     # CONTROL PORT
     def csr_write(self, address, data):
         if address == CTRL:

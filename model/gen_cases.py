@@ -125,6 +125,37 @@ def table_change():
     send_symbol(run, third, 6, 0)
     run.sync()
     run.read(STATUS)
+
+    # Slots 7 to 15: each commit is held behind the last symbol of a slot, with egr_tready low and
+    # the first beat of the next slot on stream 0. The walk steps through all 819 words, so the
+    # wait lets it end and leaves the egress as the last condition. egr_tready then rises at each
+    # of eight phases against STATUS reads back to back.
+    narrow = Config([user(2, 100, 1, port=0)], (80, 81), 0, mask(2, 11))
+    wider = Config([user(7, 200, 2, port=1, scid=1)], (80, 81), 0, mask(2, 11))
+    run.configure(*narrow)
+    run.commit()
+    send_symbol(run, narrow, 7, 0)
+    run.sync()
+
+    run.configure(*wider)
+    tables = (narrow, wider)
+    for phase in range(8):
+        slot = 7 + phase
+        run.commit()
+        run.ready(READY_LOW_ONCE, 3000)
+        send_symbol(run, tables[phase % 2], slot, 1)
+        run.wait_walk_start()
+        run.wait_cycles(1100)
+
+        run.add_symbol(slot + 1, 0, symbol_grid(run, tables[1 - phase % 2], slot + 1, 0))
+        totals = list(run.gates)
+        totals[0] += 1
+        run.open_gates(totals)
+        run.wait_sent(0, totals[0])
+        run.watch_commit(phase)
+        run.open_gates()
+        run.sync()
+    run.read(STATUS)
     run.end()
     return run
 

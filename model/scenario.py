@@ -26,6 +26,7 @@ TAP_EXPECT = 0x0E
 POLL = 0x0F
 TEST_PINS = 0x10
 WRITE_CORE_RESET = 0x11
+WATCH_COMMIT = 0x12
 
 ALL_STREAMS = 0xFFF
 MEASURE_SU = 1
@@ -135,6 +136,17 @@ class Run:
         self.restart(bank)
         if self.model.active_bank != bank:
             self.settle_commit()
+
+    def watch_commit(self, phase):
+        # egr_tready rises, while STATUS is read back to back, to let a commit held behind the
+        # egress take effect. The phase moves the rise against the reads.
+        if not self.model.commit_due():
+            raise RuntimeError(f"{self.name}: no commit can take effect when the egress drains")
+        before = self.model.status()
+        self.model.take_effect()
+        self.step(WATCH_COMMIT, STATUS, before | (self.model.status() << 16), phase)
+        self.effect_unsettled = False
+        self.estimate += 600
 
     def settle_commit(self):
         # Without a walk since the core reset the commit takes effect at once, after the sort and

@@ -424,6 +424,7 @@ module zircon_redm_tb;
         8'h0d: watchdog_limit += (steps[i][55:52] == 4'd3) ? 40000 : 6000;
         8'h0f: watchdog_limit += 30000;
         8'h11: watchdog_limit += steps[i][43:32] + 200;
+        8'h12: watchdog_limit += 1000;
         default: begin
         end
       endcase
@@ -543,6 +544,52 @@ module zircon_redm_tb;
         rst_n = 1'b1;
       end
     join
+  endtask
+
+  // egr_tready rises the given number of clk cycles after a ctl_clk edge, from which the register
+  // is read back to back until it shows the committed state. Every read before that must show the
+  // pending state, and at least one must, so that the reads do span the change.
+  task automatic watch_commit(input logic [11:0] address, input int phase, input logic [31:0] pending_value,
+                              input logic [31:0] committed_value);
+    logic [31:0] value;
+    int          reads;
+    int          pending_reads;
+    reads         = 0;
+    pending_reads = 0;
+    @(posedge ctl_clk);
+    fork
+      begin
+        repeat (phase) @(posedge clk);
+        #(DRIVE_DELAY);
+        u_egress.set_ready_pattern(0, 0);
+      end
+      begin
+        forever begin
+          u_csr.read(address, value);
+          reads = reads + 1;
+          if (value == committed_value) begin
+            break;
+          end
+          if (value == pending_value) begin
+            pending_reads = pending_reads + 1;
+          end else begin
+            $display("ERROR step %0d: read %0d of 0x%03h gave %08h, expected %08h or then %08h (phase %0d)", step, reads,
+                     address, value, pending_value, committed_value, phase);
+            bench_errors = bench_errors + 1;
+          end
+          if (reads == 64) begin
+            $display("ERROR step %0d: 0x%03h never showed %08h (last %08h)", step, address, committed_value, value);
+            bench_errors = bench_errors + 1;
+            break;
+          end
+        end
+      end
+    join
+    if (pending_reads == 0) begin
+      $display("ERROR step %0d: 0x%03h showed %08h from the first read, so no read saw the commit pending", step,
+               address, committed_value);
+      bench_errors = bench_errors + 1;
+    end
   endtask
 
   // Changed just after a clk edge, while clk is high and the gate latches on clk are closed. In
@@ -709,6 +756,7 @@ module zircon_redm_tb;
         8'h0f: csr_poll(argument, data);
         8'h10: set_test_pins(data);
         8'h11: write_into_core_reset(argument, data, int'(steps[step][43:32]));
+        8'h12: watch_commit(argument, int'(steps[step][43:32]), {16'd0, data[15:0]}, {16'd0, data[31:16]});
         default: begin
           $display("ERROR step %0d: unknown opcode %02h", step, opcode);
           bench_errors = bench_errors + 1;

@@ -1,8 +1,8 @@
 import numpy as np
 import pytest
 
-from model.block import BANK, COMMIT, CTRL, NID0, STATUS, TABLE
-from model.scenario import WRITE, WRITE_CORE_RESET, Run
+from model.block import BANK, COMMIT, CTRL, NID0, PENDING, STATUS, TABLE
+from model.scenario import WATCH_COMMIT, WRITE, WRITE_CORE_RESET, Run
 from model.table import GRID_WORDS, Allocation
 
 USER = Allocation(index=1, start=0, count=2, symbols=0x3FFF, enable=True)
@@ -84,3 +84,18 @@ def test_commit_into_core_reset_is_kept():
     run.add_symbol(5, 1, grid())
     run.open_gates()
     assert run.model.walks[-1].nids == (5, 6)
+
+
+def test_watch_gives_pending_then_committed_status():
+    run = started_run()
+    run.add_symbol(5, 0, grid())
+    with pytest.raises(RuntimeError):
+        run.watch_commit(0)
+
+    totals = list(run.gates)
+    totals[0] += 1
+    run.open_gates(totals)
+    run.watch_commit(3)
+    assert run.steps[-1] == (WATCH_COMMIT, STATUS, BANK | PENDING, 3)
+    run.open_gates()
+    assert [walk.nids for walk in run.model.walks] == [(1, 2), (3, 4)]
