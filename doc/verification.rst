@@ -56,6 +56,7 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
 - a commit written just before a core reset, which takes effect
 - the pending and committed ``STATUS`` values around a commit that waits for the egress, and the
   generator's refusal of such a step without a beat of a new slot
+- reads of core registers at the first to fourth ``ctl_clk`` edge after ``rst_n`` falls
 - the short, long and dropped counters, each held at 255 after 260 events
 - symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
   different sequence numbers exactly one is older
@@ -74,6 +75,10 @@ runs are built so that they do not depend on any other point left open.
   so the first symbol of the new slot is walked with the new table.
 - A core reset keeps a pending commit. The commit takes effect at once after the reset, because
   no symbol has been walked since.
+- A read whose address handshake completes at the first or second ``ctl_clk`` edge after ``rst_n``
+  falls returns the register as it stood. From the third edge on ``ID``, ``STATUS``,
+  ``MBIST_RESULT`` and ``ERR`` read zero, until a few ``ctl_clk`` cycles after the core has left
+  reset. The core state itself is cleared at the first ``clk`` edge of the reset.
 - A DMRS symbol with two users on every PRB gives 820 beats, because each allocation's last word
   (word 818) is unpaired and goes out alone with the single bit set.
 - Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
@@ -183,11 +188,18 @@ and stream.
    * - ``mbist_csr``
      - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
        1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
-       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``.
+       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then nine
+       core resets, each falling just before a ``ctl_clk`` edge, with one read whose address
+       handshake completes at the first to fourth edge after the fall (step 13):
+       ``MBIST_RESULT0``, ``ERR0`` after a short symbol and ``STATUS`` after a commit that sets
+       ``BANK``, at the first edge, ``STATUS`` also at the second and third, and ``ID`` at the
+       first to fourth.
      - MBIST, R4
-     - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
-       start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
-       macro 25 fails). ``mbist_cycles`` against 20,000.
+     - ``ID`` zero while the core is in reset, and its value from the fourth ``ctl_clk`` edge after
+       the core leaves reset. The start right after the reset is not lost. ``STATUS`` and
+       ``MBIST_RESULT0`` to ``2`` (only macro 25 fails). ``mbist_cycles`` against 20,000. Reads
+       at the first and second edge after ``rst_n`` falls return the register, later ones zero,
+       and each register reads right again 16 cycles after the release.
    * - ``mbist_tap``
      - Sixteen users in four groups of four. The users of a group share a start PRB (30, 70, 120
        or 200) and differ in count and port, and the table is written from entry 15 down. A data
@@ -238,6 +250,9 @@ On the RTL of this state the runs below fail, each at the steps written for it:
 - ``reset_core``: the commit written into the core reset never takes effect. ``STATUS.BANK`` is not
   set (step 379), ``STATUS`` reads 0x00 against 0x20, and DMRS symbol 4 is sent as data under the
   old table (line 3904, tuser 0x221168 against 0x21E1E0).
+- ``mbist_csr``: reads whose handshake completes at the first or second ``ctl_clk`` edge after
+  ``rst_n`` falls return zero: ``MBIST_RESULT0`` (step 25, against 0x0200_0000), ``ERR0``,
+  ``STATUS`` at both edges and ``ID`` at both edges.
 
 On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
 ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
@@ -369,7 +384,7 @@ again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
      - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
    * - ``ctl.hex``
      - 16
-     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (steps 11 and 12,
+     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (steps 11 to 13,
        zero in the others), ``[31:0]`` data
 
 Every line is one word in lowercase hex with no spaces, and the files hold nothing else. The
@@ -404,7 +419,8 @@ beats, so a line that stands for a run counts once for each of its beats.
      - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high. With ``address`` 1 the
        reset starts on a ``ctl_clk`` edge and ``ID`` is read back to back from then until 24
        cycles after the release. A read whose data was taken at or before the second ``clk`` edge
-       after ``rst_n`` rises must return zero, and every later one 0x5A52_0100.
+       after ``rst_n`` rises must return zero, and every one taken from the fourth ``ctl_clk``
+       edge after that ``clk`` edge on 0x5A52_0100. The reads in between are not checked.
    * - 07
      - Control reset: ``ctl_rst_n`` low for ``data`` cycles of ``ctl_clk``, then high.
    * - 08
@@ -446,6 +462,11 @@ beats, so a line that stands for a run counts once for each of its beats.
        rises ``count`` + 1 cycles of ``clk`` after that edge. The reads go on until one returns
        ``data[31:16]``. Fail if any read before it returns other than ``data[15:0]``, if none
        does, or after 64 reads.
+   * - 13
+     - Core reset around a CSR read of ``address``. ``rst_n`` falls 50 ps before a ``ctl_clk``
+       edge, and the read's address handshake completes at edge ``count`` counted from the fall
+       (1 for the edge right after it). ``rst_n`` rises after at least 8 cycles, once the read has
+       ended. Fail unless the read data equals ``data``, or if the handshake came at another edge.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -491,9 +512,9 @@ This subsection is kept by the testbench owner and adds to the step table above.
   the beats of the longest ingress file, plus the time that the steps allow: the cycles of every
   05, 06 and 0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles
   and two for every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f
-  poll, the reset cycles and 200 more for an 11 step and 1,000 for a 12 step, and four times the
-  lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N`` sets the limit to N
-  instead.
+  poll, the reset cycles and 200 more for an 11 step, 1,000 for a 12 step and 200 for a 13 step,
+  and four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N``
+  sets the limit to N instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if
   ``csr_arready``, ``csr_awready`` or ``csr_wready`` is high while ``ctl_rst_n`` is low. A transfer

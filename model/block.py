@@ -34,6 +34,10 @@ BANK = 1 << 5
 FIELD_MASKS = {NID0: 0xFFFF, NID1: 0xFFFF, CARRIER: 0x1FF, DMRS: 0x3FFF}
 TABLE_MASKS = (0x801F_FFFF, 0x3FFF)
 
+# A read of core state whose address handshake completes at one of the first two ctl_clk edges
+# after rst_n falls still returns the register. From the third edge on it returns zero.
+CORE_READ_EDGES = 2
+
 
 def make_tuser(slot, symbol):
     return (slot << 4) | symbol
@@ -176,6 +180,11 @@ class Redm:
             value |= MBIST_FAIL
         return value
 
+    @staticmethod
+    def is_core_state(address):
+        return (address in (ID, STATUS) or MBIST_RESULT <= address <= MBIST_RESULT + 8
+                or ERR <= address < ERR + 4 * STREAMS)
+
     def csr_read(self, address):
         if address == ID:
             return ID_VALUE
@@ -201,14 +210,26 @@ class Redm:
         return int(self.mbist_done) | (self.mbist_fails << 2)
 
     # RESETS
-    def core_reset(self):
+    # The core state is cleared at the first clk edge after rst_n falls, which is also the first
+    # ctl_clk edge when rst_n falls just before one. A pending commit takes effect after the release.
+    def core_reset(self, read_address=None, read_edge=0):
+        value = self.csr_read(read_address) if read_edge == 1 else None
+
         for stream in self.streams:
             stream.clear()
             stream.short = stream.long = stream.dropped = 0
+        self.mbist_done = False
+        self.mbist_fails = 0
         self.walked_since_reset = False
         self.last_slot = None
+
+        if read_edge > 1:
+            hidden = read_edge > CORE_READ_EDGES and self.is_core_state(read_address)
+            value = 0 if hidden else self.csr_read(read_address)
+
         if self.pending:
             self.take_effect()
+        return value
 
     def control_reset(self):
         self.registers = dict.fromkeys(FIELD_MASKS, 0)

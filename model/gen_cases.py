@@ -6,7 +6,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.block import (CARRIER, COUNTER_MAX, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0,
+from model.block import (CARRIER, COUNTER_MAX, CTRL, DMRS, ERR, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0,
                          NID1, SEQUENCE_LENGTH, STATUS, TABLE, macro, make_tuser, sequence_number)
 from model.demapper import STREAMS
 from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
@@ -381,8 +381,8 @@ def mbist_csr():
     run.read(ID)
     run.read(STATUS)
 
-    # ID reads zero up to the second clk edge after rst_n rises. Six lengths put a read on every
-    # clk phase.
+    # ID reads zero from the third ctl_clk edge after rst_n falls, and its value once the core has
+    # been out of reset for a few ctl_clk cycles. Six lengths put a read on every clk phase.
     for cycles in range(8, 14):
         run.core_reset(cycles, reading=True)
     run.read(STATUS)
@@ -395,6 +395,24 @@ def mbist_csr():
     run.read(STATUS)
     for register in range(3):
         run.read(MBIST_RESULT + 4 * register)
+
+    # READS ACROSS A CORE RESET
+    # Each read's address handshake completes at the given ctl_clk edge after rst_n falls, and
+    # the register is read again once the core is out of reset. The first reset clears the MBIST
+    # results, so an empty commit sets BANK to keep STATUS from reading zero.
+    run.commit()
+    run.core_reset_read(MBIST_RESULT, 1)
+    run.wait_cycles(16)
+    run.read(MBIST_RESULT)
+
+    fragment(run, 0, 0, 5, 10)
+    run.open_gates()
+    run.read_errors([0])
+    for address, edges in ((ERR, [1]), (STATUS, [1, 2, 3]), (ID, [1, 2, 3, 4])):
+        for edge in edges:
+            run.core_reset_read(address, edge)
+            run.wait_cycles(16)
+            run.read(address)
     run.end()
     return run
 

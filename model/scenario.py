@@ -27,6 +27,7 @@ POLL = 0x0F
 TEST_PINS = 0x10
 WRITE_CORE_RESET = 0x11
 WATCH_COMMIT = 0x12
+READ_CORE_RESET = 0x13
 
 ALL_STREAMS = 0xFFF
 MEASURE_SU = 1
@@ -264,6 +265,14 @@ class Run:
         bank = self.model.active_bank
         self.model.core_reset()
         self.restart(bank)
+
+    def core_reset_read(self, address, edge):
+        if address == STATUS:
+            self.require_stable("read of 0x008")
+        bank = self.model.active_bank
+        self.step(READ_CORE_RESET, address, self.model.core_reset(address, edge), edge)
+        self.restart(bank)
+        self.estimate += 20
 
     def restart(self, bank):
         self.step(RESTART, 0, len(self.model.egress))

@@ -7,6 +7,7 @@ module zircon_redm_tb;
   localparam int      STEP_DEPTH  = 4096;
   localparam int      ERROR_LIMIT = 10;
   localparam realtime DRIVE_DELAY = 0.1ns;   // after the clock edge, see the control port model
+  localparam realtime RESET_LEAD  = 0.05ns;  // rst_n ahead of a ctl_clk edge
 
   // CLOCKS AND RESETS
   logic clk;
@@ -425,6 +426,7 @@ module zircon_redm_tb;
         8'h0f: watchdog_limit += 30000;
         8'h11: watchdog_limit += steps[i][43:32] + 200;
         8'h12: watchdog_limit += 1000;
+        8'h13: watchdog_limit += 200;
         default: begin
         end
       endcase
@@ -486,13 +488,16 @@ module zircon_redm_tb;
   // Reads of ID run back to back from the start of the reset until 24 cycles after it. A read
   // takes its data at the address handshake, two ctl_clk cycles before the response. The core
   // is in reset up to the second clk edge after rst_n rises, so a read whose data was taken at or
-  // before that edge returns zero. The reset starts on a ctl_clk edge to fix the phase of the reads.
+  // before that edge returns zero. The read gate follows the core reset through a synchronizer on
+  // ctl_clk, so reads taken in the next three ctl_clk cycles are not checked. The reset starts on
+  // a ctl_clk edge to fix the phase of the reads.
   task automatic core_reset_reading(input int cycles);
     realtime     release_time;
     realtime     sample_time;
     logic [31:0] value;
     logic [31:0] expected;
     bit          resetting;
+    bit          in_reset;
     release_time = 0.0;
     @(posedge ctl_clk);
     resetting = 1'b1;
@@ -514,8 +519,9 @@ module zircon_redm_tb;
         while (resetting) begin
           u_csr.read(12'h000, value);
           sample_time = u_csr.read_response_time - 4 * clk_period;
-          expected    = (rst_n && sample_time > release_time + 2 * clk_period) ? 32'h5a52_0100 : 32'h0;
-          if (value != expected) begin
+          in_reset    = !rst_n || sample_time < release_time + 2 * clk_period;
+          expected    = in_reset ? 32'h0 : 32'h5a52_0100;
+          if ((in_reset || sample_time > release_time + 8 * clk_period) && value != expected) begin
             $display("ERROR step %0d: ID read %08h at %0t, expected %08h (rst_n rose at %0t)", step, value,
                      sample_time, expected, release_time);
             bench_errors = bench_errors + 1;
@@ -588,6 +594,49 @@ module zircon_redm_tb;
     if (pending_reads == 0) begin
       $display("ERROR step %0d: 0x%03h showed %08h from the first read, so no read saw the commit pending", step,
                address, committed_value);
+      bench_errors = bench_errors + 1;
+    end
+  endtask
+
+  // Core reset with rst_n falling RESET_LEAD before a ctl_clk edge, and a read whose address
+  // handshake completes at the given ctl_clk edge counted from the fall. A read called on a
+  // ctl_clk edge is offered after the next one and completes its handshake two edges later, so
+  // the fall comes later than that call for the first three edges and earlier for the rest.
+  task automatic read_into_core_reset(input logic [11:0] address, input logic [31:0] expected, input int edge_number);
+    realtime     fall_time;
+    realtime     handshake_time;
+    logic [31:0] value;
+    int          handshake_edge;
+    @(posedge ctl_clk);
+    fork
+      begin
+        repeat ((edge_number > 3) ? edge_number - 3 : 0) @(posedge ctl_clk);
+        u_csr.read(address, value);
+      end
+      begin
+        #(((edge_number < 4) ? 4 - edge_number : 1) * 2 * clk_period - RESET_LEAD);
+        rst_n     = 1'b0;
+        fall_time = $realtime;
+        u_egress.stop_checking();
+        #1ps;
+        check_core_outputs_idle();
+        repeat (8) @(posedge clk);
+      end
+    join
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+
+    handshake_time = u_csr.read_response_time - 4 * clk_period;
+    handshake_edge = int'((handshake_time - fall_time) / (2 * clk_period)) + 1;
+    if (handshake_time < fall_time || handshake_edge != edge_number) begin
+      $display("ERROR step %0d: bench timing, the read's handshake came at %0t, rst_n fell at %0t", step,
+               handshake_time, fall_time);
+      bench_errors = bench_errors + 1;
+    end
+    if (value != expected) begin
+      $display("ERROR step %0d: read of 0x%03h with its handshake at ctl_clk edge %0d after rst_n fell gave %08h, expected %08h",
+               step, address, edge_number, value, expected);
       bench_errors = bench_errors + 1;
     end
   endtask
@@ -757,6 +806,7 @@ module zircon_redm_tb;
         8'h10: set_test_pins(data);
         8'h11: write_into_core_reset(argument, data, int'(steps[step][43:32]));
         8'h12: watch_commit(argument, int'(steps[step][43:32]), {16'd0, data[15:0]}, {16'd0, data[31:16]});
+        8'h13: read_into_core_reset(argument, data, int'(steps[step][43:32]));
         default: begin
           $display("ERROR step %0d: unknown opcode %02h", step, opcode);
           bench_errors = bench_errors + 1;

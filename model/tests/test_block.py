@@ -1,6 +1,7 @@
 import numpy as np
 
-from model.block import BANK, CTRL, ERR, PENDING, STATUS, TABLE, Redm, make_tuser, older, sequence_number
+from model.block import (BANK, CTRL, ERR, ID, ID_VALUE, MBIST_DONE, MBIST_FAIL, MBIST_RESULT, NID0, PENDING, STATUS,
+                         TABLE, Redm, make_tuser, older, sequence_number)
 from model.table import GRID_WORDS, Allocation
 
 ROW = np.zeros((4, 2), dtype=np.int64)
@@ -159,3 +160,22 @@ def test_commit_just_before_core_reset_takes_effect():
     assert block.csr_read(STATUS) == 0
     send_all(block, 1, 1)
     assert [user.index for user in block.walks[-1].order if user.enable] == [9]
+
+
+def test_reads_across_core_reset():
+    block = Redm()
+    block.stuck_macros = {25}
+    configure(block, USER)
+    block.run_mbist()
+    send(block, 0, 0, 1, beats=10, tlast_at=9)
+    assert block.csr_read(STATUS) == BANK | MBIST_DONE | MBIST_FAIL
+
+    assert block.core_reset(MBIST_RESULT, 1) == 1 << 25
+    assert block.csr_read(MBIST_RESULT) == 0
+    send(block, 0, 0, 1, beats=10, tlast_at=9)
+    assert block.core_reset(ERR, 1) == 1
+    assert block.core_reset(STATUS, 2) == BANK
+    assert [block.core_reset(ID, edge) for edge in (1, 2, 3, 4)] == [ID_VALUE, ID_VALUE, 0, 0]
+    assert block.core_reset(STATUS, 3) == 0
+    block.csr_write(NID0, 77)
+    assert block.core_reset(NID0, 3) == 77
