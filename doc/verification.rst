@@ -50,8 +50,13 @@ The self-checks run with ``python3 -m pytest model/tests -q``. They cover:
   in a DMRS symbol)
 - the beat order on a three-user word, on an odd-length pilot allocation, at PRB 272 and for a
   fifth allocation served from an odd offset, whose first served value goes out alone
+- the tags of nine allocations on one PRB, which name allocations 0 to 3 at each of its words
 - the list order of two users with the same start PRB, written to the table in reverse index order
 - the unpacker, symbol matching and the commit at a slot boundary
+- a commit written just before a core reset, which takes effect
+- the pending and committed ``STATUS`` values around a commit that waits for the egress, and the
+  generator's refusal of such a step without a beat of a new slot
+- reads of core registers at the first to fourth ``ctl_clk`` edge after ``rst_n`` falls
 - the short, long and dropped counters, each held at 255 after 260 events
 - symbols exactly 140 apart, where the smaller sequence number is dropped, and that of every two
   different sequence numbers exactly one is older
@@ -70,6 +75,10 @@ runs are built so that they do not depend on any other point left open.
   so the first symbol of the new slot is walked with the new table.
 - A core reset keeps a pending commit. The commit takes effect at once after the reset, because
   no symbol has been walked since.
+- A read whose address handshake completes at the first or second ``ctl_clk`` edge after ``rst_n``
+  falls returns the register as it stood. From the third edge on ``ID``, ``STATUS``,
+  ``MBIST_RESULT`` and ``ERR`` read zero, until a few ``ctl_clk`` cycles after the core has left
+  reset. The core state itself is cleared at the first ``clk`` edge of the reset.
 - A DMRS symbol with two users on every PRB gives 820 beats, because each allocation's last word
   (word 818) is unpaired and goes out alone with the single bit set.
 - Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
@@ -110,19 +119,27 @@ and stream.
      - Two table changes, each committed in mid-slot. Slot 4 and the first symbol of slot 5 carry
        one user on the full band. The last symbol of slot 5 carries two users on every PRB while
        the egress is held low for 3,000 cycles, so the queue is full (about 1,000 words) when the
-       first symbol of slot 6 arrives with the third table.
+       first symbol of slot 6 arrives with the third table. Then eight commits alternate between
+       two one-user tables (PRB 100, and PRBs 200 and 201). Each is held behind the last symbol of
+       a slot with the egress low and the first beat of the next slot on stream 0, and the egress
+       is released 1 to 8 cycles after a ``ctl_clk`` edge, one phase for each commit (step 12).
      - Case 6, case 4, R14
      - Tags of every beat (old table up to the boundary, new table after it). ``STATUS`` before
        and after each change. Writes to ``NID0`` and the table window ignored while ``PENDING`` is
        set. ``su_symbol_cycles`` against 1,700, including the first symbol after a change.
+       ``STATUS`` read back to back across the last egress beat before each of the eight commits
+       takes effect, never with the new bank while ``PENDING`` is set.
    * - ``overlap``
      - Carrier offset N = 3. Three users (PRBs 20 to 29), four users on ports 0 to 3 (PRBs 60 to
        71) and five users (PRBs 100 to 113) on the same PRBs, in two DMRS symbols and a data
        symbol. Two users on port 0 with n_SCID 0 and 1 and different channels (PRBs 150 to 156).
-       Allocations at PRBs 0 to 2 and from PRB 268 with a count of 9, reaching past PRB 272.
+       Allocations at PRBs 0 to 2 and from PRB 268 with a count of 9, reaching past PRB 272. Then a
+       table of nine users on PRB 10 (entries 0 to 8, port = index mod 4) and a data symbol of
+       slot 0.
      - R2, R6, R7, R9
      - Every beat. Only the first four covering users are served, so the fifth starts at word 330.
-       Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel.
+       Single pilot beats at odd PRB counts. Flat channels on ports 0 to 3 give their channel. Of
+       the nine users only allocations 0 to 3 are tagged at words 30 to 32.
    * - ``backpressure``
      - All sixteen entries enabled. Two users on PRBs 50 to 149 in every symbol, and one entry with a
        count of 0. DMRS symbol 2 adds a full-band user (first in list order) and three users from
@@ -141,10 +158,14 @@ and stream.
        Case 3: a new table pending when stream 0 sends the first beat of a new slot, and a core
        reset 4, 16 or 32 cycles later. Stream 0 then sends the rest of that symbol (a short
        symbol) and the whole symbol again. A core reset while a symbol of 1,200 beats is leaving
-       the egress. The gates open in the first cycle after every reset.
+       the egress. The gates open in the first cycle after every reset. Last, a core reset, a new
+       table with other identities and DMRS mask, and ``CTRL.COMMIT`` written with ``rst_n``
+       falling in the ``clk`` cycle after its handshake (step 11), then DMRS symbol 4 of slot 11.
      - Cases 1 and 3, R4
      - Beats before each reset are a prefix of the expected lines. ``ERR`` before and after the
-       resets. Table and identities kept, and the pending table used whole after the reset.
+       resets. Table and identities kept, and the pending table used whole after the reset. The
+       commit written into the last reset takes effect after it (``BANK`` set, ``PENDING``
+       clear) and the symbol after it uses the new table, identities and mask.
    * - ``reset_ctl``
      - N_ID(0) = 500 and N_ID(1) = 501. After DMRS symbol 2 of slot 3 a new table with other
        identities is committed and stays pending. A control reset during the ingress of DMRS symbol
@@ -167,11 +188,18 @@ and stream.
    * - ``mbist_csr``
      - Six core resets of 8 to 13 cycles with ``ID`` read back to back (step 06 with ``address``
        1). MBIST started by ``CTRL.MBIST`` in the first ``ctl_clk`` cycle after a core reset, with
-       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``.
+       a stuck bit in macro 25 (partition 2, grid bank 1), polled to ``MBIST_DONE``. Then nine
+       core resets, each falling just before a ``ctl_clk`` edge, with one read whose address
+       handshake completes at the first to fourth edge after the fall (step 13):
+       ``MBIST_RESULT0``, ``ERR0`` after a short symbol and ``STATUS`` after a commit that sets
+       ``BANK``, at the first edge, ``STATUS`` also at the second and third, and ``ID`` at the
+       first to fourth.
      - MBIST, R4
-     - ``ID`` zero up to the second ``clk`` edge after ``rst_n`` rises, and its value after. The
-       start right after the reset is not lost. ``STATUS`` and ``MBIST_RESULT0`` to ``2`` (only
-       macro 25 fails). ``mbist_cycles`` against 20,000.
+     - ``ID`` zero while the core is in reset, and its value from the fourth ``ctl_clk`` edge after
+       the core leaves reset. The start right after the reset is not lost. ``STATUS`` and
+       ``MBIST_RESULT0`` to ``2`` (only macro 25 fails). ``mbist_cycles`` against 20,000. Reads
+       at the first and second edge after ``rst_n`` falls return the register, later ones zero,
+       and each register reads right again 16 cycles after the release.
    * - ``mbist_tap``
      - Sixteen users in four groups of four. The users of a group share a start PRB (30, 70, 120
        or 200) and differ in count and port, and the table is written from entry 15 down. A data
@@ -211,6 +239,20 @@ and stream.
 
 Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
 is not covered by these runs. The scan chains themselves are checked after insertion, not here.
+
+On the RTL of this state the runs below fail, each at the steps written for it:
+
+- ``overlap``: with nine users on PRB 10 the two beats of allocation 0 at each of words 30 to 32
+  are tagged with allocation 8. The first is line 1285 at 4,531.848 ns, tuser 0x0C0078 against
+  0x080078.
+- ``table_change``: at the sixth phase of the commit watch a ``STATUS`` read gave 0x01, the new
+  bank with ``PENDING`` still set, against 0x21 or then 0x00 (step 405).
+- ``reset_core``: the commit written into the core reset never takes effect. ``STATUS.BANK`` is not
+  set (step 379), ``STATUS`` reads 0x00 against 0x20, and DMRS symbol 4 is sent as data under the
+  old table (line 3904, tuser 0x221168 against 0x21E1E0).
+- ``mbist_csr``: reads whose handshake completes at the first or second ``ctl_clk`` edge after
+  ``rst_n`` falls return zero: ``MBIST_RESULT0`` (step 25, against 0x0200_0000), ``ERR0``,
+  ``STATUS`` at both edges and ``ID`` at both edges.
 
 On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
 ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
@@ -342,7 +384,8 @@ again, and ``python3 model/gen_cases.py RUN ...`` writes the named ones.
      - ``[539:516]`` tuser, ``[515:512]`` tlast, ``[511:0]`` tdata
    * - ``ctl.hex``
      - 16
-     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` zero, ``[31:0]`` data
+     - ``[63:56]`` opcode, ``[55:44]`` address or argument, ``[43:32]`` count (steps 11 to 13,
+       zero in the others), ``[31:0]`` data
 
 Every line is one word in lowercase hex with no spaces, and the files hold nothing else. The
 testbench finds the end of a file by pre-filling its arrays with ones: no ingress beat has a tuser
@@ -376,7 +419,8 @@ beats, so a line that stands for a run counts once for each of its beats.
      - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high. With ``address`` 1 the
        reset starts on a ``ctl_clk`` edge and ``ID`` is read back to back from then until 24
        cycles after the release. A read whose data was taken at or before the second ``clk`` edge
-       after ``rst_n`` rises must return zero, and every later one 0x5A52_0100.
+       after ``rst_n`` rises must return zero, and every one taken from the fourth ``ctl_clk``
+       edge after that ``clk`` edge on 0x5A52_0100. The reads in between are not checked.
    * - 07
      - Control reset: ``ctl_rst_n`` low for ``data`` cycles of ``ctl_clk``, then high.
    * - 08
@@ -409,6 +453,20 @@ beats, so a line that stands for a run counts once for each of its beats.
      - Test pins: ``test_mode`` takes ``data[0]`` and ``scan_en`` takes ``data[1]``, just after the
        next ``clk`` edge. Both are low at the start of a run. Fail if ``data[1]`` is set and
        ``data[0]`` is not.
+   * - 11
+     - CSR write of ``data`` to ``address`` with a core reset. ``rst_n`` falls 0.1 ns after the
+       edge that completes the address handshake, before the next ``clk`` edge, and stays low for
+       ``count`` cycles of ``clk``.
+   * - 12
+     - Commit watch. From a ``ctl_clk`` edge ``address`` is read back to back, and ``egr_tready``
+       rises ``count`` + 1 cycles of ``clk`` after that edge. The reads go on until one returns
+       ``data[31:16]``. Fail if any read before it returns other than ``data[15:0]``, if none
+       does, or after 64 reads.
+   * - 13
+     - Core reset around a CSR read of ``address``. ``rst_n`` falls 50 ps before a ``ctl_clk``
+       edge, and the read's address handshake completes at edge ``count`` counted from the fall
+       (1 for the edge right after it). ``rst_n`` rises after at least 8 cycles, once the read has
+       ended. Fail unless the read data equals ``data``, or if the handshake came at another edge.
 
 The steps 04, 09, 0b and 0c take no time, so a sequence of them is applied in the cycle in which
 the previous step ended. A gate opened right after a 06 step therefore offers its beat in the
@@ -454,7 +512,8 @@ This subsection is kept by the testbench owner and adds to the step table above.
   the beats of the longest ingress file, plus the time that the steps allow: the cycles of every
   05, 06 and 0b pattern 1 step, 200 more for a 06 step, twice the cycles of a 07 step, 200 cycles
   and two for every ns of a 08 pulse, 6,000 for a 0d step, 40,000 for a 0d poll and 30,000 for a 0f
-  poll, and four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N``
+  poll, the reset cycles and 200 more for an 11 step, 1,000 for a 12 step and 200 for a 13 step,
+  and four times the lines of ``egr.hex`` once a run uses random gaps. ``+watchdog_cycles=N``
   sets the limit to N instead.
 - A 07 step offers a read of ``ID`` (or, at every second 07 step, a write to the unmapped address
   0xFFC) from one cycle before ``ctl_rst_n`` falls until one cycle before it rises, and fails if

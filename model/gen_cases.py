@@ -6,7 +6,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.block import (CARRIER, COUNTER_MAX, CTRL, DMRS, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0,
+from model.block import (CARRIER, COUNTER_MAX, CTRL, DMRS, ERR, ID, IDCODE, MBIST_DONE, MBIST_RESULT, MBIST_START, NID0,
                          NID1, SEQUENCE_LENGTH, STATUS, TABLE, macro, make_tuser, sequence_number)
 from model.demapper import STREAMS
 from model.scenario import MEASURE_MU2, MEASURE_SU, READY_LOW_ONCE, READY_RANDOM, Run
@@ -125,6 +125,37 @@ def table_change():
     send_symbol(run, third, 6, 0)
     run.sync()
     run.read(STATUS)
+
+    # Slots 7 to 15: each commit is held behind the last symbol of a slot, with egr_tready low and
+    # the first beat of the next slot on stream 0. The walk steps through all 819 words, so the
+    # wait lets it end and leaves the egress as the last condition. egr_tready then rises at each
+    # of eight phases against STATUS reads back to back.
+    narrow = Config([user(2, 100, 1, port=0)], (80, 81), 0, mask(2, 11))
+    wider = Config([user(7, 200, 2, port=1, scid=1)], (80, 81), 0, mask(2, 11))
+    run.configure(*narrow)
+    run.commit()
+    send_symbol(run, narrow, 7, 0)
+    run.sync()
+
+    run.configure(*wider)
+    tables = (narrow, wider)
+    for phase in range(8):
+        slot = 7 + phase
+        run.commit()
+        run.ready(READY_LOW_ONCE, 3000)
+        send_symbol(run, tables[phase % 2], slot, 1)
+        run.wait_walk_start()
+        run.wait_cycles(1100)
+
+        run.add_symbol(slot + 1, 0, symbol_grid(run, tables[1 - phase % 2], slot + 1, 0))
+        totals = list(run.gates)
+        totals[0] += 1
+        run.open_gates(totals)
+        run.wait_sent(0, totals[0])
+        run.watch_commit(phase)
+        run.open_gates()
+        run.sync()
+    run.read(STATUS)
     run.end()
     return run
 
@@ -145,6 +176,14 @@ def overlap():
     for symbol in (2, 3, 11):
         run.add_symbol(9, symbol, symbol_grid(run, config, 9, symbol, flat))
     run.open_gates()
+    run.sync()
+
+    # Nine allocations on PRB 10. The ninth must not take a slot, and the tags of words 30 to 32
+    # name allocations 0 to 3.
+    nine = Config([user(index, 10, 1, port=index % 4) for index in range(9)], (17, 1006), 3, 0)
+    run.configure(*nine)
+    run.commit()
+    send_symbol(run, nine, 0, 1)
     run.wait_egress()
     run.end()
     return run
@@ -252,6 +291,18 @@ def reset_core():
     run.core_reset()
     send_symbol(run, tables[2], 10, 2)
     run.sync()
+
+    # COMMIT INTO A CORE RESET
+    # A commit with nothing walked since the last core reset, and rst_n falling in the cycle after
+    # the CTRL write's handshake. The commit takes effect after the release.
+    run.core_reset()
+    kept = Config([user(3, 40, 20, port=2, scid=1), user(9, 120, 30, port=1)], (708, 709), 0, mask(2, 4))
+    run.configure(*kept)
+    run.commit_into_core_reset()
+    run.read(STATUS)
+    send_symbol(run, kept, 11, 4)
+    run.sync()
+    run.read(STATUS)
     run.end()
     return run
 
@@ -330,8 +381,8 @@ def mbist_csr():
     run.read(ID)
     run.read(STATUS)
 
-    # ID reads zero up to the second clk edge after rst_n rises. Six lengths put a read on every
-    # clk phase.
+    # ID reads zero from the third ctl_clk edge after rst_n falls, and its value once the core has
+    # been out of reset for a few ctl_clk cycles. Six lengths put a read on every clk phase.
     for cycles in range(8, 14):
         run.core_reset(cycles, reading=True)
     run.read(STATUS)
@@ -344,6 +395,24 @@ def mbist_csr():
     run.read(STATUS)
     for register in range(3):
         run.read(MBIST_RESULT + 4 * register)
+
+    # READS ACROSS A CORE RESET
+    # Each read's address handshake completes at the given ctl_clk edge after rst_n falls, and
+    # the register is read again once the core is out of reset. The first reset clears the MBIST
+    # results, so an empty commit sets BANK to keep STATUS from reading zero.
+    run.commit()
+    run.core_reset_read(MBIST_RESULT, 1)
+    run.wait_cycles(16)
+    run.read(MBIST_RESULT)
+
+    fragment(run, 0, 0, 5, 10)
+    run.open_gates()
+    run.read_errors([0])
+    for address, edges in ((ERR, [1]), (STATUS, [1, 2, 3]), (ID, [1, 2, 3, 4])):
+        for edge in edges:
+            run.core_reset_read(address, edge)
+            run.wait_cycles(16)
+            run.read(address)
     run.end()
     return run
 

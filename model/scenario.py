@@ -25,6 +25,9 @@ TAP = 0x0D
 TAP_EXPECT = 0x0E
 POLL = 0x0F
 TEST_PINS = 0x10
+WRITE_CORE_RESET = 0x11
+WATCH_COMMIT = 0x12
+READ_CORE_RESET = 0x13
 
 ALL_STREAMS = 0xFFF
 MEASURE_SU = 1
@@ -66,8 +69,8 @@ class Run:
         self.released = False
         self.estimate = 0
 
-    def step(self, opcode, address=0, data=0):
-        self.steps.append((opcode, address, data))
+    def step(self, opcode, address=0, data=0, count=0):
+        self.steps.append((opcode, address, data, count))
 
     # DETERMINISM
     # A commit takes effect in the RTL at a time set by the traffic. The model applies it at a
@@ -122,6 +125,29 @@ class Run:
         self.write(CTRL, COMMIT)
         if self.model.active_bank != bank:
             self.settle_commit()
+
+    def commit_into_core_reset(self, cycles=8):
+        # rst_n falls between the clk edge that completes the handshake and the next one, at which
+        # the commit would take effect.
+        bank = self.model.active_bank
+        self.require_stable("write of 0x004")
+        self.step(WRITE_CORE_RESET, CTRL, COMMIT, cycles)
+        self.model.csr_write(CTRL, COMMIT)
+        self.model.core_reset()
+        self.restart(bank)
+        if self.model.active_bank != bank:
+            self.settle_commit()
+
+    def watch_commit(self, phase):
+        # egr_tready rises, while STATUS is read back to back, to let a commit held behind the
+        # egress take effect. The phase moves the rise against the reads.
+        if not self.model.commit_due():
+            raise RuntimeError(f"{self.name}: no commit can take effect when the egress drains")
+        before = self.model.status()
+        self.model.take_effect()
+        self.step(WATCH_COMMIT, STATUS, before | (self.model.status() << 16), phase)
+        self.effect_unsettled = False
+        self.estimate += 600
 
     def settle_commit(self):
         # Without a walk since the core reset the commit takes effect at once, after the sort and
@@ -238,6 +264,17 @@ class Run:
         self.step(CORE_RESET, int(reading), cycles)
         bank = self.model.active_bank
         self.model.core_reset()
+        self.restart(bank)
+
+    def core_reset_read(self, address, edge):
+        if address == STATUS:
+            self.require_stable("read of 0x008")
+        bank = self.model.active_bank
+        self.step(READ_CORE_RESET, address, self.model.core_reset(address, edge), edge)
+        self.restart(bank)
+        self.estimate += 20
+
+    def restart(self, bank):
         self.step(RESTART, 0, len(self.model.egress))
         self.effect_unsettled = self.model.active_bank != bank
 
@@ -291,7 +328,7 @@ class Run:
             lines = [f"{beat.tuser:06x}{beat.tlast:x}{beat.tdata:0128x}" for beat in self.model.egress]
             (folder / "egr.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [f"{opcode:02x}{address:03x}000{data:08x}" for opcode, address, data in self.steps]
+        lines = [f"{opcode:02x}{address:03x}{count:03x}{data:08x}" for opcode, address, data, count in self.steps]
         (folder / "ctl.hex").write_text("\n".join(lines) + "\n")
 
 

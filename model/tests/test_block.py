@@ -1,6 +1,7 @@
 import numpy as np
 
-from model.block import BANK, CTRL, ERR, PENDING, STATUS, TABLE, Redm, make_tuser, older, sequence_number
+from model.block import (BANK, CTRL, ERR, ID, ID_VALUE, MBIST_DONE, MBIST_FAIL, MBIST_RESULT, NID0, PENDING, STATUS,
+                         TABLE, Redm, make_tuser, older, sequence_number)
 from model.table import GRID_WORDS, Allocation
 
 ROW = np.zeros((4, 2), dtype=np.int64)
@@ -125,3 +126,56 @@ def test_core_reset_keeps_table_and_applies_pending_commit():
     assert block.csr_read(ERR) == 1
     send_all(block, 1, 2)
     assert [user.index for user in block.walks[-1].order if user.enable] == [9]
+
+
+def test_nine_allocations_on_one_word_serve_the_first_four():
+    block = Redm()
+    for index in range(9):
+        allocation = Allocation(index=index, start=10, count=1, port=index % 4, symbols=0x3FFF, enable=True)
+        for word, value in enumerate(allocation.words()):
+            block.csr_write(TABLE + 8 * index + 4 * word, value)
+    block.csr_write(CTRL, 1)
+    send_all(block, 0, 1)
+
+    beats = block.egress
+    assert len(beats) == 3 * 8
+    assert beats[0].tuser == 0x080078
+    for word in (30, 31, 32):
+        served = beats[8 * (word - 30):8 * (word - 29)]
+        assert [(beat.tuser >> 15) & 0xF for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
+        assert [(beat.tuser >> 12) & 0x3 for beat in served] == [0, 0, 1, 1, 2, 2, 3, 3]
+        assert [beat.tuser & 0xFFF for beat in served] == [4 * word, 4 * word + 2] * 4
+
+
+def test_commit_just_before_core_reset_takes_effect():
+    block = Redm()
+    configure(block, USER)
+    send_all(block, 1, 0)
+    block.core_reset()
+    moved = Allocation(index=9, start=5, count=1, symbols=0x3FFF, enable=True)
+    for word, value in enumerate(moved.words()):
+        block.csr_write(TABLE + 8 * moved.index + 4 * word, value)
+    block.csr_write(CTRL, 1)
+    block.core_reset()
+    assert block.csr_read(STATUS) == 0
+    send_all(block, 1, 1)
+    assert [user.index for user in block.walks[-1].order if user.enable] == [9]
+
+
+def test_reads_across_core_reset():
+    block = Redm()
+    block.stuck_macros = {25}
+    configure(block, USER)
+    block.run_mbist()
+    send(block, 0, 0, 1, beats=10, tlast_at=9)
+    assert block.csr_read(STATUS) == BANK | MBIST_DONE | MBIST_FAIL
+
+    assert block.core_reset(MBIST_RESULT, 1) == 1 << 25
+    assert block.csr_read(MBIST_RESULT) == 0
+    send(block, 0, 0, 1, beats=10, tlast_at=9)
+    assert block.core_reset(ERR, 1) == 1
+    assert block.core_reset(STATUS, 2) == BANK
+    assert [block.core_reset(ID, edge) for edge in (1, 2, 3, 4)] == [ID_VALUE, ID_VALUE, 0, 0]
+    assert block.core_reset(STATUS, 3) == 0
+    block.csr_write(NID0, 77)
+    assert block.core_reset(NID0, 3) == 77
