@@ -469,10 +469,7 @@ def check(chains, count):
                 problems.append(f"{element['place']} {element['name']} is in chains {member[key]} and {chain}")
             member[key] = chain
             if previous is not None:
-                # A head flop launches into its partition a clock-tree insertion after the
-                # partition's flops capture, so that crossing needs no latch.
-                crossing = (previous["place"] != element["place"]
-                            and not HEAD_FLOP.match(previous["name"]))
+                crossing = previous["place"] != element["place"]
                 clock_change = previous["clock"] != element["clock"]
                 edge_change = previous["edge"] == "rise" and element["edge"] == "fall"
                 reason = ("partition crossing" if crossing else "clock change" if clock_change
@@ -539,8 +536,9 @@ def check(chains, count):
 
 def loop_shape(chain, elements, expected_partition, expected_pin):
     """A chain must enter its partition from its scan_in port through its head
-    flop alone, at the pin that the RTL joins to that flop, leave the partition through a top
-    latch on the partition's clock, and end on a top flop of that clock."""
+    flop and then one lockup latch on the head flop's clock, transparent low,
+    at the pin that the RTL joins to that flop, leave the partition through a
+    top latch on the partition's clock, and end on a top flop of that clock."""
     problems = []
     kinds = [element["kind"] for element in elements]
     if kinds.count("enter") != 1 or kinds.count("leave") != 1:
@@ -556,14 +554,31 @@ def loop_shape(chain, elements, expected_partition, expected_pin):
     if (partition, elements[enter]["name"]) != (expected_partition, expected_pin):
         problems.append(f"chain {chain} enters {partition} at {elements[enter]['name']}, "
                         f"not {expected_partition} at {expected_pin}")
+
+    # Entry
     bits = int(re.search(r"\d+", expected_pin).group())
     channel = int(re.search(r"\d+$", expected_partition).group())
-    matched = [HEAD_FLOP.match(element["name"]) for element in head]
-    if (len(head) != 1 or head[0]["kind"] != "flop" or not matched[0]
-            or (int(matched[0].group(1)), int(matched[0].group(2))) != (channel, bits)):
-        problems.append(f"chain {chain} passes {len(head)} flops or latches of the top before {partition}, "
-                        f"where the RTL joins scan_in[{chain}] to it through its head flop "
-                        f"g_channel[{channel}].u_scan_head.q[{bits}] alone")
+    head_flop = f"g_channel[{channel}].u_scan_head.q[{bits}]"
+    first = head[0] if head else None
+    matched = HEAD_FLOP.match(first["name"]) if first and first["kind"] == "flop" else None
+    if not matched or (int(matched.group(1)), int(matched.group(2))) != (channel, bits):
+        found = f"{first['kind']} {first['name']}" if first else f"scan_in[{chain}] itself"
+        problems.append(f"chain {chain} reaches {partition} from {found}, where the RTL joins "
+                        f"scan_in[{chain}] to it through its head flop {head_flop}")
+    rest = head[1:]
+    if not rest or rest[0]["kind"] != "latch":
+        problems.append(f"chain {chain} enters {partition} without a lockup latch after its head flop")
+    else:
+        entry, rest = rest[0], rest[1:]
+        if first["kind"] == "flop" and (entry["clock"] != first["clock"] or entry["transparent"] != "low"):
+            problems.append(f"chain {chain}: entry lockup {entry['name']} is clocked by {entry['clock']} "
+                            f"transparent {entry['transparent']}, not by {first['clock']} transparent low")
+    if rest:
+        extra = ", ".join(f"{element['kind']} {element['name']}" for element in rest)
+        problems.append(f"chain {chain} passes {extra} of the top on its way into {partition}, "
+                        f"besides its head flop and entry lockup")
+
+    # Exit
     if not tail or tail[0]["kind"] != "latch":
         problems.append(f"chain {chain} leaves {partition} without a lockup latch")
     elif tail[0]["clock"] != clock or tail[0]["transparent"] != "low":

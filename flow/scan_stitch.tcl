@@ -729,7 +729,8 @@ puts [format "scan_stitch.tcl: path %.0f um as snakes, %.0f um untangled" \
 # latch, open while its clock is low, follows the launching flop wherever the
 # clock changes. It takes the launching flop's own clock net, so it sits on
 # the same branch of the tree. The latch after a partition's scan_out pin
-# takes the net at the partition's clk pin.
+# takes the net at the partition's clk pin, and the latch ahead of its
+# scan_in pin takes the head flop's clock net.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set stale {}
@@ -847,6 +848,28 @@ proc add_lead {segment head port} {
   return $count
 }
 
+# The entry latch goes beside its head flop and takes over the partition pin,
+# so the repeaters to the pin are added after it. It is transparent while the
+# clock is low, so only a rising-edge head flop is accepted, and the path from
+# the latch to the partition's first flop has half the period.
+proc add_entry_lockup {segment head pin} {
+  set clock [[$head findITerm CLK] getNet]
+  set root [clock_root $clock]
+  if {![llength $root]} {
+    error "scan_stitch.tcl: clock of [$head getName] reaches no port"
+  }
+  lassign $root port inverted
+  if {[string match SDFL* [[$head getMaster] getName]] ^ $inverted} {
+    error "scan_stitch.tcl: head flop [$head getName] captures on the falling edge of $port"
+  }
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "scan_stitch.tcl: [[$pin getInst] getName]/[[$pin getMTerm] getName] has no net"
+  }
+  $pin disconnect
+  $pin connect [add_lockup $segment $clock $net [$head getLocation] "[$head getName] ($port rise)"]
+}
+
 proc thread {segment flops source} {
   global domain edge stale
   set previous {}
@@ -871,10 +894,11 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
   dict set lockups $segment {}
   set source [[$block findBTerm "scan_in\[$segment\]"] getNet]
   if {[dict size $partitions]} {
-    # scan_in[k] keeps its net to the partition pin, with repeaters added. The
-    # buffers that placement put between the partition's scan_out pin and
-    # scan_out[k] are pruned once the pin leaves its net. The crossing latch
-    # goes in the channel under the pin, so its wire to the pin stays short.
+    # scan_in[k] reaches the partition pin through the head flop, its entry
+    # latch and repeaters. The buffers that placement put between the
+    # partition's scan_out pin and scan_out[k] are pruned once the pin leaves
+    # its net. The exit latch goes in the channel under that pin, so its wire
+    # from the pin stays short.
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
     set entry_pin [$partition findITerm "scan_in\[[expr {$segment % 4}]\]"]
     if {![dict exists $heads $segment]} {
@@ -883,6 +907,7 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     set head [dict get $heads $segment]
     place_head $head [$block findBTerm "scan_in\[$segment\]"] $entry_pin
     incr repeaters [add_lead $segment $head [$block findBTerm "scan_in\[$segment\]"]]
+    add_entry_lockup $segment $head $entry_pin
     incr repeaters [add_repeaters scan_repeater_$segment $entry_pin $lane_offset]
     set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
     if {[$exit_pin getNet] ne "NULL"} {
@@ -980,8 +1005,9 @@ global_connect
 # The chains are traced again from the database, through whatever buffers
 # repair added, and the stage fails on a branch, a break, a flop in no segment
 # or a segment out of balance. At the top scan_in[k] must reach its partition
-# pin through buffers alone, and each segment must leave the partition through
-# a latch on its clk net and end on a main-clock flop.
+# pin through its head flop and then one latch on the head flop's clock net,
+# and each segment must leave the partition through a latch on its clk net
+# and end on a main-clock flop.
 set seen [dict create]
 
 proc follow {segment net} {
@@ -1021,16 +1047,23 @@ proc on_main {element} {
 set table {}
 for {set segment 0} {$segment < $segment_count} {incr segment} {
   set start [[$block findBTerm "scan_in\[$segment\]"] getNet]
+  set entry_latches 0
   if {[dict size $partitions]} {
     set partition [dict get $partitions u_stream[expr {$segment / 4}]]
     set bit [expr {$segment % 4}]
+    set head [dict get $heads $segment]
     lassign [follow $segment $start] cells kind object
     if {$kind ne "partition" || [[$object getInst] getName] ne [$partition getName] || [[$object getMTerm] getName] ne "scan_in\[$bit\]"} {
       error "scan_stitch.tcl: scan_in\[$segment\] does not reach [$partition getName]/scan_in\[$bit\]"
     }
-    if {[llength $cells] != 1 || [lindex $cells 0 1] ne [dict get $heads $segment]} {
-      error "scan_stitch.tcl: scan_in\[$segment\] passes [llength $cells] flops or latches on its way to [$partition getName], not its head flop alone"
+    if {[llength $cells] != 2 || [lindex $cells 0 1] ne $head} {
+      error "scan_stitch.tcl: scan_in\[$segment\] passes [llength $cells] flops or latches on its way to [$partition getName], not its head flop and one latch"
     }
+    lassign [lindex $cells 1] entry_kind entry
+    if {$entry_kind ne "latch" || [[$entry findITerm CLK] getNet] ne [[$head findITerm CLK] getNet]} {
+      error "scan_stitch.tcl: segment $segment enters [$partition getName] without a latch on the clock net of [$head getName]"
+    }
+    set entry_latches 1
     set start [[$partition findITerm "scan_out\[$bit\]"] getNet]
   }
   lassign [follow $segment $start] cells kind object
@@ -1046,7 +1079,7 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
   if {$kind ne "port" || [$object getName] ne "scan_out\[$segment\]"} {
     error "scan_stitch.tcl: segment $segment does not end at scan_out\[$segment\]"
   }
-  lappend table [list $segment [count $cells flop] [count $cells latch]]
+  lappend table [list $segment [count $cells flop] [expr {$entry_latches + [count $cells latch]}]]
 }
 
 set stray 0
