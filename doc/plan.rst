@@ -1348,17 +1348,18 @@ Scan chains
 Scan uses 32 chains. Each partition holds four chain segments, and the top holds 32 segments of its
 own flops. Chain k starts at ``scan_in[k]`` on the west edge and passes one head flop in the channel
 under partition k/4 (``g_channel[k/4].u_scan_head``, in the RTL). It enters the partition at
-``scan_in[k mod 4]``, runs through the partition's segment k mod 4, leaves it through a lockup latch
-and comes back through top segment k to ``scan_out[k]``, also on the west edge. The RTL joins the
-head flops and the partition pins, so the netlist and the RTL agree at every partition ``scan_in``
-pin, and only the top's own flops are stitched after placement by ``flow/scan_stitch.tcl``
-(``make stream-stitch``, ``make top-stitch``). The stage fails on a flop left out, a segment out of
-balance or a segment of the wrong shape. ``flow/scan_chains.py`` traces every chain again in the
-written netlists of both levels and checks lengths, lockups, clocks and the shape of each chain.
+``scan_in[k mod 4]`` through a lockup latch, runs through the partition's segment k mod 4, leaves it
+through another lockup latch and comes back through top segment k to ``scan_out[k]``, also on the
+west edge. The RTL joins the head flops to the partition pins. The stitch stage
+(``flow/scan_stitch.tcl``, run by ``make stream-stitch`` and ``make top-stitch``) puts the entry
+latches between them and stitches the top's own flops after placement. The stage fails on a flop
+left out, a segment out of balance or a segment of the wrong shape. ``flow/scan_chains.py`` traces
+every chain again in the written netlists of both levels and checks lengths, lockups, clocks and
+the shape of each chain.
 
 Each level balances its own segments to within one flop, and the partitions are identical, so the
-chains come out within 1% of each other. The figures below are from the stitched databases of the
-stages of this state of the repository, on the release partition.
+chains come out within 1% of each other. The flop counts below are from the stitched databases on
+the release partition. The lockup latches are counted from the rules in Lockup latches below.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -1378,7 +1379,7 @@ stages of this state of the repository, on the release partition.
      - 32
      - 32
      - 1
-     - none
+     - 32
    * - top, segments
      - 11,541
      - 32
@@ -1388,7 +1389,7 @@ stages of this state of the repository, on the release partition.
      - 48,301
      - 32
      - 1,508 to 1,510
-     - 38
+     - 70
 
 One load at the 100 MHz shift rate takes 1,510 cycles, about 15.1 us. A scan flop has only an
 inverted output, and no chain holds an inverter, so the polarity of each chain follows from its
@@ -1422,18 +1423,29 @@ partition.
 Lockup latches
 ^^^^^^^^^^^^^^
 
-A lockup latch (``DLLx1_ASAP7_75t_R``) follows each partition ``scan_out`` pin. It is clocked
-from the top's net at the partition's ``clk`` pin, which carries the clock of the partition flop
-that launches into it, and is transparent while that clock is low, so the data reaches the next
-flop half a cycle later and hold is met across the skew between the two clock trees. It sits in
-the channel under the pin. Another latch follows the launching flop at each clock change inside a
-top segment, clocked from that flop's own clock net.
+Every lockup latch is a ``DLLx1_ASAP7_75t_R``, clocked from the clock of the flop that launches
+into it and transparent while that clock is low. Data therefore reaches the next flop half a cycle
+after the launch edge, and hold is met across the skew between the two clock trees. A latch stands
+at every partition crossing and every clock change:
 
-The partition's flops are all on ``clk`` and its segments need no latch. The head flops are on
-``core_clk`` and launch into the partition a clock-tree insertion later than the partition's own
-flops capture, so no latch stands ahead of a partition pin. In the top the flops on ``ctl_clk``
-and ``tck`` add six latches to the 32 after the partitions. Every tail ends on ``core_clk``, the
-clock that the scan ports are timed against. No scan flop is clocked on the falling edge.
+- Entry. The latch follows the head flop, on the head flop's own clock net, and is placed beside
+  it so that both sit on the same branch of the tree. The repeaters to the partition's ``scan_in``
+  pin come after it. The partitions' flops are clocked up to 15.4 ps after the top's (see Figures
+  under Clock tree), which is the hold-critical direction for this crossing.
+- Exit. The latch follows the partition's ``scan_out`` pin and sits in the channel under it. It is
+  clocked from the top's net at the partition's ``clk`` pin, which carries the clock of the
+  partition flop that launches into it.
+- Clock change. Inside a top segment the latch follows the launching flop, on that flop's own
+  clock net.
+
+The entry latch opens on the falling edge. In the functional modes the repeaters from it to the
+partition pin and the partition's path to its first flop therefore have half the core period
+(452.1 ps of 904.2 ps).
+
+The partition's flops are all on ``clk`` and its segments need no latch. The top holds 70 latches:
+32 at the entries, 32 at the exits and six at the clock changes of the flops on ``ctl_clk`` and
+``tck``. Every tail ends on ``core_clk``, the clock that the scan ports are timed against. No scan
+flop is clocked on the falling edge.
 
 Timing
 ^^^^^^
