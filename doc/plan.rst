@@ -1428,19 +1428,20 @@ into it and transparent while that clock is low. Data therefore reaches the next
 after the launch edge, and hold is met across the skew between the two clock trees. A latch stands
 at every partition crossing and every clock change:
 
-- Entry. The latch follows the head flop, on the head flop's own clock net, and is placed beside
-  it so that both sit on the same branch of the tree. The repeaters to the partition's ``scan_in``
-  pin come after it. The partitions' flops are clocked up to 15.4 ps after the top's (see Figures
-  under Clock tree), which is the hold-critical direction for this crossing.
+- Entry. The latch stands between the head flop and the partition's ``scan_in`` pin, in the
+  channel under the pin, on the head flop's own clock net. The repeaters from the head flop run to
+  the latch. The partitions' flops are clocked up to 15.4 ps after the top's (see Figures under
+  Clock tree), which is the hold-critical direction for this crossing.
 - Exit. The latch follows the partition's ``scan_out`` pin and sits in the channel under it. It is
   clocked from the top's net at the partition's ``clk`` pin, which carries the clock of the
   partition flop that launches into it.
 - Clock change. Inside a top segment the latch follows the launching flop, on that flop's own
   clock net.
 
-The entry latch opens on the falling edge. In the functional modes the repeaters from it to the
-partition pin and the partition's path to its first flop therefore have half the core period
-(452.1 ps of 904.2 ps).
+The entry latch is open when the head flop's data reaches it, after the falling edge, and passes
+it on within the same cycle, so the path from the head flop to the partition's first flop keeps
+the whole period. Placed beside the head flop instead, the latch would leave the repeaters and the
+partition's inner path half the period.
 
 The partition's flops are all on ``clk`` and its segments need no latch. The top holds 70 latches:
 32 at the entries, 32 at the exits and six at the clock changes of the flops on ``ctl_clk`` and

@@ -848,11 +848,14 @@ proc add_lead {segment head port} {
   return $count
 }
 
-# The entry latch goes beside its head flop and takes over the partition pin,
-# so the repeaters to the pin are added after it. It is transparent while the
-# clock is low, so only a rising-edge head flop is accepted, and the path from
-# the latch to the partition's first flop has half the period.
+# The entry latch goes in the channel under the partition pin, on the head
+# flop's clock net, and the repeaters run from the head flop to the latch. Open
+# while the clock is low, it passes the head's data on within the same cycle,
+# so the path to the partition keeps the whole period, and it holds the data
+# past the rising edge at which the partition's flops capture. Only a
+# rising-edge head flop is accepted.
 proc add_entry_lockup {segment head pin} {
+  global block dbu lockups
   set clock [[$head findITerm CLK] getNet]
   set root [clock_root $clock]
   if {![llength $root]} {
@@ -866,8 +869,11 @@ proc add_entry_lockup {segment head pin} {
   if {$net eq "NULL"} {
     error "scan_stitch.tcl: [[$pin getInst] getName]/[[$pin getMTerm] getName] has no net"
   }
+  lassign [pin_centre $pin] x y
   $pin disconnect
-  $pin connect [add_lockup $segment $clock $net [$head getLocation] "[$head getName] ($port rise)"]
+  set output [add_lockup $segment $clock $net [list $x [expr {$y - $dbu}]] "[$head getName] ($port rise)"]
+  $pin connect $output
+  return [$block findInst [lindex [dict get $lockups $segment] end 0]]
 }
 
 proc thread {segment flops source} {
@@ -907,8 +913,8 @@ for {set segment 0} {$segment < $segment_count} {incr segment} {
     set head [dict get $heads $segment]
     place_head $head [$block findBTerm "scan_in\[$segment\]"] $entry_pin
     incr repeaters [add_lead $segment $head [$block findBTerm "scan_in\[$segment\]"]]
-    add_entry_lockup $segment $head $entry_pin
-    incr repeaters [add_repeaters scan_repeater_$segment $entry_pin $lane_offset]
+    set latch [add_entry_lockup $segment $head $entry_pin]
+    incr repeaters [add_repeaters scan_repeater_$segment [$latch findITerm D] $lane_offset]
     set exit_pin [$partition findITerm "scan_out\[[expr {$segment % 4}]\]"]
     if {[$exit_pin getNet] ne "NULL"} {
       lappend stale [$exit_pin getNet]
