@@ -1438,10 +1438,10 @@ at every partition crossing and every clock change:
 - Clock change. Inside a top segment the latch follows the launching flop, on that flop's own
   clock net.
 
-The entry latch is open when the head flop's data reaches it, after the falling edge, and passes
-it on within the same cycle, so the path from the head flop to the partition's first flop keeps
-the whole period. Placed beside the head flop instead, the latch would leave the repeaters and the
-partition's inner path half the period.
+The entry latch opens at the falling edge and passes the head flop's data on within the same
+cycle, so the path from the head flop to the partition's first flop keeps the whole period, and
+the long wire ahead of the latch may take more than half of it. Placed beside the head flop, the
+latch would leave the repeaters and the partition's inner path only half the period.
 
 The partition's flops are all on ``clk`` and its segments need no latch. The top holds 70 latches:
 32 at the entries, 32 at the exits and six at the clock changes of the flops on ``ctl_clk`` and
