@@ -492,13 +492,14 @@ module zircon_redm_tb;
   // ctl_clk, so reads taken in the next three ctl_clk cycles are not checked. The reset starts on
   // a ctl_clk edge to fix the phase of the reads.
   task automatic core_reset_reading(input int cycles);
-    realtime     release_time;
+    realtime     zero_from;
+    realtime     value_from;
     realtime     sample_time;
     logic [31:0] value;
     logic [31:0] expected;
     bit          resetting;
-    bit          in_reset;
-    release_time = 0.0;
+    zero_from  = 1.0e12;
+    value_from = 1.0e12;
     @(posedge ctl_clk);
     resetting = 1'b1;
     fork
@@ -508,10 +509,21 @@ module zircon_redm_tb;
         u_egress.stop_checking();
         #1ps;
         check_core_outputs_idle();
+        fork
+          begin
+            repeat (3) @(posedge ctl_clk);
+            zero_from = $realtime;
+          end
+        join_none
         repeat (cycles) @(posedge clk);
         #(DRIVE_DELAY);
-        rst_n        = 1'b1;
-        release_time = $realtime;
+        rst_n = 1'b1;
+        fork
+          begin
+            repeat (4) @(posedge ctl_clk);
+            value_from = $realtime;
+          end
+        join_none
         repeat (24) @(posedge clk);
         resetting = 1'b0;
       end
@@ -519,11 +531,11 @@ module zircon_redm_tb;
         while (resetting) begin
           u_csr.read(12'h000, value);
           sample_time = u_csr.read_response_time - 4 * clk_period;
-          in_reset    = !rst_n || sample_time < release_time + 2 * clk_period;
-          expected    = in_reset ? 32'h0 : 32'h5a52_0100;
-          if ((in_reset || sample_time > release_time + 8 * clk_period) && value != expected) begin
-            $display("ERROR step %0d: ID read %08h at %0t, expected %08h (rst_n rose at %0t)", step, value,
-                     sample_time, expected, release_time);
+          expected    = (sample_time > zero_from - clk_period / 2 && sample_time < value_from - clk_period / 2)
+                        ? 32'h0 : 32'h5a52_0100;
+          if (value != expected) begin
+            $display("ERROR step %0d: ID read %08h at %0t, expected %08h (zero from %0t, value from %0t)", step,
+                     value, sample_time, expected, zero_from, value_from);
             bench_errors = bench_errors + 1;
           end
         end
