@@ -76,9 +76,8 @@ runs are built so that they do not depend on any other point left open.
 - A core reset keeps a pending commit. The commit takes effect at once after the reset, because
   no symbol has been walked since.
 - A read whose address handshake completes at the first or second ``ctl_clk`` edge after ``rst_n``
-  falls returns the register as it stood. From the third edge on ``ID``, ``STATUS``,
-  ``MBIST_RESULT`` and ``ERR`` read zero, until a few ``ctl_clk`` cycles after the core has left
-  reset. The core state itself is cleared at the first ``clk`` edge of the reset.
+  falls returns the register as it stood. From the third edge after the fall to the third after
+  ``rst_n`` rises ``ID``, ``STATUS``, ``MBIST_RESULT`` and ``ERR`` read zero.
 - A DMRS symbol with two users on every PRB gives 820 beats, because each allocation's last word
   (word 818) is unpaired and goes out alone with the single bit set.
 - Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
@@ -195,8 +194,8 @@ and stream.
        ``BANK``, at the first edge, ``STATUS`` also at the second and third, and ``ID`` at the
        first to fourth.
      - MBIST, R4
-     - ``ID`` zero while the core is in reset, and its value from the fourth ``ctl_clk`` edge after
-       the core leaves reset. The start right after the reset is not lost. ``STATUS`` and
+     - ``ID`` zero from the third ``ctl_clk`` edge after ``rst_n`` falls to the third after it
+       rises, and its value at every other edge. The start right after the reset is not lost. ``STATUS`` and
        ``MBIST_RESULT0`` to ``2`` (only macro 25 fails). ``mbist_cycles`` against 20,000. Reads
        at the first and second edge after ``rst_n`` falls return the register, later ones zero,
        and each register reads right again 16 cycles after the release.
@@ -239,20 +238,6 @@ and stream.
 
 Case 2 (test mode) is covered only by the end of the ``reset_ctl`` run, and case 5 (clock skew)
 is not covered by these runs. The scan chains themselves are checked after insertion, not here.
-
-On the RTL of this state the runs below fail, each at the steps written for it:
-
-- ``overlap``: with nine users on PRB 10 the two beats of allocation 0 at each of words 30 to 32
-  are tagged with allocation 8. The first is line 1285 at 4,531.848 ns, tuser 0x0C0078 against
-  0x080078.
-- ``table_change``: at the sixth phase of the commit watch a ``STATUS`` read gave 0x01, the new
-  bank with ``PENDING`` still set, against 0x21 or then 0x00 (step 405).
-- ``reset_core``: the commit written into the core reset never takes effect. ``STATUS.BANK`` is not
-  set (step 379), ``STATUS`` reads 0x00 against 0x20, and DMRS symbol 4 is sent as data under the
-  old table (line 3904, tuser 0x221168 against 0x21E1E0).
-- ``mbist_csr``: reads whose handshake completes at the first or second ``ctl_clk`` edge after
-  ``rst_n`` falls return zero: ``MBIST_RESULT0`` (step 25, against 0x0200_0000), ``ERR0``,
-  ``STATUS`` at both edges and ``ID`` at both edges.
 
 On the RTL of the freeze (commit 6646f27) ``half_frame`` and ``fifth_pilot`` failed and the other
 ten runs passed (``signoff run signoff/zircon_redm.toml --only lock,design,bench`` at commit 501ac72,
@@ -418,9 +403,9 @@ beats, so a line that stands for a run counts once for each of its beats.
    * - 06
      - Core reset: ``rst_n`` low for ``data`` cycles of ``clk``, then high. With ``address`` 1 the
        reset starts on a ``ctl_clk`` edge and ``ID`` is read back to back from then until 24
-       cycles after the release. A read whose data was taken at or before the second ``clk`` edge
-       after ``rst_n`` rises must return zero, and every one taken from the fourth ``ctl_clk``
-       edge after that ``clk`` edge on 0x5A52_0100. The reads in between are not checked.
+       cycles after the release. A read whose address handshake completes from the third
+       ``ctl_clk`` edge after ``rst_n`` falls to the third after it rises must return zero, and
+       every other one 0x5A52_0100.
    * - 07
      - Control reset: ``ctl_rst_n`` low for ``data`` cycles of ``ctl_clk``, then high.
    * - 08
