@@ -44,6 +44,13 @@ the commit that made it.
 
 Since the last state of this README:
 
+- Four RTL defects of the top are mended, each with a bench step that failed before: tags past
+  eight covering allocations, a commit lost to a core reset in the cycle before it took effect,
+  ``STATUS`` with the new bank and ``PENDING`` set, and the core reset reaching the control
+  port's read data asynchronously (run record "RTL repairs after the first clean route"). Each
+  scan chain now enters its partition through a lockup latch after its head flop, and the chain
+  check holds that crossing again. These change the top from its synthesis on, so every layout
+  figure of the top below is of the RTL before them; the top is being rebuilt on them.
 - The top's ECO balances the clock tree again on the extracted route before it repairs anything.
   On the clean route the south channel's trunk came out up to 99 ps later than the tree stage's
   estimate and the middle channel's up to 45 ps earlier, because the router took the trunk onto
@@ -123,10 +130,10 @@ Since the last state of this README:
 | Full-band symbol, one user | 1,700 cycles | 1,669 | `signoff run --only design,bench`, run table_change, unchanged from commit 8382e6e to this state |
 | Full-band symbol, two users on every PRB | 3,400 cycles | 3,307 | same, run workload |
 | MBIST, all 96 macros | 20,000 cycles | 7,698 on RTL, 8,186 through the TAP on gate-level netlists (upper bounds, polled); a fault in two macros reports exactly those two | same, run mbist_csr; `make gate-mbist` and `gate-mbist-fault` playing the hand-off sequence on the final netlists of the release rebuild (partition of commit 21406f4, top stages of commit 1121335), run record "Release rebuild" |
-| Bench runs | 12 at most, 40 s | 12 runs, 15.7 s of simulation (the run malformed now takes every dropped counter past its saturation) | `--only bench` at commit f692623 |
+| Bench runs | 12 at most, 40 s | 12 runs, 17.0 s of simulation, with the steps that catch the four RTL repairs | `--only lock,design,bench,mutants,coverage` at commit a5af92d, run record "RTL repairs after the first clean route" |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `--only mutants,coverage` on the partition's configuration at commit 1e5fc55 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (25 of 30 with the packed arrays before malformed reached the saturation) | `--only mutants,coverage` at commit 1e5fc55 |
-| RTL coverage, lines and branches | 90% | partition 99.85% and 99.10%, top 99.35% and 95.67% | same runs |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | same run at commit a5af92d |
+| RTL coverage, lines and branches | 90% | partition 99.85% and 99.10% (commit 1e5fc55), top 99.36% and 95.85% (commit a5af92d) | same runs |
 | Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run on the rebuild with the M6 band (commit b3a7eb5) |
 | Gate-level bench, top | passes | 24 of 24 items: 12 runs on the synthesized and on the final netlist of the release rebuild from all four starts, with the partition's final netlist as its model; without that model every run on the final netlist failed from two random starts, in the partition's RTL reset flop (run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only gatesim` on the release rebuild (top stages of commit 1121335, partition of commit 8260481) with the configuration of this commit |
 | Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
@@ -138,7 +145,7 @@ Since the last state of this README:
 | Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the band's route: pins over the slew limit at SS from 2 (321.21 ps) to 0 (worst 277.27 ps), hold at FF from +6.89 to +14.47 ps, setup +26.91 ps at SS; 161 cells added, 5 resized, 849 nets rerouted, 520 of them by the router alone; one router session, no marker. On the release route (commit 0cd940a): 39 slew pins to 0, hold -6.51 to +12.43 ps | `make stream-eco` in the rebuild with the M6 band (commit b3a7eb5); run records "Rebuild with the partition's M6 band" and "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | rebuild with the M6 band (commit b3a7eb5) at SS: port registers within 33.2 ps of the mean for `core_clk` (none over 45.2 ps) and 21.3 ps for `ctl_clk`, clock slew 49.9 ps, partition flops 16.0 ps after the top's; setup -103.87 ps, hold -58.98 ps, 2,842 hold buffers. Release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in both rebuilds, `build/zircon_redm/clock_SS.rpt`; `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
-| Scan chains | 32, within 1%, lockups at crossings | 32 chains of 1,508 to 1,510 flops, 38 lockup latches, each entering its partition through its head flop | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
+| Scan chains | 32, within 1%, lockups at crossings | not shown on a layout yet: the stitch stage now puts a lockup latch between each head flop and its partition (70 latches planned) and the chain check requires it, but no top has been stitched with it. Release rebuild before the entry latches: 32 chains of 1,508 to 1,510 flops, 38 latches, none at the 32 entries (target missed there) | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped fails on exactly those two chains (793 of 1,510 cells wrong in each), and one with a cell renamed fails to compile on that cell | `make gate-scan` and `gate-scan-bad-maps` on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
 | Four-state reset check | no control output unknown, every partition's reset low with the clock stopped | passes on RTL and on the final netlists of the release rebuild; fails with the partition's reset clear tied off in its netlist, and on RTL with that flop cleared only on the clock | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild; partition resets and `make gate-reset-fault` on the release rebuild's final netlists, run record "Top gate-level bench from random starts" |
 | SLVT share | 28% at most | partition 9.66% (the rebuild with the M6 band (commit b3a7eb5)), top 9.89% routed (release rebuild) | `check_targets.py` and `make check-targets` |
