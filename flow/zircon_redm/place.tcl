@@ -100,6 +100,73 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# BACK-ROW INGRESS
+# An input of a back-row stream crosses the front partition on an M7 track,
+# where no cell can stand. repair_design splits that wire with buffers, and
+# the legalizer moves the ones over a partition into the channels, up to
+# 140 um off the line (ing7_tdata[44] went by the north channel, -132 ps at
+# the tree stage). Each such net becomes one strong buffer beside its port
+# that drives the wire straight to the partition pin, and both nets and the
+# buffer are kept from later repairs.
+set ingress_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set core_south [[$block getCoreArea] yMin]
+set ingress_rebuilt 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ing([0-9]+)_} [$bterm getName] -> stream] || $stream % 2 == 0} continue
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set port_net [$bterm getNet]
+  set net $port_net
+  set buffers {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "place.tcl: [$bterm getName] reaches [llength $loads] pins on net [$net getName], not one partition pin"
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "redm_stream"} break
+    if {![string match BUF* $master]} {
+      error "place.tcl: [$bterm getName] passes $master [$inst getName] on its way to its partition"
+    }
+    lappend buffers $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  $load disconnect
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set name ingress_drive_[string map {[ _ ] {}} [$bterm getName]]
+  set driver [odb::dbInst_create $block $ingress_master $name]
+  [$driver findITerm A] connect $port_net
+  set driven [odb::dbNet_create $block ${name}_y]
+  [$driver findITerm Y] connect $driven
+  $load connect $driven
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $core_south
+  $driver setPlacementStatus PLACED
+  $driver setDoNotTouch 1
+  $port_net setDoNotTouch 1
+  $driven setDoNotTouch 1
+  incr ingress_rebuilt
+}
+puts "place.tcl: $ingress_rebuilt back-row ingress nets driven straight to their partition pins"
+
 # TIMING REPAIR
 # The same 45 ps setup margin as in the partition. Repair buffers that land
 # over a partition's middle are up to 68 um from the nearest row, so the
