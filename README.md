@@ -49,8 +49,18 @@ Since the last state of this README:
   ``STATUS`` with the new bank and ``PENDING`` set, and the core reset reaching the control
   port's read data asynchronously (run record "RTL repairs after the first clean route"). Each
   scan chain now enters its partition through a lockup latch after its head flop, and the chain
-  check holds that crossing again. These change the top from its synthesis on, so every layout
-  figure of the top below is of the RTL before them; the top is being rebuilt on them.
+  check holds that crossing again. These change the top from its synthesis on, so the top's
+  layout figures below that name an earlier commit are of the RTL before them.
+- Rebuild on the repaired RTL (both levels from an empty ``build/``, top stages of commit
+  7c35e9a): the partition gave exactly its recorded figures. The top's stitch stage put 71 lockup
+  latches in the chains (32 at the partition entries). Each back-row ingress input is now one
+  strong buffer beside its port driving the wire straight to its partition pin, which took the
+  tree stage's setup from -141.95 to -48.62 ps at SS (hold -69.21 ps at FF, port registers within
+  23.8 ps of the mean). The global route left 33 congested gcell edges and the detailed route no
+  marker in seven passes. Its ECO balanced the routed tree (176 delay buffers) and repaired hold
+  to -2.27 ps and setup to -50.99 ps in its own timer, but its route step stopped at 17,154
+  markers on 3,941 stripped nets, so this rebuild has no final stage, hand-off or sign-off (run
+  record "Rebuild on the repaired RTL").
 - The top's ECO balances the clock tree again on the extracted route before it repairs anything.
   On the clean route the south channel's trunk came out up to 99 ps later than the tree stage's
   estimate and the middle channel's up to 45 ps earlier, because the router took the trunk onto
