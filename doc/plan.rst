@@ -1360,8 +1360,8 @@ every chain again in the written netlists of both levels and checks lengths, loc
 the shape of each chain.
 
 Each level balances its own segments to within one flop, and the partitions are identical, so the
-chains come out within 1% of each other. The flop counts below are from the stitched databases on
-the release partition. The lockup latches are counted from the rules in Lockup latches below.
+chains come out within 1% of each other. The figures below are from the stitched databases of the
+rebuild on the repaired RTL.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -1383,15 +1383,15 @@ the release partition. The lockup latches are counted from the rules in Lockup l
      - 1
      - 32
    * - top, segments
-     - 11,541
+     - 11,576
      - 32
      - 360 or 361
-     - 38
+     - 39
    * - whole chain
-     - 48,301
+     - 48,336
      - 32
      - 1,508 to 1,510
-     - 70
+     - 71
 
 One load at the 100 MHz shift rate takes 1,510 cycles, about 15.1 us. A scan flop has only an
 inverted output, and no chain holds an inverter, so the polarity of each chain follows from its
@@ -1445,10 +1445,10 @@ cycle, so the path from the head flop to the partition's first flop keeps the wh
 the long wire ahead of the latch may take more than half of it. Placed beside the head flop, the
 latch would leave the repeaters and the partition's inner path only half the period.
 
-The partition's flops are all on ``clk`` and its segments need no latch. The top holds 70 latches:
-32 at the entries, 32 at the exits and six at the clock changes of the flops on ``ctl_clk`` and
-``tck``. Every tail ends on ``core_clk``, the clock that the scan ports are timed against. No scan
-flop is clocked on the falling edge.
+The partition's flops are all on ``clk`` and its segments need no latch. The stitch stage of the
+rebuild on the repaired RTL put 71 latches in the top: 32 at the entries, 32 at the exits and seven
+at the clock changes of the flops on ``ctl_clk`` and ``tck``. Every tail ends on ``core_clk``, the
+clock that the scan ports are timed against. No scan flop is clocked on the falling edge.
 
 Timing
 ^^^^^^

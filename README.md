@@ -198,6 +198,12 @@ Closed in this state of the repository:
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
+- The repaired RTL and the entry latches have no signed-off layout yet. Their rebuild routed the
+  top to no marker, but its ECO stopped in the route step (17,154 markers on 3,941 stripped nets),
+  so the final stage, `make handoff`, the chain check and scan shift simulation on its final
+  netlists, the shift hold of the 32 entry crossings and the top's sign-off have not run on it.
+  The func-mode path from the exit latch of chain 4 into a `ctl_clk` flop of `u_table` misses
+  setup by 48.62 ps at the tree stage.
 - The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
   of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
   its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
