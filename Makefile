@@ -339,8 +339,8 @@ gate-reset-fault:
 # both runs' reports and comes last. It takes hours and runs outside CI.
 # Every step runs, and the target fails if any of them fails.
 .PHONY: signoff signoff-top scan-chains power-sources
-SIGNOFF_STEPS = signoff-top power-sources scan-chains check-targets flat-sta gate-scan gate-scan-bad-maps \
-  gate-mbist gate-mbist-fault gate-reset gate-reset-fault ci-reset check-abstract
+SIGNOFF_STEPS = signoff-top power-sources scan-chains entry-crossings check-targets flat-sta gate-scan \
+  gate-scan-bad-maps gate-mbist gate-mbist-fault gate-reset gate-reset-fault ci-reset check-abstract
 signoff: stream-abstract top-final handoff
 	@status=0; \
 	signoff run signoff/redm_stream.toml -j 8 || status=1; \
@@ -354,6 +354,17 @@ signoff-top:
 scan-chains:
 	python3 flow/scan_chains.py --top build/zircon_redm/final.v --partition build/redm_stream/final.v \
 	  --json build/zircon_redm/chains.json
+
+# Shift timing of the 32 crossings into the partitions through their entry
+# lockup latches, flat, at both corners; both corners run, and the target fails
+# if either does.
+.PHONY: entry-crossings
+entry-crossings:
+	@status=0; \
+	for corner in SS FF; do \
+	  ENTRY_CORNER=$$corner sta -threads 1 -no_splash -exit flow/entry_crossings.tcl || status=1; \
+	done; \
+	exit $$status
 
 # The feed points that sign-off reads are a committed copy of the grid stage's.
 power-sources:
