@@ -421,16 +421,17 @@ if {$step ne "route"} {
 # the third on), so the kind, the worker size and offset change from pass to
 # pass, and the marker cost doubles every second pass.
 #
-# The first pass leaves about two markers for each stripped net in the top's
-# crowded channels (36,343 on 19,530 nets, 8,713 at four fifths of the pass
-# on 4,890), which the later passes clear as they cleared the full route's
-# 24,804. Three markers a net, and at least 2,000, bound a pass that kept
-# the route; one that ripped up the level leaves far more.
+# The first pass leaves two to five markers for each stripped net in the
+# top's crowded channels (36,343 on 19,530 nets; 17,154 on 3,941 on the
+# repaired RTL's route, whose total wire length it kept within 0.7%, 883,262
+# against 877,690 um), which the later passes clear as they cleared the full
+# route's. Six markers a net, and at least 2,000, bound a pass that kept the
+# route; the full route's own first pass on that design left 27,512.
 proc route_in_steps {report stripped_nets} {
   detailed_route -output_drc $report -single_step_dr -verbose 1
   drt::step_dr 7 0 3 8 0 8 0.95 3 true
   set markers [drt::detailed_route_num_drvs]
-  set bound [expr {max(2000, 3 * $stripped_nets)}]
+  set bound [expr {max(2000, 6 * $stripped_nets)}]
   puts "eco.tcl: $markers markers after the incremental pass on $stripped_nets stripped nets"
   if {$markers > $bound} {
     error "eco.tcl: $markers markers after the incremental pass, over $bound, so it has routed far more than the repair changed"
@@ -528,6 +529,45 @@ if {[info exists ::env(ECO_ROUTER)]} {
   append_names $dir/eco_stripped_route.txt $restrip
   puts "eco.tcl: [llength $restrip] nets at the last session's markers lose their wires: $restrip"
 
+  # At the top the first session routes every signal net again and keeps
+  # only the wires of the clock tree, which the repair step balanced on the
+  # extracted route, and of the nets kept from repairs (the back-row ingress
+  # wires); those are marked fixed for the router, and the router runs its
+  # own schedule, as in the route stage. Routed into the wires that it kept,
+  # the repair's 3,941 nets on the repaired RTL's route left 17,154 markers
+  # after the first pass and still 11,899 at nine tenths of the second, 31
+  # minutes in. With every signal net stripped, the stepped passes, which
+  # rip up only the nets at markers, took the first pass's 28,740 markers
+  # only to 19,960 at two fifths of the second, 15 minutes in, where the
+  # route stage's own second pass, which rips up and routes again whole
+  # regions, had taken 27,512 to 3,289.
+  set fixed {}
+  if {[info exists ::env(ECO_SIGNALS)]} {
+    set signals {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        if {[$net getWireType] ne "FIXED"} {
+          $net setWireType FIXED
+          lappend fixed $net
+        }
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set stripped [$net getName] 1
+      lappend signals [$net getName]
+    }
+    append_names $dir/eco_stripped_route.txt $signals
+    puts "eco.tcl: [llength $signals] signal nets that kept their wires lose them, [dict size $stripped] in all without a wire; [llength $fixed] nets keep fixed wires"
+  }
+  proc route_whole {report stripped_nets} {
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+    set input [open $report]
+    set ::router_markers [regexp -all -line {^\s*violation type:} [read $input]]
+    close $input
+  }
+  set route [expr {[info exists ::env(ECO_SIGNALS)] ? "route_whole" : "route_in_steps"}]
+
   # The router can stop on a pin without an access point (DRT-1231) on a
   # net that the repair did not touch, and its marker passes can leave a net
   # that they ripped up open (DRT-0206). Such nets lose their wires too, and
@@ -536,7 +576,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
   set attempts 0
   while 1 {
     utl::teeStringBegin
-    set failed [catch {route_in_steps $dir/eco_drc.rpt [dict size $stripped]} message]
+    set failed [catch {$route $dir/eco_drc.rpt [dict size $stripped]} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     puts "eco.tcl: detailed route failed: $message"
@@ -555,10 +595,16 @@ if {[info exists ::env(ECO_ROUTER)]} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[$net getWireType] eq "FIXED"} {
+        $net setWireType ROUTED
+      }
       dict set stripped [$net getName] 1
     }
     append_names $dir/eco_stripped_route.txt [dict keys $again]
     puts "eco.tcl: [dict size $again] untouched nets stopped the router and are routed again: [dict keys $again]"
+  }
+  foreach net $fixed {
+    $net setWireType ROUTED
   }
   write_db $dir/eco_routed.odb
   set output [open $dir/eco_router.txt a]
@@ -582,7 +628,8 @@ set router_input $dir/eco_placed.odb
 set sessions 0
 while 1 {
   incr sessions
-  exec env ECO_ROUTER=$router_input ECO_RESTRIP=$dir/eco_restrip.txt \
+  set signals [expr {$level eq "zircon_redm" && $sessions == 1 ? {ECO_SIGNALS=1} : {}}]
+  exec env ECO_ROUTER=$router_input ECO_RESTRIP=$dir/eco_restrip.txt {*}$signals \
     openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
   set input [open $dir/eco_router.txt]
   set lines [split [string trim [read $input]] "\n"]
