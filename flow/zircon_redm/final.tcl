@@ -19,7 +19,32 @@ foreach flavour {L R SL} {
   }
 }
 filler_placement $fill_cells
+# global_connect leaves instances kept from repairs alone, so the back-row
+# ingress drivers that the placement stage added lose their do-not-touch
+# mark while their supply pins are tied.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose} {
+  error "final.tcl: $loose supply pins on no net after global_connect"
+}
+puts "final.tcl: supply pins tied, [llength $kept] instances kept from repairs among them"
 check_placement
 
 # NET NAMES
