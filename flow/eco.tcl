@@ -539,8 +539,8 @@ if {[info exists ::env(ECO_ROUTER)]} {
   # minutes in. With every signal net stripped, the stepped passes, which
   # rip up only the nets at markers, took the first pass's 28,740 markers
   # only to 19,960 at two fifths of the second, 15 minutes in, where the
-  # route stage's own second pass, which rips up and routes again whole
-  # regions, had taken 27,512 to 3,289.
+  # route stage's second pass, of the router's own schedule, had taken
+  # 27,512 to 3,289.
   set fixed {}
   if {[info exists ::env(ECO_SIGNALS)]} {
     set signals {}

@@ -2,7 +2,8 @@ Rebuild on the repaired RTL
 ===========================
 
 Both levels were built again from an empty ``build/`` on a fresh clone, the partition at commit
-b399541 (its stitch stage again at deda674) and the top at commit 7c35e9a (the same with the back-row ingress step of the placement
+b399541 (its stitch stage again at deda674) and the top at commit 7c35e9a (the same with the back-
+row ingress step of the placement
 stage), ``make top-route`` and then ``make top-eco`` at ``NUM_CORES=8``.
 
 Partition
@@ -78,7 +79,60 @@ setup at -50.99 ps in its own timer. The route step then stopped::
     eco.tcl: 17154 markers after the incremental pass on 3941 stripped nets
     eco.tcl: detailed route failed: eco.tcl: 17154 markers after the incremental pass, over 11823, so it has routed far more than the repair changed
 
-So this rebuild has no final stage, hand-off or sign-off. The partition-level delay buffers that
-balance a routed tree of 125 ps spread, and the hold buffers behind them, disturb more of the
-route than the route step can mend in place. Not run: the final stage, ``make handoff``, the
-chain check and scan shift simulation on final netlists, and the top's sign-off.
+That bound was three markers a net, from the partition. The step was run again by itself on the
+repair's database with a bound of six (commit 251640f): it kept the route's wires (the pass
+followed the first one's figures exactly) and went on, but its second pass, which rips up only
+the nets at markers, had 11,899 markers left at nine tenths after 31 minutes, where the route
+stage's second pass had taken 27,512 to 3,289 in 19. It was stopped.
+
+The route step at the top now strips every signal net in its first router session and keeps
+the wires of the clock tree (the nets that the tree stage marked as clock nets) and of the
+back-row ingress nets, 3,065 nets in all, marked fixed for the router, which then runs its own
+schedule as in the route stage (commit 251640f). A first try that stripped the
+signal nets but kept the stepped passes left 28,740 markers after the first pass and 19,960 at
+two fifths of the second after 15 minutes, and was stopped too. The router's own schedule took::
+
+    28,740   2,784   1,403   47   0 markers           (five passes, 64 minutes at 12 threads)
+    eco.tcl: nets_stripped 54067
+    eco.tcl: nets_rerouted 42396
+    eco.tcl: other_nets_rewired 49
+
+The 49 nets that the router rewired though they were kept fixed are clock nets under clock gates.
+No cell of the route moved or went, 2,062 were added and 81 resized (36 of those moved). The
+router's standalone checker, which the stage keeps for the record only, reads 865 markers on the
+route before the ECO and 940 after. On the new route's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route, before the ECO
+     - After the ECO
+   * - Setup at SS
+     - -95.80 ps
+     - -158.61 ps
+   * - Hold at FF
+     - -102.44 ps
+     - -14.89 ps
+   * - Pins over the slew limit at SS
+     - 131 (worst 660.20 ps)
+     - 66 (worst 831.83 ps, ``wire19336/A``)
+
+Hold is nearly repaired, but setup is worse than on the route. The worst path,
+``g_channel[3].u_slice.read[1]`` to ``u_egress.g_slot[0].beat[379]``, loses 172.5 ps on one wire
+(57.6 fF behind a ``BUFx16f``, 520 ps of slew at ``place13835/A``) that the new route laid longer
+than the repair's estimate, and its capture branch is 94.8 ps earlier than its launch branch.
+Of the 557 setup endpoints below zero at SS, 448 are ``egr_tdata`` ports behind
+``u_egress.head``; at FF the worst hold paths are the input ports ``scan_in[14]`` (-28.90 ps)
+and ``ing4_tdata`` into ``u_stream4`` (-25.77 ps). These figures come from a timing session on
+``eco.odb`` with ``eco_after.spef`` (the final stage reads the same: setup -158.61 ps, hold
+-28.90 ps over both corners and the test controls held). The ECO has no second round yet.
+
+Final stage and supply pins
+---------------------------
+
+Sign-off's grid check on the first final database found 1,112 supply pins on no net: the 556
+back-row ingress drivers that the placement stage adds and keeps from repairs, which
+``global_connect`` leaves alone. The final stage now ties them too and stops if any supply pin
+is left on no net (commit c009641); the count read 1112 on the first final database and 0
+on the second.

@@ -81,10 +81,10 @@ says = "RESET-X FAIL"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "redm_stream/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement: scan_in still reaches the partitions as the RTL joins them, and each partition's scan_out returns through the top's flops to scan_out"
+reason = "the chains are stitched after placement: each partition's scan_in is reached from the RTL's head flop through an entry lockup latch that only the final netlist has, and the partition reads it only while scan_en is high (its own sign-off proves it with scan_en held low and scan_in as an inserted port), so it is held in functional mode; each partition's scan_out returns through the top's flops to scan_out"
 
 [[allow]]
 what = "latch"
