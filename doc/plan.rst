@@ -1450,6 +1450,12 @@ rebuild on the repaired RTL put 71 latches in the top: 32 at the entries, 32 at 
 at the clock changes of the flops on ``ctl_clk`` and ``tck``. Every tail ends on ``core_clk``, the
 clock that the scan ports are timed against. No scan flop is clocked on the falling edge.
 
+On that rebuild's final layout the chain check finds every partition crossing behind its latch,
+and the 32 entry crossings hold in shift at both corners, timed flat from the head flop through
+the latch to the partition's first flop (``make entry-crossings``): worst 126.38 ps at SS and
+61.76 ps at FF, both on the head flop's side; from the latch on the slack exceeds 5,000 ps, half
+the shift period.
+
 Timing
 ^^^^^^
 

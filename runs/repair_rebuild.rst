@@ -136,3 +136,67 @@ back-row ingress drivers that the placement stage adds and keeps from repairs, w
 ``global_connect`` leaves alone. The final stage now ties them too and stops if any supply pin
 is left on no net (commit c009641); the count read 1112 on the first final database and 0
 on the second.
+
+Scan
+----
+
+``make handoff`` ran the chain check on the final netlists::
+
+    32 chains, 48304 of 48304 scan flops, 1508 to 1510 a chain, 71 lockup latches
+    SCAN CHAINS PASS
+
+Every partition crossing has its latch: each chain enters its partition through
+``scan_lockup_<chain>_0`` after its head flop, and leaves it through an exit latch. The same check
+was run on a netlist written from the route's database (before the ECO), where it passed, and on
+a copy of that netlist with chain 5's entry latch removed (its output net joined to its input
+net), where it failed::
+
+    scan_chains: chain 5 enters u_stream1 without a lockup latch after its head flop
+    SCAN CHAINS FAIL
+
+``make entry-crossings`` (``flow/entry_crossings.tcl``, commit 59aec0d) times the 32 entry
+crossings in the shift mode on the flat hierarchy of the final netlists with their extractions,
+at each corner in a session of its own: from the head flop to the latch, and from the latch
+through the partition's ``scan_in`` pin to its first scan flop. Worst hold over the 32::
+
+    entry_crossings.tcl: 32 crossings with a lockup latch at SS in shift, worst hold 126.38 ps
+    entry_crossings.tcl: 32 crossings with a lockup latch at FF in shift, worst hold 61.76 ps
+
+The worst of each corner is on the head flop's side; from the latch to the first flop the hold
+slack is above 5,000 ps, half the 10 ns shift period. On the route's netlist and extraction the
+figures were 112.40 ps and 51.73 ps, and with chain 5's entry latch removed the check failed on
+``u_stream1/scan_in[1]`` (driven by a repeater, not a latch).
+
+Sign-off
+--------
+
+The top's whole run, ``signoff run signoff/zircon_redm.toml -j 12`` on the final stage of commit
+c009641 (48 minutes to its last check, drc)::
+
+    SIGNOFF FAIL zircon_redm (not signed off): 21 passed; failed: equiv, rtl, ir, drc, lvs, clocks,
+    levels, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt
+
+- equiv and rtl failed on the 32 partition ``scan_in`` pins alone ("unmatched macros"): the
+  entry latch that drives each of them is only in the final netlist. The configuration now holds
+  ``redm_stream/scan_in`` low in the functional comparison, as the partition reads it only in
+  shift (commit e6e95ad); ``--only equiv,rtl`` with it: both pass, 6 of 6 items each.
+- ir, lvs, drc and clocks failed only on their pending rows, under which nothing failed: the
+  static drop is within its limit, lvs finds no short, drc finds no marker in the 500 of 2,496
+  windows that the deck drew, and the ``core_clk`` port skew is within its bound. Those rows are
+  removed.
+- levels: no run of the partition had judged this GDS in this build. The partition's whole run
+  there, ``signoff run signoff/redm_stream.toml -j 12``, ended ``SIGNOFF PASS redm_stream: 29
+  passed``, and the top's ``--only levels`` then passed.
+- record: ``runs/signoff.csv`` holds the top's figures of an older run (cell area 8,691.6 against
+  8,889.8 um2 here, core and die areas of the layout before the corrected abstract).
+- slack, open: setup -158.61 ps at SS in every mode but shift (92 endpoints in func), output setup
+  -33.36 ps (149 of 615 ports), hold -14.89 ps at FF (112 endpoints) and -4.59 ps at TT (5).
+- electrical, open: 66 pins over the slew limit at SS, 43 at TT, 42 at FF (worst ``wire19336/A``,
+  831.8 ps), and 494 ports meet logic with no buffer between (``csr_awvalid``, ``ing0_tdata[0]``
+  and 492 more), which is not traced yet.
+- Passed: lock, size, placement, structure, design, grid (after the supply-pin fix), bench,
+  crossings, coverage, macros, parasitics, corners, power, gatesim (24 of 24), routing, mutants,
+  exceptions, constrained, sdc, goals, faults.
+
+Not run on this rebuild: ``make gate-mbist``, ``gate-mbist-fault``, ``gate-reset``,
+``gate-reset-fault``, ``gate-scan-bad-maps``, ``check-targets``, ``flat-sta`` and ``ir-split``.

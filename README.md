@@ -26,9 +26,17 @@ test plan and `doc/budgets.rst` the timing budgets.
 The partition `redm_stream` is signed off at commit b3a7eb5: its recorded whole sign-off run on
 the rebuild with its M6 band is SIGNOFF PASS, 28 checks (run record "Rebuild with the partition's
 M6 band"). The top `zircon_redm` is not signed off, so the block is not ready for release, and
-release 1.0 is not recorded yet.
+release 1.0 is not recorded yet. The newest layout is the rebuild on the repaired RTL (below): its
+top's whole sign-off run ends SIGNOFF FAIL with slack and electrical open (run record "Rebuild on
+the repaired RTL", section Sign-off).
 
-Two rebuilds stand behind the figures below. The release rebuild is a clean clone on an empty
+![Final layout of the top on the repaired RTL](runs/zircon_redm_repair_final.png)
+
+The newest figures come from the rebuild on the repaired RTL: both levels from an empty `build/`
+on a clone, the partition's stages of commit b399541 (stitch stage at deda674), the top's through
+the route of commit 7c35e9a, the top's ECO of commit 251640f and final stage and hand-off of
+commit c009641 (run record "Rebuild on the repaired RTL"). Two earlier rebuilds stand behind the
+figures that name them. The release rebuild is a clean clone on an empty
 `build/`: the partition's stages through the route of commit 21406f4, its ECO, final stage and
 views of commit 8260481, and the top's stages of commit 1121335 on the partition's views from its
 route, through its final stage and `make handoff`. The rebuild with the M6 band is `make -j2
@@ -51,16 +59,27 @@ Since the last state of this README:
   scan chain now enters its partition through a lockup latch after its head flop, and the chain
   check holds that crossing again. These change the top from its synthesis on, so the top's
   layout figures below that name an earlier commit are of the RTL before them.
-- Rebuild on the repaired RTL (both levels from an empty ``build/``, top stages of commit
-  7c35e9a): the partition gave exactly its recorded figures. The top's stitch stage put 71 lockup
-  latches in the chains (32 at the partition entries). Each back-row ingress input is now one
-  strong buffer beside its port driving the wire straight to its partition pin, which took the
-  tree stage's setup from -141.95 to -48.62 ps at SS (hold -69.21 ps at FF, port registers within
-  23.8 ps of the mean). The global route left 33 congested gcell edges and the detailed route no
-  marker in seven passes. Its ECO balanced the routed tree (176 delay buffers) and repaired hold
-  to -2.27 ps and setup to -50.99 ps in its own timer, but its route step stopped at 17,154
-  markers on 3,941 stripped nets, so this rebuild has no final stage, hand-off or sign-off (run
-  record "Rebuild on the repaired RTL").
+- Rebuild on the repaired RTL (both levels from an empty `build/`, top stages of commit 7c35e9a,
+  its ECO of commit 251640f and final stage of commit c009641): the partition gave exactly its
+  recorded figures. The top's stitch stage put 71 lockup latches in the chains (32 at the
+  partition entries). Each back-row ingress input is one strong buffer beside its port driving the
+  wire straight to its partition pin, which took the tree stage's setup from -141.95 to -48.62 ps
+  at SS. The detailed route reached no marker in seven passes. The ECO balanced the routed tree
+  (176 delay buffers) and repaired hold (2,062 cells); its route step, which had stalled on the
+  repair's nets routed into the kept wires, now routes every signal net again with the clock
+  tree's wires kept fixed, and reached no marker in five passes (64 minutes at twelve threads).
+  After it: setup -158.61 ps at SS, hold -14.89 ps at FF, 66 slew pins at SS, against -95.80 ps,
+  -102.44 ps and 131 on the route. The final stage now ties the supply pins of the back-row
+  ingress drivers, which `global_connect` had left on no net (1,112 pins, found by sign-off's grid
+  check). The chain check passes on the final netlists with every partition crossing behind a
+  latch, the 32 entry crossings hold in shift at both corners (`make entry-crossings`, worst
+  126.38 ps at SS and 61.76 ps at FF). On this layout sign-off's routing passes, and its lvs (no
+  short), drc (no marker in the 500 windows drawn), ir and clocks fail only on their pending rows,
+  under which nothing failed any more, so the rows are gone; its slack and electrical stay open
+  (run record "Rebuild on the repaired RTL").
+- The top's functional comparison (equiv and rtl) holds each partition's `scan_in` low: the entry
+  latch before it is only in the final netlist, and the partition reads it only in shift. Both
+  checks then pass on the final netlist, where they had failed on those 32 inputs alone.
 - The top's ECO balances the clock tree again on the extracted route before it repairs anything.
   On the clean route the south channel's trunk came out up to 99 ps later than the tree stage's
   estimate and the middle channel's up to 45 ps earlier, because the router took the trunk onto
@@ -146,7 +165,7 @@ Since the last state of this README:
 | RTL coverage, lines and branches | 90% | partition 99.85% and 99.10% (commit 1e5fc55), top 99.36% and 95.85% (commit a5af92d) | same runs |
 | Gate-level bench, partition | passes | 24 of 24 items (synthesized and final netlists, all four starts) | recorded partition run on the rebuild with the M6 band (commit b3a7eb5) |
 | Gate-level bench, top | passes | 24 of 24 items: 12 runs on the synthesized and on the final netlist of the release rebuild from all four starts, with the partition's final netlist as its model; without that model every run on the final netlist failed from two random starts, in the partition's RTL reset flop (run record "Top gate-level bench from random starts") | `signoff run signoff/zircon_redm.toml --only gatesim` on the release rebuild (top stages of commit 1121335, partition of commit 8260481) with the configuration of this commit |
-| Top against its RTL (rtl check) | no register differs | final netlist of the release rebuild: the check passes (6 of 7 items; the seventh was the pending row that nothing failed under any more, now gone); synthesized netlist: 11,646 of 11,647 registers proved, the last settled by random runs | same run; run record "Top netlist against the RTL" for the synthesized netlist |
+| Top against its RTL (rtl check) | no register differs | repaired RTL's final netlist: rtl and equiv pass, 6 of 6 items each, with each partition's `scan_in` held in functional mode; release rebuild's final netlist passed before the entry latches | `signoff run --only equiv,rtl` on that rebuild with the configuration of commit e6e95ad; release rebuild as in the gate-level bench row |
 | Partition cells at first synthesis | planned 24,000, limit 48,000 | 29,178 | `make stream-synth` at commit c683788, run record "Cells at first synthesis" |
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 54.06% on the final database of the rebuild with the M6 band (commit b3a7eb5), outline 179.712 x 138.24 um (24,843 um2, goal 25,300); 54.04% on the release rebuild | `check_targets.py` for the partition on that database; `make check-targets` on the release rebuild |
@@ -155,17 +174,17 @@ Since the last state of this README:
 | Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the band's route: pins over the slew limit at SS from 2 (321.21 ps) to 0 (worst 277.27 ps), hold at FF from +6.89 to +14.47 ps, setup +26.91 ps at SS; 161 cells added, 5 resized, 849 nets rerouted, 520 of them by the router alone; one router session, no marker. On the release route (commit 0cd940a): 39 slew pins to 0, hold -6.51 to +12.43 ps | `make stream-eco` in the rebuild with the M6 band (commit b3a7eb5); run records "Rebuild with the partition's M6 band" and "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | rebuild with the M6 band (commit b3a7eb5) at SS: port registers within 33.2 ps of the mean for `core_clk` (none over 45.2 ps) and 21.3 ps for `ctl_clk`, clock slew 49.9 ps, partition flops 16.0 ps after the top's; setup -103.87 ps, hold -58.98 ps, 2,842 hold buffers. Release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in both rebuilds, `build/zircon_redm/clock_SS.rpt`; `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
-| Scan chains | 32, within 1%, lockups at crossings | not shown on a layout yet: the stitch stage now puts a lockup latch between each head flop and its partition (70 latches planned) and the chain check requires it, but no top has been stitched with it. Release rebuild before the entry latches: 32 chains of 1,508 to 1,510 flops, 38 latches, none at the 32 entries (target missed there) | `flow/scan_chains.py --map` in `make handoff` on the release rebuild's final netlists (top stages of commit 1121335); run record "Top scan inputs: head flops" |
+| Scan chains | 32, within 1%, lockups at crossings | repaired RTL's rebuild (top stages of commit 7c35e9a): 32 chains of 1,508 to 1,510 flops (48,304), 71 lockup latches, every partition crossing behind one (32 entries, 32 exits) and seven at clock changes; the chain check fails on that route's netlist with chain 5's entry latch removed. Shift hold of the 32 entry crossings, flat on the final netlists: worst 126.38 ps at SS and 61.76 ps at FF, head flop to latch and latch to the partition's first flop | `flow/scan_chains.py` in `make handoff` on that rebuild's final netlists; `make entry-crossings` there; run record "Rebuild on the repaired RTL", section Scan |
 | Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped fails on exactly those two chains (793 of 1,510 cells wrong in each), and one with a cell renamed fails to compile on that cell | `make gate-scan` and `gate-scan-bad-maps` on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
 | Four-state reset check | no control output unknown, every partition's reset low with the clock stopped | passes on RTL and on the final netlists of the release rebuild; fails with the partition's reset clear tied off in its netlist, and on RTL with that flop cleared only on the clock | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild; partition resets and `make gate-reset-fault` on the release rebuild's final netlists, run record "Top gate-level bench from random starts" |
 | SLVT share | 28% at most | partition 9.66% (the rebuild with the M6 band (commit b3a7eb5)), top 9.89% routed (release rebuild) | `check_targets.py` and `make check-targets` |
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | rebuild with the M6 band and 0.024 um die pins: 0 markers after eight passes (89 minutes at twelve threads); sign-off's routing check passes on it, its lvs finds 5 shorts (404 on the first route) and its drc 1 marker (9,367); release rebuild without the band: 20,932 markers after two passes, sign-off's routing check lists 19,759 | `make top-route` on the band's clone at commit 0e55dfd (top stages from the floorplan of commit dbdb676); `signoff run --only routing,antenna,lvs,drc` on the final stage's commands run on that route, run record "Rebuild with the partition's M6 band", sections Top route to no marker and Sign-off on the route itself; `make top-route` in the release rebuild (commit 1121335) |
+| Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); sign-off's routing passes on its final stage, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
-| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off on the routed top: 1.99% VDD, 1.96% VSS at 563.62 mW; IR split: partition 0.432%, both levels at 1.25 times peak 3.028% | `signoff run --only power,ir` on the release rebuild (commit 1121335, feed points of its grid stage); `make ir-split` |
-| Top sign-off | SIGNOFF PASS | not signed off. Run without drc, lvs and the function checks on the release rebuild: 13 checks pass (size, placement, structure, grid, equiv, crossings, macros, power, parasitics, corners, sdc, constrained, exceptions); routing, slack, electrical, clocks and ir open on their pending rows; gatesim fails (pending row added after the run) and rtl fails only on its pending row, which nothing failed under and which is gone | `signoff run signoff/zircon_redm.toml --only ...` at commit 1121335 in the release clone; run record "Release rebuild" |
+| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off's ir passes on the repaired RTL's rebuild (its pending row gone); release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW; IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | whole sign-off run on that rebuild; `signoff run --only power,ir` on the release rebuild (commit 1121335); `make ir-split` there (not run on the new rebuild) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; ir, lvs, drc and clocks failed only on pending rows that nothing failed under (removed); levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
 
 ## Closed and open
 
@@ -185,8 +204,9 @@ Closed in this state of the repository:
 - constraints by mode and level, ORFS synthesis, and our own floorplan, power grid, placement,
   scan stitching, clock-tree, route, ECO, final and view stages at both levels, which took both
   levels to GDS and `make handoff` through every hand-off file in the release rebuild;
-- scan stitching with each chain entering its partition through a head flop that the RTL holds,
-  and the chain report, which requires it;
+- scan stitching with each chain entering its partition through a head flop that the RTL holds
+  and an entry lockup latch, and the chain report, which requires both (passes on the repaired
+  RTL's final netlists);
 - gate-level simulations of scan shift, MBIST through the TAP and the four-state reset check
   (`make gate-scan`, `gate-mbist`, `gate-reset`, `gate-reset-fault`), and the target checks,
   flat timing and IR split scripts (`make check-targets`, `flat-sta`, `ir-split`), each seen to
@@ -198,51 +218,30 @@ Closed in this state of the repository:
 
 Open (each miss of the last whole runs stands in `signoff/pending`):
 
-- The repaired RTL and the entry latches have no signed-off layout yet. Their rebuild routed the
-  top to no marker, but its ECO stopped in the route step (17,154 markers on 3,941 stripped nets),
-  so the final stage, `make handoff`, the chain check and scan shift simulation on its final
-  netlists, the shift hold of the 32 entry crossings and the top's sign-off have not run on it.
-  The func-mode path from the exit latch of chain 4 into a `ctl_clk` flop of `u_table` misses
-  setup by 48.62 ps at the tree stage.
-- The top is not signed off. With the partition's M6 band its global route leaves 55 gcell edges
-  of overflow at the ingress pins of streams 6 and 7 (11,254 without the band, in column 3), and
-  its detailed route now ends with no router marker (commit dbdb676's stages, run again at commit
-  0e55dfd). Sign-off's routing check passes on it; its lvs finds 5 shorts and its drc 1 marker
-  (V2 spacing, in the 500 of 2,496 windows that the deck drew; 9,367 on the first route), all of
-  them top wires over partition metal in the margins that the old abstract left open. The
-  corrected abstract changes the top's inputs from its synthesis on, so the top must be built
-  again on it. That rebuild (`make top-eco` on a clone of commit 09a85fb with the band's
-  partition stages, whose ECO, final stage and views came out unchanged) reached the detailed
-  route: its tree stage gives the same figures as before the fix (setup -103.87 ps, hold -58.98
-  ps, 2,842 hold buffers), and its global route leaves 47 gcell edges of overflow (55 before). Electrical and the clocks' `core_clk` port skew
-  stand open on the release rebuild's figures (416 slew pins at SS, 146.8 ps port skew); on the
-  band's route before the ECO 219 pins are over the slew limit at SS.
-- The top's timing. On the band's route before the ECO: setup -205.91 ps at SS, where the egress
-  registers reach their ports 145.51 ps late (a weak output gate on a long wire, and registers
-  clocked after the mean) and the ingress ports reach the back row's partitions up to 203.20 ps
-  late; hold -107.65 ps at FF; 219 slew pins at SS. The first ECO needed 9,800 hold buffers and
-  its incremental route stopped at 36,343 markers. The ECO now balances the clock on the route
-  and repairs hold to 5 ps (above), which leaves setup at -89.35 ps in the repair's own timer. A
-  separate timer session on the repaired database (new nets estimated, the rest extracted) puts
-  the worst at the egress outputs, -133.79 ps on 237 `egr_tdata` ports and -149.77 ps on
-  `egr_tvalid`, where the head register's select fans out to 72 gates over a long wire and each
-  AOI21x1 drives the wire to its port, and then paths into `u_stream3` (-71.22 ps), `u_csr`
-  (-69.45 ps) and `u_stream1` (-54.84 ps), grouped by endpoint only. The egress needs its output gates and select tree
-  sized for the port wires before the route. The ingress of the back row cannot meet the
-  budgets' 100 ps from the south edge with repeaters, since no cell can stand over the front
-  row: on the route the path from `ing7_tdata[82]` to `u_stream7` takes 393 ps, 200.7 ps of it
-  on one wire over the front row. That needs a change to the plan (pins, a register in the
-  middle channel, or the partition's inner budget), which has not been made.
-  The release rebuild's routed top read setup -403.46 ps and hold
-  -201.69 ps (flat SS setup -440.2 ps, hold -193.2 ps), on detours round the overflow.
-- The top's static drop: 1.99% on VDD against 1.8% (sign-off on the release rebuild's routed top),
-  and 3.03% against 3% for both levels at 1.25 times peak. The power that sign-off judges it at
-  counts each macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR
-  drop).
-- Release 1.0: a rebuild of commit dbdb676 or later, on the partition of the band's rebuild, must
-  finish the top's route, final stage, `make handoff`, both sign-off runs and our own scripts
-  (`make signoff` reruns only what changed), and the top must pass. `gate-reset-fault` and the
-  top's drc and lvs have not run on release netlists and GDS.
+- The top is not signed off. Its whole sign-off run on the repaired RTL's rebuild (top stages of
+  commit 7c35e9a, ECO of commit 251640f, final stage of commit c009641) leaves slack and
+  electrical open. Setup misses by 158.61 ps at SS (92 endpoints; one wire of the ECO's new route
+  costs 172.5 ps and the capture branch is 94.8 ps early), output setup by 33.36 ps (149 of 615
+  `egr_*` ports behind `u_egress.head`), hold by 14.89 ps at FF (112 endpoints) and 4.59 ps at
+  TT; 66 pins are over the slew limit at SS (worst 831.8 ps), and 494 ports meet logic with no
+  buffer between, which is not traced yet. The ECO needs a second round on its own route (slew and
+  setup repair, then an incremental route of what it changes), and the egress needs its output
+  gates and select tree sized for the port wires before the route (a separate timer session on
+  an earlier repaired database found the head register's select fanning out to 72 gates over a
+  long wire, each AOI21x1 driving its port wire). The ingress of the back row cannot meet the
+  budgets' 100 ps from the south edge with repeaters, since no cell can stand over the front row:
+  on the band's route the path from `ing7_tdata[82]` to `u_stream7` took 393 ps, 200.7 ps of it on
+  one wire over the front row; that needs a change to the plan (pins, a register in the middle
+  channel, or the partition's inner budget), which has not been made.
+- The record check fails on that run because `runs/signoff.csv` holds the top's figures of an
+  older run; the top's figures are recorded only from a run that is to stand for a release.
+- The top's static drop: sign-off's ir passes on the repaired RTL's routed top (the release
+  rebuild's read 1.99% on VDD against 1.8%). The power that sign-off judges it at counts each
+  macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR drop).
+- Release 1.0: the top must pass its whole run; then a clean rebuild of that commit with both
+  sign-off runs, `--release` and `--record`, and our own scripts (`make signoff`).
+  `gate-mbist`, `gate-reset` and `gate-reset-fault`, `check-targets`, `flat-sta` and `ir-split`
+  have not run on the repaired RTL's final netlists.
 
 ## Build and test
 
@@ -270,11 +269,12 @@ missing.
   Each stage reruns only when the content of its inputs changes.
 - Top: `make top` through placement (its global placement is a stage of its own,
   `top-global-place`), then `make top-stitch`, `top-cts`, `top-global-route`, `top-route`,
-  `top-final` and `handoff`. The top's final stage reads its route: `top-eco` runs only as its
-  own target, and stops on a route with more than 2,000 markers after its first pass.
+  `top-eco`, `top-final` and `handoff`. The top's ECO balances the clock tree on the extracted
+  route, repairs slew, hold and setup, and routes every signal net again with the tree's wires
+  kept; the final stage reads its database.
 - Own checks on the final databases and netlists: `make check-targets`, `flat-sta`, `ir-split`,
-  `gate-scan`, `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`,
-  `gate-reset-fault`, and
+  `entry-crossings` (shift timing of the 32 chain entries, flat, at SS and FF), `gate-scan`,
+  `gate-scan-bad-maps`, `gate-mbist`, `gate-mbist-fault`, `gate-reset`, `gate-reset-fault`, and
   `python3 flow/scan_chains.py --top TOP.v --partition PARTITION.v` for the chain report. The
   gate-level targets take other netlists through `TOP_NETLIST` and `STREAM_NETLIST`, and write the
   chain map and MBIST sequence that they play with `make chain-map` and `mbist-sequence`.
