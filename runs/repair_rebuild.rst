@@ -167,6 +167,12 @@ slack is above 5,000 ps, half the 10 ns shift period. On the route's netlist and
 figures were 112.40 ps and 51.73 ps, and with chain 5's entry latch removed the check failed on
 ``u_stream1/scan_in[1]`` (driven by a repeater, not a latch).
 
+``make gate-scan`` shifted a pattern through all 32 chains of the final netlists as the hand-off
+chain map gives them (Icarus: compile 436 s, run 2,976 s)::
+
+    cells checked after 1510 edges: 32 of 32 chains hold their pattern
+    SCAN-SHIFT PASS: 32 of 32 chains
+
 Sign-off
 --------
 

@@ -175,7 +175,7 @@ Since the last state of this README:
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | rebuild with the M6 band (commit b3a7eb5) at SS: port registers within 33.2 ps of the mean for `core_clk` (none over 45.2 ps) and 21.3 ps for `ctl_clk`, clock slew 49.9 ps, partition flops 16.0 ps after the top's; setup -103.87 ps, hold -58.98 ps, 2,842 hold buffers. Release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in both rebuilds, `build/zircon_redm/clock_SS.rpt`; `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
 | Scan chains | 32, within 1%, lockups at crossings | repaired RTL's rebuild (top stages of commit 7c35e9a): 32 chains of 1,508 to 1,510 flops (48,304), 71 lockup latches, every partition crossing behind one (32 entries, 32 exits) and seven at clock changes; the chain check fails on that route's netlist with chain 5's entry latch removed. Shift hold of the 32 entry crossings, flat on the final netlists: worst 126.38 ps at SS and 61.76 ps at FF, head flop to latch and latch to the partition's first flop | `flow/scan_chains.py` in `make handoff` on that rebuild's final netlists; `make entry-crossings` there; run record "Rebuild on the repaired RTL", section Scan |
-| Scan shift simulation, every chain | passes | 32 of 32 at the shift rate on the final netlists of the release rebuild, every cell of the chain map holding its bit after one load; a map with two chains swapped fails on exactly those two chains (793 of 1,510 cells wrong in each), and one with a cell renamed fails to compile on that cell | `make gate-scan` and `gate-scan-bad-maps` on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
+| Scan shift simulation, every chain | passes | repaired RTL's rebuild: 32 of 32 at the shift rate on the final netlists, with the entry and exit latches, every cell of the chain map holding its bit after one load (Icarus, 49.6 minutes of run). Release rebuild before the entry latches: 32 of 32; a map with two chains swapped fails on exactly those two chains (793 of 1,510 cells wrong in each), and one with a cell renamed fails to compile on that cell | `make gate-scan` on that rebuild's final netlists (top final stage of commit c009641), run record "Rebuild on the repaired RTL", section Scan; `make gate-scan` and `gate-scan-bad-maps` on the release rebuild (top stages of commit 1121335), run record "Release rebuild" |
 | Four-state reset check | no control output unknown, every partition's reset low with the clock stopped | passes on RTL and on the final netlists of the release rebuild; fails with the partition's reset clear tied off in its netlist, and on RTL with that flop cleared only on the clock | `make ci-reset` at commit 25ed748 and 0eded23; `make gate-reset` on the release rebuild; partition resets and `make gate-reset-fault` on the release rebuild's final netlists, run record "Top gate-level bench from random starts" |
 | SLVT share | 28% at most | partition 9.66% (the rebuild with the M6 band (commit b3a7eb5)), top 9.89% routed (release rebuild) | `check_targets.py` and `make check-targets` |
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
