@@ -128,6 +128,12 @@ and ``ing4_tdata`` into ``u_stream4`` (-25.77 ps). These figures come from a tim
 ``eco.odb`` with ``eco_after.spef`` (the final stage reads the same: setup -158.61 ps, hold
 -28.90 ps over both corners and the test controls held). The ECO has no second round yet.
 
+The route step was run by itself on the repair step's database of the stage run before, and the
+stamps of both levels' ECO stages were then written for the committed script, so that ``make``
+went on to the final stage. The script's change does not act at the partition (its first-pass
+bound only grew), whose ECO was not run again in this clone; a rebuild from an empty ``build/``
+runs both.
+
 Final stage and supply pins
 ---------------------------
 
