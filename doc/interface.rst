@@ -354,7 +354,7 @@ Macro numbering: macro 12p + b is partition p's grid bank b (b = 0 to 3) or queu
 The control registers reset to zero. ``ID``, ``STATUS``, ``MBIST_RESULT`` and ``ERR`` show core
 state, which reads as zero while the core is in reset: a read whose address handshake completes at
 the third ``ctl_clk`` edge after ``rst_n`` falls, or at any later edge up to the third after
-``rst_n`` rises, returns zero for them. The core state itself is cleared at the first ``clk`` edge
+``rst_n`` rises (the second in test mode), returns zero for them. The core state itself is cleared at the first ``clk`` edge
 of the reset. Table words have no reset, except the enable
 bits, which a full reset clears.
 

@@ -77,7 +77,7 @@ runs are built so that they do not depend on any other point left open.
   no symbol has been walked since.
 - A read whose address handshake completes at the first or second ``ctl_clk`` edge after ``rst_n``
   falls returns the register as it stood. From the third edge after the fall to the third after
-  ``rst_n`` rises ``ID``, ``STATUS``, ``MBIST_RESULT`` and ``ERR`` read zero.
+  ``rst_n`` rises (the second in test mode) ``ID``, ``STATUS``, ``MBIST_RESULT`` and ``ERR`` read zero.
 - A DMRS symbol with two users on every PRB gives 820 beats, because each allocation's last word
   (word 818) is unpaired and goes out alone with the single bit set.
 - Pilot REs of the vectors never hold -32768. With I = Q = -32768 the stripped value needs 18 bits
