@@ -173,7 +173,7 @@ top-image: top-place
 # TOP, CLOCK TREE TO HAND-OFF
 # These stages run OpenROAD on four threads whatever NUM_CORES says, so that
 # the router's result does not follow the machine.
-.PHONY: top-cts top-global-route top-route top-eco top-final handoff
+.PHONY: top-cts top-global-route top-route top-eco top-eco2 top-final handoff
 TOP_OPENROAD = openroad -threads 4 -exit -no_init
 # The detailed router scales with threads and has the machine to itself.
 TOP_ROUTE_OPENROAD = openroad -threads 12 -exit -no_init
@@ -212,13 +212,23 @@ top-eco: top-route
 	  build/zircon_redm/route.odb build/zircon_redm/route_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
 	  flow/zircon_redm/clock_balance.tcl flow/zircon_redm/timing.tcl flow/common.tcl flow/zircon_redm.sdc
 
-# The top's final stage reads the ECO's database, as the partition's does: the
-# ECO repairs slew, hold and setup on the extracted route and routes again only
-# the nets that it changed.
-top-final: top-eco
+# The top's second ECO round repairs the first round's extracted route: it
+# buffers the ports, repairs slew, hold and setup again, and routes the nets
+# that cross the front row in a column channel on M7 (flow/zircon_redm/eco_second.tcl).
+top-eco2: top-eco
+	@$(STAGE) build/zircon_redm/eco2 \
+	  "LEVEL=zircon_redm ECO_ROUND=2 ECO_STEP=repair $(TOP_OPENROAD) flow/eco.tcl && LEVEL=zircon_redm ECO_ROUND=2 ECO_STEP=route $(TOP_ROUTE_OPENROAD) flow/eco.tcl" \
+	  build/zircon_redm/eco.odb build/zircon_redm/eco_drc.rpt $(TOP_VIEWS) flow/eco.tcl \
+	  flow/zircon_redm/eco_second.tcl flow/zircon_redm/clock_balance.tcl flow/zircon_redm/timing.tcl \
+	  flow/common.tcl flow/zircon_redm.sdc
+
+# The top's final stage reads the second ECO round's database, as the
+# partition's reads its ECO's: each round repairs slew, hold and setup on the
+# extracted route and routes the level again.
+top-final: top-eco2
 	@$(STAGE) build/zircon_redm/final \
 	  "$(TOP_OPENROAD) flow/zircon_redm/final.tcl && python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output build/zircon_redm/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/zircon_redm && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=zircon_redm -rd in_def=build/zircon_redm/final.def -rd in_files='$(TOP_GDS)' -rd seal_file= -rd out_file=build/zircon_redm/final.gds -rd tech_file=build/zircon_redm/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && klayout -zz -rd def=build/zircon_redm/final.def -rd image=build/zircon_redm/final.png -rd blocks=build/redm_stream/redm_stream.lef -r flow/zircon_redm/route_image.py" \
-	  build/zircon_redm/eco.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
+	  build/zircon_redm/eco2.odb build/zircon_redm/power_sources.toml $(TOP_VIEWS) $(TOP_GDS) $(TOP_LEFS) \
 	  flow/zircon_redm/final.tcl flow/zircon_redm/route_image.py flow/zircon_redm/timing.tcl flow/common.tcl \
 	  flow/zircon_redm.sdc
 

@@ -14,6 +14,27 @@ switch $level {
 }
 set rules $platform_dir/rcx_patterns.rules
 
+# ROUNDS
+# The first round repairs the route stage's database and writes eco.odb. At
+# the top a second round repairs the first round's routed database and
+# writes eco2.odb, with files named eco2_* in place of eco_*.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch $eco_round {
+  1 {
+    set eco_source route
+    set eco_source_markers route_drc.rpt
+    set eco_name eco
+  }
+  2 {
+    set eco_source eco
+    set eco_source_markers eco_drc.rpt
+    set eco_name eco2
+  }
+  default {
+    error "eco.tcl: no round $eco_round"
+  }
+}
+
 # EXTRACTION SESSION
 # Extraction rewrites the wires that it reads and drops the router's patches,
 # so the routed database is extracted in a session of its own. The DEF that
@@ -157,16 +178,16 @@ set figures {}
 set step $::env(ECO_STEP)
 if {$step eq "repair"} {
   set start [clock seconds]
-  file delete -force $dir/eco.odb $dir/eco_placed.odb $dir/eco_routed.odb $dir/eco.rpt $dir/eco_repair.rpt \
-    $dir/eco_drc.rpt $dir/eco_check_before.rpt $dir/eco_check_after.rpt
-  exec env ECO_EXTRACT=$dir/route.odb ECO_DEF=$dir/eco_before.def ECO_SPEF=$dir/eco_before.spef \
-    ECO_CHECK=$dir/eco_check_before.rpt \
+  file delete -force $dir/$eco_name.odb $dir/${eco_name}_placed.odb $dir/${eco_name}_routed.odb $dir/$eco_name.rpt $dir/${eco_name}_repair.rpt \
+    $dir/${eco_name}_drc.rpt $dir/${eco_name}_check_before.rpt $dir/${eco_name}_check_after.rpt
+  exec env ECO_EXTRACT=$dir/$eco_source.odb ECO_DEF=$dir/${eco_name}_before.def ECO_SPEF=$dir/${eco_name}_before.spef \
+    ECO_CHECK=$dir/${eco_name}_check_before.rpt \
     openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
 
   # DATABASE AND FIGURES BEFORE
-  read_db $dir/route.odb
+  read_db $dir/$eco_source.odb
   routing_layers
-  load_timing $dir/eco_before.spef
+  load_timing $dir/${eco_name}_before.spef
   set ::dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
   set_dont_use $::dont_use
   set block [ord::get_db_block]
@@ -174,7 +195,7 @@ if {$step eq "repair"} {
   measure before
 
   # The route step checks its database against the cells of the route.
-  set output [open $dir/eco_cells.txt w]
+  set output [open $dir/${eco_name}_cells.txt w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set before_master($name) [[$inst getMaster] getName]
@@ -191,7 +212,17 @@ if {$step eq "repair"} {
   # Slew and hold are repaired with the test controls free, as in the route
   # stage, so that the scan enable's nets and the shift paths are judged
   # too. Buffers are never removed, so that every cell of the route stays.
+  set second [expr {$level eq "zircon_redm" && $eco_round == 2}]
+  if {$second} {
+    source flow/zircon_redm/eco_second.tcl
+  }
   global_route -start_incremental
+
+  # The top's second round first buffers the ports that meet logic or a
+  # partition pin, so that the repairs below size the new buffers.
+  if {$second} {
+    record port_buffers [buffer_ports $block $dbu BUFx4_ASAP7_75t_R]
+  }
 
   # At the top the clock tree is balanced again on the route first, so that
   # hold repair meets only the skew that the route leaves.
@@ -395,16 +426,31 @@ if {$step eq "repair"} {
     }
   }
   puts "eco.tcl: [dict size $stripped] nets lose their wires: [dict keys $stripped]"
-  global_route -end_incremental -congestion_report_file $dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $dir/${eco_name}_congestion.rpt
 
-  set output [open $dir/eco_stripped.txt w]
+  # The top's second round then renews the nets that cross the front row in
+  # a column channel and routes them on M6 and M7 (flow/zircon_redm/eco_second.tcl).
+  if {$second} {
+    set_routing_layers -signal M6-M7 -clock M6-M7
+    global_route -start_incremental
+    set renewed [renew_column_crossings $block [column_segments $block] $dbu]
+    global_route -end_incremental -congestion_report_file $dir/${eco_name}_crossings_congestion.rpt
+    routing_layers
+    dict for {old fresh} $renewed {
+      dict unset stripped $old
+      dict set stripped $fresh [$block findNet $fresh]
+    }
+    record column_crossings_renewed [dict size $renewed]
+  }
+
+  set output [open $dir/${eco_name}_stripped.txt w]
   foreach name [dict keys $stripped] {
     puts $output [list $name]
   }
   close $output
   record repair_minutes [expr {([clock seconds] - $start) / 60}]
-  write_figures $dir/eco_repair.rpt
-  write_db $dir/eco_placed.odb
+  write_figures $dir/${eco_name}_repair.rpt
+  write_db $dir/${eco_name}_placed.odb
   exit
 }
 if {$step ne "route"} {
@@ -509,7 +555,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
   read_db $::env(ECO_ROUTER)
   routing_layers
   set block [ord::get_db_block]
-  set stripped [read_names $dir/eco_stripped_route.txt]
+  set stripped [read_names $dir/${eco_name}_stripped_route.txt]
   set restrip {}
   foreach name [dict keys [read_names $::env(ECO_RESTRIP)]] {
     set net [$block findNet $name]
@@ -526,7 +572,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
     dict set stripped $name 1
     lappend restrip [$net getName]
   }
-  append_names $dir/eco_stripped_route.txt $restrip
+  append_names $dir/${eco_name}_stripped_route.txt $restrip
   puts "eco.tcl: [llength $restrip] nets at the last session's markers lose their wires: $restrip"
 
   # At the top the first session routes every signal net again and keeps
@@ -557,7 +603,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
       dict set stripped [$net getName] 1
       lappend signals [$net getName]
     }
-    append_names $dir/eco_stripped_route.txt $signals
+    append_names $dir/${eco_name}_stripped_route.txt $signals
     puts "eco.tcl: [llength $signals] signal nets that kept their wires lose them, [dict size $stripped] in all without a wire; [llength $fixed] nets keep fixed wires"
   }
   proc route_whole {report stripped_nets} {
@@ -576,7 +622,7 @@ if {[info exists ::env(ECO_ROUTER)]} {
   set attempts 0
   while 1 {
     utl::teeStringBegin
-    set failed [catch {$route $dir/eco_drc.rpt [dict size $stripped]} message]
+    set failed [catch {$route $dir/${eco_name}_drc.rpt [dict size $stripped]} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     puts "eco.tcl: detailed route failed: $message"
@@ -600,14 +646,14 @@ if {[info exists ::env(ECO_ROUTER)]} {
       }
       dict set stripped [$net getName] 1
     }
-    append_names $dir/eco_stripped_route.txt [dict keys $again]
+    append_names $dir/${eco_name}_stripped_route.txt [dict keys $again]
     puts "eco.tcl: [dict size $again] untouched nets stopped the router and are routed again: [dict keys $again]"
   }
   foreach net $fixed {
     $net setWireType ROUTED
   }
-  write_db $dir/eco_routed.odb
-  set output [open $dir/eco_router.txt a]
+  write_db $dir/${eco_name}_routed.odb
+  set output [open $dir/${eco_name}_router.txt a]
   puts $output "markers $::router_markers"
   close $output
   exit
@@ -620,18 +666,18 @@ if {[info exists ::env(ECO_ROUTER)]} {
 # them within one session (135 markers left on the partition, pass after
 # pass) and a new session routed them clean. Three sessions at most.
 set start [clock seconds]
-file delete -force $dir/eco.odb $dir/eco_routed.odb $dir/eco_restart.odb $dir/eco.rpt $dir/eco_drc.rpt \
-  $dir/eco_check_after.rpt $dir/eco_router.txt $dir/eco_restrip.txt
-file copy -force $dir/eco_stripped.txt $dir/eco_stripped_route.txt
-close [open $dir/eco_restrip.txt w]
-set router_input $dir/eco_placed.odb
+file delete -force $dir/$eco_name.odb $dir/${eco_name}_routed.odb $dir/${eco_name}_restart.odb $dir/$eco_name.rpt $dir/${eco_name}_drc.rpt \
+  $dir/${eco_name}_check_after.rpt $dir/${eco_name}_router.txt $dir/${eco_name}_restrip.txt
+file copy -force $dir/${eco_name}_stripped.txt $dir/${eco_name}_stripped_route.txt
+close [open $dir/${eco_name}_restrip.txt w]
+set router_input $dir/${eco_name}_placed.odb
 set sessions 0
 while 1 {
   incr sessions
   set signals [expr {$level eq "zircon_redm" && $sessions == 1 ? {ECO_SIGNALS=1} : {}}]
-  exec env ECO_ROUTER=$router_input ECO_RESTRIP=$dir/eco_restrip.txt {*}$signals \
+  exec env ECO_ROUTER=$router_input ECO_RESTRIP=$dir/${eco_name}_restrip.txt {*}$signals \
     openroad -threads [thread_count] -exit -no_init [info script] >@ stdout 2>@ stderr
-  set input [open $dir/eco_router.txt]
+  set input [open $dir/${eco_name}_router.txt]
   set lines [split [string trim [read $input]] "\n"]
   close $input
   if {[llength $lines] != $sessions || ![regexp {^markers (\d+)$} [lindex $lines end] -> router_markers]} {
@@ -639,7 +685,7 @@ while 1 {
   }
   puts "eco.tcl: router session $sessions left $router_markers markers"
   if {$router_markers == 0 || $sessions == 3} break
-  set report [open $dir/eco_drc.rpt]
+  set report [open $dir/${eco_name}_drc.rpt]
   set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
   close $report
   set restrip {}
@@ -652,23 +698,23 @@ while 1 {
     puts "eco.tcl: the markers name no net, so no further router session"
     break
   }
-  set output [open $dir/eco_restrip.txt w]
+  set output [open $dir/${eco_name}_restrip.txt w]
   foreach name [dict keys $restrip] {
     puts $output [list $name]
   }
   close $output
-  file rename -force $dir/eco_routed.odb $dir/eco_restart.odb
-  set router_input $dir/eco_restart.odb
+  file rename -force $dir/${eco_name}_routed.odb $dir/${eco_name}_restart.odb
+  set router_input $dir/${eco_name}_restart.odb
 }
 
 # ROUTED CELLS
 # The routed database is checked against the cells of the route: none may
 # be gone, and every cell that kept its master must keep its place.
-read_db $dir/eco_routed.odb
-write_def $dir/eco_after.def
+read_db $dir/${eco_name}_routed.odb
+write_def $dir/${eco_name}_after.def
 routing_layers
 set block [ord::get_db_block]
-set input [open $dir/eco_repair.rpt]
+set input [open $dir/${eco_name}_repair.rpt]
 foreach line [split [string trim [read $input]] "\n"] {
   regexp {^(\S+) (.*)$} $line -> name value
   record $name $value
@@ -680,7 +726,7 @@ set moved {}
 set resized 0
 set resized_moved 0
 set kept {}
-set input [open $dir/eco_cells.txt]
+set input [open $dir/${eco_name}_cells.txt]
 foreach line [split [string trim [read $input]] "\n"] {
   lassign $line name master x y orient
   dict set kept $name 1
@@ -717,7 +763,7 @@ if {$moved ne {}} {
   error "eco.tcl: [llength $moved] cells that the repair left alone moved: [lrange $moved 0 9]"
 }
 
-set stripped [read_names $dir/eco_stripped_route.txt]
+set stripped [read_names $dir/${eco_name}_stripped_route.txt]
 
 # ROUTE CHECK
 # The router's own count and its report must both be empty. Its checker,
@@ -730,12 +776,12 @@ proc markers {file} {
   close $report
   return $count
 }
-set markers [expr {max($::router_markers, [markers $dir/eco_drc.rpt])}]
-drt::check_drc -output_file $dir/eco_check_after.rpt
-record markers_before [markers $dir/route_drc.rpt]
+set markers [expr {max($::router_markers, [markers $dir/${eco_name}_drc.rpt])}]
+drt::check_drc -output_file $dir/${eco_name}_check_after.rpt
+record markers_before [markers $dir/$eco_source_markers]
 record markers_after $markers
-record checker_markers_before [markers $dir/eco_check_before.rpt]
-record checker_markers_after [markers $dir/eco_check_after.rpt]
+record checker_markers_before [markers $dir/${eco_name}_check_before.rpt]
+record checker_markers_after [markers $dir/${eco_name}_check_after.rpt]
 
 set unrouted {}
 foreach net [$block getNets] {
@@ -777,8 +823,8 @@ proc def_routes {file} {
   }
   return $routes
 }
-set routes_before [def_routes $dir/eco_before.def]
-set routes_after [def_routes $dir/eco_after.def]
+set routes_before [def_routes $dir/${eco_name}_before.def]
+set routes_after [def_routes $dir/${eco_name}_after.def]
 set unescaped {}
 foreach name [dict keys $stripped] {
   dict set unescaped [string map {\\ {}} $name] 1
@@ -802,16 +848,16 @@ puts "eco.tcl: nets rewired although the stage kept their wires: $rewired"
 # The routed database is written, so the extraction may now rewrite wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-write_spef $dir/eco_after.spef
-load_timing $dir/eco_after.spef
+write_spef $dir/${eco_name}_after.spef
+load_timing $dir/${eco_name}_after.spef
 measure after
 record route_minutes [expr {([clock seconds] - $start) / 60}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_figures $dir/eco.rpt
+write_figures $dir/$eco_name.rpt
 
 set failures {}
 if {$markers > 0} {
-  lappend failures "the router left $markers markers, listed in $dir/eco_drc.rpt"
+  lappend failures "the router left $markers markers, listed in $dir/${eco_name}_drc.rpt"
 }
 if {$unrouted ne {}} {
   lappend failures "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
@@ -819,4 +865,4 @@ if {$unrouted ne {}} {
 if {$failures ne {}} {
   error "eco.tcl: [join $failures {; }]"
 }
-file rename -force $dir/eco_routed.odb $dir/eco.odb
+file rename -force $dir/${eco_name}_routed.odb $dir/$eco_name.odb

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/zircon_redm/timing.tcl
 set dir [top_dir]
-read_db $dir/eco.odb
+read_db $dir/eco2.odb
 read_top_corners {SS FF}
 suppress_message STA 1062
 set ::clock_tree_built 1
