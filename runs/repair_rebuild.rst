@@ -212,3 +212,90 @@ c009641 (48 minutes to its last check, drc)::
 
 Not run on this rebuild: ``make gate-mbist``, ``gate-mbist-fault``, ``gate-reset``,
 ``gate-reset-fault``, ``gate-scan-bad-maps``, ``check-targets``, ``flat-sta`` and ``ir-split``.
+
+Second ECO round
+----------------
+
+``make top-eco2`` (commit 816bcc8) runs ``flow/eco.tcl`` again with ``ECO_ROUND=2`` on the first
+round's routed database and its own extraction, and the final stage now reads its ``eco2.odb``.
+The first round's sections above describe the final stage of commit c009641, on ``eco.odb``. This
+round was run in the same clone; ``flow/eco.tcl`` had changed only by the round's names and the
+calls below, so the stamps of both levels' first ECO stages were written again for the committed
+script (``make`` then went on without running them), and a rebuild from an empty ``build/`` runs
+them.
+
+What the round adds at the top (``flow/zircon_redm/eco_second.tcl``):
+
+- Port buffers: each port that met logic or a partition pin gets a ``BUFx4_ASAP7_75t_R`` at the
+  port, which the round's legalization places (its loads behind it for an input, between the gate
+  and the port for an output). It buffered 495 ports: 484 front-row ingress inputs that went
+  straight to a partition pin, the eight ``ing*_tready`` outputs behind an ``AND2x2``, and three
+  inputs into gates and two into flops. Sign-off's electrical check had counted 494 of them on the
+  first round's final stage; the 495th is not traced.
+- Crossing nets: on the first round's route, 31 of the 33 nets over the slew limit ran 143 um up
+  a column channel on M3 or M5 between the south and the middle channel (the first round's
+  incremental global route had seen none of the route's other wires and took the lowest free
+  layer). A net whose pins lie on both sides of a partition row and whose global route runs at
+  least 20 um in a column segment on M2 to M6 is made anew with the same pins and globally routed
+  alone on M6 and M7. Before that, on the first round's database with the same repairs left out,
+  a region adjustment of 0.99 on M3 and M5 in the column segments kept 119 of 198 such nets in the
+  columns, and one of 1.0 had not finished its global route after 20 minutes.
+
+Repair step (15 minutes): 495 port buffers, 55 clock delay buffers from the balance step (after
+which setup read -182.20 ps at SS and hold -13.20 ps at FF), 38 slew buffers and 7 resized cells,
+12 drivers upsized for loads, 554 hold buffers at 524 endpoints, and a setup repair that left
+-79.31 ps in the round's own timer (hold +2.70 ps); 1,152 cells added and 135 resized in all, and
+176 crossing nets renewed. Route step: the router's own schedule on every signal net, as in the
+first round, to no marker (30,113, then 1,926 at the third pass, 167, 45, 39, 37 and on to 0), 94
+minutes at 12 threads; no cell of the first round moved; 354 kept nets rewired.
+
+.. list-table:: Own timer on each round's extracted route
+   :header-rows: 1
+
+   * - Figure
+     - First round (``eco.odb``)
+     - Second round (``eco2.odb``)
+   * - Setup at SS
+     - -158.61 ps
+     - -339.19 ps
+   * - Hold at FF
+     - -14.89 ps
+     - -10.42 ps
+   * - Pins over the slew limit at SS
+     - 66 (worst 831.83 ps)
+     - 58 (worst 1,004.03 ps, ``place16651/A``)
+   * - Worst output setup at SS (``egr_tdata``)
+     - -67.4 ps
+     - -11.3 ps
+
+The renewed nets made it worse: 23 of the 25 nets over the slew limit at SS are renewed nets, and
+the worst setup path, ``g_channel[1].u_capture.q[73]`` to ``u_egress.g_slot[0].beat[311]``, loses
+326.3 ps on ``net13537_m7``, which runs 332 um on M6 and 184 um on M7 (on the first round's
+route: 106 um of M5, 42 of M6, 42 of M7 and 15 of M4). Of the 176 renewed nets, 42 are longer
+than 250 um. M6 has tracks only in the channels and over the southernmost 25.5 um of a partition,
+so the horizontal legs went round. The global route already showed it: on the first round's
+database, renewing the same nets and routing them on M6 and M7 gave 41 of 172 nets guides over
+300 um (mean 277 um); on M4 to M7, 18 over 300 um (mean 209 um), with none on M2 or M3. The round
+was not judged at global route before its detailed route; that comparison was made afterwards.
+
+The final stage ran on ``eco2.odb`` (picture ``runs/zircon_redm_eco2_final.png``), and then
+``signoff run signoff/zircon_redm.toml --only timing,placement,grid,routing,equiv,structure -j
+12`` with its own ``--out`` (26 minutes; drc, lvs, ir, the function checks and the rest not
+run)::
+
+    SIGNOFF FAIL zircon_redm (not signed off): 9 passed; failed: routing, clocks; open: slack, electrical
+
+- electrical: the port buffer item passes (0 ports meet logic with no buffer or pad between);
+  slew is over the limit at 58 pins at SS, 48 at TT and 46 at FF in every mode (worst
+  ``place16651/A``, 1,004 ps); capacitance passes.
+- slack: setup -339.19 ps at SS (146 of 24,991 endpoints), -127.12 ps at TT (20), -21.95 ps at FF
+  (1, ``g_channel[7].u_capture.q[16]`` to ``u_errors.mismatch``); output setup -21.99 ps (12 of
+  615, ``u_egress.head`` to ``egr_tdata[86]``); hold -10.42 ps at FF (36 endpoints) and -0.61 ps
+  at TT (1), ``u_mbist.fail_seen[0]`` to the SI pin of ``u_gold1.operand_nid[15]``.
+- routing: one spacing marker and one end-of-line keep-out marker on M4 between VDD and
+  ``net15621`` at (574.024, 9.435) um, which the router's own count did not report (it ended at
+  0); on the first round's route this check passed.
+- clocks failed only on the clone's older pending row for clocks, which this repository no longer
+  has; its 55 other items passed.
+- Passed: placement, structure, equiv (6 of 6), grid, parasitics, corners, exceptions,
+  constrained, sdc.

@@ -27,15 +27,17 @@ The partition `redm_stream` is signed off at commit b3a7eb5: its recorded whole 
 the rebuild with its M6 band is SIGNOFF PASS, 28 checks (run record "Rebuild with the partition's
 M6 band"). The top `zircon_redm` is not signed off, so the block is not ready for release, and
 release 1.0 is not recorded yet. The newest layout is the rebuild on the repaired RTL (below): its
-top's whole sign-off run ends SIGNOFF FAIL with slack and electrical open (run record "Rebuild on
-the repaired RTL", section Sign-off).
+top's whole sign-off run on the first ECO round ends SIGNOFF FAIL with slack and electrical open,
+and a second ECO round (commit 816bcc8) buffers every port but leaves setup worse (run record
+"Rebuild on the repaired RTL", sections Sign-off and Second ECO round).
 
 ![Final layout of the top on the repaired RTL](runs/zircon_redm_repair_final.png)
 
 The newest figures come from the rebuild on the repaired RTL: both levels from an empty `build/`
 on a clone, the partition's stages of commit b399541 (stitch stage at deda674), the top's through
 the route of commit 7c35e9a, the top's ECO of commit 251640f and final stage and hand-off of
-commit c009641 (run record "Rebuild on the repaired RTL"). Two earlier rebuilds stand behind the
+commit c009641, and then the top's second ECO round and final stage of commit 816bcc8, whose
+hand-off has not been written again (run record "Rebuild on the repaired RTL"). Two earlier rebuilds stand behind the
 figures that name them. The release rebuild is a clean clone on an empty
 `build/`: the partition's stages through the route of commit 21406f4, its ECO, final stage and
 views of commit 8260481, and the top's stages of commit 1121335 on the partition's views from its
@@ -52,6 +54,21 @@ the commit that made it.
 
 Since the last state of this README:
 
+- The top has a second ECO round, `make top-eco2` (commit 816bcc8), on the first round's routed
+  database, and the final stage reads its database. It put a buffer at the 495 ports that met a
+  gate or a partition pin (484 of them front-row ingress inputs), repaired slew, hold and setup
+  again on the extraction, and gave the 176 nets that crossed the front row up a column channel
+  on M3 or M5 a global route of their own on M6 and M7. Its route reached no marker (94 minutes
+  at twelve threads). `signoff run --only timing,placement,grid,routing,equiv,structure` on its
+  final stage: the port buffer rule passes, output setup misses by 21.99 ps on 12 of 615 ports
+  (from 33.36 ps on 149) and hold by 10.42 ps at FF (from 14.89 ps), but setup misses by 339.19
+  ps at SS on 146 endpoints, routing finds two M4 markers that the router did not count, and 58
+  pins are over the slew limit (worst 1,004 ps): 23 of the 25
+  nets behind them are renewed crossing nets whose horizontal legs went round on M6, which has
+  tracks only in the channels and over a partition's southern band (`net13537_m7`: 332 um of M6
+  and 184 um of M7, where the first round's route had 205 um in all). The global route already
+  showed those detours; it was not read before the detailed route (run record "Rebuild on the
+  repaired RTL", section Second ECO round).
 - Four RTL defects of the top are mended, each with a bench step that failed before: tags past
   eight covering allocations, a commit lost to a core reset in the cycle before it took effect,
   ``STATUS`` with the new bank and ``PENDING`` set, and the core reset reaching the control
@@ -181,10 +198,11 @@ Since the last state of this README:
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); sign-off's routing passes on its final stage, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
+| Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); the second ECO round's route step 0 markers by the router's count (94 minutes), but sign-off's routing finds two M4 markers between VDD and `net15621` on its final stage; on the first round's final stage sign-off's routing passes, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
 | Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off's ir passes on the repaired RTL's rebuild (its pending row gone); release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW; IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | whole sign-off run on that rebuild; `signoff run --only power,ir` on the release rebuild (commit 1121335); `make ir-split` there (not run on the new rebuild) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; ir, lvs, drc and clocks failed only on pending rows that nothing failed under (removed); levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
+| Top after the second ECO round | SIGNOFF PASS | not whole-run; `--only timing,placement,grid,routing,equiv,structure`: port buffers pass (495 buffered), setup -339.19 ps at SS (146 endpoints), output setup -21.99 ps (12 ports), hold -10.42 ps at FF (36), 58 slew pins at SS, routing 2 markers; placement, structure, equiv, grid, parasitics, corners, exceptions, constrained and sdc pass | that run on the rebuild's final stage of commit 816bcc8 (`make top-eco2`, `top-final`); run record "Rebuild on the repaired RTL", section Second ECO round |
 
 ## Closed and open
 
@@ -216,23 +234,24 @@ Closed in this state of the repository:
   report the planted macros (`make gate-scan-bad-maps`, `gate-mbist-fault`; run record "Hand-off
   and test views").
 
-Open (each miss of the last whole runs stands in `signoff/pending`):
+Open (each miss of the newest sign-off runs stands in `signoff/pending`; for the top that is the run on the second ECO round):
 
 - The top is not signed off. Its whole sign-off run on the repaired RTL's rebuild (top stages of
-  commit 7c35e9a, ECO of commit 251640f, final stage of commit c009641) leaves slack and
-  electrical open. Setup misses by 158.61 ps at SS (92 endpoints; one wire of the ECO's new route
-  costs 172.5 ps and the capture branch is 94.8 ps early), output setup by 33.36 ps (149 of 615
-  `egr_*` ports behind `u_egress.head`), hold by 14.89 ps at FF (112 endpoints) and 4.59 ps at
-  TT; 66 pins are over the slew limit at SS (worst 831.8 ps), and 494 ports meet logic with no
-  buffer between, which is not traced yet. The ECO needs a second round on its own route (slew and
-  setup repair, then an incremental route of what it changes), and the egress needs its output
-  gates and select tree sized for the port wires before the route (a separate timer session on
-  an earlier repaired database found the head register's select fanning out to 72 gates over a
-  long wire, each AOI21x1 driving its port wire). The ingress of the back row cannot meet the
-  budgets' 100 ps from the south edge with repeaters, since no cell can stand over the front row:
-  on the band's route the path from `ing7_tdata[82]` to `u_stream7` took 393 ps, 200.7 ps of it on
-  one wire over the front row; that needs a change to the plan (pins, a register in the middle
-  channel, or the partition's inner budget), which has not been made.
+  commit 7c35e9a, first ECO round of commit 251640f, final stage of commit c009641) leaves slack
+  and electrical open. The second ECO round (commit 816bcc8) mends the port buffer rule, output
+  setup mostly (-21.99 ps on 12 ports) and hold (-10.42 ps at FF, 36 shift endpoints), but its
+  renewed crossing nets made setup worse, -339.19 ps at SS (146 endpoints), with 58 slew pins at
+  SS, and two M4 markers between VDD and `net15621` that the router's own count missed (`signoff
+  run --only timing,placement,grid,routing,equiv,structure` on its final stage; no whole run
+  yet). Next: route the crossing nets on M4 to M7 in place of M6 and M7 (on the first
+  round's database their global route then had 18 of 172 nets over 300 um, against 41), judged at
+  global route before a detailed route, or leave them unrenewed and repair them as any other net.
+  The capture branch of the egress slots stays about 95 ps earlier than the slices' launch
+  branch. The ingress of the back row cannot meet the budgets' 100 ps from the south edge with
+  repeaters, since no cell can stand over the front row: on the band's route the path from
+  `ing7_tdata[82]` to `u_stream7` took 393 ps, 200.7 ps of it on one wire over the front row; that
+  needs a change to the plan (pins, a register in the middle channel, or the partition's inner
+  budget), which has not been made.
 - The record check fails on that run because `runs/signoff.csv` holds the top's figures of an
   older run; the top's figures are recorded only from a run that is to stand for a release.
 - The top's static drop: sign-off's ir passes on the repaired RTL's routed top (the release
