@@ -192,10 +192,12 @@ c009641 (48 minutes to its last check, drc)::
   entry latch that drives each of them is only in the final netlist. The configuration now holds
   ``redm_stream/scan_in`` low in the functional comparison, as the partition reads it only in
   shift (commit e6e95ad); ``--only equiv,rtl`` with it: both pass, 6 of 6 items each.
-- ir, lvs, drc and clocks failed only on their pending rows, under which nothing failed: the
-  static drop is within its limit, lvs finds no short, drc finds no marker in the 500 of 2,496
-  windows that the deck drew, and the ``core_clk`` port skew is within its bound. Those rows are
-  removed.
+- lvs, drc and clocks failed only on their pending rows, under which nothing failed: lvs finds
+  no short, drc finds no marker in the 500 of 2,496 windows that the deck drew, and the
+  ``core_clk`` port skew is within its bound. Those rows are removed.
+- ir failed only on its pending row too, but it ran before the partition's own run in this build
+  (levels, below), so no partition counted at its own run's power, and its figure does not stand.
+  With that power the top misses (README, row Top static IR drop), and the row is back.
 - levels: no run of the partition had judged this GDS in this build. The partition's whole run
   there, ``signoff run signoff/redm_stream.toml -j 12``, ended ``SIGNOFF PASS redm_stream: 29
   passed``, and the top's ``--only levels`` then passed.

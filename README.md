@@ -54,6 +54,12 @@ the commit that made it.
 
 Since the last state of this README:
 
+- The top's static drop misses its 1.8%: `make signoff` on a clean checkout of commit 7b4051b
+  reads 1.9568% on VDD (12.3 mV at `u_stream0`) and 1.9641% on VSS (12.4 mV at `u_stream7`), with
+  each partition at its own run's power, and the release rebuild read 1.99% and 1.96%. The same
+  run's record check finds the top's cell, core and die areas 3.7%, 2.8% and 2.8% over those in
+  `runs/signoff.csv`, which come from an older layout. Both stand in `signoff/pending` with these
+  figures, which have not been repeated on this machine.
 - The top has a second ECO round, `make top-eco2` (commit 816bcc8), on the first round's routed
   database, and the final stage reads its database. It put a buffer at the 495 ports that met a
   gate or a partition pin (484 of them front-row ingress inputs), repaired slew, hold and setup
@@ -91,9 +97,10 @@ Since the last state of this README:
   check). The chain check passes on the final netlists with every partition crossing behind a
   latch, the 32 entry crossings hold in shift at both corners (`make entry-crossings`, worst
   126.38 ps at SS and 61.76 ps at FF). On this layout sign-off's routing passes, and its lvs (no
-  short), drc (no marker in the 500 windows drawn), ir and clocks fail only on their pending rows,
-  under which nothing failed any more, so the rows are gone; its slack and electrical stay open
-  (run record "Rebuild on the repaired RTL").
+  short), drc (no marker in the 500 windows drawn) and clocks fail only on their pending rows,
+  under which nothing failed, so the rows went; its slack and electrical stay open
+  (run record "Rebuild on the repaired RTL"). Its ir ran before the partition's own run in that
+  build, so it did not count the partitions at their own run's power.
 - The top's functional comparison (equiv and rtl) holds each partition's `scan_in` low: the entry
   latch before it is only in the final netlist, and the partition reads it only in shift. Both
   checks then pass on the final netlist, where they had failed on those 32 inputs alone.
@@ -200,8 +207,8 @@ Since the last state of this README:
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
 | Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); the second ECO round's route step 0 markers by the router's count (94 minutes), but sign-off's routing finds two M4 markers between VDD and `net15621` on its final stage; on the first round's final stage sign-off's routing passes, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
-| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | sign-off's ir passes on the repaired RTL's rebuild (its pending row gone); release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW; IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | whole sign-off run on that rebuild; `signoff run --only power,ir` on the release rebuild (commit 1121335); `make ir-split` there (not run on the new rebuild) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; ir, lvs, drc and clocks failed only on pending rows that nothing failed under (removed); levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
+| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | 1.9568% VDD (12.3 mV at `u_stream0`), 1.9641% VSS (12.4 mV at `u_stream7`), each partition at its own run's power; release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW, IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | `make signoff` on a clean checkout of commit 7b4051b (not repeated on this machine); `signoff run --only power,ir` and `make ir-split` on the release rebuild (commit 1121335) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; lvs, drc and clocks failed only on pending rows that nothing failed under (removed); ir ran before the partition's own run, without its power; levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
 | Top after the second ECO round | SIGNOFF PASS | not whole-run; `--only timing,placement,grid,routing,equiv,structure`: port buffers pass (495 buffered), setup -339.19 ps at SS (146 endpoints), output setup -21.99 ps (12 ports), hold -10.42 ps at FF (36), 58 slew pins at SS, routing 2 markers; placement, structure, equiv, grid, parasitics, corners, exceptions, constrained and sdc pass | that run on the rebuild's final stage of commit 816bcc8 (`make top-eco2`, `top-final`); run record "Rebuild on the repaired RTL", section Second ECO round |
 
 ## Closed and open
@@ -252,11 +259,18 @@ Open (each miss of the newest sign-off runs stands in `signoff/pending`; for the
   `ing7_tdata[82]` to `u_stream7` took 393 ps, 200.7 ps of it on one wire over the front row; that
   needs a change to the plan (pins, a register in the middle channel, or the partition's inner
   budget), which has not been made.
-- The record check fails on that run because `runs/signoff.csv` holds the top's figures of an
-  older run; the top's figures are recorded only from a run that is to stand for a release.
-- The top's static drop: sign-off's ir passes on the repaired RTL's routed top (the release
-  rebuild's read 1.99% on VDD against 1.8%). The power that sign-off judges it at counts each
-  macro's Liberty power and the locked `macro_mw` together (plan, section Power and IR drop).
+- The record check: `runs/signoff.csv` holds the top's areas of an older layout (cells 8,691.6
+  um2, core 233,273 um2, die 235,590 um2), and a clean `make signoff` of commit 7b4051b reads
+  9,016.1, 239,780 and 242,130 um2. The file is renewed by a `--record` run on a clean rebuild of
+  the current layout, whose stages run for most of a working day
+  and have not been rerun since; until then the three items stand in `signoff/pending`.
+- The top's static drop misses: 1.9568% on VDD and 1.9641% on VSS against 1.8% (clean `make
+  signoff` of commit 7b4051b), so `make ir-split`, which holds each level to its share, would
+  fail on it too (not run). The plan, section Power and IR drop, found no grid within the layer rules and the M7
+  track budget that meets it, since sign-off draws a partition's whole current at the middles of
+  its bars. The power that sign-off judges it at counts each macro's Liberty power and the locked
+  `macro_mw` together, 55.44 mW a partition against the requirements' 18 mW; at the requirements'
+  figure the drop would be about 0.9% (scaled, not run).
 - Release 1.0: the top must pass its whole run; then a clean rebuild of that commit with both
   sign-off runs, `--release` and `--record`, and our own scripts (`make signoff`).
   `gate-mbist`, `gate-reset` and `gate-reset-fault`, `check-targets`, `flat-sta` and `ir-split`
