@@ -59,7 +59,10 @@ Since the last state of this README:
   each partition at its own run's power, and the release rebuild read 1.99% and 1.96%. The same
   run's record check finds the top's cell, core and die areas 3.7%, 2.8% and 2.8% over those in
   `runs/signoff.csv`, which come from an older layout. Both stand in `signoff/pending` with these
-  figures, which have not been repeated on this machine.
+  figures, which have not been repeated on this machine. A clean rebuild of commit c1526b9 (the
+  flow of 7b4051b) has been started here: its partition's whole sign-off run ends SIGNOFF PASS, 28
+  checks, with the figures in `runs/signoff.csv` (67.09 mW, setup +26.91 ps, hold +14.47
+  ps), and its top has not reached sign-off.
 - The top has a second ECO round, `make top-eco2` (commit 816bcc8), on the first round's routed
   database, and the final stage reads its database. It put a buffer at the 495 ports that met a
   gate or a partition pin (484 of them front-row ingress inputs), repaired slew, hold and setup
