@@ -59,10 +59,13 @@ Since the last state of this README:
   each partition at its own run's power, and the release rebuild read 1.99% and 1.96%. The same
   run's record check finds the top's cell, core and die areas 3.7%, 2.8% and 2.8% over those in
   `runs/signoff.csv`, which come from an older layout. Both stand in `signoff/pending` with these
-  figures, which have not been repeated on this machine. A clean rebuild of commit c1526b9 (the
-  flow of 7b4051b) has been started here: its partition's whole sign-off run ends SIGNOFF PASS, 28
-  checks, with the figures in `runs/signoff.csv` (67.09 mW, setup +26.91 ps, hold +14.47
-  ps), and its top has not reached sign-off.
+  figures. A clean rebuild of commit c1526b9 (the flow of 7b4051b) has been started here. Its
+  partition's whole sign-off run ends SIGNOFF PASS, 28 checks, with the figures in
+  `runs/signoff.csv` (67.09 mW, setup +26.91 ps, hold +14.47 ps). Its top has not reached its
+  final stage, but its first ECO round's database, with the back-row drivers' supply pins tied as
+  the final stage ties them, already reads the same drop in sign-off's power and ir (1.9559% on
+  VDD at `u_stream0`, 1.9576% on VSS at `u_stream7`, 563.52 mW) and the same core and die areas
+  in its placement check (239,780 and 242,130 um2).
 - The top has a second ECO round, `make top-eco2` (commit 816bcc8), on the first round's routed
   database, and the final stage reads its database. It put a buffer at the 495 ports that met a
   gate or a partition pin (484 of them front-row ingress inputs), repaired slew, hold and setup
@@ -210,7 +213,7 @@ Since the last state of this README:
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
 | Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); the second ECO round's route step 0 markers by the router's count (94 minutes), but sign-off's routing finds two M4 markers between VDD and `net15621` on its final stage; on the first round's final stage sign-off's routing passes, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
-| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | 1.9568% VDD (12.3 mV at `u_stream0`), 1.9641% VSS (12.4 mV at `u_stream7`), each partition at its own run's power; release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW, IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | `make signoff` on a clean checkout of commit 7b4051b (not repeated on this machine); `signoff run --only power,ir` and `make ir-split` on the release rebuild (commit 1121335) |
+| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | 1.9568% VDD (12.3 mV at `u_stream0`), 1.9641% VSS (12.4 mV at `u_stream7`), each partition at its own run's power; release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW, IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | `make signoff` on a clean checkout of commit 7b4051b; `signoff run --only power,ir` on the first ECO round's database of a clean rebuild of commit c1526b9 here, supply pins tied, reads 1.9559% and 1.9576% at 563.52 mW; `signoff run --only power,ir` and `make ir-split` on the release rebuild (commit 1121335) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; lvs, drc and clocks failed only on pending rows that nothing failed under (removed); ir ran before the partition's own run, without its power; levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
 | Top after the second ECO round | SIGNOFF PASS | not whole-run; `--only timing,placement,grid,routing,equiv,structure`: port buffers pass (495 buffered), setup -339.19 ps at SS (146 endpoints), output setup -21.99 ps (12 ports), hold -10.42 ps at FF (36), 58 slew pins at SS, routing 2 markers; placement, structure, equiv, grid, parasitics, corners, exceptions, constrained and sdc pass | that run on the rebuild's final stage of commit 816bcc8 (`make top-eco2`, `top-final`); run record "Rebuild on the repaired RTL", section Second ECO round |
 
