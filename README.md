@@ -268,8 +268,8 @@ Open (each miss of the newest sign-off runs stands in `signoff/pending`; for the
 - The record check: `runs/signoff.csv` holds the top's areas of an older layout (cells 8,691.6
   um2, core 233,273 um2, die 235,590 um2), and a clean `make signoff` of commit 7b4051b reads
   9,016.1, 239,780 and 242,130 um2. The file is renewed by a `--record` run on a clean rebuild of
-  the current layout, whose stages run for most of a working day
-  and have not been rerun since; until then the three items stand in `signoff/pending`.
+  the current layout. The clean rebuild above takes about six hours to the top's second ECO
+  round and has not reached the final stage, so the three items stand in `signoff/pending`.
 - The top's static drop misses: 1.9568% on VDD and 1.9641% on VSS against 1.8% (clean `make
   signoff` of commit 7b4051b), so `make ir-split`, which holds each level to its share, would
   fail on it too (not run). The plan, section Power and IR drop, found no grid within the layer rules and the M7
