@@ -11,8 +11,6 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram7_128x64 = 1.0
 
 [[timing.clock]]
 name = "core_clk"
