@@ -581,24 +581,29 @@ Memories
      - Per partition
      - Total
      - Size
-     - Power, taken for IR
+     - Power at peak: requirements; sign-off
    * - ``fakeram_256x128``
      - grid
      - 4
      - 32
      - 16.72 x 84 um
-     - 2.5 mW each
+     - 2.5 mW; 3.11 mW each
    * - ``fakeram7_128x64``
      - output queue
      - 8
      - 64
      - 16.72 x 21.6 um
-     - 1.0 mW each
+     - 1.0 mW; 3.12 mW each
 
 Each macro sits behind its wrapper (``redm_sram_256x128`` or ``redm_sram_128x64``), which puts the
 BIST collar mux on every macro input. Both macros have every signal pin on one long edge, on M4.
 The macro numbering for the MBIST results is given in the interface specification, section AXI4-Lite
 control.
+
+Sign-off takes each macro's power from its Liberty view alone: 1.345 pJ on each clock edge and
+0.129 mW of leakage, which the workload makes 3.11 and 3.12 mW a macro on average (the partition's
+sign-off run of the clean rebuild, section Power and IR drop). That is no less than the
+requirements' figure for either macro, so the drop is judged at no less than the required peak.
 
 The SRAM timing models have a single typical corner (0.7 V, 25 C). Every timing figure at SS or FF
 on a path that starts or ends at an SRAM is therefore an estimate, and the sign-off results on the
@@ -1091,47 +1096,50 @@ followed by full-band data with two users on every PRB, with every macro active.
      - Top
      - Block
    * - macros
-     - 55.45 mW
+     - 37.45 mW
      -
-     - 443.6 mW
+     - 299.6 mW
    * - logic
-     - 11.42 mW
-     - 25.55 mW
-     - 116.9 mW
+     - 11.64 mW
+     - 27.37 mW
+     - 120.5 mW
    * - peak power
-     - 66.87 mW
-     - 25.55 mW
-     - 560.5 mW
+     - 49.09 mW
+     - 27.37 mW
+     - 420.07 mW
    * - peak current
-     - 106.1 mA
-     - 40.6 mA
-     - 889.7 mA
+     - 77.9 mA
+     - 43.4 mA
+     - 666.8 mA
    * - drop allowed at peak
-     - 0.6%, 3.8 mV
-     - 1.8%, 11.3 mV
-     - 2.4%, 15.1 mV
+     - 0.6%, 3.78 mV
+     - 1.8%, 11.34 mV
+     - 2.4%, 15.12 mV
+   * - drop at peak, VDD and VSS
+     - 0.432% (2.72 mV) and 0.320%
+     - 1.622% (10.2 mV) and 1.436%
+     - 2.054% on the worse rails, 2.567% at 1.25 times peak
 
-These are measured figures, from sign-off's power check on the workload run. The partition's come
-from its recorded run (commit d2ff647), and the top's from ``signoff run signoff/zircon_redm.toml
---only power,ir`` on the rebuilt top (commit be8284e), which counts each partition at its own
-run's 66.87 mW. Sign-off counts 55.45 mW of macro power in each partition, where the plan took
-18 mW from 2.5 mW and 1.0 mW a macro, so the block draws 2.7 times the 205 mW that the plan
-estimated. Each of the 45 VDD bumps then carries 19.8 mA on average, not 7 mA.
+These are measured figures, from sign-off's power and ir checks on the workload run of the clean
+rebuild of the second ECO round, under the limits of commit 11889c5: the partition's recorded
+whole run first, then the top's, which counts each partition at its own run's 49.09 mW (run
+record "Clean rebuild of the second ECO round", section Sign-off). The block column is the sum of
+the top and eight partitions, and its drop the sum of the two levels' worse rails (``make
+ir-split``). Sign-off takes each macro at its Liberty power alone, 3.11 mW a macro at the
+workload's activity (section Memories), so a partition's twelve macros draw 37.45 mW where the
+requirements take 18 mW from 2.5 mW and 1.0 mW a macro, and the block draws 2.05 times the 205 mW
+that the plan estimated. Each of the 45 VDD bumps then carries 14.8 mA on average, not 7 mA.
 
-Sign-off adds the locked ``macro_mw`` to the power that each macro's Liberty already gives (3.11
-mW a macro, 37.4 mW for a partition's twelve, at the workload's activity), so the requirements'
-2.5 mW and 1.0 mW a macro are counted on top of the model's figure instead of in its place. At the
-requirements' figure a partition draws 29.7 mW and the block about 264 mW, and the top's drop,
-linear in current, would be about 0.93% (scaled from the release rebuild's 1.99%, not run). The
-limit is locked, so the top is judged at the higher power, and the miss stays listed with this
-reason.
+Under the earlier limits sign-off added the requirements' 2.5 mW and 1.0 mW to each macro's
+Liberty power, which counted them a second time: 67.09 mW a partition and 564.07 mW for the
+block, at which the same layout's top drop read 1.9567% on VDD and 1.9579% on VSS.
 
 Top grid
 ~~~~~~~~
 
 Sign-off draws each partition's current at the middle of each of its 25 VDD and 25 VSS bars, and
-all these middles lie on one line, 88.56 um into the partition. The 106.1 mA of a partition
-therefore enter the top's grid along one vertical line, 4.24 mA at each bar, and the top's drop is
+all these middles lie on one line, 88.56 um into the partition. The 77.9 mA of a partition
+therefore enter the top's grid along one vertical line, 3.12 mA at each bar, and the top's drop is
 set by the way from that line to the bumps. The nearest bump column lies 5.3 to 5.6 um from the
 line of a partition in columns 1 and 2, and 16.2 to 16.5 um from that of a partition in columns 0
 and 3. The array is centred on the die, and its phase is within 0.2 um of the one that gives the
@@ -1139,7 +1147,7 @@ shortest worst distance, since the lines stand 189.12 um apart and the columns 5
 
 Sign-off takes the kit's resistances: 0.38 ohm a square on M6, 0.401 ohm a square on M7 to M9, and
 8.2, 8.2 and 6.3 ohm a cut on V6, V7 and V8. For the worst net of an outer partition the way
-splits as follows:
+splits as follows, at the partition's 49.09 mW (drop is linear in current):
 
 .. list-table:: Drop of the top at an outer partition, by segment
    :header-rows: 1
@@ -1152,19 +1160,19 @@ splits as follows:
    * - bar, from its middle to the M7 straps 0.32 um and 1.6 um away (1.32 ohm/um), each with a
        V6 of 28 cuts (0.29 ohm)
      - 0.71 and 2.40 ohm, 0.55 ohm together
-     - 4.24 mA a bar
-     - 2.3 mV
+     - 3.12 mA a bar
+     - 1.7 mV
    * - M7, from the bar to the edge of the nearest M8 strap of its net (0 to 2 um at 0.74 ohm/um),
        and a V7 of 175 cuts (0.05 ohm)
      - about 0.4 ohm a bar, two straps
-     - 4.24 mA a bar
-     - about 1.7 mV
+     - 3.12 mA a bar
+     - about 1.2 mV
    * - M8, sideways from the line to the nearest M9 strap of its net under the nearest pad
        (12.7 um), as a sheet of 1.23 ohm a square for one net, 1.05 with the partition's bars
      - 13.3 ohm for each um of line
-     - 0.39 mA for each um of line and side
-     - 5.2 mV
-   * - M9 to the pad, with V8 arrays of 221 cuts (0.03 ohm): 19.8 mA a bump on average, 6.6 mA in
+     - 0.29 mA for each um of line and side
+     - 3.8 mV
+   * - M9 to the pad, with V8 arrays of 221 cuts (0.03 ohm): 14.8 mA a bump on average, 4.9 mA in
        each of the three straps of its net under the pad (0.27 ohm/um)
      -
      -
@@ -1172,19 +1180,19 @@ splits as follows:
    * - total
      -
      -
-     - about 11 mV by hand, 13.2 mV in the estimate below
+     - about 8 mV by hand; sign-off 9.05 mV on VSS at ``u_stream7``
 
 The first two rows set the M7 straps at the partition's centre line, and the third the sizes of
-M8 and M9, which stand near their density limit. In the estimate below, making one group of layers
-ideal takes the worst partition from 13.2 mV to 2.5 mV for M8 and V8, 7.4 mV for M9, 7.8 mV for
-M7 and V7, and 1.3 mV for M6 and V6. The sideways run through M8 is the largest part, and the bar
+M8 and M9, which stand near their density limit. In the estimate below, made at the earlier
+power of 66.87 mW a partition, making one group of layers ideal takes the worst partition from
+13.2 mV to 2.5 mV for M8 and V8, 7.4 mV for M9, 7.8 mV for M7 and V7, and 1.3 mV for M6 and V6. The sideways run through M8 is the largest part, and the bar
 run sets how far every other part must carry the current.
 
 We estimated the drop of this grid before a route, on the placement of the rebuilt top. The grid
 stage's commands ran on the top's final database after its own grid was removed, and OpenROAD's
 ``analyze_power_grid`` solved the result at 0.63 V with the kit's resistances, the feed points of
 the grid stage, each top cell at its power from sign-off's power check and each partition at
-66.87 mW. The same method on the old grid reads 43.9 mV on VDD, where sign-off read 43.87 mV, so the
+66.87 mW, its power under the earlier limits. The same method on the old grid reads 43.9 mV on VDD, where sign-off read 43.87 mV, so the
 estimate is calibrated against sign-off.
 
 .. list-table:: Static drop at peak, SS
@@ -1200,19 +1208,24 @@ estimate is calibrated against sign-off.
      - 6.96%, 43.9 mV (``u_stream6``)
      - 6.83%, 43.0 mV (``u_stream7``)
      - 28.8 mV, not read
-   * - this grid, pre-route estimate
+   * - this grid, pre-route estimate, partitions at 66.87 mW
      - 2.09%, 13.2 mV (``u_stream0``)
      - 2.12%, 13.4 mV (``u_stream7``)
      - 12.0 mV and 11.0 mV
+   * - this grid, sign-off on the clean rebuild, partitions at 49.09 mW
+     - 1.622%, 10.2 mV (a clock leaf buffer in the south channel, (681.048, 6.21) um)
+     - 1.436%, 9.05 mV (``u_stream7``)
+     - 10.2 mV on VDD; VSS not read
 
-The grid misses the top's 1.8% by about 2 mV, and we found no grid within the layer rules and the
-M7 track budget that meets it. M8 is at its density limit, M9 at 2.0 um and 6 um read 0.5 mV more
-(fewer straps under each pad), and another pair of straps at the centre line gains 0.2 mV. The bump
-array is the chip's. With M6 and V6 made ideal, so that the bars carry a partition's current as the
-partition's own run assumes, the partitions read 1.3 mV in the same grid. What is left therefore
-comes from drawing a partition's whole current at the middles of its bars. A partition abstract
-that brings each bar out as several pin shapes would spread that current over the partition, and is
-the change that we propose for the partition.
+The grid meets the top's 1.8% at sign-off's power, by 1.1 mV on VDD and 2.3 mV on VSS. At the
+earlier power it missed by about 1 mV (1.96% on both nets on the same layout), and we found no
+grid within the layer rules and the M7 track budget that met that: M8 is at its density limit, M9
+at 2.0 um and 6 um read 0.5 mV more (fewer straps under each pad), and another pair of straps at
+the centre line gains 0.2 mV. The bump array is the chip's. With M6 and V6 made ideal, so that the
+bars carry a partition's current as the partition's own run assumes, the partitions read 1.3 mV in
+the same grid, so most of a partition's share of the top's drop comes from drawing its whole
+current at the middles of its bars. A partition abstract that brings each bar out as several pin
+shapes would spread that current over the partition; it has not been made.
 
 MBIST tests the grid banks and the queue banks in turn, at 80 mW and 64 mW of macro power, both
 below the functional peak.
@@ -1244,8 +1257,8 @@ and M6 bars, which are its supply pins and which the top's M7 straps take by via
      - 0.54 um, the rows
      - V1 along the rail
 
-Sign-off's power of the partition at SS is 66.87 mW, 55.4 mW of it in the SRAMs and 4.4 mW in the
-clock tree, which is 106 mA at 0.63 V. The 0.6% share allows 3.78 mV. Sign-off feeds each net over
+Sign-off's power of the partition at SS is 49.09 mW, 37.45 mW of it in the SRAMs and 4.76 mW in
+the clock tree, which is 77.9 mA at 0.63 V. The 0.6% share allows 3.78 mV. Sign-off feeds each net over
 its M6 bars, so the bars count as sources, and a cell's drop is made of the M5 run from the nearest
 bar of its net (at most 2.7 um), the two-cut via onto M6, the via stack from M5 down to the rail
 and the run along the rail to the stack. With the kit's sheet and cut resistances the two rails in
@@ -1273,7 +1286,8 @@ take 0.456 um of every 2.7 um of M5 tracks (17%), against 8% before, while the g
 15% of M5.
 
 We checked the choice on the rebuild's final database, with its grid generated again at each
-pitch and the instance powers of sign-off's power run (the SRAMs with their 2.5 and 1.0 mW added),
+pitch and the instance powers of sign-off's power run under the earlier limits (the SRAMs with
+2.5 and 1.0 mW added to their Liberty power),
 in an OpenROAD static analysis of our own fed at the M6 bars. The same analysis of the old grid
 reads 0.83% and 0.94%, against sign-off's 0.84% and 0.99%.
 

@@ -23,22 +23,26 @@ test plan and `doc/budgets.rst` the timing budgets.
 
 ## Status
 
-The partition `redm_stream` is signed off at commit b3a7eb5: its recorded whole sign-off run on
-the rebuild with its M6 band is SIGNOFF PASS, 28 checks (run record "Rebuild with the partition's
-M6 band"). The top `zircon_redm` is not signed off, so the block is not ready for release, and
-release 1.0 is not recorded yet. The newest layout is the rebuild on the repaired RTL (below): its
-top's whole sign-off run on the first ECO round ends SIGNOFF FAIL with slack and electrical open,
-and a second ECO round (commit 816bcc8) buffers every port but leaves setup worse (run record
-"Rebuild on the repaired RTL", sections Sign-off and Second ECO round).
+The partition `redm_stream` is signed off: its whole sign-off run with `--record` on the clean
+rebuild of commit 7b4051b, under the configuration and limits of commit 11889c5, is SIGNOFF PASS,
+27 checks passed and the record written (run record "Clean rebuild of the second ECO round"). The
+top `zircon_redm` is not signed off, so the block is not ready for release, and release 1.0 is
+not recorded yet. The top's whole run with `--record` on the same rebuild ends SIGNOFF OPEN: 27
+checks pass, ir and routing among them, and slack and electrical stay open in `signoff/pending`
+(setup -363.95 ps at SS, hold -5.11 ps at FF, 76 pins over the slew limit).
 
-![Final layout of the top on the repaired RTL](runs/zircon_redm_repair_final.png)
+![Final layout of the top on the clean rebuild](runs/zircon_redm_clean_final.png)
 
-The newest figures come from the rebuild on the repaired RTL: both levels from an empty `build/`
+The newest figures come from the clean rebuild of commit 7b4051b: both levels from an empty
+`build/` on a fresh clone, every stage in that clone, by `make -j2 top-final handoff NUM_CORES=8`,
+then the partition's whole sign-off run and the top's, both with `--record`, under the
+configuration and limits of commit 11889c5 (run record "Clean rebuild of the second ECO round").
+`runs/signoff.csv` holds the figures of those two runs. Three earlier rebuilds stand behind the
+figures that name them. The rebuild on the repaired RTL is both levels from an empty `build/`
 on a clone, the partition's stages of commit b399541 (stitch stage at deda674), the top's through
 the route of commit 7c35e9a, the top's ECO of commit 251640f and final stage and hand-off of
 commit c009641, and then the top's second ECO round and final stage of commit 816bcc8, whose
-hand-off has not been written again (run record "Rebuild on the repaired RTL"). Two earlier rebuilds stand behind the
-figures that name them. The release rebuild is a clean clone on an empty
+hand-off has not been written again (run record "Rebuild on the repaired RTL"). The release rebuild is a clean clone on an empty
 `build/`: the partition's stages through the route of commit 21406f4, its ECO, final stage and
 views of commit 8260481, and the top's stages of commit 1121335 on the partition's views from its
 route, through its final stage and `make handoff`. The rebuild with the M6 band is `make -j2
@@ -54,18 +58,21 @@ the commit that made it.
 
 Since the last state of this README:
 
-- The top's static drop misses its 1.8%: `make signoff` on a clean checkout of commit 7b4051b
-  reads 1.9568% on VDD (12.3 mV at `u_stream0`) and 1.9641% on VSS (12.4 mV at `u_stream7`), with
-  each partition at its own run's power, and the release rebuild read 1.99% and 1.96%. The same
-  run's record check finds the top's cell, core and die areas 3.7%, 2.8% and 2.8% over those in
-  `runs/signoff.csv`, which come from an older layout. Both stand in `signoff/pending` with these
-  figures. A clean rebuild of commit c1526b9 (the flow of 7b4051b) has been started here. Its
-  partition's whole sign-off run ends SIGNOFF PASS, 28 checks, with the figures in
-  `runs/signoff.csv` (67.09 mW, setup +26.91 ps, hold +14.47 ps). Its top has not reached its
-  final stage, but its first ECO round's database, with the back-row drivers' supply pins tied as
-  the final stage ties them, already reads the same drop in sign-off's power and ir (1.9559% on
-  VDD at `u_stream0`, 1.9576% on VSS at `u_stream7`, 563.52 mW) and the same core and die areas
-  in its placement check (239,780 and 242,130 um2).
+- The partition's locked limits no longer add the requirements' 2.5 mW and 1.0 mW to each SRAM's
+  Liberty power (commit 11889c5), so sign-off counts each macro once, at its Liberty power (3.11
+  mW a macro at the workload, no less than the requirements' figure). On the clean rebuild of
+  commit 7b4051b the partition draws 49.09 mW (67.09 mW under the earlier limits) and the block
+  420.07 mW (564.07 mW), and the top's static drop passes: 1.6221% on VDD and 1.4362% on VSS
+  against 1.8%, where the same layout read 1.9567% and 1.9579%. `make ir-split` passes there at
+  2.567% at 1.25 times peak against 3%. The drop row has left `signoff/pending` (plan, section
+  Power and IR drop).
+- `runs/signoff.csv` holds both levels' figures from the `--record` runs on that clean rebuild:
+  for the top cells 9,037.76 um2, core 239,785 um2 and die 242,133 um2, where it held those of an
+  older layout before; the record row has left `signoff/pending`. A clean `make signoff` of
+  commit 7b4051b run elsewhere read 9,016.1 um2 of top cells, within the record's 2%.
+- Sign-off's routing passes on the clean rebuild's final stage, so the routing row, written for the
+  two M4 markers that the earlier rebuild's second ECO round left between VDD and a signal net, has
+  left `signoff/pending`.
 - The top has a second ECO round, `make top-eco2` (commit 816bcc8), on the first round's routed
   database, and the final stage reads its database. It put a buffer at the 495 ports that met a
   gate or a partition pin (484 of them front-row ingress inputs), repaired slew, hold and setup
@@ -178,10 +185,6 @@ Since the last state of this README:
   check, which requires every partition's reset low with the clock stopped, stays (`make
   gate-reset`, `gate-reset-fault`; run record "Top gate-level bench from random starts", section
   The partition's netlist as its model).
-- Sign-off adds the locked `macro_mw` to the power that each macro's Liberty already gives, so each
-  partition counts 55.44 mW of macros against the requirements' 18 mW. The top's static drop miss
-  (1.99% against 1.8%) rests on that power; at the requirements' figure it would scale to about
-  0.93% (plan, section Power and IR drop; not run).
 - `make signoff` runs the top's sign-off and our own checks side by side after the partition's run.
 
 | Target | Required | Measured | Run |
@@ -200,7 +203,7 @@ Since the last state of this README:
 | Top cells at first synthesis | planned 18,000, limit 36,000 | 43,065 (43,363 at commit e7ed082) | `make top-synth`, run record "Cells at first synthesis" |
 | Partition utilization | 54% | 54.06% on the final database of the rebuild with the M6 band (commit b3a7eb5), outline 179.712 x 138.24 um (24,843 um2, goal 25,300); 54.04% on the release rebuild | `check_targets.py` for the partition on that database; `make check-targets` on the release rebuild |
 | Partition routed, extracted (SS and FF) | met at both corners | the rebuild with the M6 band (commit b3a7eb5), after the ECO: no router marker, setup +26.91 ps at SS, hold +14.47 ps at FF, no pin over the slew limit (worst 277.27 ps); before the ECO setup +26.96 ps, hold +6.89 ps, 2 slew pins (321.21 ps). Release rebuild after its ECO: setup +22.53 ps, hold +12.43 ps | `make stream-route`, `stream-eco` and `stream-final` in that rebuild; run record "Rebuild with the partition's M6 band" |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (slack 96 of 96, electrical 25 of 25, gatesim 24 of 24, rtl, equiv, routing, drc, lvs, ir 0.432%, clocks, mutants); the release rebuild's partition (commit 8260481) also passed with `--release`, which has not run on the band's | `signoff run signoff/redm_stream.toml --record` on the rebuild with the M6 band (commit b3a7eb5); figures in `runs/signoff.csv`; run record "Rebuild with the partition's M6 band" |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass and the record written (slack 96 of 96, electrical 25 of 25, gatesim 24 of 24, rtl, equiv, routing, drc, lvs, power 49.09 mW, ir 0.432% VDD and 0.320% VSS, clocks, mutants); the rebuild with the M6 band (commit b3a7eb5) passed 28 checks under the earlier limits (67.09 mW), and the release rebuild's partition (commit 8260481) also passed with `--release`, which has not run since | `signoff run signoff/redm_stream.toml --record -j 8` on the clean rebuild of commit 7b4051b with the configuration of commit 11889c5; figures in `runs/signoff.csv`; run record "Clean rebuild of the second ECO round" |
 | Partition electrical and hold ECO | no slew miss, hold met at FF, route kept | on the band's route: pins over the slew limit at SS from 2 (321.21 ps) to 0 (worst 277.27 ps), hold at FF from +6.89 to +14.47 ps, setup +26.91 ps at SS; 161 cells added, 5 resized, 849 nets rerouted, 520 of them by the router alone; one router session, no marker. On the release route (commit 0cd940a): 39 slew pins to 0, hold -6.51 to +12.43 ps | `make stream-eco` in the rebuild with the M6 band (commit b3a7eb5); run records "Rebuild with the partition's M6 band" and "Partition electrical and hold ECO" |
 | Placed setup WNS at SS, top | -45 ps or better | release rebuild: -16.15 ps after stitching (+16.92 ps placed before the head flops); +50.0 ps, hold +21.6 ps in the replan trials | placement and stitch stages of commit 3670d28 in the release rebuild; run record "Release rebuild" |
 | Top clock tree at placement | port skew within 5% and 10% of the periods, clock slew 60 ps at TT | rebuild with the M6 band (commit b3a7eb5) at SS: port registers within 33.2 ps of the mean for `core_clk` (none over 45.2 ps) and 21.3 ps for `ctl_clk`, clock slew 49.9 ps, partition flops 16.0 ps after the top's; setup -103.87 ps, hold -58.98 ps, 2,842 hold buffers. Release rebuild at SS: `core_clk` 822.3 ps mean, 97.1 ps spread; port registers within 62.9 ps of the mean for `core_clk` (2 of 1,160 over the 45.2 ps bound) and 36.0 ps for `ctl_clk`; clock slew 48.3 ps; partition flops 13.0 ps after the top's; hold repair at its limit (2,845 buffers), setup -124.44 ps, hold -72.16 ps. Routed, sign-off reads `core_clk` port skew 146.8 ps (1,126 of 1,145 over); `ctl_clk` port skew and clock slew pass | `make top-cts` in both rebuilds, `build/zircon_redm/clock_SS.rpt`; `make top-cts` in the release rebuild (commits 3670d28 and 1121335, the same figures), `build/zircon_redm/clock_SS.rpt`; sign-off as in the gate-level bench row |
@@ -211,11 +214,11 @@ Since the last state of this README:
 | Hold buffer area | under 8% of cell area | partition 6.88% (band), top 2.35% routed (release rebuild) | same |
 | Top channel width | 12 um at most | every channel at 12 um or less (east 11.616 um, north 10.560 um) | same |
 | Top global route, whole die | no overflow | the rebuild with the M6 band (commit b3a7eb5): 55 gcell edges, 13 gcells at the ingress pins of streams 6 and 7; release rebuild without the band: 11,254, nearly all in column 3 | `make top-global-route` in both rebuilds; run records "Rebuild with the partition's M6 band" and "Top route replan, first trials" |
-| Top routed | no router markers | repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); the second ECO round's route step 0 markers by the router's count (94 minutes), but sign-off's routing finds two M4 markers between VDD and `net15621` on its final stage; on the first round's final stage sign-off's routing passes, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make top-route`, `top-eco`, `top-final` on that rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
+| Top routed | no router markers | clean rebuild of commit 7b4051b: route stage 0 markers in eight passes (59 minutes at eight threads), first ECO round's route step 0 (74 minutes), second round's 0 (82 minutes); sign-off's routing passes on its final stage, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Repaired RTL's rebuild: route stage 0 markers in seven passes (48 minutes at twelve threads), ECO route step 0 markers in five (64 minutes); the second ECO round's route step 0 markers by the router's count (94 minutes), but sign-off's routing finds two M4 markers between VDD and `net15621` on its final stage; on the first round's final stage sign-off's routing passes, lvs finds no short and drc no marker in the 500 of 2,496 windows drawn. Earlier: the band's route 0 markers (lvs 5 shorts, drc 1 marker, from the old abstract); release rebuild without the band 20,932 markers | `make -j2 top-final handoff` and the top's whole sign-off run on the clean rebuild (run record "Clean rebuild of the second ECO round"); `make top-route`, `top-eco`, `top-final` on the repaired RTL's rebuild and its whole sign-off run (run record "Rebuild on the repaired RTL"); run records "Rebuild with the partition's M6 band" and "Release rebuild" for the earlier ones |
 | Flat timing, both levels' final netlists and SPEF | met | SS: setup -440.2 ps, hold -193.2 ps; FF: setup -216.9 ps, hold -201.7 ps (func) | `make flat-sta` on the release rebuild (partition before the ECO, top stages of commit 1121335) |
-| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | 1.9568% VDD (12.3 mV at `u_stream0`), 1.9641% VSS (12.4 mV at `u_stream7`), each partition at its own run's power; release rebuild 1.99% VDD, 1.96% VSS at 563.62 mW, IR split there: partition 0.432%, both levels at 1.25 times peak 3.028% | `make signoff` on a clean checkout of commit 7b4051b; `signoff run --only power,ir` on the first ECO round's database of a clean rebuild of commit c1526b9 here, supply pins tied, reads 1.9559% and 1.9576% at 563.52 mW; `signoff run --only power,ir` and `make ir-split` on the release rebuild (commit 1121335) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; lvs, drc and clocks failed only on pending rows that nothing failed under (removed); ir ran before the partition's own run, without its power; levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml -j 12` on that rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
-| Top after the second ECO round | SIGNOFF PASS | not whole-run; `--only timing,placement,grid,routing,equiv,structure`: port buffers pass (495 buffered), setup -339.19 ps at SS (146 endpoints), output setup -21.99 ps (12 ports), hold -10.42 ps at FF (36), 58 slew pins at SS, routing 2 markers; placement, structure, equiv, grid, parasitics, corners, exceptions, constrained and sdc pass | that run on the rebuild's final stage of commit 816bcc8 (`make top-eco2`, `top-final`); run record "Rebuild on the repaired RTL", section Second ECO round |
+| Top static IR drop at SS | 1.8% (3% in all, at 1.25 times peak) | 1.6221% VDD (10.2 mV at a clock leaf buffer in the south channel), 1.4362% VSS (9.05 mV at `u_stream7`) at 420.07 mW, each partition at its own run's 49.09 mW; IR split: partition 0.432%, top 1.622%, both levels at 1.25 times peak 2.567%. The same layout under the earlier limits, which counted each SRAM's required power on top of its Liberty power: 1.9567% VDD and 1.9579% VSS at 564.07 mW; a clean `make signoff` of commit 7b4051b elsewhere read 1.9568% and 1.9641% under those limits | the top's whole run with `--record` on the clean rebuild of commit 7b4051b, after the partition's, with the configuration of commit 11889c5, then `make ir-split` there; the earlier figures from the same runs with the limits of commit 7b4051b (run record "Clean rebuild of the second ECO round") |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the clean rebuild of commit 7b4051b: 27 checks pass (ir, routing, lvs, drc, gatesim 24 of 24, equiv, rtl, levels, power, clocks, mutants, faults among them), the record written; slack open (setup -363.95 ps at SS on 131 endpoints and -134.17 ps at TT on 28, output setup -20.58 ps on 27 ports, hold -5.11 ps at FF on 2) and electrical open (76 pins over the slew limit at SS, worst 1,216 ps; 2 pins over the capacitance limit, worst 98.92 fF). Earlier, SIGNOFF FAIL on the repaired RTL's rebuild: 21 checks pass; slack and electrical open; equiv and rtl failed on 32 partition `scan_in` pins and pass (6 of 6 each) with the configuration of commit e6e95ad; lvs, drc and clocks failed only on pending rows that nothing failed under (removed); ir ran before the partition's own run, without its power; levels passed once the partition's own run there had passed (SIGNOFF PASS, 29 checks); record fails on the older figures in `runs/signoff.csv` | `signoff run signoff/zircon_redm.toml --record -j 10` on the clean rebuild with the configuration of commit 11889c5 (run record "Clean rebuild of the second ECO round"); `signoff run signoff/zircon_redm.toml -j 12` on the repaired RTL's rebuild at commit c009641, then `--only equiv,rtl` and `--only levels`, each with its own `--out`; run record "Rebuild on the repaired RTL", section Sign-off |
+| Top after the second ECO round, repaired RTL's rebuild | SIGNOFF PASS | not whole-run; `--only timing,placement,grid,routing,equiv,structure`: port buffers pass (495 buffered), setup -339.19 ps at SS (146 endpoints), output setup -21.99 ps (12 ports), hold -10.42 ps at FF (36), 58 slew pins at SS, routing 2 markers; placement, structure, equiv, grid, parasitics, corners, exceptions, constrained and sdc pass | that run on the rebuild's final stage of commit 816bcc8 (`make top-eco2`, `top-final`); run record "Rebuild on the repaired RTL", section Second ECO round |
 
 ## Closed and open
 
@@ -226,9 +229,11 @@ Closed in this state of the repository:
   that it had left open now settled;
 - the RTL of both levels at full size, with the changes above since the freeze, each with its
   failing check;
-- the partition `redm_stream`, signed off (SIGNOFF PASS) with its M6 band on the rebuild of
-  commit b3a7eb5, and before the band (SIGNOFF PASS, also with `--release`) on the release
-  rebuild;
+- the partition `redm_stream`, signed off (SIGNOFF PASS) on the clean rebuild of commit 7b4051b
+  under the limits of commit 11889c5, earlier with its M6 band on the rebuild of commit b3a7eb5,
+  and before the band (SIGNOFF PASS, also with `--release`) on the release rebuild;
+- the top's static drop within its 1.8% share and the IR split within 3% at 1.25 times peak, on
+  the clean rebuild of commit 7b4051b, with each partition at its own run's power;
 - the top-level testbench (`tb/`), twelve runs that pass at both levels, the gate-level runs of
   the partition and of the top's synthesized netlist, and mutants and coverage at both levels,
   which CI runs;
@@ -247,16 +252,19 @@ Closed in this state of the repository:
   report the planted macros (`make gate-scan-bad-maps`, `gate-mbist-fault`; run record "Hand-off
   and test views").
 
-Open (each miss of the newest sign-off runs stands in `signoff/pending`; for the top that is the run on the second ECO round):
+Open (each miss of the newest sign-off runs stands in `signoff/pending`; for both levels those
+are the `--record` runs on the clean rebuild of commit 7b4051b):
 
-- The top is not signed off. Its whole sign-off run on the repaired RTL's rebuild (top stages of
-  commit 7c35e9a, first ECO round of commit 251640f, final stage of commit c009641) leaves slack
-  and electrical open. The second ECO round (commit 816bcc8) mends the port buffer rule, output
-  setup mostly (-21.99 ps on 12 ports) and hold (-10.42 ps at FF, 36 shift endpoints), but its
-  renewed crossing nets made setup worse, -339.19 ps at SS (146 endpoints), with 58 slew pins at
-  SS, and two M4 markers between VDD and `net15621` that the router's own count missed (`signoff
-  run --only timing,placement,grid,routing,equiv,structure` on its final stage; no whole run
-  yet). Next: route the crossing nets on M4 to M7 in place of M6 and M7 (on the first
+- The top is not signed off. Its whole sign-off run on the clean rebuild leaves slack and
+  electrical open: setup -363.95 ps at SS (131 endpoints, `g_channel[6].u_capture.q[85]` to
+  `u_walk.walk_running`) and -134.17 ps at TT, output setup -20.58 ps on 27 ports, hold -5.11 ps
+  at FF on 2 endpoints, 76 pins over the slew limit at SS (worst 1,216 ps) and 2 over the
+  capacitance limit; the nets behind them were not traced on this rebuild. In the ECO's own timer
+  the first round there ended at setup -181.15 ps and the second at -363.95 ps. On the repaired
+  RTL's rebuild the second ECO round (commit 816bcc8) mended the port buffer rule, output setup
+  mostly and hold, but its renewed crossing nets, whose horizontal legs went round on M6, made
+  setup worse (-339.19 ps from -158.61 ps) with 58 slew pins (run record "Rebuild on the
+  repaired RTL", section Second ECO round). Next: route the crossing nets on M4 to M7 in place of M6 and M7 (on the first
   round's database their global route then had 18 of 172 nets over 300 um, against 41), judged at
   global route before a detailed route, or leave them unrenewed and repair them as any other net.
   The capture branch of the egress slots stays about 95 ps earlier than the slices' launch
@@ -265,22 +273,16 @@ Open (each miss of the newest sign-off runs stands in `signoff/pending`; for the
   `ing7_tdata[82]` to `u_stream7` took 393 ps, 200.7 ps of it on one wire over the front row; that
   needs a change to the plan (pins, a register in the middle channel, or the partition's inner
   budget), which has not been made.
-- The record check: `runs/signoff.csv` holds the top's areas of an older layout (cells 8,691.6
-  um2, core 233,273 um2, die 235,590 um2), and a clean `make signoff` of commit 7b4051b reads
-  9,016.1, 239,780 and 242,130 um2. The file is renewed by a `--record` run on a clean rebuild of
-  the current layout. The clean rebuild above takes about six hours to the top's second ECO
-  round and has not reached the final stage, so the three items stand in `signoff/pending`.
-- The top's static drop misses: 1.9568% on VDD and 1.9641% on VSS against 1.8% (clean `make
-  signoff` of commit 7b4051b), so `make ir-split`, which holds each level to its share, would
-  fail on it too (not run). The plan, section Power and IR drop, found no grid within the layer rules and the M7
-  track budget that meets it, since sign-off draws a partition's whole current at the middles of
-  its bars. The power that sign-off judges it at counts each macro's Liberty power and the locked
-  `macro_mw` together, 55.44 mW a partition against the requirements' 18 mW; at the requirements'
-  figure the drop would be about 0.9% (scaled, not run).
+- The top's layout does not repeat from one clean build to another: the clean checkout of commit
+  7b4051b run elsewhere read 9,016.1 um2 of top cells against 9,037.76 um2 here, and the earlier
+  rebuild of the same flow here, which mixed stages of several commits, left two M4 markers that
+  this one does not have. Its thread count is not known, and the stages' hash includes
+  `NUM_CORES`. A build that reaches another layout can miss the record's 2% (18 ps of slack) or
+  meet routing markers with no pending row. The cause has not been traced.
 - Release 1.0: the top must pass its whole run; then a clean rebuild of that commit with both
   sign-off runs, `--release` and `--record`, and our own scripts (`make signoff`).
-  `gate-mbist`, `gate-reset` and `gate-reset-fault`, `check-targets`, `flat-sta` and `ir-split`
-  have not run on the repaired RTL's final netlists.
+  `gate-mbist`, `gate-reset` and `gate-reset-fault`, `check-targets` and `flat-sta` have not run
+  on the repaired RTL's final netlists; `ir-split` has run on the clean rebuild.
 
 ## Build and test
 
@@ -297,7 +299,9 @@ missing.
   On a fresh clone of commit 09a85fb with an empty HOME and `NUM_CORES=3`, `.ci/run` passed every
   step in 38.4 minutes beside a top route on twelve threads. On a fresh clone of commit 1ee13f2
   with `NUM_CORES=4` it passed in 23.0 minutes on a machine that ran the top's ECO beside it (35.6 minutes at commit
-  b3a7eb5 beside a route, 18.0 minutes at commit 46f6e2c on a quieter one). The top's function run
+  b3a7eb5 beside a route, 18.0 minutes at commit 46f6e2c on a quieter one). On a fresh clone of
+  commit 11889c5 with an empty HOME and `NUM_CORES=4` it passed in 21.9 minutes beside the top's
+  sign-off run at ten jobs. The top's function run
   (mutants 1,058 s) is the longest step. Without a built partition the top's function and early
   runs take the partition's RTL as its model (`-D stream_model=...`). CI's default of twelve cores
   has not been timed.
