@@ -197,7 +197,9 @@ c009641 (48 minutes to its last check, drc)::
   ``core_clk`` port skew is within its bound. Those rows are removed.
 - ir failed only on its pending row too, but it ran before the partition's own run in this build
   (levels, below), so no partition counted at its own run's power, and its figure does not stand.
-  With that power the top misses (README, row Top static IR drop), and the row is back.
+  With that power, under the limits before commit 11889c5, the top missed (1.96% on both nets),
+  and the row came back; under the current limits it passes (run record "Clean rebuild of the
+  second ECO round").
 - levels: no run of the partition had judged this GDS in this build. The partition's whole run
   there, ``signoff run signoff/redm_stream.toml -j 12``, ended ``SIGNOFF PASS redm_stream: 29
   passed``, and the top's ``--only levels`` then passed.
